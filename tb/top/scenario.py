@@ -554,6 +554,19 @@ class Compiler:
         if named.get("wait", "yes") == "yes":
             self.emit("wait_dies", len(self.expect["dies"]) - 1, number(named.get("timeout_us", "1500")))
 
+    def do_dies(self, rest):
+        # dies NAME FIRST LAST [ready_us=T] [die options]: a ready wait, a
+        # served sync and an exact die for each pass from FIRST to LAST.
+        named, plain = options(rest)
+        if len(plain) != 3:
+            self.fail("dies takes NAME FIRST LAST")
+        ready = named.pop("ready_us", "20000")
+        extra = [f"{key}={value}" for key, value in named.items()]
+        for pass_number in range(number(plain[1]), number(plain[2]) + 1):
+            self.do_ready([ready])
+            self.do_sync([])
+            self.do_die([plain[0], str(pass_number)] + extra)
+
     def do_wait(self, rest):
         self.emit("wait_ns", round(1000 * float(rest[0])))
 
@@ -939,6 +952,24 @@ def check(directory):
         for name, value in pins["checks"].items():
             if values.get(name) != value:
                 misses.append(f"pin {name} is {values.get(name)} at line {pins['line']}, expected {value}")
+
+    # SDRAM TRAFFIC
+    # Each mark logs the SDRAM model's counts, and each pair of marks in a row
+    # gives the traffic between them: 4 bytes a word on DQ.
+    marks = [(time, [int(v) for v in rest]) for time, kind, rest in events if kind == "mark" and len(rest) == 7]
+    for (start, first), (end, second) in zip(marks, marks[1:]):
+        span = end - start
+        cycles = second[6] - first[6]
+        if span <= 0 or cycles <= 0:
+            misses.append(f"marks {first[0]} and {second[0]} enclose no SDRAM clock")
+            continue
+        name = f"mark{first[0]}_{second[0]}"
+        figures[f"{name}_ms"] = span / 1.0e6
+        figures[f"{name}_read_mb_s"] = 4000.0 * (second[1] - first[1]) / span
+        figures[f"{name}_write_mb_s"] = 4000.0 * (second[2] - first[2]) / span
+        figures[f"{name}_dq_busy"] = (second[3] - first[3]) / cycles
+        figures[f"{name}_activates_per_us"] = 1000.0 * (second[4] - first[4]) / span
+        figures[f"{name}_refreshes"] = second[5] - first[5]
 
     figures["time_ns"] = summary.get("time_ns", 0)
     return misses, notes, figures

@@ -194,6 +194,14 @@ module sdram_model #(
   logic        burst_auto_precharge = 1'b0;
   integer      k_ring;
 
+  // TRAFFIC COUNTS
+  // Data words on DQ and commands, read by the testbench at its marks.
+  longint      read_words = 0;
+  longint      write_words = 0;
+  longint      activates = 0;
+  longint      refreshes = 0;
+  longint      busy_cycles = 0;                 // edges with a word on DQ
+
   initial begin
     for (k_ring = 0; k_ring < 16; k_ring = k_ring + 1) begin
       read_pending[k_ring] = 1'b0;
@@ -315,6 +323,8 @@ module sdram_model #(
       sampled = dq;
       address = {burst_bank, burst_row, burst_column_at(burst_column, 3'(burst_index))};
       write_word(address, sampled, dqm);
+      write_words = write_words + 1;
+      busy_cycles = busy_cycles + 1;
       t_write_end[burst_bank] = $realtime;
       burst_index = burst_index + 1;
       write_left = write_left - 1;
@@ -345,6 +355,7 @@ module sdram_model #(
           open_row[bank] = a;
           t_activate[bank] = $realtime;
           t_last_activate = $realtime;
+          activates = activates + 1;
           t_write_end[bank] = -1.0e9;
         end
 
@@ -383,6 +394,8 @@ module sdram_model #(
               fail($sformatf("write data changed %0.3f ns before the clock edge, setup is %0.1f ns",
                              $realtime - last_dq_change, T_IS));
             write_word({bank, open_row[bank], a[8:0]}, dq, dqm);
+            write_words = write_words + 1;
+            busy_cycles = busy_cycles + 1;
             t_write_end[bank] = $realtime;
             burst_index = 1;
             write_left = BL - 1;
@@ -426,6 +439,7 @@ module sdram_model #(
               refresh_credit = REFRESH_SLACK;
           end
           t_refresh = $realtime;
+          refreshes = refreshes + 1;
         end
 
         3'b000: begin // MODE REGISTER SET
@@ -481,6 +495,8 @@ module sdram_model #(
     mask = dqm_history[4'(cycle + 15)];
     if (read_pending[4'(cycle)]) begin
       read_pending[4'(cycle)] = 1'b0;
+      read_words = read_words + 1;
+      busy_cycles = busy_cycles + 1;
       // the word sampled at this edge turns invalid after tOH
       schedule($realtime + T_OH + flight, ~read_data[4'(cycle)], 4'hF);
     end

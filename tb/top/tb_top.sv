@@ -442,7 +442,8 @@ module tb_top;
         OP_PINS:
           log_event($sformatf("pins %0d ready %b dense %b fault %b led %b", a1, stage_ready, dense_band, fault, led));
         OP_MARK:
-          log_event($sformatf("mark %0d", a1));
+          log_event($sformatf("mark %0d %0d %0d %0d %0d %0d %0d", a1, sdram.read_words, sdram.write_words,
+                              sdram.busy_cycles, sdram.activates, sdram.refreshes, sdram.cycle));
         // A deposit forces a register for one clock and releases it, so it
         // keeps the value until the design next writes it.
         OP_DEPOSIT: begin
