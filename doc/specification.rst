@@ -127,7 +127,11 @@ The host produces bands under these rules, which the rate guarantee assumes.
   input FIFO holds back the others.
 
 Input that breaks a rule renders by the even–odd rule of its crossings and only
-costs time.
+costs time. A band whose pieces are not listed in rounds (all pieces of zone 0,
+then all of zone 1, and so on) is never refused and renders exactly. Its lanes
+start drawing one after another as the dispatcher reaches their pieces, so the
+band can outlast its slack. The die then stretches, with idle words between
+rows, and the band raises the dense flag like any other dense band.
 
 The dispatcher reads exactly the polygon count of records in each band and
 checks at each polygon header that the record ends within the band's word
