@@ -19,7 +19,7 @@ Domain      Frequency    Source                                      Logic
 ``tx``      125 MHz      PLL A CLKOP                                 mac_tx, rgmii_tx
 ``render``  75 MHz       PLL A CLKOS                                 dispatcher, eight lanes
 ``sdram``   133.33 MHz   PLL B CLKOP                                 sdram_ctrl, slot_manager
-(pad)       133.33 MHz   PLL B CLKOS, shifted 162 degrees            ``sdram_clk_o`` only
+(pad)       133.33 MHz   PLL B CLKOS, shifted 153 degrees            ``sdram_clk_o`` only
 ``eclk``    280 MHz      PLL C CLKOP through ECLKSYNCB               ODDR71B edge clock
 ``pixel``   80 MHz       CLKDIVF /3.5 of ``eclk``                    lane FIFO reads, packer, SCLK
 ==========  ===========  ==========================================  ==============================
@@ -48,10 +48,10 @@ every margin holds with any crystal oscillator.
 
 Each output's phase is set in VCO periods by CPHASE (whole periods) and FPHASE
 (eighths). An output with divider D is in phase with the input at
-CPHASE = D − 1 and FPHASE = 0. PLL B's CLKOS is shifted by 162 degrees, which is
-2.25 VCO periods at D = 5, so it has CPHASE 6 and FPHASE 2 and trails CLKOP by
-3.375 ns. The SDRAM pad budget sets this phase (SDRAM controller, stripe reader
-and dispatcher, section Pad timing and the clock phase).
+CPHASE = D − 1 and FPHASE = 0. PLL B's CLKOS is shifted by 153 degrees, which is
+2.125 VCO periods at D = 5, so it has CPHASE 6 and FPHASE 1 and trails CLKOP by
+3.1875 ns. The SDRAM budget sets this phase (External interface timing budgets,
+section SDRAM).
 
 PLL input and placement
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -44,15 +44,15 @@ module clock_reset #(
   localparam int A_CLKOS_DIV = 10;
 
   // PLL B: 50 MHz / 3 * 8 = 133.33 MHz at CLKOP, VCO 666.67 MHz. CLKOS has
-  // the same divider and trails CLKOP by 2.25 VCO periods (3.375 ns, 162
-  // degrees) for the SDRAM clock pad. That is the only step of 0.1875 ns that
-  // meets the read and write windows of the SDRAM pad budget.
+  // the same divider and trails CLKOP by 2.125 VCO periods (3.1875 ns, 153
+  // degrees) for the SDRAM clock pad. Of the 0.1875 ns steps this one leaves
+  // the most for both the first write word's setup and the read data's setup.
   localparam int B_CLKI_DIV = 3;
   localparam int B_CLKFB_DIV = 8;
   localparam int B_CLKOP_DIV = 5;
   localparam int B_CLKOS_DIV = 5;
   localparam int B_CLKOS_CPHASE = B_CLKOS_DIV - 1 + 2;
-  localparam int B_CLKOS_FPHASE = 2;
+  localparam int B_CLKOS_FPHASE = 1;
 
   // PLL C: 50 MHz / 5 * 28 = 280 MHz at CLKOP, VCO 560 MHz
   localparam int C_CLKI_DIV = 5;
