@@ -261,55 +261,12 @@ Pad timing and the clock phase
 The commands and write data leave I/O registers on PLL B CLKOP, and the SDRAM
 samples them on the pad clock, which trails CLKOP by the shift φ. Read data
 comes back CL clocks after the SDRAM edge of the READ and is taken by the I/O
-input registers on CLKOP, CAPTURE = 4 clocks after the READ left. The clock
-tree delay to the I/O cells is the same for every path here except for the
-skew between the two PLL outputs, so it drops out of the budget.
-
-========================  =============  =============================================
-Figure                    Min, max (ns)  Source
-========================  =============  =============================================
-OREG clock to output      1.109          ECP5 timing database, speed 7, I/O cell
-ODDRX1F clock to output   0.861, 0.865   ECP5 timing database, speed 7
-output buffer             1.903, 2.433   ECP5 timing database, speed 7, LVCMOS33
-input buffer              0.956, 1.055   ECP5 timing database, speed 7, LVCMOS33
-IREG setup, hold          0.378, 0.285   ECP5 timing database, speed 7
-CLKOP to CLKOS skew       0.3            assumed, two primary clocks into one bank
-PLL jitter                0.1            assumed
-clock and DQ traces       0.3, 0.5       board, assumed
-trace mismatch            0.2            board, assumed
-========================  =============  =============================================
-
-The SDRAM figures are those of the table above (tIS, tIH, tDS, tDH, tAC, tOH).
-With the output buffer taken at opposite corners on the clock and data pads,
-the four margins are, in ns and with T = 7.5:
-
-::
-
-    write setup = φ + 0.861 + 1.903 - 1.109 - 2.433 - 0.3 - 0.2 - 0.1 - 1.5   = φ - 2.878
-    write hold  = T - φ + 1.109 + 1.903 - 0.865 - 2.433 - 0.3 - 0.2 - 0.1 - 0.8 = 5.814 - φ
-    read setup  = 4T - (φ + 2T + 0.865 + 2.433 + 0.5 + 5.4 + 0.5 + 1.055) - 0.3 - 0.1 - 0.378
-                = 3.469 - φ
-    read hold   = φ + 3T + 0.861 + 1.903 + 0.3 + 2.7 + 0.3 + 0.956 - 4T - 0.3 - 0.1 - 0.285
-                = φ - 1.165
-
-The window is 2.88 to 3.47 ns. PLL B has a VCO of 666.7 MHz, so the pad clock
-moves in steps of 0.1875 ns. ``clock_reset`` sets φ = 3.375 ns (162 degrees),
-which is CLKOS_DIV 5, CLKOS_CPHASE 6 and CLKOS_FPHASE 2 with CLKOP_CPHASE 4.
-Its margins are 0.50 and 2.44 ns for writes and 0.09 and 2.21 ns for reads.
-
-Word 0 of a write that follows a read or an idle bus leaves through the
-tristate register instead, because the enable rises with it. The timing
-database gives 0.898 ns for that register and 2.158 to 2.783 ns from the
-enable to the pad, up to 0.139 ns later than the data path. The write setup
-of that word is then φ - 3.017, or 0.36 ns at 3.375 ns, and the window starts
-at 3.02 ns. The step of 3.375 ns is still the only one that meets both
-budgets.
-
-External interface timing budgets, section SDRAM read, takes wider device
-figures that it does not split into clock tree and cell, and gives the window
-3.20 to 4.10 ns. The shift of 3.375 ns lies in both windows, and no other step
-does. The read setup margin of 0.09 ns is thin, and it rests on the assumed
-skew, jitter and traces.
+input registers on CLKOP, CAPTURE = 4 clocks after the READ left. The budget
+of these pads, with its figures from the ECP5 timing database and its assumed
+figures, is in External interface timing budgets, section SDRAM. It allows φ
+from 3.017 to 3.469 ns, with the first word of a write (which leaves through
+the tristate register) at the start and the read setup at the end, and
+``clock_reset`` sets φ = 3.1875 ns (153 degrees).
 
 The bench of Checks models these pads at both corners, with the traces at
 0.5 and 0.4 ns, and moves the pad clock. With no skew it passed from 1.875 to
@@ -476,8 +433,9 @@ SDRAM model have not been run on these units.
 Open points
 -----------
 
-- The read setup margin is 0.09 ns. A capture clock of its own, for example
-  on PLL B CLKOS2, would move the read window away from the command window.
+- The thinnest pad margins are 0.17 ns (setup of the first write word) and
+  0.28 ns (read setup). A capture clock of its own, for example on PLL B
+  CLKOS2, would move the read window away from the command window.
 - The DQ enable reaches its 32 pad registers through an inverter and 5.29 ns
   of routing (seed 1 at commit 2c1838d). A register per pad group for the
   inverted enable in ``sdram_ctrl`` would shorten it.

@@ -127,16 +127,17 @@ wrong data. DQM masks read data two clocks later and write data at once.
 
 Real boards delay the read data by the clock's output delay, its trace to the
 part and the data's trace back. The model adds this round trip to tAC, tOH and
-tHZ. The testbench takes 3.1 ns, the least that the assumed figures of the
-interface timing budget give (External interface timing budgets, io_out_delay,
-sdram_clock_trace and sdram_data_trace), and ``sdram_flight_max`` runs at the
-largest, 5.5 ns. With PLL B's CLKOS at 162 degrees (3.375 ns) and CAPTURE = 4,
-the simulation reads the right words for a round trip between 1.425 and
-6.225 ns: the first word is valid from 2 × 7.5 + 5.4 + T to 3 × 7.5 + 2.7 + T ns
-after the READ at the pins, and the input register takes it 26.625 ns after
-it. A sweep of T in a bench of ``sdram_ctrl``, ``sdram_io`` and this model
-alone (not in the repository, run in Icarus and Verilator at commit 1815450)
-gave 64 wrong words of 64 at 1.3 and 6.5 ns and none at 1.5 to 6.0 ns. The
+tHZ. The testbench takes 3.1 ns and ``sdram_flight_max`` runs at 5.5 ns. These
+bracket the round trip of External interface timing budgets, section SDRAM,
+which is 3.36 to 4.30 ns from the pad clock's register to the DQ pins and 4.32
+to 5.35 ns to the input register. With PLL B's CLKOS at 153 degrees
+(3.1875 ns) and CAPTURE = 4, the simulation reads the right words for a round
+trip between 1.6125 and 6.4125 ns: the first word is valid from
+2 × 7.5 + 5.4 + T to 3 × 7.5 + 2.7 + T ns after the READ at the pins, and the
+input register takes it 26.8125 ns after it. A sweep of T in a bench of
+``sdram_ctrl``, ``sdram_io`` and this model alone (not in the repository, run
+in Icarus and Verilator at commit 1815450, with CLKOS at 162 degrees) gave 64
+wrong words of 64 at 1.3 and 6.5 ns and none at 1.5 to 6.0 ns. The
 simulation takes the data with no setup or hold, which the budget covers.
 
 Every figure below is an error when broken, and an error fails the scenario.

@@ -11,35 +11,49 @@ networks and the board, not by fabric routing.
 nextpnr's ECP5 timing model gives the global and edge clock trees no delay
 and does not time an I/O cell register against its pin, so the routed design
 cannot supply a clock-to-pad or pad-to-register figure for these ports. We
-take those figures from the ECP5 family data sheet and mark them assumed, and
-we use the routed design for what it does fix:
+build those figures from three sources:
 
-- that every port of an interface is registered in an I/O cell of the
-  expected mode, on the expected clock net, driven by the expected PLL output;
+- the ECP5 timing database of Project Trellis at speed grade 7, the one that
+  nextpnr itself times with, for the I/O cell and buffer delays of the SDRAM
+  pads (``IOLOGIC`` and ``PIO`` entries of ``timing/speed_7/cells.json``);
+- assumed figures for the PHY, the SDRAM, the board and the parts of the
+  device that the database does not model (clock network skew, jitter,
+  output-to-output skew), each marked assumed;
+- the routed design, for what it does fix.
+
+The routed design fixes the following, and ``flow/io_budget.py`` checks each:
+
+- every port of an interface is registered in an I/O cell of the expected
+  mode, on the expected clock net, driven by the expected PLL output;
+- the SDRAM register clock, the SDRAM pad clock and the RGMII transmit clock
+  reach their I/O cells through a DCCA, that is on the primary network;
 - the phase of the SDRAM pad clock and the frequencies, read from the routed
   PLL settings;
+- the I/O type of the SDRAM pads, for which the database figures are looked
+  up, and one I/O type, drive and slew rate on the six RGMII transmit pads;
 - the routed delay from the stripe-sync pad to its first flip-flop;
-- that the nine LVDS pairs share one edge clock and one divided clock in
-  bank 6.
+- that the six RGMII transmit pads share bank 2 and the nine LVDS pairs share
+  one edge clock and one divided clock in bank 6.
 
-``flow/io_budget.py`` checks the structure, reads the figures below, computes
-each margin and fails on a negative margin, a missing figure or a port that is
-not registered as listed. It finds the pad of each port by the port net on
-the pad's B pin, because nextpnr names a pad after its buffer cell, and the
-explicit BB cells of the DQ pads after their instances (``pads.dq[0].pad``).
-``make signoff`` runs it on every seed and puts its tables in the run record,
-so the routed values of each run are in that run's record under ``runs/``.
-The margins quoted in this note use the planned values (a 162 degree pad
-clock, 133.33 MHz, 560 Mb/s). The four-seed runs at 1815450 and 8b19a92 found
-the same margins with the routed pad clock shift of 3.375 ns on every seed
-(``runs/2026-12-21-1815450``, ``runs/2026-12-21-8b19a92``).
+The check reads the figures below, compares every figure whose source is the
+timing database with the database itself, computes each margin and fails on a
+negative margin, a missing figure, a figure that differs from the database or
+a port that is not registered as listed. It finds the database through
+``TRELLIS_DB`` or beside ``ecppack``, as ``flow/pins.py`` does, and fails when
+it cannot. It finds the pad of each port by the port net on the pad's B pin,
+because nextpnr names a pad after its buffer cell, and the explicit BB cells
+of the DQ pads after their instances (``pads.dq[0].pad``). ``make signoff``
+runs it on every seed and puts its tables in the run record, so the routed
+values of each run are in that run's record under ``runs/``.
 
 Figures
 -------
 
 Times are in ns. A figure marked assumed is a board, PHY, SDRAM or device
 figure that the board design or the named data sheet must confirm. None of
-the ECP5 figures has been checked against the data sheet here.
+the assumed ECP5 figures has been checked against the data sheet here. The
+database figures are those of its I/O type at the database's own load and
+conditions, with no term for drive strength, slew rate or the board's load.
 
 ===================  ======================================================  =====  =====  ======  ====================================
 Symbol               Figure                                                  Min    Max    Unit    Source
@@ -50,18 +64,22 @@ rgmii_rx_board       RXD and RX_CTL trace mismatch against RXC                  
 ddr_rx_setup         IDDRX1F setup at the pins, RXC on a PCLK pad, centered         0.5    ns      ECP5 family data sheet, assumed
 ddr_rx_hold          IDDRX1F hold at the pins, same case                            0.5    ns      ECP5 family data sheet, assumed
 rgmii_phy_skew       data against TXC skew that the PHY accepts (TskewT)            0.5    ns      RGMII v2.0, assumed
-ddr_tx_skew          ODDRX1F data against an ODDRX1F clock, one bank, one           0.3    ns      ECP5 family data sheet, assumed
-                     clock
+ddr_tx_skew          skew between ODDRX1F outputs of one type on one                0.3    ns      ECP5 family data sheet, assumed
+                     primary clock in one bank
 rgmii_tx_board       TXD and TX_CTL trace mismatch against TXC                      0.1    ns      board, assumed
-io_out_delay         PLL output edge to pad, I/O output register on a        2.5    4.5    ns      ECP5 family data sheet, assumed
-                     primary clock, LVCMOS33 fast slew
-io_out_skew          skew between I/O output registers on two outputs of            0.5    ns      ECP5 family data sheet, assumed
-                     one PLL
-io_in_setup          pad setup before the PLL output edge, I/O input                0.0    ns      ECP5 family data sheet, assumed
-                     register
-io_in_hold           pad hold after the PLL output edge, I/O input register         1.5    ns      ECP5 family data sheet, assumed
-sdram_setup          SDRAM input setup (tIS)                                 1.5           ns      SDRAM, 133 MHz CL3 grade, assumed
-sdram_hold           SDRAM input hold (tIH)                                  0.8           ns      SDRAM, 133 MHz CL3 grade, assumed
+oreg_output          I/O output register, clock to buffer (OREG)             1.109  1.109  ns      ECP5 timing database, speed 7
+tsreg_output         I/O tristate register, clock to buffer (TSREG)          0.898  0.898  ns      ECP5 timing database, speed 7
+oddr_output          ODDRX1F, clock to buffer                                0.861  0.865  ns      ECP5 timing database, speed 7
+pad_output           output buffer to pad, SDRAM I/O type                    1.903  2.433  ns      ECP5 timing database, speed 7
+pad_enable           buffer enable to pad, SDRAM I/O type                    2.158  2.783  ns      ECP5 timing database, speed 7
+pad_input            pad to input register, SDRAM I/O type                   0.956  1.055  ns      ECP5 timing database, speed 7
+ireg_setup           I/O input register setup (IREG)                                0.378  ns      ECP5 timing database, speed 7
+ireg_hold            I/O input register hold (IREG)                                 0.285  ns      ECP5 timing database, speed 7
+pll_output_skew      CLKOP against CLKOS of one PLL at I/O cells of banks           0.3    ns      ECP5 family data sheet, assumed
+                     0 and 1, both on the primary network
+pll_jitter           PLL output jitter, launch edge against capture edge            0.1    ns      ECP5 family data sheet, assumed
+sdram_setup          SDRAM input setup (tIS, tDS)                            1.5           ns      SDRAM, 133 MHz CL3 grade, assumed
+sdram_hold           SDRAM input hold (tIH, tDH)                             0.8           ns      SDRAM, 133 MHz CL3 grade, assumed
 sdram_access         SDRAM access time from the clock at CL3 (tAC)                  5.4    ns      SDRAM, 133 MHz CL3 grade, assumed
 sdram_output_hold    SDRAM output hold after the clock (tOH)                 2.7           ns      SDRAM, 133 MHz CL3 grade, assumed
 sdram_clock_trace    SDRAM clock trace                                       0.3    0.5    ns      board, assumed
@@ -101,62 +119,186 @@ RGMII transmit
 
 TXC leaves through an ODDRX1F of its own that drives 1 then 0, on the same
 ``tx`` clock net as the five data cells, and the PHY adds the TXC delay. The
-check requires all six cells in ODDRX1F mode on one clock net from PLL A.
+FPGA must therefore put TXC and the data on the pins at the same time, and the
+PHY accepts them up to TskewT apart in either direction.
 
-::
+===================  =========  ==================================================
+Term                 ns         Source
+===================  =========  ==================================================
+rgmii_phy_skew       +0.5       RGMII v2.0, assumed
+ddr_tx_skew          −0.3       assumed, see below
+rgmii_tx_board       −0.1       board, assumed
+skew margin          0.1
+===================  =========  ==================================================
 
-    skew margin = rgmii_phy_skew - ddr_tx_skew - rgmii_tx_board
+The six paths are alike in every figure that the design sets. Each is an
+ODDRX1F (0.861 to 0.865 ns in the database) into an LVCMOS33 output at drive
+8 and fast slew (1.903 to 2.433 ns), all in bank 2 on one ``tx`` net from
+PLL A CLKOP through a DCCA, and the check requires all of this in the routed
+design. The database gives the six paths the same delay, so ddr_tx_skew holds
+only what it does not model: clock arrival across the bank and buffer to
+buffer mismatch on one die. The routed design adds nothing, because no fabric
+path reaches the pins.
 
-The margin is 0.1 ns.
+The margin cannot be widened by the design. Both ends of the PHY's window are
+0.5 ns, and every loss is a spread of unknown sign. A PLL phase on TXC, a
+DELAYG on TXC or on the data, or the other clock edge moves TXC against the
+data by a fixed amount, which adds to one side of the window what it takes
+from the other, so the lesser side can only shrink. The margin grows only when
+a figure does: the data sheet's output skew for this case in place of the
+assumed 0.3 ns, a PHY whose own window is wider than TskewT, or a board
+mismatch below 0.1 ns.
 
-SDRAM commands and write data
------------------------------
+We also worked through moving the TXC delay from the PHY into the FPGA, with
+TXC on a PLL A output shifted 90 degrees (2.0 ns) and the PHY's transmit delay
+switched off. The PHY then needs 1.0 ns of setup and of hold at its pins
+(RGMII v2.0, TsetupR and TholdR), and each side is 2.0 − ddr_tx_skew −
+rgmii_tx_board − pll_output_skew − pll_jitter − 1.0 = 0.2 ns. The gain of
+0.1 ns rests wholly on the assumed PLL skew and needs the PHY strapped
+differently on the board, so we keep the PHY delay.
+
+SDRAM
+-----
 
 Commands, addresses, DQM and write data leave from I/O cell flip-flops on
 ``sdram`` (PLL B CLKOP). The SDRAM clock pin is driven by an ODDRX1F on PLL B
-CLKOS, which trails CLKOP by the shift φ, so the SDRAM samples each word φ
-after it left and the next word comes T - φ later (T = 7.5 ns).
+CLKOS, which trails CLKOP by the shift φ, so the SDRAM samples each word on the
+clock edge φ after it left. ``sdram_ctrl`` takes word 0 of a read burst into
+the I/O input registers CAPTURE edges of CLKOP after the edge on which the
+READ left, and the check reads CAPTURE and CL from ``rtl/sdram/sdram_ctrl.sv``
+(4 and 3). The SDRAM drives word 0 tAC after its clock edge CL − 1 and holds
+it tOH after edge CL. T is 7.5 ns.
 
-::
+Every time is counted from the CLKOP edge at the PLL. Both PLL B outputs reach
+their I/O cells through the primary network, so the network's delay is common
+to the launch of the SDRAM clock and to the capture of the read data, and to
+the launch of a command and the SDRAM clock that samples it. It cancels in
+every margin, and only the skew between the two outputs (pll_output_skew) and
+the jitter remain. The clock pad and the data pads take opposite ends of the
+database range, which covers their mismatch on one die and more.
 
-    setup margin = φ - io_out_skew - sdram_board - sdram_setup
-    hold margin  = T - φ - io_out_skew - sdram_board - sdram_hold
+The first word of a write that follows a read or an idle bus leaves through
+the tristate register, because the DQ enable rises with it, and it reaches the
+pad later than a word from the output register. It has a setup margin of its
+own.
 
-At φ = 3.375 ns (162 degrees) the margins are 1.175 and 2.625 ns.
+The terms of each margin, in ns, at φ = 3.1875 ns, with the margins as the
+check prints them:
 
-SDRAM read
-----------
+========================  ========  =======  ==========  =======  =======  =======
+Term                      Source    Write    First word  Write    Read     Read
+                                    setup    setup       hold     setup    hold
+========================  ========  =======  ==========  =======  =======  =======
+T, CAPTURE T              routed                         +7.5     +30.0    −30.0
+(CL − 1) T, CL T          routed                                  −15.0    +22.5
+φ                         routed    +3.1875  +3.1875     −3.1875  −3.1875  +3.1875
+oddr_output, clock pad    database  +0.861   +0.861      −0.865   −0.865   +0.861
+pad_output, clock pad     database  +1.903   +1.903      −2.433   −2.433   +1.903
+oreg_output               database  −1.109               +1.109
+pad_output, data pad      database  −2.433               +1.903
+tsreg_output              database           −0.898
+pad_enable                database           −2.783
+pll_output_skew           assumed   −0.3     −0.3        −0.3     −0.3     −0.3
+pll_jitter                assumed   −0.1     −0.1        −0.1     −0.1     −0.1
+sdram_board               assumed   −0.2     −0.2        −0.2
+sdram_setup, sdram_hold   assumed   −1.5     −1.5        −0.8
+sdram_clock_trace         assumed                                 −0.5     +0.3
+sdram_access              assumed                                 −5.4
+sdram_output_hold         assumed                                          +2.7
+sdram_data_trace          assumed                                 −0.5     +0.3
+pad_input                 database                                −1.055   +0.956
+ireg_setup, ireg_hold     database                                −0.378   −0.285
+margin                              0.309    0.170       2.626    0.281    2.022
+========================  ========  =======  ==========  =======  =======  =======
 
-``sdram_ctrl`` takes word 0 of a read burst into the I/O input registers
-CAPTURE edges after the edge on which the READ command left, and the check
-reads CAPTURE and CL from ``rtl/sdram/sdram_ctrl.sv`` (4 and 3). The SDRAM
-drives word 0 tAC after its clock edge CL - 1 and holds it tOH after edge
-CL, and its clock edge k reaches the pin at φ + kT + io_out_delay plus the
-clock trace.
-
-::
-
-    setup margin = CAPTURE T - io_in_setup
-                   - (φ + (CL - 1) T + io_out_delay max + sdram_clock_trace max
-                      + sdram_access + sdram_data_trace max)
-    hold margin  = φ + CL T + io_out_delay min + sdram_clock_trace min
-                   + sdram_output_hold + sdram_data_trace min
-                   - CAPTURE T - io_in_hold
-
-At φ = 3.375 ns the margins are 0.725 and 0.175 ns. The four SDRAM margins
-together allow φ from 3.20 to 4.10 ns (154 to 197 degrees), and the check
-prints that window for the routed PLL settings.
+The routed terms are the period and the phase, from the routed PLL B
+settings. Every margin moves by plus or minus φ, so the margins hold together
+for φ from 3.017 to 3.469 ns (145 to 167 degrees), and the check prints that
+window for the routed PLL settings. The first write word sets the start and
+the read setup the end. The hold margins are wide, because both round trips
+through the pads end at the same clock network that started them.
 
 The pad clock moves in steps of 0.1875 ns, one eighth of the 666.7 MHz VCO
-period. The SDRAM note builds its own budget from the cell delays of the ECP5
-timing database and gets a window of 2.88 to 3.47 ns (SDRAM controller, stripe
-reader and dispatcher, section Pad timing and the clock phase). Only the step
-at 3.375 ns lies in both windows, so ``clock_reset`` sets CLKOS_CPHASE 6 and
-CLKOS_FPHASE 2. Its thin margins are the read hold here (0.175 ns) and the read
-setup there (0.09 ns). Both rest on assumed figures (io_out_delay, io_in_hold,
-the traces and the PLL skew), so a board with other figures can move the
-window off this step. A capture clock of its own for the read data would
-separate the read window from the command window.
+period. Two steps lie in the window:
+
+===========  ========================  ==================  =================
+φ            CLKOS_CPHASE, FPHASE      Read setup (ns)     First word setup
+===========  ========================  ==================  =================
+3.1875 ns    6, 1 (153 degrees)        0.281               0.170
+3.375 ns     6, 2 (162 degrees)        0.094               0.358
+===========  ========================  ==================  =================
+
+``clock_reset`` sets 153 degrees, which leaves 0.170 ns on the thinner side
+against 0.094 ns at 162 degrees. The best single shift would be 3.243 ns, with
+0.226 ns on both sides.
+
+Earlier budgets
+~~~~~~~~~~~~~~~
+
+This note and the SDRAM note used to keep two budgets for the same pads, with
+different windows. The SDRAM note's budget, from the same database
+figures, gave 2.88 to 3.47 ns. This note's gave 3.20 to 4.10 ns, from four
+lumped device figures that were never checked: 2.5 to 4.5 ns from the PLL edge
+to an output pad, and 0.0 and 1.5 ns setup and hold at an input pad, both
+counted from the PLL edge. Each of them held the primary network's delay, and
+the read hold took the least of the first against the most of the second, so
+the network's whole spread was charged once against the data and not at all
+against the clock. That made the read hold 0.175 ns at 162 degrees. Counted
+once, as above, the read hold is 2.210 ns at 162 degrees and 2.022 ns at 153
+degrees, and the thin sides are the read setup and the first write word.
+
+==========================  ==============  ================  ================
+Margin (ns)                 Lumped figures  Database figures  Database figures
+                            162 degrees     162 degrees       153 degrees
+==========================  ==============  ================  ================
+write setup                 1.175           0.497             0.309
+first write word setup      not computed    0.358             0.170
+write hold                  2.625           2.439             2.626
+read setup                  0.725           0.094             0.281
+read hold                   0.175           2.210             2.022
+==========================  ==============  ================  ================
+
+The lumped column is the check's output at 8b19a92 (``make signoff``, every
+seed). The database columns are the arithmetic of the table above, and the
+check gives the same figures on its self-test netlist
+(``tests/cases/signoff/io_case.py``) at either phase.
+
+What does not widen the window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sum of the first write word's setup and the read setup is 0.452 ns
+whatever φ is, because one shift sets both the SDRAM clock against the
+commands and the read data against the capture clock. We weighed the
+following and took none of them here:
+
+- An input delay on the DQ pads (DELAYG). nextpnr-ecp5 0.11.1 accepts it and
+  packs it with the input and output registers into one SIOLOGIC. It delays
+  the read data, which shortens the read setup, the side that binds.
+- An output delay on the SDRAM clock pad (DELAYG with OUTDEL). nextpnr packs it
+  after the ODDRX1F, so φ could be set finer than the PLL step. The timing
+  database has no figure for the delay cell, so its delay and spread would be
+  assumed, and at best it gains 0.056 ns, the distance from 3.1875 ns to the
+  best shift.
+- The falling edge of CLKOP for the read data, with CAPTURE 5 in
+  ``sdram_ctrl``. The read window then lies half a period later, the write
+  hold and the read hold bind, and the best step (φ = 5.4375 ns, CPHASE 7,
+  FPHASE 5) leaves 0.377 ns on the write hold and 0.522 ns on the read hold.
+  nextpnr packs a falling-edge input register beside rising-edge output and
+  tristate registers (CLKIMUX INV, CLKOMUX CLK), but it does not time the net
+  from an I/O input register into the fabric, so the half-period path from 32
+  pads along the top edge to ``sdram_ctrl`` would go unchecked. The testbench
+  would also need its shortest SDRAM round trip above 3.11 ns. This is the
+  next step for these margins once that path can be bounded.
+- A capture clock of its own, a PLL B output between CLKOP and CLKOS. It
+  separates the read window from the command window, and each could then
+  be centered with about 1 ns a side. It adds a clock domain between the
+  input registers and ``sdram_ctrl``, which ``sdram_ctrl``, the top level, the
+  crossing check and the PLL plan would all have to take in. It is the way to
+  widen these margins further.
+
+The two DELAYG cases were placed and routed in a probe of one PLL, one
+ODDRX1F clock pad and one DQ pad with its three registers on their own pins,
+not in the repository.
 
 LVDS pair-to-pair skew
 ----------------------

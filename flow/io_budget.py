@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
+import shutil
 import sys
 
 from routed_netlist import load_top
@@ -15,6 +17,8 @@ parser.add_argument("--figures", default="doc/timing_budget.rst")
 parser.add_argument("--pins", default="doc/pins.txt")
 parser.add_argument("--controller", default="rtl/sdram/sdram_ctrl.sv")
 parser.add_argument("--input-mhz", type=float, required=True)
+parser.add_argument("--database", help="Trellis database folder, else TRELLIS_DB or the one beside ecppack")
+parser.add_argument("--speed", default="7")
 parser.add_argument("--out")
 args = parser.parse_args()
 
@@ -45,11 +49,13 @@ table = table_with_header(read(args.figures), ("Symbol", "Figure", "Min", "Max")
 if not table:
     fail(f"{args.figures} has no figures table")
 figures = {}
+sources = {}
 for row in table[1:]:
     try:
         figures[row[0]] = (float(row[2]) if row[2] else None, float(row[3]) if row[3] else None)
     except ValueError:
         fail(f"{args.figures}: figure {row[0]} does not parse")
+    sources[row[0]] = row[5] if len(row) > 5 else ""
 
 
 def low(symbol):
@@ -142,6 +148,15 @@ def io_cell(port, mode, used):
     return cell
 
 
+def pad_settings(ports):
+    settings = set()
+    for port in ports:
+        pad = cells.get(pad_of(port) or "", {})
+        attributes = pad.get("attributes", {})
+        settings.add(tuple(str(attributes.get(name, "")) for name in ("IO_TYPE", "DRIVE", "SLEWRATE")))
+    return settings
+
+
 def one_clock(ports, mode, used, pin="CLK"):
     nets = set()
     for port in ports:
@@ -162,8 +177,29 @@ def expect_source(bit, kinds, ports, what):
     return name
 
 
+def on_global(bit, what):
+    # The clock network delay cancels between launch and capture only when
+    # both ends sit on the primary network, so a clock routed in the fabric
+    # is an error rather than a term.
+    if bit is not None and (bit not in driver or cells[driver[bit][0]]["type"] != "DCCA"):
+        errors.append(f"{what} does not reach its I/O cells through a DCCA")
+
+
+def same_bank(ports, what):
+    found = {banks.get(cells.get(pad_of(port) or "", {}).get("attributes", {}).get("LOC")) for port in ports}
+    if len(found) != 1 or None in found:
+        errors.append(f"{what} pads are in banks {sorted(str(bank) for bank in found)}, not in one bank")
+
+
 def expand(name, width):
     return [f"{name}[{index}]" for index in range(width)] if width else [name]
+
+
+banks = {}
+for line in read(args.pins).split("\n"):
+    fields = line.split()
+    if len(fields) >= 3 and fields[2].isdigit():
+        banks[fields[1]] = fields[2]
 
 
 # PLL FIGURES
@@ -192,6 +228,10 @@ tx_ports = expand("rgmii_txd_o", 4) + ["rgmii_tx_ctl_o", "rgmii_txc_o"]
 tx_clock = one_clock(tx_ports, "IDDRX1_ODDRX1", ["TXDATA0", "TXDATA1"])
 if tx_clock is not None:
     expect_source(tx_clock, ("EHXPLLL",), ("CLKOP",), "the RGMII transmit clock")
+    on_global(tx_clock, "the RGMII transmit clock")
+same_bank(tx_ports, "the RGMII transmit")
+if len(pad_settings(tx_ports)) != 1:
+    errors.append(f"the RGMII transmit pads differ in I/O type, drive or slew rate: {sorted(pad_settings(tx_ports))}")
 
 # SDRAM
 command_ports = (["sdram_cke_o", "sdram_cs_n_o", "sdram_ras_n_o", "sdram_cas_n_o", "sdram_we_n_o"] +
@@ -209,6 +249,12 @@ if pad_clock is not None:
     pad_pll = expect_source(pad_clock, ("EHXPLLL",), ("CLKOS",), "the SDRAM pad clock")
 if sdram_pll and pad_pll and sdram_pll != pad_pll:
     errors.append("the SDRAM pad clock and register clock come from different PLLs")
+on_global(command_clock, "the SDRAM register clock")
+on_global(pad_clock, "the SDRAM pad clock")
+sdram_types = {settings[0] for settings in pad_settings(command_ports + data_ports + ["sdram_clk_o"])}
+if len(sdram_types) != 1:
+    errors.append(f"the SDRAM pads have I/O types {sorted(sdram_types)}, the budget needs one")
+sdram_type = sdram_types.pop() if len(sdram_types) == 1 else None
 
 # LVDS
 lvds_ports = expand("lvds_data_o", 8) + ["lvds_clk_o"]
@@ -219,14 +265,7 @@ if lvds_clock is not None:
     expect_source(lvds_clock, ("CLKDIVF",), ("CDIVX",), "the LVDS serializer clock")
 if lvds_edge is not None:
     edge_pll = expect_source(lvds_edge, ("EHXPLLL",), ("CLKOP",), "the LVDS edge clock")
-banks = {}
-for line in read(args.pins).split("\n"):
-    fields = line.split()
-    if len(fields) >= 3 and fields[2].isdigit():
-        banks[fields[1]] = fields[2]
-lvds_banks = {banks.get(cells.get(pad_of(port), {}).get("attributes", {}).get("LOC")) for port in lvds_ports}
-if len(lvds_banks) != 1 or None in lvds_banks:
-    errors.append(f"the LVDS pads are in banks {sorted(str(bank) for bank in lvds_banks)}, not in one bank")
+same_bank(lvds_ports, "the LVDS")
 
 # STRIPE SYNC
 report = load_json(args.report)
@@ -271,6 +310,63 @@ if divider <= 0:
 unit_interval = 1000.0 / (2 * edge_mhz)
 pixel = divider * 1000.0 / edge_mhz
 
+# TIMING DATABASE
+# Figures whose source is the timing database are checked against it, for the
+# routed I/O type of the SDRAM pads.
+DATABASE_FIGURES = {
+    "oreg_output": ("IOLOGIC:MODE=OREG", "CLK", "IOLDO"),
+    "tsreg_output": ("IOLOGIC:MODE=TSREG", "CLK", "IOLTO"),
+    "oddr_output": ("IOLOGIC:MODE=ODDRX1F", "CLK", "IOLDO"),
+    "ireg_setup": ("IOLOGIC:MODE=IREG", "setup", "DI"),
+    "ireg_hold": ("IOLOGIC:MODE=IREG", "hold", "DI"),
+    "pad_output": ("PIO", "PADDO", "PAD"),
+    "pad_enable": ("PIO", "PADDT", "PAD"),
+    "pad_input": ("PIO", "PAD", "PADDI"),
+}
+database = args.database or os.environ.get("TRELLIS_DB")
+if not database:
+    ecppack = shutil.which("ecppack")
+    if not ecppack:
+        fail("ecppack not on PATH and TRELLIS_DB not set, so the timing database cannot be found")
+    database = os.path.join(os.path.dirname(os.path.dirname(os.path.realpath(ecppack))), "share", "trellis",
+                            "database")
+timing = load_json(os.path.join(database, "ECP5", "timing", f"speed_{args.speed}", "cells.json"))
+
+
+def database_range(symbol):
+    cell, first, second = DATABASE_FIGURES[symbol]
+    if cell == "PIO":
+        cell = f"PIO:IOTYPE={sdram_type}"
+    entries = timing.get(cell)
+    if entries is None:
+        fail(f"the timing database has no {cell}")
+    values = []
+    for entry in entries:
+        if first in ("setup", "hold") and entry.get("type") == "SetupHold" and entry.get("pin") == second:
+            values += entry[first]
+        elif entry.get("type") == "IOPath" and entry.get("from_pin") == first and entry.get("to_pin") == second:
+            values += entry["rising"] + entry["falling"]
+    if not values:
+        fail(f"the timing database gives no {first} {second} for {cell}")
+    return min(values) / 1000.0, max(values) / 1000.0
+
+
+for symbol in DATABASE_FIGURES:
+    if symbol not in figures:
+        fail(f"{args.figures} gives no figure {symbol}")
+    if not sources[symbol].startswith("ECP5 timing database"):
+        errors.append(f"{symbol} does not name the ECP5 timing database as its source")
+    least, most = database_range(symbol)
+    typed = figures[symbol]
+    if (typed[0] is not None and abs(typed[0] - least) > 0.0005) or \
+            (typed[1] is not None and abs(typed[1] - most) > 0.0005):
+        errors.append(f"{symbol} is {typed[0]} to {typed[1]} ns in {args.figures}, "
+                      f"the timing database gives {least:.3f} to {most:.3f} ns for {sdram_type}")
+for message in errors:
+    print(f"io_budget: {message}")
+if errors:
+    sys.exit(1)
+
 # BUDGETS
 budgets = []
 
@@ -291,21 +387,32 @@ budget("RGMII transmit", "skew", [("rgmii_phy_skew", high("rgmii_phy_skew")),
                                   ("rgmii_tx_board", -high("rgmii_tx_board"))])
 
 
+# Every time is taken from the CLKOP edge at the PLL. Both PLL B outputs
+# reach the I/O cells through the primary network, so its delay is common to
+# launch and capture and only the skew between the two outputs remains.
 def sdram_terms(phase):
-    write_setup = [("routed pad clock shift", phase), ("io_out_skew", -high("io_out_skew")),
-                   ("sdram_board", -high("sdram_board")), ("sdram_setup", -low("sdram_setup"))]
-    write_hold = [("routed period", period), ("routed pad clock shift", -phase),
-                  ("io_out_skew", -high("io_out_skew")), ("sdram_board", -high("sdram_board")),
-                  ("sdram_hold", -low("sdram_hold"))]
-    read_setup = [("CAPTURE periods", capture * period), ("io_in_setup", -high("io_in_setup")),
-                  ("routed pad clock shift", -phase), ("CL - 1 periods", -(latency - 1) * period),
-                  ("io_out_delay", -high("io_out_delay")), ("sdram_clock_trace", -high("sdram_clock_trace")),
-                  ("sdram_access", -high("sdram_access")), ("sdram_data_trace", -high("sdram_data_trace"))]
-    read_hold = [("routed pad clock shift", phase), ("CL periods", latency * period),
-                 ("io_out_delay", low("io_out_delay")), ("sdram_clock_trace", low("sdram_clock_trace")),
-                 ("sdram_output_hold", low("sdram_output_hold")), ("sdram_data_trace", low("sdram_data_trace")),
-                 ("CAPTURE periods", -capture * period), ("io_in_hold", -high("io_in_hold"))]
-    return {"write setup": write_setup, "write hold": write_hold,
+    clock_early = [("routed pad clock shift", phase), ("oddr_output", low("oddr_output")),
+                   ("pad_output clock", low("pad_output"))]
+    clock_late = [("routed pad clock shift", phase), ("oddr_output", high("oddr_output")),
+                  ("pad_output clock", high("pad_output"))]
+    clocks = [("pll_output_skew", -high("pll_output_skew")), ("pll_jitter", -high("pll_jitter"))]
+    write_setup = clock_early + [("oreg_output", -high("oreg_output")), ("pad_output data", -high("pad_output"))] + \
+        clocks + [("sdram_board", -high("sdram_board")), ("sdram_setup", -low("sdram_setup"))]
+    first_word_setup = clock_early + [("tsreg_output", -high("tsreg_output")), ("pad_enable", -high("pad_enable"))] + \
+        clocks + [("sdram_board", -high("sdram_board")), ("sdram_setup", -low("sdram_setup"))]
+    write_hold = [("routed period", period), ("oreg_output", low("oreg_output")),
+                  ("pad_output data", low("pad_output"))] + [(label, -value) for label, value in clock_late] + \
+        clocks + [("sdram_board", -high("sdram_board")), ("sdram_hold", -low("sdram_hold"))]
+    read_setup = [("CAPTURE periods", capture * period)] + clocks + [("ireg_setup", -high("ireg_setup")),
+                                                                     ("CL - 1 periods", -(latency - 1) * period)] + \
+        [(label, -value) for label, value in clock_late] + \
+        [("sdram_clock_trace", -high("sdram_clock_trace")), ("sdram_access", -high("sdram_access")),
+         ("sdram_data_trace", -high("sdram_data_trace")), ("pad_input", -high("pad_input"))]
+    read_hold = [("CL periods", latency * period)] + clock_early + \
+        [("sdram_clock_trace", low("sdram_clock_trace")), ("sdram_output_hold", low("sdram_output_hold")),
+         ("sdram_data_trace", low("sdram_data_trace")), ("pad_input", low("pad_input")),
+         ("CAPTURE periods", -capture * period)] + clocks + [("ireg_hold", -high("ireg_hold"))]
+    return {"write setup": write_setup, "first write word setup": first_word_setup, "write hold": write_hold,
             "read setup": read_setup, "read hold": read_hold}
 
 
@@ -317,7 +424,7 @@ for check, terms in sdram_terms(shift).items():
 earliest, latest = -1e9, 1e9
 for check, terms in sdram_terms(0.0).items():
     rest = sum(value for _, value in terms)
-    if check in ("write setup", "read hold"):
+    if check in ("write setup", "first write word setup", "read hold"):
         earliest = max(earliest, -rest)
     else:
         latest = min(latest, rest)
@@ -337,7 +444,7 @@ for interface, check, terms, margin in budgets:
     listed = ", ".join(f"{label} {value:+.3f}" for label, value in terms)
     lines.append(f"| {interface} | {check} | {listed} | {margin:.3f}{'' if margin >= 0 else ' NEGATIVE'} |")
 lines.append("")
-lines.append(f"Routed: SDRAM clock {sdram_mhz:.3f} MHz, pad clock shift {shift:.3f} ns "
+lines.append(f"Routed: SDRAM clock {sdram_mhz:.3f} MHz, pad clock shift {shift:.4f} ns "
              f"({shift / period * 360:.1f} degrees), shifts from {earliest:.3f} to {latest:.3f} ns "
              f"({earliest / period * 360:.0f} to {latest / period * 360:.0f} degrees) meet every SDRAM margin; "
              f"LVDS unit interval {unit_interval:.3f} ns; pixel period {pixel:.3f} ns; "

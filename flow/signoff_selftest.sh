@@ -63,6 +63,20 @@ expect_fail io_unregistered "sdram_dq_io\[5\] I/O cell does not use INFF" \
 expect_fail io_slow_sdram "SDRAM read setup margin is negative" \
     python3 flow/io_budget.py --netlist "$out/io_good.json" --report "$out/io_report.json" \
     --controller "$cases/rtl/sdram_ctrl.sv" --figures "$out/slow_sdram.rst" --input-mhz 50
+sed 's/^\(pad_output  *output buffer to pad, SDRAM I\/O type  *1\.903  *\)2\.433/\12.133/' \
+    doc/timing_budget.rst > "$out/wrong_database.rst"
+expect_fail io_database "pad_output is 1.903 to 2.133 ns" \
+    python3 flow/io_budget.py --netlist "$out/io_good.json" --report "$out/io_report.json" \
+    --controller "$cases/rtl/sdram_ctrl.sv" --figures "$out/wrong_database.rst" --input-mhz 50
+python3 "$cases/io_case.py" --slow-txc --netlist "$out/io_slow_txc.json" --report "$out/io_report.json" || status=1
+expect_fail io_txc_slew "the RGMII transmit pads differ" \
+    python3 flow/io_budget.py --netlist "$out/io_slow_txc.json" --report "$out/io_report.json" \
+    --controller "$cases/rtl/sdram_ctrl.sv" --input-mhz 50
+python3 "$cases/io_case.py" --fabric-pad-clock --netlist "$out/io_fabric_clock.json" --report "$out/io_report.json" \
+    || status=1
+expect_fail io_fabric_clock "the SDRAM pad clock does not reach its I/O cells through a DCCA" \
+    python3 flow/io_budget.py --netlist "$out/io_fabric_clock.json" --report "$out/io_report.json" \
+    --controller "$cases/rtl/sdram_ctrl.sv" --input-mhz 50
 
 # PLACEMENT PICTURE
 expect_pass png_good python3 flow/placement_png.py "$cases/placement_good.svg" "$out/placement.png"

@@ -7,6 +7,8 @@ parser = argparse.ArgumentParser(description="Write a routed-netlist excerpt and
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--report", required=True)
 parser.add_argument("--bad", action="store_true", help="leave the input register of sdram_dq_io[5] out")
+parser.add_argument("--slow-txc", action="store_true", help="give rgmii_txc_o a slow slew rate")
+parser.add_argument("--fabric-pad-clock", action="store_true", help="route the SDRAM pad clock outside the DCCA")
 args = parser.parse_args()
 
 cells = {}
@@ -53,7 +55,7 @@ def pll(name, dividers, outputs):
 
 
 pll("clocks.pll_a", (2, 5, {"CLKOP": (6, 5, 0), "CLKOS": (10, 9, 0)}), {"CLKOP": "tx_clk", "CLKOS": "render_clk"})
-pll("clocks.pll_b", (3, 8, {"CLKOP": (5, 4, 0), "CLKOS": (5, 6, 2)}), {"CLKOP": "sdram_clk", "CLKOS": "sdram_pad_clk"})
+pll("clocks.pll_b", (3, 8, {"CLKOP": (5, 4, 0), "CLKOS": (5, 6, 1)}), {"CLKOP": "sdram_clk", "CLKOS": "sdram_pad_clk"})
 pll("clocks.pll_c", (5, 28, {"CLKOP": (2, 1, 0)}), {"CLKOP": "clocks.pll_c_op"})
 cell("clocks.eclk_sync", "ECLKSYNCB", {"ECLKI": "clocks.pll_c_op"}, {"ECLKO": "eclk"})
 cell("eclk$eclk6_0$buffer", "TRELLIS_ECLKBUF", {"ECLKI": "eclk"}, {"ECLKO": "eclk$eclk6_0"})
@@ -67,7 +69,10 @@ cell("rgmii_rxc_i$tr_io", "TRELLIS_IO", {"B": top_port("rgmii_rxc_i", "input")},
 # I/O CELLS
 # The SDRAM data pads are explicit BB cells, which nextpnr names after the
 # instance, not after the port.
-def port(name, ball, mode, clock, inputs, outputs, eclk=None, pad=None):
+LVCMOS33 = {"IO_TYPE": "LVCMOS33", "DRIVE": "8", "SLEWRATE": "FAST"}
+
+
+def port(name, ball, mode, clock, inputs, outputs, eclk=None, pad=None, standard=None):
     pad = pad or f"{name}$tr_io"
     parameters = {"MODE": mode}
     if mode == "ODDR71":
@@ -78,7 +83,7 @@ def port(name, ball, mode, clock, inputs, outputs, eclk=None, pad=None):
     cell(f"{pad}$IOL", "IOLOGIC", {**wiring, **{pin: f"{name}.{pin}" for pin in inputs}},
          {pin: f"{name}.{pin}" for pin in outputs}, parameters)
     cell(pad, "TRELLIS_IO", {"IOLDO": f"{name}.IOLDO", "B": top_port(name, "output")}, {}, {"DIR": "OUTPUT"},
-         {"LOC": ball})
+         {"LOC": ball, **(standard or LVCMOS33)})
 
 
 for index in range(4):
@@ -86,7 +91,8 @@ for index in range(4):
     port(f"rgmii_txd_o[{index}]", "D25", "IDDRX1_ODDRX1", "tx_clk", ["TXDATA0", "TXDATA1"], [])
 port("rgmii_rx_ctl_i", "B26", "IDDRX1_ODDRX1", "rgmii_rxc_i$TRELLIS_IO_IN", [], ["RXDATA0", "RXDATA1"])
 port("rgmii_tx_ctl_o", "F25", "IDDRX1_ODDRX1", "tx_clk", ["TXDATA0", "TXDATA1"], [])
-port("rgmii_txc_o", "B24", "IDDRX1_ODDRX1", "tx_clk", ["TXDATA0", "TXDATA1"], [])
+port("rgmii_txc_o", "B24", "IDDRX1_ODDRX1", "tx_clk", ["TXDATA0", "TXDATA1"], [],
+     standard={**LVCMOS33, "SLEWRATE": "SLOW"} if args.slow_txc else None)
 
 commands = ["sdram_cke_o", "sdram_cs_n_o", "sdram_ras_n_o", "sdram_cas_n_o", "sdram_we_n_o"]
 commands += [f"sdram_ba_o[{index}]" for index in range(2)] + [f"sdram_a_o[{index}]" for index in range(13)]
@@ -98,12 +104,15 @@ for index in range(32):
     port(f"sdram_dq_io[{index}]", "B4", "IREG_OREG", "sdram_clk", ["TXDATA0", "TSDATA0"], outputs,
          pad=f"pads.dq[{index}].pad")
 port("sdram_clk_o", "A18", "IDDRX1_ODDRX1", "sdram_pad_clk", ["TXDATA0", "TXDATA1"], [])
+if args.fabric_pad_clock:
+    cells["sdram_clk_o$tr_io$IOL"]["connections"]["CLK"] = net("sdram_pad_clk")
 
 lvds_balls = ["H3", "K2", "L2", "N1", "R4", "V4", "W4", "T3"]
 for index, ball in enumerate(lvds_balls):
     port(f"lvds_data_o[{index}]", ball, "ODDR71", "pixel_clk", [f"TXDATA{bit}" for bit in range(7)], [],
-         eclk="eclk$eclk6_0")
-port("lvds_clk_o", "P4", "ODDR71", "pixel_clk", [f"TXDATA{bit}" for bit in range(7)], [], eclk="eclk$eclk6_0")
+         eclk="eclk$eclk6_0", standard={"IO_TYPE": "LVDS"})
+port("lvds_clk_o", "P4", "ODDR71", "pixel_clk", [f"TXDATA{bit}" for bit in range(7)], [], eclk="eclk$eclk6_0",
+     standard={"IO_TYPE": "LVDS"})
 
 # STRIPE SYNC
 cell("stripe_sync_i$tr_io", "TRELLIS_IO", {"B": top_port("stripe_sync_i", "input")},
