@@ -39,8 +39,10 @@ cdc_report.py        routed.json, report.json,   a crossing load is not one of t
                      rtl/                        below, a crossing has no routed delay, or its delay
                                                  is not below one period of the faster clock
 io_budget.py         routed.json, report.json,   a port is not registered in the I/O cell mode and
-                     Interface timing budgets,   clock that its budget assumes, a figure is
-                     sdram_ctrl.sv, pins.txt     missing, or a margin is negative
+                     Interface timing budgets,   clock that its budget assumes, an interface clock
+                     sdram_ctrl.sv, pins.txt,    is off the primary network, the transmit pads
+                     Trellis timing database     differ, a figure is missing or differs from the
+                                                 database, or a margin is negative
 pll_check.py         renderer.config, Clock and  a PLL differs from the plan, a VCO leaves 400 to
                      reset plan                  800 MHz at 50 MHz ± 100 ppm, or an output differs
                                                  from its planned frequency or phase
