@@ -281,7 +281,7 @@ trace mismatch, RXD and RX_CTL against RXC         ± 0.2        board, assumed
 setup and hold left at the FPGA pins               1.0 and 1.0  equal to TsetupR and
                                                                 TholdR of RGMII v2.0
 IDDRX1F setup and hold at the pins, RXC on PCLK    open         ECP5 family data sheet,
-                                                                not entered
+                                                                assumed in the budget
 =================================================  ===========  ==========================
 
 Transmit, at the PHY pins:
@@ -292,14 +292,16 @@ Item                                               ns           Source
 skew the PHY accepts, data against TXC (TskewT)    ± 0.5        RGMII v2.0, assumed
 trace mismatch, TXD and TX_CTL against TXC         ± 0.1        board, assumed
 ODDRX1F output skew across bank 2                  open         ECP5 family data sheet,
-                                                                not entered
+                                                                assumed in the budget
 PHY internal TXC delay                             about 2      PHY, assumed
 =================================================  ===========  ==========================
 
-nextpnr does not time pad-to-IOLOGIC paths against external figures, so both
-margins stay open until the ECP5 figures are entered. The receive side must fit
-the FPGA's setup and hold inside 1.0 ns each way. The transmit side has 0.4 ns
-each way for the output skew of six ODDRX1F cells in one bank.
+nextpnr does not time pad-to-IOLOGIC paths against external figures. The
+receive side must fit the FPGA's setup and hold inside 1.0 ns each way. The
+transmit side has 0.4 ns each way for the output skew of six ODDRX1F cells in
+one bank. External interface timing budgets, sections RGMII receive and RGMII
+transmit, enters assumed ECP5 figures for both and gives the margins, and it
+explains why the design cannot widen the transmit margin.
 
 Out-of-context timing
 ---------------------
