@@ -32,7 +32,7 @@ The routed design fixes the following, and ``flow/io_budget.py`` checks each:
 - the I/O type of the SDRAM pads, for which the database figures are looked
   up, and one I/O type, drive and slew rate on the six RGMII transmit pads;
 - the routed delay from the stripe-sync pad to its first flip-flop;
-- that the six RGMII transmit pads share bank 2 and the nine LVDS pairs share
+- that the six RGMII transmit pads share one bank and the nine LVDS pairs share
   one edge clock and one divided clock in bank 6.
 
 The check reads the figures below, compares every figure whose source is the
@@ -134,8 +134,9 @@ skew margin          0.1
 The six paths are alike in every figure that the design sets. Each is an
 ODDRX1F (0.861 to 0.865 ns in the database) into an LVCMOS33 output at drive
 8 and fast slew (1.903 to 2.433 ns), all in bank 2 on one ``tx`` net from
-PLL A CLKOP through a DCCA, and the check requires all of this in the routed
-design. The database gives the six paths the same delay, so ddr_tx_skew holds
+PLL A CLKOP through a DCCA. The check requires the six cells on that one net
+through a DCCA, in one bank and with one I/O type, drive and slew rate. The
+database gives the six paths the same delay, so ddr_tx_skew holds
 only what it does not model: clock arrival across the bank and buffer to
 buffer mismatch on one die. The routed design adds nothing, because no fabric
 path reaches the pins.
@@ -189,8 +190,9 @@ check prints them:
 Term                      Source    Write    First word  Write    Read     Read
                                     setup    setup       hold     setup    hold
 ========================  ========  =======  ==========  =======  =======  =======
-T, CAPTURE T              routed                         +7.5     +30.0    −30.0
-(CL − 1) T, CL T          routed                                  −15.0    +22.5
+T                         routed                         +7.5
+CAPTURE T                 RTL                                     +30.0    −30.0
+(CL − 1) T, CL T          RTL                                     −15.0    +22.5
 φ                         routed    +3.1875  +3.1875     −3.1875  −3.1875  +3.1875
 oddr_output, clock pad    database  +0.861   +0.861      −0.865   −0.865   +0.861
 pad_output, clock pad     database  +1.903   +1.903      −2.433   −2.433   +1.903
@@ -211,8 +213,8 @@ ireg_setup, ireg_hold     database                                −0.378   −
 margin                              0.309    0.170       2.626    0.281    2.022
 ========================  ========  =======  ==========  =======  =======  =======
 
-The routed terms are the period and the phase, from the routed PLL B
-settings. Every margin moves by plus or minus φ, so the margins hold together
+T and φ come from the PLL B parameters of the routed netlist (``routed.json``),
+and CAPTURE and CL from ``rtl/sdram/sdram_ctrl.sv``. Every margin moves by plus or minus φ, so the margins hold together
 for φ from 3.017 to 3.469 ns (145 to 167 degrees), and the check prints that
 window for the routed PLL settings. The first write word sets the start and
 the read setup the end. The hold margins are wide, because both round trips
@@ -240,10 +242,11 @@ different windows. The SDRAM note's budget, from the same database
 figures, gave 2.88 to 3.47 ns. This note's gave 3.20 to 4.10 ns, from four
 lumped device figures that were never checked: 2.5 to 4.5 ns from the PLL edge
 to an output pad, and 0.0 and 1.5 ns setup and hold at an input pad, both
-counted from the PLL edge. Each of them held the primary network's delay, and
-the read hold took the least of the first against the most of the second, so
-the network's whole spread was charged once against the data and not at all
-against the clock. That made the read hold 0.175 ns at 162 degrees. Counted
+counted from the PLL edge. Both held the primary network's delay, and the read
+hold took the least of the first against the most of the second. The spread
+between the least and the most network delay was thus charged against the
+read hold, though launch and capture share one PLL and one kind of network.
+That made the read hold 0.175 ns at 162 degrees. Counted
 once, as above, the read hold is 2.210 ns at 162 degrees and 2.022 ns at 153
 degrees, and the thin sides are the read setup and the first write word.
 
@@ -279,16 +282,17 @@ following and took none of them here:
   database has no figure for the delay cell, so its delay and spread would be
   assumed, and at best it gains 0.056 ns, the distance from 3.1875 ns to the
   best shift.
-- The falling edge of CLKOP for the read data, with CAPTURE 5 in
-  ``sdram_ctrl``. The read window then lies half a period later, the write
-  hold and the read hold bind, and the best step (φ = 5.4375 ns, CPHASE 7,
-  FPHASE 5) leaves 0.377 ns on the write hold and 0.522 ns on the read hold.
-  nextpnr packs a falling-edge input register beside rising-edge output and
-  tristate registers (CLKIMUX INV, CLKOMUX CLK), but it does not time the net
-  from an I/O input register into the fabric, so the half-period path from 32
-  pads along the top edge to ``sdram_ctrl`` would go unchecked. The testbench
-  would also need its shortest SDRAM round trip above 3.11 ns. This is the
-  next step for these margins once that path can be bounded.
+- The falling edge of CLKOP for the read data. The input register then takes
+  word 0 half a period later and hands it to ``sdram_ctrl`` on the same edge
+  as now, so CAPTURE stays 4. The write hold and the read hold bind, and the
+  best step (φ = 5.4375 ns, CPHASE 7, FPHASE 5) leaves 0.377 ns on the write
+  hold and 0.522 ns on the read hold. nextpnr packs a falling-edge input
+  register beside the rising-edge output and tristate registers (CLKIMUX INV,
+  CLKOMUX CLK), but it still times the net out of that register from the
+  rising edge, so the half-period path to ``sdram_ctrl`` would be checked
+  against a whole period. The testbench's shortest SDRAM round trip (3.1 ns)
+  also lies below the 3.11 ns that this shift needs in simulation. It is the
+  next step for these margins once that path has a bound of its own.
 - A capture clock of its own, a PLL B output between CLKOP and CLKOS. It
   separates the read window from the command window, and each could then
   be centered with about 1 ns a side. It adds a clock domain between the
@@ -296,9 +300,9 @@ following and took none of them here:
   crossing check and the PLL plan would all have to take in. It is the way to
   widen these margins further.
 
-The two DELAYG cases were placed and routed in a probe of one PLL, one
-ODDRX1F clock pad and one DQ pad with its three registers on their own pins,
-not in the repository.
+The DELAYG and falling-edge cases were placed and routed with nextpnr-ecp5
+0.11.1 in a probe of PLL B, the ODDRX1F clock pad and one DQ pad with its
+three registers on their own pins. The probe is not in the repository.
 
 LVDS pair-to-pair skew
 ----------------------
@@ -334,3 +338,36 @@ pixel period P is 12.5 ns, from the routed PLL C and CLKDIVF settings.
 The pulse margin is 32.0 ns. The path margin takes the routed delay from the
 run's timing report, so it exists only per run. A pad-to-flip-flop delay below
 10.5 ns meets it.
+
+Routed results
+--------------
+
+We placed and routed the design at commit 606f146 on seeds 1 and 2 with
+``make pnr SEEDS="1 2"`` and ran ``make signoff SEEDS="1 2"`` at commit
+3ad9791, whose RTL, constraints and flow are those of 606f146
+(``runs/2026-12-21-3ad9791``). The check passes on both seeds. Seed 1 misses
+the ``render`` clock (71.34 MHz) exactly as at 8b19a92, because a PLL phase
+leaves synthesis and placement unchanged, and seed 2 meets every clock.
+
+==========================  =======================  =======================
+Margin (ns)                 8b19a92, seed 1          3ad9791, seeds 1 and 2
+==========================  =======================  =======================
+RGMII transmit skew         0.100                    0.100
+SDRAM write setup           1.175                    0.309
+SDRAM first write word      not computed             0.170
+SDRAM write hold            2.625                    2.626
+SDRAM read setup            0.725                    0.281
+SDRAM read hold             0.175                    2.022
+SDRAM window                3.200 to 4.100 ns        3.017 to 3.469 ns
+routed pad clock shift      3.375 ns (162 degrees)   3.1875 ns (153 degrees)
+==========================  =======================  =======================
+
+The 8b19a92 column is that run's record and used the lumped figures. The RGMII receive, LVDS and
+stripe-sync pulse margins are unchanged (0.500, 1.186 and 32.000 ns), and the
+stripe-sync path margin is 5.957 ns on seed 1 and 5.768 ns on seed 2. Seeds 3
+and 4 were not run here. ``pll_check.py`` reports PLL B CLKOS at 153 degrees
+on both seeds, as the clock plan now has it.
+
+In the routed design nextpnr times the 32 nets from the DQ input registers to
+``sdram_ctrl`` on ``sdram_clk``, 1.31 to 2.71 ns on seed 1, so the read data
+path beyond the pads is covered by the clock's own timing.

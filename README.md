@@ -78,8 +78,8 @@ Each figure names the commit and the run that made it.
 | Place and route, every clock and hold on the committed seed and one other | seeds 1 (committed) and 4 of four meet all seven clocks with no hold violation; seed 1: render 90.1, pixel 83.0, sdram 135.0, RXC 137.2, tx 161.3 MHz | `make pnr signoff` at 1815450, `runs/2026-12-21-1815450` |
 | Utilization | 58,271 TRELLIS_COMB (70%), 53,689 FF (64%), 126 DP16KD (61%), 88 MULT18X18D (56%), 3 EHXPLLL, 92 I/O, 57 SDRAM pad registers in I/O cells | `make pnr` at 8b19a92, seed 1 |
 | Clock crossings listed, synchronized and bounded | every crossing on all four seeds | `make signoff` at 8b19a92, `runs/2026-12-21-8b19a92` |
-| Interface budgets (assumed board and device figures marked) | every margin positive on all four seeds, thinnest 0.100 ns (RGMII transmit skew) and 0.175 ns (SDRAM read hold) | `make signoff` at 1815450 and 8b19a92 |
-| PLL settings against the clock plan (R11) | VCO 750, 666.7 and 560 MHz, margins 49.9, 133.3 and 159.9 MHz at ±100 ppm, SDRAM pad clock at 162 degrees | `make signoff` at 1815450 and 8b19a92 |
+| Interface budgets (assumed board and device figures marked) | every margin positive on seeds 1 and 2, thinnest 0.100 ns (RGMII transmit skew) and 0.170 ns (setup of the first SDRAM write word), with the I/O cell delays from the ECP5 timing database | `make signoff SEEDS="1 2"` at 3ad9791, `runs/2026-12-21-3ad9791` |
+| PLL settings against the clock plan (R11) | VCO 750, 666.7 and 560 MHz, margins 49.9, 133.3 and 159.9 MHz at ±100 ppm, SDRAM pad clock at 153 degrees | `make signoff SEEDS="1 2"` at 3ad9791 |
 | 400 Mpixel/s at the density limit, S = 2,048 | 471.1 Mpixel/s per die, 468.2 over the second half of the rows, 451.8 from header to header (0.398 byte per pixel, 2,048 rows) | `make tb-top-full` at 3010431 |
 | Comb and rail (R2) | 471.1 Mpixel/s per die, 468.1 in the second half | `make tb-top-full` at 3010431 |
 | LVDS width (R3) | 342 words a row, 478.9 Mpixel/s through the serializers | `make tb-top-full` at 3010431 |
@@ -103,7 +103,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | Bitstream | packs only where nextpnr meets timing (seeds 1 and 4 at 1815450) | nextpnr stops without `--timing-allow-fail`, so no bitstream is written for a failing seed |
 | Full-length run of a whole stripe | the rate runs use 2,048 rows, not a full 39,062-row slot | simulation time; the rate over the second half of the rows is already the lanes' steady rate |
 | Lane-by-lane polygon order (R15) | not run at full length | only the round order of the host rules is rated; the lane-by-lane case is in `tests/cases/` |
-| Interface budgets | rest on assumed board and device figures | the ECP5 I/O cell and DDR figures are not checked against a data sheet; RGMII transmit skew margin 0.100 ns and SDRAM read hold 0.175 ns are thin |
+| Interface budgets | rest on assumed board and device figures | the assumed ECP5 figures (output skew, PLL output skew and jitter, RGMII DDR setup and hold) are not checked against a data sheet, and the database delays have no drive, slew or load term. The RGMII transmit skew (0.100 ns) cannot be widened inside the FPGA, and the first SDRAM write word (0.170 ns) and the read setup (0.281 ns) share one pad clock shift (External interface timing budgets, section SDRAM) |
 | `make model` replay | one replay of a settled rule was seen to stop at a different first error once | the checker's threads race to the first error; the models themselves pass |
 | MDIO | 36.8% line coverage | no scenario drives the MDIO register |
 | Netlist smoke test | only `one_stripe` and `registers` | the reset, link and swath scenarios were not run on the netlist |
