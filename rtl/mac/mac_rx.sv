@@ -429,25 +429,39 @@ module mac_rx (
   end
 
   // REQUEST FIFO OUTPUT
-  logic copy_advance, copy_more;
+  // The ring RAM output goes through a fetch register before the FIFO,
+  // because its clock-to-out alone is 5 ns and the FIFO RAM input is far
+  // away. A read is issued only when the fetch register is empty or moves
+  // on in the same clock, so a full FIFO holds both stages and loses nothing.
+  logic [35:0] fetch_entry;
+  logic        fetch_valid, output_free, copy_more, read_issue;
 
-  assign copy_advance = !request_write || !request_full;
-  assign copy_more    = ring_read != ring_commit;
+  assign output_free = !request_write || !request_full;
+  assign copy_more   = ring_read != ring_commit;
+  assign read_issue  = copy_more && (!fetch_valid || output_free);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       ring_read     <= '0;
+      fetch_valid   <= 1'b0;
       request_write <= 1'b0;
-    end else if (copy_advance) begin
-      request_write <= copy_more;
-      if (copy_more)
+    end else begin
+      if (read_issue)
         ring_read <= ring_read + 10'd1;
+      if (read_issue)
+        fetch_valid <= 1'b1;
+      else if (output_free)
+        fetch_valid <= 1'b0;
+      if (output_free)
+        request_write <= fetch_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (copy_advance)
-      request_entry <= ring[ring_read[8:0]];
+    if (read_issue)
+      fetch_entry <= ring[ring_read[8:0]];
+    if (output_free && fetch_valid)
+      request_entry <= fetch_entry;
   end
 
   // COUNTERS
