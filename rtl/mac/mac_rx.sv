@@ -356,7 +356,10 @@ module mac_rx (
   // Requests are held in a ring and become visible to the copy engine only
   // when the FCS is good. Room for the whole frame is reserved two clocks
   // after the count byte, still ahead of the first access word.
-  logic [35:0] ring [512];
+  // Reads stop at ring_commit and a frame never stores past its reservation,
+  // so a read never meets a write to the same slot. no_rw_check keeps Yosys
+  // from adding a bypass multiplexer behind the RAM output for that case.
+  (* no_rw_check *) logic [35:0] ring [512];
   logic [9:0]  ring_write, ring_commit, ring_read;
   logic [9:0]  ring_room, needed;
   logic [7:0]  count;
@@ -463,6 +466,12 @@ module mac_rx (
     if (output_free && fetch_valid)
       request_entry <= fetch_entry;
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (ring_store && read_issue && ring_write[8:0] == ring_read[8:0])
+      $error("mac_rx: ring slot %0d read and written in one clock", ring_read[8:0]);
+`endif
 
   // COUNTERS
   logic [31:0] accepted, fcs_errors, ignored;
