@@ -1,7 +1,7 @@
 TBTOP_BUILD := $(BUILD)/tbtop
 TBTOP_RTL = $(sort $(shell find rtl -name '*.sv'))
 TBTOP_INCLUDES = $(addprefix -I,$(sort $(dir $(shell find rtl -name '*.sv' -o -name '*.svh'))))
-TBTOP_MODELS := tb/top/tb_top.sv tb/top/rgmii_phy.sv tb/top/sdram_model.sv tb/top/lvds_receiver.sv
+TBTOP_MODELS := tb/top/tb_top.sv tb/top/rgmii_phy.sv tb/top/sdram_model.sv tb/top/lvds_receiver.sv tb/top/mdio_phy.sv
 TBTOP_PRIMS = $(sort $(wildcard tb/prims/*.v))
 TBTOP_SCENARIOS = $(sort $(wildcard tb/top/scenarios/*.scn))
 TBTOP_FULL_SCENARIOS = $(sort $(wildcard tb/top/full/*.scn))
@@ -61,7 +61,9 @@ tb-top-lint:
 	verilator --lint-only -Wall --timing --top-module sdram_selftest tb/top/selftest/sdram_selftest.sv tb/top/sdram_model.sv
 	verilator --lint-only -Wall --timing --top-module lvds_selftest tb/top/selftest/lvds_selftest.sv \
 	    tb/top/lvds_receiver.sv tb/prims/ODDR71B.v tb/prims/CLKDIVF.v
+	verilator --lint-only -Wall --timing --top-module mdio_selftest tb/top/selftest/mdio_selftest.sv tb/top/mdio_phy.sv
 	@mkdir -p $(TBTOP_BUILD)/lint
 	iverilog -g2012 -o $(TBTOP_BUILD)/lint/models.vvp -s phy_selftest -s sdram_selftest -s lvds_selftest \
-	    tb/top/selftest/*.sv tb/top/rgmii_phy.sv tb/top/sdram_model.sv tb/top/lvds_receiver.sv \
+	    -s mdio_selftest tb/top/selftest/*.sv tb/top/rgmii_phy.sv tb/top/sdram_model.sv tb/top/lvds_receiver.sv \
+	    tb/top/mdio_phy.sv \
 	    tb/prims/ODDR71B.v tb/prims/CLKDIVF.v

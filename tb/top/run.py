@@ -16,6 +16,7 @@ SELFTESTS = {
     "selftest_phy": ["selftest/phy_selftest.sv", "rgmii_phy.sv"],
     "selftest_sdram": ["selftest/sdram_selftest.sv", "sdram_model.sv"],
     "selftest_lvds": ["selftest/lvds_selftest.sv", "lvds_receiver.sv", "../prims/ODDR71B.v", "../prims/CLKDIVF.v"],
+    "selftest_mdio": ["selftest/mdio_selftest.sv", "mdio_phy.sv"],
 }
 
 

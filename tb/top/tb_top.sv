@@ -134,6 +134,10 @@ module tb_top;
     .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq)
   );
 
+  // The PHY answers on address 1 and drives read data 300 ns after the MDC
+  // rise, the latest that clause 22 allows.
+  mdio_phy #(.PHY_ADDRESS(5'd1), .OUTPUT_DELAY(300.0)) management (.mdc(mdc), .mdio(mdio));
+
   wire [55:0] packer_word;
   wire        pixel_clock;
 `ifdef TB_FAST_LVDS
@@ -500,6 +504,7 @@ module tb_top;
     $fwrite(summary, "sdram_notes %0d\n", sdram.notes);
     $fwrite(summary, "sdram_pages %0d\n", sdram.pages_used);
     $fwrite(summary, "phy_errors %0d\n", phy.errors);
+    $fwrite(summary, "mdio_errors %0d\n", management.errors);
     $fwrite(summary, "phy_frames_sent %0d\n", phy.frames_sent);
     $fwrite(summary, "tx_frames_good %0d\n", phy.frames_good);
     $fwrite(summary, "tx_frames_bad %0d\n", phy.frames_bad);
