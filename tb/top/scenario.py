@@ -423,6 +423,31 @@ class Compiler:
         for tag, chunk in self.register_frames([(a, 0) for a in addresses], False, timeout):
             self.expect["reads"].append({"tag": tag, "line": self.line, "status": status, "checks": checks})
 
+    def do_poll(self, rest):
+        # NAME&M==V tries=N: one read a frame, each sent after the reply to
+        # the one before. The checker takes the first reply that meets the
+        # condition, and every try is sent whether or not it is met.
+        tries, timeout, condition = 50, 2000, ""
+        for token in rest:
+            if token.startswith("tries="):
+                tries = number(token[6:])
+            elif token.startswith("timeout_us="):
+                timeout = number(token[11:])
+            else:
+                condition = token
+        match = re.fullmatch(r"([A-Z0-9_x]+)(?:&([0-9a-fA-Fx_]+))?(==|>=|<=|!=)([0-9a-fA-Fx_]+)", condition)
+        if not match or tries < 1:
+            self.fail("poll takes NAME[&MASK]==VALUE and tries=N")
+        address = self.register_address(match.group(1))
+        mask = number(match.group(2)) if match.group(2) else 0xFFFFFFFF
+        poll = {"line": self.line, "tags": [],
+                "check": [address, mask, match.group(3), number(match.group(4)), condition]}
+        for _ in range(tries):
+            for tag, chunk in self.register_frames([(address, 0)], False, timeout):
+                poll["tags"].append(tag)
+                self.expect["reads"].append({"tag": tag, "line": self.line, "status": 0, "checks": []})
+        self.expect.setdefault("polls", []).append(poll)
+
     def do_counters(self, rest):
         counts = self.counts
         self.do_read([f"SYNC_TOTAL=={counts['total']}", f"SYNC_SERVED=={counts['served']}",
@@ -743,6 +768,20 @@ def decode_transmit(directory):
     return frames
 
 
+RELATIONS = {"==": lambda a, b: a == b, ">=": lambda a, b: a >= b, "<=": lambda a, b: a <= b,
+             "!=": lambda a, b: a != b}
+
+
+def poll_result(poll, replies):
+    """The note of the first reply of a poll that meets its condition, or its miss."""
+    address, mask, relation, value, text = poll["check"]
+    for count, tag in enumerate(poll["tags"], 1):
+        accesses = replies[tag][0]["accesses"] if replies.get(tag) else []
+        if accesses and accesses[0][0] == address and RELATIONS[relation](accesses[0][1] & mask, value):
+            return None, f"poll line {poll['line']}: {text} at read {count} of {len(poll['tags'])}"
+    return f"poll line {poll['line']}: {text} not met in {len(poll['tags'])} reads", None
+
+
 def check(directory):
     expect = json.load(open(os.path.join(directory, "expect.json")))
     allow = set(expect["allow"])
@@ -750,7 +789,7 @@ def check(directory):
     summary = read_summary(directory)
     if summary.get("finished") != 1:
         misses.append("the simulation did not finish (no summary)")
-    for key in ("tb_errors", "sdram_errors", "phy_errors", "lvds_errors"):
+    for key in ("tb_errors", "sdram_errors", "phy_errors", "lvds_errors", "mdio_errors"):
         if summary.get(key, 0):
             misses.append(f"{key} {summary[key]}")
     if summary.get("lvds_lock_losses", 0) and "lock_loss" not in allow:
@@ -923,6 +962,12 @@ def check(directory):
                 misses.append(f"{label}: {text} read {data:#x}")
             else:
                 notes.append(f"{label}: {text} read {data:#x}")
+    for poll in expect.get("polls", []):
+        miss, note = poll_result(poll, replies)
+        if miss:
+            misses.append(miss)
+        else:
+            notes.append(note)
     known = {read["tag"] for read in expect["reads"]}
     for tag in replies:
         if tag not in known:
@@ -994,6 +1039,16 @@ def checker_selftest():
         failures.append("BUSY* OK against OK OK: passed")
     if not match_statuses([{"code": "OK", "slot": 1, "line": 1}], [status("OK", 0)]):
         failures.append("OK slot 1 against OK slot 0: passed")
+
+    poll = {"line": 1, "tags": [1, 2, 3], "check": [0x3C, 0x80000000, "==", 0, "MDIO&0x80000000==0"]}
+
+    def mdio_reply(data):
+        return [{"time": 0.0, "status": 0, "accesses": [(0x3C, data)]}]
+
+    if poll_result(poll, {1: mdio_reply(0x80000000), 2: mdio_reply(0x1234), 3: mdio_reply(0x1234)})[0]:
+        failures.append("poll met at its second read: missed")
+    if not poll_result(poll, {1: mdio_reply(0x80000000), 2: mdio_reply(0x80001234), 3: []})[0]:
+        failures.append("poll never met: passed")
     return failures
 
 
