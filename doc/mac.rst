@@ -165,6 +165,20 @@ behind it holds more, but two maximum frames sent back to back do not fit while
 the first is still being copied. We expect the host to wait for each reply, or
 to keep frames small when it does not.
 
+The copy into the FIFO runs through two stages. The ring RAM's own read
+register is the fetch stage, and ``request_entry`` is a fabric register behind
+it with no logic between them, because the RAM's clock-to-out alone is
+5.05 ns. A read is issued only when the fetch stage is empty or passes its
+entry on in the same clock, so a full FIFO holds both stages and the ring, and
+no entry is lost, repeated or reordered. An entry leaves the ring's room count
+when it is read, because it no longer needs a ring slot. An ``rx`` reset
+clears both stages with the pointers.
+
+Reads stop at the last committed entry and a frame never stores past the room
+it reserved, so a read never meets a write to the same slot. The ring is
+marked ``no_rw_check`` so that Yosys adds no bypass for that case, and a
+simulation assertion in ``mac_rx`` stops the run if it happens.
+
 ``rx`` → ``ctrl`` FIFO entries are 36 bits, {kind[3:0], data[31:0]}:
 
 ====  =======  ===============================================

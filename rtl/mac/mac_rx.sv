@@ -432,10 +432,11 @@ module mac_rx (
   end
 
   // REQUEST FIFO OUTPUT
-  // The ring RAM output goes through a fetch register before the FIFO,
-  // because its clock-to-out alone is 5 ns and the FIFO RAM input is far
-  // away. A read is issued only when the fetch register is empty or moves
-  // on in the same clock, so a full FIFO holds both stages and loses nothing.
+  // The RAM's own read register is the fetch stage, and request_entry is a
+  // fabric register behind it, because the RAM's clock-to-out alone is 5 ns
+  // and the FIFO's RAM may be placed far away. A read is issued only when the
+  // fetch stage is empty or moves on in the same clock, so a full FIFO holds
+  // both stages and loses nothing.
   logic [35:0] fetch_entry;
   logic        fetch_valid, output_free, copy_more, read_issue;
 
