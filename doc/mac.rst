@@ -359,6 +359,52 @@ An earlier version of ``mac_rx`` reached 128.5 MHz and of ``mac_tx`` 153.8 MHz
 Most of ``reg_bridge``'s LUTs are the read multiplexer of 27 registers over the
 status vectors.
 
+Ring read register
+~~~~~~~~~~~~~~~~~~
+
+The place-and-route run at 8b19a92 missed RXC on seed 3 at 116.7 MHz
+(``runs/2026-12-21-8b19a92``). Its worst path went from the ring RAM's output
+(5.05 ns clock to output) straight into the request FIFO's RAM, because the
+ring's read register fed the FIFO with nothing in between. The copy now has
+the output register described under Register frames.
+
+We timed ``mac_rx`` alone with ``flow/ooc.sh mac_rx 167 OUTDIR SEED`` on seeds
+1 to 3, at the branch base, after adding the output register, and after
+marking the ring ``no_rw_check``. Later commits change only comments in
+``mac_rx``.
+
+=======  ===================================  ======  ======  ======  ====  ===
+Commit   Ring read                            Seed 1  Seed 2  Seed 3  LUT4  FF
+=======  ===================================  ======  ======  ======  ====  ===
+da4b9ba  RAM to the ``request_entry`` port    197.2   188.1   207.9   525   643
+4f095ec  RAM, bypass LUT, output register     156.3   159.1   158.1   536   678
+c1e0d46  RAM to output register               165.0   162.6   160.8   473   599
+=======  ===================================  ======  ======  ======  ====  ===
+
+Frequencies are in MHz, with one DP16KD in every row. The first row does not
+contain the path, because an out-of-context run does not time a path that
+ends at a port. From 4f095ec on the path lies inside the unit and is the worst
+one on every seed. At 4f095ec Yosys put a multiplexer behind the RAM for a
+read that meets a write to the same slot (36 flip-flops of write data and a
+LUT on each bit), which the base also had. ``no_rw_check`` removed it, and the
+seed 1 path at c1e0d46 is the RAM and one route:
+
+.. code-block:: text
+
+   clk-to-q  5.05  5.05 Source ring.0.0.DOB10
+   routing   1.02  6.06 Net fetch_entry[28] (62,46) -> (62,49)
+   setup     0.00  6.06 Source request_entry_TRELLIS_FF_Q_28.M
+
+The path takes 6.06 to 6.22 ns against 5.99 ns at the 167 MHz aim, so the
+aim is missed by 1 to 4%. At 125 MHz it leaves 1.8 ns. Only the DP16KD output
+register (REGMODE OUTREG) meets the aim, since the Trellis timing database
+for speed 7 gives 0.80 to 0.86 ns from clock to output with it, against 4.80
+to 4.85 ns without.
+Yosys does not infer that register for ECP5 block RAM, so it needs a DP16KD
+instance in ``mac_rx``, a model of it for the RTL simulations, and REGMODE
+support in the netlist cell model ``tb/netlist/DP16KD.v``, which stops on any
+REGMODE other than NOREG. That is left open.
+
 What was checked
 ----------------
 

@@ -30,6 +30,7 @@ File                          Contents
 ``tb/top/rgmii_phy.sv``       RGMII PHY model
 ``tb/top/sdram_model.sv``     512 Mb x32 SDR SDRAM model
 ``tb/top/lvds_receiver.sv``   7:1 LVDS receiver model
+``tb/top/mdio_phy.sv``        clause 22 management slave of the PHY
 ``tb/top/scenario.py``        scenario compiler and checker
 ``tb/top/run.py``             runs the model self-checks and the scenarios, two
                               at a time, and prints ``N passed, M failed``
@@ -230,6 +231,39 @@ packer registers it and before ``lvds_tx``, so fast-mode latencies are shorter
 than bit-mode ones by the serializer path. Only ``make tb-top-full`` uses fast
 mode, and its results say so.
 
+MDIO PHY
+~~~~~~~~
+
+The management model sits on ``mdc_o`` and ``mdio_io``, which has a pull-up in
+the testbench. It follows the clause 22 frame of IEEE 802.3 bit by bit on the
+MDC rising edge: preamble, start, opcode, PHY address, register address,
+turnaround and 16 data bits. It answers on PHY address 1 and holds 32
+registers of 16 bits. Registers 1 to 3 (status and identifier) are read-only.
+
+=========  =======  ==================
+Register   Reset    Write
+=========  =======  ==================
+0          0x1140   stored
+1          0x796D   ignored
+2          0x0D2D   ignored
+3          0xB001   ignored
+4 to 31    0x0000   stored
+=========  =======  ==================
+
+In a read it leaves the first turnaround bit to the pull-up, then drives 0 and
+the 16 data bits, each 300 ns after the MDC rise, the latest output delay that
+clause 22 allows. A frame to another address is followed but not answered, so
+its read data are the pull-up's ones. The model counts an error for:
+
+- a start after fewer than 32 preamble ones, reported once until the next
+  full preamble (the idle bit after a frame counts as a one, as on the line);
+- a start field other than 01, or an opcode other than 01 and 10;
+- a write turnaround other than 10, or MDIO low in the first turnaround bit of
+  a read;
+- MDIO differing from what the model drives in a read;
+- an MDC period below 400 ns, or a high or low phase below 160 ns;
+- an MDIO change by the station less than 10 ns before or after an MDC rise.
+
 Scenarios
 ---------
 
@@ -265,6 +299,10 @@ Statement                             Meaning
                                       ``reply=optional`` for a reply that a reset may
                                       lose
 ``write REG=V``                       a register write frame
+``poll REG&M==V tries=N``             up to N read frames of one register, each sent
+                                      after the reply to the one before; the first
+                                      reply that meets the condition passes it, and
+                                      every try is sent either way
 ``counters``                          reads SYNC_TOTAL, SYNC_SERVED, SYNC_FAULTED and
                                       DIES_SENT and checks them against the syncs and
                                       dies of the scenario since each counter's domain
@@ -380,6 +418,11 @@ Scenario                        What it shows
                                 lost, the rest and the band end get NOSLOT
 ``duplicate_start``             protocol counterexample: the seq 0 frame twice back to
                                 back, SEQ for the copy
+``mdio``                        MDIO writes and reads through the register bus, busy
+                                right after each start and polled until clear, a written
+                                value and the identifier read back, a write to read-only
+                                register 1 and a write while busy both without effect,
+                                and a read of PHY address 7, which does not answer
 ==============================  ==========================================================
 
 The last five are the counterexamples of the protocol models, listed in the
@@ -439,14 +482,14 @@ How to run
 ===========================  ========================================================
 Command                      What it does
 ===========================  ========================================================
-``make tb-top``              builds ``build/tbtop/bit/obj/Vtb_top``, runs the five
+``make tb-top``              builds ``build/tbtop/bit/obj/Vtb_top``, runs the six
                              self-checks and every scenario in
                              ``tb/top/scenarios``, two at a time, and writes
                              ``build/tbtop/runs/results.txt``
 ``make tb-top-full``         builds both simulators and runs ``tb/top/full``,
                              writing ``results.txt`` under ``build/tbtop/full-bit``
                              and ``build/tbtop/full-fast``
-``make tb-top-selftest``     the five self-checks alone
+``make tb-top-selftest``     the six self-checks alone
 ``make tb-top-lint``         Verilator ``-Wall`` and Icarus on the models, in CI
 ``tb/top/run.py FILE.scn``   one scenario, its files kept in
                              ``build/tbtop/runs/NAME``
@@ -484,7 +527,15 @@ that its checks fail on bad input.
   pass, and a flipped pixel bit, a missing row, a word after the die, a
   dropped LV, a cut die without its FAULT word and a complete die that was
   expected cut must each be found. ``BUSY*`` then ``OK`` must take
-  BUSY, BUSY, OK and refuse NOSLOT, OK.
+  BUSY, BUSY, OK and refuse NOSLOT, OK. A poll must pass when its second of
+  three replies meets the condition, and fail when none does.
+- ``selftest_mdio`` drives the MDIO model from a behavioural station. A write
+  and its read-back, the identifier, a write to read-only register 1 and a
+  read and a write of PHY address 7 must give the expected data with no error.
+  It then plants a preamble of 30 ones, write turnarounds of 00 and 11, opcode
+  11, MDC at 300 ns, an MDIO change 5 ns before the MDC rise and a station
+  that drives the read turnaround, and each must raise the model's error
+  count. The write with the short preamble must leave its register unchanged.
 
 Each self-check was also seen to fail on a broken copy. With the pixel bits
 left out of the compared mask, ``selftest_checker`` failed on "one pixel bit
@@ -492,7 +543,12 @@ flipped" and "cut die, wrong pixel" (not committed). The SDRAM model of commit
 1815450, whose DQ release kept moving once the round trip passed a clock less
 tHZ, reported a WRITE into its read data under today's ``selftest_sdram``, and
 the model of commit 0971401, whose delayed assignments overlapped, read word 6
-as word 7 under ``selftest_sdram_verilator``.
+as word 7 under ``selftest_sdram_verilator``. A copy of the MDIO model that
+stored writes to read-only registers failed ``selftest_mdio`` on "read-only
+register 1 after a write", and one without the check of the second write
+turnaround bit failed it on "a write turnaround of 11". With the poll's
+comparison forced true or false, ``selftest_checker`` failed on "poll never
+met" and on "poll met at its second read" (none of these committed).
 
 Results
 -------
@@ -599,7 +655,11 @@ What is not checked
   zero-delay simulation cannot show (External interface timing budgets).
 - The SDRAM part's figures, tHZ (5.4 ns) and tRAS max (100 µs), which are
   assumed, as in the SDRAM note.
-- MDIO: the pin has a pull-up and no PHY registers behind it.
+- MDIO with the oscillator off its nominal frequency. MDC is 50 MHz divided
+  by 20, exactly the 400 ns minimum period of clause 22, so an oscillator fast
+  by N ppm makes the period short by 0.0004 N ns (0.02 ns at +50 ppm), which
+  the model would report. The ``mdio`` scenario runs at 0 ppm.
+- PHY output delays below 300 ns, and an MDIO frame cut by a ``ctrl`` reset.
 - TABLE_CONFLICTS, LAYER_MAP changes during a pass, SLOT_CMD release, and the
   layer and lane-order cases, which the lane testbenches cover instead
   (Lane unit testbenches).
