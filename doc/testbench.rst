@@ -299,6 +299,10 @@ Statement                             Meaning
                                       ``reply=optional`` for a reply that a reset may
                                       lose
 ``write REG=V``                       a register write frame
+``queue BASE N FIRST``                one frame of N table writes, BASE + 4k =
+                                      (FIRST + k) mod 256, sent without waiting; its
+                                      reply must echo every access in order, and
+                                      ``reply=optional`` allows none
 ``poll REG&M==V tries=N``             up to N read frames of one register, each sent
                                       after the reply to the one before; the first
                                       reply that meets the condition passes it, and
@@ -418,6 +422,11 @@ Scenario                        What it shows
                                 lost, the rest and the band end get NOSLOT
 ``duplicate_start``             protocol counterexample: the seq 0 frame twice back to
                                 back, SEQ for the copy
+``request_fifo_full``           three frames of 120 table writes and a read back to back,
+                                which fill the request FIFO while the first is carried
+                                out, every write echoed in order; the same burst with an
+                                ``rx`` reset while the FIFO is full, no partial reply, and
+                                a read and write in the first rx clocks after it
 ``mdio``                        MDIO writes and reads through the register bus, busy
                                 right after each start and polled until clear, a written
                                 value and the identifier read back, a write to read-only

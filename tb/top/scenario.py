@@ -423,6 +423,24 @@ class Compiler:
         for tag, chunk in self.register_frames([(a, 0) for a in addresses], False, timeout):
             self.expect["reads"].append({"tag": tag, "line": self.line, "status": status, "checks": checks})
 
+    def do_queue(self, rest):
+        # BASE COUNT FIRST: one write frame with BASE + 4k = (FIRST + k) mod 256,
+        # sent without waiting. Its reply must still come, unless reply=optional,
+        # and must echo every access in order.
+        named, plain = options(rest)
+        if len(plain) != 3 or set(named) - {"reply"} or named.get("reply", "optional") != "optional":
+            self.fail("queue takes BASE COUNT FIRST and reply=optional")
+        base, count, first = (number(token) for token in plain)
+        if not 1 <= count <= 180:
+            self.fail("queue takes 1 to 180 writes")
+        accesses = [(base + 4 * k, (first + k) & 0xFF) for k in range(count)]
+        tag = self.next_tag()
+        self.send(ethernet_frame(register_message(tag, accesses, True)))
+        checks = [[k, address, 0xFFFFFFFF, "==", data, f"{address:#x}=={data:#x}"]
+                  for k, (address, data) in enumerate(accesses)]
+        self.expect["reads"].append({"tag": tag, "line": self.line, "status": 0, "checks": checks,
+                                     "optional": "reply" in named})
+
     def do_poll(self, rest):
         # NAME&M==V tries=N: one read a frame, each sent after the reply to
         # the one before. The checker takes the first reply that meets the
