@@ -405,6 +405,26 @@ instance in ``mac_rx``, a model of it for the RTL simulations, and REGMODE
 support in the netlist cell model ``tb/netlist/DP16KD.v``, which stops on any
 REGMODE other than NOREG. That is left open.
 
+In the full design we placed and routed the c1e0d46 netlist on seeds 3 and 1
+with ``flow/synth.sh`` and ``flow/pnr.sh`` as ``make pnr`` runs them, and read
+the logs with ``flow/timing_summary.py``.
+
+==========  ======  =================  =================
+Clock       Target  8b19a92 seed 1, 3  c1e0d46 seed 1, 3
+==========  ======  =================  =================
+RXC         125     137.7, 116.7       132.1, 144.2
+sdram       133.33  137.8, 119.6       136.9, 133.0
+render      75      71.3, 83.7         90.1, 74.3
+pixel       80.01   98.8, 101.2        96.5, 97.1
+tx          125     158.6, 142.0       160.6, 137.8
+==========  ======  =================  =================
+
+Seed 1 meets every clock with no hold violation. On both seeds the worst RXC
+path is now the ring store decode inside ``mac_rx`` (6.93 and 7.57 ns, most of
+it routing). On seed 3 sdram and render still miss, as they did on other seeds
+at 8b19a92. Both are outside the Ethernet side and were not worked on here.
+Seeds 2 and 4 were not run, so this is not a sign-off run of the release rule.
+
 What was checked
 ----------------
 
@@ -421,6 +441,17 @@ request, MDIO frame and counter. A second run overflowed the register ring,
 reset ``rx`` while requests were queued, held ``render`` and ``pixel`` in reset
 during a read, and reset ``ctrl`` in the middle of a reply. It also checked that
 no control output was unknown after reset.
+
+The output register was run in the top-level testbench (Renderer testbench
+note). Every scenario passes, among them the download scenarios that cross
+``mac_rx`` (``busy_frames``, ``link_drop``, ``reset_rx``, ``format_error``,
+``band_end_lost_data``). ``request_fifo_full`` sends three frames of 120
+writes back to back. A probe in a copy of the RTL, not committed, saw the
+FIFO full with both stages holding an entry in 46 stalls of 1,504 rx clocks in
+all. Every write was echoed in order. The same burst with an ``rx`` reset in
+such a stall gave no partial reply, and a read sent as the reset ended was
+carried out. A copy of ``mac_rx`` that also read the ring
+on every store stopped at the collision assertion in ``registers``.
 
 Not checked here:
 

@@ -409,6 +409,16 @@ Scenario                        What it shows
 ``reset_ctrl``                  board reset in mid-die; a register read right after it
 ``reset_pll_a``                 PLL A lock lost in mid-die, resetting ``render`` and
                                 ``tx`` together
+``request_fifo_full``           three frames of 120 table writes and a read back to back,
+                                which fill the request FIFO while the first is carried
+                                out, every write echoed in order; the same burst with an
+                                ``rx`` reset while the FIFO is full, no partial reply, and
+                                a read sent as it ends
+``mdio``                        MDIO writes and reads through the register bus, busy
+                                right after each start and polled until clear, a written
+                                value and the identifier read back, a write to read-only
+                                register 1 and a write while busy both without effect,
+                                and a read of PHY address 7, which does not answer
 ``late_stripe_covered``         protocol counterexample: three unserved syncs, a one-die
                                 stripe that goes straight to empty, a two-die stripe that
                                 takes the rest, then a stripe that renders
@@ -422,16 +432,6 @@ Scenario                        What it shows
                                 lost, the rest and the band end get NOSLOT
 ``duplicate_start``             protocol counterexample: the seq 0 frame twice back to
                                 back, SEQ for the copy
-``request_fifo_full``           three frames of 120 table writes and a read back to back,
-                                which fill the request FIFO while the first is carried
-                                out, every write echoed in order; the same burst with an
-                                ``rx`` reset while the FIFO is full, no partial reply, and
-                                a read and write in the first rx clocks after it
-``mdio``                        MDIO writes and reads through the register bus, busy
-                                right after each start and polled until clear, a written
-                                value and the identifier read back, a write to read-only
-                                register 1 and a write while busy both without effect,
-                                and a read of PHY address 7, which does not answer
 ==============================  ==========================================================
 
 The last five are the counterexamples of the protocol models, listed in the
