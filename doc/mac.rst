@@ -405,25 +405,27 @@ instance in ``mac_rx``, a model of it for the RTL simulations, and REGMODE
 support in the netlist cell model ``tb/netlist/DP16KD.v``, which stops on any
 REGMODE other than NOREG. That is left open.
 
-In the full design we placed and routed the c1e0d46 netlist on seeds 3 and 1
-with ``flow/synth.sh`` and ``flow/pnr.sh`` as ``make pnr`` runs them, and read
-the logs with ``flow/timing_summary.py``.
+In the full design we placed and routed the c1e0d46 netlist on seeds 1, 3 and
+4 with ``flow/synth.sh`` and ``flow/pnr.sh`` as ``make pnr`` runs them, and
+read the logs with ``flow/timing_summary.py``.
 
-==========  ======  =================  =================
-Clock       Target  8b19a92 seed 1, 3  c1e0d46 seed 1, 3
-==========  ======  =================  =================
-RXC         125     137.7, 116.7       132.1, 144.2
-sdram       133.33  137.8, 119.6       136.9, 133.0
-render      75      71.3, 83.7         90.1, 74.3
-pixel       80.01   98.8, 101.2        96.5, 97.1
-tx          125     158.6, 142.0       160.6, 137.8
-==========  ======  =================  =================
+==========  ======  ====================  ====================
+Clock       Target  8b19a92 seed 1, 3, 4  c1e0d46 seed 1, 3, 4
+==========  ======  ====================  ====================
+RXC         125     137.7, 116.7, 128.7   132.1, 144.2, 144.5
+sdram       133.33  137.8, 119.6, 123.5   136.9, 133.0, 142.0
+render      75      71.3, 83.7, 86.5      90.1, 74.3, 87.0
+pixel       80.01   98.8, 101.2, 106.5    96.5, 97.1, 101.8
+tx          125     158.6, 142.0, 155.8   160.6, 137.8, 157.4
+==========  ======  ====================  ====================
 
-Seed 1 meets every clock with no hold violation. On both seeds the worst RXC
-path is now the ring store decode inside ``mac_rx`` (6.93 and 7.57 ns, most of
-it routing). On seed 3 sdram and render still miss, as they did on other seeds
-at 8b19a92. Both are outside the Ethernet side and were not worked on here.
-Seeds 2 and 4 were not run, so this is not a sign-off run of the release rule.
+Frequencies are in MHz. Seeds 1 and 4 meet every clock with no hold
+violation. The worst RXC path is now inside ``mac_rx`` on every seed, in the
+ring store decode (7.57 ns on seed 1, 6.93 ns on seed 3) or the emission
+stage (6.92 ns on seed 4), most of it routing. On seed 3 sdram and render
+still miss, as they did on other seeds at 8b19a92. Both are outside the
+Ethernet side and were not worked on here. Seed 2, the crossings and the
+interface budgets were not run, so this is not a sign-off run.
 
 What was checked
 ----------------
@@ -452,6 +454,11 @@ all. Every write was echoed in order. The same burst with an ``rx`` reset in
 such a stall gave no partial reply, and a read sent as the reset ended was
 carried out. A copy of ``mac_rx`` that also read the ring
 on every store stopped at the collision assertion in ``registers``.
+
+``mdio_master`` was run against the testbench's clause 22 PHY model in the
+``mdio`` scenario. Writes, reads, the busy bit, the ignored write while busy
+and the ones of an address that does not answer came out as specified, and
+the model found no fault in the frames.
 
 Not checked here:
 

@@ -580,6 +580,16 @@ counts in whole clocks of 7.5 ns is shortened or lengthened by 1.5 ps per
 ``sdram`` reset, and the contents dropped at each new initialization after
 one.
 
+``make tb-top`` at commit 890553a, in the working tree rather than a clean
+export, ran 39 tests (33 scenarios and six self-checks) on two cores, and all
+39 passed. The ``mdio`` reads come from the MDIO model, which drives its data
+300 ns after each MDC rise. In throwaway builds with that delay raised to 365
+and 370 ns, ``mdio`` failed on its first read-back (0x52E1 for 0xA5C3, one bit
+late), and at 350 ns it passed. This agrees with the master's sample 360 ns
+after the rise (Ethernet side, "Register bridge"). ``make coverage`` at commit
+17c2122 counted all 38 lines of ``mdio_master.sv`` (36.8% before) and 96.8%
+of the 3,304 RTL lines, with every scenario passing.
+
 Full-size runs
 ~~~~~~~~~~~~~~
 
@@ -621,7 +631,7 @@ of wall time.
 Failing cases
 ~~~~~~~~~~~~~
 
-No scenario fails at commit 48bed07. The list below keeps every case that
+No scenario fails at commit 48bed07 or at 890553a. The list below keeps every case that
 failed on an earlier commit, with its cause and the fix.
 
 Found and fixed
