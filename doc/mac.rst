@@ -399,8 +399,8 @@ The path takes 6.06 to 6.22 ns against 5.99 ns at the 167 MHz aim, so the
 aim is missed by 1 to 4%. At 125 MHz it leaves 1.8 ns. Only the DP16KD output
 register (REGMODE OUTREG) meets the aim, since the Trellis timing database
 for speed 7 gives 0.80 to 0.86 ns from clock to output with it, against 4.80
-to 4.85 ns without.
-Yosys does not infer that register for ECP5 block RAM, so it needs a DP16KD
+to 4.85 ns without. Yosys does not infer that register for ECP5 block RAM, so
+it needs a DP16KD
 instance in ``mac_rx``, a model of it for the RTL simulations, and REGMODE
 support in the netlist cell model ``tb/netlist/DP16KD.v``, which stops on any
 REGMODE other than NOREG. That is left open.
@@ -444,16 +444,16 @@ reset ``rx`` while requests were queued, held ``render`` and ``pixel`` in reset
 during a read, and reset ``ctrl`` in the middle of a reply. It also checked that
 no control output was unknown after reset.
 
-The output register was run in the top-level testbench (Renderer testbench
-note). Every scenario passes, among them the download scenarios that cross
+The output register was run in the top-level testbench (Top-level
+testbench). Every scenario passes at 890553a, among them the download scenarios that cross
 ``mac_rx`` (``busy_frames``, ``link_drop``, ``reset_rx``, ``format_error``,
 ``band_end_lost_data``). ``request_fifo_full`` sends three frames of 120
 writes back to back. A probe in a copy of the RTL, not committed, saw the
 FIFO full with both stages holding an entry in 46 stalls of 1,504 rx clocks in
 all. Every write was echoed in order. The same burst with an ``rx`` reset in
 such a stall gave no partial reply, and a read sent as the reset ended was
-carried out. A copy of ``mac_rx`` that also read the ring
-on every store stopped at the collision assertion in ``registers``.
+carried out. A copy of ``mac_rx`` that also read the ring on every store
+stopped at the collision assertion in ``registers``.
 
 ``mdio_master`` was run against the testbench's clause 22 PHY model in the
 ``mdio`` scenario. Writes, reads, the busy bit, the ignored write while busy
