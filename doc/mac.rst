@@ -165,6 +165,20 @@ behind it holds more, but two maximum frames sent back to back do not fit while
 the first is still being copied. We expect the host to wait for each reply, or
 to keep frames small when it does not.
 
+The copy into the FIFO runs through two stages. The ring RAM's own read
+register is the fetch stage, and ``request_entry`` is a fabric register behind
+it with no logic between them, because the RAM's clock-to-out alone is
+5.05 ns. A read is issued only when the fetch stage is empty or passes its
+entry on in the same clock, so a full FIFO holds both stages and the ring, and
+no entry is lost, repeated or reordered. An entry leaves the ring's room count
+when it is read, because it no longer needs a ring slot. An ``rx`` reset
+clears both stages with the pointers.
+
+Reads stop at the last committed entry and a frame never stores past the room
+it reserved, so a read never meets a write to the same slot. The ring is
+marked ``no_rw_check`` so that Yosys adds no bypass for that case, and a
+simulation assertion in ``mac_rx`` stops the run if it happens.
+
 ``rx`` → ``ctrl`` FIFO entries are 36 bits, {kind[3:0], data[31:0]}:
 
 ====  =======  ===============================================
@@ -347,6 +361,74 @@ An earlier version of ``mac_rx`` reached 128.5 MHz and of ``mac_tx`` 153.8 MHz
 Most of ``reg_bridge``'s LUTs are the read multiplexer of 27 registers over the
 status vectors.
 
+Ring read register
+~~~~~~~~~~~~~~~~~~
+
+The place-and-route run at 8b19a92 missed RXC on seed 3 at 116.7 MHz
+(``runs/2026-12-21-8b19a92``). Its worst path went from the ring RAM's output
+(5.05 ns clock to output) straight into the request FIFO's RAM, because the
+ring's read register fed the FIFO with nothing in between. The copy now has
+the output register described under Register frames.
+
+We timed ``mac_rx`` alone with ``flow/ooc.sh mac_rx 167 OUTDIR SEED`` on seeds
+1 to 3, at the branch base, after adding the output register, and after
+marking the ring ``no_rw_check``. Later commits change only comments in
+``mac_rx``.
+
+=======  ===================================  ======  ======  ======  ====  ===
+Commit   Ring read                            Seed 1  Seed 2  Seed 3  LUT4  FF
+=======  ===================================  ======  ======  ======  ====  ===
+da4b9ba  RAM to the ``request_entry`` port    197.2   188.1   207.9   525   643
+4f095ec  RAM, bypass LUT, output register     156.3   159.1   158.1   536   678
+c1e0d46  RAM to output register               165.0   162.6   160.8   473   599
+=======  ===================================  ======  ======  ======  ====  ===
+
+Frequencies are in MHz, with one DP16KD in every row. The first row does not
+contain the path, because an out-of-context run does not time a path that
+ends at a port. From 4f095ec on the path lies inside the unit and is the worst
+one on every seed. At 4f095ec Yosys put a multiplexer behind the RAM for a
+read that meets a write to the same slot (36 flip-flops of write data and a
+LUT on each bit), which the base also had. ``no_rw_check`` removed it, and the
+seed 1 path at c1e0d46 is the RAM and one route:
+
+.. code-block:: text
+
+   clk-to-q  5.05  5.05 Source ring.0.0.DOB10
+   routing   1.02  6.06 Net fetch_entry[28] (62,46) -> (62,49)
+   setup     0.00  6.06 Source request_entry_TRELLIS_FF_Q_28.M
+
+The path takes 6.06 to 6.22 ns against 5.99 ns at the 167 MHz aim, so the
+aim is missed by 1 to 4%. At 125 MHz it leaves 1.8 ns. Only the DP16KD output
+register (REGMODE OUTREG) meets the aim, since the Trellis timing database
+for speed 7 gives 0.80 to 0.86 ns from clock to output with it, against 4.80
+to 4.85 ns without. Yosys does not infer that register for ECP5 block RAM, so
+it needs a DP16KD
+instance in ``mac_rx``, a model of it for the RTL simulations, and REGMODE
+support in the netlist cell model ``tb/netlist/DP16KD.v``, which stops on any
+REGMODE other than NOREG. That is left open.
+
+In the full design we placed and routed the c1e0d46 netlist on seeds 1, 3 and
+4 with ``flow/synth.sh`` and ``flow/pnr.sh`` as ``make pnr`` runs them, and
+read the logs with ``flow/timing_summary.py``.
+
+==========  ======  ====================  ====================
+Clock       Target  8b19a92 seed 1, 3, 4  c1e0d46 seed 1, 3, 4
+==========  ======  ====================  ====================
+RXC         125     137.7, 116.7, 128.7   132.1, 144.2, 144.5
+sdram       133.33  137.8, 119.6, 123.5   136.9, 133.0, 142.0
+render      75      71.3, 83.7, 86.5      90.1, 74.3, 87.0
+pixel       80.01   98.8, 101.2, 106.5    96.5, 97.1, 101.8
+tx          125     158.6, 142.0, 155.8   160.6, 137.8, 157.4
+==========  ======  ====================  ====================
+
+Frequencies are in MHz. Seeds 1 and 4 meet every clock with no hold
+violation. The worst RXC path is now inside ``mac_rx`` on every seed, in the
+ring store decode (7.57 ns on seed 1, 6.93 ns on seed 3) or the emission
+stage (6.92 ns on seed 4), most of it routing. On seed 3 sdram and render
+still miss, as they did on other seeds at 8b19a92. Both are outside the
+Ethernet side and were not worked on here. Seed 2, the crossings and the
+interface budgets were not run, so this is not a sign-off run.
+
 What was checked
 ----------------
 
@@ -363,6 +445,22 @@ request, MDIO frame and counter. A second run overflowed the register ring,
 reset ``rx`` while requests were queued, held ``render`` and ``pixel`` in reset
 during a read, and reset ``ctrl`` in the middle of a reply. It also checked that
 no control output was unknown after reset.
+
+The output register was run in the top-level testbench (Top-level
+testbench). Every scenario passes at 890553a, among them the download scenarios that cross
+``mac_rx`` (``busy_frames``, ``link_drop``, ``reset_rx``, ``format_error``,
+``band_end_lost_data``). ``request_fifo_full`` sends three frames of 120
+writes back to back. A probe in a copy of the RTL, not committed, saw the
+FIFO full with both stages holding an entry in 46 stalls of 1,504 rx clocks in
+all. Every write was echoed in order. The same burst with an ``rx`` reset in
+such a stall gave no partial reply, and a read sent as the reset ended was
+carried out. A copy of ``mac_rx`` that also read the ring on every store
+stopped at the collision assertion in ``registers``.
+
+``mdio_master`` was run against the testbench's clause 22 PHY model in the
+``mdio`` scenario. Writes, reads, the busy bit, the ignored write while busy
+and the ones of an address that does not answer came out as specified, and
+the model found no fault in the frames.
 
 Not checked here:
 

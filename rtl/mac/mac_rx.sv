@@ -356,7 +356,10 @@ module mac_rx (
   // Requests are held in a ring and become visible to the copy engine only
   // when the FCS is good. Room for the whole frame is reserved two clocks
   // after the count byte, still ahead of the first access word.
-  logic [35:0] ring [512];
+  // Reads stop at ring_commit and a frame never stores past its reservation,
+  // so a read never meets a write to the same slot. no_rw_check keeps Yosys
+  // from adding a bypass multiplexer behind the RAM output for that case.
+  (* no_rw_check *) logic [35:0] ring [512];
   logic [9:0]  ring_write, ring_commit, ring_read;
   logic [9:0]  ring_room, needed;
   logic [7:0]  count;
@@ -429,26 +432,47 @@ module mac_rx (
   end
 
   // REQUEST FIFO OUTPUT
-  logic copy_advance, copy_more;
+  // The RAM's own read register is the fetch stage, and request_entry is a
+  // fabric register behind it, because the RAM's clock-to-out alone is 5 ns
+  // and the FIFO's RAM may be placed far away. A read is issued only when the
+  // fetch stage is empty or moves on in the same clock, so a full FIFO holds
+  // both stages and loses nothing.
+  logic [35:0] fetch_entry;
+  logic        fetch_valid, output_free, copy_more, read_issue;
 
-  assign copy_advance = !request_write || !request_full;
-  assign copy_more    = ring_read != ring_commit;
+  assign output_free = !request_write || !request_full;
+  assign copy_more   = ring_read != ring_commit;
+  assign read_issue  = copy_more && (!fetch_valid || output_free);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       ring_read     <= '0;
+      fetch_valid   <= 1'b0;
       request_write <= 1'b0;
-    end else if (copy_advance) begin
-      request_write <= copy_more;
-      if (copy_more)
+    end else begin
+      if (read_issue)
         ring_read <= ring_read + 10'd1;
+      if (read_issue)
+        fetch_valid <= 1'b1;
+      else if (output_free)
+        fetch_valid <= 1'b0;
+      if (output_free)
+        request_write <= fetch_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (copy_advance)
-      request_entry <= ring[ring_read[8:0]];
+    if (read_issue)
+      fetch_entry <= ring[ring_read[8:0]];
+    if (output_free && fetch_valid)
+      request_entry <= fetch_entry;
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (ring_store && read_issue && ring_write[8:0] == ring_read[8:0])
+      $error("mac_rx: ring slot %0d read and written in one clock", ring_read[8:0]);
+`endif
 
   // COUNTERS
   logic [31:0] accepted, fcs_errors, ignored;
