@@ -1,33 +1,203 @@
 # Pre-place script for nextpnr-ecp5 (--pre-place), run inside nextpnr's Python.
+import itertools
+import json
+import os
+import re
+import sys
 
-# OUTPUT PACKER AND SERIALIZERS
+LANES = 8
+HARD_BLOCKS = ("DP16KD", "MULT18X18D")
+
+# Slices share clock, reset and enable between their two flip-flops, and the
+# placer's spreading stops at 0.9 density, so a region is taken as full well
+# before every bel is used.
+FILL_LIMIT = {"TRELLIS_COMB": 0.80, "TRELLIS_FF": 0.80, "TRELLIS_RAMW": 0.80,
+              "DP16KD": 1.0, "MULT18X18D": 1.0, "ALU54B": 1.0}
+
+
+# FIXED REGIONS
 # The packer's word selection spans the eight lane FIFO heads, and the placer
 # otherwise spreads it between the FIFOs and the bank 6 pins with 13 ns of
 # routing. Keep it with the serializers in the lower left quarter.
-ctx.createRectangularRegion("output_region", 1, 40, 45, 94)
+OUTPUT = ("output_region", (1, 40, 45, 94),
+          ("output_packer.", "serializer."), ("rtl/output/",))
 
-# ETHERNET RECEIVE
 # Keep the receive MAC beside bank 2 with the write side of its FIFOs, and the
 # register request FIFO whose RAM it writes.
-ctx.createRectangularRegion("receive_region", 80, 1, 125, 60)
+RECEIVE = ("receive_region", (80, 1, 125, 60),
+           ("receive.", "rgmii_receive.", "request_fifo."), ("rtl/mac/mac_rx.sv", "rtl/mac/rgmii_rx.sv"))
 
-# Synthesis names some flip-flops after the net that feeds them, so a cell is
-# also matched by the RTL file in its src attribute.
-REGIONS = [
-    ("output_region", ("output_packer.", "serializer."), ("rtl/output/",)),
-    ("receive_region", ("receive.", "rgmii_receive.", "request_fifo."), ("rtl/mac/mac_rx.sv", "rtl/mac/rgmii_rx.sv")),
-]
 
-counts = {region: 0 for region, _, _ in REGIONS}
-for name, cell in ctx.cells:
-    source = str(cell.attrs["src"]) if "src" in cell.attrs else ""
-    for region, prefixes, files in REGIONS:
-        if name.startswith(prefixes) or source.startswith(files):
+# LANE REGIONS
+# The multiplier and block RAM sites lie in rows across the die. The lanes
+# take a grid of four columns by two bands, each column holding a quarter of
+# the multiplier sites of a row. The upper band takes the first four hard rows
+# and the lower band the other three, so every lane has at least one
+# multiplier row and two block RAM rows.
+def lane_regions(sites, width, height):
+    multiplier_columns = sorted({x for x, _, kind in sites if kind == "MULT18X18D"})
+    rows = sorted({y for _, y, kind in sites if kind in HARD_BLOCKS})
+    if len(multiplier_columns) < 4 or len(rows) < 5:
+        raise RuntimeError("floorplan: the device has too few multiplier columns or hard rows for the lane grid")
+
+    share = len(multiplier_columns) / 4
+    edges = [0]
+    for column in range(1, 4):
+        split = int(round(column * share))
+        edges.append((multiplier_columns[split - 1] + multiplier_columns[split]) // 2)
+    edges.append(width)
+    band = (rows[3] + rows[4]) // 2
+    bands = [(1, band), (band + 1, height - 1)]
+
+    regions = []
+    for lane in range(LANES):
+        top, bottom = bands[lane // 4]
+        left, right = edges[lane % 4] + 1, edges[lane % 4 + 1]
+        regions.append((f"lane{lane}_region", (left, top, right, bottom),
+                        (f"gen_lane[{lane}].render_lane.",), ()))
+    return regions
+
+
+# The dispatcher copies its broadcast bus once per lane, so it is placed
+# where the longest of the eight lane distances is shortest.
+def dispatcher_region(lanes, half_width=10, half_height=8):
+    centres = [((x0 + x1) / 2, (y0 + y1) / 2) for _, (x0, y0, x1, y1), _, _ in lanes]
+    xs, ys = sorted(x for x, _ in centres), sorted(y for _, y in centres)
+    x = int(round((xs[0] + xs[-1]) / 2))
+    y = int(round((ys[0] + ys[-1]) / 2))
+    return ("dispatch_region", (x - half_width, y - half_height, x + half_width - 1, y + half_height - 1),
+            ("dispatch.",), ("rtl/render/dispatcher.sv",))
+
+
+def inside(rectangle, x, y):
+    x0, y0, x1, y1 = rectangle
+    return x0 <= x <= x1 and y0 <= y <= y1
+
+
+# CAPACITY CHECK
+# A set of regions can hold its cells only if, for every subset of regions and
+# every bel type, the cells of the subset fit in the bels of the union of its
+# rectangles (Hall's condition). Tiles are grouped by the set of regions that
+# cover them, so a union is a sum over these groups.
+def check_capacity(regions, sites, demand):
+    names = [name for name, _, _, _ in regions]
+    groups = {}
+    for x, y, kind in sites:
+        mask = 0
+        for index, (_, rectangle, _, _) in enumerate(regions):
+            if inside(rectangle, x, y):
+                mask |= 1 << index
+        if mask:
+            groups.setdefault(mask, {}).setdefault(kind, 0)
+            groups[mask][kind] += 1
+
+    def capacity(subset, kind):
+        return sum(counts.get(kind, 0) for mask, counts in groups.items() if mask & subset)
+
+    lines, failures = [], []
+    kinds = sorted({kind for counts in demand.values() for kind in counts})
+    for index, name in enumerate(names):
+        cells = demand.get(name, {})
+        parts = []
+        for kind in kinds:
+            available = capacity(1 << index, kind)
+            if cells.get(kind, 0):
+                parts.append(f"{kind} {cells[kind]}/{available}")
+        lines.append(f"{name}: " + ", ".join(parts))
+
+    for size in range(1, len(names) + 1):
+        for members in itertools.combinations(range(len(names)), size):
+            subset = sum(1 << index for index in members)
+            for kind in kinds:
+                needed = sum(demand.get(names[index], {}).get(kind, 0) for index in members)
+                if needed == 0:
+                    continue
+                available = capacity(subset, kind)
+                if needed > FILL_LIMIT.get(kind, 1.0) * available:
+                    label = " + ".join(names[index] for index in members)
+                    failures.append(f"{label}: {needed} {kind} in {available} bels, "
+                                    f"over the limit of {FILL_LIMIT.get(kind, 1.0):.0%}")
+    return lines, failures
+
+
+def match(regions, cells):
+    members = {}
+    for name, source, kind in cells:
+        for region, _, prefixes, files in regions:
+            if name.startswith(prefixes) or (files and source.startswith(files)):
+                members.setdefault(region, []).append((name, kind))
+                break
+    return members
+
+
+def plan(variant, sites, width, height):
+    if variant == "files":
+        return [OUTPUT, RECEIVE]
+    if variant == "lanes":
+        lanes = lane_regions(sites, width, height)
+        return [OUTPUT, RECEIVE, dispatcher_region(lanes)] + lanes
+    raise RuntimeError(f"floorplan: unknown variant {variant!r}, expected files or lanes")
+
+
+def apply(ctx, variant):
+    sites = []
+    width = height = 0
+    for bel in ctx.getBels():
+        location = ctx.getBelLocation(bel)
+        sites.append((location.x, location.y, ctx.getBelType(bel)))
+        width, height = max(width, location.x), max(height, location.y)
+    regions = plan(variant, sites, width, height)
+
+    # nextpnr's cell map iterates in a for statement but not in a comprehension.
+    cells = []
+    for name, cell in ctx.cells:
+        cells.append((name, str(cell.attrs["src"]) if "src" in cell.attrs else "", cell.type))
+    members = match(regions, cells)
+    demand = {}
+    for region, items in members.items():
+        for _, kind in items:
+            demand.setdefault(region, {}).setdefault(kind, 0)
+            demand[region][kind] += 1
+
+    print(f"floorplan: variant {variant}")
+    for region, rectangle, _, _ in regions:
+        if not members.get(region):
+            raise RuntimeError(f"floorplan: no cell matched {region}")
+        print(f"floorplan: {len(members[region])} cells in {region} {rectangle}")
+    lines, failures = check_capacity(regions, sites, demand)
+    for line in lines:
+        print(f"floorplan: {line}")
+    if failures:
+        raise RuntimeError("floorplan: over-full regions:\n" + "\n".join(failures))
+
+    for region, (x0, y0, x1, y1), _, _ in regions:
+        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+        for name, _ in members[region]:
             ctx.constrainCellToRegion(name, region)
-            counts[region] += 1
-            break
 
-for region, count in counts.items():
-    if count == 0:
-        raise RuntimeError(f"floorplan: no cell matched {region}")
-    print(f"floorplan: {count} cells in {region}")
+
+# STANDALONE CHECK
+# Outside nextpnr the script checks a case file of sites, regions and cell
+# counts, which is how the capacity check is tested on a bad input.
+def check_case(path):
+    with open(path) as handle:
+        case = json.load(handle)
+    sites = []
+    for kind, rows in case["sites"].items():
+        for x0, y0, x1, y1 in rows:
+            sites += [(x, y, kind) for x in range(x0, x1 + 1) for y in range(y0, y1 + 1)]
+    regions = [(name, tuple(rectangle), (), ()) for name, rectangle in case["regions"].items()]
+    lines, failures = check_capacity(regions, sites, case["demand"])
+    for line in lines:
+        print(f"floorplan: {line}")
+    for failure in failures:
+        print(f"floorplan: over-full {failure}")
+    return not failures
+
+
+if "ctx" in globals():
+    apply(ctx, os.environ.get("FLOORPLAN", "files"))
+elif __name__ == "__main__":
+    if len(sys.argv) != 2:
+        sys.exit("usage: floorplan.py CASE.json")
+    sys.exit(0 if check_case(sys.argv[1]) else 1)

@@ -6,6 +6,9 @@ out=$2
 seed=$3
 mkdir -p "$out"
 
+# The pre-place script reads its variant from the environment.
+export FLOORPLAN=${4:-files}
+
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$netlist" --lpf flow/renderer.lpf \
     --seed "$seed" --placer static \

@@ -2,8 +2,10 @@ FLOW_DIR := $(BUILD)/flow
 RTL_FILES = $(sort $(shell find rtl -name '*.sv' -o -name '*.svh'))
 SEEDS := 1 2 3 4
 COMMITTED_SEED := 1
+FLOORPLAN ?= files
+PNR_DIR = $(FLOW_DIR)/$(FLOORPLAN)
 
-.PHONY: pins-check flow-check lint synth pack pnr
+.PHONY: pins-check flow-check lint synth pack pnr floorplan-check
 
 flow-check:
 	python3 flow/check_flow.py
@@ -36,13 +38,16 @@ pack: $(FLOW_DIR)/renderer_top.json
 	python3 flow/check_pack.py $(FLOW_DIR)/pack.log
 
 pnr: $(FLOW_DIR)/renderer_top.json
+	@mkdir -p $(PNR_DIR)
+	git rev-parse --short HEAD > $(PNR_DIR)/commit
+	git status --porcelain --untracked-files=no >> $(PNR_DIR)/commit
 	for seed in $(SEEDS); do \
-	    python3 scripts/stage.py $(FLOW_DIR)/seed$$seed/pnr.stamp \
+	    python3 scripts/stage.py $(PNR_DIR)/seed$$seed/pnr.stamp \
 	        --inputs $< flow/renderer.lpf flow/pnr.sh flow/floorplan.py \
-	        --outputs $(FLOW_DIR)/seed$$seed/renderer.bit \
-	        -- flow/pnr.sh $< $(FLOW_DIR)/seed$$seed $$seed & \
+	        --outputs $(PNR_DIR)/seed$$seed/renderer.bit \
+	        -- flow/pnr.sh $< $(PNR_DIR)/seed$$seed $$seed $(FLOORPLAN) & \
 	done; wait
-	python3 flow/timing_summary.py --committed $(COMMITTED_SEED) $(addprefix $(FLOW_DIR)/seed,$(SEEDS))
+	python3 flow/timing_summary.py --committed $(COMMITTED_SEED) $(addprefix $(PNR_DIR)/seed,$(SEEDS))
 
 CI_CHECKS += pins-check flow-check lint synth pack
 FULL_RUNS += pnr
