@@ -159,14 +159,21 @@ def apply(ctx, variant):
             demand.setdefault(region, {}).setdefault(kind, 0)
             demand[region][kind] += 1
 
-    print(f"floorplan: variant {variant}")
+    report = [f"variant {variant}"]
     for region, rectangle, _, _ in regions:
         if not members.get(region):
             raise RuntimeError(f"floorplan: no cell matched {region}")
-        print(f"floorplan: {len(members[region])} cells in {region} {rectangle}")
+        report.append(f"{len(members[region])} cells in {region} {rectangle}")
     lines, failures = check_capacity(regions, sites, demand)
-    for line in lines:
-        print(f"floorplan: {line}")
+    report += lines + [f"over-full {failure}" for failure in failures]
+
+    # nextpnr's Python prints to standard output, not to its log, so the
+    # report also goes to the file that pnr.sh names.
+    text = "".join(f"floorplan: {line}\n" for line in report)
+    print(text, end="")
+    if os.environ.get("FLOORPLAN_REPORT"):
+        with open(os.environ["FLOORPLAN_REPORT"], "w") as handle:
+            handle.write(text)
     if failures:
         raise RuntimeError("floorplan: over-full regions:\n" + "\n".join(failures))
 
@@ -196,6 +203,13 @@ def check_case(path):
 
 
 if "ctx" in globals():
+    # Run with --run instead of --pre-place, the script finds the design
+    # unpacked, and packs it only to check the regions.
+    unpacked = False
+    for _, cell in ctx.cells:
+        unpacked = unpacked or cell.type in ("LUT4", "CCU2C")
+    if unpacked:
+        ctx.pack()
     apply(ctx, os.environ.get("FLOORPLAN", "files"))
 elif __name__ == "__main__":
     if len(sys.argv) != 2:

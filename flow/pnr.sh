@@ -8,6 +8,7 @@ mkdir -p "$out"
 
 # The pre-place script reads its variant from the environment.
 export FLOORPLAN=${4:-files}
+export FLOORPLAN_REPORT=$out/floorplan.txt
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
     --json "$netlist" --lpf flow/renderer.lpf \

@@ -32,10 +32,24 @@ $(FLOW_DIR)/renderer_top.json: $(RTL_FILES) flow/synth.sh
 synth: $(FLOW_DIR)/renderer_top.json
 	python3 flow/check_synth.py $(FLOW_DIR)/utilization.txt
 
+# Both floorplans are checked against the packed design, so that a unit
+# grown on another branch cannot overfill a region unseen until place and route.
 pack: $(FLOW_DIR)/renderer_top.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf flow/renderer.lpf \
 	    --pack-only --log $(FLOW_DIR)/pack.log
 	python3 flow/check_pack.py $(FLOW_DIR)/pack.log
+	for variant in files lanes; do \
+	    FLOORPLAN=$$variant FLOORPLAN_REPORT=$(FLOW_DIR)/floorplan_$$variant.txt \
+	    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf flow/renderer.lpf \
+	        --run flow/floorplan.py --log $(FLOW_DIR)/floorplan_$$variant.log > /dev/null || exit 1; \
+	    cat $(FLOW_DIR)/floorplan_$$variant.txt; \
+	done
+
+floorplan-check:
+	@mkdir -p $(FLOW_DIR)
+	python3 flow/floorplan.py tests/cases/floorplan/fits.json
+	! python3 flow/floorplan.py tests/cases/floorplan/overfull.json > $(FLOW_DIR)/floorplan_overfull.log
+	grep -q "over-full lane0_region + lane1_region + dispatch_region" $(FLOW_DIR)/floorplan_overfull.log
 
 pnr: $(FLOW_DIR)/renderer_top.json
 	@mkdir -p $(PNR_DIR)
@@ -49,5 +63,5 @@ pnr: $(FLOW_DIR)/renderer_top.json
 	done; wait
 	python3 flow/timing_summary.py --committed $(COMMITTED_SEED) $(addprefix $(PNR_DIR)/seed,$(SEEDS))
 
-CI_CHECKS += pins-check flow-check lint synth pack
+CI_CHECKS += pins-check flow-check floorplan-check lint synth pack
 FULL_RUNS += pnr
