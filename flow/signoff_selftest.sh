@@ -65,8 +65,9 @@ expect_fail io_slow_sdram "SDRAM read setup margin is negative" \
     --controller "$cases/rtl/sdram_ctrl.sv" --figures "$out/slow_sdram.rst" --input-mhz 50
 
 # PLACEMENT PICTURE
-expect_pass png_good python3 flow/placement_png.py "$cases/placement_good.svg" "$out/placement.png"
-expect_fail png_empty "shows no placed cell" \
-    python3 flow/placement_png.py "$cases/placement_empty.svg" "$out/empty.png"
+expect_pass png_good python3 flow/placement_png.py "$cases/placement_good.svg" "$cases/placement_good.json" \
+    "$out/placement.png" --regions "$cases/placement_regions.txt"
+expect_fail png_unplaced "shows no placed cell" \
+    python3 flow/placement_png.py "$cases/placement_good.svg" "$cases/placement_unplaced.json" "$out/unplaced.png"
 
 exit $status
