@@ -5,6 +5,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from units import LANES, unit_of  # noqa: E402
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--committed", required=True)
 parser.add_argument("--out")
@@ -41,7 +44,46 @@ def read_seed(directory):
         crossings[(source, destination)] = float(delay)
     with open(report_path) as handle:
         report = json.load(handle)
-    return clocks, holds, crossings, report["utilization"]
+    return clocks, holds, crossings, report["utilization"], unit_paths(report, report_path)
+
+
+# UNIT PATHS
+# nextpnr's detailed net timing gives, for every endpoint, the latest arrival
+# of its launching clock and the cell that drives its net. A path between two
+# units is taken as an endpoint of one unit on a net driven by the other. The
+# report has no setup time per endpoint, so the largest setup of the report's
+# own critical paths is taken for every endpoint, which can only lower the
+# slack.
+PAIRS = [("dispatcher to lane", "dispatcher", [f"lane {lane}" for lane in range(LANES)]),
+         ("lane to packer", [f"lane {lane}" for lane in range(LANES)], "packer")]
+
+
+def unit_paths(report, path):
+    if "detailed_net_timings" not in report:
+        sys.exit(f"timing_summary: {path} has no detailed net timing")
+    periods = {f"posedge {name}": 1000.0 / figures["constraint"] for name, figures in report["fmax"].items()}
+    setups = [segment["delay"] for critical in report.get("critical_paths", [])
+              for segment in critical["path"] if segment["type"] == "setup"]
+    if not setups:
+        sys.exit(f"timing_summary: {path} has no setup segment in its critical paths")
+    setup = max(setups)
+    worst = {}
+    for net in report["detailed_net_timings"]:
+        source = unit_of(net["driver"])
+        for endpoint in net["endpoints"]:
+            if endpoint["event"] != net["event"] or endpoint["event"] not in periods:
+                continue
+            sink = unit_of(endpoint["cell"])
+            for label, sources, sinks in PAIRS:
+                if source in sources and sink in sinks:
+                    slack = periods[endpoint["event"]] - endpoint["delay"][1] - setup
+                    lane = source if source.startswith("lane") else sink
+                    if label not in worst or slack < worst[label][0]:
+                        worst[label] = (slack, lane, endpoint["cell"], endpoint["port"], net["driver"])
+    for label, _, _ in PAIRS:
+        if label not in worst:
+            sys.exit(f"timing_summary: {path} has no {label} path")
+    return worst
 
 
 results = {}
@@ -49,20 +91,20 @@ for directory in args.seed_dirs:
     seed = re.sub(r"\D", "", os.path.basename(directory.rstrip("/")))
     results[seed] = read_seed(directory)
 
-names = sorted({name for clocks, _, _, _ in results.values() for name in clocks})
+names = sorted({name for clocks, _, _, _, _ in results.values() for name in clocks})
 lines = ["| Clock | Target (MHz) | " + " | ".join(f"seed {seed}" for seed in results) + " |",
          "|---|---|" + "---|" * len(results)]
 for name in names:
-    target = next(clocks[name][1] for clocks, _, _, _ in results.values() if name in clocks)
+    target = next(clocks[name][1] for clocks, _, _, _, _ in results.values() if name in clocks)
     cells = []
-    for seed, (clocks, _, _, _) in results.items():
+    for seed, (clocks, _, _, _, _) in results.items():
         achieved, _, state = clocks.get(name, (0.0, target, "MISSING"))
         cells.append(f"{achieved:.2f} {state}")
     lines.append(f"| {name} | {target:.2f} | " + " | ".join(cells) + " |")
-lines.append("| hold violations | | " + " | ".join(str(h) for _, h, _, _ in results.values()) + " |")
+lines.append("| hold violations | | " + " | ".join(str(h) for _, h, _, _, _ in results.values()) + " |")
 
 verdicts = {}
-for seed, (clocks, holds, _, _) in results.items():
+for seed, (clocks, holds, _, _, _) in results.items():
     verdicts[seed] = all(state == "PASS" for _, _, state in clocks.values()) and holds == 0
 lines.append("")
 lines.append("| Seed | Every clock and hold met |")
@@ -70,7 +112,23 @@ lines.append("|---|---|")
 for seed, met in verdicts.items():
     lines.append(f"| {seed}{' (committed)' if seed == args.committed else ''} | {'yes' if met else 'no'} |")
 
-clocks, holds, crossings, utilization = results[args.committed]
+lines.append("")
+lines.append("Worst slack between units (ns), with the lane of that path:")
+lines.append("")
+lines.append("| Path | " + " | ".join(f"seed {seed}" for seed in results) + " |")
+lines.append("|---|" + "---|" * len(results))
+for label, _, _ in PAIRS:
+    cells = []
+    for seed, (_, _, _, _, paths) in results.items():
+        slack, lane, _, _, _ = paths[label]
+        cells.append(f"{slack:.2f} ({lane})")
+    lines.append(f"| {label} | " + " | ".join(cells) + " |")
+lines.append("")
+for label, _, _ in PAIRS:
+    slack, lane, cell, port, driver = results[args.committed][4][label]
+    lines.append(f"Seed {args.committed}, worst {label}: {driver} to {cell} ({port}), slack {slack:.2f} ns.")
+
+clocks, holds, crossings, utilization, _ = results[args.committed]
 lines.append("")
 lines.append(f"Crossing delays on seed {args.committed} (ns):")
 lines.append("")
