@@ -6,9 +6,14 @@ to 4, made from a clean checkout. ``make pnr`` synthesizes the top and runs
 ``flow/pnr.sh`` on every seed, and ``make signoff`` then checks the results
 of every seed and writes the run record. ``make -k full`` runs both, and the
 ``-k`` keeps the record coming when timing fails. Seed 1 is the committed
-seed.
+seed. The make variable ``FLOORPLAN`` selects the floorplan (Floorplan,
+Variants), and each floorplan keeps its seeds and its sign-off results in its
+own folder, so both can be run side by side.
 
-For each seed ``flow/pnr.sh`` leaves these files in ``build/flow/seedN/``:
+For each seed ``flow/pnr.sh`` leaves these files in
+``build/flow/<floorplan>/seedN/``, and ``make pnr`` writes the commit of the
+run and any tracked file that differed from it to
+``build/flow/<floorplan>/commit``:
 
 ===================  ============================================================
 File                 Written by
@@ -21,6 +26,8 @@ routed.json          ``--write``, the routed netlist with names, clock nets and
 placement.svg        ``--placed-svg``
 renderer.config      ``--textcfg``, the routed configuration with the PLL words
 renderer.bit         ``ecppack``
+floorplan.txt        ``flow/floorplan.py``, the regions and their use of logic
+                     cells, block RAMs and multipliers
 ===================  ============================================================
 
 Checks
@@ -44,12 +51,25 @@ io_budget.py         routed.json, report.json,   a port is not registered in the
 pll_check.py         renderer.config, Clock and  a PLL differs from the plan, a VCO leaves 400 to
                      reset plan                  800 MHz at 50 MHz ± 100 ppm, or an output differs
                                                  from its planned frequency or phase
-placement_png.py     placement.svg               the picture has no placed cell or exceeds 200 KB
+placement_png.py     placement.svg,              the netlist has no placed cell, a cell lies
+                     routed.json, floorplan.txt  outside the device or the picture exceeds 200 KB
 ===================  ==========================  ==================================================
 
 The timing verdict in the record is taken from report.json, and nextpnr
 prints a hold line only when some path violates hold. ``timing_summary.py``
 gives a second verdict from the logs, and the record shows both.
+
+``timing_summary.py`` also gives the worst slack between units on every seed,
+for the paths from the dispatcher to the lanes and from the lanes to the
+packer's lane FIFOs. The detailed net timing holds, for every register or RAM
+input, the latest arrival of its clock and the cell driving its net, so a path
+between two units is taken as an input of one on a net driven by the other.
+This finds the registered hand-overs of these interfaces and misses a path
+that passes through logic of the receiving unit before its first register.
+The report has no setup time per input, so the largest setup time in the
+report's critical paths is used for every one, which can only lower the
+slack. The summary fails when the report has no detailed net timing or no
+path of either kind.
 
 A missing or unreadable file, a missing section such as the detailed net
 timing, an unknown cell type and a figure that does not parse all fail the
@@ -89,22 +109,23 @@ because they are asynchronous controls of the clock cells. A crossing that
 nextpnr timed but the walk did not find fails the report, because it means the
 cell model of the walk is wrong.
 
-The list of every load goes to ``build/signoff/seedN/crossings.md``, and the
+The list of every load goes to ``build/signoff/<floorplan>/seedN/crossings.md``, and the
 record carries the crossings by clock pair and kind and by group, a group
 being the cell instance that the loads belong to.
 
 Run record
 ----------
 
-``flow/signoff_record.py`` writes ``build/signoff/record.md`` and copies it,
-with the placement picture of the committed seed, to
-``runs/<date>-<short commit>/``. The record names the commit, the command and
-the tool versions, says whether the tracked files differed from the commit,
-and holds:
+``flow/signoff_record.py`` writes ``build/signoff/<floorplan>/record.md`` and
+copies it, with the placement picture of the committed seed, to
+``runs/<date>-<short commit>-<floorplan>/``, the commit being that of the place
+and route. The record names both commits, the command and the tool versions,
+says whether the tracked files differed from either commit, and holds:
 
 - the result of every check on every seed;
 - Fmax per clock and hold violations per seed, and the utilization of the
   committed seed;
+- the worst dispatcher-to-lane and lane-to-packer slack per seed;
 - the crossings by clock pair and by group, the interface budgets and the PLL
   table of the committed seed;
 - the last lines of the log of every check that failed.
@@ -112,6 +133,12 @@ and holds:
 A record that decided something is committed with a few paragraphs on cause
 and fix and a before-and-after table added by hand below the generated part.
 Only a run from a clean checkout counts for a release.
+
+A record names every file by its path in the repository or under ``build/``,
+and the compiler path in the Yosys version line is cut to its name.
+``signoff_record.py`` stops on a file outside both. ``make runs-check`` runs
+in CI and fails on any absolute path in the text files under ``runs/``, and it
+must also fail on ``tests/cases/records/absolute_path.md``.
 
 Self-test
 ---------
@@ -137,8 +164,12 @@ io_good              the renderer's I/O cells, from            passes
 io_unregistered      one DQ pad without its input register     ``does not use INFF``
 io_slow_sdram        tAC raised to 7.4 ns in a copy of the     ``SDRAM read setup margin is negative``
                      figures
-png_good             a few free and used bels                  passes
-png_empty            no used bel                               ``shows no placed cell``
+units_good           a dispatcher-to-lane, a lane-to-packer    passes, with 7.00 ns dispatcher to lane
+                     and an internal lane path, seeds 1 and 2  (lane 3)
+units_no_detail      seed 3 without detailed net timing        ``has no detailed net timing``
+png_good             a few cells of five units on free sites,  passes
+                     with two regions
+png_unplaced         the same cells without sites              ``shows no placed cell``
 ===================  ========================================  ==========================================
 
 The handshake and clock reset blocks of the crossing cases and the read

@@ -64,6 +64,13 @@ expect_fail io_slow_sdram "SDRAM read setup margin is negative" \
     python3 flow/io_budget.py --netlist "$out/io_good.json" --report "$out/io_report.json" \
     --controller "$cases/rtl/sdram_ctrl.sv" --figures "$out/slow_sdram.rst" --input-mhz 50
 
+# PATHS BETWEEN UNITS
+expect_pass units_good python3 flow/timing_summary.py --committed 1 "$cases/timing/seed1" "$cases/timing/seed2"
+grep -q "| dispatcher to lane | 7.00 (lane 3) |" "$out/units_good.log" || {
+    echo "signoff-selftest: units_good gave the wrong dispatcher-to-lane slack"; status=1; }
+expect_fail units_no_detail "has no detailed net timing" \
+    python3 flow/timing_summary.py --committed 1 "$cases/timing/seed1" "$cases/timing/seed3"
+
 # PLACEMENT PICTURE
 expect_pass png_good python3 flow/placement_png.py "$cases/placement_good.svg" "$cases/placement_good.json" \
     "$out/placement.png" --regions "$cases/placement_regions.txt"
