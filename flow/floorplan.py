@@ -20,21 +20,27 @@ FILL_LIMIT = {"TRELLIS_COMB": 0.80, "TRELLIS_FF": 0.80, "TRELLIS_RAMW": 0.80,
 # otherwise spreads it between the FIFOs and the bank 6 pins with 13 ns of
 # routing. Keep it with the serializers in the lower left quarter.
 OUTPUT = ("output_region", (1, 40, 45, 94),
-          ("output_packer.", "serializer."), ("rtl/output/",))
+          ("output_packer.", "serializer."), ("rtl/output/",), None)
 
 # Keep the receive MAC beside bank 2 with the write side of its FIFOs, and the
 # register request FIFO whose RAM it writes.
 RECEIVE = ("receive_region", (80, 1, 125, 60),
-           ("receive.", "rgmii_receive.", "request_fifo."), ("rtl/mac/mac_rx.sv", "rtl/mac/rgmii_rx.sv"))
+           ("receive.", "rgmii_receive.", "request_fifo."), ("rtl/mac/mac_rx.sv", "rtl/mac/rgmii_rx.sv"), None)
 
 
-# LANE REGIONS
+# LANE ANCHORS
 # The multiplier and block RAM sites lie in rows across the die. The lanes
 # take a grid of four columns by two bands, each column holding a quarter of
-# the multiplier sites of a row. The upper band takes the first four hard rows
-# and the lower band the other three, so every lane has at least one
-# multiplier row and two block RAM rows.
-def lane_regions(sites, width, height):
+# the multiplier sites of a row, and the upper band taking the first four hard
+# rows. Each lane's multipliers go to the multiplier row nearest the middle of
+# its band and its block RAMs to the block RAM row nearest that, in the lane's
+# own column.
+#
+# The lane logic is not held in a region. The static placer does not see
+# regions until it legalises, and with every lane constrained its strict
+# legalisation had not ended after 22 minutes. The fixed RAMs and multipliers
+# pull each lane's logic to them instead.
+def lane_anchors(sites, width, height):
     multiplier_columns = sorted({x for x, _, kind in sites if kind == "MULT18X18D"})
     rows = sorted({y for _, y, kind in sites if kind in HARD_BLOCKS})
     if len(multiplier_columns) < 4 or len(rows) < 5:
@@ -49,24 +55,32 @@ def lane_regions(sites, width, height):
     band = (rows[3] + rows[4]) // 2
     bands = [(1, band), (band + 1, height - 1)]
 
-    regions = []
+    anchors = []
     for lane in range(LANES):
         top, bottom = bands[lane // 4]
         left, right = edges[lane % 4] + 1, edges[lane % 4 + 1]
-        regions.append((f"lane{lane}_region", (left, top, right, bottom),
-                        (f"gen_lane[{lane}].render_lane.",), ()))
-    return regions
+        middle = (top + bottom) / 2
+        multiplier_rows = sorted({y for _, y, kind in sites if kind == "MULT18X18D" and top <= y <= bottom})
+        ram_rows = sorted({y for _, y, kind in sites if kind == "DP16KD" and top <= y <= bottom})
+        multiplier_row = min(multiplier_rows, key=lambda y: abs(y - middle))
+        ram_row = min(ram_rows, key=lambda y: (abs(y - multiplier_row), abs(y - middle)))
+        prefix = (f"gen_lane[{lane}].render_lane.",)
+        anchors.append((f"lane{lane}_rams", (left, ram_row, right, ram_row), prefix, (), ("DP16KD",)))
+        anchors.append((f"lane{lane}_multipliers", (left, multiplier_row, right, multiplier_row), prefix, (),
+                        ("MULT18X18D",)))
+    return anchors
 
 
-# The dispatcher copies its broadcast bus once per lane, so it is placed
-# where the longest of the eight lane distances is shortest.
-def dispatcher_region(lanes, half_width=10, half_height=8):
-    centres = [((x0 + x1) / 2, (y0 + y1) / 2) for _, (x0, y0, x1, y1), _, _ in lanes]
-    xs, ys = sorted(x for x, _ in centres), sorted(y for _, y in centres)
+# The dispatcher copies its broadcast bus once per lane, so it is placed at
+# the middle of the lane columns and bands, where its longest route to a lane
+# is shortest.
+def dispatcher_region(anchors, half_width=10, half_height=8):
+    xs = sorted(x for _, (x0, _, x1, _), _, _, _ in anchors for x in (x0, x1))
+    ys = sorted(y for _, (_, y0, _, y1), _, _, _ in anchors for y in (y0, y1))
     x = int(round((xs[0] + xs[-1]) / 2))
     y = int(round((ys[0] + ys[-1]) / 2))
     return ("dispatch_region", (x - half_width, y - half_height, x + half_width - 1, y + half_height - 1),
-            ("dispatch.",), ("rtl/render/dispatcher.sv",))
+            ("dispatch.",), ("rtl/render/dispatcher.sv",), None)
 
 
 def inside(rectangle, x, y):
@@ -77,14 +91,16 @@ def inside(rectangle, x, y):
 # CAPACITY CHECK
 # A set of regions can hold its cells only if, for every subset of regions and
 # every bel type, the cells of the subset fit in the bels of the union of its
-# rectangles (Hall's condition). Tiles are grouped by the set of regions that
-# cover them, so a union is a sum over these groups.
+# rectangles (Hall's condition). Only subsets of regions that overlap one
+# another need checking, and tiles are grouped by the regions that cover them,
+# so a union is a sum over these groups.
 def check_capacity(regions, sites, demand):
-    names = [name for name, _, _, _ in regions]
+    names = [region[0] for region in regions]
+    rectangles = [region[1] for region in regions]
     groups = {}
     for x, y, kind in sites:
         mask = 0
-        for index, (_, rectangle, _, _) in enumerate(regions):
+        for index, rectangle in enumerate(rectangles):
             if inside(rectangle, x, y):
                 mask |= 1 << index
         if mask:
@@ -105,25 +121,39 @@ def check_capacity(regions, sites, demand):
                 parts.append(f"{kind} {cells[kind]}/{available}")
         lines.append(f"{name}: " + ", ".join(parts))
 
-    for size in range(1, len(names) + 1):
-        for members in itertools.combinations(range(len(names)), size):
-            subset = sum(1 << index for index in members)
-            for kind in kinds:
-                needed = sum(demand.get(names[index], {}).get(kind, 0) for index in members)
-                if needed == 0:
-                    continue
-                available = capacity(subset, kind)
-                if needed > FILL_LIMIT.get(kind, 1.0) * available:
-                    label = " + ".join(names[index] for index in members)
-                    failures.append(f"{label}: {needed} {kind} in {available} bels, "
-                                    f"over the limit of {FILL_LIMIT.get(kind, 1.0):.0%}")
+    def overlap(first, second):
+        return any(mask >> first & 1 and mask >> second & 1 for mask in groups)
+
+    components = []
+    for index in range(len(names)):
+        joined = [component for component in components if any(overlap(index, other) for other in component)]
+        components = [component for component in components if component not in joined]
+        components.append(sorted({index}.union(*joined)))
+
+    for component in components:
+        for size in range(1, len(component) + 1):
+            for members in itertools.combinations(component, size):
+                subset = sum(1 << index for index in members)
+                for kind in kinds:
+                    needed = sum(demand.get(names[index], {}).get(kind, 0) for index in members)
+                    if needed == 0:
+                        continue
+                    available = capacity(subset, kind)
+                    if needed > FILL_LIMIT.get(kind, 1.0) * available:
+                        label = " + ".join(names[index] for index in members)
+                        failures.append(f"{label}: {needed} {kind} in {available} bels, "
+                                        f"over the limit of {FILL_LIMIT.get(kind, 1.0):.0%}")
     return lines, failures
 
 
+# A region with a list of cell types takes only those cells of its instance,
+# which are fixed to its sites in name order instead of being constrained.
 def match(regions, cells):
     members = {}
     for name, source, kind in cells:
-        for region, _, prefixes, files in regions:
+        for region, _, prefixes, files, kinds in regions:
+            if kinds is not None and kind not in kinds:
+                continue
             if name.startswith(prefixes) or (files and source.startswith(files)):
                 members.setdefault(region, []).append((name, kind))
                 break
@@ -134,17 +164,20 @@ def plan(variant, sites, width, height):
     if variant == "files":
         return [OUTPUT, RECEIVE]
     if variant == "lanes":
-        lanes = lane_regions(sites, width, height)
-        return [OUTPUT, RECEIVE, dispatcher_region(lanes)] + lanes
+        anchors = lane_anchors(sites, width, height)
+        return [OUTPUT, RECEIVE, dispatcher_region(anchors)] + anchors
     raise RuntimeError(f"floorplan: unknown variant {variant!r}, expected files or lanes")
 
 
 def apply(ctx, variant):
     sites = []
+    bels = {}
     width = height = 0
     for bel in ctx.getBels():
         location = ctx.getBelLocation(bel)
-        sites.append((location.x, location.y, ctx.getBelType(bel)))
+        kind = ctx.getBelType(bel)
+        sites.append((location.x, location.y, kind))
+        bels.setdefault(kind, []).append((location.x, location.y, bel))
         width, height = max(width, location.x), max(height, location.y)
     regions = plan(variant, sites, width, height)
 
@@ -160,7 +193,7 @@ def apply(ctx, variant):
             demand[region][kind] += 1
 
     report = [f"variant {variant}"]
-    for region, rectangle, _, _ in regions:
+    for region, rectangle, _, _, _ in regions:
         if not members.get(region):
             raise RuntimeError(f"floorplan: no cell matched {region}")
         report.append(f"{len(members[region])} cells in {region} {rectangle}")
@@ -177,10 +210,23 @@ def apply(ctx, variant):
     if failures:
         raise RuntimeError("floorplan: over-full regions:\n" + "\n".join(failures))
 
-    for region, (x0, y0, x1, y1), _, _ in regions:
-        ctx.createRectangularRegion(region, x0, y0, x1, y1)
-        for name, _ in members[region]:
-            ctx.constrainCellToRegion(name, region)
+    for region, rectangle, _, _, kinds in regions:
+        if kinds is None:
+            ctx.createRectangularRegion(region, *rectangle)
+            for name, _ in members[region]:
+                ctx.constrainCellToRegion(name, region)
+            continue
+        free = sorted((x, bel) for kind in kinds for x, y, bel in bels.get(kind, [])
+                      if inside(rectangle, x, y) and ctx.checkBelAvail(bel))
+        for name, _ in sorted(members[region]):
+            while free:
+                _, bel = free.pop(0)
+                ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
+                if ctx.isBelLocationValid(bel, False):
+                    break
+                ctx.unbindBel(bel)
+            else:
+                raise RuntimeError(f"floorplan: no valid site left in {region} for {name}")
 
 
 # STANDALONE CHECK
@@ -193,7 +239,7 @@ def check_case(path):
     for kind, rows in case["sites"].items():
         for x0, y0, x1, y1 in rows:
             sites += [(x, y, kind) for x in range(x0, x1 + 1) for y in range(y0, y1 + 1)]
-    regions = [(name, tuple(rectangle), (), ()) for name, rectangle in case["regions"].items()]
+    regions = [(name, tuple(rectangle), (), (), None) for name, rectangle in case["regions"].items()]
     lines, failures = check_capacity(regions, sites, case["demand"])
     for line in lines:
         print(f"floorplan: {line}")
