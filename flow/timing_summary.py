@@ -51,9 +51,9 @@ def read_seed(directory):
 # nextpnr's detailed net timing gives, for every endpoint, the latest arrival
 # of its launching clock and the cell that drives its net. A path between two
 # units is taken as an endpoint of one unit on a net driven by the other. The
-# report has no setup time per endpoint, so the largest setup of the report's
-# own critical paths is taken for every endpoint, which can only lower the
-# slack.
+# report has no setup time per endpoint, so each endpoint takes the largest
+# setup that the report's critical paths show for its port name, or the
+# largest of all where its port is not shown, which can only lower the slack.
 PAIRS = [("dispatcher to lane", "dispatcher", [f"lane {lane}" for lane in range(LANES)]),
          ("lane to packer", [f"lane {lane}" for lane in range(LANES)], "packer")]
 
@@ -62,11 +62,15 @@ def unit_paths(report, path):
     if "detailed_net_timings" not in report:
         sys.exit(f"timing_summary: {path} has no detailed net timing")
     periods = {f"posedge {name}": 1000.0 / figures["constraint"] for name, figures in report["fmax"].items()}
-    setups = [segment["delay"] for critical in report.get("critical_paths", [])
-              for segment in critical["path"] if segment["type"] == "setup"]
+    setups = {}
+    for critical in report.get("critical_paths", []):
+        for segment in critical["path"]:
+            if segment["type"] == "setup":
+                port = segment["to"]["port"]
+                setups[port] = max(setups.get(port, 0.0), segment["delay"])
     if not setups:
         sys.exit(f"timing_summary: {path} has no setup segment in its critical paths")
-    setup = max(setups)
+    largest = max(setups.values())
     worst = {}
     for net in report["detailed_net_timings"]:
         source = unit_of(net["driver"])
@@ -76,6 +80,7 @@ def unit_paths(report, path):
             sink = unit_of(endpoint["cell"])
             for label, sources, sinks in PAIRS:
                 if source in sources and sink in sinks:
+                    setup = setups.get(endpoint["port"], largest)
                     slack = periods[endpoint["event"]] - endpoint["delay"][1] - setup
                     lane = source if source.startswith("lane") else sink
                     if label not in worst or slack < worst[label][0]:
