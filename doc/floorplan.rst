@@ -1,33 +1,59 @@
 Floorplan
 =========
 
-The LFE5U-85F is a grid of 126 by 95 tiles with block RAM and multiplier rows
-running across it. The renderer's eight lanes take about four fifths of the
-logic, and each lane needs its own 13 block RAMs and 11 multipliers, so we let
-the placer spread the lanes over the whole array beside those rows and fix
-only the two units whose timing depends on their distance to the pins.
+The LFE5U-85F is a grid of tiles, X to the right and Y down, with the logic
+tiles from row 2 to row 93. Its block RAM and multiplier sites lie in rows
+that run across the whole array. nextpnr's device database gives these rows:
+
+================  ==================  ===========================
+Sites             Rows (Y)            Sites a row
+================  ==================  ===========================
+DP16KD            22, 46, 70, 82      52, from X 4 to X 120
+MULT18X18D        10, 34, 58          52, from X 4 to X 119
+================  ==================  ===========================
+
+The renderer's eight lanes take about four fifths of the logic. Each lane
+holds 13 block RAMs, 11 multipliers, about 5,200 logic cells and 5,600
+flip-flops (synthesis at da4b9ba). The output packer and its serializers are
+pulled to the bank 6 LVDS pins on the left edge, and mac_rx to the bank 2
+RGMII pins.
+
+Variants
+--------
+
+``flow/floorplan.py`` runs as nextpnr's pre-place script. The make variable
+``FLOORPLAN``, which ``flow/pnr.sh`` passes on in the environment, selects one
+of two floorplans:
+
+- ``files`` holds only the output packer and the receive MAC, and lets the
+  placer spread the lanes over the array beside the hard rows.
+- ``lanes`` also fixes each lane's block RAMs and multipliers to its own
+  share of the hard rows, and holds the dispatcher in a region at the middle
+  of the lanes.
+
+The default is ``files`` until the comparison below decides.
 
 Regions
 -------
 
-``flow/floorplan.py`` runs as nextpnr's pre-place script and holds these cells
-in rectangles of tiles, X to the right and Y down.
+A cell joins a region by its instance path, or else by the RTL file in its
+``src`` attribute, because synthesis names some flip-flops after the net that
+feeds them. At commit 1815450 the packer's registered flush was named after
+the supervisor's synchronizer, escaped the output region and was placed at
+X 109, which left the pixel clock at 76 and 78 MHz on two of four seeds.
 
-================  ==================  ===========================================
-Region            Tiles (X, Y)        Cells
-================  ==================  ===========================================
-output_region     1 to 45, 40 to 94   ``output_packer`` (eight lane FIFOs and the
-                                      packer) and ``serializer`` (ODDR71B cells)
-receive_region    80 to 125, 1 to 60  ``receive`` (mac_rx), ``rgmii_receive``
-                                      and ``request_fifo``
-================  ==================  ===========================================
-
-Synthesis names some flip-flops after the net that feeds them, so a cell also
-joins a region by the RTL file in its ``src`` attribute (``rtl/output/`` for the
-output region, ``mac_rx.sv`` and ``rgmii_rx.sv`` for the receive region). At
-commit 1815450 the packer's registered flush was named after the supervisor's
-synchronizer, escaped the output region and was placed at X 109, which left the
-pixel clock at 76 and 78 MHz on two of four seeds.
+================  ==================  ============  =================================================
+Region            Tiles (X, Y)        Variants      Cells
+================  ==================  ============  =================================================
+output_region     1 to 45, 40 to 94   both          ``output_packer`` (eight lane FIFOs and the
+                                                    packer) and ``serializer`` (ODDR71B cells), and
+                                                    any cell from ``rtl/output/``
+receive_region    80 to 125, 1 to 60  both          ``receive`` (mac_rx), ``rgmii_receive`` and
+                                                    ``request_fifo``, and any cell from ``mac_rx.sv``
+                                                    and ``rgmii_rx.sv``
+dispatch_region   54 to 73, 38 to 53  lanes         ``dispatch``, and any cell from
+                                                    ``dispatcher.sv``
+================  ==================  ============  =================================================
 
 The output region covers the bank 6 pins of the LVDS pairs (rows 47 to 83 of
 the left edge) and the block RAM rows beside them, which hold the 16 RAMs of the
@@ -36,6 +62,73 @@ pins, and the pixel clock reached only 54 to 67 MHz on four seeds at commit
 3f63e60 (``runs/2026-12-21-e4725ea``). The receive region keeps mac_rx beside the
 bank 2 RGMII pins and the write side of its FIFOs, because its frame decision
 depends on the download FIFO's free count.
+
+Lane grid
+---------
+
+The lanes take a grid of four columns by two bands. The script reads the
+hard sites from nextpnr's device database and places the column edges so
+that each column holds a quarter of the sites of every multiplier row. The
+upper band takes the first four hard rows and the lower band the other three.
+A lane's 11 multipliers go to the multiplier row nearest the middle of its
+band, and its 13 block RAMs to the block RAM row nearest that, both inside
+the lane's column and in name order, which keeps each sub-unit's blocks side
+by side. Lanes 0 to 3 sit in the upper band from left to right, and lanes 4
+to 7 below them.
+
+=======  =============  ===============  ==================  ==============
+Lanes    X              Block RAM row    Multiplier row      Sites a row
+=======  =============  ===============  ==================  ==============
+0 to 3   1 to 31,       22               34                  13 and 13
+         32 to 60,
+         61 to 91,
+         92 to 126
+4 to 7   as above       70               58                  13 and 13
+=======  =============  ===============  ==================  ==============
+
+The lane logic is left to the placer, which pulls it to the fixed blocks.
+We first held every lane's logic in a region of its column and band as well,
+but nextpnr's static placer does not see regions until it legalises, and its
+strict legalisation of the 65,063 cells had not ended after 22 minutes on any
+of the four seeds, when the runs were stopped (``make pnr FLOORPLAN=lanes`` at
+bb50391). The legaliser searches outward from each cell's analytic position,
+which for most lane cells lay in another lane's region.
+
+A lane fills its block RAM row share exactly, and the lane FIFOs of the
+packer then take their 16 RAMs from rows 46 and 82 of the output region. The
+dispatcher copies its broadcast bus once per lane, so its region of 20 by 16
+tiles is centred on the middle of the lane grid, where its longest route to a
+lane is shortest. The SDRAM controller, the slot manager, the register
+bridge, mac_tx and the crossings float.
+
+Capacity check
+--------------
+
+Before it constrains a cell, the script counts the cells of every region by
+type against the sites inside its rectangle and stops nextpnr if a region is
+over-full. Regions overlap, so a region can fit alone and still overfill a
+tile shared with its neighbour. The check therefore applies Hall's condition
+for every subset of regions and every cell type: the cells of the subset must
+fit in the sites of the union of its rectangles. Fixed blocks are checked the
+same way, against the sites of their row share. Only subsets of regions that
+overlap one another are checked, and tiles are grouped by the regions that
+cover them, so the check takes a fraction of a second.
+
+======================================  ===========
+Cell type                               Fill limit
+======================================  ===========
+TRELLIS_COMB, TRELLIS_FF, TRELLIS_RAMW  80%
+DP16KD, MULT18X18D                      100%
+======================================  ===========
+
+The logic limit leaves room for the slices' shared clock, reset and enable,
+and for the placer's spreading, which stops at 0.9 density. The table of every
+region goes to ``floorplan.txt`` beside the nextpnr log. The same check runs
+on both variants in ``make pack``, on the packed design, so that a unit grown
+on another branch shows up in CI and not first in place and route.
+``make floorplan-check`` runs the check on ``tests/cases/floorplan/fits.json``,
+which must pass, and on ``overfull.json``, in which every region fits alone and
+only the union of three is over the limit, which must fail.
 
 Fixed sites
 -----------
@@ -49,5 +142,7 @@ in the routed design.
 Placement
 ---------
 
-Each run record under ``runs/`` has a picture of the placement, drawn as the
-density of used cells per tile.
+Each run record under ``runs/`` has a picture of the placement of its
+committed seed, drawn by ``flow/placement_png.py`` from the routed netlist.
+Every tile takes the colour of the unit with most cells in it, with each lane
+in its own colour, the regions are outlined, and a legend names the colours.
