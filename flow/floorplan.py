@@ -36,10 +36,11 @@ RECEIVE = ("receive_region", (80, 1, 125, 60),
 # its band and its block RAMs to the block RAM row nearest that, in the lane's
 # own column.
 #
-# The lane logic is not held in a region. The static placer does not see
-# regions until it legalises, and with every lane constrained its strict
-# legalisation had not ended after 22 minutes. The fixed RAMs and multipliers
-# pull each lane's logic to them instead.
+# Neither the lane logic nor the dispatcher is held in a region. The static
+# placer does not see regions until it legalises, and a region whose cells the
+# solver left far outside it makes the strict legaliser rip them up in turn for
+# hours. The fixed RAMs and multipliers pull each lane's logic to them, and the
+# dispatcher is left to the pull of its eight lane buses.
 def lane_anchors(sites, width, height):
     multiplier_columns = sorted({x for x, _, kind in sites if kind == "MULT18X18D"})
     rows = sorted({y for _, y, kind in sites if kind in HARD_BLOCKS})
@@ -69,18 +70,6 @@ def lane_anchors(sites, width, height):
         anchors.append((f"lane{lane}_multipliers", (left, multiplier_row, right, multiplier_row), prefix, (),
                         ("MULT18X18D",)))
     return anchors
-
-
-# The dispatcher copies its broadcast bus once per lane, so it is placed at
-# the middle of the lane columns and bands, where its longest route to a lane
-# is shortest.
-def dispatcher_region(anchors, half_width=10, half_height=8):
-    xs = sorted(x for _, (x0, _, x1, _), _, _, _ in anchors for x in (x0, x1))
-    ys = sorted(y for _, (_, y0, _, y1), _, _, _ in anchors for y in (y0, y1))
-    x = int(round((xs[0] + xs[-1]) / 2))
-    y = int(round((ys[0] + ys[-1]) / 2))
-    return ("dispatch_region", (x - half_width, y - half_height, x + half_width - 1, y + half_height - 1),
-            ("dispatch.",), ("rtl/render/dispatcher.sv",), None)
 
 
 def inside(rectangle, x, y):
@@ -164,8 +153,7 @@ def plan(variant, sites, width, height):
     if variant == "files":
         return [OUTPUT, RECEIVE]
     if variant == "lanes":
-        anchors = lane_anchors(sites, width, height)
-        return [OUTPUT, RECEIVE, dispatcher_region(anchors)] + anchors
+        return [OUTPUT, RECEIVE] + lane_anchors(sites, width, height)
     raise RuntimeError(f"floorplan: unknown variant {variant!r}, expected files or lanes")
 
 
