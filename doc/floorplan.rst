@@ -28,8 +28,7 @@ of two floorplans:
 - ``files`` holds only the output packer and the receive MAC, and lets the
   placer spread the lanes over the array beside the hard rows.
 - ``lanes`` also fixes each lane's block RAMs and multipliers to its own
-  share of the hard rows, and holds the dispatcher in a region at the middle
-  of the lanes.
+  share of the hard rows.
 
 The default is ``files`` until the comparison below decides.
 
@@ -51,8 +50,6 @@ output_region     1 to 45, 40 to 94   both          ``output_packer`` (eight lan
 receive_region    80 to 125, 1 to 60  both          ``receive`` (mac_rx), ``rgmii_receive`` and
                                                     ``request_fifo``, and any cell from ``mac_rx.sv``
                                                     and ``rgmii_rx.sv``
-dispatch_region   54 to 73, 38 to 53  lanes         ``dispatch``, and any cell from
-                                                    ``dispatcher.sv``
 ================  ==================  ============  =================================================
 
 The output region covers the bank 6 pins of the LVDS pairs (rows 47 to 83 of
@@ -86,20 +83,30 @@ Lanes    X              Block RAM row    Multiplier row      Sites a row
 4 to 7   as above       70               58                  13 and 13
 =======  =============  ===============  ==================  ==============
 
-The lane logic is left to the placer, which pulls it to the fixed blocks.
-We first held every lane's logic in a region of its column and band as well,
-but nextpnr's static placer does not see regions until it legalises, and its
-strict legalisation of the 65,063 cells had not ended after 22 minutes on any
-of the four seeds, when the runs were stopped (``make pnr FLOORPLAN=lanes`` at
-bb50391). The legaliser searches outward from each cell's analytic position,
-which for most lane cells lay in another lane's region.
+The lane logic and the dispatcher are left to the placer. The fixed blocks
+pull each lane's logic to its own column and band, and the eight lane buses
+pull the dispatcher. A lane fills its block RAM row share exactly, and the
+lane FIFOs of the packer then take their 16 RAMs from rows 46 and 82 of the
+output region. The SDRAM controller, the slot manager, the register bridge,
+mac_tx and the crossings float as in ``files``.
 
-A lane fills its block RAM row share exactly, and the lane FIFOs of the
-packer then take their 16 RAMs from rows 46 and 82 of the output region. The
-dispatcher copies its broadcast bus once per lane, so its region of 20 by 16
-tiles is centred on the middle of the lane grid, where its longest route to a
-lane is shortest. The SDRAM controller, the slot manager, the register
-bridge, mac_tx and the crossings float.
+Two lane floorplans with more regions did not finish placement, because
+nextpnr's static placer does not see regions until it legalises. Its strict
+legaliser searches outward from each cell's analytic position, and a cell that
+the solver left far from its region takes an ever wider search and rips up
+the cells already placed there, which then search again.
+
+- Every lane's logic held in a region of its column and band (X as above,
+  Y 1 to 52 and 53 to 94), with a dispatcher region of 20 by 16 tiles at
+  X 52 to 71, Y 42 to 57. Strict legalisation of the 65,063 cells had not
+  ended after 22 minutes on any of the four seeds (``make pnr
+  FLOORPLAN=lanes`` at bb50391), and the runs were stopped.
+- The fixed lane blocks with only the dispatcher region (X 54 to 73, Y 38 to
+  53). Strict legalisation had not ended after 12 minutes on any seed
+  (``make pnr FLOORPLAN=lanes`` at 182beb2), and the runs were stopped.
+
+A region therefore only suits cells that the solver already places near it,
+such as the packer beside its LVDS pins.
 
 Capacity check
 --------------

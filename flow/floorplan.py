@@ -38,9 +38,10 @@ RECEIVE = ("receive_region", (80, 1, 125, 60),
 #
 # Neither the lane logic nor the dispatcher is held in a region. The static
 # placer does not see regions until it legalises, and a region whose cells the
-# solver left far outside it makes the strict legaliser rip them up in turn for
-# hours. The fixed RAMs and multipliers pull each lane's logic to them, and the
-# dispatcher is left to the pull of its eight lane buses.
+# solver left far outside it makes the strict legaliser rip them up in turn,
+# which had not ended after 12 and 22 minutes in two trials. The fixed RAMs and
+# multipliers pull each lane's logic to them, and the dispatcher is left to the
+# pull of its eight lane buses.
 def lane_anchors(sites, width, height):
     multiplier_columns = sorted({x for x, _, kind in sites if kind == "MULT18X18D"})
     rows = sorted({y for _, y, kind in sites if kind in HARD_BLOCKS})
