@@ -30,7 +30,8 @@ of two floorplans:
 - ``lanes`` also fixes each lane's block RAMs and multipliers to its own
   share of the hard rows.
 
-The default is ``files`` until the comparison below decides.
+The default is ``lanes``, which gave the better worst-seed figure on every
+clock in the comparison below.
 
 Regions
 -------

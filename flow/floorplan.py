@@ -245,7 +245,7 @@ if "ctx" in globals():
         unpacked = unpacked or cell.type in ("LUT4", "CCU2C")
     if unpacked:
         ctx.pack()
-    apply(ctx, os.environ.get("FLOORPLAN", "files"))
+    apply(ctx, os.environ.get("FLOORPLAN", "lanes"))
 elif __name__ == "__main__":
     if len(sys.argv) != 2:
         sys.exit("usage: floorplan.py CASE.json")

@@ -7,7 +7,7 @@ seed=$3
 mkdir -p "$out"
 
 # The pre-place script reads its variant from the environment.
-export FLOORPLAN=${4:-files}
+export FLOORPLAN=${4:-lanes}
 export FLOORPLAN_REPORT=$out/floorplan.txt
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \

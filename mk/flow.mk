@@ -2,7 +2,7 @@ FLOW_DIR := $(BUILD)/flow
 RTL_FILES = $(sort $(shell find rtl -name '*.sv' -o -name '*.svh'))
 SEEDS := 1 2 3 4
 COMMITTED_SEED := 1
-FLOORPLAN ?= files
+FLOORPLAN ?= lanes
 PNR_DIR = $(FLOW_DIR)/$(FLOORPLAN)
 
 .PHONY: pins-check flow-check lint synth pack pnr floorplan-check

@@ -48,14 +48,16 @@ Verilator, Icarus Verilog and Yosys, runs the model's unit tests, the lane unit
 testbenches and the top-level testbench (36 scenarios against the model, with
 stalls, errors, resets and drifting clocks), runs the four-state Icarus run
 and the netlist cell-model check, synthesizes the whole design with
-`synth_ecp5`, packs it with nextpnr-ecp5 for the device, and checks that every
-planted fault of `tests/mutants.tsv` is caught. It closes with a line
-`ci: N passed, M failed`.
+`synth_ecp5`, packs it with nextpnr-ecp5 for the device and checks both
+floorplans' regions against the packed design, checks that no run record
+under `runs/` names an absolute path, and checks that every planted fault of
+`tests/mutants.tsv` is caught. It closes with a line `ci: N passed, M failed`.
 
 Full-size runs are outside CI:
 
     make full          # every full run below
     make pnr signoff   # place and route on four seeds, crossings, budgets, PLLs, run record
+                       # (FLOORPLAN=files or lanes, see doc/floorplan.rst)
     make tb-top-full   # rate runs at S = 2,048 and the density limit, LVDS width
     make model         # Murphi protocol models
     make coverage netlist-smoke distance-check cases-full
