@@ -14,7 +14,7 @@ MULT18X18D        10, 34, 58          52, from X 4 to X 119
 
 The renderer's eight lanes take about four fifths of the logic. Each lane
 holds 13 block RAMs, 11 multipliers, about 5,200 logic cells and 5,600
-flip-flops (synthesis at da4b9ba). The output packer and its serializers are
+flip-flops (``make synth`` at da4b9ba). The output packer and its serializers are
 pulled to the bank 6 LVDS pins on the left edge, and mac_rx to the bank 2
 RGMII pins.
 
@@ -108,6 +108,36 @@ the cells already placed there, which then search again.
 
 A region therefore only suits cells that the solver already places near it,
 such as the packer beside its LVDS pins.
+
+Comparison
+----------
+
+Both floorplans were placed and routed on the same netlist, four seeds each,
+side by side (``make pnr signoff FLOORPLAN=files`` at bb50391 and
+``FLOORPLAN=lanes`` at 832e2a0, ``runs/2026-12-21-bb50391-files`` and
+``runs/2026-12-21-832e2a0-lanes``). The table gives the worst of the four
+seeds, in MHz for the clocks and in ns of slack for the unit paths.
+
+==========================  =======  =======  =======
+Figure                      Target   files    lanes
+==========================  =======  =======  =======
+render                      75       71.3     85.7
+pixel                       80.01    93.5     102.4
+sdram                       133.33   119.5    122.4
+RXC                         125      116.7    119.5
+tx                          125      142.0    149.0
+ctrl                        50       97.6     105.6
+hold violations             0        0        0
+dispatcher to lane slack             8.32     9.44
+lane to packer slack                 9.29     8.81
+seeds meeting every clock            seed 2   seed 3
+==========================  =======  =======  =======
+
+The lane floorplan raised the worst seed of every clock, and render passes
+on all four seeds. The lane-to-packer slack fell by 0.5 ns, because lanes 6
+and 7 sit at the right edge, far from the lane FIFOs. nextpnr does not time
+the 280 MHz edge clock. The remaining misses are in the floating SDRAM side
+and in mac_rx, and the record gives their paths.
 
 Capacity check
 --------------
