@@ -86,9 +86,9 @@ Lanes    X              Block RAM row    Multiplier row      Sites a row
 
 The lane logic and the dispatcher are left to the placer. The fixed blocks
 pull each lane's logic to its own column and band, and the eight lane buses
-pull the dispatcher. A lane fills its block RAM row share exactly, and the
-lane FIFOs of the packer then take their 16 RAMs from rows 46 and 82 of the
-output region. The SDRAM controller, the slot manager, the register bridge,
+pull the dispatcher between them, as the placement picture of 832e2a0 shows.
+A lane fills its block RAM row share exactly, which leaves rows 46 and 82 of
+the output region for the 16 RAMs of the lane FIFOs. The SDRAM controller, the slot manager, the register bridge,
 mac_tx and the crossings float as in ``files``.
 
 Two lane floorplans with more regions did not finish placement, because
@@ -142,7 +142,7 @@ and in mac_rx, and the record gives their paths.
 Capacity check
 --------------
 
-Before it constrains a cell, the script counts the cells of every region by
+Before it constrains or fixes a cell, the script counts the cells of every region by
 type against the sites inside its rectangle and stops nextpnr if a region is
 over-full. Regions overlap, so a region can fit alone and still overfill a
 tile shared with its neighbour. The check therefore applies Hall's condition
@@ -160,8 +160,10 @@ DP16KD, MULT18X18D                      100%
 ======================================  ===========
 
 The logic limit leaves room for the slices' shared clock, reset and enable,
-and for the placer's spreading, which stops at 0.9 density. The table of every
-region goes to ``floorplan.txt`` beside the nextpnr log. The same check runs
+and for the placer's spreading. The table of every region goes to
+``floorplan.txt`` beside the nextpnr log. An over-full region stops nextpnr
+with exit code 125, as seen with the lane floorplan when the block RAM limit
+was lowered to 90% in a copy of the script. The same check runs
 on both variants in ``make pack``, on the packed design, so that a unit grown
 on another branch shows up in CI and not first in place and route.
 ``make floorplan-check`` runs the check on ``tests/cases/floorplan/fits.json``,
@@ -183,4 +185,5 @@ Placement
 Each run record under ``runs/`` has a picture of the placement of its
 committed seed, drawn by ``flow/placement_png.py`` from the routed netlist.
 Every tile takes the colour of the unit with most cells in it, with each lane
-in its own colour, the regions are outlined, and a legend names the colours.
+in its own colour. The regions and the fixed block rows of the lanes are
+outlined, and a legend names the colours.

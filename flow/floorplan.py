@@ -2,15 +2,14 @@
 import itertools
 import json
 import os
-import re
 import sys
 
 LANES = 8
 HARD_BLOCKS = ("DP16KD", "MULT18X18D")
 
 # Slices share clock, reset and enable between their two flip-flops, and the
-# placer's spreading stops at 0.9 density, so a region is taken as full well
-# before every bel is used.
+# placer needs room to spread, so a region is taken as full well before every
+# bel is used.
 FILL_LIMIT = {"TRELLIS_COMB": 0.80, "TRELLIS_FF": 0.80, "TRELLIS_RAMW": 0.80,
               "DP16KD": 1.0, "MULT18X18D": 1.0, "ALU54B": 1.0}
 
