@@ -101,7 +101,7 @@ Every missed target, failing test and part not yet built, with its reason.
 
 | Item | State | Reason |
 |---|---|---|
-| Timing at the latest run | with the lane floorplan at 832e2a0 render passes on every seed, but only seed 3 meets every clock; seed 1 (committed) misses sdram (124.9 MHz), seeds 2 and 4 miss sdram (132.2, 122.4) and seed 4 RXC (119.5) | the SDRAM side floats and its reset and level synchronizer outputs take 6 ns of routing to slot_manager and the stripe reader; mac_rx's ring RAM is read without its output register into the request FIFO, and the download FIFO's read pointer synchronizer lies outside the receive region. `runs/2026-12-21-832e2a0-lanes` |
+| Timing at the latest run | with the lane floorplan at 832e2a0 render passes on every seed, but only seed 3 meets every clock; seed 1 (committed) misses sdram (124.9 MHz), seeds 2 and 4 miss sdram (132.2, 122.4) and seed 4 RXC (119.5) | the SDRAM side floats, and its reset and level synchronizer outputs take 6 ns of routing to slot_manager and the stripe reader; mac_rx's ring RAM is read without its output register into the request FIFO; the download FIFO's read pointer synchronizer lies outside the receive region, 6.6 ns of routing from mac_rx. `runs/2026-12-21-832e2a0-lanes` |
 | Regions with the static placer | a region only suits cells that the placer's solver already puts near it | nextpnr's static placer sees regions only when it legalises; lane and dispatcher regions stalled its strict legalisation for 12 and 22 minutes until stopped, so the lane floorplan fixes the lanes' RAMs and multipliers instead (doc/floorplan.rst) |
 | Bitstream | packs only where nextpnr meets timing (seeds 1 and 4 at 1815450) | nextpnr stops without `--timing-allow-fail`, so no bitstream is written for a failing seed |
 | Full-length run of a whole stripe | the rate runs use 2,048 rows, not a full 39,062-row slot | simulation time; the rate over the second half of the rows is already the lanes' steady rate |

@@ -41,16 +41,17 @@ floorplan is now the default.
 The committed seed and one other are still not met. The misses are routing
 in the floating SDRAM side and a mac_rx read, not the lanes:
 
-- sdram, seed 1: `link_reset_sync` to `slots.append_now`, 8.01 ns of which
-  1.85 ns is logic. Seeds 2 and 4: `clocks.sdram_side.level_sync` to
-  `reader.request`, 7.56 and 8.17 ns with 1.65 ns of logic. The SDRAM
-  controller and stripe reader are spread over the lanes' upper band in the
-  picture.
+- sdram, seed 1: `link_reset_sync` to `slots.append_now`, 8.01 ns, 6.15 ns
+  of it routing. Seeds 2 and 4: `clocks.sdram_side.level_sync` to
+  `reader.request`, 7.56 and 8.17 ns, 5.92 and 6.52 ns of it routing. The
+  SDRAM controller and stripe reader are spread over the lanes' upper band in
+  the picture.
 - RXC, seeds 1 and 2: mac_rx's ring RAM `receive.ring.0.0` to
-  `request_fifo.memory.0.0`, 7.46 and 7.61 ns, read without the output
-  register. Seed 4: `download_fifo.rd_pointer_sync` to
-  `receive.download_entry`, 8.37 ns, because the download FIFO's write side
-  is not in the receive region.
+  `request_fifo.memory.0.0`, 7.46 and 7.61 ns, 5.26 ns of it in the RAM read
+  and the setup, because the ring RAM is read without its output register.
+  Seed 4: `download_fifo.rd_pointer_sync` to `receive.download_entry`,
+  8.37 ns, 6.57 ns of it routing. The download FIFO's write side is not in the
+  receive region.
 
 From the reports:
 
@@ -65,10 +66,9 @@ Two lane floorplans with regions were run before this one and stopped in
 nextpnr's strict legalisation, which had not ended after 22 minutes (every
 lane and the dispatcher in regions, at bb50391) and 12 minutes (the fixed
 lane blocks with a dispatcher region, at 182beb2) on any of the four seeds.
-They left no figures. Not checked: the pnr commit 832e2a0 differs from the
-sign-off commit only in documents and a comment of `flow/floorplan.py`, and
-the default floorplan was changed after the run, so `make pnr` at the
-sign-off commit was not rerun.
+They left no figures. Not rerun: `make pnr` at the sign-off commit, which
+differs from 832e2a0 in documents, a comment of `flow/floorplan.py` and the
+default floorplan, while this run named its floorplan.
 
 ## Result
 
