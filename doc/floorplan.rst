@@ -1,33 +1,57 @@
 Floorplan
 =========
 
-The LFE5U-85F is a grid of 126 by 95 tiles with block RAM and multiplier rows
-running across it. The renderer's eight lanes take about four fifths of the
-logic, and each lane needs its own 13 block RAMs and 11 multipliers, so we let
-the placer spread the lanes over the whole array beside those rows and fix
-only the two units whose timing depends on their distance to the pins.
+The LFE5U-85F is a grid of tiles, X to the right and Y down, with the logic
+tiles from row 2 to row 93. Its block RAM and multiplier sites lie in rows
+that run across the whole array. nextpnr's device database gives these rows:
+
+================  ==================  ===========================
+Sites             Rows (Y)            Sites a row
+================  ==================  ===========================
+DP16KD            22, 46, 70, 82      52, from X 4 to X 120
+MULT18X18D        10, 34, 58          52, from X 4 to X 119
+================  ==================  ===========================
+
+The renderer's eight lanes take about four fifths of the logic. Each lane
+holds 13 block RAMs, 11 multipliers, about 5,200 logic cells and 5,600
+flip-flops (``make synth`` at da4b9ba). The output packer and its serializers are
+pulled to the bank 6 LVDS pins on the left edge, and mac_rx to the bank 2
+RGMII pins.
+
+Variants
+--------
+
+``flow/floorplan.py`` runs as nextpnr's pre-place script. The make variable
+``FLOORPLAN``, which ``flow/pnr.sh`` passes on in the environment, selects one
+of two floorplans:
+
+- ``files`` holds only the output packer and the receive MAC, and lets the
+  placer spread the lanes over the array beside the hard rows.
+- ``lanes`` also fixes each lane's block RAMs and multipliers to its own
+  share of the hard rows.
+
+The default is ``lanes``, which gave the better worst-seed figure on every
+clock in the comparison below.
 
 Regions
 -------
 
-``flow/floorplan.py`` runs as nextpnr's pre-place script and holds these cells
-in rectangles of tiles, X to the right and Y down.
+A cell joins a region by its instance path, or else by the RTL file in its
+``src`` attribute, because synthesis names some flip-flops after the net that
+feeds them. At commit 1815450 the packer's registered flush was named after
+the supervisor's synchronizer, escaped the output region and was placed at
+X 109, which left the pixel clock at 76 and 78 MHz on two of four seeds.
 
-================  ==================  ===========================================
-Region            Tiles (X, Y)        Cells
-================  ==================  ===========================================
-output_region     1 to 45, 40 to 94   ``output_packer`` (eight lane FIFOs and the
-                                      packer) and ``serializer`` (ODDR71B cells)
-receive_region    80 to 125, 1 to 60  ``receive`` (mac_rx), ``rgmii_receive``
-                                      and ``request_fifo``
-================  ==================  ===========================================
-
-Synthesis names some flip-flops after the net that feeds them, so a cell also
-joins a region by the RTL file in its ``src`` attribute (``rtl/output/`` for the
-output region, ``mac_rx.sv`` and ``rgmii_rx.sv`` for the receive region). At
-commit 1815450 the packer's registered flush was named after the supervisor's
-synchronizer, escaped the output region and was placed at X 109, which left the
-pixel clock at 76 and 78 MHz on two of four seeds.
+================  ==================  ============  =================================================
+Region            Tiles (X, Y)        Variants      Cells
+================  ==================  ============  =================================================
+output_region     1 to 45, 40 to 94   both          ``output_packer`` (eight lane FIFOs and the
+                                                    packer) and ``serializer`` (ODDR71B cells), and
+                                                    any cell from ``rtl/output/``
+receive_region    80 to 125, 1 to 60  both          ``receive`` (mac_rx), ``rgmii_receive`` and
+                                                    ``request_fifo``, and any cell from ``mac_rx.sv``
+                                                    and ``rgmii_rx.sv``
+================  ==================  ============  =================================================
 
 The output region covers the bank 6 pins of the LVDS pairs (rows 47 to 83 of
 the left edge) and the block RAM rows beside them, which hold the 16 RAMs of the
@@ -36,6 +60,115 @@ pins, and the pixel clock reached only 54 to 67 MHz on four seeds at commit
 3f63e60 (``runs/2026-12-21-e4725ea``). The receive region keeps mac_rx beside the
 bank 2 RGMII pins and the write side of its FIFOs, because its frame decision
 depends on the download FIFO's free count.
+
+Lane grid
+---------
+
+The lanes take a grid of four columns by two bands. The script reads the
+hard sites from nextpnr's device database and places the column edges so
+that each column holds a quarter of the sites of every multiplier row. The
+upper band takes the first four hard rows and the lower band the other three.
+A lane's 11 multipliers go to the multiplier row nearest the middle of its
+band, and its 13 block RAMs to the block RAM row nearest that, both inside
+the lane's column and in name order, which keeps each sub-unit's blocks side
+by side. Lanes 0 to 3 sit in the upper band from left to right, and lanes 4
+to 7 below them.
+
+=======  =============  ===============  ==================  ==============
+Lanes    X              Block RAM row    Multiplier row      Sites a row
+=======  =============  ===============  ==================  ==============
+0 to 3   1 to 31,       22               34                  13 and 13
+         32 to 60,
+         61 to 91,
+         92 to 126
+4 to 7   as above       70               58                  13 and 13
+=======  =============  ===============  ==================  ==============
+
+The lane logic and the dispatcher are left to the placer. The fixed blocks
+pull each lane's logic to its own column and band, and the eight lane buses
+pull the dispatcher between them, as the placement picture of 832e2a0 shows.
+A lane fills its block RAM row share exactly, which leaves rows 46 and 82 of
+the output region for the 16 RAMs of the lane FIFOs. The SDRAM controller, the slot manager, the register bridge,
+mac_tx and the crossings float as in ``files``.
+
+Two lane floorplans with more regions did not finish placement, because
+nextpnr's static placer does not see regions until it legalises. Its strict
+legaliser searches outward from each cell's analytic position, and a cell that
+the solver left far from its region takes an ever wider search and rips up
+the cells already placed there, which then search again.
+
+- Every lane's logic held in a region of its column and band (X as above,
+  Y 1 to 52 and 53 to 94), with a dispatcher region of 20 by 16 tiles at
+  X 52 to 71, Y 42 to 57. Strict legalisation of the 65,063 cells had not
+  ended after 22 minutes on any of the four seeds (``make pnr
+  FLOORPLAN=lanes`` at bb50391), and the runs were stopped.
+- The fixed lane blocks with only the dispatcher region (X 54 to 73, Y 38 to
+  53). Strict legalisation had not ended after 12 minutes on any seed
+  (``make pnr FLOORPLAN=lanes`` at 182beb2), and the runs were stopped.
+
+A region therefore only suits cells that the solver already places near it,
+such as the packer beside its LVDS pins.
+
+Comparison
+----------
+
+Both floorplans were placed and routed on the same netlist, four seeds each,
+side by side (``make pnr signoff FLOORPLAN=files`` at bb50391 and
+``FLOORPLAN=lanes`` at 832e2a0, ``runs/2026-12-21-bb50391-files`` and
+``runs/2026-12-21-832e2a0-lanes``). The table gives the worst of the four
+seeds, in MHz for the clocks and in ns of slack for the unit paths.
+
+==========================  =======  =======  =======
+Figure                      Target   files    lanes
+==========================  =======  =======  =======
+render                      75       71.3     85.7
+pixel                       80.01    93.5     102.4
+sdram                       133.33   119.5    122.4
+RXC                         125      116.7    119.5
+tx                          125      142.0    149.0
+ctrl                        50       97.6     105.6
+hold violations             0        0        0
+dispatcher to lane slack             8.32     9.44
+lane to packer slack                 9.29     8.81
+seeds meeting every clock            seed 2   seed 3
+==========================  =======  =======  =======
+
+The lane floorplan raised the worst seed of every clock, and render passes
+on all four seeds. The lane-to-packer slack fell by 0.5 ns, because lanes 6
+and 7 sit at the right edge, far from the lane FIFOs. nextpnr does not time
+the 280 MHz edge clock. The remaining misses are in the floating SDRAM side
+and in mac_rx, and the record gives their paths.
+
+Capacity check
+--------------
+
+Before it constrains or fixes a cell, the script counts the cells of every region by
+type against the sites inside its rectangle and stops nextpnr if a region is
+over-full. Regions overlap, so a region can fit alone and still overfill a
+tile shared with its neighbour. The check therefore applies Hall's condition
+for every subset of regions and every cell type: the cells of the subset must
+fit in the sites of the union of its rectangles. Fixed blocks are checked the
+same way, against the sites of their row share. Only subsets of regions that
+overlap one another are checked, and tiles are grouped by the regions that
+cover them, so the check takes a fraction of a second.
+
+======================================  ===========
+Cell type                               Fill limit
+======================================  ===========
+TRELLIS_COMB, TRELLIS_FF, TRELLIS_RAMW  80%
+DP16KD, MULT18X18D                      100%
+======================================  ===========
+
+The logic limit leaves room for the slices' shared clock, reset and enable,
+and for the placer's spreading. The table of every region goes to
+``floorplan.txt`` beside the nextpnr log. An over-full region stops nextpnr
+with exit code 125, as seen with the lane floorplan when the block RAM limit
+was lowered to 90% in a copy of the script. The same check runs
+on both variants in ``make pack``, on the packed design, so that a unit grown
+on another branch shows up in CI and not first in place and route.
+``make floorplan-check`` runs the check on ``tests/cases/floorplan/fits.json``,
+which must pass, and on ``overfull.json``, in which every region fits alone and
+only the union of three is over the limit, which must fail.
 
 Fixed sites
 -----------
@@ -49,5 +182,8 @@ in the routed design.
 Placement
 ---------
 
-Each run record under ``runs/`` has a picture of the placement, drawn as the
-density of used cells per tile.
+Each run record under ``runs/`` has a picture of the placement of its
+committed seed, drawn by ``flow/placement_png.py`` from the routed netlist.
+Every tile takes the colour of the unit with most cells in it, with each lane
+in its own colour. The regions and the fixed block rows of the lanes are
+outlined, and a legend names the colours.
