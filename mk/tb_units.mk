@@ -33,14 +33,15 @@ SCAN_SOURCES := $(sort $(wildcard rtl/lane/scan_*.sv))
 DISTANCE_SOURCES := rtl/lane/distance_unit.sv rtl/lane/dist_column.sv rtl/lane/dist_row.sv \
     rtl/lane/dist_magnitude.sv rtl/lane/dist_sqrt_table.svh
 LANE_SOURCES := $(sort $(wildcard rtl/lane/*.sv rtl/lane/*.svh))
+MULTIPLIER_SOURCES := rtl/lane/dsp_multiply.sv tb/prims/MULT18X18D.v
 
 $(eval $(call tb_units_model,Vscan_lane0,scan_converter,-GLANE=0,$(SCAN_SOURCES)))
 $(eval $(call tb_units_model,Vscan_lane3,scan_converter,-GLANE=3,$(SCAN_SOURCES)))
 $(eval $(call tb_units_model,Vscan_lane7,scan_converter,-GLANE=7,$(SCAN_SOURCES)))
 $(eval $(call tb_units_model,Vdistance_unit,distance_unit,,$(filter %.sv,$(DISTANCE_SOURCES))))
-$(eval $(call tb_units_model,Vprofile_unit,profile_unit,,rtl/lane/profile_unit.sv))
-$(eval $(call tb_units_model,Vblur_unit,blur_unit,,rtl/lane/blur_unit.sv rtl/lane/blur_kernel.sv))
-$(eval $(call tb_units_model,Vlane_lane5,lane,-GLANE=5 --public-flat-rw,$(filter %.sv,$(LANE_SOURCES))))
+$(eval $(call tb_units_model,Vprofile_unit,profile_unit,,rtl/lane/profile_unit.sv $(MULTIPLIER_SOURCES)))
+$(eval $(call tb_units_model,Vblur_unit,blur_unit,,rtl/lane/blur_unit.sv rtl/lane/blur_kernel.sv $(MULTIPLIER_SOURCES)))
+$(eval $(call tb_units_model,Vlane_lane5,lane,-GLANE=5 --public-flat-rw,$(filter %.sv,$(LANE_SOURCES)) tb/prims/MULT18X18D.v))
 
 $(TB_UNITS_BUILD)/Vdistance_unit/libVdistance_unit.a: rtl/lane/dist_sqrt_table.svh
 $(TB_UNITS_BUILD)/Vlane_lane5/libVlane_lane5.a: rtl/lane/dist_sqrt_table.svh
@@ -105,3 +106,39 @@ tb-units-coverage:
 	verilator_coverage --annotate $(TB_UNITS_BUILD)/coverage/annotated --annotate-min 1 \
 	    $(TB_UNITS_BUILD)/coverage/data/*.dat
 	python3 tb/units/coverage_summary.py $(TB_UNITS_BUILD)/coverage/lane.info
+
+# MULTIPLIER MODEL
+# The MULT18X18D model is checked in four register configurations in both
+# simulators. The check must then fail on two copies of the model, one with
+# the output register bypassed and one that ignores the register enables.
+MULT_BUILD := $(TB_UNITS_BUILD)/mult
+
+CI_CHECKS += tb-mult
+.PHONY: tb-mult
+
+$(MULT_BUILD)/selftest.vvp: tb/units/mult_selftest.sv tb/prims/MULT18X18D.v
+	@mkdir -p $(MULT_BUILD)
+	iverilog -g2012 -o $@ -s mult_selftest $^
+
+$(MULT_BUILD)/obj/Vmult_selftest: tb/units/mult_selftest.sv tb/prims/MULT18X18D.v
+	@mkdir -p $(MULT_BUILD)
+	verilator --binary --timing --top-module mult_selftest -Wno-fatal -Wno-lint -Wno-style --build-jobs 1 \
+	    --Mdir $(MULT_BUILD)/obj $^ > $(MULT_BUILD)/build.log 2>&1 || { tail -n 30 $(MULT_BUILD)/build.log; exit 1; }
+
+tb-mult: $(MULT_BUILD)/selftest.vvp $(MULT_BUILD)/obj/Vmult_selftest
+	vvp -n $(MULT_BUILD)/selftest.vvp > $(MULT_BUILD)/icarus.log 2>&1; status=$$?; grep '^mult_selftest:' $(MULT_BUILD)/icarus.log; \
+	    test $$status -eq 0 && grep -q '^mult_selftest: [0-9]* checks, 0 errors$$' $(MULT_BUILD)/icarus.log
+	$(MULT_BUILD)/obj/Vmult_selftest > $(MULT_BUILD)/verilator.log 2>&1; status=$$?; grep '^mult_selftest:' $(MULT_BUILD)/verilator.log; \
+	    test $$status -eq 0 && grep -q '^mult_selftest: [0-9]* checks, 0 errors$$' $(MULT_BUILD)/verilator.log
+	@rm -rf $(MULT_BUILD)/plant && mkdir -p $(MULT_BUILD)/plant
+	@sed 's/\.CLOCK(OUTPUT_CLOCK)/.CLOCK(-1)/' tb/prims/MULT18X18D.v > $(MULT_BUILD)/plant/bypass.v
+	@sed 's/else if (enables\[ENABLE\])/else/' tb/prims/MULT18X18D.v > $(MULT_BUILD)/plant/enable.v
+	@status=0; for plant in bypass enable; do \
+	  if cmp -s tb/prims/MULT18X18D.v $(MULT_BUILD)/plant/$$plant.v; then \
+	    echo "tb-mult: the model has changed, nothing planted for $$plant"; status=1; continue; fi; \
+	  iverilog -g2012 -o $(MULT_BUILD)/plant/$$plant.vvp -s mult_selftest tb/units/mult_selftest.sv \
+	      $(MULT_BUILD)/plant/$$plant.v || { status=1; continue; }; \
+	  if vvp -n $(MULT_BUILD)/plant/$$plant.vvp > $(MULT_BUILD)/plant/$$plant.log 2>&1; then \
+	    echo "tb-mult: the $$plant plant passed, it was not seen"; status=1; \
+	  else echo "tb-mult: $$plant plant caught: $$(grep -m 1 'errors' $(MULT_BUILD)/plant/$$plant.log)"; fi; \
+	done; exit $$status

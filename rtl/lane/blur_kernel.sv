@@ -24,31 +24,30 @@ module blur_kernel #(
     return taps[k*TAP_WIDTH +: TAP_WIDTH];
   endfunction
 
-  // COEFFICIENTS
-  // Loaded with the first pixel of a pass, so that the pixels of the last
-  // pass still in the pipeline keep their own kernel.
-  logic [54:0] kernel;
-
-  always_ff @(posedge clk) begin
-    if (load)
-      kernel <= coefficients;
-  end
-
   // PAIRS
   logic [PAIR_WIDTH-1:0] pair [5];
 
-  always_ff @(posedge clk) begin
-    pair[0] <= PAIR_WIDTH'(tap(4));
+  always_comb begin
+    pair[0] = PAIR_WIDTH'(tap(4));
     for (int k = 1; k < 5; k++)
-      pair[k] <= PAIR_WIDTH'(tap(4 - k)) + PAIR_WIDTH'(tap(4 + k));
+      pair[k] = PAIR_WIDTH'(tap(4 - k)) + PAIR_WIDTH'(tap(4 + k));
   end
 
   // PRODUCTS
+  // The pair and coefficient registers are the multiplier's input registers
+  // and the product register its output register. The coefficient register
+  // loads with the first pixel of a pass, so that the pixels of the last pass
+  // still in the pipeline keep their own kernel.
   logic [PRODUCT_WIDTH-1:0] product [5];
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 5; k++)
-      product[k] <= pair[k] * kernel[11*k +: 11];
+  for (genvar k = 0; k < 5; k++) begin : multiply
+    dsp_multiply #(.A_WIDTH(PAIR_WIDTH), .B_WIDTH(11), .PRODUCT_WIDTH(PRODUCT_WIDTH)) multiplier (
+      .clk,
+      .a(pair[k]),
+      .b_load(load),
+      .b(coefficients[11*k +: 11]),
+      .product(product[k])
+    );
   end
 
   // SUM

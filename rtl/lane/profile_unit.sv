@@ -113,13 +113,14 @@ module profile_unit (
 
   // PIXEL PIPELINE
   // Stage 1 reads E, stage 2 picks the region's gain and offset, stage 3
-  // multiplies and stage 4 rounds and clamps.
+  // multiplies and stage 4 rounds and clamps. The E and gain registers of
+  // stage 2 and the product register of stage 3 are those of the multiplier.
   localparam int TAG_BITS = 3;                  // {pass start, row start, valid}
 
   logic [TAG_BITS-1:0] tag_1, tag_2, tag_3;
   logic [2:0]  region_1;                        // {bank, layer, inside}
-  logic [7:0]  edge_2;
-  logic [8:0]  gain_2;
+  logic [7:0]  edge_1;
+  logic [8:0]  gain_1;
   logic [9:0]  offset_2, offset_3;
   logic [16:0] product_3;
 
@@ -140,13 +141,20 @@ module profile_unit (
   always_ff @(posedge clk) begin
     region_1 <= {pixel_bank, dist_layer, dist_inside};
 
-    edge_2 <= edge_bypass_hit ? edge_bypass : edge_pixel_read;
-    gain_2 <= gain[region_1[2]][region_1[1:0]];
     offset_2 <= offset[region_1[2]][region_1[1:0]];
-
-    product_3 <= edge_2 * gain_2;
     offset_3 <= offset_2;
   end
+
+  assign edge_1 = edge_bypass_hit ? edge_bypass : edge_pixel_read;
+  assign gain_1 = gain[region_1[2]][region_1[1:0]];
+
+  dsp_multiply #(.A_WIDTH(8), .B_WIDTH(9), .PRODUCT_WIDTH(17)) multiplier (
+    .clk,
+    .a(edge_1),
+    .b_load(1'b1),
+    .b(gain_1),
+    .product(product_3)
+  );
 
   // ROUND AND CLAMP
   logic [8:0]  rounded_3;
