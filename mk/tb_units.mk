@@ -18,6 +18,9 @@ CI_CHECKS += tb-scan tb-distance tb-profile-blur tb-lane
 # VERILATED MODELS
 # One library per unit and parameter set. Several can link into one testbench
 # because each has its own class prefix. -O2 replaces the runtime's -Os.
+# The lane testbench reads three lane signals, which lane.vlt makes public.
+# --public-flat-rw would register every port of the eleven MULT18X18D models,
+# and g++ then takes over half an hour on the symbol table.
 # Warnings are left to the lint target, so that a planted fault that only
 # draws a warning still reaches the simulation.
 # $(1) prefix, $(2) top module, $(3) Verilator options, $(4) sources
@@ -41,7 +44,7 @@ $(eval $(call tb_units_model,Vscan_lane7,scan_converter,-GLANE=7,$(SCAN_SOURCES)
 $(eval $(call tb_units_model,Vdistance_unit,distance_unit,,$(filter %.sv,$(DISTANCE_SOURCES))))
 $(eval $(call tb_units_model,Vprofile_unit,profile_unit,,rtl/lane/profile_unit.sv $(MULTIPLIER_SOURCES)))
 $(eval $(call tb_units_model,Vblur_unit,blur_unit,,rtl/lane/blur_unit.sv rtl/lane/blur_kernel.sv $(MULTIPLIER_SOURCES)))
-$(eval $(call tb_units_model,Vlane_lane5,lane,-GLANE=5 --public-flat-rw,$(filter %.sv,$(LANE_SOURCES)) tb/prims/MULT18X18D.v))
+$(eval $(call tb_units_model,Vlane_lane5,lane,-GLANE=5,tb/units/lane.vlt $(filter %.sv,$(LANE_SOURCES)) tb/prims/MULT18X18D.v))
 
 $(TB_UNITS_BUILD)/Vdistance_unit/libVdistance_unit.a: rtl/lane/dist_sqrt_table.svh
 $(TB_UNITS_BUILD)/Vlane_lane5/libVlane_lane5.a: rtl/lane/dist_sqrt_table.svh
@@ -109,8 +112,9 @@ tb-units-coverage:
 
 # MULTIPLIER MODEL
 # The MULT18X18D model is checked in four register configurations in both
-# simulators. The check must then fail on two copies of the model, one with
-# the output register bypassed and one that ignores the register enables.
+# simulators. The check must then fail on three copies of the model: one with
+# the output register bypassed, one that ignores the register enables and one
+# with bit 8 of the product inverted.
 MULT_BUILD := $(TB_UNITS_BUILD)/mult
 
 CI_CHECKS += tb-mult
@@ -133,7 +137,8 @@ tb-mult: $(MULT_BUILD)/selftest.vvp $(MULT_BUILD)/obj/Vmult_selftest
 	@rm -rf $(MULT_BUILD)/plant && mkdir -p $(MULT_BUILD)/plant
 	@sed 's/\.CLOCK(OUTPUT_CLOCK)/.CLOCK(-1)/' tb/prims/MULT18X18D.v > $(MULT_BUILD)/plant/bypass.v
 	@sed 's/else if (enables\[ENABLE\])/else/' tb/prims/MULT18X18D.v > $(MULT_BUILD)/plant/enable.v
-	@status=0; for plant in bypass enable; do \
+	@sed 's/= a_wide \* b_wide;/= a_wide * b_wide ^ 36'"'"'h100;/' tb/prims/MULT18X18D.v > $(MULT_BUILD)/plant/product.v
+	@status=0; for plant in bypass enable product; do \
 	  if cmp -s tb/prims/MULT18X18D.v $(MULT_BUILD)/plant/$$plant.v; then \
 	    echo "tb-mult: the model has changed, nothing planted for $$plant"; status=1; continue; fi; \
 	  iverilog -g2012 -o $(MULT_BUILD)/plant/$$plant.vvp -s mult_selftest tb/units/mult_selftest.sv \

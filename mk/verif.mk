@@ -85,7 +85,7 @@ coverage-report:
 NETLIST_BUILD := $(VERIF_BUILD)/netlist
 NETLIST_SCENARIOS ?= tb/top/scenarios/one_stripe.scn tb/top/scenarios/registers.scn
 NETLIST_JSON ?= $(FLOW_DIR)/renderer_top.json
-NETLIST_MODELS = tb/netlist/DP16KD.v tb/netlist/MULT18X18D.v tb/netlist/TRELLIS_IO.v $(TBTOP_PRIMS)
+NETLIST_MODELS = tb/netlist/DP16KD.v tb/netlist/TRELLIS_IO.v $(TBTOP_PRIMS)
 NETLIST_LIBRARIES = $(YOSYS_DATDIR)/ecp5/cells_sim.v $(YOSYS_DATDIR)/simcells.v
 
 $(NETLIST_BUILD)/renderer_top_netlist.v: $(NETLIST_JSON)
@@ -116,8 +116,8 @@ $(NETLIST_BUILD)/obj/Vtb_top: $(NETLIST_BUILD)/shell.sv $(TBTOP_MODELS)
 NETLIST_UNITS := dist_magnitude scan_plane profile_unit blur_unit scan_engine async_fifo
 EQUIVALENCE_dist_magnitude = --sources rtl/lane/dist_magnitude.sv
 EQUIVALENCE_scan_plane = --sources rtl/lane/scan_plane.sv
-EQUIVALENCE_profile_unit = --sources rtl/lane/profile_unit.sv
-EQUIVALENCE_blur_unit = --sources rtl/lane/blur_unit.sv rtl/lane/blur_kernel.sv --cycles 50000 \
+EQUIVALENCE_profile_unit = --sources rtl/lane/profile_unit.sv rtl/lane/dsp_multiply.sv
+EQUIVALENCE_blur_unit = --sources rtl/lane/blur_unit.sv rtl/lane/blur_kernel.sv rtl/lane/dsp_multiply.sv --cycles 50000 \
     --rare prof_pass_start=1048576 --rare prof_row_start=256 --rare rst=1048576
 EQUIVALENCE_scan_engine = --sources rtl/lane/scan_engine.sv
 EQUIVALENCE_async_fifo = --sources $(sort $(wildcard rtl/common/*.sv)) --param WIDTH=36 --param DEPTH_LOG2=9
@@ -240,18 +240,17 @@ netlist-smoke-plant: $(NETLIST_BUILD)/renderer_top_netlist.v $(MODEL_BUILD)/d2db
 	@echo "netlist-smoke-plant: caught: $$(grep -h 'miss: lvds_errors' $(NETLIST_PLANT)/runs/*/check.txt)"
 
 # The block RAM model with the halves of its 18-bit rows swapped for 9-bit
-# words, and the multiplier model with bit 8 of the product inverted.
+# words. The RTL and the netlist instantiate the same multiplier model, so a
+# fault in that model would pass here. tb-mult plants its faults instead.
 NETLIST_MODELS_PLANT := $(NETLIST_BUILD)/models-plant
 
 netlist-models-plant:
 	@rm -rf $(NETLIST_MODELS_PLANT) && mkdir -p $(NETLIST_MODELS_PLANT)
 	@sed 's/upper ? word\[17:9\] : word\[8:0\]/upper ? word[8:0] : word[17:9]/' tb/netlist/DP16KD.v \
 	    > $(NETLIST_MODELS_PLANT)/DP16KD.v
-	@sed 's/^          product;/          product ^ 36'"'"'h100;/' tb/netlist/MULT18X18D.v > $(NETLIST_MODELS_PLANT)/MULT18X18D.v
-	@! cmp -s tb/netlist/DP16KD.v $(NETLIST_MODELS_PLANT)/DP16KD.v && ! cmp -s tb/netlist/MULT18X18D.v \
-	    $(NETLIST_MODELS_PLANT)/MULT18X18D.v || { echo "netlist-models-plant: the models have changed, nothing planted"; exit 1; }
-	@status=0; for plant in "dist_magnitude $(NETLIST_MODELS_PLANT)/DP16KD.v tb/netlist/MULT18X18D.v" \
-	    "profile_unit tb/netlist/DP16KD.v $(NETLIST_MODELS_PLANT)/MULT18X18D.v"; do \
+	@! cmp -s tb/netlist/DP16KD.v $(NETLIST_MODELS_PLANT)/DP16KD.v \
+	    || { echo "netlist-models-plant: the models have changed, nothing planted"; exit 1; }
+	@status=0; for plant in "dist_magnitude $(NETLIST_MODELS_PLANT)/DP16KD.v tb/prims/MULT18X18D.v"; do \
 	  set -- $$plant; \
 	  if python3 tb/netlist/equivalence.py $$1 --sources rtl/lane/$$1.sv --include rtl/lane --models $$2 $$3 \
 	      --libraries $(NETLIST_LIBRARIES) --out $(NETLIST_MODELS_PLANT)/$$1 > $(NETLIST_MODELS_PLANT)/$$1.txt 2>&1; then \

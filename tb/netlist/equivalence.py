@@ -109,11 +109,15 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     # SYNTHESIS
+    # The ECP5 black boxes are read as a library, as in the flow, so that a
+    # unit can instantiate a MULT18X18D of its own.
     netlist = os.path.join(args.out, "netlist.v")
     parameters = " ".join(f"-G {value}" for value in args.param)
     includes = " ".join(f"-I {path}" for path in args.include)
+    datdir = os.path.dirname(args.libraries[0])
+    cells = os.path.join(datdir, "cells_bb.v")
     run(["yosys", "-q", "-p",
-         f"read_slang -D SYNTHESIS {includes} {parameters} {' '.join(args.sources)} --top {args.module}; "
+         f"read_slang -D SYNTHESIS -v {cells} {includes} {parameters} {' '.join(args.sources)} --top {args.module}; "
          f"synth_ecp5 -top {args.module}; rename {args.module} {args.module}_netlist; "
          f"tee -o {args.out}/cells.txt stat; write_verilog -noattr {netlist}"],
         os.path.join(args.out, "synth.log"))
@@ -124,7 +128,6 @@ def main():
         rare = {name: int(period) for name, period in (item.split("=") for item in args.rare)}
         out.write(testbench(args.module, ports_of(netlist, f"{args.module}_netlist"), args.param, rare,
                             args.cycles, args.seed))
-    datdir = os.path.dirname(args.libraries[0])
     run(["verilator", "--binary", "--top-module", "equivalence_tb", "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "--build-jobs", "2", "--Mdir", os.path.join(args.out, "obj"), f"-I{datdir}"]
         + [f"-I{path}" for path in args.include] + [bench] + args.models + args.sources + [netlist]
