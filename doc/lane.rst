@@ -31,7 +31,8 @@ by {bank, s}. Port A serves the register bus and port B the pixels. The
 contrast table is held in registers (two banks of four 9-bit gains and four
 10-bit offsets). The pixel pipeline reads E, selects the region's gain and
 offset, multiplies in one MULT18X18D and then rounds and clamps, four clocks in
-all. The arithmetic is that of the specification, section Profile and
+all. The E and gain registers of the second clock are the multiplier's A and B
+input registers, and ``product_3`` is its output register. The arithmetic is that of the specification, section Profile and
 contrast, and the blur follows its section Beam-spot blur.
 
 Each RAM read is skipped on a clock where a register write hits its own
@@ -62,7 +63,9 @@ same-address write, for the same reason as in the profile unit.
 The vertical and horizontal passes are one ``blur_kernel`` each. A kernel adds
 the symmetric pairs, multiplies the five sums by their coefficients in five
 MULT18X18D, adds the products with the rounding constant and saturates, five
-clocks from taps to result. The horizontal window of nine u values moves only
+clocks from taps to result. The pair sums go straight into the multipliers' A
+input registers, and the coefficients into their B input registers, which load
+only on ``load``. The products leave from the output registers. The horizontal window of nine u values moves only
 on a valid u. Each kernel loads its coefficients when the first pixel of a pass
 reaches its taps, so the pixels of the previous pass still in the pipeline keep
 their own kernel.
@@ -156,6 +159,102 @@ The requirements estimate 3,200 and 5,600 LUTs, 16 and 24 RAMs and 16 and 64
 multipliers for these two units in eight lanes. The blur needs 80 multipliers,
 five each way in every lane, but the distance unit uses none of the 16 that
 were estimated for it, so the design's 88 stay under the estimated 96.
+
+Registered multipliers
+----------------------
+
+Every multiplier of the profile unit and the blur is one ``dsp_multiply``, which
+instantiates a MULT18X18D with its A and B input registers and its output
+register in use. Yosys maps an inferred product to a MULT18X18D with no
+registers of its own, so the operand and product registers stayed in the fabric
+and the routes to and from the DSP column were timed together with the
+multiplier. With the registers inside the DSP, nextpnr times the paths up to
+the input register pins and from the output register pins.
+
+===========  =====  ==================================================
+Port         Dir    Meaning
+===========  =====  ==================================================
+``clk``      in     CLK0 of every register
+``a``        in     operand A, taken every clock (CE0 tied high)
+``b_load``   in     CE1, enable of the B input register
+``b``        in     operand B, taken when ``b_load`` is high
+``product``  out    unsigned product of A and B as held two clocks before
+===========  =====  ==================================================
+
+================  ===============  ==========================================
+Parameter         Value            Reason
+================  ===============  ==========================================
+REG_INPUTA_CLK    CLK0             operand A register
+REG_INPUTB_CLK    CLK0, CE1        operand B register, held between loads
+REG_PIPELINE_CLK  NONE             a third register would add a clock
+REG_OUTPUT_CLK    CLK0             product register
+GSR               DISABLED         no register has a reset value to keep
+RST0              tied low         datapath registers are not reset
+================  ===============  ==========================================
+
+The output register is used instead of the pipeline register because nextpnr
+picks the multiplier's timing from REG_INPUTA_CLK, REG_INPUTB_CLK and
+REG_OUTPUT_CLK only, and treats every registered pin as clocked by CLK0. With
+only the pipeline register the P pins would be timed as combinational outputs.
+nextpnr can move the B enable to another CE pin of the DSP, and its log then
+reports a remapped connection (CE1 to CE0 for the profile multiplier and CE1
+to CE2 for the horizontal kernel in the runs below).
+
+The pixel latencies stay as they were (profile unit 4 clocks, kernel 5 and
+blur 12), so ``FREE_MIN`` in ``lane.sv`` is unchanged. The simulation model is
+``tb/prims/MULT18X18D.v``, which honours the clock, enable and reset selection
+of each register and stops the run on any configuration it does not model.
+
+Lane timing with registered multipliers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane was placed out of context at 100 MHz on seeds 1, 2 and 3, before the
+change at commit da4b9ba and after it at commit 16c5f39, each from a clean
+export of its commit.
+
+.. code-block:: sh
+
+   flow/ooc.sh lane 100 <output folder> <seed>
+
+==========  ======  ======  ======  ======  ======  ===  ==========
+Commit      Seed 1  Seed 2  Seed 3  COMB    FF      EBR  MULT18X18D
+==========  ======  ======  ======  ======  ======  ===  ==========
+da4b9ba     123.4   115.3   109.4   6,011   5,785   13   11
+16c5f39     107.9   112.6   104.4   6,033   5,328   13   11
+==========  ======  ======  ======  ======  ======  ===  ==========
+
+Fmax is in MHz, and every run meets 100 MHz. The flip-flop count falls by 457,
+which are the pair, coefficient and product registers of both kernels and the
+E, gain and product registers of the profile unit, less the bits that Yosys
+had already found constant.
+
+Before the change, seed 2 was limited by the profile multiplier from
+``gain_2`` through the DSP into ``product_3`` (8.68 ns, 4.72 ns of it routing),
+which is the kind of path that missed the render clock in the full device.
+Seeds 1 and 3 were limited in the scan converter and at the scan converter to
+distance unit boundary. After the change, nextpnr times no path through a
+multiplier, and every seed is limited by the same path, from the line buffer
+read port through a pair adder into the A input register of a vertical
+multiplier:
+
+.. code-block:: text
+
+   clk-to-q  5.05  blur.line_buffer.0.1 DOB0
+   routing   1.34  blur.line_read[54]
+   logic     0.75  blur.vertical.multiply[3].multiplier.a_CCU2C_S1 (pair adder)
+   routing   2.07  blur.vertical.pair[16] -> blur.vertical.multiply[3].multiplier.multiplier.A7
+   setup     0.06  (seed 1, 9.27 ns)
+
+The line buffer is read without the DP16KD output register, so its 4.9 to
+5.1 ns clock-to-output is in this path, which the fabric pair register used to
+end. The path is 8.88 to 9.58 ns on the three seeds, so the lane keeps its
+third of margin but has less of it than before on every seed. If the DSP sits
+5 ns of routing away, as in the full device, we estimate this path at about
+12.2 ns, inside the 13.33 ns render period, while the old path through the
+multiplier missed it. The full-device place and route was not run for this
+change. The line buffer's output register would take the clock-to-output out
+of this path, but it adds a clock to the vertical pass, which would then have
+to be taken out of the kernel's adder tree to keep the blur depth.
 
 Verification
 ------------

@@ -246,6 +246,48 @@ with a packer that never pauses. The lowest ``out_free`` of
 3 agrees with the derivation in the Render lane note, which leaves at least 2
 words free.
 
+The lane testbench reads ``mask_valid``, ``mask_pass_start`` and
+``advance_ok`` inside the lane. ``tb/units/lane.vlt`` makes only these three
+public. With ``--public-flat-rw`` every port of the eleven MULT18X18D models
+was registered as well, and g++ took over half an hour on the symbol table.
+
+Multiplier model
+----------------
+
+``make tb-mult`` checks ``tb/prims/MULT18X18D.v``, the model that the RTL
+simulations and the netlist run use for every multiplier. ``mult_selftest``
+drives random operands, signs, enables and resets into four configurations
+for 20,000 clocks and compares P on every clock with products that it
+computes itself.
+
+===========  ==========================================================  =======
+Instance     Registers                                                   Latency
+===========  ==========================================================  =======
+``comb``     none, signed operands                                       0
+``lane``     A and B on CLK0, B enabled by CE1, output on CLK0 (as       2
+             ``dsp_multiply``)
+``full``     A, B, pipeline and output, each with its own CE and a       3
+             synchronous reset
+``async``    output alone on CLK1, asynchronous reset between edges      1
+===========  ==========================================================  =======
+
+The check runs in Icarus and in Verilator, and then on three faulty copies of
+the model in Icarus, each of which must fail. At commit 9ce8131 it printed:
+
+.. code-block:: text
+
+   mult_selftest: 79984 checks, 0 errors
+   mult_selftest: 79984 checks, 0 errors
+   tb-mult: bypass plant caught: mult_selftest: 79984 checks, 40699 errors
+   tb-mult: enable plant caught: mult_selftest: 79984 checks, 23070 errors
+   tb-mult: product plant caught: mult_selftest: 79984 checks, 78828 errors
+
+The bypass copy skips the output register, the enable copy ignores every
+register enable, and the product copy inverts bit 8 of the product. The model
+has no Yosys simulation model to be compared with, and the RTL and the netlist
+of ``make netlist-models`` instantiate the same model, so this self-check is
+its only check. ``tb-mult`` is in ``CI_CHECKS``.
+
 Running
 -------
 
@@ -254,6 +296,7 @@ Running
    make tb-scan                                  # or tb-distance, tb-profile-blur, tb-lane
    make tb-lane TB_ARGS="--only dense --seed 7"  # runs whose name contains "dense"
    make tb-units-plant                           # every testbench must fail on a planted fault
+   make tb-mult                                  # MULT18X18D model, with its planted faults
    make tb-units-coverage                        # line coverage of rtl/lane, outside CI
 
 Binaries, Verilator models and logs are written to ``build/tbunits/``.

@@ -325,9 +325,11 @@ Coding rules
   Verilog (``-g2012``) and Yosys ``read_slang`` all accept: modules, ``logic``,
   ``always_ff``, ``always_comb``, parameters, functions and generate loops. No
   interfaces, classes, structs on ports or assertions in synthesized files.
-- RAMs and multipliers are inferred. Only clocking and I/O cells are
-  instantiated, in ``renderer_top``, ``clock_reset``, ``lvds_tx``,
-  ``rgmii_rx``, ``rgmii_tx`` and ``sdram_io``.
+- RAMs are inferred. The multipliers are MULT18X18D instances in
+  ``dsp_multiply``, so that their input and output registers are used. The
+  only other instantiated cells are clocking and I/O cells, in
+  ``renderer_top``, ``clock_reset``, ``lvds_tx``, ``rgmii_rx``, ``rgmii_tx``
+  and ``sdram_io``.
 - Each unit takes ``clk`` and an active-high ``rst`` that ``clock_reset``
   releases synchronously. Control state is reset, wide datapath registers are
   not.

@@ -122,7 +122,7 @@ L6MUX21            102     Yosys ``ecp5/cells_sim.v``
 TRELLIS_DPR16X4    364     Yosys ``ecp5/cells_sim.v``
 ``$_TBUF_``        1       Yosys ``simcells.v``
 DP16KD             126     ``tb/netlist/DP16KD.v``
-MULT18X18D         88      ``tb/netlist/MULT18X18D.v``
+MULT18X18D         88      ``tb/prims/MULT18X18D.v``
 TRELLIS_IO         32      ``tb/netlist/TRELLIS_IO.v``
 EHXPLLL            3       ``tb/prims/EHXPLLL.v``
 ECLKSYNCB          1       ``tb/prims/ECLKSYNCB.v``
@@ -137,8 +137,8 @@ read where Yosys installs them, with Verilator ``-v``, after the project's
 models, so that a project model replaces the black box of the same name.
 
 Yosys 0.69 ships DP16KD and MULT18X18D as black boxes, so the netlist harness
-has models of its own for them. They cover exactly what ``synth_ecp5`` writes
-for this design, and any other configuration stops the run with an error.
+has models of its own for them. They cover exactly what this design uses, and
+any other configuration stops the run with an error.
 
 - DP16KD is modelled as 1,024 rows of 18 bits, in the 9 and 18-bit true
   dual-port forms (a 9-bit port beside an 18-bit one included) and the 36-bit
@@ -149,15 +149,21 @@ for this design, and any other configuration stops the run with an error.
   port in the clock that the other port writes the same row returns the old
   row. The hardware leaves that case undefined, so the smoke run cannot find a
   design that relies on it.
-- MULT18X18D is modelled with no input, pipeline or output registers, which is
-  all that ``synth_ecp5`` uses here. Its cascade and register outputs are
-  driven 0, and ``prepare.py`` refuses a netlist that connects them.
+- MULT18X18D is instantiated by ``dsp_multiply`` with its input and output
+  registers (Render lane note, section Registered multipliers). The model
+  honours the clock, enable and reset selection of the A, B, pipeline and
+  output registers and both reset modes, and the RTL simulations use the same
+  file. Its cascade and register outputs are driven 0, and ``prepare.py``
+  refuses a netlist that connects them.
 - TRELLIS_IO, which ``synth_ecp5`` writes for the 32 SDRAM data pads, has a
   Yosys model, but Verilator refuses its procedural output enable as a
   tristate on a top-level port. ``tb/netlist/TRELLIS_IO.v`` replaces it with
   plain assignments, T high turning the driver off.
 
-``make netlist-models`` checks both models against Yosys's own reading of them.
+``make netlist-models`` checks the DP16KD model against Yosys's own reading of
+it. The RTL and the netlist of a unit instantiate the same MULT18X18D model,
+so here it is only carried along, and ``make tb-mult`` checks it instead (Lane
+unit testbenches, section Multiplier model).
 Six units that hold every RAM and multiplier form of the design are
 synthesized alone and run beside their RTL on random inputs for 20,000 clocks
 (50,000 for the blur), and every output must agree on every clock. Reset is
@@ -408,9 +414,9 @@ requires the check to fail for the planted reason.
    * - netlist-models
      - DP16KD model with the two halves of a row swapped for 9-bit words
      - ``dist_magnitude`` fails, 2,480 mismatches in 20,000 clocks
-   * - netlist-models
+   * - tb-mult
      - MULT18X18D model with bit 8 of the product inverted
-     - ``profile_unit`` fails, 17,546 mismatches in 20,000 clocks
+     - fails, 78,828 errors in 79,984 checks
    * - netlist-smoke
      - bit 3 of LVDS pair 0 stuck at 1 in a copy of the netlist
      - ``registers`` fails, "lvds_errors 7776"
@@ -421,9 +427,10 @@ requires the check to fail for the planted reason.
        ``die_cut_crossing.toggle`` from 6.915 µs, then on ``fault_o``
 
 Every plant turns a passing check into a failing one. The coverage and
-model plants ran at commit 10e771e (``make coverage-plant`` on the data of the
+DP16KD plants ran at commit 10e771e (``make coverage-plant`` on the data of the
 coverage run above, whose own report passes at 96.4%, and
-``make netlist-models-plant``). The netlist and four-state plants ran at
+``make netlist-models-plant``), and the multiplier plant at commit 9ce8131
+(``make tb-mult``). The netlist and four-state plants ran at
 commit 3456cb1 (``make netlist-smoke-plant`` and ``make fourstate-plant``),
 where the clean ``registers`` scenario passes on the netlist and the clean
 four-state checks see no X or Z.
@@ -449,9 +456,9 @@ Not run and open
   same clock. The block RAM leaves this undefined, so neither the netlist smoke
   nor ``netlist-models`` can find a design that depends on it.
 - ``netlist-models`` drives random inputs, and it compares the units with
-  their own RTL only. A multiplier fault that moves the product by one (bit 0
-  inverted) went unseen in ``profile_unit``, because v keeps bits 15:8 of
-  E·G + 128 and random tables rarely put the product next to a rounding step.
+  their own RTL only. The MULT18X18D model is checked only against the
+  products and latencies that ``mult_selftest`` computes itself, because no
+  other model of the cell is installed.
 - Line coverage counts executed lines only. It says nothing of toggles,
   branches or values, and a line hit by a failing scenario counts like any
   other.
@@ -470,8 +477,8 @@ Command                      What it does
                              report in ``build/verif/coverage/report.txt``, outside
                              CI
 ``make coverage-report``     the report again from the data of the last run
-``make netlist-models``      the DP16KD and MULT18X18D models against Yosys's
-                             mapping, six units, in CI
+``make netlist-models``      the DP16KD model against Yosys's mapping, six
+                             units, in CI
 ``make netlist-smoke``       the smoke and register scenarios on the synthesized
                              netlist, outside CI
 ``make fourstate``           the four-state run in Icarus, in CI (about 4 min)
