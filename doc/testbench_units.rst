@@ -23,7 +23,8 @@ Target                 Unit under test                     Cases  Run time
 The case counts and run times are from the testbench binaries of
 ``make tb-units`` at commit d641872, one core each. The longest-stripe runs
 added since (L = 65,535) bring ``tb-scan`` to 147 cases and ``tb-profile-blur``
-to 25 (``doc/mutants.rst``). A clean
+to 25 (``doc/mutants.rst``), and the two unity-gain blur runs bring
+``tb-profile-blur`` to 27. A clean
 build and run of all four targets
 (``make BUILD=build/tbunits/clean tb-scan tb-distance tb-profile-blur tb-lane``)
 took 132 s on one core at the same commit, almost all of it in Verilator and
@@ -195,6 +196,9 @@ clock except the pass start.
 - Identity kernels (1,024, 0, 0, 0, 0), which must return v.
 - Random 11-bit kernels, Gaussian kernels and L = 1, back to back with different
   W and L, so the pixels of one pass leave with their own kernel.
+- Random kernels of gain exactly 1,024 (four side taps below 129, the centre
+  tap making up the rest), with random and pattern v, so that no output
+  saturates.
 - Saturation: every coefficient 2,047 with v = 255, each direction alone at its
   largest, and u saturated at 4,095 with an output below 255.
 - Reset in mid-pass, then a new pass.
@@ -415,6 +419,14 @@ No case fails at commit d641872.
   LANE, runs at 0, 3 and 7.
 - Outputs during the first clock of a reset are not checked. Every unit resets
   synchronously and the next stage is in the same reset.
+- A random 11-bit kernel has a gain of about nine in each direction, so
+  nearly every output of the random-kernel, reset and longest-stripe blur runs
+  saturates at 255. With an extra register in every multiplier
+  (REG_PIPELINE_CLK set to CLK0 in a copy of ``dsp_multiply.sv`` at commit
+  68bb706) those runs still passed, while the identity, Gaussian and unity-gain
+  runs and every profile pixel run failed (15 of 27 cases). These
+  runs therefore check the markers and the saturation, and only the identity,
+  Gaussian and unity-gain runs check the arithmetic of the blur datapath.
 - The tests do not cover four-state values. The Verilator models start from
   zero, as the FPGA does after configuration, and the reset cases start from
   whatever a pass left behind.

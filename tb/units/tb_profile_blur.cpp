@@ -439,6 +439,19 @@ std::array<uint16_t, 5> random_kernel(Random& random) {
     return taps;
 }
 
+// Random 11-bit taps saturate nearly every output, so these kernels keep a
+// gain of exactly 1024 and the output follows v.
+std::array<uint16_t, 5> unity_kernel(Random& random) {
+    std::array<uint16_t, 5> taps{};
+    int side = 0;
+    for (int k = 1; k < 5; ++k) {
+        taps[k] = static_cast<uint16_t>(random.below(129));
+        side += taps[k];
+    }
+    taps[0] = static_cast<uint16_t>(1024 - 2 * side);
+    return taps;
+}
+
 std::vector<Outcome> run_blur(const std::string& name, const std::vector<BlurPass>& passes, uint64_t seed,
                               double gap_start, double gap_stop, bool plant_expected, long reset_at) {
     VerilatedContext context;
@@ -616,6 +629,15 @@ void blur_cases(const tb::Options& options, tb::Tally& tally) {
                                seed + 14, 0),
                      blur_pass("L = 2 after it", 576, 2, random_kernel(longest), random_kernel(longest), seed + 15, 0)},
                     0.01, 0.5, -1});
+
+    // UNITY GAIN
+    Random unity(seed + 16);
+    runs.push_back({"unity kernels",
+                    {blur_pass("random unity-gain kernels, random v", 1024, 10, unity_kernel(unity),
+                               unity_kernel(unity), seed + 17, 0),
+                     blur_pass("random unity-gain kernels, pattern v", 576, 6, unity_kernel(unity),
+                               unity_kernel(unity), seed + 18, 2)},
+                    0.02, 0.5, -1});
 
     for (const Run& run : runs) {
         if (!tb::selected(options, run.name)) continue;
