@@ -25,32 +25,44 @@ module blur_kernel #(
   endfunction
 
   // PAIRS
+  // The pairs are registered in the fabric and again in the multiplier's
+  // input registers, so that the vertical pass reads the line buffer, which
+  // has no output register, into a register next to it and not into the DSP
+  // column. The clock is taken back by adding and saturating in one stage.
   logic [PAIR_WIDTH-1:0] pair [5];
+  logic                  load_1;
 
-  always_comb begin
-    pair[0] = PAIR_WIDTH'(tap(4));
+  always_ff @(posedge clk) begin
+    pair[0] <= PAIR_WIDTH'(tap(4));
     for (int k = 1; k < 5; k++)
-      pair[k] = PAIR_WIDTH'(tap(4 - k)) + PAIR_WIDTH'(tap(4 + k));
+      pair[k] <= PAIR_WIDTH'(tap(4 - k)) + PAIR_WIDTH'(tap(4 + k));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      load_1 <= 1'b0;
+    else
+      load_1 <= load;
   end
 
   // PRODUCTS
-  // The pair and coefficient registers are the multiplier's input registers
-  // and the product register its output register. The coefficient register
-  // loads with the first pixel of a pass, so that the pixels of the last pass
-  // still in the pipeline keep their own kernel.
+  // The coefficient register is the B input register. It loads one clock
+  // after load, with the first pair of a pass, so the coefficients must hold
+  // for that clock, and the pixels of the last pass still in the pipeline
+  // keep their own kernel.
   logic [PRODUCT_WIDTH-1:0] product [5];
 
   for (genvar k = 0; k < 5; k++) begin : multiply
     dsp_multiply #(.A_WIDTH(PAIR_WIDTH), .B_WIDTH(11), .PRODUCT_WIDTH(PRODUCT_WIDTH)) multiplier (
       .clk,
       .a(pair[k]),
-      .b_load(load),
+      .b_load(load_1),
       .b(coefficients[11*k +: 11]),
       .product(product[k])
     );
   end
 
-  // SUM
+  // SUM AND SATURATE
   logic [SUM_WIDTH-1:0] partial [3];
   /* verilator lint_off UNUSEDSIGNAL */
   logic [SUM_WIDTH-1:0] total;                  // bits below SHIFT are rounded off
@@ -60,10 +72,10 @@ module blur_kernel #(
     partial[0] <= SUM_WIDTH'(product[0]) + SUM_WIDTH'(product[1]);
     partial[1] <= SUM_WIDTH'(product[2]) + SUM_WIDTH'(product[3]);
     partial[2] <= SUM_WIDTH'(product[4]) + SUM_WIDTH'(ROUND);
-    total <= partial[0] + partial[1] + partial[2];
   end
 
-  // SATURATE
+  assign total = partial[0] + partial[1] + partial[2];
+
   always_ff @(posedge clk) begin
     if (|total[SUM_WIDTH-1:SHIFT+OUT_WIDTH])
       result <= '1;
