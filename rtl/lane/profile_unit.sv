@@ -121,7 +121,8 @@ module profile_unit (
   logic [2:0]  region_1;                        // {bank, layer, inside}
   logic [7:0]  edge_1;
   logic [8:0]  gain_1;
-  logic [9:0]  offset_2, offset_3;
+  logic [9:0]  offset_2;
+  logic [19:0] bias_3;                          // 256 offset + 128
   logic [16:0] product_3;
 
   always_ff @(posedge clk) begin
@@ -142,7 +143,7 @@ module profile_unit (
     region_1 <= {pixel_bank, dist_layer, dist_inside};
 
     offset_2 <= offset[region_1[2]][region_1[1:0]];
-    offset_3 <= offset_2;
+    bias_3 <= {{2{offset_2[9]}}, offset_2, 8'd128};
   end
 
   assign edge_1 = edge_bypass_hit ? edge_bypass : edge_pixel_read;
@@ -157,20 +158,22 @@ module profile_unit (
   );
 
   // ROUND AND CLAMP
-  logic [8:0]  rounded_3;
-  logic signed [10:0] value_sum;
+  // The offset is added before the shift, as 256 offset + 128, so that a
+  // single adder follows the multiplier. The floor of the shift makes this
+  // equal to rounding first and adding the offset after.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [19:0] value_sum;                // bits 7:0 are rounded off
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign rounded_3 = 9'((product_3 + 17'd128) >> 8);
-
-  assign value_sum = $signed({2'b00, rounded_3}) + $signed({offset_3[9], offset_3});
+  assign value_sum = $signed({3'b000, product_3}) + $signed(bias_3);
 
   always_ff @(posedge clk) begin
-    if (value_sum < 0)
+    if (value_sum[19])
       prof_value <= 8'd0;
-    else if (value_sum > 11'sd255)
+    else if (|value_sum[18:16])
       prof_value <= 8'd255;
     else
-      prof_value <= value_sum[7:0];
+      prof_value <= value_sum[15:8];
   end
 
 endmodule
