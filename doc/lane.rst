@@ -32,7 +32,10 @@ contrast table is held in registers (two banks of four 9-bit gains and four
 10-bit offsets). The pixel pipeline reads E, selects the region's gain and
 offset, multiplies in one MULT18X18D and then rounds and clamps, four clocks in
 all. The E and gain registers of the second clock are the multiplier's A and B
-input registers, and ``product_3`` is its output register. The arithmetic is that of the specification, section Profile and
+input registers, and ``product_3`` is its output register. The offset is added
+before the rounding shift, as (E·G + 256·offset + 128) >> 8, which equals the
+specification's rounding followed by the offset because the shift takes the
+floor. A single adder then follows the multiplier. The arithmetic is that of the specification, section Profile and
 contrast, and the blur follows its section Beam-spot blur.
 
 Each RAM read is skipped on a clock where a register write hits its own
@@ -63,9 +66,11 @@ same-address write, for the same reason as in the profile unit.
 The vertical and horizontal passes are one ``blur_kernel`` each. A kernel adds
 the symmetric pairs, multiplies the five sums by their coefficients in five
 MULT18X18D, adds the products with the rounding constant and saturates, five
-clocks from taps to result. The pair sums go straight into the multipliers' A
-input registers, and the coefficients into their B input registers, which load
-only on ``load``. The products leave from the output registers. The horizontal window of nine u values moves only
+clocks from taps to result. The pair sums are registered in the fabric and
+then in the multipliers' A input registers. The coefficients go into the B
+input registers, which load one clock after ``load``, and the products leave
+from the output registers. The partial sums are added and saturated in one
+stage, which keeps the kernel at five clocks. The horizontal window of nine u values moves only
 on a valid u. Each kernel loads its coefficients when the first pixel of a pass
 reaches its taps, so the pixels of the previous pass still in the pipeline keep
 their own kernel.
@@ -195,10 +200,11 @@ RST0              tied low         datapath registers are not reset
 The output register is used instead of the pipeline register because nextpnr
 picks the multiplier's timing from REG_INPUTA_CLK, REG_INPUTB_CLK and
 REG_OUTPUT_CLK only, and treats every registered pin as clocked by CLK0. With
-only the pipeline register the P pins would be timed as combinational outputs.
+the pipeline register instead, nextpnr would time the P pins from the input
+registers through the multiplier, as if no register followed it.
 nextpnr can move the B enable to another CE pin of the DSP, and its log then
-reports a remapped connection (CE1 to CE0 for the profile multiplier and CE1
-to CE2 for the horizontal kernel in the runs below).
+reports a remapped connection (in the runs below, CE1 of the profile
+multiplier to CE0 and CE1 of some horizontal kernel multipliers to CE2).
 
 The pixel latencies stay as they were (profile unit 4 clocks, kernel 5 and
 blur 12), so ``FREE_MIN`` in ``lane.sv`` is unchanged. The simulation model is
@@ -208,9 +214,14 @@ of each register and stops the run on any configuration it does not model.
 Lane timing with registered multipliers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lane was placed out of context at 100 MHz on seeds 1, 2 and 3, before the
-change at commit da4b9ba and after it at commit 16c5f39, each from a clean
-export of its commit.
+The lane was placed out of context at 100 MHz on seeds 1, 2 and 3 at four
+commits, each from a clean export of its commit:
+
+- da4b9ba, with the multipliers inferred;
+- 16c5f39, with the registered multipliers alone;
+- 7b7e269, which adds the fabric pair register and the one-stage sum;
+- f83ba20, which adds the profile offset before the shift (the design as it
+  stands).
 
 .. code-block:: sh
 
@@ -221,21 +232,28 @@ Commit      Seed 1  Seed 2  Seed 3  COMB    FF      EBR  MULT18X18D
 ==========  ======  ======  ======  ======  ======  ===  ==========
 da4b9ba     123.4   115.3   109.4   6,011   5,785   13   11
 16c5f39     107.9   112.6   104.4   6,033   5,328   13   11
+7b7e269     106.3   125.6   118.7   6,008   5,399   13   11
+f83ba20     121.9   119.0   117.7   5,985   5,399   13   11
 ==========  ======  ======  ======  ======  ======  ===  ==========
 
-Fmax is in MHz, and every run meets 100 MHz. The flip-flop count falls by 457,
-which are the pair, coefficient and product registers of both kernels and the
-E, gain and product registers of the profile unit, less the bits that Yosys
-had already found constant.
+Fmax is in MHz, from the nextpnr report of each run, and every run meets
+100 MHz. The flip-flop count first falls by 457, which are the pair,
+coefficient and product registers of both kernels and the E, gain and product
+registers of the profile unit, less the bits that Yosys had already found
+constant. At 7b7e269 it rises by 71, the fabric pair registers less the total
+registers that the one-stage sum removes.
 
-Before the change, seed 2 was limited by the profile multiplier from
-``gain_2`` through the DSP into ``product_3`` (8.68 ns, 4.72 ns of it routing),
-which is the kind of path that missed the render clock in the full device.
-Seeds 1 and 3 were limited in the scan converter and at the scan converter to
-distance unit boundary. After the change, nextpnr times no path through a
-multiplier, and every seed is limited by the same path, from the line buffer
-read port through a pair adder into the A input register of a vertical
-multiplier:
+At da4b9ba, seed 2 was limited by the profile multiplier from ``gain_2``
+through the DSP into ``product_3`` (8.68 ns, 4.72 ns of it routing), which is
+the kind of path that missed the render clock in the full device. Seeds 1 and
+3 were limited in the scan converter and at the scan converter to distance
+unit boundary.
+
+At 16c5f39, nextpnr timed no path through a multiplier, but every seed was
+limited by the line buffer read port through a pair adder into the A input
+register of a vertical multiplier. The line buffer is read without the DP16KD
+output register, so its 4.9 to 5.1 ns clock-to-output was in that path, and
+the DSP column was 1.8 to 2.3 ns of routing away:
 
 .. code-block:: text
 
@@ -245,16 +263,21 @@ multiplier:
    routing   2.07  blur.vertical.pair[16] -> blur.vertical.multiply[3].multiplier.multiplier.A7
    setup     0.06  (seed 1, 9.27 ns)
 
-The line buffer is read without the DP16KD output register, so its 4.9 to
-5.1 ns clock-to-output is in this path, which the fabric pair register used to
-end. The path is 8.88 to 9.58 ns on the three seeds, so the lane keeps its
-third of margin but has less of it than before on every seed. If the DSP sits
-5 ns of routing away, as in the full device, we estimate this path at about
-12.2 ns, inside the 13.33 ns render period, while the old path through the
-multiplier missed it. The full-device place and route was not run for this
-change. The line buffer's output register would take the clock-to-output out
-of this path, but it adds a clock to the vertical pass, which would then have
-to be taken out of the kernel's adder tree to keep the blur depth.
+At 7b7e269 the pair register ends that path next to the block RAM, and seed 1
+was limited instead by the profile multiplier's P pins through the rounding
+and offset adders into ``prof_value`` (9.41 ns, 6.00 ns of it routing, 2.83 ns
+from the DSP to the first adder). At f83ba20 one adder is left there. On all
+three seeds the lane is then limited outside the profile unit and the blur: in
+the scan converter on seeds 1 and 2 (8.21 and 8.40 ns) and in the distance
+unit's horizontal pass on seed 3 (8.50 ns).
+
+The full-device place and route was not run for these commits, so the effect
+on the render clock in the full device is not measured.
+
+The unit testbenches, ``make tb-top`` (36 of 36) and the rest of ``make ci``
+(20 passed, 0 failed) ran at f83ba20. ``make netlist-smoke`` passed both of its
+scenarios on the netlist synthesized from the RTL of 16c5f39, which has the
+same registered MULT18X18D configuration.
 
 Verification
 ------------
