@@ -276,8 +276,9 @@ on the render clock in the full device is not measured.
 
 The unit testbenches, ``make tb-top`` (36 of 36) and the rest of ``make ci``
 (20 passed, 0 failed) ran at f83ba20. ``make netlist-smoke`` passed both of its
-scenarios on the netlist synthesized from the RTL of 16c5f39, which has the
-same registered MULT18X18D configuration.
+scenarios (``one_stripe`` and ``registers``) on the netlists synthesized from
+the RTL of 16c5f39 and of f83ba20, with all 88 MULT18X18D taken from
+``tb/prims/MULT18X18D.v``.
 
 Verification
 ------------
