@@ -23,7 +23,8 @@ Target                 Unit under test                     Cases  Run time
 The case counts and run times are from the testbench binaries of
 ``make tb-units`` at commit d641872, one core each. The longest-stripe runs
 added since (L = 65,535) bring ``tb-scan`` to 147 cases and ``tb-profile-blur``
-to 25 (``doc/mutants.rst``). A clean
+to 25 (``doc/mutants.rst``), and the two unity-gain blur runs bring
+``tb-profile-blur`` to 27. A clean
 build and run of all four targets
 (``make BUILD=build/tbunits/clean tb-scan tb-distance tb-profile-blur tb-lane``)
 took 132 s on one core at the same commit, almost all of it in Verilator and
@@ -195,6 +196,9 @@ clock except the pass start.
 - Identity kernels (1,024, 0, 0, 0, 0), which must return v.
 - Random 11-bit kernels, Gaussian kernels and L = 1, back to back with different
   W and L, so the pixels of one pass leave with their own kernel.
+- Random kernels of gain exactly 1,024 (four side taps below 129, the centre
+  tap making up the rest), with random and pattern v, so that no output
+  saturates.
 - Saturation: every coefficient 2,047 with v = 255, each direction alone at its
   largest, and u saturated at 4,095 with an output below 255.
 - Reset in mid-pass, then a new pass.
@@ -246,6 +250,48 @@ with a packer that never pauses. The lowest ``out_free`` of
 3 agrees with the derivation in the Render lane note, which leaves at least 2
 words free.
 
+The lane testbench reads ``mask_valid``, ``mask_pass_start`` and
+``advance_ok`` inside the lane. ``tb/units/lane.vlt`` makes only these three
+public. With ``--public-flat-rw`` every port of the eleven MULT18X18D models
+was registered as well, and g++ took over half an hour on the symbol table.
+
+Multiplier model
+----------------
+
+``make tb-mult`` checks ``tb/prims/MULT18X18D.v``, the model that the RTL
+simulations and the netlist run use for every multiplier. ``mult_selftest``
+drives random operands, signs, enables and resets into four configurations
+for 20,000 clocks and compares P on every clock with products that it
+computes itself.
+
+===========  ==========================================================  =======
+Instance     Registers                                                   Latency
+===========  ==========================================================  =======
+``comb``     none, signed operands                                       0
+``lane``     A and B on CLK0, B enabled by CE1, output on CLK0 (as       2
+             ``dsp_multiply``)
+``full``     A, B, pipeline and output, each with its own CE and a       3
+             synchronous reset
+``async``    output alone on CLK1, asynchronous reset between edges      1
+===========  ==========================================================  =======
+
+The check runs in Icarus and in Verilator, and then on three faulty copies of
+the model in Icarus, each of which must fail. At commit 9ce8131 it printed:
+
+.. code-block:: text
+
+   mult_selftest: 79984 checks, 0 errors
+   mult_selftest: 79984 checks, 0 errors
+   tb-mult: bypass plant caught: mult_selftest: 79984 checks, 40699 errors
+   tb-mult: enable plant caught: mult_selftest: 79984 checks, 23070 errors
+   tb-mult: product plant caught: mult_selftest: 79984 checks, 78828 errors
+
+The bypass copy skips the output register, the enable copy ignores every
+register enable, and the product copy inverts bit 8 of the product. The model
+has no Yosys simulation model to be compared with, and the RTL and the netlist
+of ``make netlist-models`` instantiate the same model, so this self-check is
+its only check. ``tb-mult`` is in ``CI_CHECKS``.
+
 Running
 -------
 
@@ -254,6 +300,7 @@ Running
    make tb-scan                                  # or tb-distance, tb-profile-blur, tb-lane
    make tb-lane TB_ARGS="--only dense --seed 7"  # runs whose name contains "dense"
    make tb-units-plant                           # every testbench must fail on a planted fault
+   make tb-mult                                  # MULT18X18D model, with its planted faults
    make tb-units-coverage                        # line coverage of rtl/lane, outside CI
 
 Binaries, Verilator models and logs are written to ``build/tbunits/``.
@@ -372,6 +419,14 @@ No case fails at commit d641872.
   LANE, runs at 0, 3 and 7.
 - Outputs during the first clock of a reset are not checked. Every unit resets
   synchronously and the next stage is in the same reset.
+- A random 11-bit kernel has a gain of about nine in each direction, so
+  nearly every output of the random-kernel, reset and longest-stripe blur runs
+  saturates at 255. With an extra register in every multiplier
+  (REG_PIPELINE_CLK set to CLK0 in a copy of ``dsp_multiply.sv`` at commit
+  68bb706) those runs still passed, while the identity, Gaussian and unity-gain
+  runs and every profile pixel run failed (15 of 27 cases). These
+  runs therefore check the markers and the saturation, and only the identity,
+  Gaussian and unity-gain runs check the arithmetic of the blur datapath.
 - The tests do not cover four-state values. The Verilator models start from
   zero, as the FPGA does after configuration, and the reset cases start from
   whatever a pass left behind.

@@ -24,18 +24,13 @@ module blur_kernel #(
     return taps[k*TAP_WIDTH +: TAP_WIDTH];
   endfunction
 
-  // COEFFICIENTS
-  // Loaded with the first pixel of a pass, so that the pixels of the last
-  // pass still in the pipeline keep their own kernel.
-  logic [54:0] kernel;
-
-  always_ff @(posedge clk) begin
-    if (load)
-      kernel <= coefficients;
-  end
-
   // PAIRS
+  // The pairs are registered in the fabric and again in the multiplier's
+  // input registers, so that the vertical pass reads the line buffer, which
+  // has no output register, into a register next to it and not into the DSP
+  // column. The clock is taken back by adding and saturating in one stage.
   logic [PAIR_WIDTH-1:0] pair [5];
+  logic                  load_1;
 
   always_ff @(posedge clk) begin
     pair[0] <= PAIR_WIDTH'(tap(4));
@@ -43,15 +38,31 @@ module blur_kernel #(
       pair[k] <= PAIR_WIDTH'(tap(4 - k)) + PAIR_WIDTH'(tap(4 + k));
   end
 
-  // PRODUCTS
-  logic [PRODUCT_WIDTH-1:0] product [5];
-
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 5; k++)
-      product[k] <= pair[k] * kernel[11*k +: 11];
+    if (rst)
+      load_1 <= 1'b0;
+    else
+      load_1 <= load;
   end
 
-  // SUM
+  // PRODUCTS
+  // The coefficient register is the B input register. It loads one clock
+  // after load, with the first pair of a pass, so the coefficients must hold
+  // for that clock, and the pixels of the last pass still in the pipeline
+  // keep their own kernel.
+  logic [PRODUCT_WIDTH-1:0] product [5];
+
+  for (genvar k = 0; k < 5; k++) begin : multiply
+    dsp_multiply #(.A_WIDTH(PAIR_WIDTH), .B_WIDTH(11), .PRODUCT_WIDTH(PRODUCT_WIDTH)) multiplier (
+      .clk,
+      .a(pair[k]),
+      .b_load(load_1),
+      .b(coefficients[11*k +: 11]),
+      .product(product[k])
+    );
+  end
+
+  // SUM AND SATURATE
   logic [SUM_WIDTH-1:0] partial [3];
   /* verilator lint_off UNUSEDSIGNAL */
   logic [SUM_WIDTH-1:0] total;                  // bits below SHIFT are rounded off
@@ -61,10 +72,10 @@ module blur_kernel #(
     partial[0] <= SUM_WIDTH'(product[0]) + SUM_WIDTH'(product[1]);
     partial[1] <= SUM_WIDTH'(product[2]) + SUM_WIDTH'(product[3]);
     partial[2] <= SUM_WIDTH'(product[4]) + SUM_WIDTH'(ROUND);
-    total <= partial[0] + partial[1] + partial[2];
   end
 
-  // SATURATE
+  assign total = partial[0] + partial[1] + partial[2];
+
   always_ff @(posedge clk) begin
     if (|total[SUM_WIDTH-1:SHIFT+OUT_WIDTH])
       result <= '1;
