@@ -34,7 +34,11 @@ def print_trace(error):
             print("       " + " ".join(changes))
 
 
-def run_model(model, build, settings, show_trace, expected_error, time_limit):
+def error_trace(root):
+    return "".join(ElementTree.tostring(error, encoding="unicode") for error in root.findall("error"))
+
+
+def run_model(model, build, settings, show_trace, expected_error, time_limit, threads, repeat):
     name = model.stem
     build = build / "-".join(["run", name] + [setting.replace("=", "-") for setting in settings])
     build.mkdir(parents=True, exist_ok=True)
@@ -42,27 +46,44 @@ def run_model(model, build, settings, show_trace, expected_error, time_limit):
     program = build / name
     source.write_text(apply_settings(model.read_text(), settings))
 
-    subprocess.run(["rumur", "--quiet", "--threads", str(RUMUR_THREADS),
+    subprocess.run(["rumur", "--quiet", "--threads", str(threads),
                     "--output-format", "machine-readable", "--counterexample-trace", "diff",
                     str(source), "--output", str(build / f"{name}.c")], check=True)
     subprocess.run(["gcc", "-O2", "-mcx16", "-o", str(program), str(build / f"{name}.c"),
                     "-lpthread"], check=True)
 
-    started = time.monotonic()
-    try:
-        result = subprocess.run([str(program)], capture_output=True, text=True,
-                                timeout=time_limit)
-    except subprocess.TimeoutExpired:
-        print(f"{name}: FAIL, no result within {time_limit} s")
-        return False
-    elapsed = time.monotonic() - started
-    (build / f"{name}.xml").write_text(result.stdout)
+    # REPEATED RUNS
+    # Every run must stop at the same first error with the same trace.
+    traces = []
+    for attempt in range(1, repeat + 1):
+        started = time.monotonic()
+        try:
+            result = subprocess.run([str(program)], capture_output=True, text=True,
+                                    timeout=time_limit)
+        except subprocess.TimeoutExpired:
+            print(f"{name}: FAIL, no result within {time_limit} s")
+            return False
+        elapsed = time.monotonic() - started
+        output = build / (f"{name}.xml" if attempt == 1 else f"{name}-{attempt}.xml")
+        output.write_text(result.stdout)
 
-    try:
-        root = ElementTree.fromstring(result.stdout)
-    except ElementTree.ParseError as problem:
-        print(f"{name}: FAIL, output not parsed ({problem}), exit code {result.returncode}")
-        return False
+        try:
+            root = ElementTree.fromstring(result.stdout)
+        except ElementTree.ParseError as problem:
+            print(f"{name}: FAIL, output not parsed ({problem}), exit code {result.returncode}")
+            return False
+        traces.append(error_trace(root))
+        if attempt == 1:
+            first = (result, root, elapsed)
+        elif traces[-1] != traces[0]:
+            print(f"{name}: FAIL, run {attempt} found another first error or trace than run 1 "
+                  f"(compare {build / f'{name}.xml'} and {output})")
+            return False
+    if repeat > 1:
+        print(f"{name}: {repeat} runs with {threads} thread{'s' if threads > 1 else ''}, "
+              f"identical error traces ({len(traces[0])} characters)")
+    result, root, elapsed = first
+
     summary = root.find("summary")
     if summary is None:
         print(f"{name}: FAIL, no summary in the output, exit code {result.returncode}")
@@ -101,13 +122,18 @@ def main():
     parser.add_argument("--time-limit", type=float, default=TIME_LIMIT, metavar="SECONDS")
     parser.add_argument("--expect-error", metavar="TEXT",
                         help="pass only if the model reports an error containing TEXT")
+    parser.add_argument("--threads", type=int, metavar="N",
+                        help=f"verifier threads, 1 with --expect-error and {RUMUR_THREADS} otherwise")
+    parser.add_argument("--repeat", type=int, default=1, metavar="N",
+                        help="run the verifier N times and require identical error traces")
     arguments = parser.parse_args()
+    threads = arguments.threads or (1 if arguments.expect_error else RUMUR_THREADS)
 
     for tool in ("rumur", "gcc"):
         if shutil.which(tool) is None:
             sys.exit(f"run.py: {tool} is not installed")
     results = [run_model(model, arguments.build, arguments.settings, arguments.trace,
-                         arguments.expect_error, arguments.time_limit)
+                         arguments.expect_error, arguments.time_limit, threads, arguments.repeat)
                for model in arguments.models]
     sys.exit(0 if all(results) else 1)
 
