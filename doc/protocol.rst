@@ -17,8 +17,8 @@ and dies").
 ``make model`` runs both with rumur (two verifier threads, C built with
 ``gcc -O2 -mcx16``) and fails on an error, on a run longer than five minutes
 and on output that it cannot parse. It also replays each counterexample below
-with its rule set back and fails if the error does not come back. It is not
-part of ``make ci``.
+with its rule set back, on one thread, and fails if the error does not come
+back. It is not part of ``make ci``.
 
 Message model
 -------------
@@ -181,6 +181,55 @@ Counterexamples and testbench cases
 Each settled rule has a setting that puts the old rule back, and
 ``make model`` checks that the error returns. Each is a case for the
 top-level testbench.
+
+The replays run the verifier on one thread (``run.py --threads 1``). With two
+threads the first error and its trace depend on which thread reaches an error
+state first, and one replay of ``TABLE_COMPLETE=false`` once stopped at "band
+end out of sequence has no row" instead. One thread expands the states in a
+fixed breadth-first order, so every run reports the same first error with the
+same shortest trace. Each replay runs its verifier twice (``--repeat 2``) and
+fails unless the two error traces are equal. The full checks keep two threads,
+because a run that finds no error visits the same states in any order.
+
+.. list-table:: Replays of ``make model`` at commit c15e75b (5 min 1 s for the whole target)
+   :header-rows: 1
+
+   * - Replay
+     - First error, both runs
+     - Steps in the trace
+     - States
+   * - message, ``CARRY_UNSERVED=false``
+     - sync takes another die's pass
+     - 22
+     - 99,239
+   * - message, ``DRAIN_BEFORE_EMPTY=false``
+     - reader never on a slot under download
+     - 12
+     - 7,877
+   * - message, ``FLUSH_TAKES_SYNCS=false``
+     - granted passes are counted
+     - 16
+     - 24,155
+   * - message, ``TABLE_COMPLETE=false``
+     - band end for an empty slot has no row
+     - 7
+     - 475
+   * - pipeline, ``DRAIN_BEFORE_EMPTY=false``
+     - reader only on the rendering slot
+     - 20
+     - 546,087
+   * - pipeline, ``APPLY_BUBBLE=false``
+     - restart of the slot itself
+     - 7
+     - 6,823
+
+The two output files of each replay differ only in the run time of the
+summary. The comparison was seen to fail on a replay that is not
+deterministic. ``run.py model/murphi/message.m --set TABLE_COMPLETE=false
+--expect-error "band end" --threads 2 --repeat 10``, run three times at commit
+c15e75b, failed each time at the second run. In the last of them both runs
+found "band end for an empty slot has no row", the first with a trace of 16
+steps and the second with 7.
 
 .. list-table::
    :header-rows: 1
