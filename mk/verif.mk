@@ -79,11 +79,13 @@ coverage-report:
 
 # NETLIST SMOKE
 # The flow's own synthesis result is written out as Verilog and run by the
-# top-level testbench in Verilator against the smoke scenario, and against the
-# register scenario, which needs no SDRAM. Cells that Yosys ships only as
-# black boxes take the project's models.
+# top-level testbench in Verilator. The PLL locks and the rx reset request
+# leave the netlist through ports of their own, so that the testbench can
+# force them. Cells that Yosys ships only as black boxes take the project's
+# models.
 NETLIST_BUILD := $(VERIF_BUILD)/netlist
-NETLIST_SCENARIOS ?= tb/top/scenarios/one_stripe.scn tb/top/scenarios/registers.scn
+NETLIST_SCENARIOS ?= $(addprefix tb/top/scenarios/,one_stripe.scn registers.scn reset_sdram.scn reset_pixel.scn \
+    reset_pll_a.scn reset_rx.scn reset_ctrl.scn link_drop.scn swath.scn)
 NETLIST_JSON ?= $(FLOW_DIR)/renderer_top.json
 NETLIST_MODELS = tb/netlist/DP16KD.v tb/netlist/MULT18X18D.v tb/netlist/TRELLIS_IO.v $(TBTOP_PRIMS)
 NETLIST_LIBRARIES = $(YOSYS_DATDIR)/ecp5/cells_sim.v $(YOSYS_DATDIR)/simcells.v
@@ -94,8 +96,8 @@ $(NETLIST_BUILD)/renderer_top_netlist.v: $(NETLIST_JSON)
 	    && mv -f $@.tmp $@
 
 $(NETLIST_BUILD)/shell.sv: $(NETLIST_BUILD)/renderer_top_netlist.v tb/netlist/prepare.py $(NETLIST_MODELS)
-	python3 tb/netlist/prepare.py $< --shell $@.tmp --models $(NETLIST_MODELS) $(NETLIST_LIBRARIES) \
-	    | tee $(NETLIST_BUILD)/cells.txt && mv -f $@.tmp $@
+	python3 tb/netlist/prepare.py $< --shell $@.tmp --netlist-out $(NETLIST_BUILD)/rerouted_netlist.v \
+	    --models $(NETLIST_MODELS) $(NETLIST_LIBRARIES) | tee $(NETLIST_BUILD)/cells.txt && mv -f $@.tmp $@
 
 # The models come before the Yosys libraries, which Verilator reads with -v,
 # so that a model replaces the black box of the same name.
@@ -108,7 +110,7 @@ define netlist_verilate
 endef
 
 $(NETLIST_BUILD)/obj/Vtb_top: $(NETLIST_BUILD)/shell.sv $(TBTOP_MODELS)
-	$(call netlist_verilate,$(NETLIST_BUILD),$(NETLIST_BUILD)/shell.sv,$(NETLIST_BUILD)/renderer_top_netlist.v)
+	$(call netlist_verilate,$(NETLIST_BUILD),$(NETLIST_BUILD)/shell.sv,$(NETLIST_BUILD)/rerouted_netlist.v)
 
 # The cell models are compared with Yosys's own reading of them: each unit
 # that holds one of the block RAM, multiplier or distributed RAM forms of the
@@ -132,9 +134,16 @@ netlist-models:
 	@status=0; $(foreach unit,$(NETLIST_UNITS),$(call netlist_equivalence,$(unit),$(NETLIST_BUILD)/units,$(NETLIST_MODELS)) || status=1;) \
 	exit $$status
 
-netlist-smoke: $(NETLIST_BUILD)/obj/Vtb_top $(MODEL_BUILD)/d2db_case
+# The wrapper cannot reset tx, render, sdram or pixel alone (see prepare.py),
+# so a scenario that asks for it is refused before anything is built.
+NETLIST_REFUSED := ^ *reset +(tx|render|sdram|pixel)( |$$)
+
+netlist-smoke: $(MODEL_BUILD)/d2db_case
+	@! grep -HnE '$(NETLIST_REFUSED)' $(NETLIST_SCENARIOS) \
+	    || { echo "netlist-smoke: the netlist cannot reset these domains alone"; exit 1; }
+	@$(MAKE) --no-print-directory $(NETLIST_BUILD)/obj/Vtb_top
 	python3 tb/top/run.py --sim $(NETLIST_BUILD)/obj/Vtb_top --out $(NETLIST_BUILD)/runs \
-	    --cache $(VERIF_BUILD)/cases --model-tool $(MODEL_BUILD)/d2db_case --jobs 1 --wall-limit 7200 \
+	    --cache $(VERIF_BUILD)/cases --model-tool $(MODEL_BUILD)/d2db_case --jobs 2 --wall-limit 7200 \
 	    --results $(NETLIST_BUILD)/results.txt $(NETLIST_SCENARIOS)
 
 # FOUR-STATE RUN
@@ -228,8 +237,8 @@ NETLIST_PLANT := $(NETLIST_BUILD)/plant
 
 netlist-smoke-plant: $(NETLIST_BUILD)/renderer_top_netlist.v $(MODEL_BUILD)/d2db_case
 	@mkdir -p $(NETLIST_PLANT)
-	python3 tb/netlist/prepare.py $< --shell $(NETLIST_PLANT)/shell.sv --models $(NETLIST_MODELS) $(NETLIST_LIBRARIES) \
-	    --plant $(NETLIST_PLANT)/renderer_top_netlist.v > /dev/null
+	python3 tb/netlist/prepare.py $< --shell $(NETLIST_PLANT)/shell.sv --netlist-out $(NETLIST_PLANT)/rerouted_netlist.v \
+	    --models $(NETLIST_MODELS) $(NETLIST_LIBRARIES) --plant $(NETLIST_PLANT)/renderer_top_netlist.v > /dev/null
 	$(call netlist_verilate,$(NETLIST_PLANT),$(NETLIST_PLANT)/shell.sv,$(NETLIST_PLANT)/renderer_top_netlist.v)
 	@if python3 tb/top/run.py --sim $(NETLIST_PLANT)/obj/Vtb_top --out $(NETLIST_PLANT)/runs \
 	    --cache $(VERIF_BUILD)/cases --model-tool $(MODEL_BUILD)/d2db_case --jobs 1 --wall-limit 7200 \
