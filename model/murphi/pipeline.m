@@ -331,7 +331,7 @@ rule "clock"
 ==>
 var
   accept, applying, link_now, flushing, reading, pass_hold, deciding: boolean;
-  emit_now, hold_close_next: boolean;
+  emit_now, hold_close_next, frame_ending, closing: boolean;
   abort_now, validate_now, newload_now, append_now: boolean;
   command_abort, link_abort: boolean;
   abort_slot: slot_t;
@@ -356,6 +356,7 @@ begin
   newload_now := false;
   append_now := false;
   emit_now := false;
+  frame_ending := false;
   undefine emit;
   undefine start_action;
   undefine abort_slot;
@@ -449,6 +450,7 @@ begin
 
     else
       -- COMMIT and DROP close the write chunk and decide the outcome
+      frame_ending := true;
       if hold_valid then
         emit := hold;
         emit.last := true;
@@ -552,7 +554,11 @@ begin
     out := emit;
   end;
   hold_close := hold_close_next & hold_valid;
-  rx_open := !wr_valid & !hold_close & !(abort_now | validate_now | newload_now | append_now);
+  -- rx_open closes on every frame end and abort, whether it has an outcome
+  -- or not, and in the clock after an outcome is applied
+  closing := frame_ending | link_abort | command_abort | applying;
+  assert closing | !(abort_now | validate_now | newload_now | append_now) "outcome with rx_open left open";
+  rx_open := !wr_valid & !hold_close & !closing;
 
   -- OUTCOMES DECIDED IN THE LAST CLOCK
   if apply_abort then

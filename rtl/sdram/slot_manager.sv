@@ -256,27 +256,82 @@ module slot_manager (
   logic [31:0]  sync_total, sync_served_count, sync_faulted_count;
   logic [31:0]  download_aborts, download_busy;
 
+  // ENTRY REGISTER
+  // The FIFO head moves into a register of its own, and its kind and the
+  // START fields that need no slot state are decoded on the way, which
+  // keeps these decodes out of the frame decision. The decision itself
+  // still reads the slot states of the clock that takes the entry.
+  logic        entry_valid, entry_load, rx_open, accept;
+  logic [31:0] entry_data;
+  logic        entry_start, entry_stripe, entry_word, entry_end, entry_commit, entry_drop, entry_linkdown;
+  logic        entry_known, entry_band_end, entry_slot_ok, entry_seq_zero, entry_seq_equal;
+  logic        entry_frames_equal, entry_bytes_equal, entry_crc_equal;
+  logic        entry_shape_bad, entry_dies_bad, entry_pair_bad;
+
+  assign rx_ready   = !link_reset && (!entry_valid || rx_open);
+  assign entry_load = rx_valid && rx_ready;
+
+  // The FIFO read side is reset with the rx domain, and the entry that it
+  // had already handed over is dropped with it.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      entry_valid <= 1'b0;
+    else
+      entry_valid <= entry_load || (entry_valid && !rx_open && !link_reset);
+  end
+
+  // The sequence compare is made again every clock, since a START can wait
+  // here while the previous frame's outcome is applied. No entry is taken
+  // in the clock after an outcome is applied, so the compare is current
+  // when the START is taken. The band end compares are made once, with the
+  // download registers as the word moves in. No outcome changes those
+  // registers before the word is taken, because it follows its own START.
+  always_ff @(posedge clk) begin
+    entry_seq_equal <= entry_load ? rx_entry[15:0] == load_seq : entry_data[15:0] == load_seq;
+
+    if (entry_load) begin
+      entry_data     <= rx_entry[31:0];
+      entry_start    <= rx_entry[35:32] == KIND_START;
+      entry_stripe   <= rx_entry[35:32] == KIND_STRIPE;
+      entry_word     <= rx_entry[35:32] == KIND_WORD;
+      entry_commit   <= rx_entry[35:32] == KIND_COMMIT;
+      entry_drop     <= rx_entry[35:32] == KIND_DROP;
+      entry_linkdown <= rx_entry[35:32] == KIND_LINKDOWN;
+      entry_end      <= rx_entry[35:32] == KIND_COMMIT || rx_entry[35:32] == KIND_DROP ||
+                        rx_entry[35:32] == KIND_LINKDOWN;
+      entry_known    <= rx_entry[31:24] == 8'h01 || rx_entry[31:24] == 8'h02;
+      entry_band_end <= rx_entry[31:24] == 8'h02;
+      entry_slot_ok  <= rx_entry[23:17] == '0;
+      entry_seq_zero <= rx_entry[15:0] == '0;
+
+      entry_frames_equal <= rx_entry[31:0] == {16'd0, load_seq};
+      entry_bytes_equal  <= rx_entry[31:0] == {6'd0, load_words, 2'b00};
+      entry_crc_equal    <= rx_entry[31:0] == ~load_crc;
+      entry_shape_bad    <= rx_entry[21:16] != '0 || rx_entry[31:16] < 16'd576 ||
+                            rx_entry[31:16] > 16'd2048 || rx_entry[15:0] == '0;
+      entry_dies_bad     <= rx_entry[31:16] == '0 || rx_entry[15:9] != '0 || rx_entry[7:0] != '0;
+      entry_pair_bad     <= rx_entry[31:27] != '0 || rx_entry[15:11] != '0;
+    end
+  end
+
   // ENTRY DECODE
-  // An entry is taken only while the write register is empty and no outcome
-  // is being applied. That costs a clock per payload word, at twice the line
-  // rate, and keeps wr_ready out of the decode. rx_open is that condition,
-  // formed a clock ahead.
-  logic [3:0]  kind;
+  // An entry is taken only while the write register is empty, no outcome
+  // is being applied and none was applied in the clock before. That costs
+  // a clock per payload word, at twice the line rate, and two per frame end,
+  // and keeps wr_ready out of the decode. rx_open is that condition, formed
+  // a clock ahead.
   logic [31:0] data;
-  logic        rx_open, accept;
   logic        take_start, take_stripe, take_word, take_end;
   logic        in_frame, in_body;
 
-  assign kind = rx_entry[35:32];
-  assign data = rx_entry[31:0];
+  assign data = entry_data;
 
-  assign rx_ready = rx_open && !link_reset;
-  assign accept   = rx_valid && rx_ready;
+  assign accept = entry_valid && rx_open && !link_reset;
 
-  assign take_start  = accept && kind == KIND_START;
-  assign take_stripe = accept && kind == KIND_STRIPE;
-  assign take_word   = accept && kind == KIND_WORD;
-  assign take_end    = accept && (kind == KIND_COMMIT || kind == KIND_DROP || kind == KIND_LINKDOWN);
+  assign take_start  = accept && entry_start;
+  assign take_stripe = accept && entry_stripe;
+  assign take_word   = accept && entry_word;
+  assign take_end    = accept && entry_end;
   assign in_frame    = phase != PHASE_IDLE;
   assign in_body     = phase == PHASE_BODY;
 
@@ -284,28 +339,23 @@ module slot_manager (
   // The decision reads the slot states of this clock and stands until the
   // frame ends. Only the frame itself can make an empty slot load, and an
   // abort in between marks the frame killed.
-  logic [7:0]  start_type;
-  logic [15:0] start_seq;
-  logic        start_named, start_slot_ok;
-  logic [1:0]  named_state;
-  logic [2:0]  start_action;
+  logic       start_named;
+  logic [1:0] named_state;
+  logic [2:0] start_action;
 
-  assign start_type    = data[31:24];
-  assign start_seq     = data[15:0];
-  assign start_named   = data[16];
-  assign start_slot_ok = data[23:17] == '0;
-  assign named_state   = slot_state[start_named];
+  assign start_named = data[16];
+  assign named_state = slot_state[start_named];
 
   always_comb begin
     start_action = ACTION_IGNORE;
-    if (start_type == 8'h01 || start_type == 8'h02) begin
-      if (!start_slot_ok)
+    if (entry_known) begin
+      if (!entry_slot_ok)
         start_action = ACTION_NOSLOT;
       else if (named_state == LOADING)
-        start_action = start_seq != load_seq ? ACTION_SEQ :
-                       start_type == 8'h01 ? ACTION_APPEND : ACTION_ENDCHECK;
+        start_action = !entry_seq_equal ? ACTION_SEQ :
+                       !entry_band_end ? ACTION_APPEND : ACTION_ENDCHECK;
       else if (named_state == EMPTY)
-        start_action = start_type == 8'h01 && start_seq == '0 ? ACTION_NEWLOAD : ACTION_NOSLOT;
+        start_action = !entry_band_end && entry_seq_zero ? ACTION_NEWLOAD : ACTION_NOSLOT;
       else
         start_action = ACTION_BUSY;
     end
@@ -320,19 +370,10 @@ module slot_manager (
   assign end_take    = take_word && in_body && action == ACTION_ENDCHECK && !frame_killed;
 
   // BAND END CHECKS
-  // Each field is checked in the clock that takes it. The verdict is
-  // registered with the last word, a coefficient pair, and uses the count
-  // and CRC flags that were registered words before.
-  logic frames_equal, bytes_equal, crc_equal, shape_bad, dies_bad, pair_bad;
-
-  assign frames_equal = data == {16'd0, load_seq};
-  assign bytes_equal  = data == {6'd0, load_words, 2'b00};
-  assign crc_equal    = data == ~load_crc;
-  assign shape_bad    = data[21:16] != '0 || data[31:16] < 16'd576 || data[31:16] > 16'd2048 ||
-                        data[15:0] == '0;
-  assign dies_bad     = data[31:16] == '0 || data[15:9] != '0 || data[7:0] != '0;
-  assign pair_bad     = data[31:27] != '0 || data[15:11] != '0;
-
+  // Each field is checked in the clock that takes it, from the compares of
+  // the entry register. The verdict is registered with the last word, a
+  // coefficient pair, and uses the count and CRC flags that were registered
+  // words before.
   always_comb begin
     frames_next     = frames_match;
     bytes_next      = bytes_match;
@@ -348,12 +389,12 @@ module slot_manager (
     end else if (end_take) begin
       complete_next = end_words == END_WORDS - 4'd1;
       case (end_words)
-        4'd0: frames_next = frames_equal;
-        4'd1: bytes_next  = bytes_equal;
-        4'd2: crc_next    = crc_equal;
-        4'd3: descriptor_next = descriptor_ok && !shape_bad;
-        4'd4: descriptor_next = descriptor_ok && !dies_bad;
-        4'd5, 4'd6, 4'd7, 4'd8, 4'd9: descriptor_next = descriptor_ok && !pair_bad;
+        4'd0: frames_next = entry_frames_equal;
+        4'd1: bytes_next  = entry_bytes_equal;
+        4'd2: crc_next    = entry_crc_equal;
+        4'd3: descriptor_next = descriptor_ok && !entry_shape_bad;
+        4'd4: descriptor_next = descriptor_ok && !entry_dies_bad;
+        4'd5, 4'd6, 4'd7, 4'd8, 4'd9: descriptor_next = descriptor_ok && !entry_pair_bad;
         default: ;
       endcase
     end
@@ -364,7 +405,7 @@ module slot_manager (
   logic [7:0] frame_code;
   logic       frame_status, commit_now;
 
-  assign commit_now = take_end && kind == KIND_COMMIT && in_body;
+  assign commit_now = accept && entry_commit && in_body;
 
   always_comb begin
     abort_frame  = 1'b0;
@@ -379,10 +420,10 @@ module slot_manager (
       // mac_rx ends every frame, so a START inside one is taken as a DROP
       abort_frame = load_active;
       frame_code  = CODE_FCS;
-    end else if (take_end && kind == KIND_DROP) begin
+    end else if (accept && entry_drop) begin
       abort_frame = load_active;
       frame_code  = CODE_FCS;
-    end else if (take_end && kind == KIND_LINKDOWN) begin
+    end else if (accept && entry_linkdown) begin
       abort_frame = load_active;
       frame_code  = CODE_LINK;
     end else if (commit_now) begin
@@ -425,12 +466,15 @@ module slot_manager (
   // ABORTS FROM OUTSIDE THE FRAME
   // A SLOT_CMD abort waits for a clock that takes no entry and applies no
   // outcome, and so does the abort of a link reset, which stays high.
-  logic command_abort, link_abort, abort_now, outcome_now;
+  logic command_abort, link_abort, abort_now, closing;
 
   assign command_abort = abort_pending && !accept && !link_reset && !applying;
   assign link_abort    = link_reset && load_active && !applying;
   assign abort_now     = link_abort || (command_abort && load_active) || abort_frame || restart_now;
-  assign outcome_now   = abort_now || validate_now || newload_now || append_now;
+
+  // rx_open closes on every entry or abort that can have an outcome, which
+  // needs no frame decision.
+  assign closing = take_end || (take_start && in_frame) || link_abort || command_abort || applying;
 
   // FRAME FLAGS
   logic [2:0] action_next;
@@ -496,7 +540,7 @@ module slot_manager (
       crc_due        <= word_due;
 
       // hold and write registers
-      rx_open    <= !wr_valid_next && !hold_close_next && !outcome_now;
+      rx_open    <= !wr_valid_next && !hold_close_next && !closing;
       hold_close <= hold_close_next;
       if (wr_valid && wr_ready)
         wr_valid <= 1'b0;
@@ -908,6 +952,50 @@ module slot_manager (
                        due_slot, state_next[1], state_next[0],
                        passes_for[0], passes_for[1], due_bytes};
   end
+
+`ifndef SYNTHESIS
+  // ENTRY REGISTER CHECKS
+  // The entry register may delay an entry but must never change its
+  // outcome. Each decode that it carries must equal the decode of the clock
+  // that takes the entry, and rx_open must close on every outcome.
+  logic [3:0]  kind;
+  logic [11:0] entry_decode, entry_decode_now;
+  logic [5:0]  word_checks, word_checks_now;
+
+  always_ff @(posedge clk)
+    if (entry_load)
+      kind <= rx_entry[35:32];
+
+  assign entry_decode = {entry_start, entry_stripe, entry_word, entry_end, entry_commit, entry_drop,
+                         entry_linkdown, entry_known, entry_band_end, entry_slot_ok, entry_seq_zero,
+                         entry_seq_equal};
+  assign entry_decode_now = {kind == KIND_START, kind == KIND_STRIPE, kind == KIND_WORD,
+                             kind == KIND_COMMIT || kind == KIND_DROP || kind == KIND_LINKDOWN,
+                             kind == KIND_COMMIT, kind == KIND_DROP, kind == KIND_LINKDOWN,
+                             data[31:24] == 8'h01 || data[31:24] == 8'h02, data[31:24] == 8'h02,
+                             data[23:17] == '0, data[15:0] == '0, data[15:0] == load_seq};
+  assign word_checks = {entry_frames_equal, entry_bytes_equal, entry_crc_equal,
+                        entry_shape_bad, entry_dies_bad, entry_pair_bad};
+  assign word_checks_now = {data == {16'd0, load_seq}, data == {6'd0, load_words, 2'b00}, data == ~load_crc,
+                            data[21:16] != '0 || data[31:16] < 16'd576 || data[31:16] > 16'd2048 ||
+                            data[15:0] == '0,
+                            data[31:16] == '0 || data[15:9] != '0 || data[7:0] != '0,
+                            data[31:27] != '0 || data[15:11] != '0};
+
+  logic outcome_now;
+
+  assign outcome_now = abort_now || validate_now || newload_now || append_now;
+
+  always @(posedge clk)
+    if (outcome_now && !closing)
+      $error("slot_manager: outcome with rx_open left open");
+
+  always @(posedge clk)
+    if (accept && (entry_decode != entry_decode_now || (take_word && in_body &&
+                                                         word_checks != word_checks_now)))
+      $error("slot_manager: entry register decode %h/%h differs from this clock's %h/%h",
+             entry_decode, word_checks, entry_decode_now, word_checks_now);
+`endif
 
   // REGISTER VECTOR
   assign status = {rendering && slot_width64[render_slot] < 6'd28,
