@@ -132,7 +132,9 @@ From                To                  Signals                                 
 ``render``          ``sdram``           pass request toggle                       sync_bit in slot_manager
 ``sdram``           ``render``          pass grant toggle, descriptor held        two flops in dispatcher
 ``render``          ``pixel``           lane words, 72 bits, eight FIFOs          async_fifo, 512 entries
-``pixel``           ``sdram``           sync event toggle, served bit held        sync_bit in slot_manager
+``pixel``           ``sdram``           sync event toggle, served and ignored     sync_bit in slot_manager
+                                        bits held
+``ctrl``            ``pixel``           render enable, CONTROL bit 0              sync_bit in packer
 ``sdram``           ``ctrl``            flush request toggle                      sync_bit in clock_reset
 pad                 ``pixel``           stripe-sync                               sync_bit in packer
 ``rx``              ``ctrl``            RXC activity, in-band link                sync_bit in clock_reset

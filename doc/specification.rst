@@ -492,6 +492,14 @@ Passes and dies
 A slot that is rendering has a count of remaining passes. Each stripe-sync edge
 uses up one pass, whether it is served or faulted.
 
+An edge that comes while rendering is disabled (CONTROL bit 0 at 0) is
+ignored. It is counted in SYNC_TOTAL and changes nothing else. It is not
+served, faulted or unserved, sends no die, sets no FAULT bit and uses up no
+pass, and a die that is counting down or leaving finishes complete. The
+packer decides whether an edge is ignored, and ``slot_manager`` takes that
+decision with the edge. The rules below are for the edges that are not
+ignored.
+
 - A valid slot starts rendering when no slot renders. Its count starts at the
   die count less the syncs that found no pass to use since the last slot
   started (the unserved count). The start takes from the unserved count only
@@ -523,7 +531,8 @@ Stripe-sync and latency
 -----------------------
 
 The stripe-sync input is sampled in the ``pixel`` domain through two flip-flops
-and must stay high for at least 4 pixel clocks. The LATENCY register holds N in
+and must stay high for at least 4 pixel clocks. Render enable is sampled there
+too, and gates the edge before the packer decides anything else. The LATENCY register holds N in
 render clocks. The packer counts pixel clocks from the sampled rising edge and
 credits 15 render clocks for every 16 pixel clocks, so the first word of the
 die leaves at pixel clock ceil(16N/15) after the sampled edge, within one pixel

@@ -244,9 +244,10 @@ Statement                             Meaning
                                       ``dies``, ``slot``, ``bank``, ``stripe_id`` or
                                       ``latency`` overridden; lines after it that start
                                       with ``+`` are added to the case
-``registers NAME tables=B``           the stripe's table, LAYER_MAP and LATENCY writes,
-                                      one frame at a time, each waiting for its reply
-                                      with status 0 (``tables=1`` sends only bank 1)
+``registers NAME tables=B``           the stripe's table, LAYER_MAP and LATENCY writes
+                                      and then CONTROL = 1, one frame at a time, each
+                                      waiting for its reply with status 0
+                                      (``tables=1`` sends only bank 1)
 ``download NAME``                     queues the band data frames and the band end, with
                                       ``from``, ``to``, ``end=no`` and
                                       ``fault=K:KIND:ARGUMENTS``

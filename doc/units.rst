@@ -120,6 +120,8 @@ grant_*             —      out  descriptor of the Render path, loaded with the
 pixel_rst           1      in   ``pixel`` reset, asynchronous
 sync_toggle         1      in   packer toggle, one edge per sync
 sync_served         1      in   class of the last sync, held with the toggle
+sync_ignored        1      in   last sync came while rendering was disabled,
+                                held with the toggle
 flush               1      in   ``sdram_flush`` from ``clock_reset``
 flush_request       1      out  toggle to ``clock_reset``
 command_valid       1      in   one-clock SLOT_CMD write from the sdram port
@@ -286,10 +288,13 @@ pixel clock. It is primed when every lane FIFO holds a header word and a
 complete first row behind it. ``lvds_tx`` drives eight ODDR71B data cells and
 one clock cell from the ECLKSYNCB and CLKDIVF outputs.
 
-Sync events go from the packer to ``slot_manager`` by a toggle with a held
-class bit: served (primed and idle) or not served. ``slot_manager`` turns a
-not-served sync into a faulted one while a slot renders, which uses up the
-oldest granted pass and requests a flush, and into an unserved one otherwise.
+Sync events go from the packer to ``slot_manager`` by a toggle with two held
+class bits, served (primed and idle) and ignored (rendering disabled).
+``slot_manager`` only counts an ignored sync. It turns a sync that is neither
+into a faulted one while a slot renders, which uses up the oldest granted
+pass and requests a flush, and into an unserved one otherwise. The packer
+takes CONTROL bit 0 through its own two flops, and stage_ready_o is low while
+the bit is 0.
 
 Flush
 -----

@@ -33,7 +33,7 @@ type
   action_t: enum { A_IGNORE, A_NOSLOT, A_BUSY, A_SEQ, A_APPEND, A_NEWLOAD, A_ENDCHECK };
   source_t: enum { G_IDLE, G_STRIPE, G_BODY };
   pass_op_t: enum { OP_NONE, OP_SYNC, OP_COMMAND, OP_START, OP_FINISH, OP_GRANT };
-  event_t: enum { E_NONE, E_SERVED, E_FAULTED, E_REQUEST, E_ABORT, E_RELEASE0,
+  event_t: enum { E_NONE, E_SERVED, E_FAULTED, E_IGNORED, E_REQUEST, E_ABORT, E_RELEASE0,
                   E_LINK_RESET, E_FLUSH, E_READER_DONE };
 
   tag_t: record                 -- which frame and word a payload word came from
@@ -111,6 +111,7 @@ var
   grant_room: boolean;
   valid_seen: array [slot_t] of boolean;
   op_served: boolean;
+  op_ignored: boolean;
   op_slot: slot_t;
   op_release: array [slot_t] of boolean;
   op_counts: boolean;
@@ -124,6 +125,7 @@ var
   unserved: unserved_t;
   sync_pending: boolean;
   sync_served: boolean;
+  sync_ignored: boolean;        -- rendering disabled in the packer
   request_pending: boolean;
   release_pending: array [slot_t] of boolean;
   flush: boolean;
@@ -226,6 +228,7 @@ begin
   passes_zero := true;
   grant_room := false;
   undefine op_served;
+  undefine op_ignored;
   undefine op_slot;
   undefine op_release;
   undefine op_counts;
@@ -239,6 +242,7 @@ begin
   unserved := 0;
   sync_pending := false;
   sync_served := false;
+  sync_ignored := false;
   request_pending := false;
   flush := false;
   flush_pending := false;
@@ -320,7 +324,8 @@ rule "clock"
                                       (pick >= 4 & pick <= 6 & source_words = 0)))))) &
   -- A sync, a request or a release comes only while the pass control is
   -- idle, because in the design they are at least ten clocks apart.
-  ((event != E_SERVED & event != E_FAULTED & event != E_REQUEST & event != E_RELEASE0) |
+  ((event != E_SERVED & event != E_FAULTED & event != E_IGNORED & event != E_REQUEST &
+    event != E_RELEASE0) |
    (pass_op = OP_NONE & !pass_settling & !sync_pending & !request_pending &
     !release_pending[0] & !release_pending[1] & !flush)) &
   (event != E_ABORT | (!abort_pending & load_active)) &
@@ -632,7 +637,9 @@ begin
   if read_busy then read_started := false; end;
   switch old_op
   case OP_SYNC:
-    if op_counts then
+    -- a sync ignored while rendering is disabled is only counted
+    if op_ignored then
+    elsif op_counts then
       passes := passes - 1;
       if outstanding > 0 then outstanding := outstanding - 1; end;
       if !op_served & !flushing & !flush_pending then flush_pending := true; end;
@@ -687,6 +694,7 @@ begin
 
   if deciding then
     undefine op_served;
+    undefine op_ignored;
     undefine op_slot;
     undefine op_release;
     undefine op_counts;
@@ -696,9 +704,11 @@ begin
     switch choice
     case OP_SYNC:
       op_served := sync_served;
+      op_ignored := sync_ignored;
       op_counts := rendering & !passes_zero;
       sync_pending := false;
       sync_served := false;
+      sync_ignored := false;
     case OP_COMMAND:
       for s: slot_t do
         op_release[s] := release_pending[s];
@@ -747,9 +757,10 @@ begin
 
   -- EVENTS FROM OTHER DOMAINS, SEEN FROM THE NEXT CLOCK
   switch event
-  case E_SERVED, E_FAULTED:
+  case E_SERVED, E_FAULTED, E_IGNORED:
     sync_pending := true;
     sync_served := event = E_SERVED;
+    sync_ignored := event = E_IGNORED;
   case E_REQUEST:
     request_pending := true;
   case E_ABORT:

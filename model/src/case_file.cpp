@@ -402,6 +402,8 @@ std::vector<RegisterAccess> case_register_writes(const CaseFile& file) {
         }
     writes.emplace_back(kRegLayerMap, file.layer_map);
     writes.emplace_back(kRegLatency, file.latency);
+    // rendering is enabled last, once the tables and latency are in place
+    writes.emplace_back(kRegControl, 1u);
     return writes;
 }
 

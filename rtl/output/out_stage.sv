@@ -12,9 +12,12 @@ module out_stage (
   input  logic             flush,
   input  logic [23:0]      latency,
   input  logic             stripe_sync,
+  input  logic             render_enable,
 
   output logic             sync_toggle,
   output logic             sync_served,
+  output logic             sync_ignored,
+  output logic             enabled,
   output logic [55:0]      word,
   output logic             primed,
   output logic             busy,
@@ -45,8 +48,9 @@ module out_stage (
   packer pack (
     .clk(clk), .rst(rst), .count_rst(count_rst), .flush_in(flush),
     .lane_empty(lane_empty), .lane_data(lane_data), .lane_used(lane_used), .lane_read(lane_read),
-    .latency(latency), .stripe_sync(stripe_sync),
-    .sync_toggle(sync_toggle), .sync_served(sync_served), .word(word),
+    .latency(latency), .stripe_sync(stripe_sync), .render_enable(render_enable),
+    .sync_toggle(sync_toggle), .sync_served(sync_served), .sync_ignored(sync_ignored),
+    .enabled(enabled), .word(word),
     .primed(primed), .busy(busy), .reduced_rate(reduced_rate), .dense(dense),
     .die_cut(die_cut), .dies_sent(dies_sent)
   );

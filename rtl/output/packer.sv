@@ -12,9 +12,12 @@ module packer (
 
   input  logic [23:0]      latency,         // N in render clocks
   input  logic             stripe_sync,     // pad, asynchronous
+  input  logic             render_enable,   // CONTROL bit 0, ctrl domain
 
   output logic             sync_toggle,     // one change per sampled edge
   output logic             sync_served,     // class of the last edge, held
+  output logic             sync_ignored,    // held with sync_served
+  output logic             enabled,         // render_enable in this domain
 
   output logic [55:0]      word,
 
@@ -48,9 +51,13 @@ module packer (
   end
 
   // STRIPE-SYNC EDGE
-  logic sync_level, sync_seen, sync_edge;
+  // Render enable gates the edge here and nowhere else, so the packer and
+  // slot_manager always agree on whether a sync was ignored. A die already
+  // counting down or leaving is not touched by the enable.
+  logic sync_level, sync_seen, sync_event, sync_edge;
 
   sync_bit sync_input (.clk(clk), .rst(rst), .d(stripe_sync), .q(sync_level));
+  sync_bit enable_input (.clk(clk), .rst(rst), .d(render_enable), .q(enabled));
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
@@ -59,7 +66,8 @@ module packer (
       sync_seen <= sync_level;
   end
 
-  assign sync_edge = sync_level & ~sync_seen;
+  assign sync_event = sync_level & ~sync_seen;
+  assign sync_edge  = sync_event & enabled;
 
   // PRIMING
   // Every lane must show a header at its head with a whole row behind it,
@@ -221,13 +229,15 @@ module packer (
       sol_pending   <= 1'b0;
       sync_toggle   <= 1'b0;
       sync_served   <= 1'b0;
+      sync_ignored  <= 1'b0;
     end else begin
       primed  <= &lane_ready && head_width64 != '0 && head_length != '0 && !flush;
       die_cut <= 1'b0;
 
-      if (sync_edge) begin
-        sync_toggle <= ~sync_toggle;
-        sync_served <= served;
+      if (sync_event) begin
+        sync_toggle  <= ~sync_toggle;
+        sync_served  <= served;
+        sync_ignored <= !enabled;
       end
 
       count <= read ? remain + 4'd8 : remain;

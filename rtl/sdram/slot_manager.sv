@@ -37,6 +37,7 @@ module slot_manager (
   input  logic         pixel_rst,           // asynchronous
   input  logic         sync_toggle,         // pixel domain
   input  logic         sync_served,         // pixel domain, held with the toggle
+  input  logic         sync_ignored,        // pixel domain, held with the toggle
 
   // flush supervisor
   input  logic         flush,
@@ -164,18 +165,19 @@ module slot_manager (
   // request toggle, and each edge of it is one request.
   logic pixel_reset_here, sync_reset;
   logic request_now, request_seen, request_pending;
-  logic toggle_now, served_now, toggle_late, sync_seen, sync_take;
+  logic toggle_now, served_now, ignored_now, toggle_late, sync_seen, sync_take;
 
   reset_sync pixel_side_reset (.clk(clk), .rst_async(pixel_rst), .rst(pixel_reset_here));
 
   assign sync_reset = rst | pixel_reset_here;
 
   sync_bit request_sync (.clk(clk), .rst(rst), .d(pass_request), .q(request_now));
-  sync_bit #(.WIDTH(2)) sync_event_sync (
-    .clk(clk), .rst(sync_reset), .d({sync_served, sync_toggle}), .q({served_now, toggle_now})
+  sync_bit #(.WIDTH(3)) sync_event_sync (
+    .clk(clk), .rst(sync_reset), .d({sync_ignored, sync_served, sync_toggle}),
+    .q({ignored_now, served_now, toggle_now})
   );
 
-  // The toggle takes one flop more than the class bit, so the class is
+  // The toggle takes one flop more than the class bits, so the class is
   // settled when the event is chosen even if both changed in one clock.
   // After a reset of this side alone the packer's toggle keeps its value, so
   // sync_seen takes the toggle as it comes through the synchronizer for the
@@ -688,7 +690,7 @@ module slot_manager (
   logic [1:0]  valid_seen;
   logic [15:0] choice_dies;
   logic        command_take;
-  logic        op_served, op_slot, op_clear, op_counts, op_release_rendering, op_unserved_full;
+  logic        op_served, op_ignored, op_slot, op_clear, op_counts, op_release_rendering, op_unserved_full;
   logic [1:0]  op_release;
   logic        op_covered;
   logic [15:0] op_unserved_left, op_passes_left;
@@ -737,6 +739,7 @@ module slot_manager (
 
     if (deciding) begin
       op_served            <= served_now;
+      op_ignored           <= ignored_now;
       op_slot              <= !valid_seen[0];
       op_release           <= release_pending;
       op_clear             <= clear_pending;
@@ -816,13 +819,15 @@ module slot_manager (
         request_pending <= 1'b1;
 
       case (pass_op)
+        // A sync that the packer ignored while rendering was disabled is
+        // counted and changes nothing else.
         PASS_SYNC: begin
           sync_total <= sync_total + 32'd1;
-          if (!op_counts) begin
+          if (!op_ignored && !op_counts) begin
             unserved_pulse <= 1'b1;
             if (!op_unserved_full)
               unserved <= unserved + 16'd1;
-          end else begin
+          end else if (!op_ignored) begin
             passes <= passes - 16'd1;
             if (outstanding != '0)
               outstanding <= outstanding - 16'd1;

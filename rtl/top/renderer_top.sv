@@ -397,7 +397,7 @@ module renderer_top (
   logic [15:0] grant_pass, grant_length;
   logic [5:0]  grant_width64;
   logic [54:0] grant_cv, grant_ch;
-  logic        sync_toggle, sync_served;
+  logic        sync_toggle, sync_served, sync_ignored;
   logic        link_reset, command_valid, event_ready_sdram;
   logic        faulted_pulse, unserved_pulse;
 
@@ -419,6 +419,7 @@ module renderer_top (
     .grant_slot(grant_slot), .grant_pass(grant_pass), .grant_width64(grant_width64),
     .grant_length(grant_length), .grant_bank(grant_bank), .grant_cv(grant_cv), .grant_ch(grant_ch),
     .pixel_rst(pixel_rst), .sync_toggle(sync_toggle), .sync_served(sync_served),
+    .sync_ignored(sync_ignored),
     .flush(sdram_flush), .flush_request(flush_request_toggle),
     .command_valid(command_valid), .command(sdram_port_word[3:0]),
     .status_valid(event_write), .status_ready(event_ready_sdram), .status_event(event_entry),
@@ -428,7 +429,7 @@ module renderer_top (
 
   logic unused_sdram_side;
 
-  assign unused_sdram_side = ^{controller_ready, sdram_port_word[31:4], render_enable};
+  assign unused_sdram_side = ^{controller_ready, sdram_port_word[31:4]};
 
   // RENDER SIDE
   logic [7:0]       lane_valid, lane_afull, lane_dense, lane_conflict;
@@ -538,15 +539,16 @@ module renderer_top (
 
   // OUTPUT
   logic [55:0] lvds_word;
-  logic        primed, packer_busy, reduced_rate, die_dense, die_cut;
+  logic        primed, packer_busy, reduced_rate, die_dense, die_cut, render_enabled;
   logic [31:0] dies_sent;
 
   out_stage output_packer (
     .render_clk(render_clk), .render_rst(render_fifo_rst),
     .lane_valid(lane_valid), .lane_word(lane_word), .lane_free(lane_free),
     .clk(pixel_clk), .rst(pixel_rst), .count_rst(pixel_count_rst), .flush(pixel_flush),
-    .latency(latency), .stripe_sync(stripe_sync_i),
-    .sync_toggle(sync_toggle), .sync_served(sync_served), .word(lvds_word),
+    .latency(latency), .stripe_sync(stripe_sync_i), .render_enable(render_enable),
+    .sync_toggle(sync_toggle), .sync_served(sync_served), .sync_ignored(sync_ignored),
+    .enabled(render_enabled), .word(lvds_word),
     .primed(primed), .busy(packer_busy), .reduced_rate(reduced_rate), .dense(die_dense),
     .die_cut(die_cut), .dies_sent(dies_sent)
   );
@@ -564,7 +566,7 @@ module renderer_top (
       stage_ready_o <= 1'b0;
       dense_band_o  <= 1'b0;
     end else begin
-      stage_ready_o <= primed & ~packer_busy;
+      stage_ready_o <= primed & ~packer_busy & render_enabled;
       dense_band_o  <= die_dense;
     end
   end

@@ -107,5 +107,4 @@ Every missed target, failing test and part not yet built, with its reason.
 | `make model` replay | one replay of a settled rule was seen to stop at a different first error once | the checker's threads race to the first error; the models themselves pass |
 | MDIO | 36.8% line coverage | no scenario drives the MDIO register |
 | Netlist smoke test | only `one_stripe` and `registers` | the reset, link and swath scenarios were not run on the netlist |
-| CONTROL bit 0 (render enable) | has no effect | no unit reads it yet |
 | Second contrast-table set | not built | a later release; the layer bit that it needs already reaches the profile unit |
