@@ -85,7 +85,7 @@ coverage-report:
 # models.
 NETLIST_BUILD := $(VERIF_BUILD)/netlist
 NETLIST_SCENARIOS ?= $(addprefix tb/top/scenarios/,one_stripe.scn registers.scn reset_sdram.scn reset_pixel.scn \
-    reset_pll_a.scn reset_rx.scn reset_ctrl.scn link_drop.scn swath.scn)
+    reset_pll_a.scn reset_rx.scn reset_ctrl.scn link_drop.scn swath.scn render_enable.scn)
 NETLIST_JSON ?= $(FLOW_DIR)/renderer_top.json
 NETLIST_MODELS = tb/netlist/DP16KD.v tb/netlist/MULT18X18D.v tb/netlist/TRELLIS_IO.v $(TBTOP_PRIMS)
 NETLIST_LIBRARIES = $(YOSYS_DATDIR)/ecp5/cells_sim.v $(YOSYS_DATDIR)/simcells.v
