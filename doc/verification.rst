@@ -3,7 +3,7 @@ Release verification runs
 
 Three runs stand beside the testbenches at a release. Line coverage measures
 how much of ``rtl/`` the unit and top-level testbenches execute. The netlist
-smoke runs the top-level smoke scenario on the synthesized netlist, whose block
+smoke runs ten top-level scenarios on the synthesized netlist, whose block
 RAM and multiplier models are first checked against Yosys's own mapping. The
 four-state run starts ``renderer_top`` in Icarus from power-up and watches for
 X and Z after the resets end. Each check has a make target that fails on a
@@ -98,18 +98,51 @@ Netlist smoke
 ``make netlist-smoke`` takes the flow's own synthesis result
 (``build/flow/renderer_top.json`` from ``flow/synth.sh``), renames the top to
 ``renderer_top_netlist`` and writes it with ``write_verilog -noattr``. The
-top-level testbench then runs the smoke scenario against it in Verilator and
-checks it with the same checker as ``make tb-top``. We take
-``tb/top/scenarios/one_stripe.scn`` as the smoke scenario: it downloads one
-stripe, renders two dies that must match the model in every pixel and control
-bit, and reads the counters back. Icarus was not used, because it runs the
-99,000 cells far too slowly for a millisecond of scenario.
+top-level testbench then runs ten short scenarios against it in Verilator, two
+at a time, and checks them with the same checker as ``make tb-top``. The smoke
+scenario is ``one_stripe``: it downloads one stripe, renders two dies that
+must match the model in every pixel and control bit, and reads the counters
+back. The other nine add the register map, a reset in mid-traffic of each
+domain that the wrapper can reset, a link drop, a swath of two stripes and
+render enable. Icarus was not used, because it runs the 99,000 cells far too
+slowly for a millisecond of scenario.
 
 ``tb/netlist/prepare.py`` lists every cell type of the netlist with the model
 that simulates it and refuses a netlist with a cell that has only a black box.
 It also writes a wrapper named ``renderer_top`` around the netlist, so that
 ``tb_top.sv`` compiles unchanged. The wrapper's ``clocks`` block gives the
 testbench the domain resets and the pixel clock by their netlist names.
+
+The testbench resets a domain by forcing a PLL lock low or a reset request
+high in ``clock_reset``. In the netlist a force on a copy of the net inside
+the wrapper would reach none of its readers. ``prepare.py`` therefore writes a
+copy of the netlist (``build/verif/netlist/rerouted_netlist.v``) in which the
+one cell pin that drives each of four nets goes to a new output port, and the
+net itself is driven from a new input port. The wrapper joins the two through
+a variable with the RTL name in its ``clocks`` block, which the testbench
+forces as it does in the RTL. ``prepare.py`` stops with an error when one of
+the four nets does not have exactly one cell driver.
+
+=================  ============  ================================================
+Net                Driver        Readers in the netlist
+=================  ============  ================================================
+``pll_a_lock``     EHXPLLL LOCK  the lock synchronizer flop
+``pll_b_lock``     EHXPLLL LOCK  the lock synchronizer flop
+``pll_c_lock``     EHXPLLL LOCK  the lock synchronizer flop
+``want_rx``        LUT4          ``request_rx`` (merged with ``wanted[3]``) and
+                                 the LUT of ``reset_event[3]``
+=================  ============  ================================================
+
+We read the netlists of commits c1c374f and f86fc8a and found the same drivers
+and readers in both, which are all the readers that the RTL gives these nets.
+The other requests cannot be forced this way. Synthesis made ``want_render`` an
+alias of ``want_tx``, and the ``wanted``, ``reset_event`` and flush start logic
+of ``render``, ``sdram`` and ``pixel`` reads the condition behind the request
+through LUTs of its own. A forced request would therefore reset its domain
+without the flush and the FAULT bit that it gives in the RTL, and ``render``
+would take ``tx`` with it. The wrapper ties these requests to 0, and
+``make netlist-smoke`` refuses a scenario with ``reset tx``, ``reset render``,
+``reset sdram`` or ``reset pixel`` before it builds anything.
 
 =================  ======  ======================================
 Cell               Count   Model
@@ -208,26 +241,127 @@ same figures at commit 3456cb1.
      - 5 of 5
      - 0
 
-The wrapper cannot take the testbench's reset injection, because the reset
-requests that ``tb_top.sv`` forces are not separate nets in the netlist, and
-the fast LVDS mode has no packer word to tap. The netlist smoke therefore runs
-scenarios in bit mode without ``reset`` statements only.
+The fast LVDS mode has no packer word to tap in the netlist, so the netlist
+smoke runs in bit mode only.
 
-Result at commit 10e771e, which has the SDRAM side, the slot manager and the
-dispatcher joined in ``renderer_top``, from ``make netlist-smoke`` in a
-clean export of that commit (22 min 24 s after the flow's own synthesis of
-5 min, of which 19 min build the simulator on two cores):
+Result at commit f86fc8a, which has render enable, from ``make netlist-smoke``
+after the flow's own synthesis of 5 min 29 s: **all ten scenarios pass** on the
+netlist. The target took 26 min 25 s, of which 15 min build the simulator on
+two cores and 13 min 15 s run the scenarios two at a time. Every exact die
+matches the model in every pixel and control bit, and each first word leaves
+inside the window of the RTL runs (5.14 to 6.14 pixel clocks after
+ceil(16N/15)). The same nine scenarios without ``render_enable`` also passed
+on the netlist of commit c1c374f, whose RTL is that of da4b9ba (13 min 6 s for
+the scenarios after a build of 16 min 54 s).
 
-- ``one_stripe`` **passes** on the netlist. Both dies match the model in every
-  pixel and control bit, the counters read back 2 syncs served and 2 dies
-  sent, and the first word of each die leaves 4,375.7 and 4,375.3 pixel clocks
-  after the sync pin for N = 4,096 (ceil(16N/15) = 4,370). The run took 199 s
-  of wall time for 0.99 ms simulated, about 5 µs a second;
-- ``registers`` **passes** on the netlist in 10 s.
+.. list-table:: ``make netlist-smoke``, figures from ``build/verif/netlist/results.txt``
+   :header-rows: 1
+   :widths: 22 36 12 10 10 10
 
-At commits 0e3e093 and 3456cb1, before the joining, ``one_stripe`` failed on
-the netlist exactly as on the RTL (no download status), and ``registers``
-passed on the netlist of 3456cb1.
+   * - Scenario
+     - What the netlist run adds
+     - First word after ceil(16N/15)
+     - Simulated
+     - Wall, f86fc8a
+     - Wall, c1c374f
+   * - ``one_stripe``
+     - smoke, two exact dies
+     - 5.27, 5.71
+     - 0.988 ms
+     - 118 s
+     - 133 s
+   * - ``registers``
+     - register map, write and read-back
+     - no die
+     - 0.055 ms
+     - 7 s
+     - 8 s
+   * - ``reset_sdram``
+     - PLL B lock lost in mid-die, SLOT_CMD held across the ``sdram`` reset
+     - 5.96
+     - 1.418 ms
+     - 166 s
+     - 206 s
+   * - ``reset_pixel``
+     - PLL C lock lost in mid-die, a sync in the first pixel clock after it
+     - 6.08
+     - 1.022 ms
+     - 111 s
+     - 158 s
+   * - ``reset_pll_a``
+     - PLL A lock lost in mid-die, ``render`` and ``tx`` together
+     - 5.99
+     - 1.034 ms
+     - 120 s
+     - 156 s
+   * - ``reset_rx``
+     - ``rx`` reset alone inside a band data frame
+     - 5.28
+     - 0.825 ms
+     - 92 s
+     - 123 s
+   * - ``reset_ctrl``
+     - board reset in mid-die
+     - 5.90
+     - 1.538 ms
+     - 189 s
+     - 224 s
+   * - ``link_drop``
+     - RXC stopped inside a band data frame, LINK, recovery
+     - 5.20
+     - 0.844 ms
+     - 99 s
+     - 120 s
+   * - ``swath``
+     - two stripes, two table banks and kernels, a faulted sync
+     - 5.16 to 5.75
+     - 1.689 ms
+     - 214 s
+     - 251 s
+   * - ``render_enable``
+     - ignored syncs, the bit cleared in the countdown and while a die leaves
+     - 5.44 to 6.07
+     - 1.346 ms
+     - 186 s
+     - not run
+
+The reset scenarios check on the netlist what they check on the RTL. The
+forced locks reset the domains behind them (FAULT bits 4 and 7 after PLL B, 3
+after PLL C, 2 and 7 after PLL A, 5 after the ``rx`` reset), the cut dies end
+as the specification says, and the access in the first clock after each reset
+and the exact die after it pass.
+
+On the netlist of c1c374f, which has no render enable, ``render_enable``
+fails as it must, with 19 misses (12 min). Its first ignored sync is faulted
+there, FAULT and SYNC_FAULTED read 1, the passes are used up, and the run ends
+waiting 5 ms for ``stage_ready_o``.
+
+These scenarios are not run on the netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Scenario
+     - Reason
+   * - ``reset_render``, ``served_sync_across_flush``
+     - reset ``render`` alone, which the wrapper cannot force (see above)
+   * - ``reset_tx``
+     - resets ``tx`` alone, for the same reason
+   * - ``oversize``
+     - deposits a word count into ``slot_manager``'s ``load_words``. In the
+       netlist these are 24 flip-flops that a force in the wrapper would not
+       reach, so the netlist build defines no ``TB_SLOT_MANAGER`` and refuses
+       the deposit
+   * - the 18 other short scenarios
+     - left out to keep the target near half an hour. Their statements need
+       nothing that the wrapper lacks, but they were not run on the netlist
+   * - the full-size runs of ``make tb-top-full``
+     - fast mode needs the packer word, and the bit-mode runs of 2,048 rows
+       were not tried on the netlist
+
+Before this, at commit 10e771e, only ``one_stripe`` and ``registers`` ran on
+the netlist, and both passed (199 s and 10 s).
 
 Four-state run
 --------------
@@ -434,13 +568,23 @@ Not run and open
 - The four-state run fails on four internal signals of ``sdram_ctrl`` and
   ``slot_manager`` (section Four-state run) until they are reset or named as
   datapath.
-- The netlist smoke runs two scenarios. The reset, link and swath scenarios
-  and the full-size runs were not run on the netlist.
+- The netlist smoke runs ten of the 32 short scenarios. Four cannot run on
+  the netlist, 18 are left out for run time, and the full-size runs were not
+  run on the netlist (section Netlist smoke).
 - The netlist runs in Verilator, which has two states, so it shows no X. X is
   covered by the four-state run on the RTL only.
-- The netlist wrapper cannot reset one domain alone and has no fast LVDS mode,
-  and the four-state run resets no domain alone either (section Four-state
-  run). Reset behaviour is therefore checked on the RTL in Verilator only.
+- The netlist wrapper cannot reset ``tx``, ``render``, ``sdram`` or ``pixel``
+  alone and has no fast LVDS mode, and the four-state run resets no domain
+  alone either (section Four-state run). A ``render`` or ``tx`` reset alone is
+  therefore checked on the RTL in Verilator only. The ``sdram`` and ``pixel``
+  domains are reset on the netlist through PLL B and PLL C.
+- The scenario compiler keeps the model's output of each case under
+  ``build/tbtop/cases`` (``build/verif/cases`` for these runs), keyed by the
+  case text alone. After a change of ``d2db_case`` a build folder can hold
+  stale register writes and dies. We met this once, when ``render_enable``
+  read CONTROL as 0 after its ``registers`` statement until the cache was
+  removed. The netlist runs at c1c374f and f86fc8a used a cache written by
+  the ``d2db_case`` of their own commit.
 - The four-state run ends 20 µs after the download status, so the lanes only
   start on the first pass and no die leaves.
 - ``netlist-models`` does not cover the TRELLIS_IO model, which has no unit of
@@ -472,8 +616,8 @@ Command                      What it does
 ``make coverage-report``     the report again from the data of the last run
 ``make netlist-models``      the DP16KD and MULT18X18D models against Yosys's
                              mapping, six units, in CI
-``make netlist-smoke``       the smoke and register scenarios on the synthesized
-                             netlist, outside CI
+``make netlist-smoke``       ten scenarios on the synthesized netlist, outside CI
+                             (about 35 min with synthesis)
 ``make fourstate``           the four-state run in Icarus, in CI (about 4 min)
 ``make verif-plant``         the planted faults of all four, outside CI
 ===========================  ========================================================

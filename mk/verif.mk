@@ -230,13 +230,29 @@ fourstate-plant: $(MODEL_BUILD)/d2db_case
 	    $(FOURSTATE_PLANT)/run.log || { echo "fourstate-plant: a planted X was not reported"; exit 1; }
 	@echo "fourstate-plant: both planted X were caught"
 
-# Bit 3 of LVDS pair 0 stuck at 1 in a copy of the netlist. Every word then
-# breaks parity and the zero words outside a frame, so the receiver must
-# report errors, even in the register scenario, which sends no die.
+# A scenario that resets render alone must be refused, and a netlist whose
+# PLL B lock net has lost its driver pin must stop prepare.py. Then bit 3 of
+# LVDS pair 0 is stuck at 1 in a copy of the netlist. Every word then breaks
+# parity and the zero words outside a frame, so the receiver must report
+# errors, even in the register scenario, which sends no die.
 NETLIST_PLANT := $(NETLIST_BUILD)/plant
 
 netlist-smoke-plant: $(NETLIST_BUILD)/renderer_top_netlist.v $(MODEL_BUILD)/d2db_case
 	@mkdir -p $(NETLIST_PLANT)
+	@if $(MAKE) --no-print-directory netlist-smoke NETLIST_SCENARIOS=tb/top/scenarios/reset_render.scn \
+	    > $(NETLIST_PLANT)/refused.log 2>&1; then echo "netlist-smoke-plant: reset_render was not refused"; exit 1; fi
+	@grep -q "cannot reset these domains alone" $(NETLIST_PLANT)/refused.log \
+	    || { echo "netlist-smoke-plant: reset_render failed for another reason"; exit 1; }
+	@echo "netlist-smoke-plant: caught: $$(grep -h '^tb/top' $(NETLIST_PLANT)/refused.log)"
+	@sed 's/\.LOCK(\\clocks\.pll_b_lock )/.LOCK(\\clocks.pll_b_spare )/' $< > $(NETLIST_PLANT)/unlocked_netlist.v
+	@! cmp -s $< $(NETLIST_PLANT)/unlocked_netlist.v || { echo "netlist-smoke-plant: no PLL B lock pin to cut"; exit 1; }
+	@if python3 tb/netlist/prepare.py $(NETLIST_PLANT)/unlocked_netlist.v --shell $(NETLIST_PLANT)/unlocked_shell.sv \
+	    --netlist-out $(NETLIST_PLANT)/unlocked_rerouted.v --models $(NETLIST_MODELS) $(NETLIST_LIBRARIES) \
+	    > $(NETLIST_PLANT)/unlocked.log 2>&1; then echo "netlist-smoke-plant: prepare.py took a lock net with no driver"; exit 1; fi
+	@grep -q "pll_b_lock does not have exactly one cell driver" $(NETLIST_PLANT)/unlocked.log \
+	    || { echo "netlist-smoke-plant: prepare.py failed for another reason"; exit 1; }
+	@echo "netlist-smoke-plant: caught: $$(tail -n 1 $(NETLIST_PLANT)/unlocked.log)"
+	@rm -f $(NETLIST_PLANT)/unlocked_netlist.v $(NETLIST_PLANT)/unlocked_rerouted.v
 	python3 tb/netlist/prepare.py $< --shell $(NETLIST_PLANT)/shell.sv --netlist-out $(NETLIST_PLANT)/rerouted_netlist.v \
 	    --models $(NETLIST_MODELS) $(NETLIST_LIBRARIES) --plant $(NETLIST_PLANT)/renderer_top_netlist.v > /dev/null
 	$(call netlist_verilate,$(NETLIST_PLANT),$(NETLIST_PLANT)/shell.sv,$(NETLIST_PLANT)/renderer_top_netlist.v)
