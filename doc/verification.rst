@@ -546,6 +546,13 @@ requires the check to fail for the planted reason.
      - MULT18X18D model with bit 8 of the product inverted
      - ``profile_unit`` fails, 17,546 mismatches in 20,000 clocks
    * - netlist-smoke
+     - a scenario that resets ``render`` alone (``reset_render``)
+     - refused before the build, "reset_render.scn:15:reset render 20"
+   * - netlist-smoke
+     - PLL B's LOCK pin taken off ``pll_b_lock`` in a copy of the netlist
+     - ``prepare.py`` stops, "clocks.pll_b_lock does not have exactly one
+       cell driver in the netlist"
+   * - netlist-smoke
      - bit 3 of LVDS pair 0 stuck at 1 in a copy of the netlist
      - ``registers`` fails, "lvds_errors 7776"
    * - fourstate
@@ -557,10 +564,12 @@ requires the check to fail for the planted reason.
 Every plant turns a passing check into a failing one. The coverage and
 model plants ran at commit 10e771e (``make coverage-plant`` on the data of the
 coverage run above, whose own report passes at 96.4%, and
-``make netlist-models-plant``). The netlist and four-state plants ran at
-commit 3456cb1 (``make netlist-smoke-plant`` and ``make fourstate-plant``),
-where the clean ``registers`` scenario passes on the netlist and the clean
-four-state checks see no X or Z.
+``make netlist-models-plant``). The four-state plant ran at commit 3456cb1
+(``make fourstate-plant``), where the clean four-state checks see no X or Z.
+The three netlist-smoke plants ran at commit 69875da on the netlist of
+f86fc8a (``make netlist-smoke-plant``, 14 min 55 s), where every clean
+scenario passes on the netlist. The stuck bit gave the same count at commit
+3456cb1.
 
 Not run and open
 ----------------
