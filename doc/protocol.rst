@@ -224,7 +224,12 @@ because a run that finds no error visits the same states in any order.
      - 6,823
 
 The two output files of each replay differ only in the run time of the
-summary. The comparison was seen to fail on a replay that is not
+summary. At commit 6c10384, whose pipeline model has the ignored sync of
+render enable, ``make model`` passed again in 5 min 38 s. Every replay gave
+the same first error twice, the message replays with the figures above, and
+the pipeline replays with 21 steps and 629,445 states (``DRAIN_BEFORE_EMPTY``)
+and 7 steps and 9,821 states (``APPLY_BUBBLE``). The full pipeline check took
+178.1 s on two threads for 3,195,588 states. The comparison was seen to fail on a replay that is not
 deterministic. ``run.py model/murphi/message.m --set TABLE_COMPLETE=false
 --expect-error "band end" --threads 2 --repeat 10``, run three times at commit
 c15e75b, failed each time at the second run. In the last of them both runs
