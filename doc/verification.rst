@@ -594,13 +594,11 @@ Not run and open
   alone either (section Four-state run). A ``render`` or ``tx`` reset alone is
   therefore checked on the RTL in Verilator only. The ``sdram`` and ``pixel``
   domains are reset on the netlist through PLL B and PLL C.
-- The scenario compiler keeps the model's output of each case under
-  ``build/tbtop/cases`` (``build/verif/cases`` for these runs), keyed by the
-  case text alone. After a change of ``d2db_case`` a build folder can hold
-  stale register writes and dies. We met this once, when ``render_enable``
-  read CONTROL as 0 after its ``registers`` statement until the cache was
-  removed. The netlist runs at c1c374f and f86fc8a used a cache written by
-  the ``d2db_case`` of their own commit.
+- The scenario compiler once kept the model's output of each case keyed by
+  the case text alone, so after a change of ``d2db_case`` a build folder could
+  hold stale register writes and dies. We met this once, when
+  ``render_enable`` read CONTROL as 0 after its ``registers`` statement. The
+  key now takes in the model tool's own content as well.
 - The four-state run ends 20 µs after the download status, so the lanes only
   start on the first pass and no die leaves.
 - ``netlist-models`` does not cover the TRELLIS_IO model, which has no unit of

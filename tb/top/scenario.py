@@ -110,6 +110,20 @@ def read_hex_words(path):
 
 
 # STRIPES
+# The model's outputs are cached under the case text and the model tool's own
+# content, so a rebuilt tool never reuses the dies of an older one.
+TOOL_DIGESTS = {}
+
+
+def tool_digest(path):
+    if path not in TOOL_DIGESTS:
+        try:
+            TOOL_DIGESTS[path] = hashlib.sha1(open(path, "rb").read()).hexdigest()
+        except OSError as error:
+            raise ScenarioError(f"cannot read the model tool {path}: {error}")
+    return TOOL_DIGESTS[path]
+
+
 class Stripe:
     def __init__(self, name, case_path, overrides, extra_lines, cache, model_tool):
         self.name = name
@@ -119,7 +133,7 @@ class Stripe:
         for line in extra_lines:
             text += "\n" + line
         text += "\n"
-        key = hashlib.sha1((text + os.path.basename(case_path)).encode()).hexdigest()[:16]
+        key = hashlib.sha1((text + os.path.basename(case_path) + tool_digest(model_tool)).encode()).hexdigest()[:16]
         self.directory = os.path.join(cache, f"{os.path.basename(case_path)[:-5]}-{key}")
         self.case_text = text
         if not os.path.exists(os.path.join(self.directory, "summary.txt")):
