@@ -381,9 +381,13 @@ Scenario                        What it shows
                                 lost, the rest and the band end get NOSLOT
 ``duplicate_start``             protocol counterexample: the seq 0 frame twice back to
                                 back, SEQ for the copy
+``entry_catch_up``              protocol counterexample: a download queued in the FIFO
+                                behind the SDRAM initialization after an ``sdram`` reset,
+                                so that each START waits while the append before it is
+                                applied; OK and an exact die
 ==============================  ==========================================================
 
-The last five are the counterexamples of the protocol models, listed in the
+The last six are the counterexamples of the protocol models, listed in the
 protocol note (Download and pass protocol, "Counterexamples and testbench
 cases").
 

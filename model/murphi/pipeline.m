@@ -13,6 +13,7 @@ const
   -- Settled rules, false replays their counterexamples (see doc/protocol.rst).
   DRAIN_BEFORE_EMPTY: true;
   APPLY_BUBBLE: true;           -- no entry is taken while an outcome is applied
+  ENTRY_CATCH_UP: true;         -- nor in the clock after
 
 type
   slot_t: 0..1;
@@ -98,6 +99,7 @@ var
   load_active: boolean;
   load_slot: slot_t;
   load_seq: load_seq_t;
+  seq_compared: load_seq_t;     -- load_seq of the last clock, used by the entry register
   load_words: address_t;
   abort_pending: boolean;
 
@@ -214,6 +216,7 @@ begin
   load_active := false;
   undefine load_slot;
   undefine load_seq;
+  undefine seq_compared;
   undefine load_words;
   abort_pending := false;
 
@@ -349,7 +352,9 @@ var
   choice, old_op: pass_op_t;
   zero_view, room_view, old_read_start: boolean;
   seen_view: array [slot_t] of boolean;
+  seq_before: load_seq_t;
 begin
+  if isundefined(load_seq) then undefine seq_before; else seq_before := load_seq; end;
   for s: slot_t do
     old_state[s] := slot_state[s];
     download_wrote[s] := false;
@@ -385,7 +390,7 @@ begin
   if APPLY_BUBBLE then
     accept := pick != 0 & rx_open & !link_now;
   else
-    accept := pick != 0 & !wr_valid & !hold_close & !link_now;
+    accept := pick != 0 & (rx_open | applying) & !link_now;
   end;
   command_abort := abort_pending & !accept & !link_now & !applying;
   link_abort := link_now & load_active & !applying;
@@ -399,6 +404,8 @@ begin
       switch old_state[e.slot]
       case LOADING:
         assert load_active & load_slot = e.slot "loading slot without a download";
+        -- the entry register compared the sequence with load_seq of the last clock
+        assert !isundefined(seq_compared) & seq_compared = load_seq "START sequence compare out of date";
         if e.seq != load_seq then
           start_action := A_SEQ;
         elsif e.band_end then
@@ -561,7 +568,7 @@ begin
   hold_close := hold_close_next & hold_valid;
   -- rx_open closes on every frame end and abort, whether it has an outcome
   -- or not, and in the clock after an outcome is applied
-  closing := frame_ending | link_abort | command_abort | applying;
+  closing := frame_ending | link_abort | command_abort | (ENTRY_CATCH_UP & applying);
   assert closing | !(abort_now | validate_now | newload_now | append_now) "outcome with rx_open left open";
   rx_open := !wr_valid & !hold_close & !closing;
 
@@ -750,6 +757,8 @@ begin
   grant_room := room_view;
   for s: slot_t do valid_seen[s] := seen_view[s]; end;
   if !rendering then render_slot := 0; end;
+
+  if isundefined(seq_before) then undefine seq_compared; else seq_compared := seq_before; end;
 
   -- HELD INPUTS
   if link_reset > 0 then link_reset := link_reset - 1; end;

@@ -45,7 +45,7 @@ The test command, run by CI, is
 
 It checks the documents, the pin plan and flow settings, lints the RTL with
 Verilator, Icarus Verilog and Yosys, runs the model's unit tests, the lane unit
-testbenches and the top-level testbench (36 scenarios against the model, with
+testbenches and the top-level testbench (37 scenarios against the model, with
 stalls, errors, resets and drifting clocks), runs the four-state Icarus run
 and the netlist cell-model check, synthesizes the whole design with
 `synth_ecp5`, packs it with nextpnr-ecp5 for the device, and checks that every
