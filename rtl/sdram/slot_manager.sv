@@ -259,10 +259,9 @@ module slot_manager (
   logic [31:0]  download_aborts, download_busy;
 
   // ENTRY REGISTER
-  // The FIFO head moves into a register of its own, and its kind and the
-  // START fields that need no slot state are decoded on the way, which
-  // keeps these decodes out of the frame decision. The decision itself
-  // still reads the slot states of the clock that takes the entry.
+  // The FIFO head is decoded on its way into this register, so the frame
+  // decision starts from one-hot kinds and START flags. The decision still
+  // reads the slot states of the clock that takes the entry.
   logic        entry_valid, entry_load, rx_open, accept;
   logic [31:0] entry_data;
   logic        entry_start, entry_stripe, entry_word, entry_end, entry_commit, entry_drop, entry_linkdown;
@@ -270,24 +269,28 @@ module slot_manager (
   logic        entry_frames_equal, entry_bytes_equal, entry_crc_equal;
   logic        entry_shape_bad, entry_dies_bad, entry_pair_bad;
 
-  assign rx_ready   = !link_reset && (!entry_valid || rx_open);
-  assign entry_load = rx_valid && rx_ready;
+  logic entry_reset;
+
+  assign rx_ready    = !link_reset && (!entry_valid || rx_open);
+  assign entry_load  = rx_valid && rx_ready;
+  assign entry_reset = rst | link_reset;
 
   // The FIFO read side is reset with the rx domain, and the entry that it
-  // had already handed over is dropped with it.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
+  // had already handed over is dropped at once with it, like the FIFO head.
+  // accept therefore needs no link_reset term, which keeps the link reset
+  // synchronizer out of every frame decision path.
+  always_ff @(posedge clk or posedge entry_reset) begin
+    if (entry_reset)
       entry_valid <= 1'b0;
     else
-      entry_valid <= entry_load || (entry_valid && !rx_open && !link_reset);
+      entry_valid <= entry_load || (entry_valid && !rx_open);
   end
 
-  // The sequence compare is made again every clock, since a START can wait
-  // here while the previous frame's outcome is applied. No entry is taken
-  // in the clock after an outcome is applied, so the compare is current
-  // when the START is taken. The band end compares are made once, with the
-  // download registers as the word moves in. No outcome changes those
-  // registers before the word is taken, because it follows its own START.
+  // A START can wait here while the last outcome is applied, so its
+  // sequence compare is made again every clock, and rx_open stays closed
+  // for the clock after an apply to let it catch up. The band end compares
+  // are made once, since a band end word follows its own START and no
+  // outcome can come in between.
   always_ff @(posedge clk) begin
     entry_seq_equal <= entry_load ? rx_entry[15:0] == load_seq : entry_data[15:0] == load_seq;
 
@@ -328,7 +331,7 @@ module slot_manager (
 
   assign data = entry_data;
 
-  assign accept = entry_valid && rx_open && !link_reset;
+  assign accept = entry_valid && rx_open;
 
   assign take_start  = accept && entry_start;
   assign take_stripe = accept && entry_stripe;
