@@ -243,7 +243,7 @@ Stripe-sync timing
 ------------------
 
 The packer samples ``stripe_sync_i`` through two flops and serves a rising edge
-when it is primed and idle. Let clock 0 be the first pixel clock edge that
+when it is primed and idle and rendering is enabled. Let clock 0 be the first pixel clock edge that
 samples the pin high. The packer's word register holds the header word after
 edge ceil(16N/15) + 3. ``lvds_tx`` registers the word once more beside the I/O
 cells and the ODDR71B takes it on the next SCLK edge, so the header is loaded

@@ -63,8 +63,13 @@ Pipeline model
 
 Each step is one ``sdram`` clock with every register computed from its value
 at the start of the clock. A clock sees the FIFO head that ``mac_rx`` writes
-next (or none), one event from another domain and the write port's ready. The
-model has the frame decision at START, the hold and write registers, the
+next (or none), one event from another domain and the write port's ready.
+The entry register of ``slot_manager`` stands in for the FIFO head, because
+it holds nothing that a slot state decides and the model may leave the head
+empty in any clock. Its START sequence compare is modelled as a compare with
+the load_seq of the clock before. The sync events are served, faulted and
+ignored (rendering disabled), and an ignored one is only counted. The model
+has the frame decision at START, the hold and write registers, the
 outcome applied in the next clock, the SLOT_CMD abort and the killed frame,
 the link reset, the pass control with its chosen, carried-out and settling
 clocks, its registered views, the request, the stripe reader and the flush.
@@ -82,19 +87,32 @@ The checks are:
   never write one slot state in one clock;
 - the slot states agree with the download and rendering registers, the stripe
   reader is only ever on the rendering slot, and no more passes are granted
-  than remain.
+  than remain;
+- no outcome leaves rx_open open, and no START is taken with a sequence
+  compare older than the last applied append or new load.
 
 Results
 -------
 
-Both models pass. The run was ``make model`` at commit 24c8b94.
+Both models pass. The run was ``make model`` at commit e3fab19, whose
+pipeline model has the ignored sync event, the rx_open rule and the START
+sequence compare of the entry register. The pipeline figures of earlier
+commits are kept beside them.
 
-==============  =========  ===========  =======  ==================================
-Model           States     Rules fired  Time     Size
-==============  =========  ===========  =======  ==================================
-message         759,304    7,528,148    22.9 s   3 stripes, 4 syncs, link of 2
-pipeline        2,296,106  35,537,764   141.7 s  slot of 2 words, 1 die, 2 ghosts
-==============  =========  ===========  =======  ==================================
+==============  ===========  =========  ===========  =======  ==================================
+Model           Commit       States     Rules fired  Time     Size
+==============  ===========  =========  ===========  =======  ==================================
+message         e3fab19      759,304    7,528,148    16.3 s   3 stripes, 4 syncs, link of 2
+pipeline        e3fab19      3,479,206  60,164,396   220.0 s  slot of 2 words, 1 die, 2 ghosts
+pipeline        9e79512      3,195,588  52,549,928   209.4 s  as above, no sequence compare
+pipeline        24c8b94      2,296,106  35,537,764   141.7 s  as above, no ignored sync
+==============  ===========  =========  ===========  =======  ==================================
+
+The check that no outcome leaves rx_open open was seen to fail. With the
+frame end taken out of the closing term, ``model/murphi/run.py`` stopped on
+"outcome with rx_open left open" after 248 states. The replay of
+``ENTRY_CATCH_UP=false`` stops on "START sequence compare out of date" after
+545 states.
 
 The message model with a link of three frames also passes, with 3,379,136
 states in 123.4 s (``model/murphi/run.py model/murphi/message.m --set
@@ -128,7 +146,12 @@ The pipeline model leaves out:
 - syncs, requests and releases closer than the pass control takes to handle
   one (they are at least ten clocks apart in the design);
 - flushes longer than one clock, which only make the registered grant view
-  more cautious.
+  more cautious;
+- the decodes that the entry register carries other than the START
+  sequence compare, which simulation checks against the decode of the
+  taking clock instead (SDRAM controller, stripe reader and dispatcher,
+  section Frame decision of slot_manager), and the render enable crossing,
+  which the packer resolves before the sync event leaves.
 
 Both models take two timing facts as given. Priming a pass and sending a die
 take far longer than an event crossing or a flush, so neither ends while a
@@ -173,7 +196,14 @@ What we had to decide
   after COMMIT, and ``slot_manager`` takes no entry in that clock.
 - An entry is taken only while the write register is empty, so a payload word
   takes two clocks, twice the line rate. This is the only stall besides the
-  write port's own.
+  write port's own and the frame end below.
+- rx_open closes on every frame end and abort, whether or not it has an
+  outcome, and stays closed in the clock after an outcome is applied. The
+  model checks that no outcome leaves it open. The entry register compares a
+  START's sequence with load_seq as it was in the clock before, and the
+  second closed clock keeps that compare from predating an append.
+- A sync that comes while rendering is disabled is ignored in the packer and
+  only counted by ``slot_manager``, so no domain serves or faults it.
 
 Counterexamples and testbench cases
 -----------------------------------
@@ -218,6 +248,15 @@ top-level testbench.
        for which the table had no row. The case drops the first data frame
        of a stripe and checks ``NOSLOT`` for the rest and the band end, with
        no slot state changed.
+   * - entry_catch_up
+     - pipeline, ``ENTRY_CATCH_UP=false``
+     - The START of a band data frame waits in the entry register while the
+       previous frame's append is applied, and is taken in the next clock
+       with a sequence compare made against the old load_seq. The frame is
+       aborted with ``SEQ``. The case starts a download right after an
+       ``sdram`` reset, so that its frames queue in the FIFO behind the
+       SDRAM initialization and meet back to back, and checks ``OK`` and an
+       exact die.
    * - duplicate_start
      - pipeline, ``APPLY_BUBBLE=false``
      - A band data frame with seq 0 is followed at once by a copy. The copy

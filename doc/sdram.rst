@@ -447,6 +447,117 @@ distributed RAM instead, because a DP16KD inferred by Yosys has no output
 register and its clock to output of over 5 ns held the controller near
 167 MHz.
 
+Frame decision of slot_manager
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The place and route at 8b19a92 missed the ``sdram`` clock on seeds 3 and 4
+(119.6 and 123.5 MHz against 133.33 MHz). The worst paths ran from the head
+register of the ``rx`` → ``sdram`` FIFO through the kind, frame type and slot
+byte decodes of ``slot_manager`` and its frame decision (new_frame,
+append_now, validate_now, due_code), 8.1 to 8.4 ns of logic and routing. The
+same decision also closed rx_open, the condition for taking the next entry.
+
+We moved the decodes out of that path. ``slot_manager`` now takes the FIFO
+head into an entry register of its own, and the decodes that need no slot
+state are made on the way in: the kind as one-hot bits, the frame type and
+slot byte of a START, a sequence of 0 and the band end field checks. The
+frame decision still reads the slot states of the clock that takes the
+entry, so a START meets a pass start, a finished slot or a release exactly
+as before. rx_open no longer waits for the decision. It closes on every frame
+end and abort and in the clock after an outcome is applied, which costs at
+most two clocks per frame.
+
+Two decodes depend on download registers. The START sequence compare is made
+again every clock against load_seq, and the closed rx_open after an applied
+outcome keeps a START from being taken with a compare that predates an
+append. The band end compares against load_seq, load_words and load_crc are
+made once, when the word moves in, because a band end word always follows
+its own START, after any earlier outcome has been applied. A link reset
+clears the entry register at once, as it clears the FIFO head, so taking an
+entry needs no term of the link reset.
+
+In simulation two checks in ``slot_manager`` stop the run, one when a carried
+decode differs from the decode of the clock that takes the entry, and one
+when a frame outcome comes with rx_open left open. ``make tb-top`` passed 36
+of 36 with both checks at 9e79512, and 37 of 37 with ``entry_catch_up`` at
+1bf74f7, which ``make ci`` (19 passed, 0 failed) also ran.
+
+Each check was seen to fail on ``one_stripe``. With ``entry_seq_zero``
+planted as a compare with 1, the run stopped at the first START (``entry
+register decode 815/04 differs from this clock's 817/04``). With the frame
+end taken out of the closing term, it stopped at the first COMMIT
+(``outcome with rx_open left open``).
+
+The pipeline model found the case that needs the closed clock after an
+apply (``ENTRY_CATCH_UP=false`` in Download and pass protocol), and the
+scenario ``entry_catch_up`` reproduces it. Its download starts right after an
+``sdram`` reset, so the frames wait in the FIFO behind the SDRAM
+initialization and reach ``slot_manager`` back to back. With ``applying``
+taken out of the closing term, the run stopped at the START of the second
+frame (``entry register decode 814/06 differs from this clock's 815/06``),
+and it passes with the term in place. We also printed every START taken in
+such a clock over the 31 other scenarios with the term removed, and none was
+printed, because their frames reach the FIFO with gaps between them.
+
+We timed the unit alone at 178 MHz, a third above its clock, with
+``flow/ooc.sh slot_manager 178 <dir> N`` for seeds 1 to 3 at the base commit
+da4b9ba, at 1461f0a (entry register) and at 1bf74f7 (entry register cleared
+by the link reset). Out of context nextpnr does not time the input ports, so
+the FIFO head path is not seen there. We therefore also placed the unit
+inside a wrapper that registers every input and output port, with the same
+nextpnr options. The wrapper is not in the repository.
+
+==================  ==========  ==========  ==========
+Run                 Seed 1      Seed 2      Seed 3
+==================  ==========  ==========  ==========
+ooc.sh, da4b9ba     169.8 MHz   158.7 MHz   170.4 MHz
+ooc.sh, 1461f0a     179.3 MHz   173.9 MHz   192.8 MHz
+ooc.sh, 1bf74f7     172.4 MHz   197.9 MHz   194.5 MHz
+wrapper, da4b9ba    172.2 MHz   180.1 MHz   162.1 MHz
+wrapper, 1461f0a    178.8 MHz   179.7 MHz   178.3 MHz
+wrapper, 1bf74f7    181.3 MHz   176.8 MHz   186.7 MHz
+==================  ==========  ==========  ==========
+
+The unit grew from 925 to 942 LUT4 and from 1,198 to 1,252 flip-flops
+(``flow/ooc.sh`` seed 1, da4b9ba against 1bf74f7). No worst path of the runs
+at 1461f0a and 1bf74f7 runs through the frame decision from the FIFO head.
+Four of the six runs at 1bf74f7 reach 178 MHz. ``flow/ooc.sh`` seed 1
+(172.4 MHz) ends at the load enable of the entry register, and the wrapper's
+seed 2 (176.8 MHz) is the CRC loop, five LUTs from ``frame_crc`` back to
+itself. Both are mostly routing, and both are about 30% above the clock.
+
+The whole design was synthesized with ``make synth`` and placed and routed
+with ``flow/pnr.sh build/flow/renderer_top.json build/flow/seedN N``, on the
+seeds that missed the ``sdram`` clock at 8b19a92. Only the Fmax and hold
+figures were read, and ``flow/cdc_report.py`` was run on seed 4 at 9e79512
+and seed 3 at 1bf74f7, where it lists the render enable synchronizer
+(``output_packer.pack.enable_input.cdc_meta``, 4.07 and 4.43 ns against
+12.5 ns) and passes. The interface budgets and PLL checks were not run.
+
+=============  ======  =================  =========  =========  =========
+Clock          Target  8b19a92 seeds 3/4  9e79512    9e79512    1bf74f7
+               (MHz)                      seed 3     seed 4     seed 3
+=============  ======  =================  =========  =========  =========
+sdram          133.33  119.6 / 123.5      113.5      156.8      149.8
+render         75      83.7 / 86.5        91.5       87.1       88.8
+pixel          80.01   101.2 / 106.5      83.3       93.6       84.4
+RXC            125     116.7 / 128.7      130.2      136.5      129.1
+tx             125     142.0 / 155.8      157.9      144.5      141.4
+clk50          50      111.9 / 107.6      111.5      113.1      116.8
+hold           0       0 / 0              not read   0          0
+=============  ======  =================  =========  =========  =========
+
+At 9e79512 seed 4 meets every clock with no hold violation, and its worst
+``sdram`` path is the download FIFO's block RAM read into its output stage
+(5.05 ns clock to output). Seed 3 missed the ``sdram`` clock on a path from
+the link reset synchronizer through the entry decode and the band end checks
+into ``end_good``, 8.81 ns with 6.88 ns of routing, which 1bf74f7 takes out
+of the decode. At 1bf74f7 seed 3 meets every clock with no hold violation.
+Its worst ``sdram`` path runs from the link reset synchronizer through the
+link abort into the download event FIFO, 6.68 ns. Seeds 1, 2 and 4 have not
+been placed at 1bf74f7, so the release rule (the committed seed and one
+other) is not shown by these runs.
+
 Checks
 ------
 
