@@ -554,9 +554,32 @@ the link reset synchronizer through the entry decode and the band end checks
 into ``end_good``, 8.81 ns with 6.88 ns of routing, which 1bf74f7 takes out
 of the decode. At 1bf74f7 seed 3 meets every clock with no hold violation.
 Its worst ``sdram`` path runs from the link reset synchronizer through the
-link abort into the download event FIFO, 6.68 ns. Seeds 1, 2 and 4 have not
-been placed at 1bf74f7, so the release rule (the committed seed and one
-other) is not shown by these runs.
+link abort into the download event FIFO, 6.68 ns.
+
+Seeds 1 and 2 were then placed and routed at 1bf74f7 with the same commands,
+and seed 4 was not. Seed 2 meets every clock with no hold violation, the
+``sdram`` clock with 1.2% to spare, on a path inside ``slot_manager`` into
+the load enable of the entry register (7.41 ns, 5.88 ns of it routing). The
+committed seed 1 misses two clocks, neither in ``slot_manager``. Its
+``sdram`` path runs from the flush level synchronizer of ``clock_reset``
+into ``stripe_reader`` (8.40 ns, 7.11 ns of it routing), and RXC is the
+receive MAC.
+
+=============  ======  =========  =========
+Clock          Target  1bf74f7    1bf74f7
+               (MHz)   seed 1     seed 2
+=============  ======  =========  =========
+sdram          133.33  119.1      134.9
+render         75      81.0       87.8
+pixel          80.01   88.7       92.1
+RXC            125     98.5       131.5
+tx             125     133.9      151.5
+clk50          50      108.8      111.4
+hold           0       0          0
+=============  ======  =========  =========
+
+At 1bf74f7 seeds 2 and 3 meet every clock, but the committed seed 1 does
+not, so these runs do not meet the release rule.
 
 Checks
 ------
