@@ -315,6 +315,13 @@ Statement                             Meaning
                                       was last reset
 ``ready``                             waits for ``stage_ready_o``
 ``sync served|faulted|unserved``      one stripe-sync pulse and its expected class
+``dies NAME FIRST LAST``              a ``ready``, a served sync and an exact die for
+                                      each pass from FIRST to LAST, with the die
+                                      options
+``mark K``                            logs the SDRAM model's data words, activates and
+                                      refreshes; each pair of marks in a row gives the
+                                      read and write MB/s and the DQ occupancy between
+                                      them
 ``die NAME PASS exact|cut|flagged``   waits for the next frame and compares it with the
                                       model's die of that pass; ``dense``, ``rate`` and
                                       ``row_words`` add checks
@@ -463,14 +470,29 @@ Full-size runs
 Scenario               What it shows
 =====================  ==========================================================
 ``density_limit``      comb_limit_2048 (0.398 byte per pixel in the worst band
-                       and lane) stretched to 512 rows, two dies, each at
+                       and lane) stretched to 2,048 rows, two dies, each at
                        400 Mpixel/s or more (fast mode)
-``comb_rail``          rail_fingers_2048 stretched to 512 rows, at 400 Mpixel/s
+``comb_rail``          rail_fingers_2048 stretched to 2,048 rows, at 400 Mpixel/s
                        or more (fast mode)
 ``oversize_real``      a real 32 MB download into slot 0 ends with SIZE while
                        slot 1 renders (fast mode)
 ``lvds_width_bit``     at S = 2,048 every row is 342 pixel words on the pairs,
                        and the die is exact through the serializers (bit mode)
+``whole_slot``         comb_limit_2048 stretched to 39,062 rows (80 Mpixel, a
+                       whole slot) downloads at the link's full rate and renders
+                       twice, each die exact at 400 Mpixel/s or more without
+                       DENSE (fast mode)
+``concurrent_``        comb_limit_2048 at 2,048 rows renders 25 dies while the
+``download``           whole-slot stripe downloads into slot 1 with back-to-back
+                       frames from the first sync on, then the whole-slot
+                       stripe's first die follows the swath switch; every die
+                       exact at 400 Mpixel/s or more, no DENSE, no BUSY, and the
+                       SDRAM traffic of the overlap (fast mode)
+``lane_order``         lane_order_2048 (zone by zone) and the same layout in
+                       round order at 2,048 rows, both exact, rate and DENSE
+                       recorded (fast mode)
+``lane_order_limit``   comb_limit_2048 at 2,048 rows listed zone by zone, exact,
+                       rate and DENSE recorded (fast mode)
 =====================  ==========================================================
 
 The rate of a die is S × L over the time from the start of its header to the
