@@ -130,9 +130,11 @@ test or run that covers it. Rows R12 to R17 come from the second reading.
      - medium
      - The band format requires pieces in rounds over the zones. The lane-by-
        lane order stays legal and only costs time.
-     - ``density_limit`` of ``tb-top-full`` in round order. The lane-by-lane
-       case (``tests/cases``) has not been run at full length, which the
-       README lists.
+     - ``density_limit`` of ``tb-top-full`` in round order, and
+       ``lane_order`` and ``lane_order_limit`` zone by zone at S = 2,048 and
+       2,048 rows. The zone-by-zone dies were exact at 471.6 and
+       471.3 Mpixel/s without DENSE (commit cb43b21), because the dispatcher
+       delivers a lane's band data far faster than the band lasts.
    * - R16
      - The layer is lost at scan conversion, so the later second contrast set
        needs a new plane, a 32-row delay and a third window RAM per lane after
