@@ -133,8 +133,9 @@ test or run that covers it. Rows R12 to R17 come from the second reading.
      - ``density_limit`` of ``tb-top-full`` in round order, and
        ``lane_order`` and ``lane_order_limit`` zone by zone at S = 2,048 and
        2,048 rows. The zone-by-zone dies were exact at 471.6 and
-       471.3 Mpixel/s without DENSE (commit cb43b21), because the dispatcher
-       delivers a lane's band data far faster than the band lasts.
+       471.3 Mpixel/s without DENSE (commit cb43b21). At one bus word a
+       clock, the eight lanes' 1,050 words of a band at 0.4 byte per pixel
+       take 8,400 of the band's 12,288 clocks even one lane after another.
    * - R16
      - The layer is lost at scan conversion, so the later second contrast set
        needs a new plane, a 32-row delay and a third window RAM per lane after
