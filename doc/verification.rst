@@ -581,9 +581,6 @@ scenario passes on the netlist. The stuck bit gave the same count at commit
 Not run and open
 ----------------
 
-- The four-state run fails on four internal signals of ``sdram_ctrl`` and
-  ``slot_manager`` (section Four-state run) until they are reset or named as
-  datapath.
 - The netlist smoke runs ten of the 32 short scenarios. Four cannot run on
   the netlist, 18 are left out for run time, and the full-size runs were not
   run on the netlist (section Netlist smoke).
