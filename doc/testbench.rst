@@ -647,6 +647,38 @@ LVDS link caps it at 2,048 pixels in 342 words of 12.5 ns, 479.1 Mpixel/s.
 The fast-mode latencies were 4.17 to 4.76 pixel clocks after ceil(16N/15),
 inside 4 to 5.
 
+The four longer runs ran from the working tree of commit cb43b21 (RTL of
+da4b9ba), each alone with ``tb/top/run.py --mode fast``, and all four passed.
+Their record is ``runs/2026-12-21-cb43b21-full-length``.
+
+=========================  ==================  ===========================================  ==========
+Run                        Stripe              Figures                                      Wall time
+=========================  ==================  ===========================================  ==========
+``whole_slot``             2,048 × 39,062,     two dies exact, 468.3 Mpixel/s per die,      2 h 30 min
+                           80 Mpixel, 0.398    468.2 over the second half, 467.3 from
+                           byte per pixel      header to header; download 123.5 MB/s on
+                           worst, 0.319 mean   DQ, each die reads 149 MB/s
+``concurrent_download``    A 2,048 × 2,048,    25 dies of A exact at 471.1 Mpixel/s per     1 h 57 min
+                           B the whole slot    die and 468.2 over the second half during
+                                               B's 210.4 ms download, then B's first die
+                                               exact at 468.3; 150.5 MB/s read and
+                                               112.1 MB/s written over the overlap, 49.2%
+                                               of DQ edges busy; DL_BUSY 0, no DENSE
+``lane_order``             2,048 × 2,048       zone by zone 471.6 Mpixel/s, round order     9 min
+                                               471.3, both exact, DENSE 0
+``lane_order_limit``       2,048 × 2,048,      two dies exact at 471.3 Mpixel/s, DENSE 0    9 min
+                           zone by zone
+=========================  ==================  ===========================================  ==========
+
+The whole slot covers what the 2,048-row runs could not: the rate holds over
+80 Mpixel, and a concurrent download at the link's full rate costs no pixel
+clock, because every die left at the lanes' own rate with or without it. A
+whole-slot A over a whole-slot B's download was split into these two runs,
+the whole-slot die rendered alone and 2,048-row dies over the whole download.
+The stripe carries 0.398 byte per pixel in its worst band and lane but 0.319
+over the stripe, so its reads stay below the specification's 210 MB/s read
+budget, and a stripe at 0.4 byte per pixel everywhere was not run.
+
 ``oversize_real`` first ran at commit 3010431 and failed on two faults of the
 testbench, while the design gave the same outcome as above. The SDRAM model's
 page pool held 16 MB and ran out at 138.8 ms, and the download sent two frames
