@@ -12,4 +12,5 @@ include $(sort $(wildcard mk/*.mk))
 ci:
 	python3 scripts/run_checks.py $(CI_CHECKS)
 
-full: $(FULL_RUNS)
+full:
+	python3 scripts/run_checks.py --label full $(FULL_RUNS)

@@ -9,7 +9,7 @@ MODEL_TEST_DIR ?= model/tests
 MODEL_TEST_TIMEOUT ?= 600
 
 CI_CHECKS += model-tests cases-check
-FULL_RUNS += cases-full
+FULL_RUNS += cases-full distance-check
 .PHONY: cmodel model-tests distance-check cases cases-check cases-full model-cases
 
 # LIBRARY AND TOOLS

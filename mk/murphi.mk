@@ -2,6 +2,7 @@
 MURPHI_BUILD := $(BUILD)/murphi
 MURPHI_RUN := python3 model/murphi/run.py --build $(MURPHI_BUILD)
 
+FULL_RUNS += model
 .PHONY: model model-counterexamples
 
 model: model-counterexamples

@@ -2,7 +2,7 @@ VERIF_BUILD := $(BUILD)/verif
 YOSYS_DATDIR = $(shell yosys-config --datdir)
 
 CI_CHECKS += netlist-models fourstate
-FULL_RUNS += coverage netlist-smoke
+FULL_RUNS += coverage netlist-smoke fourstate
 .PHONY: coverage coverage-report netlist-models netlist-smoke fourstate verif-plant coverage-plant netlist-models-plant \
     netlist-smoke-plant fourstate-plant
 

@@ -6,13 +6,16 @@ import sys
 import time
 
 # A check listed here starts only after the checks it names have passed.
-AFTER = {"pack": ["synth"]}
+AFTER = {"pack": ["synth"], "signoff": ["pnr"]}
 
 build = os.environ.get("BUILD", "build")
 targets = sys.argv[1:]
+label = "ci"
+if targets[:1] == ["--label"] and len(targets) > 1:
+    label, targets = targets[1], targets[2:]
 if not targets:
     sys.exit("run_checks: no checks given")
-os.makedirs(os.path.join(build, "ci"), exist_ok=True)
+os.makedirs(os.path.join(build, label), exist_ok=True)
 results = {}
 
 
@@ -24,7 +27,7 @@ def run(target):
             if not results[needed]:
                 print(f"run_checks: {target} not run because {needed} failed", flush=True)
                 return target, False
-    log_path = os.path.join(build, "ci", f"{target}.log")
+    log_path = os.path.join(build, label, f"{target}.log")
     start = time.time()
     with open(log_path, "w") as log:
         code = subprocess.run(["make", "--no-print-directory", f"BUILD={build}", target],
@@ -48,5 +51,5 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=len(targets)) as pool:
 failed = [target for target, passed in results.items() if not passed]
 if failed:
     print("run_checks: failed: " + " ".join(sorted(failed)))
-print(f"ci: {len(results) - len(failed)} passed, {len(failed)} failed")
+print(f"{label}: {len(results) - len(failed)} passed, {len(failed)} failed")
 sys.exit(1 if failed else 0)

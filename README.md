@@ -45,7 +45,7 @@ The test command, run by CI, is
 
 It checks the documents, the pin plan and flow settings, lints the RTL with
 Verilator, Icarus Verilog and Yosys, runs the model's unit tests, the lane unit
-testbenches and the top-level testbench (37 scenarios against the model, with
+testbenches and the top-level testbench (35 scenarios against the model, with
 stalls, errors, resets and drifting clocks), runs the four-state Icarus run
 and the netlist cell-model check, synthesizes the whole design with
 `synth_ecp5`, packs it with nextpnr-ecp5 for the device and checks both
@@ -55,12 +55,14 @@ under `runs/` names an absolute path, and checks that every planted fault of
 
 Full-size runs are outside CI:
 
-    make full          # every full run below
+    make full          # every full run below, side by side, closing with `full: N passed, M failed`
     make pnr signoff   # place and route on four seeds, crossings, budgets, PLLs, run record
-                       # (FLOORPLAN=files or lanes, see doc/floorplan.rst)
-    make tb-top-full   # rate runs at S = 2,048 and the density limit, LVDS width
-    make model         # Murphi protocol models
-    make coverage netlist-smoke distance-check cases-full
+                       # (FLOORPLAN=lanes by default, or files, see doc/floorplan.rst)
+    make tb-top-full   # rate runs: density limit, a whole slot, rendering under a
+                       # whole-slot download, lane order, comb and rail, LVDS width,
+                       # the real 32 MB oversize download (about 3 hours)
+    make model         # Murphi protocol models and their counterexample replays
+    make coverage netlist-smoke fourstate distance-check cases-full
 
 Build outputs go to `build/`, which may be a link to a cache folder. A stage
 reruns when its inputs' content changes. The tools are Yosys with
