@@ -4,9 +4,13 @@ Sign-off runs
 A release is judged on four place and route runs of the full design, seeds 1
 to 4, made from a clean checkout. ``make pnr`` synthesizes the top and runs
 ``flow/pnr.sh`` on every seed, and ``make signoff`` then checks the results
-of every seed and writes the run record. ``make -k full`` runs both, and the
-``-k`` keeps the record coming when timing fails. Seed 1 is the committed
-seed. The make variable ``FLOORPLAN`` selects the floorplan (Floorplan,
+of every seed and writes the run record. ``make full`` runs every full-size
+run side by side through ``scripts/run_checks.py``: place and route and then
+sign-off, the rate runs of ``make tb-top-full``, coverage, the netlist smoke
+test, the four-state run, the distance check, the full case checks and the
+Murphi models. Each writes its log to ``build/full/`` and the run ends with
+``full: N passed, M failed``, so a timing failure still leaves the record and
+every other result. Seed 1 is the committed seed. The make variable ``FLOORPLAN`` selects the floorplan (Floorplan,
 Variants), and each floorplan keeps its seeds and its sign-off results in its
 own folder, so both can be run side by side.
 
