@@ -254,7 +254,12 @@ because a run that finds no error visits the same states in any order.
      - 6,823
 
 The two output files of each replay differ only in the run time of the
-summary. At commit 6c10384, whose pipeline model has the ignored sync of
+summary. At commit ee9e9aa, with both protocol models as they stand now,
+``make model`` passed in 6 min 51 s (message 759,304 states, pipeline
+3,479,206 states in 216.5 s), and six replays gave identical traces twice on
+one thread. The seventh, ``ENTRY_CATCH_UP=false``, still ran once on the
+default threads there; it replays on one thread twice from the next commit,
+whose run of it alone gave identical traces of 2,331 states. At commit 6c10384, whose pipeline model has the ignored sync of
 render enable, ``make model`` passed again in 5 min 38 s. Every replay gave
 the same first error twice, the message replays with the figures above, and
 the pipeline replays with 21 steps and 629,445 states (``DRAIN_BEFORE_EMPTY``)

@@ -26,5 +26,5 @@ model-counterexamples:
 	    --expect-error "reader only on the rendering slot"
 	$(MURPHI_REPLAY) model/murphi/pipeline.m --set APPLY_BUBBLE=false \
 	    --expect-error "restart of the slot itself"
-	$(MURPHI_RUN) model/murphi/pipeline.m --set ENTRY_CATCH_UP=false \
+	$(MURPHI_REPLAY) model/murphi/pipeline.m --set ENTRY_CATCH_UP=false \
 	    --expect-error "START sequence compare out of date"
