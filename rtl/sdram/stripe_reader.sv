@@ -104,7 +104,7 @@ module stripe_reader #(
       accepted <= 1'b0;
     end else begin
       accepted <= accept;
-      if (flush || accept)
+      if (flush || (request && rd_ready))
         request <= 1'b0;
       else if (!request && !accepted)
         request <= active && request_left != '0 && room_chunk;

@@ -1,6 +1,7 @@
 // Clock generation, domain resets and the flush supervisor.
 module clock_reset #(
   parameter int LOCK_HOLD_CLOCKS = 256,     // ctrl clocks of steady lock before a release
+  parameter int SDRAM_FLUSH_COPIES = 3,     // stripe_reader, slot_manager, stripe FIFO
   parameter int RX_STOP_CLOCKS = 100,      // ctrl clocks without RXC activity, 2 us
   parameter int LINK_RESET_CLOCKS = 32      // rx reset after a link loss
 ) (
@@ -29,7 +30,7 @@ module clock_reset #(
   input  logic flush_request_toggle,        // sdram domain
   output logic render_flush,
   output logic pixel_flush,
-  output logic sdram_flush,
+  output logic [SDRAM_FLUSH_COPIES-1:0] sdram_flush,
 
   output logic [2:0] pll_locked,            // ctrl domain, C B A
   output logic       rx_clock_running,      // ctrl domain
@@ -377,7 +378,7 @@ module clock_reset #(
     .ctrl_clk(ctrl_clk), .ctrl_rst(ctrl_rst), .ack(pixel_ack)
   );
 
-  flush_domain sdram_side (
+  flush_domain #(.COPIES(SDRAM_FLUSH_COPIES)) sdram_side (
     .clk(sdram_clk), .rst(sdram_rst), .level(outer_level), .flush(sdram_flush),
     .ctrl_clk(ctrl_clk), .ctrl_rst(ctrl_rst), .ack(sdram_ack)
   );

@@ -38,7 +38,8 @@ module renderer_top (
   // CLOCKS AND RESETS
   logic ctrl_clk, rx_clk, tx_clk, render_clk, sdram_clk, sdram_pad_clk, eclk, pixel_clk;
   logic ctrl_rst, rx_rst, tx_rst, render_rst, sdram_rst, pixel_rst, serializer_rst;
-  logic render_flush, pixel_flush, sdram_flush, flush_request_toggle;
+  logic render_flush, pixel_flush, flush_request_toggle;
+  logic [2:0] sdram_flush;                  // stripe_reader, slot_manager, stripe FIFO
   logic [2:0] pll_locked;
   logic       rx_clock_running, link_up_ctrl, inband_link;
   logic [3:0] reset_event;
@@ -373,7 +374,7 @@ module renderer_top (
   logic [9:0]  stripe_free, unused_stripe_used;
 
   stripe_reader reader (
-    .clk(sdram_clk), .rst(sdram_unit_rst), .flush(sdram_flush),
+    .clk(sdram_clk), .rst(sdram_unit_rst), .flush(sdram_flush[0]),
     .read_start(read_start), .read_slot(read_slot), .read_bytes(read_bytes), .read_busy(read_busy),
     .rd_req(read_req), .rd_ready(read_ready), .rd_addr(read_addr), .rd_words(read_words),
     .rd_data_valid(read_data_valid), .rd_data(read_data),
@@ -381,7 +382,7 @@ module renderer_top (
   );
 
   async_fifo #(.WIDTH(36), .DEPTH_LOG2(9)) stripe_fifo (
-    .wr_clk(sdram_clk), .wr_rst(sdram_rst | sdram_flush), .wr_en(stripe_write), .wr_data(stripe_entry),
+    .wr_clk(sdram_clk), .wr_rst(sdram_rst | sdram_flush[2]), .wr_en(stripe_write), .wr_data(stripe_entry),
     .wr_full(unused_stripe_full), .wr_free(stripe_free),
     .rd_clk(render_clk), .rd_rst(render_fifo_rst), .rd_en(stripe_ready), .rd_data(stripe_data),
     .rd_empty(stripe_empty), .rd_used(unused_stripe_used)
@@ -419,7 +420,7 @@ module renderer_top (
     .grant_slot(grant_slot), .grant_pass(grant_pass), .grant_width64(grant_width64),
     .grant_length(grant_length), .grant_bank(grant_bank), .grant_cv(grant_cv), .grant_ch(grant_ch),
     .pixel_rst(pixel_rst), .sync_toggle(sync_toggle), .sync_served(sync_served),
-    .flush(sdram_flush), .flush_request(flush_request_toggle),
+    .flush(sdram_flush[1]), .flush_request(flush_request_toggle),
     .command_valid(command_valid), .command(sdram_port_word[3:0]),
     .status_valid(event_write), .status_ready(event_ready_sdram), .status_event(event_entry),
     .faulted_pulse(faulted_pulse), .unserved_pulse(unserved_pulse),
