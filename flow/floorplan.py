@@ -22,9 +22,15 @@ OUTPUT = ("output_region", (1, 40, 45, 94),
           ("output_packer.", "serializer."), ("rtl/output/",), None)
 
 # Keep the receive MAC beside bank 2 with the write side of its FIFOs, and the
-# register request FIFO whose RAM it writes.
+# register request FIFO whose RAM it writes. The download FIFO's write side is
+# named by its registers, because its wr_pointer_sync is on the read clock.
+DOWNLOAD_WRITE_SIDE = ("download_fifo.wr_bin", "download_fifo.wr_gray", "download_fifo.wr_accept",
+                       "download_fifo.wr_full", "download_fifo.wr_free", "download_fifo.wr_used",
+                       "download_fifo.wr_side_reset.", "download_fifo.rd_pointer_sync.",
+                       "download_fifo.rd_bin_at_wr", "download_fifo.rd_gray_at_wr")
 RECEIVE = ("receive_region", (80, 1, 125, 60),
-           ("receive.", "rgmii_receive.", "request_fifo."), ("rtl/mac/mac_rx.sv", "rtl/mac/rgmii_rx.sv"), None)
+           ("receive.", "rgmii_receive.", "request_fifo.") + DOWNLOAD_WRITE_SIDE,
+           ("rtl/mac/mac_rx.sv", "rtl/mac/rgmii_rx.sv"), None)
 
 
 # LANE ANCHORS
