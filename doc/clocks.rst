@@ -237,6 +237,48 @@ The domains connect as follows.
 - ``sdram_flush`` resets ``stripe_reader`` and the write side of the stripe FIFO,
   and tells ``slot_manager`` to drop its granted passes.
 
+Flush registers
+~~~~~~~~~~~~~~~
+
+Behind its synchronizer, ``flush_domain`` gives each consumer a register of its
+own (parameter COPIES), and the placer puts each register beside its
+consumer. The ``sdram`` domain has three, for ``stripe_reader``,
+``slot_manager`` and the stripe FIFO, and ``render`` and ``pixel`` have one
+each. With a single synchronizer flop driving all three ``sdram`` consumers,
+the flush net took 5.9 and 6.5 ns of routing to the reader on seeds 2 and 4 of
+``make pnr`` at 832e2a0, against a period of 7.5 ns. The copies carry
+``keep`` on their process, because Yosys merges equal registers and a
+``keep`` on the signal alone does not stop it.
+
+The extra register changes no outcome, for these reasons.
+
+- The level comes from ``ctrl`` through two flops, so the clock in which a
+  domain first sees it already varies by one clock. A level that arrives one
+  clock later is one that the synchronizer could have given anyway, and every
+  step of the supervisor waits for acknowledges, never for a clock count.
+- The copies take the same input on the same clock and reset to 1 together,
+  so every consumer sees the flush begin and end in the same clock, as it did
+  on one net.
+- The hold of four clocks is counted on a copy, the stage that the consumers
+  see. The acknowledge therefore rises only after every consumer has read the
+  flush for four clocks, and falls in the clock after the copies fall, exactly
+  as it did with the synchronizer output before.
+
+The packer takes ``pixel_flush`` through one more register of its own, which
+the count does not see. Its flush starts and ends one pixel clock after the
+copy, so it has read the flush for three clocks when ``seen`` rises, and has
+left it by the clock in which ``seen`` falls, before the acknowledge has
+crossed to ``ctrl``.
+
+In simulation ``flush_domain`` stops the run when two copies differ or when
+``seen`` is high before every copy has read high for four clocks. ``make
+tb-top`` passed 39 of 39 (33 scenarios and 6 selftests) with the copies at
+e9c9cf0. With the hold counted on the synchronizer output instead, in a copy
+of the RTL, the check stopped ``reset_render`` at 750.6 µs (``acknowledged
+after 3 clocks of flush`` in ``clocks.sdram_side``). A flush that starts with
+the domain's own reset does not show the difference, because the
+synchronizer and the copies leave reset together.
+
 Stripe-sync timing
 ------------------
 

@@ -48,9 +48,10 @@ Region            Tiles (X, Y)        Variants      Cells
 output_region     1 to 45, 40 to 94   both          ``output_packer`` (eight lane FIFOs and the
                                                     packer) and ``serializer`` (ODDR71B cells), and
                                                     any cell from ``rtl/output/``
-receive_region    80 to 125, 1 to 60  both          ``receive`` (mac_rx), ``rgmii_receive`` and
-                                                    ``request_fifo``, and any cell from ``mac_rx.sv``
-                                                    and ``rgmii_rx.sv``
+receive_region    80 to 125, 1 to 60  both          ``receive`` (mac_rx), ``rgmii_receive``,
+                                                    ``request_fifo`` and the write side of
+                                                    ``download_fifo``, and any cell from
+                                                    ``mac_rx.sv`` and ``rgmii_rx.sv``
 ================  ==================  ============  =================================================
 
 The output region covers the bank 6 pins of the LVDS pairs (rows 47 to 83 of
@@ -59,7 +60,11 @@ lane FIFOs. Without it the placer put the packer between the lane FIFOs and the
 pins, and the pixel clock reached only 54 to 67 MHz on four seeds at commit
 3f63e60 (``runs/2026-12-21-e4725ea``). The receive region keeps mac_rx beside the
 bank 2 RGMII pins and the write side of its FIFOs, because its frame decision
-depends on the download FIFO's free count.
+depends on the download FIFO's full flag. The download FIFO's write side is
+named by its registers (``wr_bin``, ``wr_gray``, ``rd_pointer_sync`` and the
+rest), because its ``wr_pointer_sync`` runs on the read clock. Before cb633f1
+it floated, and on seed 4 at 832e2a0 the RXC clock missed at 119.5 MHz on a
+path from the FIFO's full flag into mac_rx with 6.6 ns of routing.
 
 Lane grid
 ---------
@@ -108,6 +113,31 @@ the cells already placed there, which then search again.
 
 A region therefore only suits cells that the solver already places near it,
 such as the packer beside its LVDS pins.
+
+An SDRAM region did legalise, but it made every clock worse. It held
+``sdram_ctrl`` with its write buffer, ``stripe_reader``, ``slot_manager`` and
+the ``sdram`` flush registers (5,745 cells) in X 60 to 125, Y 1 to 42, over
+the SDRAM pins of the top edge, where the solver already puts most of them.
+Placement took as long as without it. We ran it beside the lane floorplan of
+cb633f1 on the same netlist (``make synth`` at e9c9cf0, ``flow/pnr.sh``
+seed 1, the region added in a copy of the script), and it is not used.
+
+==========  =========  ===========
+Clock       lanes      SDRAM region
+==========  =========  ===========
+sdram       132.3      122.8
+RXC         131.5      133.5
+render      93.5       86.4
+pixel       106.5      103.8
+tx          152.4      134.4
+ctrl        109.4      113.8
+==========  =========  ===========
+
+Both misses of the ``sdram`` clock run inside ``slot_manager``'s frame
+decision, from the link reset synchronizer (lanes) and from the download FIFO
+head (region), so the region did not reach the cause. It also covers the hard
+rows of lanes 2 and 3, and render and tx fell with it, which we did not
+trace further.
 
 Comparison
 ----------

@@ -398,6 +398,31 @@ reached 162.7 MHz (seed 1). Its worst path runs from the flush input through
 the gating of rd_req into the reader's request register. The wrappers and the
 pinned build are not in the repository.
 
+In the whole design that flush path ran from the single synchronizer flop of
+the flush level, and took 5.9 and 6.5 ns of routing on seeds 2 and 4 at
+832e2a0. Since e9c9cf0 the reader takes the flush from a register of its own
+in ``flush_domain`` (Clock and reset plan, section Flush), and clears its
+request on ``request && rd_ready`` without the flush term of the accept. We
+timed the reader alone with ``flow/ooc.sh stripe_reader 178 <dir> N`` for
+seeds 1 to 3, and the reader with the controller and one flush register in a
+wrapper that registers every port, with the same nextpnr options. The
+wrapper is not in the repository.
+
+=========================  =======  ======  ======  ======
+Run                        Commit   Seed 1  Seed 2  Seed 3
+=========================  =======  ======  ======  ======
+stripe_reader, ooc.sh      af85cf1  188.4   185.4   190.3
+stripe_reader, ooc.sh      e9c9cf0  195.7   192.1   188.5
+reader and controller      af85cf1  181.1   184.1   179.6
+reader and controller      e9c9cf0  194.3   187.6   186.3
+=========================  =======  ======  ======  ======
+
+Figures are in MHz against 178 MHz. Every worst path of the wrapper runs, at
+both commits, is the reader's credit compare from in_flight into room_chunk
+or room_word, 5.2 to 5.6 ns, so out of context the flush path is not the limit
+and these runs show only that the change costs nothing. The gain is in the
+whole design (Floorplan, section Comparison).
+
 The architecture estimated 2,200 LUTs and 4 block RAMs for the controller and
 its arbiter, and 1,500 LUTs and 2 block RAMs for the dispatcher. Both use
 distributed RAM instead, because a DP16KD inferred by Yosys has no output
