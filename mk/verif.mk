@@ -79,11 +79,13 @@ coverage-report:
 
 # NETLIST SMOKE
 # The flow's own synthesis result is written out as Verilog and run by the
-# top-level testbench in Verilator against the smoke scenario, and against the
-# register scenario, which needs no SDRAM. Cells that Yosys ships only as
-# black boxes take the project's models.
+# top-level testbench in Verilator. The PLL locks and the rx reset request
+# leave the netlist through ports of their own, so that the testbench can
+# force them. Cells that Yosys ships only as black boxes take the project's
+# models.
 NETLIST_BUILD := $(VERIF_BUILD)/netlist
-NETLIST_SCENARIOS ?= tb/top/scenarios/one_stripe.scn tb/top/scenarios/registers.scn
+NETLIST_SCENARIOS ?= $(addprefix tb/top/scenarios/,one_stripe.scn registers.scn reset_sdram.scn reset_pixel.scn \
+    reset_pll_a.scn reset_rx.scn reset_ctrl.scn link_drop.scn swath.scn render_enable.scn)
 NETLIST_JSON ?= $(FLOW_DIR)/renderer_top.json
 NETLIST_MODELS = tb/netlist/DP16KD.v tb/netlist/TRELLIS_IO.v $(TBTOP_PRIMS)
 NETLIST_LIBRARIES = $(YOSYS_DATDIR)/ecp5/cells_sim.v $(YOSYS_DATDIR)/simcells.v
@@ -94,8 +96,8 @@ $(NETLIST_BUILD)/renderer_top_netlist.v: $(NETLIST_JSON)
 	    && mv -f $@.tmp $@
 
 $(NETLIST_BUILD)/shell.sv: $(NETLIST_BUILD)/renderer_top_netlist.v tb/netlist/prepare.py $(NETLIST_MODELS)
-	python3 tb/netlist/prepare.py $< --shell $@.tmp --models $(NETLIST_MODELS) $(NETLIST_LIBRARIES) \
-	    | tee $(NETLIST_BUILD)/cells.txt && mv -f $@.tmp $@
+	python3 tb/netlist/prepare.py $< --shell $@.tmp --netlist-out $(NETLIST_BUILD)/rerouted_netlist.v \
+	    --models $(NETLIST_MODELS) $(NETLIST_LIBRARIES) | tee $(NETLIST_BUILD)/cells.txt && mv -f $@.tmp $@
 
 # The models come before the Yosys libraries, which Verilator reads with -v,
 # so that a model replaces the black box of the same name.
@@ -108,7 +110,7 @@ define netlist_verilate
 endef
 
 $(NETLIST_BUILD)/obj/Vtb_top: $(NETLIST_BUILD)/shell.sv $(TBTOP_MODELS)
-	$(call netlist_verilate,$(NETLIST_BUILD),$(NETLIST_BUILD)/shell.sv,$(NETLIST_BUILD)/renderer_top_netlist.v)
+	$(call netlist_verilate,$(NETLIST_BUILD),$(NETLIST_BUILD)/shell.sv,$(NETLIST_BUILD)/rerouted_netlist.v)
 
 # The cell models are compared with Yosys's own reading of them: each unit
 # that holds one of the block RAM, multiplier or distributed RAM forms of the
@@ -132,9 +134,16 @@ netlist-models:
 	@status=0; $(foreach unit,$(NETLIST_UNITS),$(call netlist_equivalence,$(unit),$(NETLIST_BUILD)/units,$(NETLIST_MODELS)) || status=1;) \
 	exit $$status
 
-netlist-smoke: $(NETLIST_BUILD)/obj/Vtb_top $(MODEL_BUILD)/d2db_case
+# The wrapper cannot reset tx, render, sdram or pixel alone (see prepare.py),
+# so a scenario that asks for it is refused before anything is built.
+NETLIST_REFUSED := ^ *reset +(tx|render|sdram|pixel)( |$$)
+
+netlist-smoke: $(MODEL_BUILD)/d2db_case
+	@! grep -HnE '$(NETLIST_REFUSED)' $(NETLIST_SCENARIOS) \
+	    || { echo "netlist-smoke: the netlist cannot reset these domains alone"; exit 1; }
+	@$(MAKE) --no-print-directory $(NETLIST_BUILD)/obj/Vtb_top
 	python3 tb/top/run.py --sim $(NETLIST_BUILD)/obj/Vtb_top --out $(NETLIST_BUILD)/runs \
-	    --cache $(VERIF_BUILD)/cases --model-tool $(MODEL_BUILD)/d2db_case --jobs 1 --wall-limit 7200 \
+	    --cache $(VERIF_BUILD)/cases --model-tool $(MODEL_BUILD)/d2db_case --jobs 2 --wall-limit 7200 \
 	    --results $(NETLIST_BUILD)/results.txt $(NETLIST_SCENARIOS)
 
 # FOUR-STATE RUN
@@ -221,15 +230,31 @@ fourstate-plant: $(MODEL_BUILD)/d2db_case
 	    $(FOURSTATE_PLANT)/run.log || { echo "fourstate-plant: a planted X was not reported"; exit 1; }
 	@echo "fourstate-plant: both planted X were caught"
 
-# Bit 3 of LVDS pair 0 stuck at 1 in a copy of the netlist. Every word then
-# breaks parity and the zero words outside a frame, so the receiver must
-# report errors, even in the register scenario, which sends no die.
+# A scenario that resets render alone must be refused, and a netlist whose
+# PLL B lock net has lost its driver pin must stop prepare.py. Then bit 3 of
+# LVDS pair 0 is stuck at 1 in a copy of the netlist. Every word then breaks
+# parity and the zero words outside a frame, so the receiver must report
+# errors, even in the register scenario, which sends no die.
 NETLIST_PLANT := $(NETLIST_BUILD)/plant
 
 netlist-smoke-plant: $(NETLIST_BUILD)/renderer_top_netlist.v $(MODEL_BUILD)/d2db_case
 	@mkdir -p $(NETLIST_PLANT)
-	python3 tb/netlist/prepare.py $< --shell $(NETLIST_PLANT)/shell.sv --models $(NETLIST_MODELS) $(NETLIST_LIBRARIES) \
-	    --plant $(NETLIST_PLANT)/renderer_top_netlist.v > /dev/null
+	@if $(MAKE) --no-print-directory netlist-smoke NETLIST_SCENARIOS=tb/top/scenarios/reset_render.scn \
+	    > $(NETLIST_PLANT)/refused.log 2>&1; then echo "netlist-smoke-plant: reset_render was not refused"; exit 1; fi
+	@grep -q "cannot reset these domains alone" $(NETLIST_PLANT)/refused.log \
+	    || { echo "netlist-smoke-plant: reset_render failed for another reason"; exit 1; }
+	@echo "netlist-smoke-plant: caught: $$(grep -h '^tb/top' $(NETLIST_PLANT)/refused.log)"
+	@sed 's/\.LOCK(\\clocks\.pll_b_lock )/.LOCK(\\clocks.pll_b_spare )/' $< > $(NETLIST_PLANT)/unlocked_netlist.v
+	@! cmp -s $< $(NETLIST_PLANT)/unlocked_netlist.v || { echo "netlist-smoke-plant: no PLL B lock pin to cut"; exit 1; }
+	@if python3 tb/netlist/prepare.py $(NETLIST_PLANT)/unlocked_netlist.v --shell $(NETLIST_PLANT)/unlocked_shell.sv \
+	    --netlist-out $(NETLIST_PLANT)/unlocked_rerouted.v --models $(NETLIST_MODELS) $(NETLIST_LIBRARIES) \
+	    > $(NETLIST_PLANT)/unlocked.log 2>&1; then echo "netlist-smoke-plant: prepare.py took a lock net with no driver"; exit 1; fi
+	@grep -q "pll_b_lock does not have exactly one cell driver" $(NETLIST_PLANT)/unlocked.log \
+	    || { echo "netlist-smoke-plant: prepare.py failed for another reason"; exit 1; }
+	@echo "netlist-smoke-plant: caught: $$(tail -n 1 $(NETLIST_PLANT)/unlocked.log)"
+	@rm -f $(NETLIST_PLANT)/unlocked_netlist.v $(NETLIST_PLANT)/unlocked_rerouted.v
+	python3 tb/netlist/prepare.py $< --shell $(NETLIST_PLANT)/shell.sv --netlist-out $(NETLIST_PLANT)/rerouted_netlist.v \
+	    --models $(NETLIST_MODELS) $(NETLIST_LIBRARIES) --plant $(NETLIST_PLANT)/renderer_top_netlist.v > /dev/null
 	$(call netlist_verilate,$(NETLIST_PLANT),$(NETLIST_PLANT)/shell.sv,$(NETLIST_PLANT)/renderer_top_netlist.v)
 	@if python3 tb/top/run.py --sim $(NETLIST_PLANT)/obj/Vtb_top --out $(NETLIST_PLANT)/runs \
 	    --cache $(VERIF_BUILD)/cases --model-tool $(MODEL_BUILD)/d2db_case --jobs 1 --wall-limit 7200 \

@@ -45,7 +45,7 @@ The test command, run by CI, is
 
 It checks the documents, the pin plan and flow settings, lints the RTL with
 Verilator, Icarus Verilog and Yosys, runs the model's unit tests, the lane unit
-testbenches and the top-level testbench (36 scenarios against the model, with
+testbenches and the top-level testbench (37 scenarios against the model, with
 stalls, errors, resets and drifting clocks), runs the four-state Icarus run
 and the netlist cell-model check, synthesizes the whole design with
 `synth_ecp5`, packs it with nextpnr-ecp5 for the device and checks both
@@ -110,5 +110,4 @@ Every missed target, failing test and part not yet built, with its reason.
 | `make model` replay | one replay of a settled rule was seen to stop at a different first error once | the checker's threads race to the first error; the models themselves pass |
 | MDIO | 36.8% line coverage | no scenario drives the MDIO register |
 | Netlist smoke test | only `one_stripe` and `registers` | the reset, link and swath scenarios were not run on the netlist |
-| CONTROL bit 0 (render enable) | has no effect | no unit reads it yet |
 | Second contrast-table set | not built | a later release; the layer bit that it needs already reaches the profile unit |
