@@ -169,6 +169,12 @@ and 7 sit at the right edge, far from the lane FIFOs. nextpnr does not time
 the 280 MHz edge clock. The remaining misses are in the floating SDRAM side
 and in mac_rx, and the record gives their paths.
 
+With the ``sdram`` flush registers and the download FIFO's write side in the
+receive region, ``make pnr signoff`` at 3a112c1 met every clock on seeds 1, 2
+and 4, and the worst seed reached 139.5 MHz on ``sdram`` and 95.5 MHz on
+render (``runs/2026-12-21-3a112c1-lanes``). RXC still missed on seed 3
+(114.0 MHz), in mac_rx's download output stage.
+
 Capacity check
 --------------
 

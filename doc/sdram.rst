@@ -421,7 +421,10 @@ Figures are in MHz against 178 MHz. Every worst path of the wrapper runs, at
 both commits, is the reader's credit compare from in_flight into room_chunk
 or room_word, 5.2 to 5.6 ns, so out of context the flush path is not the limit
 and these runs show only that the change costs nothing. The gain is in the
-whole design (Floorplan, section Comparison).
+whole design, where ``make pnr signoff`` at 3a112c1 gave 139.5, 148.0, 151.8
+and 143.8 MHz on seeds 1 to 4 (``runs/2026-12-21-3a112c1-lanes``). The worst
+``sdram`` path of every seed now runs from the controller through pick_read
+into the reader's room_chunk register.
 
 The architecture estimated 2,200 LUTs and 4 block RAMs for the controller and
 its arbiter, and 1,500 LUTs and 2 block RAMs for the dispatcher. Both use
