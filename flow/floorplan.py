@@ -28,7 +28,7 @@ DOWNLOAD_WRITE_SIDE = ("download_fifo.wr_bin", "download_fifo.wr_gray", "downloa
                        "download_fifo.wr_full", "download_fifo.wr_free", "download_fifo.wr_used",
                        "download_fifo.wr_side_reset.", "download_fifo.rd_pointer_sync.",
                        "download_fifo.rd_bin_at_wr", "download_fifo.rd_gray_at_wr")
-RECEIVE = ("receive_region", (80, 1, 125, 60),
+RECEIVE = ("receive_region", (98, 30, 125, 62),
            ("receive.", "rgmii_receive.", "request_fifo.") + DOWNLOAD_WRITE_SIDE,
            ("rtl/mac/mac_rx.sv", "rtl/mac/rgmii_rx.sv"), None)
 
