@@ -48,8 +48,8 @@ Region            Tiles (X, Y)        Variants      Cells
 output_region     1 to 45, 40 to 94   both          ``output_packer`` (eight lane FIFOs and the
                                                     packer) and ``serializer`` (ODDR71B cells), and
                                                     any cell from ``rtl/output/``
-receive_region    80 to 125, 1 to 60  both          ``receive`` (mac_rx), ``rgmii_receive``,
-                                                    ``request_fifo`` and the write side of
+receive_region    98 to 125, 30 to    both          ``receive`` (mac_rx), ``rgmii_receive``,
+                  62                                ``request_fifo`` and the write side of
                                                     ``download_fifo``, and any cell from
                                                     ``mac_rx.sv`` and ``rgmii_rx.sv``
 ================  ==================  ============  =================================================
@@ -62,9 +62,18 @@ pins, and the pixel clock reached only 54 to 67 MHz on four seeds at commit
 bank 2 RGMII pins and the write side of its FIFOs, because its frame decision
 depends on the download FIFO's full flag. The download FIFO's write side is
 named by its registers (``wr_bin``, ``wr_gray``, ``rd_pointer_sync`` and the
-rest), because its ``wr_pointer_sync`` runs on the read clock. Before cb633f1
-it floated, and on seed 4 at 832e2a0 the RXC clock missed at 119.5 MHz on a
-path from the FIFO's full flag into mac_rx with 6.6 ns of routing.
+rest), because its ``wr_pointer_sync`` runs on the read clock, and it joined
+the region at cb633f1.
+
+The region was X 80 to 125, Y 1 to 60 until e88e441. In it mac_rx spread over
+X 84 to 119, and RXC missed at 119.5 MHz on seed 4 at 832e2a0 and at
+113.95 MHz on seed 3 at 3a112c1, each time on the path from mac_rx's
+download_write register through slot_free into the load enable of the 36
+download_entry registers, with 6.6 and 7.0 ns of routing. Synthesis names that
+register after the download FIFO's pointer net, but its source file already
+held it in the region. The narrower region, where the solver put most of
+mac_rx, raised the worst RXC seed to 130.5 MHz and met every clock on all four
+seeds (``make pnr signoff`` at e88e441, ``runs/2026-12-21-e88e441-lanes``).
 
 Lane grid
 ---------
@@ -173,7 +182,9 @@ With the ``sdram`` flush registers and the download FIFO's write side in the
 receive region, ``make pnr signoff`` at 3a112c1 met every clock on seeds 1, 2
 and 4, and the worst seed reached 139.5 MHz on ``sdram`` and 95.5 MHz on
 render (``runs/2026-12-21-3a112c1-lanes``). RXC still missed on seed 3
-(114.0 MHz), in mac_rx's download output stage.
+(114.0 MHz), in mac_rx's download output stage. With the narrower receive
+region of e88e441 every seed met every clock, and the worst seeds reached
+139.1 MHz on ``sdram`` and 130.5 MHz on RXC (``runs/2026-12-21-e88e441-lanes``).
 
 Capacity check
 --------------

@@ -77,7 +77,7 @@ Each figure names the commit and the run that made it.
 
 | Target | Figure | Run |
 |---|---|---|
-| Place and route, every clock and hold on the committed seed and one other | seeds 1 (committed), 2 and 4 of four meet all seven clocks with no hold violation; seed 1: render 101.7, pixel 106.8, sdram 139.5, RXC 125.1, tx 142.1 MHz | `make pnr signoff` at 3a112c1, `runs/2026-12-21-3a112c1-lanes` |
+| Place and route, every clock and hold on the committed seed and one other | all four seeds meet all seven clocks with no hold violation; seed 1 (committed): render 97.9, pixel 103.4, sdram 153.4, RXC 130.5, tx 158.1, ctrl 109.8 MHz | `make pnr signoff` at e88e441, `runs/2026-12-21-e88e441-lanes` |
 | Utilization | 58,271 TRELLIS_COMB (70%), 53,689 FF (64%), 126 DP16KD (61%), 88 MULT18X18D (56%), 3 EHXPLLL, 92 I/O, 57 SDRAM pad registers in I/O cells | `make pnr` at 8b19a92, seed 1 |
 | Clock crossings listed, synchronized and bounded | every crossing on all four seeds | `make signoff` at 8b19a92, `runs/2026-12-21-8b19a92` |
 | Interface budgets (assumed board and device figures marked) | every margin positive on seeds 1 and 2, thinnest 0.100 ns (RGMII transmit skew) and 0.170 ns (setup of the first SDRAM write word), with the I/O cell delays from the ECP5 timing database | `make signoff SEEDS="1 2"` at 3ad9791, `runs/2026-12-21-3ad9791` |
@@ -101,9 +101,9 @@ Every missed target, failing test and part not yet built, with its reason.
 
 | Item | State | Reason |
 |---|---|---|
-| Timing at the latest run | at 3a112c1 seed 3 misses RXC (114.0 MHz), and the committed seed 1 passes RXC by 0.1% (125.1 MHz) and sdram by 4.6% (139.5 MHz), short of a 5% margin on both | the RXC path is mac_rx's download output stage, from its download_write register through slot_free into the load enable of the 36 download_entry registers, with 6.3 to 7.0 ns of routing across mac_rx; the sdram path runs from the controller into the reader's room_chunk through pick_read. `runs/2026-12-21-3a112c1-lanes` |
+| Timing margin at the latest run | RXC on the committed seed is 130.5 MHz, 4.4% above its clock and short of a 5% margin (131.3 MHz); every other clock of seed 1 has more than 5% | the worst RXC path is inside mac_rx's frame counters (at_count into count_ok, 7.66 ns, 5.6 ns of it routing). `runs/2026-12-21-e88e441-lanes` |
 | Regions with the static placer | a region only suits cells that the placer's solver already puts near it | nextpnr's static placer sees regions only when it legalises; lane and dispatcher regions stalled its strict legalisation for 12 and 22 minutes until stopped, so the lane floorplan fixes the lanes' RAMs and multipliers instead (doc/floorplan.rst) |
-| Bitstream | packs only where nextpnr meets timing (seeds 1, 2 and 4 at 3a112c1) | nextpnr stops without `--timing-allow-fail`, so no bitstream is written for a failing seed |
+| Bitstream | packs only where nextpnr meets timing (all four seeds at e88e441) | nextpnr stops without `--timing-allow-fail`, so no bitstream is written for a failing seed |
 | Full-length run of a whole stripe | the rate runs use 2,048 rows, not a full 39,062-row slot | simulation time; the rate over the second half of the rows is already the lanes' steady rate |
 | Lane-by-lane polygon order (R15) | not run at full length | only the round order of the host rules is rated; the lane-by-lane case is in `tests/cases/` |
 | Interface budgets | rest on assumed board and device figures | the assumed ECP5 figures (output skew, PLL output skew and jitter, RGMII DDR setup and hold) are not checked against a data sheet, and the database delays have no drive, slew or load term. The RGMII transmit skew (0.100 ns) cannot be widened inside the FPGA, and the first SDRAM write word (0.170 ns) and the read setup (0.281 ns) share one pad clock shift (External interface timing budgets, section SDRAM) |
