@@ -48,9 +48,10 @@ Region            Tiles (X, Y)        Variants      Cells
 output_region     1 to 45, 40 to 94   both          ``output_packer`` (eight lane FIFOs and the
                                                     packer) and ``serializer`` (ODDR71B cells), and
                                                     any cell from ``rtl/output/``
-receive_region    80 to 125, 1 to 60  both          ``receive`` (mac_rx), ``rgmii_receive`` and
-                                                    ``request_fifo``, and any cell from ``mac_rx.sv``
-                                                    and ``rgmii_rx.sv``
+receive_region    98 to 125, 30 to    both          ``receive`` (mac_rx), ``rgmii_receive``,
+                  62                                ``request_fifo`` and the write side of
+                                                    ``download_fifo``, and any cell from
+                                                    ``mac_rx.sv`` and ``rgmii_rx.sv``
 ================  ==================  ============  =================================================
 
 The output region covers the bank 6 pins of the LVDS pairs (rows 47 to 83 of
@@ -59,7 +60,20 @@ lane FIFOs. Without it the placer put the packer between the lane FIFOs and the
 pins, and the pixel clock reached only 54 to 67 MHz on four seeds at commit
 3f63e60 (``runs/2026-12-21-e4725ea``). The receive region keeps mac_rx beside the
 bank 2 RGMII pins and the write side of its FIFOs, because its frame decision
-depends on the download FIFO's free count.
+depends on the download FIFO's full flag. The download FIFO's write side is
+named by its registers (``wr_bin``, ``wr_gray``, ``rd_pointer_sync`` and the
+rest), because its ``wr_pointer_sync`` runs on the read clock, and it joined
+the region at cb633f1.
+
+The region was X 80 to 125, Y 1 to 60 until e88e441. In it mac_rx spread over
+X 84 to 119, and RXC missed at 119.5 MHz on seed 4 at 832e2a0 and at
+113.95 MHz on seed 3 at 3a112c1, each time on the path from mac_rx's
+download_write register through slot_free into the load enable of the 36
+download_entry registers, with 6.6 and 7.0 ns of routing. Synthesis names that
+register after the download FIFO's pointer net, but its source file already
+held it in the region. The narrower region, where the solver put most of
+mac_rx, raised the worst RXC seed to 130.5 MHz and met every clock on all four
+seeds (``make pnr signoff`` at e88e441, ``runs/2026-12-21-e88e441-lanes``).
 
 Lane grid
 ---------
@@ -109,6 +123,31 @@ the cells already placed there, which then search again.
 A region therefore only suits cells that the solver already places near it,
 such as the packer beside its LVDS pins.
 
+An SDRAM region did legalise, but it made every clock worse. It held
+``sdram_ctrl`` with its write buffer, ``stripe_reader``, ``slot_manager`` and
+the ``sdram`` flush registers (5,745 cells) in X 60 to 125, Y 1 to 42, over
+the SDRAM pins of the top edge, where the solver already puts most of them.
+Placement took as long as without it. We ran it beside the lane floorplan of
+cb633f1 on the same netlist (``make synth`` at e9c9cf0, ``flow/pnr.sh``
+seed 1, the region added in a copy of the script), and it is not used.
+
+==========  =========  ===========
+Clock       lanes      SDRAM region
+==========  =========  ===========
+sdram       132.3      122.8
+RXC         131.5      133.5
+render      93.5       86.4
+pixel       106.5      103.8
+tx          152.4      134.4
+ctrl        109.4      113.8
+==========  =========  ===========
+
+Both misses of the ``sdram`` clock run inside ``slot_manager``'s frame
+decision, from the link reset synchronizer (lanes) and from the download FIFO
+head (region), so the region did not reach the cause. It also covers the hard
+rows of lanes 2 and 3, and render and tx fell with it, which we did not
+trace further.
+
 Comparison
 ----------
 
@@ -138,6 +177,14 @@ on all four seeds. The lane-to-packer slack fell by 0.5 ns, because lanes 6
 and 7 sit at the right edge, far from the lane FIFOs. nextpnr does not time
 the 280 MHz edge clock. The remaining misses are in the floating SDRAM side
 and in mac_rx, and the record gives their paths.
+
+With the ``sdram`` flush registers and the download FIFO's write side in the
+receive region, ``make pnr signoff`` at 3a112c1 met every clock on seeds 1, 2
+and 4, and the worst seed reached 139.5 MHz on ``sdram`` and 95.5 MHz on
+render (``runs/2026-12-21-3a112c1-lanes``). RXC still missed on seed 3
+(114.0 MHz), in mac_rx's download output stage. With the narrower receive
+region of e88e441 every seed met every clock, and the worst seeds reached
+139.1 MHz on ``sdram`` and 130.5 MHz on RXC (``runs/2026-12-21-e88e441-lanes``).
 
 Capacity check
 --------------
