@@ -79,23 +79,30 @@ Each figure names the commit and the run that made it.
 
 | Target | Figure | Run |
 |---|---|---|
-| Place and route, every clock and hold on the committed seed and one other | all four seeds meet all seven clocks with no hold violation; seed 1 (committed): render 97.9, pixel 103.4, sdram 153.4, RXC 130.5, tx 158.1, ctrl 109.8 MHz | `make pnr signoff` at e88e441, `runs/2026-12-21-e88e441-lanes` |
-| Utilization | 58,271 TRELLIS_COMB (70%), 53,689 FF (64%), 126 DP16KD (61%), 88 MULT18X18D (56%), 3 EHXPLLL, 92 I/O, 57 SDRAM pad registers in I/O cells | `make pnr` at 8b19a92, seed 1 |
-| Clock crossings listed, synchronized and bounded | every crossing on all four seeds | `make signoff` at 8b19a92, `runs/2026-12-21-8b19a92` |
-| Interface budgets (assumed board and device figures marked) | every margin positive on seeds 1 and 2, thinnest 0.100 ns (RGMII transmit skew) and 0.170 ns (setup of the first SDRAM write word), with the I/O cell delays from the ECP5 timing database | `make signoff SEEDS="1 2"` at 3ad9791, `runs/2026-12-21-3ad9791` |
-| PLL settings against the clock plan (R11) | VCO 750, 666.7 and 560 MHz, margins 49.9, 133.3 and 159.9 MHz at ±100 ppm, SDRAM pad clock at 153 degrees | `make signoff SEEDS="1 2"` at 3ad9791 |
-| 400 Mpixel/s at the density limit, S = 2,048 | 471.1 Mpixel/s per die, 468.2 over the second half of the rows, 451.8 from header to header (0.398 byte per pixel, 2,048 rows) | `make tb-top-full` at 3010431 |
+| Place and route, every clock and hold on the committed seed and one other | all four seeds meet all seven clocks with no hold violation; seed 1 (committed): render 97.9, pixel 103.4, sdram 153.4, RXC 130.5, tx 158.1, ctrl 109.8 MHz; worst seed render 96.5, pixel 103.4, sdram 139.1, RXC 130.5, tx 135.4 MHz | `make pnr signoff` at e88e441, `runs/2026-12-21-e88e441-lanes` |
+| Bitstream | packs on every seed | `make pnr` at e88e441 |
+| Utilization | 57,934 TRELLIS_COMB (69%), 50,619 FF (61%), 126 DP16KD (61%), 88 MULT18X18D (56%), 3 EHXPLLL, 92 I/O | `make pnr` at e88e441, seed 1 |
+| Floorplan by lane | each lane's block RAMs and multipliers fixed to its own share of the hard rows; dispatcher to lane slack 8.88 ns and lane to packer 8.90 ns on the worst seeds; against the floorplan by RTL file, the worst seed's render clock rose from 71.3 to 85.7 MHz on the same netlist | `make pnr signoff FLOORPLAN=lanes` and `FLOORPLAN=files` at 832e2a0 and bb50391, `runs/2026-12-21-832e2a0-lanes`; slacks at e88e441 |
+| Clock crossings listed, synchronized and bounded | every crossing on all four seeds | `make signoff` at e88e441 |
+| Interface budgets (assumed board and device figures marked) | every margin positive on all four seeds, thinnest 0.100 ns (RGMII transmit skew) and 0.170 ns (setup of the first SDRAM write word), with the I/O cell delays from the ECP5 timing database | `make signoff` at e88e441; derivation at 3ad9791, `runs/2026-12-21-3ad9791` |
+| PLL settings against the clock plan (R11) | VCO 750, 666.7 and 560 MHz, margins 49.9, 133.3 and 159.9 MHz at ±100 ppm, SDRAM pad clock at 153 degrees | `make signoff` at e88e441 |
+| 400 Mpixel/s over a whole slot at the density limit | 2,048 × 39,062 (80 Mpixel, 0.398 byte per pixel in the worst band and lane): both dies exact at 468.3 Mpixel/s, 467.3 from header to header | `whole_slot` of `make tb-top-full` at cb43b21, `runs/2026-12-21-cb43b21-full-length` |
+| 400 Mpixel/s under a concurrent download | 25 dies of the 2,048-row density-limit stripe exact at 471.1 Mpixel/s (468.2 over the second half) while a whole-slot stripe downloads at the full line rate, then its whole-slot die exact at 468.3; 150.5 MB/s read and 112.1 MB/s written over the overlap, 49.2% of DQ edges busy; no BUSY, no DENSE | `concurrent_download` at cb43b21, same record |
+| 400 Mpixel/s at the density limit, S = 2,048 | 471.1 Mpixel/s per die, 468.2 over the second half of the rows, 451.8 from header to header | `make tb-top-full` at 3010431 |
+| Lane-by-lane order (R15) | zone-by-zone bands render exactly at 471.6 Mpixel/s (0.235 byte per pixel) and 471.3 (0.398), DENSE 0; the specification states that such a band is never refused and can only stretch the die with DENSE raised | `lane_order`, `lane_order_limit` at cb43b21 |
 | Comb and rail (R2) | 471.1 Mpixel/s per die, 468.1 in the second half | `make tb-top-full` at 3010431 |
 | LVDS width (R3) | 342 words a row, 478.9 Mpixel/s through the serializers | `make tb-top-full` at 3010431 |
-| CI on a clean clone | 19 passed, 0 failed | `bash .ci/run` at 7bdf2ae (5 min 45 s at b4e14b3) |
-| Top-level testbench against the model | 36 of 36 pass | `make tb-top` at 48bed07 |
+| CI on a clean clone | 22 passed, 0 failed in 6 min 43 s | `bash .ci/run` at ee9e9aa |
+| Top-level testbench against the model | 35 scenarios and 6 self-checks, 41 of 41 pass | `make ci` on a clean clone at ee9e9aa |
+| Render enable (CONTROL bit 0) | ignored syncs while cleared, a die cleared in its countdown still exact; `render_enable` passes on the RTL and the netlist | `make tb-top` at ee9e9aa, `make netlist-smoke` at f86fc8a |
+| MDIO | clause 22 reads, writes and busy polls against a PHY model; `mdio_master.sv` 38 of 38 lines | `make coverage` at 17c2122 |
 | Latency after stripe-sync | 5.15 to 6.10 pixel clocks after ceil(16N/15), inside the plan's window | `make tb-top` at 48bed07 |
-| Line coverage of 90% | 96.4% (3,146 of 3,264 lines) | `make coverage` at 10e771e |
-| Netlist smoke test | `one_stripe` and `registers` exact on the synthesized netlist | `make netlist-smoke` at 10e771e |
-| Four-state run, no unknown control output after reset | 1,469 internal signals and every pin watched, no X or Z | `make fourstate` at a953130 |
+| Line coverage of 90% | 96.9% (3,231 of 3,335 lines) | `make coverage` at 4f62ff9 |
+| Netlist smoke test | 10 scenarios exact on the synthesized netlist: `one_stripe`, `registers`, `reset_sdram`, `reset_pixel`, `reset_pll_a`, `reset_rx`, `reset_ctrl`, `link_drop`, `swath`, `render_enable` | `make netlist-smoke` at f86fc8a |
+| Four-state run, no unknown control output after reset | every pin and 1,472 internal signals watched, no X or Z | `make fourstate` at 9e79512, and in CI at ee9e9aa |
 | Model distances against brute force | equal on 4,566,064 pixels; worst error 0.687 pixel at the clamp, 0.293 on 45-degree edges | `make distance-check` at 96338cc |
-| Protocol models | message 759,304 states, pipeline 2,296,106 states, no error | `make model` at 7609efc |
-| Planted faults | 5 active faults caught, one in the LPF and one in the flow settings | `make mutants` at 5e1716f |
+| Protocol models | message 759,304 states, pipeline 3,479,206 states, no error; every counterexample replayed twice on one thread with identical traces | `make model` at ee9e9aa (six replays) and 877a207 (the seventh) |
+| Planted faults | 5 active faults caught, one in the LPF and one in the flow settings | `make mutants` in CI at ee9e9aa |
 
 ### Known issues
 
@@ -103,13 +110,15 @@ Every missed target, failing test and part not yet built, with its reason.
 
 | Item | State | Reason |
 |---|---|---|
-| Timing margin at the latest run | RXC on the committed seed is 130.5 MHz, 4.4% above its clock and short of a 5% margin (131.3 MHz); every other clock of seed 1 has more than 5% | the worst RXC path is inside mac_rx's frame counters (at_count into count_ok, 7.66 ns, 5.6 ns of it routing). `runs/2026-12-21-e88e441-lanes` |
+| Release 1.0 | not made | a release needs `make full` from a fresh clone after the full-length runs above have landed; it has not been run |
+| Timing margin | RXC on the committed seed is 130.5 MHz, 4.4% above its clock and short of a 5% margin (131.3 MHz); every other clock of seed 1 has more than 5% | the worst RXC path is inside mac_rx's frame counters (at_count into count_ok, 7.66 ns, 5.6 ns of it routing). `runs/2026-12-21-e88e441-lanes` |
+| Out-of-context margins | mac_rx reaches 160.8 to 165.0 MHz against about 167 MHz; slot_manager 172.4 MHz on one of three seeds against 178 MHz | mac_rx's ring read is the RAM's 5.05 ns clock-to-out, which only the DP16KD output register would shorten, and the netlist model refuses that mode (doc/mac.rst); slot_manager's worst seed is placement (doc/sdram.rst) |
 | Regions with the static placer | a region only suits cells that the placer's solver already puts near it | nextpnr's static placer sees regions only when it legalises; lane and dispatcher regions stalled its strict legalisation for 12 and 22 minutes until stopped, so the lane floorplan fixes the lanes' RAMs and multipliers instead (doc/floorplan.rst) |
-| Bitstream | packs only where nextpnr meets timing (all four seeds at e88e441) | nextpnr stops without `--timing-allow-fail`, so no bitstream is written for a failing seed |
-| Full-length run of a whole stripe | the rate runs use 2,048 rows, not a full 39,062-row slot | simulation time; the rate over the second half of the rows is already the lanes' steady rate |
-| Lane-by-lane polygon order (R15) | not run at full length | only the round order of the host rules is rated; the lane-by-lane case is in `tests/cases/` |
-| Interface budgets | rest on assumed board and device figures | the assumed ECP5 figures (output skew, PLL output skew and jitter, RGMII DDR setup and hold) are not checked against a data sheet, and the database delays have no drive, slew or load term. The RGMII transmit skew (0.100 ns) cannot be widened inside the FPGA, and the first SDRAM write word (0.170 ns) and the read setup (0.281 ns) share one pad clock shift (External interface timing budgets, section SDRAM) |
-| `make model` replay | one replay of a settled rule was seen to stop at a different first error once | the checker's threads race to the first error; the models themselves pass |
-| MDIO | 36.8% line coverage | no scenario drives the MDIO register |
-| Netlist smoke test | only `one_stripe` and `registers` | the reset, link and swath scenarios were not run on the netlist |
+| Edge clock | the 280 MHz edge clock is not timed | nextpnr does not time it; the LVDS budget uses the routed unit interval instead |
+| Interface budgets | rest on assumed board and device figures | the assumed ECP5 figures (output skew, PLL output skew and jitter, RGMII DDR setup and hold) are not checked against a data sheet, and the database delays have no drive, slew or load term. The RGMII transmit skew (0.100 ns) cannot be widened inside the FPGA, and the first SDRAM write word (0.170 ns) and the read setup (0.281 ns) share one pad clock shift; a capture clock of its own for the read data would widen both and is not built (External interface timing budgets, section SDRAM) |
+| Full-length runs | the whole-slot stripe rendered alone, and 2,048-row dies over a whole-slot download, not one whole-slot stripe over another's download; the stripe averages 0.319 byte per pixel, so its reads (150 MB/s) stay below the 210 MB/s read budget; the runs used the RTL of da4b9ba | simulation time (2 h 30 min and 1 h 57 min for the two runs); a stripe at 0.4 byte per pixel in every band and lane was not written; the later RTL changes were not run at full length |
+| MDIO timing | the `mdio` scenario runs at 0 ppm | the MDC period is exactly clause 22's 400 ns minimum, so a fast oscillator shortens it by 0.02 ns (doc/testbench.rst) |
+| Netlist smoke test | `reset_render`, `reset_tx`, `served_sync_across_flush` and `oversize` cannot run on the netlist, and 18 short scenarios and the full-size runs were not run there | synthesis merges the render and tx reset requests, `oversize` deposits into a register, the netlist has no fast LVDS tap, and run time (doc/verification.rst) |
+| Multiplier model | the registered MULT18X18D model is checked only against its own self-test | no other model of the cell is installed; nextpnr's remapping of the B-register enables was not checked in the bitstream |
 | Second contrast-table set | not built | a later release; the layer bit that it needs already reaches the profile unit |
+| Repeated code | the duplicates tool lists shared port lists between modules and a few repeated blocks in mac_rx, the SDRAM write buffer, the MULT18X18D model and the self-checks | none was refactored |
