@@ -325,7 +325,6 @@ module mac_rx (
       if (emit_q && !frame_dropped) begin
         if (slot_free && !drop_pending) begin
           download_write <= 1'b1;
-          download_entry <= emit_entry_q;
         end else begin
           frame_dropped <= 1'b1;
           drop_pending  <= 1'b1;
@@ -335,11 +334,9 @@ module mac_rx (
         drop_pending  <= 1'b1;
       end else if (drop_pending && slot_free) begin
         download_write <= 1'b1;
-        download_entry <= {KIND_DROP, 32'd0};
         drop_pending   <= 1'b0;
       end else if (linkdown_pending && slot_free && frame_class != CLASS_BAND) begin
         download_write   <= 1'b1;
-        download_entry   <= {KIND_LINKDOWN, 32'd0};
         linkdown_pending <= 1'b0;
       end
 
@@ -349,6 +346,20 @@ module mac_rx (
       link_seen <= link_up;
       if (link_seen && !link_up)
         linkdown_pending <= 1'b1;
+    end
+  end
+
+  // The entry register loads on slot_free alone, and its data follows the
+  // same priority as the write above. It may change while download_write is
+  // low, where the FIFO ignores it, so its load enable stays two inputs wide.
+  always_ff @(posedge clk) begin
+    if (slot_free) begin
+      if (emit_q && !frame_dropped)
+        download_entry <= emit_entry_q;
+      else if (drop_pending)
+        download_entry <= {KIND_DROP, 32'd0};
+      else
+        download_entry <= {KIND_LINKDOWN, 32'd0};
     end
   end
 
@@ -384,11 +395,15 @@ module mac_rx (
       tag          <= recent_next[15:0];
     end
     if (at_count) begin
-      count    <= recent_next[7:0];
-      count_ok <= recent_next[15:0] <= ACCESSES_MAX;
-      needed   <= write_frame ? {recent_next[8:0], 1'b1} : {1'b0, recent_next[8:0]} + 10'd1;
+      count  <= recent_next[7:0];
+      needed <= write_frame ? {recent_next[8:0], 1'b1} : {1'b0, recent_next[8:0]} + 10'd1;
     end
   end
+
+  // count_ok is read only by head_ready, exactly one clock after at_count, so
+  // it is compared on every clock without the at_count enable.
+  always_ff @(posedge clk)
+    count_ok <= recent_next[15:0] <= ACCESSES_MAX;
 
   always_ff @(posedge clk) begin
     if (ring_store)
