@@ -429,6 +429,40 @@ still miss, as they did on other seeds at 8b19a92. Both are outside the
 Ethernet side and were not worked on here. Seed 2, the crossings and the
 interface budgets were not run, so this is not a sign-off run.
 
+Frame counter and download entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At e88e441 every seed met every clock, but RXC on the committed seed reached
+130.5 MHz (``runs/2026-12-21-e88e441-lanes``), short of 131.3 MHz, 5% above
+the clock. Its worst path ran from ``at_count`` into ``count_ok`` (7.66 ns,
+5.6 ns of it routing). At 3a112c1 the worst RXC paths ran from
+``download_write`` through ``slot_free`` into the load enable of the 36
+``download_entry`` registers, which decoded five signals.
+
+Both registers now load on fewer signals. ``count_ok`` is compared on every
+clock with no ``at_count`` enable, because ``head_ready`` reads it only in the
+clock after ``at_count``, when it holds the compare of the count bytes.
+``download_entry`` loads whenever ``slot_free`` is high and picks the emitted
+entry, DROP or LINKDOWN in the order of the write decision. When no write
+follows, it changes under a low ``download_write``, which the FIFO ignores, so
+the FIFO receives the same writes as before.
+
+We timed ``mac_rx`` alone with ``flow/ooc.sh mac_rx 167 OUTDIR SEED`` on seeds
+1 to 3 at the branch base and after the change.
+
+=======  ======  ======  ======  ====  ===
+Commit   Seed 1  Seed 2  Seed 3  LUT4  FF
+=======  ======  ======  ======  ====  ===
+eda9103  165.0   162.6   160.8   473   599
+96e4a80  167.1   165.1   166.8   478   599
+=======  ======  ======  ======  ====  ===
+
+Frequencies are in MHz. The worst path on every run is still the ring RAM
+into ``request_entry`` (5.99 to 6.22 ns), described under Ring read register,
+so these runs do not time the two paths above, which are long only when the
+full design spreads ``mac_rx``. The full design was placed and routed with
+``make pnr signoff`` at 96e4a80, and the result is in its run record.
+
 What was checked
 ----------------
 
