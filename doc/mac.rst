@@ -460,8 +460,15 @@ eda9103  165.0   162.6   160.8   473   599
 Frequencies are in MHz. The worst path on every run is still the ring RAM
 into ``request_entry`` (5.99 to 6.22 ns), described under Ring read register,
 so these runs do not time the two paths above, which are long only when the
-full design spreads ``mac_rx``. The full design was placed and routed with
-``make pnr signoff`` at 96e4a80, and the result is in its run record.
+full design spreads ``mac_rx``.
+
+In the full design, ``make pnr signoff`` at af76bf2 (the same netlist as
+96e4a80) met every clock and hold on all four seeds
+(``runs/2026-12-21-af76bf2-lanes``). RXC reached 144.9, 150.6, 136.2 and
+158.4 MHz on seeds 1 to 4, against 130.5, 136.1, 140.5 and 136.0 MHz at
+e88e441, so every seed is now more than 5% above the clock. The worst RXC
+path is the ring RAM into ``request_entry`` on seed 1 and the ring store
+decode on seed 3.
 
 What was checked
 ----------------
