@@ -59,7 +59,8 @@ Not met or not checked:
   why it moved was not looked into.
 - Only the worst RXC path of each seed was read, so it is not shown that the
   at_count and download_entry paths are gone from the top of every seed.
-- `make ci` was not run as a whole, only the checks listed above.
+- `make ci` was not run as one command. Each of its checks was run alone,
+  on 96e4a80 or on later commits with the same RTL, and every one passed.
 - nextpnr does not time the 280 MHz edge clock.
 
 ## Result
