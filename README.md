@@ -79,13 +79,13 @@ Each figure names the commit and the run that made it.
 
 | Target | Figure | Run |
 |---|---|---|
-| Place and route, every clock and hold on the committed seed and one other | all four seeds meet all seven clocks with no hold violation; seed 1 (committed): render 97.9, pixel 103.4, sdram 153.4, RXC 130.5, tx 158.1, ctrl 109.8 MHz; worst seed render 96.5, pixel 103.4, sdram 139.1, RXC 130.5, tx 135.4 MHz | `make pnr signoff` at e88e441, `runs/2026-12-21-e88e441-lanes` |
-| Bitstream | packs on every seed | `make pnr` at e88e441 |
-| Utilization | 57,934 TRELLIS_COMB (69%), 50,619 FF (61%), 126 DP16KD (61%), 88 MULT18X18D (56%), 3 EHXPLLL, 92 I/O | `make pnr` at e88e441, seed 1 |
-| Floorplan by lane | each lane's block RAMs and multipliers fixed to its own share of the hard rows; dispatcher to lane slack 8.88 ns and lane to packer 8.90 ns on the worst seeds; against the floorplan by RTL file, the worst seed's render clock rose from 71.3 to 85.7 MHz on the same netlist | `make pnr signoff FLOORPLAN=lanes` and `FLOORPLAN=files` at 832e2a0 and bb50391, `runs/2026-12-21-832e2a0-lanes`; slacks at e88e441 |
-| Clock crossings listed, synchronized and bounded | every crossing on all four seeds | `make signoff` at e88e441 |
-| Interface budgets (assumed board and device figures marked) | every margin positive on all four seeds, thinnest 0.100 ns (RGMII transmit skew) and 0.170 ns (setup of the first SDRAM write word), with the I/O cell delays from the ECP5 timing database | `make signoff` at e88e441; derivation at 3ad9791, `runs/2026-12-21-3ad9791` |
-| PLL settings against the clock plan (R11) | VCO 750, 666.7 and 560 MHz, margins 49.9, 133.3 and 159.9 MHz at ±100 ppm, SDRAM pad clock at 153 degrees | `make signoff` at e88e441 |
+| Place and route, every clock and hold on the committed seed and one other, 5% margin on the committed seed | all four seeds meet all seven clocks with no hold violation; seed 1 (committed): render 93.8, pixel 107.0, sdram 154.6, RXC 144.9, tx 159.3, ctrl 109.0 MHz, each at least 15% above its clock; worst seed render 86.0, pixel 99.2, sdram 141.4, RXC 136.2, tx 138.4, ctrl 105.9 MHz | `make pnr signoff` at af76bf2, `runs/2026-12-21-af76bf2-lanes` |
+| Bitstream | packs on every seed | `make pnr` at af76bf2 |
+| Utilization | 57,824 TRELLIS_COMB (69%), 50,618 FF (61%), 126 DP16KD (61%), 88 MULT18X18D (56%), 3 EHXPLLL, 92 I/O | `make pnr` at af76bf2, seed 1 |
+| Floorplan by lane | each lane's block RAMs and multipliers fixed to its own share of the hard rows; dispatcher to lane slack 8.30 ns and lane to packer 8.81 ns on the worst seeds; against the floorplan by RTL file, the worst seed's render clock rose from 71.3 to 85.7 MHz on the same netlist | `make pnr signoff FLOORPLAN=lanes` and `FLOORPLAN=files` at 832e2a0 and bb50391, `runs/2026-12-21-832e2a0-lanes`; slacks at af76bf2 |
+| Clock crossings listed, synchronized and bounded | every crossing on all four seeds | `make signoff` at af76bf2 |
+| Interface budgets (assumed board and device figures marked) | every margin positive on all four seeds, thinnest 0.100 ns (RGMII transmit skew) and 0.170 ns (setup of the first SDRAM write word), with the I/O cell delays from the ECP5 timing database | `make signoff` at af76bf2; derivation at 3ad9791, `runs/2026-12-21-3ad9791` |
+| PLL settings against the clock plan (R11) | VCO 750, 666.7 and 560 MHz, margins 49.9, 133.3 and 159.9 MHz at ±100 ppm, SDRAM pad clock at 153 degrees | `make signoff` at af76bf2 |
 | 400 Mpixel/s over a whole slot at the density limit | 2,048 × 39,062 (80 Mpixel, 0.398 byte per pixel in the worst band and lane): both dies exact at 468.3 Mpixel/s, 467.3 from header to header | `whole_slot` of `make tb-top-full` at cb43b21, `runs/2026-12-21-cb43b21-full-length` |
 | 400 Mpixel/s under a concurrent download | 25 dies of the 2,048-row density-limit stripe exact at 471.1 Mpixel/s (468.2 over the second half) while a whole-slot stripe downloads at the full line rate, then its whole-slot die exact at 468.3; 150.5 MB/s read and 112.1 MB/s written over the overlap, 49.2% of DQ edges busy; no BUSY, no DENSE | `concurrent_download` at cb43b21, same record |
 | 400 Mpixel/s at the density limit, S = 2,048 | 471.1 Mpixel/s per die, 468.2 over the second half of the rows, 451.8 from header to header | `make tb-top-full` at 3010431 |
@@ -111,8 +111,8 @@ Every missed target, failing test and part not yet built, with its reason.
 | Item | State | Reason |
 |---|---|---|
 | Release 1.0 | not made | a release needs `make full` from a fresh clone after the full-length runs above have landed; it has not been run |
-| Timing margin | RXC on the committed seed is 130.5 MHz, 4.4% above its clock and short of a 5% margin (131.3 MHz); every other clock of seed 1 has more than 5% | the worst RXC path is inside mac_rx's frame counters (at_count into count_ok, 7.66 ns, 5.6 ns of it routing). `runs/2026-12-21-e88e441-lanes` |
-| Out-of-context margins | mac_rx reaches 160.8 to 165.0 MHz against about 167 MHz; slot_manager 172.4 MHz on one of three seeds against 178 MHz | mac_rx's ring read is the RAM's 5.05 ns clock-to-out, which only the DP16KD output register would shorten, and the netlist model refuses that mode (doc/mac.rst); slot_manager's worst seed is placement (doc/sdram.rst) |
+| Render clock spread | the render clock fell on every seed between e88e441 and af76bf2 (worst seed 98.6 to 86.0 MHz), although only mac_rx changed | not explained; its worst path on seed 3 is in the dispatcher (head_edges into the enable of head_word, 11.63 ns, 7.93 ns of it routing), which the lane floorplan leaves to the placer. `runs/2026-12-21-af76bf2-lanes` |
+| Out-of-context margins | mac_rx reaches 165.1 to 167.1 MHz against about 167 MHz; slot_manager 172.4 MHz on one of three seeds against 178 MHz | mac_rx's ring read is the RAM's 5.05 ns clock-to-out, which only the DP16KD output register would shorten, and the netlist model refuses that mode (doc/mac.rst); slot_manager's worst seed is placement (doc/sdram.rst) |
 | Regions with the static placer | a region only suits cells that the placer's solver already puts near it | nextpnr's static placer sees regions only when it legalises; lane and dispatcher regions stalled its strict legalisation for 12 and 22 minutes until stopped, so the lane floorplan fixes the lanes' RAMs and multipliers instead (doc/floorplan.rst) |
 | Edge clock | the 280 MHz edge clock is not timed | nextpnr does not time it; the LVDS budget uses the routed unit interval instead |
 | Interface budgets | rest on assumed board and device figures | the assumed ECP5 figures (output skew, PLL output skew and jitter, RGMII DDR setup and hold) are not checked against a data sheet, and the database delays have no drive, slew or load term. The RGMII transmit skew (0.100 ns) cannot be widened inside the FPGA, and the first SDRAM write word (0.170 ns) and the read setup (0.281 ns) share one pad clock shift; a capture clock of its own for the read data would widen both and is not built (External interface timing budgets, section SDRAM) |
