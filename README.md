@@ -92,8 +92,8 @@ Each figure names the commit and the run that made it.
 | Lane-by-lane order (R15) | zone-by-zone bands render exactly at 471.6 Mpixel/s (0.235 byte per pixel) and 471.3 (0.398), DENSE 0; the specification states that such a band is never refused and can only stretch the die with DENSE raised | `lane_order`, `lane_order_limit` at cb43b21 |
 | Comb and rail (R2) | 471.1 Mpixel/s per die, 468.1 in the second half | `make tb-top-full` at 3010431 |
 | LVDS width (R3) | 342 words a row, 478.9 Mpixel/s through the serializers | `make tb-top-full` at 3010431 |
-| CI on a clean clone | 22 passed, 0 failed in 6 min 43 s | `bash .ci/run` at ee9e9aa |
-| Top-level testbench against the model | 35 scenarios and 6 self-checks, 41 of 41 pass | `make ci` on a clean clone at ee9e9aa |
+| CI on a clean clone | 22 passed, 0 failed in 7 min 32 s | `bash .ci/run` at 8112fad (6 min 43 s at ee9e9aa) |
+| Top-level testbench against the model | 35 scenarios and 6 self-checks, 41 of 41 pass | `make ci` on a clean clone at 8112fad |
 | Render enable (CONTROL bit 0) | ignored syncs while cleared, a die cleared in its countdown still exact; `render_enable` passes on the RTL and the netlist | `make tb-top` at ee9e9aa, `make netlist-smoke` at f86fc8a |
 | MDIO | clause 22 reads, writes and busy polls against a PHY model; `mdio_master.sv` 38 of 38 lines | `make coverage` at 17c2122 |
 | Latency after stripe-sync | 5.15 to 6.10 pixel clocks after ceil(16N/15), inside the plan's window | `make tb-top` at 48bed07 |
