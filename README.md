@@ -87,7 +87,7 @@ Each figure names the commit and the run that made it.
 | Interface budgets (assumed board and device figures marked) | every margin positive on all four seeds, thinnest 0.100 ns (RGMII transmit skew) and 0.170 ns (setup of the first SDRAM write word), with the I/O cell delays from the ECP5 timing database | `make signoff` at af76bf2; derivation at 3ad9791, `runs/2026-12-21-3ad9791` |
 | PLL settings against the clock plan (R11) | VCO 750, 666.7 and 560 MHz, margins 49.9, 133.3 and 159.9 MHz at ±100 ppm, SDRAM pad clock at 153 degrees | `make signoff` at af76bf2 |
 | 400 Mpixel/s over a whole slot at the density limit | 2,048 × 39,062 (80 Mpixel, 0.398 byte per pixel in the worst band and lane): both dies exact at 468.3 Mpixel/s, 467.3 from header to header | `whole_slot` of `make tb-top-full` at cb43b21, `runs/2026-12-21-cb43b21-full-length` |
-| 400 Mpixel/s under a concurrent download | 25 dies of the 2,048-row density-limit stripe exact at 471.1 Mpixel/s (468.2 over the second half) while a whole-slot stripe downloads at the full line rate, then its whole-slot die exact at 468.3; 150.5 MB/s read and 112.1 MB/s written over the overlap, 49.2% of DQ edges busy; no BUSY, no DENSE | `concurrent_download` at cb43b21, same record |
+| 400 Mpixel/s under a concurrent download | 25 dies of the 2,048-row density-limit stripe exact at 471.1 Mpixel/s (468.2 over the second half) while a whole-slot stripe downloads at the full line rate, then its whole-slot die exact at 468.3; 150.5 MB/s read and 112.1 MB/s written over the overlap, 49.2% of DQ edges busy; no BUSY, no DENSE | `concurrent_download` at cb43b21 and again at 087169e with the same figures, same record |
 | 400 Mpixel/s at the density limit, S = 2,048 | 471.1 Mpixel/s per die, 468.2 over the second half of the rows, 451.8 from header to header | `make tb-top-full` at 3010431 |
 | Lane-by-lane order (R15) | zone-by-zone bands render exactly at 471.6 Mpixel/s (0.235 byte per pixel) and 471.3 (0.398), DENSE 0; the specification states that such a band is never refused and can only stretch the die with DENSE raised | `lane_order`, `lane_order_limit` at cb43b21 |
 | Comb and rail (R2) | 471.1 Mpixel/s per die, 468.1 in the second half | `make tb-top-full` at 3010431 |
@@ -116,7 +116,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | Regions with the static placer | a region only suits cells that the placer's solver already puts near it | nextpnr's static placer sees regions only when it legalises; lane and dispatcher regions stalled its strict legalisation for 12 and 22 minutes until stopped, so the lane floorplan fixes the lanes' RAMs and multipliers instead (doc/floorplan.rst) |
 | Edge clock | the 280 MHz edge clock is not timed | nextpnr does not time it; the LVDS budget uses the routed unit interval instead |
 | Interface budgets | rest on assumed board and device figures | the assumed ECP5 figures (output skew, PLL output skew and jitter, RGMII DDR setup and hold) are not checked against a data sheet, and the database delays have no drive, slew or load term. The RGMII transmit skew (0.100 ns) cannot be widened inside the FPGA, and the first SDRAM write word (0.170 ns) and the read setup (0.281 ns) share one pad clock shift; a capture clock of its own for the read data would widen both and is not built (External interface timing budgets, section SDRAM) |
-| Full-length runs | the whole-slot stripe rendered alone, and 2,048-row dies over a whole-slot download, not one whole-slot stripe over another's download; the stripe averages 0.319 byte per pixel, so its reads (150 MB/s) stay below the 210 MB/s read budget; the runs used the RTL of da4b9ba | simulation time (2 h 30 min and 1 h 57 min for the two runs); a stripe at 0.4 byte per pixel in every band and lane was not written; the later RTL changes were not run at full length |
+| Full-length runs | the whole-slot stripe rendered alone, and 2,048-row dies over a whole-slot download, not one whole-slot stripe over another's download; the stripe averages 0.319 byte per pixel, so its reads (150 MB/s) stay below the 210 MB/s read budget; the runs used the RTL of da4b9ba, and only the concurrent run was repeated, at 087169e, before the flush registers and the last mac_rx change | simulation time (2 h 30 min and 1 h 57 min for the two runs); a stripe at 0.4 byte per pixel in every band and lane was not written; the later RTL changes were not run at full length |
 | MDIO timing | the `mdio` scenario runs at 0 ppm | the MDC period is exactly clause 22's 400 ns minimum, so a fast oscillator shortens it by 0.02 ns (doc/testbench.rst) |
 | Netlist smoke test | `reset_render`, `reset_tx`, `served_sync_across_flush` and `oversize` cannot run on the netlist, and 18 short scenarios and the full-size runs were not run there | synthesis merges the render and tx reset requests, `oversize` deposits into a register, the netlist has no fast LVDS tap, and run time (doc/verification.rst) |
 | Multiplier model | the registered MULT18X18D model is checked only against its own self-test | no other model of the cell is installed; nextpnr's remapping of the B-register enables was not checked in the bitstream |

@@ -66,8 +66,11 @@ filling during the countdown.
 - A whole-slot A rendered while a whole-slot B downloads was split in two, as
   above: the whole-slot die of A rendered alone, and 2,048-row dies of A over
   B's whole download.
-- The runs used the RTL of da4b9ba. The blur multiplier registers, the mac_rx
-  fetch stage, the slot_manager entry register, render enable and the flush
-  copies landed after them and were not run at full length here. The short
-  scenarios of `make tb-top` cover them, and a release run repeats these
-  runs on its own commit.
+- The runs used the RTL of da4b9ba. `concurrent_download` ran again at
+  commit 087169e, whose RTL has the registered blur and profile multipliers,
+  the mac_rx fetch stage, the slot_manager entry register and render enable,
+  and passed with the same figures to the last digit shown above (all 26 dies
+  exact, 471.1 and 468.3 Mpixel/s, 150.5 MB/s read and 112.1 MB/s written
+  over the overlap, DL_BUSY 0, no DENSE) in 2 h 33 min. `whole_slot` was not
+  rerun, and neither run has the flush registers of e9c9cf0 or the mac_rx
+  enables of 96e4a80. A release run repeats both on its own commit.
