@@ -650,6 +650,9 @@ inside 4 to 5.
 The four longer runs ran from the working tree of commit cb43b21 (RTL of
 da4b9ba), each alone with ``tb/top/run.py --mode fast``, and all four passed.
 Their record is ``runs/2026-12-21-cb43b21-full-length``.
+``concurrent_download`` ran again at commit 087169e, with the registered
+multipliers, the mac_rx fetch stage, the slot_manager entry register and
+render enable, and gave the same figures in 2 h 33 min.
 
 =========================  ==================  ===========================================  ==========
 Run                        Stripe              Figures                                      Wall time
