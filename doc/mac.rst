@@ -11,7 +11,7 @@ mac_rx         rx      preamble, address filter, message parser, FCS check
 rgmii_tx       tx      ODDRX1F on TXD[3:0], TX_CTL and TXC
 mac_tx         tx      preamble, EtherType, padding, FCS, inter-frame gap
 reg_bridge     ctrl    register frames, replies, status frames, control registers
-mdio_master    ctrl    clause 22 management at 2.5 MHz
+mdio_master    ctrl    clause 22 management at 2.27 MHz
 mac_crc32      any     CRC-32 step of one byte
 =============  ======  ==========================================================
 
@@ -272,9 +272,11 @@ after it was cleared.
 A write to MDIO starts a clause 22 frame when the master is idle and is
 otherwise ignored. The frame is 32 preamble bits, start, opcode, PHY address,
 register address, turnaround and 16 data bits, then one idle bit. MDC is 50 MHz
-divided by 20. Read data are sampled at the MDC rising edge through a two-flop
-synchronizer, 360 ns after the previous rising edge, inside the 300 ns output
-delay of clause 22.
+divided by 22 (440 ns), 10% above the 400 ns minimum period of clause 22, so
+the oscillator's ±100 ppm cannot bring it below. Read data are sampled at the
+MDC rising edge through a two-flop synchronizer, 400 ns after the previous
+rising edge and so 100 ns after the latest PHY output delay of clause 22
+(300 ns).
 
 RGMII timing budget
 -------------------

@@ -428,6 +428,8 @@ Scenario                        What it shows
                                 value and the identifier read back, a write to read-only
                                 register 1 and a write while busy both without effect,
                                 and a read of PHY address 7, which does not answer
+``mdio_fast``                   MDIO writes and reads with the oscillator at +100 ppm, MDC
+                                still above the 400 ns minimum period of clause 22
 ``late_stripe_covered``         protocol counterexample: three unserved syncs, a one-die
                                 stripe that goes straight to empty, a two-die stripe that
                                 takes the rest, then a stripe that renders
@@ -614,7 +616,12 @@ export, ran 39 tests (33 scenarios and six self-checks) on two cores, and all
 300 ns after each MDC rise. In throwaway builds with that delay raised to 365
 and 370 ns, ``mdio`` failed on its first read-back (0x52E1 for 0xA5C3, one bit
 late), and at 350 ns it passed. This agrees with the master's sample 360 ns
-after the rise (Ethernet side, "Register bridge"). ``make coverage`` at commit
+after the rise (Ethernet side, "Register bridge") at that commit, when MDC was
+50 MHz divided by 20. That MDC period was exactly the 400 ns minimum of clause
+22, so a fast oscillator made it short. MDC is now divided by 22 and read data
+are sampled 400 ns after the rise. With the divider of 20 restored in a
+throwaway build, ``mdio_fast`` failed with 192 MDIO errors from the model, and
+with 22 both ``mdio`` and ``mdio_fast`` pass. ``make coverage`` at commit
 17c2122 counted all 38 lines of ``mdio_master.sv`` (36.8% before) and 96.8%
 of the 3,304 RTL lines, with every scenario passing.
 
@@ -737,10 +744,6 @@ What is not checked
   zero-delay simulation cannot show (External interface timing budgets).
 - The SDRAM part's figures, tHZ (5.4 ns) and tRAS max (100 µs), which are
   assumed, as in the SDRAM note.
-- MDIO with the oscillator off its nominal frequency. MDC is 50 MHz divided
-  by 20, exactly the 400 ns minimum period of clause 22, so an oscillator fast
-  by N ppm makes the period short by 0.0004 N ns (0.02 ns at +50 ppm), which
-  the model would report. The ``mdio`` scenario runs at 0 ppm.
 - PHY output delays below 300 ns, and an MDIO frame cut by a ``ctrl`` reset.
 - TABLE_CONFLICTS, LAYER_MAP changes during a pass, SLOT_CMD release, and the
   layer and lane-order cases, which the lane testbenches cover instead

@@ -1,6 +1,6 @@
 // Clause 22 management master for the PHY.
 module mdio_master #(
-  parameter int HALF_PERIOD = 10        // clocks per MDC phase, 2.5 MHz at 50 MHz
+  parameter int HALF_PERIOD = 11        // clocks per MDC phase, 2.27 MHz at 50 MHz
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -22,8 +22,9 @@ module mdio_master #(
   localparam int PHASE_BITS = $clog2(2 * HALF_PERIOD);
 
   // INPUT SYNCHRONIZER
-  // The sample is taken two clocks late, at 360 ns after the previous MDC
-  // rise, which still meets the PHY's 300 ns output delay.
+  // The sample is taken two clocks late, at 400 ns after the previous MDC
+  // rise, which still meets the PHY's 300 ns output delay. MDC is 440 ns
+  // rather than clause 22's 400 ns minimum, so a fast oscillator keeps it legal.
   logic mdio_sync;
 
   sync_bit mdio_in_sync (.clk(clk), .rst(rst), .d(mdio_in), .q(mdio_sync));

@@ -45,7 +45,7 @@ The test command, run by CI, is
 
 It checks the documents, the pin plan and flow settings, lints the RTL with
 Verilator, Icarus Verilog and Yosys, runs the model's unit tests, the lane unit
-testbenches and the top-level testbench (35 scenarios against the model, with
+testbenches and the top-level testbench (36 scenarios against the model, with
 stalls, errors, resets and drifting clocks), runs the four-state Icarus run
 and the netlist cell-model check, synthesizes the whole design with
 `synth_ecp5`, packs it with nextpnr-ecp5 for the device and checks both
@@ -95,7 +95,7 @@ Each figure names the commit and the run that made it.
 | CI on a clean clone | 22 passed, 0 failed in 7 min 32 s | `bash .ci/run` at 8112fad (6 min 43 s at ee9e9aa) |
 | Top-level testbench against the model | 35 scenarios and 6 self-checks, 41 of 41 pass | `make ci` on a clean clone at 8112fad |
 | Render enable (CONTROL bit 0) | ignored syncs while cleared, a die cleared in its countdown still exact; `render_enable` passes on the RTL and the netlist | `make tb-top` at ee9e9aa, `make netlist-smoke` at f86fc8a |
-| MDIO | clause 22 reads, writes and busy polls against a PHY model; `mdio_master.sv` 38 of 38 lines | `make coverage` at 17c2122 |
+| MDIO | clause 22 reads, writes and busy polls against a PHY model, also at +100 ppm with MDC at 440 ns; `mdio_master.sv` 38 of 38 lines | `mdio`, `mdio_fast` of `make tb-top`; `make coverage` at 17c2122 |
 | Latency after stripe-sync | 5.15 to 6.10 pixel clocks after ceil(16N/15), inside the plan's window | `make tb-top` at 48bed07 |
 | Line coverage of 90% | 96.9% (3,231 of 3,335 lines) | `make coverage` at 4f62ff9 |
 | Netlist smoke test | 10 scenarios exact on the synthesized netlist: `one_stripe`, `registers`, `reset_sdram`, `reset_pixel`, `reset_pll_a`, `reset_rx`, `reset_ctrl`, `link_drop`, `swath`, `render_enable` | `make netlist-smoke` at f86fc8a |
@@ -117,7 +117,6 @@ Every missed target, failing test and part not yet built, with its reason.
 | Edge clock | the 280 MHz edge clock is not timed | nextpnr does not time it; the LVDS budget uses the routed unit interval instead |
 | Interface budgets | rest on assumed board and device figures | the assumed ECP5 figures (output skew, PLL output skew and jitter, RGMII DDR setup and hold) are not checked against a data sheet, and the database delays have no drive, slew or load term. The RGMII transmit skew (0.100 ns) cannot be widened inside the FPGA, and the first SDRAM write word (0.170 ns) and the read setup (0.281 ns) share one pad clock shift; a capture clock of its own for the read data would widen both and is not built (External interface timing budgets, section SDRAM) |
 | Full-length runs | the whole-slot stripe rendered alone, and 2,048-row dies over a whole-slot download, not one whole-slot stripe over another's download; the stripe averages 0.319 byte per pixel, so its reads (150 MB/s) stay below the 210 MB/s read budget; the runs used the RTL of da4b9ba, and only the concurrent run was repeated, at 087169e, before the flush registers and the last mac_rx change | simulation time (2 h 30 min and 1 h 57 min for the two runs); a stripe at 0.4 byte per pixel in every band and lane was not written; the later RTL changes were not run at full length |
-| MDIO timing | the `mdio` scenario runs at 0 ppm | the MDC period is exactly clause 22's 400 ns minimum, so a fast oscillator shortens it by 0.02 ns (doc/testbench.rst) |
 | Netlist smoke test | `reset_render`, `reset_tx`, `served_sync_across_flush` and `oversize` cannot run on the netlist, and 18 short scenarios and the full-size runs were not run there | synthesis merges the render and tx reset requests, `oversize` deposits into a register, the netlist has no fast LVDS tap, and run time (doc/verification.rst) |
 | Multiplier model | the registered MULT18X18D model is checked only against its own self-test | no other model of the cell is installed; nextpnr's remapping of the B-register enables was not checked in the bitstream |
 | Second contrast-table set | not built | a later release; the layer bit that it needs already reaches the profile unit |
