@@ -17,7 +17,10 @@ rgmii_rx / rgmii_tx      rx / tx     DDR cells, nibble to byte
 mac_rx                   rx          preamble, FCS check, address filter, parser
 mac_tx                   tx          reply and status frames, FCS
 reg_bridge               ctrl        register requests, replies, control regs
+mdio_master              ctrl        clause 22 frames on MDC and MDIO
 sdram_ctrl               sdram       commands, refresh, bursts, arbiter
+sdram_write_buffer       sdram       write chunks ahead of the arbiter
+sdram_io                 sdram       SDRAM pads and their I/O registers
 slot_manager             sdram       slot states, downloads, passes
 stripe_reader            sdram       reads a slot into the stripe FIFO
 dispatcher               render      band parser, broadcast to lanes
@@ -26,9 +29,16 @@ scan_converter           render      band buffers and edge engines
 distance_unit            render      vertical and horizontal passes, sqrt
 profile_unit             render      E and contrast tables
 blur_unit                render      vertical and horizontal passes
+out_stage                render/     eight lane FIFOs and the packer
+                         pixel
 packer                   pixel       lane FIFO read, gearbox, latency, framing
 lvds_tx                  pixel/eclk  ODDR71B on nine pairs
 async_fifo               two         Gray-pointer FIFO with both-side reset
+cdc_handshake,           two         other crossing cells (Clock and reset
+cdc_snapshot,                        plan, Clock crossings)
+pulse_sync, sync_bit,
+reset_sync,
+flush_domain
 =======================  ==========  ===========================================
 
 Download path
@@ -61,18 +71,19 @@ the write port of ``sdram_ctrl`` and applies the outcome at COMMIT or DROP.
 Payload written before a DROP lies in the aborted slot only.
 
 ``slot_manager`` reports each outcome to ``reg_bridge`` as {code[7:0],
-slot[0], states[3:0], passes0[15:0], passes1[15:0], bytes[31:0]} through a
-handshake, and ``reg_bridge`` sends the status frame.
+slot[0], states[3:0], passes0[15:0], passes1[15:0], bytes[31:0]} through the
+16-entry ``sdram`` → ``ctrl`` event FIFO, and ``reg_bridge`` sends the status
+frame.
 
 SDRAM ports
 -----------
 
 ``sdram_ctrl`` serves two ports in 64-word chunks, reads first unless the write
 buffer is more than half full. A read never overtakes a write that the write
-port has accepted, because a slot becomes valid right after its last words are
-accepted. ``stripe_reader`` is started by ``slot_manager`` through read_start,
-read_slot, read_bytes and read_busy (``doc/sdram.rst``) and never writes more
-than the stripe FIFO's write-side free count. Addresses are 24-bit word addresses
+port has accepted, because a read waits while its slot still has words in the
+write buffer. ``stripe_reader`` is started by ``slot_manager`` through
+read_start, read_slot, read_bytes and read_busy (``doc/sdram.rst``) and never
+writes more than the stripe FIFO's write-side free count. Addresses are 24-bit word addresses
 {slot, a[22:0]} with the linear slot address a mapped as column
 {a[10:5], a[2:0]}, bank a[4:3] and row {slot, a[22:11]}.
 
@@ -215,9 +226,9 @@ lane for zone 15. A stripe format error (bad band marker, band index out of
 order, a record past its band's word count) makes the dispatcher send the
 remaining band starts of the pass with no polygons and raise ``format_error``.
 
-Each lane has its input FIFO inside ``scan_converter``, 512 × 36, and returns
-``lane_afull`` when fewer than 8 entries are free. The dispatcher holds the bus
-while any destination lane is almost full.
+Each lane has its input FIFO inside ``scan_converter``, 512 × 34 ({kind,
+data}), and returns ``lane_afull`` when fewer than 8 entries are free. The
+dispatcher holds the bus while any destination lane is almost full.
 
 Lane ports
 ~~~~~~~~~~
@@ -238,6 +249,8 @@ out_data           72     out   {tag[7:0], pixels[63:0]}
 out_free           10     in    free words in the lane FIFO, write side
 dense              1      out   one-clock pulse when a band is found dense
 dense_band         16     out   index of that band
+table_conflict     1      out   one-clock pulse on a table write to the bank
+                                of the pass in progress
 =================  =====  ====  ==============================================
 
 The lane index is the parameter ``LANE``. cfg_addr 0x0007 is LAYER_MAP,
@@ -302,16 +315,17 @@ Flush
 A flush is run by the supervisor in ``clock_reset``. It is requested by
 ``slot_manager`` (faulted sync) and started by a reset of the ``render``,
 ``pixel`` or ``sdram`` domain. The supervisor holds ``flush`` high in the
-``render`` domain, on the read side of the lane FIFOs in ``pixel``, and on
-``stripe_reader`` and the stripe FIFO write side in ``sdram``, until each
-domain has seen it for at least four of its own clocks, and then releases all
-of them. The dispatcher then requests a pass. Slot states and pass counts are
-never touched by a flush. The dispatcher's ``pass_request`` toggle is not reset
-by a flush, so a flush never makes a request edge of its own. The sync event
-that asked for a flush reaches ``slot_manager`` before the ``sdram`` side of the
-flush ends, which the four-clock hold gives, so a flushed pass is never granted
-twice. A flush empties the lane FIFOs, so a faulted sync during a die's
-departure also ends that die, with FAULT.
+``render`` domain, on the read side of the lane FIFOs and the packer in
+``pixel``, and on ``stripe_reader``, ``slot_manager`` and the stripe FIFO write
+side in ``sdram``, until each domain has seen it for at least four of its own
+clocks. It then releases ``sdram`` and ``pixel``, and ``render`` only after
+both have left the flush. The dispatcher then requests a pass. Slot states and
+pass counts are never touched by a flush. The dispatcher's ``pass_request``
+toggle is not reset by a flush, so a flush never makes a request edge of its
+own. The sync event that asked for a flush reaches ``slot_manager`` before the
+``sdram`` side of the flush ends, which the four-clock hold gives, so a flushed
+pass is never granted twice. A flush empties the lane FIFOs, so a faulted sync
+during a die's departure also ends that die, with FAULT.
 
 Control
 -------
@@ -333,8 +347,7 @@ Coding rules
 - RAMs are inferred. The multipliers are MULT18X18D instances in
   ``dsp_multiply``, so that their input and output registers are used. The
   only other instantiated cells are clocking and I/O cells, in
-  ``renderer_top``, ``clock_reset``, ``lvds_tx``, ``rgmii_rx``, ``rgmii_tx``
-  and ``sdram_io``.
+  ``clock_reset``, ``lvds_tx``, ``rgmii_rx``, ``rgmii_tx`` and ``sdram_io``.
 - Each unit takes ``clk`` and an active-high ``rst`` that ``clock_reset``
   releases synchronously. Control state is reset, wide datapath registers are
   not.
@@ -405,7 +418,8 @@ The event is {code[7:0], slot, states[3:0], passes0[15:0], passes1[15:0],
 bytes[31:0]}, with code in bits 76:69, slot in 68, states in 67:64 (slot 0 in
 65:64), passes0 in 63:48, passes1 in 47:32 and bytes in 31:0.
 
-Each status vector is filled in its own domain. Counters are 32 bits and wrap.
+Each status vector is filled in its own domain. Counters are 32 bits and wrap,
+except the unserved count, which has 16 bits and stops at 65,535.
 
 ``rx`` vector, filled by ``mac_rx``:
 
@@ -427,11 +441,12 @@ Bits      Contents
 31:0      SYNC_TOTAL
 63:32     SYNC_SERVED
 95:64     SYNC_FAULTED
-127:96    SYNC_UNSERVED
+111:96    SYNC_UNSERVED (127:112 are 0)
 159:128   DL_ABORTS
 191:160   DL_BUSY
-207:192   remaining passes of slot 0
-223:208   remaining passes of slot 1
+207:192   remaining passes of slot 0,
+          0 unless it renders
+223:208   the same for slot 1
 255:224   stripe identifier of slot 0
 287:256   stripe identifier of slot 1
 289:288   slot 0 state
@@ -440,7 +455,8 @@ Bits      Contents
 293       reduced rate
 ========  ====================================
 
-``render`` vector, bits 31:0 TABLE_CONFLICTS, filled by the lanes' table logic.
+``render`` vector, bits 31:0 TABLE_CONFLICTS, counted in ``renderer_top`` from
+lane 0's ``table_conflict``, because every lane sees the same table writes.
 
 ``pixel`` vector, filled by ``packer``: bits 31:0 DIES_SENT, bit 32 primed,
 bit 33 packer busy.
