@@ -368,7 +368,7 @@ Every message starts with an 8-byte header.
 Byte   Size    Field
 =====  ======  ===========================================================
 0      1       type
-1      1       slot (band data and band end), 0 otherwise
+1      1       slot (band data, band end, download status), 0 otherwise
 2      2       sequence number (band data, band end) or tag (registers)
 4      4       stripe identifier (band data, band end), 0 otherwise
 =====  ======  ===========================================================
@@ -569,7 +569,8 @@ ceil(S/6) words each. Pixels
 past S in the last word of a row are 0. Between rows, and while a lane is late,
 the packer sends idle words with FV set and LV clear. Outside a frame every
 word is 0. The header word carries S in data bits 15:0, L in bits 31:16, the
-die's pass number in bits 39:32 and the reduced-rate bit in bit 40.
+low 8 bits of the die's pass number in bits 39:32 and the reduced-rate bit in
+bit 40.
 
 When a die is cut short by a flush or by a reset of another domain, the packer
 ends the frame at once with one word that has FV and FAULT set and LV clear,
@@ -585,8 +586,8 @@ Resets
 Every clock domain has its own reset, asserted asynchronously and released
 synchronously, and held while its PLL is unlocked. No port accepts a transfer
 while the logic behind it is in reset: each crossing FIFO reports full to its
-writer and empty to its reader while either side is in reset, and the
-supervisor resets both ends of a crossing together.
+writer and empty to its reader while either side is in reset, and every
+crossing cell holds both of its sides in reset while either side is reset.
 
 .. list-table::
    :header-rows: 1
@@ -595,13 +596,13 @@ supervisor resets both ends of a crossing together.
    * - Domain
      - What a reset of this domain alone does
    * - ``ctrl``
-     - Board reset. Every domain is reset, both slots are emptied and every register returns to its reset value.
+     - Board reset. Every domain is reset, both slots are emptied and every register returns to its reset value, except LAYER_MAP, which keeps its value, and the tables, which keep their contents.
    * - ``rx``
-     - The loading download is aborted (``LINK``). Register requests not yet executed are lost and get no reply. The ``rx`` domain is also reset while RXC has stopped for 2 µs or the PHY reports link down.
+     - The loading download is aborted (``LINK``). Register requests not yet executed are lost and get no reply. The ``rx`` domain is reset while RXC has stopped for 2 µs, and for 32 ctrl clocks (640 ns) when the in-band link status or the PHY interrupt falls.
    * - ``tx``
-     - Frames not yet sent are lost.
+     - Frames not yet sent are lost. The ``tx`` and ``render`` resets both follow the lock of PLL A, so a ``tx`` reset always comes with a ``render`` reset.
    * - ``sdram``
-     - Both slots are emptied and the unserved count is cleared. The render pipeline is flushed and the packer ends any die in progress with FAULT.
+     - Both slots are emptied, SLOT0_STRIPE and SLOT1_STRIPE read 0 and the unserved count is cleared. The render pipeline is flushed and the packer ends any die in progress with FAULT.
    * - ``render``
      - The render pipeline is flushed and the packer ends any die in progress with FAULT. The next pass primes from row 0. Tables keep their contents.
    * - ``pixel``
