@@ -80,7 +80,10 @@ dispatcher not yet in it) confirmed this. nextpnr placed ``clocks.pll_c`` at
 ``X2/Y94/EHXPLL_LL``, PLL B at ``EHXPLL_UL`` and PLL A at ``EHXPLL_LR``, and
 promoted ``eclk`` to the bank 6 edge clock ECLK0. The run was
 ``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf flow/renderer.lpf
---placer static --seed 1`` on the Yosys netlist of ``renderer_top``.
+--placer static --seed 1`` on the Yosys netlist of ``renderer_top``. The full
+design keeps these sites. ``pll_check.py`` found PLL C at LL, B at UL and A
+at LR on seed 1 of ``make pnr signoff`` at af76bf2
+(``runs/2026-12-21-af76bf2-lanes``).
 
 Edge clock start
 ~~~~~~~~~~~~~~~~
@@ -107,7 +110,10 @@ Every synchronizer flop is named ``cdc_meta`` (first stage) or ``cdc_sync``
 (second stage) and carries ``async_reg``, so the crossing report can find every
 crossing in the routed netlist. nextpnr ignores false paths, so every crossing
 net is reported from the routed design and must be shorter than one period of
-the faster clock.
+the faster clock. Two kinds are listed without a bound: the PLL lock
+synchronizers, because nextpnr does not time a lock output, and the
+ECLKSYNCB stop and CLKDIVF reset inputs of the edge clock start (Sign-off
+runs, Crossings).
 
 ==================  ==================  ========================================  =============================
 From                To                  Signals                                   Method
@@ -130,16 +136,20 @@ From                To                  Signals                                 
 ``pixel``           ``ctrl``            die cut short                             pulse_sync
 ``sdram``           ``render``          stripe words, 36 bits                     async_fifo, 512 entries
 ``render``          ``sdram``           pass request toggle                       sync_bit in slot_manager
-``sdram``           ``render``          pass grant toggle, descriptor held        two flops in dispatcher
+``sdram``           ``render``          pass grant toggle, descriptor held        sync_bit in dispatcher
 ``render``          ``pixel``           lane words, 72 bits, eight FIFOs          async_fifo, 512 entries
 ``pixel``           ``sdram``           sync event toggle, served and ignored     sync_bit in slot_manager
                                         bits held
+``pixel``           ``sdram``           pixel reset                               reset_sync in slot_manager
 ``ctrl``            ``pixel``           render enable, CONTROL bit 0              sync_bit in packer
 ``sdram``           ``ctrl``            flush request toggle                      sync_bit in clock_reset
 pad                 ``pixel``           stripe-sync                               sync_bit in packer
 ``rx``              ``ctrl``            RXC activity, in-band link                sync_bit in clock_reset
 pad                 ``ctrl``            PLL locks, PHY interrupt                  sync_bit in clock_reset
+pad                 ``ctrl``            MDIO input                                sync_bit in mdio_master
 ``ctrl``            every domain        reset requests                            reset_sync
+``ctrl``            ``pixel``           ODDR71B and CLKDIVF reset, ECLKSYNCB      edge clock start sequence
+                                        stop
 ``ctrl``            render, pixel,      flush levels and acknowledges             flush_domain
                     sdram
 ``rx``              ``sdram``           rx reset (link_reset)                     reset_sync
@@ -159,7 +169,8 @@ The cells behave as follows.
 - ``sync_bit`` is two flops. A multi-bit value crosses through it only when its
   bits are independent flags.
 - ``pulse_sync`` moves a toggle through two flops. Source pulses must be at
-  least three destination clocks apart.
+  least three destination clocks apart. Each side also resets on the other
+  side's reset, so a toggle that returns to zero is never taken for a pulse.
 - ``cdc_handshake`` loads the word into a source register, moves a toggle to
   the destination and gives a one-clock ``dst_valid`` with the word. The
   response is taken RESPONSE_DELAY destination clocks later and returned with
@@ -167,9 +178,10 @@ The cells behave as follows.
   request that the reset cut is sent again once both sides are out of reset.
 - ``cdc_snapshot`` is a handshake whose response is the status vector, taken
   in the same clock as the request arrives.
-- The dispatcher takes the grant toggle through two flops of its own
-  (``grant_meta``, ``grant_sync``), which do not carry the synchronizer names
-  above, and loads the held descriptor after them.
+- The dispatcher takes the grant toggle through a ``sync_bit``
+  (``grant_synchronizer``) that no reset clears, and loads the held descriptor
+  in the clock in which the synchronized toggle differs from the last one it
+  saw.
 - The words and vectors that travel beside a toggle are loaded one source clock
   before the toggle moves and stay unchanged until the far side has seen it
   through two flops, so they need no synchronizer. Their routed delay must stay
@@ -205,8 +217,10 @@ in-band bit, and the interrupt stays low until it is read over MDIO, which
 needs a working ``rx`` side. RXC activity is seen from a four-bit counter on
 RXC whose top bit toggles every eight RXC clocks.
 
-A rising edge of any reset request other than ``ctrl`` gives a one-clock
-``reset_event`` in ``ctrl`` for the FAULT register (bits 2 to 5).
+A rising edge of the reset condition of ``render``, ``pixel``, ``sdram`` or
+``rx`` gives a one-clock ``reset_event`` in ``ctrl`` for the FAULT register
+(bits 2 to 5). The ``tx`` reset has no event of its own, because it always
+comes with the ``render`` reset.
 
 Flush
 -----
@@ -341,8 +355,9 @@ that region or an equivalent one.
 Simulation models
 -----------------
 
-``tb/prims/`` holds behavioural models of the cells that Yosys ships only as
-black boxes: EHXPLLL, ECLKSYNCB, CLKDIVF, ODDR71B, IDDRX1F and ODDRX1F. They
+``tb/prims/`` holds behavioural models of the clock and I/O cells that Yosys
+ships only as black boxes: EHXPLLL, ECLKSYNCB, CLKDIVF, ODDR71B, IDDRX1F,
+ODDRX1F and BB. It also holds the MULT18X18D model of the lanes. They
 run in Icarus Verilog and in Verilator with ``--timing``. The PLL model counts
 time in ns and stops with an error when the precision is coarser than 1 ps, so
 a testbench compiles it with ``--timescale 1ns/1ps`` (Verilator) or after a
