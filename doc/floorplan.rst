@@ -12,11 +12,12 @@ DP16KD            22, 46, 70, 82      52, from X 4 to X 120
 MULT18X18D        10, 34, 58          52, from X 4 to X 119
 ================  ==================  ===========================
 
-The renderer's eight lanes take about four fifths of the logic. Each lane
-holds 13 block RAMs, 11 multipliers, about 5,200 logic cells and 5,600
-flip-flops (``make synth`` at da4b9ba). The output packer and its serializers are
-pulled to the bank 6 LVDS pins on the left edge, and mac_rx to the bank 2
-RGMII pins.
+The renderer's eight lanes take about seven tenths of the logic cells and
+four fifths of the flip-flops. Each lane holds 13 block RAMs, 11 multipliers,
+5,005 to 5,359 TRELLIS_COMB cells and 5,162 to 5,299 flip-flops, counted by
+instance path in the packed design of ``make pack`` at fb5abb1. The output
+packer and its serializers are pulled to the bank 6 LVDS pins on the left
+edge, and mac_rx to the bank 2 RGMII pins.
 
 Variants
 --------
@@ -178,13 +179,22 @@ and 7 sit at the right edge, far from the lane FIFOs. nextpnr does not time
 the 280 MHz edge clock. The remaining misses are in the floating SDRAM side
 and in mac_rx, and the record gives their paths.
 
-With the ``sdram`` flush registers and the download FIFO's write side in the
-receive region, ``make pnr signoff`` at 3a112c1 met every clock on seeds 1, 2
-and 4, and the worst seed reached 139.5 MHz on ``sdram`` and 95.5 MHz on
+With a flush register for each ``sdram`` consumer and the download FIFO's
+write side in the receive region, ``make pnr signoff`` at 3a112c1 met every
+clock on seeds 1, 2 and 4, and the worst seed reached 139.5 MHz on ``sdram`` and 95.5 MHz on
 render (``runs/2026-12-21-3a112c1-lanes``). RXC still missed on seed 3
 (114.0 MHz), in mac_rx's download output stage. With the narrower receive
 region of e88e441 every seed met every clock, and the worst seeds reached
 139.1 MHz on ``sdram`` and 130.5 MHz on RXC (``runs/2026-12-21-e88e441-lanes``).
+
+The last sign-off run, ``make pnr signoff`` at af76bf2 with the floorplan of
+e88e441 and a change to mac_rx only, again met every clock with no hold
+violation on all four seeds (``runs/2026-12-21-af76bf2-lanes``). The worst
+seed reached 86.0 MHz on render, 99.2 on pixel, 141.4 on ``sdram``, 136.2 on
+RXC, 138.4 on tx and 105.9 on ctrl, and the unit paths kept 8.30 ns
+(dispatcher to lane) and 8.81 ns (lane to packer) of slack. The release
+commit fb5abb1 changes only the MDIO clock divider after af76bf2, and it was
+not placed and routed for this note.
 
 Capacity check
 --------------
@@ -203,7 +213,7 @@ cover them, so the check takes a fraction of a second.
 Cell type                               Fill limit
 ======================================  ===========
 TRELLIS_COMB, TRELLIS_FF, TRELLIS_RAMW  80%
-DP16KD, MULT18X18D                      100%
+DP16KD, MULT18X18D, ALU54B              100%
 ======================================  ===========
 
 The logic limit leaves room for the slices' shared clock, reset and enable,
@@ -229,7 +239,7 @@ in the routed design.
 Placement
 ---------
 
-Each run record under ``runs/`` has a picture of the placement of its
+Each place and route record under ``runs/`` has a picture of the placement of its
 committed seed, drawn by ``flow/placement_png.py`` from the routed netlist.
 Every tile takes the colour of the unit with most cells in it, with each lane
 in its own colour. The regions and the fixed block rows of the lanes are
