@@ -32,8 +32,9 @@ The routed design fixes the following, and ``flow/io_budget.py`` checks each:
 - the I/O type of the SDRAM pads, for which the database figures are looked
   up, and one I/O type, drive and slew rate on the six RGMII transmit pads;
 - the routed delay from the stripe-sync pad to its first flip-flop;
-- that the six RGMII transmit pads share one bank and the nine LVDS pairs share
-  one edge clock and one divided clock in bank 6.
+- that the six RGMII transmit pads share one bank, and that the nine LVDS
+  pairs share one bank, one edge clock from PLL C CLKOP and one divided clock
+  from the CLKDIVF.
 
 The check reads the figures below, compares every figure whose source is the
 timing database with the database itself, computes each margin and fails on a
@@ -43,8 +44,9 @@ a port that is not registered as listed. It finds the database through
 it cannot. It finds the pad of each port by the port net on the pad's B pin,
 because nextpnr names a pad after its buffer cell, and the explicit BB cells
 of the DQ pads after their instances (``pads.dq[0].pad``). ``make signoff``
-runs it on every seed and puts its tables in the run record, so the routed
-values of each run are in that run's record under ``runs/``.
+runs it on every seed, gives its verdict for every seed in the run record and
+copies the committed seed's table into it. The other seeds' tables stay in
+the build folder (``build/signoff/<floorplan>/seedN/budget.md``).
 
 Figures
 -------
@@ -342,32 +344,36 @@ run's timing report, so it exists only per run. A pad-to-flip-flop delay below
 Routed results
 --------------
 
-We placed and routed the design at commit 606f146 on seeds 1 and 2 with
-``make pnr SEEDS="1 2"`` and ran ``make signoff SEEDS="1 2"`` at commit
-3ad9791, whose RTL, constraints and flow are those of 606f146
-(``runs/2026-12-21-3ad9791``). The check passes on both seeds. Seed 1 misses
-the ``render`` clock (71.34 MHz) exactly as at 8b19a92, because a PLL phase
-leaves synthesis and placement unchanged, and seed 2 meets every clock.
+The last sign-off run is ``make pnr signoff`` at af76bf2 on all four seeds
+(``runs/2026-12-21-af76bf2-lanes``), and the check passes on every seed. Only
+the stripe-sync path margin takes a routed delay, so every other margin of
+seed 1 is the arithmetic above: RGMII receive 0.500 ns, LVDS 1.186 ns and
+stripe-sync pulse 32.000 ns besides the table below. The stripe-sync pad
+reaches its first flip-flop in 4.558 ns on seed 1. The record holds seed 1's
+table only, so the path margins of seeds 2 to 4 are not given here. The
+release commit fb5abb1 changes only the MDIO clock divider after af76bf2 and
+was not placed and routed for this note.
 
-==========================  =======================  =======================
-Margin (ns)                 8b19a92, seed 1          3ad9791, seeds 1 and 2
-==========================  =======================  =======================
-RGMII transmit skew         0.100                    0.100
-SDRAM write setup           1.175                    0.309
-SDRAM first write word      not computed             0.170
-SDRAM write hold            2.625                    2.626
-SDRAM read setup            0.725                    0.281
-SDRAM read hold             0.175                    2.022
-SDRAM window                3.200 to 4.100 ns        3.017 to 3.469 ns
-routed pad clock shift      3.375 ns (162 degrees)   3.1875 ns (153 degrees)
-==========================  =======================  =======================
+The database figures first ran at commit 3ad9791, whose RTL, constraints and
+flow are those of 606f146, on seeds 1 and 2 (``make pnr SEEDS="1 2"`` at
+606f146 and ``make signoff SEEDS="1 2"`` at 3ad9791,
+``runs/2026-12-21-3ad9791``). The 8b19a92 run before it used the lumped
+figures.
 
-The 8b19a92 column is that run's record and used the lumped figures. The RGMII receive, LVDS and
-stripe-sync pulse margins are unchanged (0.500, 1.186 and 32.000 ns), and the
-stripe-sync path margin is 5.957 ns on seed 1 and 5.768 ns on seed 2. Seeds 3
-and 4 were not run here. ``pll_check.py`` reports PLL B CLKOS at 153 degrees
-on both seeds, as the clock plan now has it.
+==========================  =======================  =======================  =======================
+Margin (ns)                 8b19a92, seed 1          3ad9791, seeds 1 and 2   af76bf2, seed 1
+==========================  =======================  =======================  =======================
+RGMII transmit skew         0.100                    0.100                    0.100
+SDRAM write setup           1.175                    0.309                    0.309
+SDRAM first write word      not computed             0.170                    0.170
+SDRAM write hold            2.625                    2.626                    2.626
+SDRAM read setup            0.725                    0.281                    0.281
+SDRAM read hold             0.175                    2.022                    2.022
+SDRAM window                3.200 to 4.100 ns        3.017 to 3.469 ns        3.017 to 3.469 ns
+routed pad clock shift      3.375 ns (162 degrees)   3.1875 ns (153 degrees)  3.1875 ns (153 degrees)
+stripe-sync path            5.957                    5.957 and 5.768          5.942
+==========================  =======================  =======================  =======================
 
-In the routed design nextpnr times the 32 nets from the DQ input registers to
-``sdram_ctrl`` on ``sdram_clk``, 1.31 to 2.71 ns on seed 1, so the read data
-path beyond the pads is covered by the clock's own timing.
+In the routed design of 3ad9791 nextpnr times the 32 nets from the DQ input
+registers to ``sdram_ctrl`` on ``sdram_clk``, 1.31 to 2.71 ns on seed 1, so
+the read data path beyond the pads is covered by the clock's own timing.
