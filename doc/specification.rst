@@ -320,8 +320,9 @@ Dense-band flag
 A lane counts the render clocks in which its readout waits for the next band
 to finish drawing while its output FIFO has room. The slack of a band is
 max(0, 48W − 32(W + 72)) clocks, 1,792 at W = 256. When the wait exceeds the
-slack, the band is dense: the lane sets the dense flag, and the index of the
-first dense band of the die goes to the DENSE register. The image stays exact.
+slack, the band is dense: the lane sets the dense flag of the die, and the
+index of the first dense band since the host last cleared DENSE goes to the
+DENSE register. The image stays exact.
 A dense band only stretches the die, with idle words between rows.
 
 SDRAM budget
