@@ -14,10 +14,11 @@ MULT18X18D        10, 34, 58          52, from X 4 to X 119
 
 The renderer's eight lanes take about seven tenths of the logic cells and
 four fifths of the flip-flops. Each lane holds 13 block RAMs, 11 multipliers,
-5,005 to 5,359 TRELLIS_COMB cells and 5,162 to 5,299 flip-flops, counted by
-instance path in the packed design of ``make pack`` at fb5abb1. The output
-packer and its serializers are pulled to the bank 6 LVDS pins on the left
-edge, and mac_rx to the bank 2 RGMII pins.
+5,005 to 5,359 TRELLIS_COMB cells and 5,162 to 5,299 flip-flops. We counted
+them by instance path in the netlist of ``make synth`` at fb5abb1, packed by
+nextpnr as ``make pack`` does, with a script that is not in the repository.
+The output packer and its serializers are pulled to the bank 6 LVDS pins on
+the left edge, and mac_rx to the bank 2 RGMII pins.
 
 Variants
 --------
