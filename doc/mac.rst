@@ -239,8 +239,9 @@ same snapshot of the ``rx`` vector.
 
 Requests to the other domains use held valid, a one-clock ready and a response
 taken with ready. A port or snapshot that does not answer within 4,095 ctrl
-clocks (81.9 µs) is given up, for example while its domain stays in reset. The
-access then reads 0 and the reply sets status bit 1. Giving up is safe with the
+clocks (81.9 µs) is given up, for example while its domain stays in reset. A
+port access then reads 0, a status read returns the last capture of the
+domains that did not answer, and the reply sets status bit 1. Giving up is safe with the
 handshake cells, because a request that a reset cut is never acknowledged
 later.
 
@@ -248,7 +249,7 @@ later.
 Reply status bit   Meaning
 =================  ====================================================
 0                  an address in the frame is not in the register map
-1                  a domain did not answer, its accesses read 0
+1                  a domain did not answer (port reads 0, status reads the last capture)
 =================  ====================================================
 
 A HEAD that arrives in the middle of a frame, or a frame whose next entry does
