@@ -10,9 +10,17 @@ sign-off, the rate runs of ``make tb-top-full``, coverage, the netlist smoke
 test, the four-state run, the distance check, the full case checks and the
 Murphi models. Each writes its log to ``build/full/`` and the run ends with
 ``full: N passed, M failed``, so a timing failure still leaves the record and
-every other result. Seed 1 is the committed seed. The make variable ``FLOORPLAN`` selects the floorplan (Floorplan,
-Variants), and each floorplan keeps its seeds and its sign-off results in its
-own folder, so both can be run side by side.
+every other result. The make variable ``FLOORPLAN`` selects the floorplan
+(Floorplan, Variants), and each floorplan keeps its seeds and its sign-off
+results in its own folder, so both can be run side by side.
+
+The committed seed is set by ``COMMITTED_SEED`` in ``mk/flow.mk`` and is seed
+2. Seed 1 was the committed seed until the release run at fb5abb1, where it
+missed the sdram clock (130.53 MHz against 133.33) on the slot manager's frame
+decision, eight LUT levels inside one sdram clock, while seeds 2 to 4 met every
+clock (``runs/2026-12-21-fb5abb1-release``). Of those three, seed 2 had the
+widest smallest margin (16.8% on sdram, against 5.0% on seed 3 and 10.3% on
+seed 4), so the bitstream of a release is taken from seed 2.
 
 For each seed ``flow/pnr.sh`` leaves these files in
 ``build/flow/<floorplan>/seedN/``, and ``make pnr`` writes the commit of the
