@@ -142,7 +142,9 @@ says whether the tracked files differed from either commit, and holds:
 - the worst dispatcher-to-lane and lane-to-packer slack per seed;
 - the crossings by clock pair and by group, the interface budgets and the PLL
   table of the committed seed;
-- the last lines of the log of every check that failed.
+- the last lines of the log of every check that failed, and every clock or
+  hold missed on any seed, also when the committed seed and another meet
+  every clock.
 
 A record that decided something is committed with a few paragraphs on cause
 and fix and a before-and-after table added by hand below the generated part.

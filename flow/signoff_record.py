@@ -70,6 +70,10 @@ def shown(path):
     sys.exit(f"signoff_record: {path} lies outside the repository and the build folder")
 
 
+def clock_name(clock):
+    return re.sub(r"^\$glbnet\$", "", clock).replace("$TRELLIS_IO_IN", "")
+
+
 # nextpnr prints a hold line only when some path violates hold, and the
 # routed figures follow the last routing step of the log.
 def seed_timing(seed):
@@ -125,8 +129,7 @@ for clock in clocks:
         else:
             achieved = timing[0][clock]["achieved"]
             cells.append(f"{achieved:.2f}{'' if achieved >= target else ' FAIL'}")
-    name = re.sub(r"^\$glbnet\$", "", clock).replace("$TRELLIS_IO_IN", "")
-    timing_lines.append(f"| {name} | {target:.2f} | " + " | ".join(cells) + " |")
+    timing_lines.append(f"| {clock_name(clock)} | {target:.2f} | " + " | ".join(cells) + " |")
 timing_lines.append("| hold violations | | " +
                     " | ".join(str(timing[1]) if timing else "missing" for timing in timings.values()) + " |")
 timing_lines += ["", f"Timing is {'met' if release_timing else 'not met'} on the committed seed "
@@ -183,9 +186,24 @@ for step, title, name in CHECKS:
         text = read(os.path.join(committed, name))
         lines += [f"## {title}, seed {args.committed}", "", text or "Not written.", ""]
 
+# A seed that misses a clock is listed even when the release verdict passes.
+misses = []
+for seed, timing in timings.items():
+    if timing is None:
+        misses.append(f"Seed {seed} has no routed timing.")
+        continue
+    slow = [f"{clock_name(clock)} {figures['achieved']:.2f} MHz against {figures['constraint']:.2f}"
+            for clock, figures in sorted(timing[0].items()) if figures["achieved"] < figures["constraint"]]
+    if slow:
+        misses.append(f"Seed {seed} misses {', '.join(slow)}.")
+    if timing[1]:
+        misses.append(f"Seed {seed} has {timing[1]} hold violations.")
+
 lines += ["## Failed or not checked", ""]
-if not failed:
+if not failed and not misses:
     lines.append("Every check passed on every seed.")
+for miss in misses:
+    lines += [miss, ""]
 for label, folder, log_name in failed:
     if folder is None:
         lines += [f"{label}: {log_name}.", ""]
