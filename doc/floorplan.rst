@@ -186,6 +186,100 @@ render (``runs/2026-12-21-3a112c1-lanes``). RXC still missed on seed 3
 region of e88e441 every seed met every clock, and the worst seeds reached
 139.1 MHz on ``sdram`` and 130.5 MHz on RXC (``runs/2026-12-21-e88e441-lanes``).
 
+Render clock spread
+-------------------
+
+The render clock fell on every seed between ``make pnr signoff`` at e88e441
+(96.5 to 101.6 MHz) and at af76bf2 (86.0 to 95.4 MHz), although only the RTL
+of ``mac_rx`` differs between the two netlists
+(``runs/2026-12-21-e88e441-lanes``, ``runs/2026-12-21-af76bf2-lanes``). We
+read the worst render paths from the routed netlists of both runs and of the
+``pnr`` stage of ``make full`` at fb5abb1, whose RTL differs from af76bf2 only
+in the MDC divider of ``mdio_master``. That stage failed because the
+``sdram`` clock missed on seed 1, which does not bear on the render paths.
+The paths were traced with nextpnr's routed net delays and the cell delays of
+its own path reports. The trace gives nextpnr's worst render path on every
+seed below to within 0.001 ns.
+
+The worst render path of every seed lies in the dispatcher. It starts at a
+``head_edges`` register and runs through the carry chains of the record length
+check (``record_words`` against ``band_left``), which the latest paths leave
+at 4.2 to 4.7 ns. The consume decision that follows drives the enables of the
+head and tail registers and the write data of the ``gate`` RAM. These paths lie inside
+X 69 to 85, Y 37 to 56 on every seed, and routing makes up 6.6 to 7.9 ns of
+each. The lanes' worst paths reach 9.6 to 10.3 ns in all three netlists.
+
+============================  ==============  ==============  ==============
+Seeds 1 to 4                  e88e441         af76bf2         fb5abb1
+============================  ==============  ==============  ==============
+render (MHz)                  96.5 to 101.6   86.0 to 95.4    94.6 to 99.8
+head register enables (ns)    8.6 to 9.6      10.3 to 11.6    9.4 to 10.6
+gate RAM write data (ns)      9.8 to 10.4     10.3 to 10.7    9.8 to 10.4
+lanes, worst (ns)             9.8 to 10.1     9.7 to 10.3     9.7 to 9.9
+nets after the length check   4               7               6
+their delay (ns)              4.0 to 4.9      5.8 to 7.1      5.3 to 6.4
+worst path, seeds             gate RAM 1-4    enables 1-3,    gate RAM 1-2,
+                                              gate RAM 4      enables 3-4
+============================  ==============  ==============  ==============
+
+The times are arrival times, the latest of each group of endpoints on a seed,
+and each cell gives the range over seeds 1 to 4 of ``make pnr`` at that
+commit. The nets after the length check are those of the latest path to a
+head register enable.
+
+The dispatcher's RTL is the same in all three netlists, but synthesis mapped
+the consume decision differently each time. At e88e441 it sits in one slice
+(a LUT4 with a PFUMX and an L6MUX21) followed by two LUT4s, so four routed
+nets follow the carry chain. At af76bf2 the same decision is a chain of LUT4s
+in separate slices with seven routed nets, and at fb5abb1 it has six. Each
+extra net costs about 0.6 ns, so at af76bf2 the head register enables arrive
+about 2 ns later than at e88e441, and they became the worst path on most
+seeds. The rest of the netlist changed too. Against e88e441, af76bf2 has 108
+fewer LUT4 and 4 fewer L6MUX21, and fb5abb1 has 251 more LUT4 and 70 more
+L6MUX21 than af76bf2 (``make synth``).
+
+The placement did not move as a whole. On every seed of the three netlists the
+mean position of the dispatcher's logic cells lies at X 75.2 to 78.9 and
+Y 45.1 to 46.5, with a standard deviation of about 12 tiles in X and 9 in Y.
+``mac_rx`` stays in the receive region with 90% of its cells at X 100 or more,
+and 90% of the dispatcher's cells lie at X 90 or less. nextpnr's estimate
+after placement (64.5 to 79.9 MHz) does not order the seeds as routing does.
+Seed 3 at af76bf2 had the best estimate of its run and the worst routed
+figure.
+
+To separate the netlist from the seed, we placed the ``make synth`` netlist
+of af76bf2 on seeds 5 to 8 and that of e88e441 on seeds 5 and 6 with
+``flow/pnr.sh`` (``runs/2026-12-21-af76bf2-seeds``). Every seed met every
+clock with no hold violation, and the two netlists did not overlap on any
+seed.
+
+==========  ==========  ==============  ==========================
+Netlist     Seeds       render (MHz)    head register enables (ns)
+==========  ==========  ==============  ==========================
+e88e441     1 to 6      95.9 to 101.6   8.6 to 9.6
+af76bf2     1 to 8      86.0 to 95.4    10.3 to 11.6
+==========  ==========  ==============  ==========================
+
+Within one netlist the seed moves the render clock by up to 9.4 MHz, but the
+head register enables stay inside a band of 1.3 ns that is 0.7 ns from the
+other netlist's band. The worst path of af76bf2 ends in a dispatcher register
+enable on seven of its eight seeds.
+
+The spread therefore follows the mapping of the dispatcher's consume decision,
+which changed with each of the two RTL changes, neither of them in the
+dispatcher. It does not come from ``mac_rx``'s logic, which no render path
+touches, nor from a move of the placement. The following remains open:
+
+- Which synthesis step remaps the dispatcher was not traced. ``synth_ecp5``
+  maps the whole flattened design in one ``abc9`` run, which would let a
+  change in one unit alter the mapping of another, but this was not shown.
+- The spread between seeds of one netlist (86.0 to 95.4 MHz at af76bf2) comes
+  from the routing of the same seven nets, 4.4 to 5.7 ns on seeds 1 to 4, and
+  was not traced further.
+- A render clock that does not follow the mapping would need fewer logic
+  levels between the head registers and their own enables in the dispatcher
+  RTL. This was not tried.
+
 Capacity check
 --------------
 
