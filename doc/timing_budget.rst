@@ -344,15 +344,17 @@ run's timing report, so it exists only per run. A pad-to-flip-flop delay below
 Routed results
 --------------
 
-The last sign-off run is ``make pnr signoff`` at af76bf2 on all four seeds
-(``runs/2026-12-21-af76bf2-lanes``), and the check passes on every seed. Only
-the stripe-sync path margin takes a routed delay, so every other margin of
-seed 1 is the arithmetic above: RGMII receive 0.500 ns, LVDS 1.186 ns and
-stripe-sync pulse 32.000 ns besides the table below. The stripe-sync pad
-reaches its first flip-flop in 4.558 ns on seed 1. The record holds seed 1's
-table only, so the path margins of seeds 2 to 4 are not given here. The
-release commit fb5abb1 changes only the MDIO clock divider after af76bf2 and
-was not placed and routed for this note.
+The release is judged on ``make pnr`` of the release run at fb5abb1 and its
+repeat from a fresh clone at 4764170, which gave the same routing on every
+seed, with ``make signoff`` on seed 2, the committed seed
+(``runs/2026-12-21-4764170-lanes``). The check passes on every seed. Only the
+stripe-sync path margin takes a routed delay, so every other margin of the
+committed seed is the arithmetic above: RGMII receive 0.500 ns, LVDS 1.186 ns
+and stripe-sync pulse 32.000 ns besides the table below. The stripe-sync pad
+reaches its first flip-flop in 4.898 ns on seed 2. The record holds the
+committed seed's table only, so the path margins of the other seeds are not
+given here. The run before it, at af76bf2, gave the same margins on seed 1
+with the stripe-sync pad at 4.558 ns (``runs/2026-12-21-af76bf2-lanes``).
 
 The database figures first ran at commit 3ad9791, whose RTL, constraints and
 flow are those of 606f146, on seeds 1 and 2 (``make pnr SEEDS="1 2"`` at
@@ -360,19 +362,19 @@ flow are those of 606f146, on seeds 1 and 2 (``make pnr SEEDS="1 2"`` at
 ``runs/2026-12-21-3ad9791``). The 8b19a92 run before it used the lumped
 figures.
 
-==========================  =======================  =======================  =======================
-Margin (ns)                 8b19a92, seed 1          3ad9791, seeds 1 and 2   af76bf2, seed 1
-==========================  =======================  =======================  =======================
-RGMII transmit skew         0.100                    0.100                    0.100
-SDRAM write setup           1.175                    0.309                    0.309
-SDRAM first write word      not computed             0.170                    0.170
-SDRAM write hold            2.625                    2.626                    2.626
-SDRAM read setup            0.725                    0.281                    0.281
-SDRAM read hold             0.175                    2.022                    2.022
-SDRAM window                3.200 to 4.100 ns        3.017 to 3.469 ns        3.017 to 3.469 ns
-routed pad clock shift      3.375 ns (162 degrees)   3.1875 ns (153 degrees)  3.1875 ns (153 degrees)
-stripe-sync path            5.957                    5.957 and 5.768          5.942
-==========================  =======================  =======================  =======================
+==========================  =======================  =======================  =======================  =======================
+Margin (ns)                 8b19a92, seed 1          3ad9791, seeds 1 and 2   af76bf2, seed 1          4764170, seed 2
+==========================  =======================  =======================  =======================  =======================
+RGMII transmit skew         0.100                    0.100                    0.100                    0.100
+SDRAM write setup           1.175                    0.309                    0.309                    0.309
+SDRAM first write word      not computed             0.170                    0.170                    0.170
+SDRAM write hold            2.625                    2.626                    2.626                    2.626
+SDRAM read setup            0.725                    0.281                    0.281                    0.281
+SDRAM read hold             0.175                    2.022                    2.022                    2.022
+SDRAM window                3.200 to 4.100 ns        3.017 to 3.469 ns        3.017 to 3.469 ns        3.017 to 3.469 ns
+routed pad clock shift      3.375 ns (162 degrees)   3.1875 ns (153 degrees)  3.1875 ns (153 degrees)  3.1875 ns (153 degrees)
+stripe-sync path            5.957                    5.957 and 5.768          5.942                    5.602
+==========================  =======================  =======================  =======================  =======================
 
 In the routed design of 3ad9791 nextpnr times the 32 nets from the DQ input
 registers to ``sdram_ctrl`` on ``sdram_clk``, 1.31 to 2.71 ns on seed 1, so
