@@ -73,36 +73,49 @@ missing, because Debian's Yosys has no `read_slang`.
 
 ## Status
 
-Each figure names the commit and the run that made it.
+### Release 1.0
+
+Release 1.0 is the RTL, testbenches, model and cases of commit fb5abb1,
+placed and routed with the committed seed 2 of commit 4764170. Its figures
+come from one `make full` in a fresh clone of fb5abb1 with an empty build
+folder, which passed every run but place and route
+(`runs/2026-12-21-fb5abb1-release`). There seed 1, then the committed seed,
+missed the sdram clock, so seed 2 became the committed seed and
+`make pnr signoff` ran again from a fresh clone at 4764170, with the same
+netlist and the same routing on every seed (`runs/2026-12-21-4764170-lanes`).
+Commits after 4764170 change the sign-off record's list of missed clocks,
+documents and run records only. Each figure below names its commit and run.
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| Place and route, every clock and hold on the committed seed and one other, 5% margin on the committed seed | all four seeds meet all seven clocks with no hold violation; seed 1 (committed): render 93.8, pixel 107.0, sdram 154.6, RXC 144.9, tx 159.3, ctrl 109.0 MHz, each at least 15% above its clock; worst seed render 86.0, pixel 99.2, sdram 141.4, RXC 136.2, tx 138.4, ctrl 105.9 MHz | `make pnr signoff` at af76bf2, `runs/2026-12-21-af76bf2-lanes` |
-| Bitstream | packs on every seed | `make pnr` at af76bf2 |
-| Utilization | 57,824 TRELLIS_COMB (69%), 50,618 FF (61%), 126 DP16KD (61%), 88 MULT18X18D (56%), 3 EHXPLLL, 92 I/O | `make pnr` at af76bf2, seed 1 |
-| Floorplan by lane | each lane's block RAMs and multipliers fixed to its own share of the hard rows; dispatcher to lane slack 8.30 ns and lane to packer 8.81 ns on the worst seeds; against the floorplan by RTL file, the worst seed's render clock rose from 71.3 to 85.7 MHz on the same netlist | `make pnr signoff FLOORPLAN=lanes` and `FLOORPLAN=files` at 832e2a0 and bb50391, `runs/2026-12-21-832e2a0-lanes`; slacks at af76bf2 |
-| Clock crossings listed, synchronized and bounded | every crossing on all four seeds | `make signoff` at af76bf2 |
-| Interface budgets (assumed board and device figures marked) | every margin positive on all four seeds, thinnest 0.100 ns (RGMII transmit skew) and 0.170 ns (setup of the first SDRAM write word), with the I/O cell delays from the ECP5 timing database | `make signoff` at af76bf2; derivation at 3ad9791, `runs/2026-12-21-3ad9791` |
-| PLL settings against the clock plan (R11) | VCO 750, 666.7 and 560 MHz, margins 49.9, 133.3 and 159.9 MHz at ±100 ppm, SDRAM pad clock at 153 degrees | `make signoff` at af76bf2 |
-| 400 Mpixel/s over a whole slot at the density limit | 2,048 × 39,062 (80 Mpixel, 0.398 byte per pixel in the worst band and lane): both dies exact at 468.3 Mpixel/s, 467.3 from header to header | `whole_slot` of `make tb-top-full` at cb43b21, `runs/2026-12-21-cb43b21-full-length` |
-| 400 Mpixel/s under a concurrent download | 25 dies of the 2,048-row density-limit stripe exact at 471.1 Mpixel/s (468.2 over the second half) while a whole-slot stripe downloads at the full line rate, then its whole-slot die exact at 468.3; 150.5 MB/s read and 112.1 MB/s written over the overlap, 49.2% of DQ edges busy; no BUSY, no DENSE | `concurrent_download` at cb43b21 and again at 087169e with the same figures, same record |
-| 400 Mpixel/s at the density limit, S = 2,048 | 471.1 Mpixel/s per die, 468.2 over the second half of the rows, 451.8 from header to header | `make tb-top-full` at 3010431 |
-| Lane-by-lane order (R15) | zone-by-zone bands render exactly at 471.6 Mpixel/s (0.235 byte per pixel) and 471.3 (0.398), DENSE 0; the specification states that such a band is never refused and can only stretch the die with DENSE raised | `lane_order`, `lane_order_limit` at cb43b21 |
-| Comb and rail (R2) | 471.1 Mpixel/s per die, 468.1 in the second half | `make tb-top-full` at 3010431 |
-| LVDS width (R3) | 342 words a row, 478.9 Mpixel/s through the serializers | `make tb-top-full` at 3010431 |
-| CI on a clean clone | 22 passed, 0 failed in 7 min 32 s | `bash .ci/run` at 8112fad (6 min 43 s at ee9e9aa) |
-| Top-level testbench against the model | 35 scenarios and 6 self-checks, 41 of 41 pass | `make ci` on a clean clone at 8112fad |
-| Render enable (CONTROL bit 0) | ignored syncs while cleared, a die cleared in its countdown still exact; `render_enable` passes on the RTL and the netlist | `make tb-top` at ee9e9aa, `make netlist-smoke` at f86fc8a |
-| MDIO | clause 22 reads, writes and busy polls against a PHY model, also at +100 ppm with MDC at 440 ns; `mdio_master.sv` 38 of 38 lines | `mdio`, `mdio_fast` of `make tb-top`; `make coverage` at 17c2122 |
-| Latency after stripe-sync | 5.15 to 6.10 pixel clocks after ceil(16N/15), inside the plan's window | `make tb-top` at 48bed07 |
-| Line coverage of 90% | 96.9% (3,231 of 3,335 lines) | `make coverage` at 4f62ff9 |
-| Netlist smoke test | 10 scenarios exact on the synthesized netlist: `one_stripe`, `registers`, `reset_sdram`, `reset_pixel`, `reset_pll_a`, `reset_rx`, `reset_ctrl`, `link_drop`, `swath`, `render_enable` | `make netlist-smoke` at f86fc8a |
-| Four-state run, no unknown control output after reset | every pin and 1,472 internal signals watched, no X or Z | `make fourstate` at 9e79512, and in CI at ee9e9aa |
-| Model distances against brute force | equal on 4,566,064 pixels; worst error 0.687 pixel at the clamp, 0.293 on 45-degree edges | `make distance-check` at 96338cc |
-| Protocol models | message 759,304 states, pipeline 3,479,206 states, no error; every counterexample replayed twice on one thread with identical traces | `make model` at ee9e9aa (six replays) and 877a207 (the seventh) |
-| Planted faults | 5 active faults caught, one in the LPF and one in the flow settings | `make mutants` in CI at ee9e9aa |
+| Place and route, every clock and hold on the committed seed and one other, 5% margin on the committed seed, three of four seeds | seeds 2, 3 and 4 meet all seven clocks with no hold violation, and seed 1 misses sdram (known issues); seed 2 (committed): render 96.6, pixel 102.5, sdram 155.7, RXC 151.4, tx 147.0, ctrl 110.8 MHz, each at least 16.8% above its clock; worst of seeds 2 to 4: render 94.6, pixel 102.5, sdram 140.0, RXC 151.4, tx 140.8, ctrl 99.0 MHz | `make full` at fb5abb1, `make pnr signoff` at 4764170, `runs/2026-12-21-4764170-lanes` |
+| Bitstream | packs on seeds 2, 3 and 4; seed 1 is not packed because it missed a clock | `make pnr` at 4764170 |
+| Utilization | 58,091 TRELLIS_COMB (69%), 50,618 FF (61%), 126 DP16KD (61%), 88 MULT18X18D (56%), 3 EHXPLLL, 92 I/O | `make pnr` at 4764170, seed 2 |
+| Floorplan by lane | each lane's block RAMs and multipliers fixed to its own share of the hard rows; dispatcher to lane slack 8.89 ns and lane to packer 8.75 ns on the worst seed; against the floorplan by RTL file, the worst seed's render clock rose from 71.3 to 85.7 MHz on the same netlist | slacks at 4764170; `make pnr signoff FLOORPLAN=lanes` and `FLOORPLAN=files` at 832e2a0 and bb50391, `runs/2026-12-21-832e2a0-lanes` |
+| Clock crossings listed, synchronized and bounded | every crossing on all four seeds | `make signoff` at 4ef34d8 on the routing of 4764170 |
+| Interface budgets (assumed board and device figures marked) | every margin positive on all four seeds, thinnest 0.100 ns (RGMII transmit skew) and 0.170 ns (setup of the first SDRAM write word), with the I/O cell delays from the ECP5 timing database; stripe-sync path 5.602 ns on seed 2 | same run; derivation at 3ad9791, `runs/2026-12-21-3ad9791` |
+| PLL settings against the clock plan (R11) | VCO 750, 666.7 and 560 MHz, margins 49.9, 133.3 and 159.9 MHz at ±100 ppm, SDRAM pad clock at 153 degrees | same run |
+| 400 Mpixel/s over a whole slot at the density limit | 2,048 × 39,062 (80 Mpixel, 0.398 byte per pixel in the worst band and lane): both dies exact at 468.3 Mpixel/s, 467.3 from header to header | `whole_slot` of `make tb-top-full` in `make full` at fb5abb1, `runs/2026-12-21-fb5abb1-release` |
+| 400 Mpixel/s under a concurrent download | 25 dies of the 2,048-row density-limit stripe exact at 471.1 Mpixel/s (468.2 over the second half) while a whole-slot stripe downloads at the full line rate, then its whole-slot die exact at 468.3; 150.5 MB/s read and 112.1 MB/s written over the overlap, 49.2% of DQ edges busy; no BUSY, no DENSE | `concurrent_download`, same run |
+| 400 Mpixel/s at the density limit, S = 2,048 | 471.1 Mpixel/s per die, 468.2 over the second half of the rows, 451.8 from header to header | `density_limit`, same run |
+| Lane-by-lane order (R15) | zone-by-zone bands render exactly at 471.6 Mpixel/s (0.235 byte per pixel) and 471.3 (0.398), DENSE 0; the specification states that such a band is never refused and can only stretch the die with DENSE raised | `lane_order`, `lane_order_limit`, same run |
+| Comb and rail (R2) | 471.1 Mpixel/s per die, 468.1 in the second half | `comb_rail`, same run |
+| LVDS width (R3) | 342 words a row, 478.9 Mpixel/s through the serializers | `lvds_width_bit`, same run |
+| Oversize download | a 32 MB download ends with SIZE, and the other slot's die is exact | `oversize_real`, same run |
+| CI on a clean clone | 22 passed, 0 failed in 7 min 17 s | `bash .ci/run` at 68d3b61 |
+| Top-level testbench against the model | 36 scenarios and 6 self-checks, 42 of 42 pass; first word 5.15 to 6.10 pixel clocks after ceil(16N/15) from the stripe-sync pin, inside the plan's window | `make ci` on a clean clone at 68d3b61 |
+| Render enable (CONTROL bit 0) | ignored syncs while cleared, a die cleared in its countdown still exact; `render_enable` passes on the RTL and the netlist | `make ci` at 68d3b61, `make netlist-smoke` in `make full` at fb5abb1 |
+| MDIO | clause 22 reads, writes and busy polls against a PHY model, also at +100 ppm with MDC at 440 ns; `mdio_master.sv` 38 of 38 lines | `mdio`, `mdio_fast` of `make ci` at 68d3b61; `make coverage` in `make full` at fb5abb1 |
+| Line coverage of 90% | 96.9% (3,249 of 3,353 lines) | `make coverage` in `make full` at fb5abb1 |
+| Netlist smoke test | 10 scenarios exact on the synthesized netlist: `one_stripe`, `registers`, `reset_sdram`, `reset_pixel`, `reset_pll_a`, `reset_rx`, `reset_ctrl`, `link_drop`, `swath`, `render_enable` | `make netlist-smoke` in `make full` at fb5abb1 |
+| Four-state run, no unknown control output after reset | every pin and 1,473 internal signals watched, no X or Z | `make fourstate` in `make full` at fb5abb1, and in CI at 68d3b61 |
+| Model distances against brute force | equal on 4,566,064 pixels; worst error 0.687 pixel at the clamp, 0.293 on 45-degree edges | `make distance-check` in `make full` at fb5abb1 |
+| Full-length cases | the three full-length stripes (2,048 × 39,000 at 0.398 byte per pixel, 2,048 × 65,535 rail and lines) have no format error, and their lane masks equal the whole-row reference | `make cases-full` in `make full` at fb5abb1 |
+| Protocol models | message 759,304 states, pipeline 3,479,206 states, no error; all seven counterexamples replayed twice on one thread with identical traces | `make model` in `make full` at fb5abb1 |
+| Planted faults | 5 active faults caught, one in the LPF and one in the flow settings | `make mutants` in CI at 68d3b61 |
+| Unit timing out of context | lane 117.7 to 121.9 MHz against an aim of 100; stripe_reader 188.5 to 195.7 against 178 | `flow/ooc.sh` at f83ba20 and e9c9cf0 |
 
 ### Known issues
 
@@ -110,14 +123,14 @@ Every missed target, failing test and part not yet built, with its reason.
 
 | Item | State | Reason |
 |---|---|---|
-| Release 1.0 | not made | a release needs `make full` from a fresh clone after the full-length runs above have landed; it has not been run |
-| Render clock spread | the render clock fell on every seed between e88e441 and af76bf2 (worst seed 98.6 to 86.0 MHz), although only mac_rx changed | not explained; its worst path on seed 3 is in the dispatcher (head_edges into the enable of head_word, 11.63 ns, 7.93 ns of it routing), which the lane floorplan leaves to the placer. `runs/2026-12-21-af76bf2-lanes` |
+| Seed 1 | misses the sdram clock at 130.53 MHz against 133.33; seeds 2 to 4 meet it (140.0 to 155.7 MHz) and seed 2 is committed | its worst path is the slot manager's frame decision, from one of its registers through eight LUT4 levels into `due_slot` (7.66 ns, 5.54 ns of it routing); at af76bf2 the same seed reached 154.6 MHz, and a change of the MDC divider alone remapped the netlist. Fewer logic levels in that decision would fix it at the cause and were not made for this release (`runs/2026-12-21-4764170-lanes`, doc/signoff.rst) |
+| Render clock spread | explained in part: the render clock follows how synthesis maps the dispatcher's consume decision, which changed with the mac_rx and MDC divider edits although the dispatcher did not; 95.9 to 101.6 MHz over six seeds at e88e441, 86.0 to 95.4 over eight at af76bf2, 94.6 to 99.8 over four at fb5abb1 | the decision after the record length check has 4 routed nets at e88e441, 7 at af76bf2 and 6 at fb5abb1, and the placement did not move. Which synthesis step remaps it and the seed spread within one netlist are not explained, and fewer logic levels in the dispatcher were not tried (doc/floorplan.rst, "Render clock spread"; `runs/2026-12-21-af76bf2-seeds`) |
 | Out-of-context margins | mac_rx reaches 165.1 to 167.1 MHz against about 167 MHz; slot_manager 172.4 MHz on one of three seeds against 178 MHz | mac_rx's ring read is the RAM's 5.05 ns clock-to-out, which only the DP16KD output register would shorten, and the netlist model refuses that mode (doc/mac.rst); slot_manager's worst seed is placement (doc/sdram.rst) |
 | Regions with the static placer | a region only suits cells that the placer's solver already puts near it | nextpnr's static placer sees regions only when it legalises; lane and dispatcher regions stalled its strict legalisation for 12 and 22 minutes until stopped, so the lane floorplan fixes the lanes' RAMs and multipliers instead (doc/floorplan.rst) |
 | Edge clock | the 280 MHz edge clock is not timed | nextpnr does not time it; the LVDS budget uses the routed unit interval instead |
 | Interface budgets | rest on assumed board and device figures | the assumed ECP5 figures (output skew, PLL output skew and jitter, RGMII DDR setup and hold) are not checked against a data sheet, and the database delays have no drive, slew or load term. The RGMII transmit skew (0.100 ns) cannot be widened inside the FPGA, and the first SDRAM write word (0.170 ns) and the read setup (0.281 ns) share one pad clock shift; a capture clock of its own for the read data would widen both and is not built (External interface timing budgets, section SDRAM) |
-| Full-length runs | the whole-slot stripe rendered alone, and 2,048-row dies over a whole-slot download, not one whole-slot stripe over another's download; the stripe averages 0.319 byte per pixel, so its reads (150 MB/s) stay below the 210 MB/s read budget; the runs used the RTL of da4b9ba, and only the concurrent run was repeated, at 087169e, before the flush registers and the last mac_rx change | simulation time (2 h 30 min and 1 h 57 min for the two runs); a stripe at 0.4 byte per pixel in every band and lane was not written; the later RTL changes were not run at full length |
-| Netlist smoke test | `reset_render`, `reset_tx`, `served_sync_across_flush` and `oversize` cannot run on the netlist, and 18 short scenarios and the full-size runs were not run there | synthesis merges the render and tx reset requests, `oversize` deposits into a register, the netlist has no fast LVDS tap, and run time (doc/verification.rst) |
+| Full-length runs | the whole-slot stripe rendered alone, and 2,048-row dies over a whole-slot download, not one whole-slot stripe over another's download; the stripe averages 0.319 byte per pixel, so its reads (150 MB/s) stay below the 210 MB/s read budget | simulation time (about 3 h and 2 h 35 min for the two runs); a stripe at 0.4 byte per pixel in every band and lane was not written |
+| Netlist smoke test | `reset_render`, `reset_tx`, `served_sync_across_flush` and `oversize` cannot run on the netlist, and 22 short scenarios and the full-size runs were not run there | synthesis merges the render and tx reset requests, `oversize` deposits into a register, the netlist has no fast LVDS tap, and run time (doc/verification.rst) |
 | Multiplier model | the registered MULT18X18D model is checked only against its own self-test | no other model of the cell is installed; nextpnr's remapping of the B-register enables was not checked in the bitstream |
 | Second contrast-table set | not built | a later release; the layer bit that it needs already reaches the profile unit |
-| Repeated code | the duplicates tool lists shared port lists between modules and a few repeated blocks in mac_rx, the SDRAM write buffer, the MULT18X18D model and the self-checks | none was refactored |
+| Repeated code | the duplicates tool lists 154 pairs, mostly port lists shared between modules, a few repeated blocks in mac_rx, the SDRAM write buffer, the MULT18X18D model and the self-checks | none was refactored |
