@@ -84,9 +84,12 @@ coverage-report:
 # force them. Cells that Yosys ships only as black boxes take the project's
 # models.
 NETLIST_BUILD := $(VERIF_BUILD)/netlist
-NETLIST_SCENARIOS ?= $(addprefix tb/top/scenarios/,one_stripe.scn registers.scn reset_sdram.scn reset_pixel.scn \
-    reset_pll_a.scn reset_rx.scn reset_ctrl.scn link_drop.scn swath.scn render_enable.scn)
+# A scenario that resets render, tx or sdram alone, or deposits into a
+# register, cannot run on the netlist.
+NETLIST_EXCLUDED := reset_render reset_tx served_sync_across_flush entry_catch_up oversize
+NETLIST_SCENARIOS ?= $(filter-out $(patsubst %,tb/top/scenarios/%.scn,$(NETLIST_EXCLUDED)),$(TBTOP_SCENARIOS))
 NETLIST_JSON ?= $(FLOW_DIR)/renderer_top.json
+NETLIST_JOBS ?= 8
 NETLIST_MODELS = tb/netlist/DP16KD.v tb/netlist/TRELLIS_IO.v $(TBTOP_PRIMS)
 NETLIST_LIBRARIES = $(YOSYS_DATDIR)/ecp5/cells_sim.v $(YOSYS_DATDIR)/simcells.v
 
@@ -143,7 +146,7 @@ netlist-smoke: $(MODEL_BUILD)/d2db_case
 	    || { echo "netlist-smoke: the netlist cannot reset these domains alone"; exit 1; }
 	@$(MAKE) --no-print-directory $(NETLIST_BUILD)/obj/Vtb_top
 	python3 tb/top/run.py --sim $(NETLIST_BUILD)/obj/Vtb_top --out $(NETLIST_BUILD)/runs \
-	    --cache $(VERIF_BUILD)/cases --model-tool $(MODEL_BUILD)/d2db_case --jobs 2 --wall-limit 7200 \
+	    --cache $(VERIF_BUILD)/cases --model-tool $(MODEL_BUILD)/d2db_case --jobs $(NETLIST_JOBS) --wall-limit 7200 \
 	    --results $(NETLIST_BUILD)/results.txt $(NETLIST_SCENARIOS)
 
 # FOUR-STATE RUN
