@@ -3,7 +3,7 @@ Release verification runs
 
 Three runs stand beside the testbenches at a release. Line coverage measures
 how much of ``rtl/`` the unit and top-level testbenches execute. The netlist
-smoke runs ten top-level scenarios on the synthesized netlist, whose block
+smoke runs 31 top-level scenarios on the synthesized netlist, whose block
 RAM and multiplier models are first checked against Yosys's own mapping. The
 four-state run starts ``renderer_top`` in Icarus from power-up and watches for
 X and Z after the resets end. Each check has a make target that fails on a
@@ -98,13 +98,15 @@ Netlist smoke
 ``make netlist-smoke`` takes the flow's own synthesis result
 (``build/flow/renderer_top.json`` from ``flow/synth.sh``), renames the top to
 ``renderer_top_netlist`` and writes it with ``write_verilog -noattr``. The
-top-level testbench then runs ten short scenarios against it in Verilator, two
-at a time, and checks them with the same checker as ``make tb-top``. The smoke
-scenario is ``one_stripe``: it downloads one stripe, renders two dies that
-must match the model in every pixel and control bit, and reads the counters
-back. The other nine add the register map, a reset in mid-traffic of each
-domain that the wrapper can reset, a link drop, a swath of two stripes and
-render enable. Icarus was not used, because it runs the 99,000 cells far too
+top-level testbench then runs 31 of the 36 short scenarios against it in
+Verilator, eight at a time, and checks them with the same checker as
+``make tb-top``. The smoke scenario is ``one_stripe``: it downloads one
+stripe, renders two dies that must match the model in every pixel and control
+bit, and reads the counters back. The others add the register map, a reset
+in mid-traffic of each domain that the wrapper can reset, link drops, swaths,
+render enable, MDIO, drifting oscillators, refused and faulted frames and the
+sync cases of the specification. The five that cannot run on the netlist are
+listed below. Icarus was not used, because it runs the 99,000 cells far too
 slowly for a millisecond of scenario.
 
 ``tb/netlist/prepare.py`` lists every cell type of the netlist with the model
@@ -250,86 +252,54 @@ same figures at commit 3456cb1.
 The fast LVDS mode has no packer word to tap in the netlist, so the netlist
 smoke runs in bit mode only.
 
-Result at commit f86fc8a, which has render enable, from ``make netlist-smoke``
-after the flow's own synthesis of 5 min 29 s: **all ten scenarios pass** on the
-netlist. The target took 26 min 25 s, of which 15 min build the simulator on
-two cores and 13 min 15 s run the scenarios two at a time. Every exact die
-matches the model in every pixel and control bit, and each first word leaves
-inside the window of the RTL runs (5.14 to 6.14 pixel clocks after
-ceil(16N/15)). The same nine scenarios without ``render_enable`` also passed
-on the netlist of commit c1c374f, whose RTL is that of da4b9ba (13 min 6 s for
-the scenarios after a build of 16 min 54 s).
+Result at commit 5cfc651, from ``make netlist-smoke`` on the flow's
+synthesis of the RTL of fb5abb1 (``build/flow/renderer_top.json``, SHA-256
+beginning a8b9935c): **all 31 scenarios pass** on the netlist. Synthesis took
+6 min and the simulator build 24 min on two cores. The 31 scenarios then ran
+eight at a time in 9 min 31 s. Every exact die matches the model in every
+pixel and control bit, and each first word leaves inside the window of the
+RTL runs, 5.16 to 6.08 pixel clocks after ceil(16N/15). The smoke set before
+5cfc651 had ten of them (``one_stripe``, ``registers``, ``reset_sdram``,
+``reset_pixel``, ``reset_pll_a``, ``reset_rx``, ``reset_ctrl``,
+``link_drop``, ``swath`` and ``render_enable``), which also passed in
+``make full`` at fb5abb1 (``runs/2026-12-21-fb5abb1-release``). The other 21
+ran on the netlist for the first time (``runs/2026-12-21-5cfc651-netlist``).
 
-.. list-table:: ``make netlist-smoke``, figures from ``build/verif/netlist/results.txt``
-   :header-rows: 1
-   :widths: 22 36 12 10 10 10
-
-   * - Scenario
-     - What the netlist run adds
-     - First word after ceil(16N/15)
-     - Simulated
-     - Wall, f86fc8a
-     - Wall, c1c374f
-   * - ``one_stripe``
-     - smoke, two exact dies
-     - 5.27, 5.71
-     - 0.988 ms
-     - 118 s
-     - 133 s
-   * - ``registers``
-     - register map, write and read-back
-     - no die
-     - 0.055 ms
-     - 7 s
-     - 8 s
-   * - ``reset_sdram``
-     - PLL B lock lost in mid-die, SLOT_CMD held across the ``sdram`` reset
-     - 5.96
-     - 1.418 ms
-     - 166 s
-     - 206 s
-   * - ``reset_pixel``
-     - PLL C lock lost in mid-die, a sync in the first pixel clock after it
-     - 6.08
-     - 1.022 ms
-     - 111 s
-     - 158 s
-   * - ``reset_pll_a``
-     - PLL A lock lost in mid-die, ``render`` and ``tx`` together
-     - 5.99
-     - 1.034 ms
-     - 120 s
-     - 156 s
-   * - ``reset_rx``
-     - ``rx`` reset alone inside a band data frame
-     - 5.28
-     - 0.825 ms
-     - 92 s
-     - 123 s
-   * - ``reset_ctrl``
-     - board reset in mid-die
-     - 5.90
-     - 1.538 ms
-     - 189 s
-     - 224 s
-   * - ``link_drop``
-     - RXC stopped inside a band data frame, LINK, recovery
-     - 5.20
-     - 0.844 ms
-     - 99 s
-     - 120 s
-   * - ``swath``
-     - two stripes, two table banks and kernels, a faulted sync
-     - 5.16 to 5.75
-     - 1.689 ms
-     - 214 s
-     - 251 s
-   * - ``render_enable``
-     - ignored syncs, the bit cleared in the countdown and while a die leaves
-     - 5.44 to 6.07
-     - 1.346 ms
-     - 186 s
-     - not run
+============================  ============  =========  =====
+Scenario                      First word    Simulated  Wall
+============================  ============  =========  =====
+``band_end_lost_data``        5.34          0.740 ms   84 s
+``busy_frames``               5.41 to 5.78  1.280 ms   143 s
+``dense``                     5.96          0.874 ms   96 s
+``desc_refused``              5.94          0.881 ms   96 s
+``double_sync_countdown``     no die        0.918 ms   101 s
+``double_sync_leaving``       5.20          1.010 ms   113 s
+``duplicate_start``           5.87          0.817 ms   93 s
+``finished_slot_still_read``  5.51 to 6.00  1.030 ms   114 s
+``format_error``              6.04          0.754 ms   86 s
+``last_pass_fault``           5.54 to 5.99  1.997 ms   251 s
+``late_download``             5.34          1.008 ms   118 s
+``late_stripe_covered``       5.98          0.924 ms   109 s
+``link_down_inband``          5.34          0.771 ms   95 s
+``link_drop``                 5.20          0.845 ms   106 s
+``mdio``                      no die        0.647 ms   79 s
+``mdio_fast``                 no die        0.270 ms   35 s
+``one_stripe``                5.27 to 5.71  0.988 ms   133 s
+``oscillator_fast``           5.61 to 5.96  0.959 ms   129 s
+``oscillator_slow``           5.73 to 6.08  0.959 ms   126 s
+``reduced_rate``              5.90 to 6.08  1.264 ms   162 s
+``registers``                 no die        0.056 ms   7 s
+``render_enable``             5.44 to 6.07  1.346 ms   166 s
+``request_fifo_full``         no die        0.206 ms   29 s
+``reset_ctrl``                5.90          1.539 ms   186 s
+``reset_pixel``               6.08          1.023 ms   122 s
+``reset_pll_a``               5.99          1.035 ms   120 s
+``reset_rx``                  5.27          0.826 ms   98 s
+``reset_sdram``               5.96          1.418 ms   159 s
+``sdram_flight_max``          5.69 to 6.03  0.959 ms   106 s
+``swath``                     5.16 to 5.75  1.690 ms   210 s
+``sync_before_priming``       5.52          0.801 ms   90 s
+============================  ============  =========  =====
 
 The reset scenarios check on the netlist what they check on the RTL. The
 forced locks reset the domains behind them (FAULT bits 4 and 7 after PLL B, 3
@@ -354,14 +324,14 @@ These scenarios are not run on the netlist:
      - reset ``render`` alone, which the wrapper cannot force (see above)
    * - ``reset_tx``
      - resets ``tx`` alone, for the same reason
+   * - ``entry_catch_up``
+     - resets ``sdram`` alone through its request, for the same reason.
+       ``reset_sdram`` resets the domain through PLL B instead
    * - ``oversize``
      - deposits a word count into ``slot_manager``'s ``load_words``. In the
        netlist these are 24 flip-flops that a force in the wrapper would not
        reach, so the netlist build defines no ``TB_SLOT_MANAGER`` and refuses
        the deposit
-   * - the 18 other short scenarios
-     - left out to keep the target near half an hour. Their statements need
-       nothing that the wrapper lacks, but they were not run on the netlist
    * - the full-size runs of ``make tb-top-full``
      - fast mode needs the packer word, and the bit-mode runs of 2,048 rows
        were not tried on the netlist
@@ -581,9 +551,9 @@ scenario passes on the netlist. The stuck bit gave the same count at commit
 Not run and open
 ----------------
 
-- The netlist smoke runs ten of the 32 short scenarios. Four cannot run on
-  the netlist, 18 are left out for run time, and the full-size runs were not
-  run on the netlist (section Netlist smoke).
+- The netlist smoke runs 31 of the 36 short scenarios. Five cannot run on
+  the netlist, and the full-size runs were not run on the netlist (section
+  Netlist smoke).
 - The netlist runs in Verilator, which has two states, so it shows no X. X is
   covered by the four-state run on the RTL only.
 - The netlist wrapper cannot reset ``tx``, ``render``, ``sdram`` or ``pixel``
@@ -627,8 +597,8 @@ Command                      What it does
 ``make coverage-report``     the report again from the data of the last run
 ``make netlist-models``      the DP16KD and MULT18X18D models against Yosys's
                              mapping, six units, in CI
-``make netlist-smoke``       ten scenarios on the synthesized netlist, outside CI
-                             (about 35 min with synthesis)
+``make netlist-smoke``       31 scenarios on the synthesized netlist, outside CI
+                             (about 40 min with synthesis)
 ``make fourstate``           the four-state run in Icarus, in CI (about 4 min)
 ``make verif-plant``         the planted faults of all four, outside CI
 ===========================  ========================================================

@@ -84,7 +84,8 @@ missed the sdram clock, so seed 2 became the committed seed and
 `make pnr signoff` ran again from a fresh clone at 4764170, with the same
 netlist and the same routing on every seed (`runs/2026-12-21-4764170-lanes`).
 Commits after 4764170 change the sign-off record's list of missed clocks,
-documents and run records only. Each figure below names its commit and run.
+the scenario list and job count of the netlist smoke test, documents and run
+records only. Each figure below names its commit and run.
 
 ### Met
 
@@ -109,7 +110,7 @@ documents and run records only. Each figure below names its commit and run.
 | Render enable (CONTROL bit 0) | ignored syncs while cleared, a die cleared in its countdown still exact; `render_enable` passes on the RTL and the netlist | `make ci` at 68d3b61, `make netlist-smoke` in `make full` at fb5abb1 |
 | MDIO | clause 22 reads, writes and busy polls against a PHY model, also at +100 ppm with MDC at 440 ns; `mdio_master.sv` 38 of 38 lines | `mdio`, `mdio_fast` of `make ci` at 68d3b61; `make coverage` in `make full` at fb5abb1 |
 | Line coverage of 90% | 96.9% (3,249 of 3,353 lines) | `make coverage` in `make full` at fb5abb1 |
-| Netlist smoke test | 10 scenarios exact on the synthesized netlist: `one_stripe`, `registers`, `reset_sdram`, `reset_pixel`, `reset_pll_a`, `reset_rx`, `reset_ctrl`, `link_drop`, `swath`, `render_enable` | `make netlist-smoke` in `make full` at fb5abb1 |
+| Netlist smoke test | 31 scenarios exact on the synthesized netlist of the RTL of fb5abb1, every short scenario that the netlist wrapper can drive; first word 5.16 to 6.08 pixel clocks after ceil(16N/15) | `make netlist-smoke` at 5cfc651, `runs/2026-12-21-5cfc651-netlist`; the ten of the earlier smoke set also in `make full` at fb5abb1 |
 | Four-state run, no unknown control output after reset | every pin and 1,473 internal signals watched, no X or Z | `make fourstate` in `make full` at fb5abb1, and in CI at 68d3b61 |
 | Model distances against brute force | equal on 4,566,064 pixels; worst error 0.687 pixel at the clamp, 0.293 on 45-degree edges | `make distance-check` in `make full` at fb5abb1 |
 | Full-length cases | the three full-length stripes (2,048 × 39,000 at 0.398 byte per pixel, 2,048 × 65,535 rail and lines) have no format error, and their lane masks equal the whole-row reference | `make cases-full` in `make full` at fb5abb1 |
@@ -130,7 +131,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | Edge clock | the 280 MHz edge clock is not timed | nextpnr does not time it; the LVDS budget uses the routed unit interval instead |
 | Interface budgets | rest on assumed board and device figures | the assumed ECP5 figures (output skew, PLL output skew and jitter, RGMII DDR setup and hold) are not checked against a data sheet, and the database delays have no drive, slew or load term. The RGMII transmit skew (0.100 ns) cannot be widened inside the FPGA, and the first SDRAM write word (0.170 ns) and the read setup (0.281 ns) share one pad clock shift; a capture clock of its own for the read data would widen both and is not built (External interface timing budgets, section SDRAM) |
 | Full-length runs | the whole-slot stripe rendered alone, and 2,048-row dies over a whole-slot download, not one whole-slot stripe over another's download; the stripe averages 0.319 byte per pixel, so its reads (150 MB/s) stay below the 210 MB/s read budget | simulation time (about 3 h and 2 h 35 min for the two runs); a stripe at 0.4 byte per pixel in every band and lane was not written |
-| Netlist smoke test | `reset_render`, `reset_tx`, `served_sync_across_flush` and `oversize` cannot run on the netlist, and 22 short scenarios and the full-size runs were not run there | synthesis merges the render and tx reset requests, `oversize` deposits into a register, the netlist has no fast LVDS tap, and run time (doc/verification.rst) |
+| Netlist smoke test | `reset_render`, `reset_tx`, `served_sync_across_flush`, `entry_catch_up` and `oversize` cannot run on the netlist, and the full-size runs were not run there | synthesis merges the render and tx reset requests and the wrapper cannot force the sdram request, `oversize` deposits into a register, and the netlist has no fast LVDS tap (doc/verification.rst) |
 | Multiplier model | the registered MULT18X18D model is checked only against its own self-test | no other model of the cell is installed; nextpnr's remapping of the B-register enables was not checked in the bitstream |
 | Second contrast-table set | not built | a later release; the layer bit that it needs already reaches the profile unit |
 | Repeated code | the duplicates tool lists 154 pairs, mostly port lists shared between modules, a few repeated blocks in mac_rx, the SDRAM write buffer, the MULT18X18D model and the self-checks | none was refactored |
