@@ -205,6 +205,8 @@ registers through the multiplier, as if no register followed it.
 nextpnr can move the B enable to another CE pin of the DSP, and its log then
 reports a remapped connection (in the runs below, CE1 of the profile
 multiplier to CE0 and CE1 of some horizontal kernel multipliers to CE2).
+``make signoff`` follows every such move on every seed with
+``flow/dsp_check.py`` (Sign-off runs, section Multiplier registers).
 
 The pixel latencies stay as they were (profile unit 4 clocks, kernel 5 and
 blur 12), so ``FREE_MIN`` in ``lane.sv`` is unchanged. The simulation model is

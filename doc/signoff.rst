@@ -65,6 +65,9 @@ io_budget.py         routed.json, report.json,   a port is not registered in the
 pll_check.py         renderer.config, Clock and  a PLL differs from the plan, a VCO leaves 400 to
                      reset plan                  800 MHz at 50 MHz ± 100 ppm, or an output differs
                                                  from its planned frequency or phase
+dsp_check.py         routed.json,                a MULT18X18D register of the synthesized netlist
+                     renderer_top.json           is lost or added, or its clock, enable or reset, or
+                                                 a data or sign pin, is on another net after routing
 placement_png.py     placement.svg,              the netlist has no placed cell, a cell lies
                      routed.json, floorplan.txt  outside the device or the picture exceeds 200 KB
 ===================  ==========================  ==================================================
@@ -88,6 +91,23 @@ path of either kind.
 A missing or unreadable file, a missing section such as the detailed net
 timing, an unknown cell type and a figure that does not parse all fail the
 check that needs them.
+
+Multiplier registers
+--------------------
+
+nextpnr can move a MULT18X18D register to another enable pin and change its
+``REG_*_CE`` parameter to match, and its log reports each move ("Connection
+to CE1 remapped to CE0"). The simulation model reads the parameters that
+synthesis wrote, so a wrong move would pass every testbench. ``dsp_check.py``
+therefore follows each register through the move. For every multiplier of
+``build/flow/renderer_top.json`` it takes the clock, enable and reset pins
+named by the register's parameters before and after routing and requires the
+same net on both, by any name of the bit or as the same constant. The data
+and sign pins must keep their nets as well. nextpnr leaves a data pin open
+where synthesis ties it to 0, and the check accepts that case only. The
+record gives the moves that it found, which at 2b72b73 were the B enable of
+the eight profile multipliers to CE0 and of twelve vertical kernel
+multipliers to CE2 on seed 1.
 
 Crossings
 ---------

@@ -22,6 +22,7 @@ args = parser.parse_args()
 CHECKS = [("cdc", "Crossings synchronized and bounded", "crossings_summary.md"),
           ("io", "Interface budgets", "budget.md"),
           ("pll", "PLL settings", "pll.md"),
+          ("dsp", "Multiplier registers against synthesis", "dsp.md"),
           ("png", "Placement picture", None)]
 RESOURCES = ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "EHXPLLL", "TRELLIS_IO")
 

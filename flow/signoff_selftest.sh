@@ -85,6 +85,25 @@ grep -q "| dispatcher to lane | 7.00 (lane 3) |" "$out/units_good.log" || {
 expect_fail units_no_detail "has no detailed net timing" \
     python3 flow/timing_summary.py --committed 1 "$cases/timing/seed1" "$cases/timing/seed3"
 
+# MULTIPLIER REGISTERS
+edit_dsp() {
+    python3 -c 'import json, sys
+netlist = json.load(open(sys.argv[1]))
+cell = netlist["modules"]["excerpt"]["cells"]["lane.blur.multiply.multiplier"]
+exec(sys.argv[3])
+json.dump(netlist, open(sys.argv[2], "w"))' "$cases/dsp_routed.json" "$out/$1.json" "$2" || status=1
+}
+edit_dsp dsp_lost_enable 'cell["connections"]["CE2"] = [100]'
+edit_dsp dsp_lost_output 'cell["parameters"]["REG_OUTPUT_CLK"] = "NONE"'
+edit_dsp dsp_swapped_data 'cell["connections"]["A0"] = [111]'
+expect_pass dsp_good python3 flow/dsp_check.py --synth "$cases/dsp_synth.json" --netlist "$cases/dsp_routed.json"
+expect_fail dsp_lost_enable "INPUTB enable on CE2 is 1, synthesized on CE1 as lane.blur.load_1" \
+    python3 flow/dsp_check.py --synth "$cases/dsp_synth.json" --netlist "$out/dsp_lost_enable.json"
+expect_fail dsp_lost_output "OUTPUT register lost" \
+    python3 flow/dsp_check.py --synth "$cases/dsp_synth.json" --netlist "$out/dsp_lost_output.json"
+expect_fail dsp_swapped_data "A0 is lane.blur.coefficients\[0\], synthesized as lane.blur.pair" \
+    python3 flow/dsp_check.py --synth "$cases/dsp_synth.json" --netlist "$out/dsp_swapped_data.json"
+
 # PLACEMENT PICTURE
 expect_pass png_good python3 flow/placement_png.py "$cases/placement_good.svg" "$cases/placement_good.json" \
     "$out/placement.png" --regions "$cases/placement_regions.txt"

@@ -20,6 +20,8 @@ signoff:
 	    python3 flow/pll_check.py --config $$run/renderer.config --plan doc/clocks.rst \
 	        --input-mhz $(OSCILLATOR_MHZ) --ppm $(OSCILLATOR_PPM) --out $$out/pll.md \
 	        > $$out/pll.log 2>&1; echo $$? > $$out/pll.rc; \
+	    python3 flow/dsp_check.py --synth $(FLOW_DIR)/renderer_top.json --netlist $$run/routed.json \
+	        --out $$out/dsp.md > $$out/dsp.log 2>&1; echo $$? > $$out/dsp.rc; \
 	    python3 flow/placement_png.py $$run/placement.svg $$run/routed.json $$out/placement.png \
 	        --regions $$run/floorplan.txt > $$out/png.log 2>&1; \
 	    echo $$? > $$out/png.rc; \
