@@ -105,9 +105,10 @@ named by the register's parameters before and after routing and requires the
 same net on both, by any name of the bit or as the same constant. The data
 and sign pins must keep their nets as well. nextpnr leaves a data pin open
 where synthesis ties it to 0, and the check accepts that case only. The
-record gives the moves that it found, which at 2b72b73 were the B enable of
-the eight profile multipliers to CE0 and of twelve vertical kernel
-multipliers to CE2 on seed 1.
+record gives the moves that it found. At 23c8a8b every seed moved the B
+enable of the eight profile multipliers to CE0 and of twelve vertical kernel
+multipliers to CE2, and no register or pin changed its net
+(``runs/2026-12-22-23c8a8b-lanes``). The bitstream itself was not read back.
 
 Crossings
 ---------

@@ -84,8 +84,9 @@ missed the sdram clock, so seed 2 became the committed seed and
 `make pnr signoff` ran again from a fresh clone at 4764170, with the same
 netlist and the same routing on every seed (`runs/2026-12-21-4764170-lanes`).
 Commits after 4764170 change the sign-off record's list of missed clocks,
-the scenario list and job count of the netlist smoke test, documents and run
-records only. Each figure below names its commit and run.
+the scenario list and job count of the netlist smoke test, a sign-off check of
+the multiplier registers, documents and run records only. `make pnr signoff`
+at 23c8a8b gave the figures of 4764170 on every seed. Each figure below names its commit and run.
 
 ### Met
 
@@ -95,7 +96,8 @@ records only. Each figure below names its commit and run.
 | Bitstream | packs on seeds 2, 3 and 4; seed 1 is not packed because it missed a clock | `make pnr` at 4764170 |
 | Utilization | 58,091 TRELLIS_COMB (69%), 50,618 FF (61%), 126 DP16KD (61%), 88 MULT18X18D (56%), 3 EHXPLLL, 92 I/O | `make pnr` at 4764170, seed 2 |
 | Floorplan by lane | each lane's block RAMs and multipliers fixed to its own share of the hard rows; dispatcher to lane slack 8.89 ns and lane to packer 8.75 ns on the worst seed; against the floorplan by RTL file, the worst seed's render clock rose from 71.3 to 85.7 MHz on the same netlist | slacks at 4764170; `make pnr signoff FLOORPLAN=lanes` and `FLOORPLAN=files` at 832e2a0 and bb50391, `runs/2026-12-21-832e2a0-lanes` |
-| Clock crossings listed, synchronized and bounded | every crossing on all four seeds | `make signoff` at 4ef34d8 on the routing of 4764170 |
+| Clock crossings listed, synchronized and bounded | every crossing on all four seeds | `make signoff` at 4ef34d8 on the routing of 4764170, again at 23c8a8b on the same routing, `runs/2026-12-22-23c8a8b-lanes` |
+| Multiplier registers after routing | on all four seeds the 88 MULT18X18D keep the clock, enable and reset nets of synthesis for every register, and every data pin its net; nextpnr moved the B enable of 20 of them to another CE pin | `make signoff` at 23c8a8b, `runs/2026-12-22-23c8a8b-lanes` |
 | Interface budgets (assumed board and device figures marked) | every margin positive on all four seeds, thinnest 0.100 ns (RGMII transmit skew) and 0.170 ns (setup of the first SDRAM write word), with the I/O cell delays from the ECP5 timing database; stripe-sync path 5.602 ns on seed 2 | same run; derivation at 3ad9791, `runs/2026-12-21-3ad9791` |
 | PLL settings against the clock plan (R11) | VCO 750, 666.7 and 560 MHz, margins 49.9, 133.3 and 159.9 MHz at ±100 ppm, SDRAM pad clock at 153 degrees | same run |
 | 400 Mpixel/s over a whole slot at the density limit | 2,048 × 39,062 (80 Mpixel, 0.398 byte per pixel in the worst band and lane): both dies exact at 468.3 Mpixel/s, 467.3 from header to header | `whole_slot` of `make tb-top-full` in `make full` at fb5abb1, `runs/2026-12-21-fb5abb1-release` |
@@ -132,6 +134,6 @@ Every missed target, failing test and part not yet built, with its reason.
 | Interface budgets | rest on assumed board and device figures | the assumed ECP5 figures (output skew, PLL output skew and jitter, RGMII DDR setup and hold) are not checked against a data sheet, and the database delays have no drive, slew or load term. The RGMII transmit skew (0.100 ns) cannot be widened inside the FPGA, and the first SDRAM write word (0.170 ns) and the read setup (0.281 ns) share one pad clock shift; a capture clock of its own for the read data would widen both and is not built (External interface timing budgets, section SDRAM) |
 | Full-length runs | the whole-slot stripe rendered alone, and 2,048-row dies over a whole-slot download, not one whole-slot stripe over another's download; the stripe averages 0.319 byte per pixel, so its reads (150 MB/s) stay below the 210 MB/s read budget | simulation time (about 3 h and 2 h 35 min for the two runs); a stripe at 0.4 byte per pixel in every band and lane was not written |
 | Netlist smoke test | `reset_render`, `reset_tx`, `served_sync_across_flush`, `entry_catch_up` and `oversize` cannot run on the netlist, and the full-size runs were not run there | synthesis merges the render and tx reset requests and the wrapper cannot force the sdram request, `oversize` deposits into a register, and the netlist has no fast LVDS tap (doc/verification.rst) |
-| Multiplier model | the registered MULT18X18D model is checked only against its own self-test | no other model of the cell is installed; nextpnr's remapping of the B-register enables was not checked in the bitstream |
+| Multiplier model | the registered MULT18X18D model is checked only against its own self-test | no other model of the cell is installed. nextpnr's moves of the B-register enables are checked in the routed netlist on every seed (`flow/dsp_check.py`), but the bitstream was not read back |
 | Second contrast-table set | not built | a later release; the layer bit that it needs already reaches the profile unit |
 | Repeated code | the duplicates tool lists 154 pairs, mostly port lists shared between modules, a few repeated blocks in mac_rx, the SDRAM write buffer, the MULT18X18D model and the self-checks | none was refactored |
