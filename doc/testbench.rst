@@ -682,9 +682,24 @@ Run                        Stripe              Figures                          
 
 The whole slot covers what the 2,048-row runs could not: the rate holds over
 80 Mpixel, and a concurrent download at the link's full rate costs no pixel
-clock, because every die left at the lanes' own rate with or without it. A
-whole-slot A over a whole-slot B's download was split into these two runs,
-the whole-slot die rendered alone and 2,048-row dies over the whole download.
+clock, because every die left at the lanes' own rate with or without it.
+``whole_slot_concurrent`` then rendered the whole-slot stripe twice while the
+same stripe downloaded into the other slot. It ran alone from the working tree
+of commit a7dcec0 (RTL and testbench of fb5abb1), with
+``tb/top/run.py --mode fast``, and passed in 3 h 55 min
+(``runs/2026-12-21-a7dcec0-whole-slot-concurrent``).
+
+=========================  ==================  ===========================================  ==========
+Run                        Stripe              Figures                                      Wall time
+=========================  ==================  ===========================================  ==========
+``whole_slot_concurrent``  A and B both the    A's two dies exact at 468.3 Mpixel/s, 468.2  3 h 55 min
+                           whole-slot stripe   over the second half, 467.3 from header to
+                                               header; die 0 under B's whole download in
+                                               170.9 ms (171.3 ms alone), 149.0 MB/s read
+                                               and 123.5 MB/s written, 51.1% of DQ edges
+                                               busy; DL_BUSY 0, no DENSE
+=========================  ==================  ===========================================  ==========
+
 The stripe carries 0.398 byte per pixel in its worst band and lane but 0.319
 over the stripe, so its reads stay below the specification's 210 MB/s read
 budget, and a stripe at 0.4 byte per pixel everywhere was not run.

@@ -49,7 +49,7 @@ tb-top-full: $(MODEL_BUILD)/d2db_case
 	    --cache $(TBTOP_BUILD)/cases --model-tool $(MODEL_BUILD)/d2db_case --jobs 1 --wall-limit 14400 \
 	    --results $(TBTOP_BUILD)/full-bit/results.txt $(filter %_bit.scn,$(TBTOP_FULL_SCENARIOS))
 	python3 tb/top/run.py --mode fast --sim $(TBTOP_BUILD)/fast/obj/Vtb_top --out $(TBTOP_BUILD)/full-fast \
-	    --cache $(TBTOP_BUILD)/cases --model-tool $(MODEL_BUILD)/d2db_case --jobs 3 --wall-limit 28800 \
+	    --cache $(TBTOP_BUILD)/cases --model-tool $(MODEL_BUILD)/d2db_case --jobs 4 --wall-limit 28800 \
 	    --results $(TBTOP_BUILD)/full-fast/results.txt $(filter-out %_bit.scn,$(TBTOP_FULL_SCENARIOS))
 
 tb-top-selftest:

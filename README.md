@@ -58,9 +58,10 @@ Full-size runs are outside CI:
     make full          # every full run below, side by side, closing with `full: N passed, M failed`
     make pnr signoff   # place and route on four seeds, crossings, budgets, PLLs, run record
                        # (FLOORPLAN=lanes by default, or files, see doc/floorplan.rst)
-    make tb-top-full   # rate runs: density limit, a whole slot, rendering under a
-                       # whole-slot download, lane order, comb and rail, LVDS width,
-                       # the real 32 MB oversize download (about 3 hours)
+    make tb-top-full   # rate runs: density limit, a whole slot alone and under a
+                       # whole-slot download, 2,048-row dies under a whole-slot download,
+                       # lane order, comb and rail, LVDS width, the real 32 MB
+                       # oversize download (about 4 hours)
     make model         # Murphi protocol models and their counterexample replays
     make coverage netlist-smoke fourstate distance-check cases-full
 
@@ -102,6 +103,7 @@ at 23c8a8b gave the figures of 4764170 on every seed. Each figure below names it
 | PLL settings against the clock plan (R11) | VCO 750, 666.7 and 560 MHz, margins 49.9, 133.3 and 159.9 MHz at ±100 ppm, SDRAM pad clock at 153 degrees | same run |
 | 400 Mpixel/s over a whole slot at the density limit | 2,048 × 39,062 (80 Mpixel, 0.398 byte per pixel in the worst band and lane): both dies exact at 468.3 Mpixel/s, 467.3 from header to header | `whole_slot` of `make tb-top-full` in `make full` at fb5abb1, `runs/2026-12-21-fb5abb1-release` |
 | 400 Mpixel/s under a concurrent download | 25 dies of the 2,048-row density-limit stripe exact at 471.1 Mpixel/s (468.2 over the second half) while a whole-slot stripe downloads at the full line rate, then its whole-slot die exact at 468.3; 150.5 MB/s read and 112.1 MB/s written over the overlap, 49.2% of DQ edges busy; no BUSY, no DENSE | `concurrent_download`, same run |
+| 400 Mpixel/s for a whole slot under a whole-slot download | both whole-slot dies of A exact at 468.3 Mpixel/s (468.2 over the second half, 467.3 from header to header) while the same stripe downloads into the other slot at the full line rate; 149.0 MB/s read and 123.5 MB/s written over die 0, 51.1% of DQ edges busy; die 0 took 170.9 ms against 171.3 ms alone; no BUSY, no DENSE | `whole_slot_concurrent`, `runs/2026-12-21-a7dcec0-whole-slot-concurrent` (RTL of fb5abb1) |
 | 400 Mpixel/s at the density limit, S = 2,048 | 471.1 Mpixel/s per die, 468.2 over the second half of the rows, 451.8 from header to header | `density_limit`, same run |
 | Lane-by-lane order (R15) | zone-by-zone bands render exactly at 471.6 Mpixel/s (0.235 byte per pixel) and 471.3 (0.398), DENSE 0; the specification states that such a band is never refused and can only stretch the die with DENSE raised | `lane_order`, `lane_order_limit`, same run |
 | Comb and rail (R2) | 471.1 Mpixel/s per die, 468.1 in the second half | `comb_rail`, same run |
@@ -132,7 +134,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | Regions with the static placer | a region only suits cells that the placer's solver already puts near it | nextpnr's static placer sees regions only when it legalises; lane and dispatcher regions stalled its strict legalisation for 12 and 22 minutes until stopped, so the lane floorplan fixes the lanes' RAMs and multipliers instead (doc/floorplan.rst) |
 | Edge clock | the 280 MHz edge clock is not timed | nextpnr does not time it; the LVDS budget uses the routed unit interval instead |
 | Interface budgets | rest on assumed board and device figures | the assumed ECP5 figures (output skew, PLL output skew and jitter, RGMII DDR setup and hold) are not checked against a data sheet, and the database delays have no drive, slew or load term. The RGMII transmit skew (0.100 ns) cannot be widened inside the FPGA, and the first SDRAM write word (0.170 ns) and the read setup (0.281 ns) share one pad clock shift; a capture clock of its own for the read data would widen both and is not built (External interface timing budgets, section SDRAM) |
-| Full-length runs | the whole-slot stripe rendered alone, and 2,048-row dies over a whole-slot download, not one whole-slot stripe over another's download; the stripe averages 0.319 byte per pixel, so its reads (150 MB/s) stay below the 210 MB/s read budget | simulation time (about 3 h and 2 h 35 min for the two runs); a stripe at 0.4 byte per pixel in every band and lane was not written |
+| Full-length runs | no stripe at 0.4 byte per pixel in every band and lane was rendered over a whole slot; the whole-slot stripe averages 0.319 byte per pixel, so its reads (149 MB/s) stay below the 210 MB/s read budget. `whole_slot_concurrent` ran alone at a7dcec0 and not yet inside `make full` | such a stripe was not written; the whole-slot runs take about 3 to 4 hours of simulation each |
 | Netlist smoke test | `reset_render`, `reset_tx`, `served_sync_across_flush`, `entry_catch_up` and `oversize` cannot run on the netlist, and the full-size runs were not run there | synthesis merges the render and tx reset requests and the wrapper cannot force the sdram request, `oversize` deposits into a register, and the netlist has no fast LVDS tap (doc/verification.rst) |
 | Multiplier model | the registered MULT18X18D model is checked only against its own self-test | no other model of the cell is installed. nextpnr's moves of the B-register enables are checked in the routed netlist on every seed (`flow/dsp_check.py`), but the bitstream was not read back |
 | Second contrast-table set | not built | a later release; the layer bit that it needs already reaches the profile unit |
