@@ -86,7 +86,8 @@ missed the sdram clock, so seed 2 became the committed seed and
 netlist and the same routing on every seed (`runs/2026-12-21-4764170-lanes`).
 Commits after 4764170 change the sign-off record's list of missed clocks,
 the scenario list and job count of the netlist smoke test, a sign-off check of
-the multiplier registers, documents and run records only. `make pnr signoff`
+the multiplier registers, one more full-length scenario and the job count of
+`make tb-top-full`, documents and run records only. `make pnr signoff`
 at 23c8a8b gave the figures of 4764170 on every seed. Each figure below names its commit and run.
 
 ### Met
