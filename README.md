@@ -110,17 +110,17 @@ at 23c8a8b gave the figures of 4764170 on every seed. Each figure below names it
 | Comb and rail (R2) | 471.1 Mpixel/s per die, 468.1 in the second half | `comb_rail`, same run |
 | LVDS width (R3) | 342 words a row, 478.9 Mpixel/s through the serializers | `lvds_width_bit`, same run |
 | Oversize download | a 32 MB download ends with SIZE, and the other slot's die is exact | `oversize_real`, same run |
-| CI on a clean clone | 22 passed, 0 failed in 7 min 17 s | `bash .ci/run` at 68d3b61 |
-| Top-level testbench against the model | 36 scenarios and 6 self-checks, 42 of 42 pass; first word 5.15 to 6.10 pixel clocks after ceil(16N/15) from the stripe-sync pin, inside the plan's window | `make ci` on a clean clone at 68d3b61 |
-| Render enable (CONTROL bit 0) | ignored syncs while cleared, a die cleared in its countdown still exact; `render_enable` passes on the RTL and the netlist | `make ci` at 68d3b61, `make netlist-smoke` in `make full` at fb5abb1 |
-| MDIO | clause 22 reads, writes and busy polls against a PHY model, also at +100 ppm with MDC at 440 ns; `mdio_master.sv` 38 of 38 lines | `mdio`, `mdio_fast` of `make ci` at 68d3b61; `make coverage` in `make full` at fb5abb1 |
+| CI on a clean clone | 22 passed, 0 failed in 11 min 10 s | `bash .ci/run` at e9886fe |
+| Top-level testbench against the model | 36 scenarios and 6 self-checks, 42 of 42 pass; first word 5.15 to 6.10 pixel clocks after ceil(16N/15) from the stripe-sync pin, inside the plan's window | `make ci` on a clean clone at e9886fe |
+| Render enable (CONTROL bit 0) | ignored syncs while cleared, a die cleared in its countdown still exact; `render_enable` passes on the RTL and the netlist | `make ci` at e9886fe, `make netlist-smoke` in `make full` at fb5abb1 |
+| MDIO | clause 22 reads, writes and busy polls against a PHY model, also at +100 ppm with MDC at 440 ns; `mdio_master.sv` 38 of 38 lines | `mdio`, `mdio_fast` of `make ci` at e9886fe; `make coverage` in `make full` at fb5abb1 |
 | Line coverage of 90% | 96.9% (3,249 of 3,353 lines) | `make coverage` in `make full` at fb5abb1 |
 | Netlist smoke test | 31 scenarios exact on the synthesized netlist of the RTL of fb5abb1, every short scenario that the netlist wrapper can drive; first word 5.16 to 6.08 pixel clocks after ceil(16N/15) | `make netlist-smoke` at 5cfc651, `runs/2026-12-21-5cfc651-netlist`; the ten of the earlier smoke set also in `make full` at fb5abb1 |
-| Four-state run, no unknown control output after reset | every pin and 1,473 internal signals watched, no X or Z | `make fourstate` in `make full` at fb5abb1, and in CI at 68d3b61 |
+| Four-state run, no unknown control output after reset | every pin and 1,473 internal signals watched, no X or Z | `make fourstate` in `make full` at fb5abb1, and in CI at e9886fe |
 | Model distances against brute force | equal on 4,566,064 pixels; worst error 0.687 pixel at the clamp, 0.293 on 45-degree edges | `make distance-check` in `make full` at fb5abb1 |
 | Full-length cases | the three full-length stripes (2,048 × 39,000 at 0.398 byte per pixel, 2,048 × 65,535 rail and lines) have no format error, and their lane masks equal the whole-row reference | `make cases-full` in `make full` at fb5abb1 |
 | Protocol models | message 759,304 states, pipeline 3,479,206 states, no error; all seven counterexamples replayed twice on one thread with identical traces | `make model` in `make full` at fb5abb1 |
-| Planted faults | 5 active faults caught, one in the LPF and one in the flow settings | `make mutants` in CI at 68d3b61 |
+| Planted faults | 5 active faults caught, one in the LPF and one in the flow settings | `make mutants` in CI at e9886fe |
 | Unit timing out of context | lane 117.7 to 121.9 MHz against an aim of 100; stripe_reader 188.5 to 195.7 against 178 | `flow/ooc.sh` at f83ba20 and e9c9cf0 |
 
 ### Known issues
