@@ -343,16 +343,21 @@ LoadSummary summarize_loads(const Geometry& geometry, const std::vector<std::arr
                             size_t slot_bytes) {
     LoadSummary summary;
     summary.slot_bytes = slot_bytes;
-    const double output_pixels = static_cast<double>(kBandRows) * geometry.lane_width();
     const double window_pixels = static_cast<double>(kBandRows) * geometry.window_width();
+    summary.min_bytes_per_pixel = loads.empty() ? 0 : 1e9;
     for (size_t band = 0; band < loads.size(); ++band) {
         for (int lane = 0; lane < kLanes; ++lane) {
-            const double bytes = loads[band][lane].bytes / output_pixels;
+            const double bytes = loads[band][lane].bytes / window_pixels;
             const double crossings = loads[band][lane].crossings / window_pixels;
             if (bytes > summary.max_bytes_per_pixel) {
                 summary.max_bytes_per_pixel = bytes;
                 summary.worst_byte_band = static_cast<int>(band);
                 summary.worst_byte_lane = lane;
+            }
+            if (bytes < summary.min_bytes_per_pixel) {
+                summary.min_bytes_per_pixel = bytes;
+                summary.thinnest_byte_band = static_cast<int>(band);
+                summary.thinnest_byte_lane = lane;
             }
             if (crossings > summary.max_crossings_per_pixel) {
                 summary.max_crossings_per_pixel = crossings;

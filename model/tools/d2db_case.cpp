@@ -238,8 +238,10 @@ int main(int argc, char** argv) {
         std::snprintf(line, sizeof line, "slot %zu words, %zu frames\n", slot.size(), frames.size());
         summary += line;
         std::snprintf(line, sizeof line,
-                      "band format %.3f byte per output pixel (worst band %d lane %d), %.3f over the stripe\n",
-                      load.max_bytes_per_pixel, load.worst_byte_band, load.worst_byte_lane, load.mean_bytes_per_pixel);
+                      "band format %.3f byte per window pixel (worst band %d lane %d), %.3f (thinnest band %d "
+                      "lane %d), %.3f over the stripe\n",
+                      load.max_bytes_per_pixel, load.worst_byte_band, load.worst_byte_lane, load.min_bytes_per_pixel,
+                      load.thinnest_byte_band, load.thinnest_byte_lane, load.mean_bytes_per_pixel);
         summary += line;
         std::snprintf(line, sizeof line, "crossings %.3f per window pixel (worst band %d lane %d)\n",
                       load.max_crossings_per_pixel, load.worst_crossing_band, load.worst_crossing_lane);

@@ -404,12 +404,14 @@ int main(int argc, char** argv) {
         std::printf("%-26s %6s %6s %9s %9s %10s %9s\n", "case", "S", "L", "words", "byte/px", "mean", "cross/px");
         for (const CaseText& c : cases) {
             const Stats stats = measure(c.body(), c.name);
-            char figures[256];
+            char figures[384];
             std::snprintf(figures, sizeof figures,
-                          "# %.3f byte of band format per output pixel (worst band %d, lane %d), %.3f over the "
-                          "stripe\n# %.3f crossings per window pixel (worst band %d, lane %d)\n",
+                          "# %.3f byte of band format per window pixel (worst band %d, lane %d), %.3f in the "
+                          "thinnest (band %d, lane %d), %.3f over the stripe\n"
+                          "# %.3f crossings per window pixel (worst band %d, lane %d)\n",
                           stats.load.max_bytes_per_pixel, stats.load.worst_byte_band, stats.load.worst_byte_lane,
-                          stats.load.mean_bytes_per_pixel, stats.load.max_crossings_per_pixel,
+                          stats.load.min_bytes_per_pixel, stats.load.thinnest_byte_band,
+                          stats.load.thinnest_byte_lane, stats.load.mean_bytes_per_pixel, stats.load.max_crossings_per_pixel,
                           stats.load.worst_crossing_band, stats.load.worst_crossing_lane);
             const std::string path = out_dir + "/" + c.name + ".case";
             std::ofstream out(path);

@@ -81,11 +81,15 @@ std::vector<std::array<BandLoad, kLanes>> band_loads(const Geometry& geometry, c
                                                      uint32_t layer_map);
 
 struct LoadSummary {
-    double max_bytes_per_pixel = 0;       // per output pixel of a lane, worst band and lane
-    double mean_bytes_per_pixel = 0;      // whole slot over S x 32B
+    // Bytes per window pixel, 32 x (W + 72), as the specification measures density
+    double max_bytes_per_pixel = 0;       // worst band and lane
+    double min_bytes_per_pixel = 0;       // thinnest band and lane
+    double mean_bytes_per_pixel = 0;      // whole slot over S x L
     double max_crossings_per_pixel = 0;   // per window pixel, worst band and lane
     int worst_byte_band = 0;
     int worst_byte_lane = 0;
+    int thinnest_byte_band = 0;
+    int thinnest_byte_lane = 0;
     int worst_crossing_band = 0;
     int worst_crossing_lane = 0;
     size_t slot_bytes = 0;
