@@ -189,34 +189,41 @@ Layout cases
 
 Each case file states the load it puts on the lanes, which the rate guarantee
 is written against. The byte figure is the band header plus every record that
-reaches one lane, over that lane's 32 × W output pixels, for the worst band and
-lane. The crossing figure is the row crossings drawn by one lane in one band,
-over its 32 × (W + 72) window pixels. The whole-slot figure (slot bytes over
+reaches one lane, over that lane's 32 × (W + 72) window pixels, as the
+specification measures density, for the worst band and lane and for the
+thinnest. The crossing figure is the row crossings drawn by one lane in one
+band, over the same window pixels. The whole-slot figure (slot bytes over
 S × L) includes the 72 halo rows, so it reads high on short stripes.
 
-The table was printed by ``make cases`` at commit 452eeb4.
+Until 36c77ca the byte figure was taken over the 32 × W output pixels, which
+reads 328/256 = 1.28 times the window figure at S = 2,048. The comb that the
+generator then chose for 0.398 byte per output pixel had 0.311 byte per window
+pixel, so the density-limit runs recorded before that commit ran at about
+78% of the specification's limit.
+
+The table was printed by ``make cases`` at commit 36c77ca.
 
 ========================  ======  =====  ==============  ===============
 Case                      S       L      Byte per pixel  Crossings per
-                                         (worst band)    window pixel
+                                         (worst window)  window pixel
 ========================  ======  =====  ==============  ===============
-``lines_v``               2,048   96     0.041           0.250
-``lines_h``               2,048   96     0.028           0.009
-``contacts``              2,048   64     0.235           0.137
-``diagonal``              2,048   120    0.020           0.054
-``diagonal_lines``        2,048   64     0.083           0.225
-``rail_fingers``          2,048   100    0.045           0.500
-``empty_full``            2,048   160    0.006           0.018
-``zone_edges``            2,048   128    0.009           0.029
-``lane_order``            2,048   64     0.235           0.137
-``unclipped_wires``       2,048   64     0.053           0.009
-``comb_limit``            2,048   96     0.398           0.630
-``layers``                2,048   64     0.011           0.026
-``random_tables``         2,048   64     0.015           0.025
-``open_outlines``         2,048   64     0.006           0.006
-``comb_limit``            1,024   96     0.396           0.381
-``unclipped_rail``        1,024   64     0.291           2.780
-``contacts``              576     64     0.385           0.143
+``lines_v``               2,048   96     0.032           0.250
+``lines_h``               2,048   96     0.022           0.009
+``contacts``              2,048   64     0.184           0.137
+``diagonal``              2,048   120    0.016           0.054
+``diagonal_lines``        2,048   64     0.065           0.225
+``rail_fingers``          2,048   100    0.035           0.500
+``empty_full``            2,048   160    0.005           0.018
+``zone_edges``            2,048   128    0.007           0.029
+``lane_order``            2,048   64     0.184           0.137
+``unclipped_wires``       2,048   64     0.044           0.012
+``comb_limit``            2,048   96     0.399           0.631
+``layers``                2,048   64     0.009           0.026
+``random_tables``         2,048   64     0.011           0.025
+``open_outlines``         2,048   64     0.005           0.006
+``comb_limit``            1,024   96     0.400           0.373
+``unclipped_rail``        1,024   64     0.186           2.780
+``contacts``              576     64     0.193           0.143
 ========================  ======  =====  ==============  ===============
 
 The remaining cases repeat these patterns at 1,024 and 576 columns
@@ -229,8 +236,9 @@ Notes on the patterns:
 
 - ``comb_limit`` stacks combs of 1-pixel teeth in every band. The generator
   searches the mix of tooth pitches (2, 3 and 4) for the densest band at or
-  under 0.4 byte per pixel, and ``cases-full`` runs the same pattern over
-  39,000 rows, 25.5 MB of slot. ``make cases-full`` at commit 452eeb4 took
+  under 0.4 byte per window pixel. At S = 2,048 every band and lane lies
+  between 0.394 and 0.399. ``cases-full`` runs the same pattern over 39,000
+  rows. ``make cases-full`` at commit 452eeb4 took
   1 min 52 s on one core and left 440 MB in ``build/model/cases-full``.
 - ``unclipped_rail`` is the merged rail with 2-pixel fingers sent whole in
   zone 15. It draws 2.78 crossings per window pixel, past the two edge engines,

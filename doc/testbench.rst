@@ -471,21 +471,24 @@ Full-size runs
 =====================  ==========================================================
 Scenario               What it shows
 =====================  ==========================================================
-``density_limit``      comb_limit_2048 (0.398 byte per pixel in the worst band
-                       and lane) stretched to 2,048 rows, two dies, each at
-                       400 Mpixel/s or more (fast mode)
+``density_limit``      comb_limit_2048 (0.394 to 0.399 byte per window pixel in
+                       every band and lane) stretched to 2,048 rows, two dies,
+                       each at 400 Mpixel/s or more (fast mode)
 ``comb_rail``          rail_fingers_2048 stretched to 2,048 rows, at 400 Mpixel/s
                        or more (fast mode)
 ``oversize_real``      a real 32 MB download into slot 0 ends with SIZE while
                        slot 1 renders (fast mode)
 ``lvds_width_bit``     at S = 2,048 every row is 342 pixel words on the pairs,
                        and the die is exact through the serializers (bit mode)
-``whole_slot``         comb_limit_2048 stretched to 39,062 rows (80 Mpixel, a
-                       whole slot) downloads at the link's full rate and renders
-                       twice, each die exact at 400 Mpixel/s or more without
-                       DENSE (fast mode)
-``concurrent_``        comb_limit_2048 at 2,048 rows renders 25 dies while the
-``download``           whole-slot stripe downloads into slot 1 with back-to-back
+``whole_slot_limit``   comb_limit_2048 stretched to 40,056 rows, which fill
+                       33,536,976 bytes of the slot, downloads at the link's
+                       full rate, then renders twice while the same stripe
+                       downloads into slot 1 with back-to-back frames, then the
+                       second stripe's first die follows; every die exact at
+                       400 Mpixel/s or more, also from header to header, no
+                       DENSE, no BUSY, and the SDRAM traffic (fast mode)
+``concurrent_``        comb_limit_2048 at 2,048 rows renders 32 dies while the
+``download``           40,056-row stripe downloads into slot 1 with back-to-back
                        frames from the first sync on, then the whole-slot
                        stripe's first die follows the swath switch; every die
                        exact at 400 Mpixel/s or more, no DENSE, no BUSY, and the
