@@ -5,7 +5,7 @@ COMMITTED_SEED := 2
 FLOORPLAN ?= lanes
 PNR_DIR = $(FLOW_DIR)/$(FLOORPLAN)
 
-.PHONY: pins-check flow-check lint synth pack pnr floorplan-check
+.PHONY: pins-check flow-check lint synth pack unit-cells pnr floorplan-check
 
 flow-check:
 	python3 flow/check_flow.py
@@ -44,6 +44,12 @@ pack: $(FLOW_DIR)/renderer_top.json
 	        --run flow/floorplan.py --log $(FLOW_DIR)/floorplan_$$variant.log > /dev/null || exit 1; \
 	    cat $(FLOW_DIR)/floorplan_$$variant.txt; \
 	done
+
+unit-cells: $(FLOW_DIR)/renderer_top.json
+	UNIT_CELLS_REPORT=$(FLOW_DIR)/unit_cells.txt \
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf flow/renderer.lpf \
+	    --run flow/unit_cells.py --log $(FLOW_DIR)/unit_cells.log --quiet > /dev/null
+	cat $(FLOW_DIR)/unit_cells.txt
 
 floorplan-check:
 	@mkdir -p $(FLOW_DIR)
