@@ -12,11 +12,20 @@ DP16KD            22, 46, 70, 82      52, from X 4 to X 120
 MULT18X18D        10, 34, 58          52, from X 4 to X 119
 ================  ==================  ===========================
 
-The renderer's eight lanes take about seven tenths of the logic cells and
-four fifths of the flip-flops. Each lane holds 13 block RAMs, 11 multipliers,
-5,005 to 5,359 TRELLIS_COMB cells and 5,162 to 5,299 flip-flops. We counted
-them by instance path in the netlist of ``make synth`` at fb5abb1, packed by
-nextpnr as ``make pack`` does, with a script that is not in the repository.
+The renderer's eight lanes take about four fifths of the logic cells and of
+the flip-flops (46,967 of 58,091 TRELLIS_COMB cells and 41,866 of 50,618
+flip-flops). Each lane holds 13 block RAMs, 11 multipliers, 5,745 to 6,103
+TRELLIS_COMB cells and 5,162 to 5,299 flip-flops. Its largest unit is the
+distance transform, with 2,778 to 2,801 TRELLIS_COMB cells and 2,939
+flip-flops. ``make unit-cells`` counts the cells of every lane and unit by
+instance path in the netlist of ``make synth``, packed by nextpnr as ``make
+pack`` does, and writes them to ``build/flow/unit_cells.txt``. It fails if a
+lane or one of its units matches no cell. The packer adds a carry cell
+wherever a carry chain is fed in or out from logic, and such a cell is
+counted with the chain that it joins (740 to 752 TRELLIS_COMB cells a lane).
+A cell that synthesis names after a net of the top level is counted outside
+the lanes. The figures are from ``make unit-cells`` at fdf3209, whose RTL is
+that of fb5abb1.
 The output packer and its serializers are pulled to the bank 6 LVDS pins on
 the left edge, and mac_rx to the bank 2 RGMII pins.
 
