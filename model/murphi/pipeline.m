@@ -174,6 +174,13 @@ begin
   end;
 end;
 
+procedure rotate(var t: tag_t);
+begin
+  if !isundefined(t.ghost) then
+    t.ghost := (t.ghost + GHOSTS - source_ghost) % GHOSTS;
+  end;
+end;
+
 procedure clear_frame();
 begin
   phase := P_IDLE;
@@ -699,7 +706,8 @@ begin
   else
   end;
 
-  if deciding then
+  -- the fields of the chosen event are read in this clock only
+  if old_op != OP_NONE then
     undefine op_served;
     undefine op_ignored;
     undefine op_slot;
@@ -708,6 +716,9 @@ begin
     undefine op_covered;
     undefine op_passes_left;
     undefine op_unserved_left;
+  end;
+
+  if deciding then
     switch choice
     case OP_SYNC:
       op_served := sync_served;
@@ -759,6 +770,30 @@ begin
   if !rendering then render_slot := 0; end;
 
   if isundefined(seq_before) then undefine seq_compared; else seq_compared := seq_before; end;
+
+  -- CANONICAL FORM
+  -- A slot's memory is read only by the validation of the download that
+  -- fills it, and ghost labels are only compared with one another. Dead
+  -- memory is dropped and the labels are rotated so that the latest band data
+  -- frame has label 0, which merges states that differ only there.
+  for s: slot_t do
+    if slot_state[s] != LOADING & !(phase != P_IDLE & action = A_NEWLOAD & frame_slot = s) &
+       !(apply_newload & apply_slot = s) then
+      undefine memory[s];
+    end;
+  end;
+  if source_ghost != 0 then
+    for s: slot_t do
+      for a: word_t do
+        rotate(memory[s][a]);
+        rotate(reference[s][a]);
+      end;
+    end;
+    for i: index_t do rotate(frame_tags[i]); end;
+    if hold_valid then rotate(hold.tag); end;
+    if wr_valid then rotate(out.tag); end;
+    source_ghost := 0;
+  end;
 
   -- HELD INPUTS
   if link_reset > 0 then link_reset := link_reset - 1; end;
