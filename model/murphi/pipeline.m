@@ -430,7 +430,8 @@ begin
       clear_frame();
       action := start_action;
       phase := P_HEAD;
-      frame_slot := e.slot;
+      -- only a frame that writes needs its slot
+      if start_action = A_APPEND | start_action = A_NEWLOAD then frame_slot := e.slot; end;
       frame_words := 0;
 
     case K_STRIPE:
@@ -544,8 +545,16 @@ begin
   if command_abort then
     abort_pending := false;
     if load_active then abort_now := true; statuses := statuses + 1; end;
+    -- a killed frame acts as an ignored one for the rest of its length
     if phase != P_IDLE & (action = A_APPEND | action = A_ENDCHECK | action = A_SEQ) then
       frame_killed := true;
+      action := A_IGNORE;
+      undefine frame_slot;
+      frame_words := 0;
+      undefine frame_tags;
+      frame_oversize := false;
+      end_good := false;
+      if phase = P_BODY then frame_address := 0; end;
     end;
   end;
   if link_now then
