@@ -75,6 +75,19 @@ the link reset, the pass control with its chosen, carried-out and settling
 clocks, its registered views, the request, the stripe reader and the flush.
 A slot holds two words, a chunk two words and a band data frame up to two.
 
+At the end of every clock the model puts its state into a canonical form.
+This merges states that differ only in values that no later clock reads, or
+in a renaming of ghost labels, so it removes no behaviour and no check:
+
+- a slot's memory is dropped unless a download is filling the slot, because
+  only the validation of that download reads it;
+- the ghost labels are rotated so that the latest band data frame has label 0,
+  because labels are only compared with one another;
+- the fields of the event chosen by the pass control are undefined after the
+  clock that carries it out;
+- a frame that writes nothing keeps no slot number, and a frame killed by a
+  SLOT_CMD abort is treated as an ignored frame for the rest of its length.
+
 The checks are:
 
 - every write goes to a loading or empty slot, never to a valid or rendering
@@ -94,25 +107,61 @@ The checks are:
 Results
 -------
 
-Both models pass. The run was ``make model`` at commit e3fab19, whose
-pipeline model has the ignored sync event, the rx_open rule and the START
-sequence compare of the entry register. The pipeline figures of earlier
-commits are kept beside them.
+Both models pass. The current figures are from ``make model`` at commit
+20355bd, which took 2 min 24 s in all. The machine has 15 cores and was
+shared, with a load average of 11 to 13 from other work during the run. The
+pipeline figures of earlier commits are kept beside them.
 
 ==============  ===========  =========  ===========  =======  ==================================
 Model           Commit       States     Rules fired  Time     Size
 ==============  ===========  =========  ===========  =======  ==================================
-message         e3fab19      759,304    7,528,148    16.3 s   3 stripes, 4 syncs, link of 2
-pipeline        e3fab19      3,479,206  60,164,396   220.0 s  slot of 2 words, 1 die, 2 ghosts
+message         20355bd      759,304    7,528,148    20.0 s   3 stripes, 4 syncs, link of 2
+pipeline        20355bd      781,551    13,136,971   50.2 s   slot of 2 words, 1 die, 2 ghosts
+pipeline        e1fd22e      864,830    13,946,358   55.5 s   as above, dead frame fields kept
+pipeline        e3fab19      3,479,206  60,164,396   220.0 s  as above, no canonical form
 pipeline        9e79512      3,195,588  52,549,928   209.4 s  as above, no sequence compare
 pipeline        24c8b94      2,296,106  35,537,764   141.7 s  as above, no ignored sync
 ==============  ===========  =========  ===========  =======  ==================================
 
-The check that no outcome leaves rx_open open was seen to fail. With the
-frame end taken out of the closing term, ``model/murphi/run.py`` stopped on
-"outcome with rx_open left open" after 248 states. The replay of
-``ENTRY_CATCH_UP=false`` stops on "START sequence compare out of date" after
-545 states.
+The pipeline model of e3fab19 took 220.0 s in ``make model`` there and 221.0 s
+when we ran it alone again, close to the five-minute limit of ``run.py``, and
+on a loaded machine it gave no result within the limit. The canonical form
+cut its states by a factor of 4.5. The table below compares the two models,
+each run by ``run.py`` with two verifier threads. Alone means with no other
+run of ours, while the machine carried other work (load average 2 to 13). For
+the loaded runs we started twelve busy loops at nice 19 and ran the verifier
+at nice 19 beside them (load average 26 to 27), so that the verifier had far
+less than two cores.
+
+.. list-table:: Pipeline model alone and loaded
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Alone
+     - Loaded
+   * - e3fab19
+     - 3,479,206
+     - 221.0 s
+     - no result within 300 s
+   * - 20355bd
+     - 781,551
+     - 50.2 s
+     - 188.7 s
+
+``make model`` as a whole passed under the same load in 6 min 28 s, with
+138.6 s for the pipeline model and 63.2 s for the message model.
+
+Three checks were seen to fail on the model of 20355bd, each with the trace
+length that the model of e3fab19 gives:
+
+- With the frame end taken out of the closing term of rx_open, ``run.py``
+  stopped on "outcome with rx_open left open" after 256 states and 3 clocks.
+- With the second word of every band data frame written with another ghost
+  label, it stopped on "valid slot with other payload" after 52,671 states and
+  13 clocks (150,202 states before the canonical form).
+- The replay of ``ENTRY_CATCH_UP=false`` stops on "START sequence compare out
+  of date" after 1,103 states and 5 clocks.
 
 The message model with a link of three frames also passes, with 3,379,136
 states in 123.4 s (``model/murphi/run.py model/murphi/message.m --set
@@ -138,6 +187,13 @@ The message model leaves out:
 
 The pipeline model leaves out:
 
+- larger sizes than those of the Results table: slots of more than two words,
+  chunks and band data frames of more than two words, sequence numbers above
+  1, more than one die a stripe, more than one unserved sync, and link resets
+  longer than two clocks;
+- words of band data frames two frames apart, which carry the same ghost
+  label, so a stale word of the frame two back that lands where the latest
+  frame's word of the same index belongs passes the data check;
 - the CRC and descriptor values (a band end is one word whose counts and
   descriptor either match or not) and the LINKDOWN entry, whose path is that
   of a lone DROP with another code;
@@ -221,47 +277,55 @@ same shortest trace. Each replay runs its verifier twice (``--repeat 2``) and
 fails unless the two error traces are equal. The full checks keep two threads,
 because a run that finds no error visits the same states in any order.
 
-.. list-table:: Replays of ``make model`` at commit c15e75b (5 min 1 s for the whole target)
+.. list-table:: Replays of ``make model`` at commit 20355bd
    :header-rows: 1
 
    * - Replay
      - First error, both runs
-     - Steps in the trace
+     - Rules fired in the trace after reset
      - States
    * - message, ``CARRY_UNSERVED=false``
      - sync takes another die's pass
-     - 22
+     - 21
      - 99,239
    * - message, ``DRAIN_BEFORE_EMPTY=false``
      - reader never on a slot under download
-     - 12
+     - 11
      - 7,877
    * - message, ``FLUSH_TAKES_SYNCS=false``
      - granted passes are counted
-     - 16
+     - 15
      - 24,155
    * - message, ``TABLE_COMPLETE=false``
      - band end for an empty slot has no row
-     - 7
+     - 6
      - 475
    * - pipeline, ``DRAIN_BEFORE_EMPTY=false``
      - reader only on the rendering slot
      - 20
-     - 546,087
+     - 164,474
    * - pipeline, ``APPLY_BUBBLE=false``
      - restart of the slot itself
      - 7
-     - 6,823
+     - 10,882
+   * - pipeline, ``ENTRY_CATCH_UP=false``
+     - START sequence compare out of date
+     - 5
+     - 1,103
+
+The pipeline replays find the same first errors with traces of the same
+length as the model of e3fab19, which needed 686,646, 23,072 and 2,331 states
+for them.
 
 The two output files of each replay differ only in the run time of the
-summary. At commit ee9e9aa, with both protocol models as they stand now,
+summary. At commit ee9e9aa, with the models of e3fab19,
 ``make model`` passed in 6 min 51 s (message 759,304 states, pipeline
 3,479,206 states in 216.5 s), and six replays gave identical traces twice on
 one thread. The seventh, ``ENTRY_CATCH_UP=false``, still ran once on the
 default threads there; it replays on one thread twice from the next commit,
 whose run of it alone gave identical traces of 2,331 states. At commit 6c10384, whose pipeline model has the ignored sync of
 render enable, ``make model`` passed again in 5 min 38 s. Every replay gave
-the same first error twice, the message replays with the figures above, and
+the same first error twice, the message replays with the states above, and
 the pipeline replays with 21 steps and 629,445 states (``DRAIN_BEFORE_EMPTY``)
 and 7 steps and 9,821 states (``APPLY_BUBBLE``). The full pipeline check took
 178.1 s on two threads for 3,195,588 states. The comparison was seen to fail on a replay that is not
