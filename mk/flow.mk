@@ -70,4 +70,4 @@ pnr: $(FLOW_DIR)/renderer_top.json
 	python3 flow/timing_summary.py --committed $(COMMITTED_SEED) $(addprefix $(PNR_DIR)/seed,$(SEEDS))
 
 CI_CHECKS += pins-check flow-check floorplan-check lint synth pack
-FULL_RUNS += pnr
+FULL_RUNS += pnr unit-cells
