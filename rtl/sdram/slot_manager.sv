@@ -920,6 +920,7 @@ module slot_manager (
   // not yet taken is not reported, and the host reads the slot registers for
   // the state that counts.
   logic        status_due, due_link, due_command, due_slot, due_busy;
+  logic        due_load_slot, due_frame_slot;
   logic [7:0]  due_code;
   logic [31:0] due_bytes;
   logic [15:0] passes_for [2];
@@ -948,13 +949,20 @@ module slot_manager (
     end
   end
 
+  // The slot of a status is chosen one clock after its outcome, from the
+  // applied outcome and copies of both slot registers, to keep the frame
+  // decision out of the choice. An abort or a band end reports the loading
+  // slot, and any other outcome the slot that its frame named.
+  assign due_slot = apply_abort || apply_validate ? due_load_slot : due_frame_slot;
+
   always_ff @(posedge clk) begin
-    due_code    <= frame_code;
-    due_busy    <= commit_now && action == ACTION_BUSY;
-    due_link    <= link_abort;
-    due_command <= command_abort;
-    due_slot    <= abort_now || validate_now ? load_slot : frame_slot;
-    due_bytes   <= load_active ? {6'd0, load_words, 2'b00} : 32'd0;
+    due_code       <= frame_code;
+    due_busy       <= commit_now && action == ACTION_BUSY;
+    due_link       <= link_abort;
+    due_command    <= command_abort;
+    due_load_slot  <= load_slot;
+    due_frame_slot <= frame_slot;
+    due_bytes      <= load_active ? {6'd0, load_words, 2'b00} : 32'd0;
     if (status_due && (!status_valid || status_ready))
       status_event <= {due_link ? CODE_LINK : due_command ? CODE_ABORT : due_code,
                        due_slot, state_next[1], state_next[0],
@@ -1003,6 +1011,19 @@ module slot_manager (
                                                          word_checks != word_checks_now)))
       $error("slot_manager: entry register decode %h/%h differs from this clock's %h/%h",
              entry_decode, word_checks, entry_decode_now, word_checks_now);
+
+  // STATUS SLOT CHECK
+  // The slot chosen after the outcome must equal the choice made in the
+  // clock of the outcome, in every clock that can load a status.
+  logic due_slot_decided;
+
+  always_ff @(posedge clk)
+    due_slot_decided <= abort_now || validate_now ? load_slot : frame_slot;
+
+  always @(posedge clk)
+    if (status_due && due_slot != due_slot_decided)
+      $error("slot_manager: status slot %b differs from the slot %b of its outcome",
+             due_slot, due_slot_decided);
 `endif
 
   // REGISTER VECTOR
