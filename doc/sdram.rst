@@ -566,6 +566,69 @@ hold           0       0          0
 At 1bf74f7 seeds 2 and 3 meet every clock, but the committed seed 1 does
 not, so these runs do not meet the release rule.
 
+Status slot of slot_manager
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 4764170 seed 1 missed the ``sdram`` clock at 130.53 MHz
+(``runs/2026-12-21-4764170-lanes``). Its worst path ran from a register of
+the frame decision through eight LUT4 levels into ``due_slot``, the slot
+field of the pending download status, 7.66 ns with 5.54 ns of routing.
+``due_slot`` took load_slot on an abort or a validated band end and
+frame_slot otherwise, so the whole outcome decision (abort_now,
+validate_now) sat in front of a one-bit choice.
+
+The choice is now made one clock later. ``due_load_slot`` and
+``due_frame_slot`` copy load_slot and frame_slot in the clock of the outcome,
+and ``due_slot`` selects between them with apply_abort and apply_validate,
+which hold abort_now and validate_now of that same clock. The status word
+still loads ``due_slot`` in the clock after the outcome, so every output of
+``slot_manager`` keeps its value in every clock. In the unit's own synthesis
+the slot bit of ``status_event`` is now one LUT behind registers, where
+``due_slot`` had seven LUT levels in front of it. apply_abort and status_due
+still take the whole outcome decision, six LUT levels deep.
+
+We timed the unit alone with ``flow/ooc.sh slot_manager 178 <dir> N`` for
+seeds 1 to 3, side by side, at 36c77ca and at 4de5dc9. In synthesis the two
+commits differ only in the status slot, and the figures are in MHz against
+178 MHz.
+
+=========================  ==========  ==========
+Figure                     36c77ca     4de5dc9
+=========================  ==========  ==========
+seed 1                     172.4       185.6
+seed 2                     197.9       181.9
+seed 3                     194.5       200.0
+LUT4, flip-flops           942, 1,252  1,005, 1,253
+=========================  ==========  ==========
+
+The worst path of seed 1 at 36c77ca ran from ``entry_valid`` through the
+entry decode and emit_now into a flip-flop enable (5.80 ns, 4.28 ns of it
+routing). At 4de5dc9 the worst paths of seeds 1 and 2 end at the enables
+of ``wr_data`` and ``frame_address`` after four LUTs from the entry register
+(5.39 and 5.50 ns, 4.10 and 4.21 ns of routing), and seed 3 at status_due
+(5.00 ns). No worst path ends in the status slot. The unit grew by 63 LUT4,
+which a two-input choice does not explain, and we did not trace it.
+
+Two checks cover the change:
+
+- In simulation, ``slot_manager`` keeps the old choice in a register of its
+  own and stops the run when status_due is set and ``due_slot`` differs from
+  it. ``make tb-top`` passed 42 of 42 with the check at 4de5dc9. With the two
+  operands of the new choice swapped, ``busy_frames`` and
+  ``band_end_lost_data`` stopped (``status slot 0 differs from the slot 1 of
+  its outcome``), and six others passed because load_slot and frame_slot are
+  equal at each of their status events.
+- ``make formal-slot-manager`` proves the unit cycle equivalent to its copy at
+  36c77ca, which ``formal/slot_manager/run.sh`` takes from git into the build
+  folder. Every register that both copies hold is made an output, so the
+  miter asserts each of them and every port equal in every clock, and sby
+  proves it by k-induction of depth 3 (smtbmc with yices) in 2 min 39 s. Both
+  copies start from the same all-zero state, and the asynchronous resets are
+  taken as synchronous to the one clock, which is the sby default. With the
+  operands swapped the same miter failed a bounded run at step 5 (a NOSLOT
+  status for slot 1 reported as slot 0), and the induction ended undecided.
+  The proof is not part of ``make ci`` or ``make full``.
+
 Checks
 ------
 
