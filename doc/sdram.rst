@@ -609,6 +609,31 @@ of ``wr_data`` and ``frame_address`` after four LUTs from the entry register
 (5.00 ns). No worst path ends in the status slot. The unit grew by 63 LUT4,
 which a two-input choice does not explain, and we did not trace it.
 
+The whole design was synthesized at 4de5dc9 with ``flow/synth.sh``, as
+``make synth`` does, and placed and routed with
+``flow/pnr.sh build/flow/renderer_top.json <dir> N`` on seeds 1 and 2. Both
+meet every clock with no hold violation (``flow/timing_summary.py``). Only
+the Fmax and hold figures were read, and ``make signoff`` and seeds 3 and 4
+were not run.
+
+=============  ======  =========  =========  =========  =========
+Clock          Target  4764170    4764170    4de5dc9    4de5dc9
+               (MHz)   seed 1     seed 2     seed 1     seed 2
+=============  ======  =========  =========  =========  =========
+sdram          133.33  130.53     155.71     150.53     144.82
+render         75      99.75      96.56      85.51      94.34
+pixel          80.01   101.39     102.48     101.28     100.91
+RXC            125     146.18     151.40     137.76     136.24
+tx             125     150.47     146.95     156.57     145.35
+clk50          50      112.18     110.82     110.08     102.75
+hold           0       0          0          0          0
+=============  ======  =========  =========  =========  =========
+
+The worst ``sdram`` path of both seeds at 4de5dc9 is the rest of the same
+decision, from the frame registers through abort_now into status_due, eight
+LUT4 levels (6.64 and 6.91 ns, 4.52 and 4.78 ns of routing). status_due and
+apply_abort take abort_now whole, so they are the next place to cut.
+
 Two checks cover the change:
 
 - In simulation, ``slot_manager`` keeps the old choice in a register of its
