@@ -147,3 +147,43 @@ tb-mult: $(MULT_BUILD)/selftest.vvp $(MULT_BUILD)/obj/Vmult_selftest
 	    echo "tb-mult: the $$plant plant passed, it was not seen"; status=1; \
 	  else echo "tb-mult: $$plant plant caught: $$(grep -m 1 'errors' $(MULT_BUILD)/plant/$$plant.log)"; fi; \
 	done; exit $$status
+
+# BLOCK RAM MODEL
+# The DP16KD model is checked in four configurations in both simulators. The
+# check must then fail on four copies of the model: one without its output
+# registers, one that ignores OCE, one that treats WRITETHROUGH as NORMAL on
+# port B and one whose 36-bit write takes the wrong byte enable for bits 26:18.
+DP16KD_BUILD := $(TB_UNITS_BUILD)/dp16kd
+
+CI_CHECKS += tb-dp16kd
+.PHONY: tb-dp16kd
+
+$(DP16KD_BUILD)/selftest.vvp: tb/units/dp16kd_selftest.sv tb/prims/DP16KD.v
+	@mkdir -p $(DP16KD_BUILD)
+	iverilog -g2012 -o $@ -s dp16kd_selftest $^
+
+$(DP16KD_BUILD)/obj/Vdp16kd_selftest: tb/units/dp16kd_selftest.sv tb/prims/DP16KD.v
+	@mkdir -p $(DP16KD_BUILD)
+	verilator --binary --timing --top-module dp16kd_selftest -Wno-fatal -Wno-lint -Wno-style --build-jobs 1 \
+	    --Mdir $(DP16KD_BUILD)/obj $^ > $(DP16KD_BUILD)/build.log 2>&1 || { tail -n 30 $(DP16KD_BUILD)/build.log; exit 1; }
+
+tb-dp16kd: $(DP16KD_BUILD)/selftest.vvp $(DP16KD_BUILD)/obj/Vdp16kd_selftest
+	vvp -n $(DP16KD_BUILD)/selftest.vvp > $(DP16KD_BUILD)/icarus.log 2>&1; status=$$?; grep '^dp16kd_selftest:' $(DP16KD_BUILD)/icarus.log; \
+	    test $$status -eq 0 && grep -q '^dp16kd_selftest: [0-9]* checks, 0 errors$$' $(DP16KD_BUILD)/icarus.log
+	$(DP16KD_BUILD)/obj/Vdp16kd_selftest > $(DP16KD_BUILD)/verilator.log 2>&1; status=$$?; grep '^dp16kd_selftest:' $(DP16KD_BUILD)/verilator.log; \
+	    test $$status -eq 0 && grep -q '^dp16kd_selftest: [0-9]* checks, 0 errors$$' $(DP16KD_BUILD)/verilator.log
+	@rm -rf $(DP16KD_BUILD)/plant && mkdir -p $(DP16KD_BUILD)/plant
+	@sed 's/localparam OUTPUT_A = REGMODE_A == "OUTREG";/localparam OUTPUT_A = 0;/; s/localparam OUTPUT_B = REGMODE_B == "OUTREG";/localparam OUTPUT_B = 0;/' \
+	    tb/prims/DP16KD.v > $(DP16KD_BUILD)/plant/outreg.v
+	@sed 's/else if (OCEA)/else/; s/end else if (OCEB) begin/end else begin/' tb/prims/DP16KD.v > $(DP16KD_BUILD)/plant/enable.v
+	@sed 's/WRITEMODE_B == "WRITETHROUGH" ? new_b : old_b/old_b/' tb/prims/DP16KD.v > $(DP16KD_BUILD)/plant/writemode.v
+	@sed 's/if (address_a\[2\]) new_a\[8:0\]/if (address_a[1]) new_a[8:0]/' tb/prims/DP16KD.v > $(DP16KD_BUILD)/plant/bytes.v
+	@status=0; for plant in outreg enable writemode bytes; do \
+	  if cmp -s tb/prims/DP16KD.v $(DP16KD_BUILD)/plant/$$plant.v; then \
+	    echo "tb-dp16kd: the model has changed, nothing planted for $$plant"; status=1; continue; fi; \
+	  iverilog -g2012 -o $(DP16KD_BUILD)/plant/$$plant.vvp -s dp16kd_selftest tb/units/dp16kd_selftest.sv \
+	      $(DP16KD_BUILD)/plant/$$plant.v || { status=1; continue; }; \
+	  if vvp -n $(DP16KD_BUILD)/plant/$$plant.vvp > $(DP16KD_BUILD)/plant/$$plant.log 2>&1; then \
+	    echo "tb-dp16kd: the $$plant plant passed, it was not seen"; status=1; \
+	  else echo "tb-dp16kd: $$plant plant caught: $$(grep -m 1 'errors' $(DP16KD_BUILD)/plant/$$plant.log)"; fi; \
+	done; exit $$status
