@@ -1,4 +1,6 @@
 // Receive MAC: preamble, address filter, message parser and FCS check.
+`include "dp16kd_cell.svh"
+
 module mac_rx (
   input  logic         clk,
   input  logic         rst,
@@ -368,9 +370,7 @@ module mac_rx (
   // when the FCS is good. Room for the whole frame is reserved two clocks
   // after the count byte, still ahead of the first access word.
   // Reads stop at ring_commit and a frame never stores past its reservation,
-  // so a read never meets a write to the same slot. no_rw_check keeps Yosys
-  // from adding a bypass multiplexer behind the RAM output for that case.
-  (* no_rw_check *) logic [35:0] ring [512];
+  // so a read never meets a write to the same slot.
   logic [9:0]  ring_write, ring_commit, ring_read;
   logic [9:0]  ring_room, needed;
   logic [7:0]  count;
@@ -404,11 +404,6 @@ module mac_rx (
   // it is compared on every clock without the at_count enable.
   always_ff @(posedge clk)
     count_ok <= recent_next[15:0] <= ACCESSES_MAX;
-
-  always_ff @(posedge clk) begin
-    if (ring_store)
-      ring[ring_write[8:0]] <= ring_entry;
-  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -447,15 +442,17 @@ module mac_rx (
   end
 
   // REQUEST FIFO OUTPUT
-  // The RAM's own read register is the fetch stage, and request_entry is a
-  // fabric register behind it, because the RAM's clock-to-out alone is 5 ns
-  // and the FIFO's RAM may be placed far away. A read is issued only when the
+  // The ring is one DP16KD in its 36-bit form, port A writing and port B
+  // reading. Its read latch is the fetch stage and its output register drives
+  // request_entry, because the latch alone has 5 ns from clock to output and
+  // the FIFO's RAM may be placed far away. A read is issued only when the
   // fetch stage is empty or moves on in the same clock, so a full FIFO holds
   // both stages and loses nothing.
-  logic [35:0] fetch_entry;
-  logic        fetch_valid, output_free, copy_more, read_issue;
+  logic        fetch_valid, output_free, output_load, copy_more, read_issue;
+  wire  [35:0] ring_out;
 
   assign output_free = !request_write || !request_full;
+  assign output_load = output_free && fetch_valid;
   assign copy_more   = ring_read != ring_commit;
   assign read_issue  = copy_more && (!fetch_valid || output_free);
 
@@ -476,12 +473,49 @@ module mac_rx (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_issue)
-      fetch_entry <= ring[ring_read[8:0]];
-    if (output_free && fetch_valid)
-      request_entry <= fetch_entry;
-  end
+  // Port A writes all four bytes through the byte enables on ADA[3:0], as
+  // Yosys maps the 36-bit form. OCEA is driven like OCEB, because the lower
+  // half of the word leaves on DOA and the documents at hand do not say which
+  // enable loads that output register.
+  DP16KD #(
+    .DATA_WIDTH_A(36), .DATA_WIDTH_B(36),
+    .REGMODE_A("OUTREG"), .REGMODE_B("OUTREG"),
+    .GSR("DISABLED")
+  ) ring (
+    .DIA17(ring_entry[17]), .DIA16(ring_entry[16]), .DIA15(ring_entry[15]), .DIA14(ring_entry[14]),
+    .DIA13(ring_entry[13]), .DIA12(ring_entry[12]), .DIA11(ring_entry[11]), .DIA10(ring_entry[10]),
+    .DIA9(ring_entry[9]), .DIA8(ring_entry[8]), .DIA7(ring_entry[7]), .DIA6(ring_entry[6]),
+    .DIA5(ring_entry[5]), .DIA4(ring_entry[4]), .DIA3(ring_entry[3]), .DIA2(ring_entry[2]),
+    .DIA1(ring_entry[1]), .DIA0(ring_entry[0]),
+    .ADA13(ring_write[8]), .ADA12(ring_write[7]), .ADA11(ring_write[6]), .ADA10(ring_write[5]),
+    .ADA9(ring_write[4]), .ADA8(ring_write[3]), .ADA7(ring_write[2]), .ADA6(ring_write[1]),
+    .ADA5(ring_write[0]), .ADA4(1'b0), .ADA3(ring_store), .ADA2(ring_store), .ADA1(ring_store),
+    .ADA0(ring_store),
+    .CEA(1'b1), .OCEA(output_load), .CLKA(clk), .WEA(1'b1), .RSTA(1'b0), .CSA2(1'b0), .CSA1(1'b0),
+    .CSA0(1'b0),
+    .DOA17(ring_out[17]), .DOA16(ring_out[16]), .DOA15(ring_out[15]), .DOA14(ring_out[14]),
+    .DOA13(ring_out[13]), .DOA12(ring_out[12]), .DOA11(ring_out[11]), .DOA10(ring_out[10]),
+    .DOA9(ring_out[9]), .DOA8(ring_out[8]), .DOA7(ring_out[7]), .DOA6(ring_out[6]),
+    .DOA5(ring_out[5]), .DOA4(ring_out[4]), .DOA3(ring_out[3]), .DOA2(ring_out[2]),
+    .DOA1(ring_out[1]), .DOA0(ring_out[0]),
+    .DIB17(ring_entry[35]), .DIB16(ring_entry[34]), .DIB15(ring_entry[33]), .DIB14(ring_entry[32]),
+    .DIB13(ring_entry[31]), .DIB12(ring_entry[30]), .DIB11(ring_entry[29]), .DIB10(ring_entry[28]),
+    .DIB9(ring_entry[27]), .DIB8(ring_entry[26]), .DIB7(ring_entry[25]), .DIB6(ring_entry[24]),
+    .DIB5(ring_entry[23]), .DIB4(ring_entry[22]), .DIB3(ring_entry[21]), .DIB2(ring_entry[20]),
+    .DIB1(ring_entry[19]), .DIB0(ring_entry[18]),
+    .ADB13(ring_read[8]), .ADB12(ring_read[7]), .ADB11(ring_read[6]), .ADB10(ring_read[5]),
+    .ADB9(ring_read[4]), .ADB8(ring_read[3]), .ADB7(ring_read[2]), .ADB6(ring_read[1]),
+    .ADB5(ring_read[0]), .ADB4(1'b0), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+    .CEB(read_issue), .OCEB(output_load), .CLKB(clk), .WEB(1'b0), .RSTB(1'b0), .CSB2(1'b0),
+    .CSB1(1'b0), .CSB0(1'b0),
+    .DOB17(ring_out[35]), .DOB16(ring_out[34]), .DOB15(ring_out[33]), .DOB14(ring_out[32]),
+    .DOB13(ring_out[31]), .DOB12(ring_out[30]), .DOB11(ring_out[29]), .DOB10(ring_out[28]),
+    .DOB9(ring_out[27]), .DOB8(ring_out[26]), .DOB7(ring_out[25]), .DOB6(ring_out[24]),
+    .DOB5(ring_out[23]), .DOB4(ring_out[22]), .DOB3(ring_out[21]), .DOB2(ring_out[20]),
+    .DOB1(ring_out[19]), .DOB0(ring_out[18])
+  );
+
+  assign request_entry = ring_out;
 
 `ifndef SYNTHESIS
   always @(posedge clk)
