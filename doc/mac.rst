@@ -165,19 +165,21 @@ behind it holds more, but two maximum frames sent back to back do not fit while
 the first is still being copied. We expect the host to wait for each reply, or
 to keep frames small when it does not.
 
-The copy into the FIFO runs through two stages. The ring RAM's own read
-register is the fetch stage, and ``request_entry`` is a fabric register behind
-it with no logic between them, because the RAM's clock-to-out alone is
-5.05 ns. A read is issued only when the fetch stage is empty or passes its
-entry on in the same clock, so a full FIFO holds both stages and the ring, and
-no entry is lost, repeated or reordered. An entry leaves the ring's room count
-when it is read, because it no longer needs a ring slot. An ``rx`` reset
-clears both stages with the pointers.
+The ring is one DP16KD instance in its 36-bit form, written on port A and
+read on port B, with the output registers on (REGMODE OUTREG). The copy into
+the FIFO runs through the two stages of the RAM itself. The read latch is the
+fetch stage, loaded by CEB, and the output register drives ``request_entry``,
+loaded by OCEB when the fetch stage holds an entry and the output is free. A read is
+issued only when the fetch stage is empty or passes its entry on in the same
+clock, so a full FIFO holds both stages and the ring, and no entry is lost,
+repeated or reordered. An entry leaves the ring's room count when it is read,
+because it no longer needs a ring slot. An ``rx`` reset clears both valid
+flags with the pointers and leaves the RAM's own registers alone, because
+``request_write`` is low until a new entry has passed both stages.
 
 Reads stop at the last committed entry and a frame never stores past the room
-it reserved, so a read never meets a write to the same slot. The ring is
-marked ``no_rw_check`` so that Yosys adds no bypass for that case, and a
-simulation assertion in ``mac_rx`` stops the run if it happens.
+it reserved, so a read never meets a write to the same slot. A simulation
+assertion in ``mac_rx`` stops the run if it happens.
 
 ``rx`` → ``ctrl`` FIFO entries are 36 bits, {kind[3:0], data[31:0]}:
 
@@ -404,11 +406,75 @@ The path takes 6.06 to 6.22 ns against 5.99 ns at the 167 MHz aim, so the
 aim is missed by 1 to 4%. At 125 MHz it leaves 1.8 ns. Only the DP16KD output
 register (REGMODE OUTREG) meets the aim, since the Trellis timing database
 for speed 7 gives 0.80 to 0.86 ns from clock to output with it, against 4.80
-to 4.85 ns without. Yosys does not infer that register for ECP5 block RAM, so
-it needs a DP16KD
-instance in ``mac_rx``, a model of it for the RTL simulations, and REGMODE
-support in the netlist cell model ``tb/netlist/DP16KD.v``, which stops on any
-REGMODE other than NOREG. That is left open.
+to 4.85 ns without. Yosys does not infer that register for ECP5 block RAM,
+which led to the instance described next.
+
+Ring output register
+~~~~~~~~~~~~~~~~~~~~
+
+``mac_rx`` now instantiates the ring as a DP16KD with REGMODE OUTREG on both
+ports, and the output register replaces the fabric ``request_entry``. The pins
+follow Yosys's own mapping of a 36-bit RAM, which the design already uses for
+every inferred 36-bit RAM:
+
+- port A writes, with CEA and WEA held high and ``ring_store`` on the four
+  byte enables ADA[3:0], the word address on ADA[13:5], bits 17:0 on DIA and
+  bits 35:18 on DIB;
+- port B reads, with ``read_issue`` on CEB, the word address on ADB[13:5],
+  bits 17:0 on DOA and bits 35:18 on DOB;
+- OCEA and OCEB both take the output load, because the low half leaves on DOA
+  and no document at hand says which enable loads its register. Yosys's own
+  36-bit mapping ties OCEA low, which is harmless only without output
+  registers. RSTA and RSTB are tied low.
+
+The ports of ``mac_rx`` see exactly the clocks they saw before. A read issued
+at one edge reaches the read latch at that edge and ``request_entry`` at the
+first later edge at which the output is free, as the fabric register did. The
+request FIFO's handshake therefore needs no change.
+
+The Yosys ECP5 cell list that the flow reads with ``read_slang`` has no
+DP16KD, so ``mac_rx.sv`` includes a black box, ``rtl/mac/dp16kd_cell.svh``,
+that only slang sees (``__slang__``). ``synth_ecp5`` replaces it with its own
+cell, and the simulators take ``tb/prims/DP16KD.v`` (Lane unit testbenches,
+section Block RAM model).
+
+We timed ``mac_rx`` alone with ``flow/ooc.sh mac_rx 167 OUTDIR SEED`` on seeds
+1 to 3, side by side, at the branch base and after the change.
+
+=======  ================================  ======  ======  ======  ====  ===
+Commit   Ring read                         Seed 1  Seed 2  Seed 3  LUT4  FF
+=======  ================================  ======  ======  ======  ====  ===
+36c77ca  RAM latch to fabric register      167.1   165.1   166.8   478   599
+8c49cfc  RAM latch to RAM output register  186.5   182.0   183.6   490   565
+=======  ================================  ======  ======  ======  ====  ===
+
+Frequencies are in MHz, with one DP16KD in each row. The aim of 167 MHz is
+met on every seed with 9 to 12% to spare. Synthesis mapped 34 flip-flops
+fewer, since the 36 of ``request_entry`` are gone, and 12 LUT4 more. The ring read is no
+longer among the worst paths. Each seed's worst path now lies in the header
+parser, mostly routing:
+
+============  =======  ==================================================  =======
+Seed          Path ns  From, to                                            Routing
+============  =======  ==================================================  =======
+1             5.36     header parse register, through four LUTs, to the    4.07
+                       enable of ``band_words``
+2             5.49     ``own_address`` to the enable of a header parse     3.05
+                       register
+3             5.45     header parse register to the emission stage         3.78
+============  =======  ==================================================  =======
+
+An out-of-context run does not time ``request_entry`` into the request FIFO,
+because that path ends at a port. In the full design it now starts at the
+0.80 to 0.86 ns output of the register, against 5.05 ns before. The full
+design was not placed and routed with this change.
+
+At 8c49cfc ``make tb-top`` passed 42 of 42, ``make synth`` gave 126 DP16KD
+as before, ``make lint``, ``make pack`` and ``make fourstate`` passed, and
+the netlist smoke passed 31 of 31 with ``tb/prims/DP16KD.v`` as the netlist's
+block RAM model. With the committed model list the smoke run stops, because
+the netlist model refuses REGMODE OUTREG (Release verification runs, section
+Netlist smoke).
 
 In the full design we placed and routed the c1e0d46 netlist on seeds 1, 3 and
 4 with ``flow/synth.sh`` and ``flow/pnr.sh`` as ``make pnr`` runs them, and

@@ -292,6 +292,58 @@ has no Yosys simulation model to be compared with, and the RTL and the netlist
 of ``make netlist-models`` instantiate the same model, so this self-check is
 its only check. ``tb-mult`` is in ``CI_CHECKS``.
 
+Block RAM model
+---------------
+
+``make tb-dp16kd`` checks ``tb/prims/DP16KD.v``, the block RAM model of the
+RTL simulations. ``dp16kd_selftest`` drives random addresses, data, enables,
+output enables and resets into four configurations for 20,000 clocks and
+compares every output on every clock with reference memories of its own. The
+36-bit references hold whole words and the true dual-port ones hold 9-bit
+bytes, so neither shares the model's layout of 18-bit rows.
+
+==========  ============================================================  =======
+Instance    Configuration                                                 Latency
+==========  ============================================================  =======
+``ring``    36-bit, output registers, all byte enables on each write      2
+            (as ``mac_rx``), synchronous reset
+``plain``   36-bit, no output register, random byte enables, write        1
+            enabled by CEA, asynchronous reset between edges
+``dual_a``  port A 9-bit READBEFOREWRITE with output register, port B     2 and 1
+            18-bit WRITETHROUGH, synchronous resets
+``dual_b``  port A 18-bit NORMAL, port B 9-bit NORMAL with output         1 and 2
+            register, asynchronous resets
+==========  ============================================================  =======
+
+The stimulus avoids what the block RAM leaves undefined. The two ports of one
+memory never touch the same row in one clock, a 36-bit read never meets a
+write to its word, and a port never writes while its reset is asserted.
+
+The check runs in Icarus and in Verilator, and then on four faulty copies of
+the model in Icarus, each of which must fail. At commit 994599a it printed:
+
+.. code-block:: text
+
+   dp16kd_selftest: 119976 checks, 0 errors
+   dp16kd_selftest: 119976 checks, 0 errors
+   tb-dp16kd: outreg plant caught: dp16kd_selftest: 119976 checks, 39365 errors
+   tb-dp16kd: enable plant caught: dp16kd_selftest: 119976 checks, 9680 errors
+   tb-dp16kd: writemode plant caught: dp16kd_selftest: 119976 checks, 7073 errors
+   tb-dp16kd: bytes plant caught: dp16kd_selftest: 119976 checks, 12956 errors
+
+The outreg copy drops both output registers, the enable copy ignores OCEA
+and OCEB, the writemode copy gives the old word for a WRITETHROUGH write on
+port B, and the bytes copy writes bits 26:18 of a 36-bit word under the byte
+enable of bits 17:9. Each configuration that the model refuses (a width of 4,
+an unknown REGMODE or WRITEMODE, unequal REGMODE in the 36-bit form) stopped
+the run with ``$fatal`` in a separate trial that is not part of the target.
+
+The model is checked only against its own reference memories. The timing of
+the output register, the 36-bit pin order and the behaviour of OCEA in the
+36-bit form come from the Trellis cell definitions and nextpnr, not from a
+Lattice document, and no bitstream was read back. ``tb-dp16kd`` is in
+``CI_CHECKS``.
+
 Running
 -------
 
@@ -301,6 +353,7 @@ Running
    make tb-lane TB_ARGS="--only dense --seed 7"  # runs whose name contains "dense"
    make tb-units-plant                           # every testbench must fail on a planted fault
    make tb-mult                                  # MULT18X18D model, with its planted faults
+   make tb-dp16kd                                # DP16KD model, with its planted faults
    make tb-units-coverage                        # line coverage of rtl/lane, outside CI
 
 Binaries, Verilator models and logs are written to ``build/tbunits/``.

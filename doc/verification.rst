@@ -195,6 +195,28 @@ any other configuration stops the run with an error.
   tristate on a top-level port. ``tb/netlist/TRELLIS_IO.v`` replaces it with
   plain assignments, T high turning the driver off.
 
+The RTL simulations take a second block RAM model, ``tb/prims/DP16KD.v``. It
+covers the same forms and layout and adds the output registers (REGMODE
+OUTREG), loaded by OCEA and OCEB and cleared by RSTA and RSTB in either reset
+mode. ``mac_rx``'s ring is the one DP16KD of the design with output registers
+(Ethernet side, section Ring output register), and ``tb/netlist/DP16KD.v``
+refuses it. ``NETLIST_MODELS`` lists ``tb/netlist/DP16KD.v`` ahead of the
+``tb/prims`` files, and Verilator and ``prepare.py`` take the first model of a
+name, so ``make netlist-smoke`` as committed stops every scenario at time 0.
+At commit 8c49cfc the ``registers`` scenario printed:
+
+.. code-block:: text
+
+   %Fatal: DP16KD.v:122: ... DP16KD tb_top.dut.netlist.receive.ring: output registers are not modelled
+   FAIL registers: the simulation did not finish (no summary) (+7 more, ...)
+
+With ``tb/prims/DP16KD.v`` named first (``NETLIST_MODELS`` set on the make
+command line, ``tb/netlist/DP16KD.v`` left out), ``make netlist-models`` found
+no mismatch in any of the six units at commit 8c49cfc, and a copy of that
+model with the halves of a row swapped for 9-bit words gave 2,480 mismatches
+in ``dist_magnitude``, as the netlist model's plant does. The smoke run with
+that model list is given below the smoke results of 5cfc651.
+
 ``make netlist-models`` checks the DP16KD model against Yosys's own reading of
 it. The RTL and the netlist of a unit instantiate the same MULT18X18D model,
 so here it is only carried along, and ``make tb-mult`` checks it instead (Lane
@@ -300,6 +322,13 @@ Scenario                      First word    Simulated  Wall
 ``swath``                     5.16 to 5.75  1.690 ms   210 s
 ``sync_before_priming``       5.52          0.801 ms   90 s
 ============================  ============  =========  =====
+
+At commit 8c49cfc, where ``mac_rx``'s ring has output registers, the flow's
+synthesis gave 126 DP16KD, one of them with REGMODE OUTREG. The smoke run
+with ``NETLIST_JOBS=4`` and ``NETLIST_MODELS`` naming ``tb/prims/DP16KD.v``,
+``tb/netlist/TRELLIS_IO.v`` and the other ``tb/prims`` models passed all 31
+scenarios, ``request_fifo_full`` and ``registers`` among them. The committed
+model list fails, as said under the cell models.
 
 The reset scenarios check on the netlist what they check on the RTL. The
 forced locks reset the domains behind them (FAULT bits 4 and 7 after PLL B, 3
@@ -550,6 +579,12 @@ scenario passes on the netlist. The stuck bit gave the same count at commit
 
 Not run and open
 ----------------
+
+- ``make netlist-smoke`` as committed stops at time 0, because
+  ``NETLIST_MODELS`` names ``tb/netlist/DP16KD.v`` first and that model
+  refuses the ring's output registers. Listing ``tb/prims/DP16KD.v`` first, or
+  in place of the netlist model, makes the 31 scenarios pass (section Netlist
+  smoke). Until then the two block RAM models must be kept alike by hand.
 
 - The netlist smoke runs 31 of the 36 short scenarios. Five cannot run on
   the netlist, and the full-size runs were not run on the netlist (section
