@@ -156,7 +156,7 @@ PFUMX              2,440   Yosys ``ecp5/cells_sim.v``
 L6MUX21            102     Yosys ``ecp5/cells_sim.v``
 TRELLIS_DPR16X4    364     Yosys ``ecp5/cells_sim.v``
 ``$_TBUF_``        1       Yosys ``simcells.v``
-DP16KD             126     ``tb/netlist/DP16KD.v``
+DP16KD             126     ``tb/prims/DP16KD.v``
 MULT18X18D         88      ``tb/prims/MULT18X18D.v``
 TRELLIS_IO         32      ``tb/netlist/TRELLIS_IO.v``
 EHXPLLL            3       ``tb/prims/EHXPLLL.v``
@@ -171,9 +171,10 @@ The counts are those of the netlist at commit 10e771e. The Yosys libraries are
 read where Yosys installs them, with Verilator ``-v``, after the project's
 models, so that a project model replaces the black box of the same name.
 
-Yosys 0.69 ships DP16KD and MULT18X18D as black boxes, so the netlist harness
-has models of its own for them. They cover exactly what this design uses, and
-any other configuration stops the run with an error.
+Yosys 0.69 ships DP16KD and MULT18X18D as black boxes, so the project has
+models of its own for them, and the RTL simulations and the netlist harness
+read the same files. They cover exactly what this design uses, and any other
+configuration stops the run with an error.
 
 - DP16KD is modelled as 1,024 rows of 18 bits, in the 9 and 18-bit true
   dual-port forms (a 9-bit port beside an 18-bit one included) and the 36-bit
@@ -183,7 +184,10 @@ any other configuration stops the run with an error.
   WRITETHROUGH and READBEFOREWRITE act on the port's own output. A read on one
   port in the clock that the other port writes the same row returns the old
   row. The hardware leaves that case undefined, so the smoke run cannot find a
-  design that relies on it.
+  design that relies on it. The output registers (REGMODE OUTREG) are loaded
+  by OCEA and OCEB and cleared by RSTA and RSTB in either reset mode.
+  ``mac_rx``'s ring is the one DP16KD of the design with output registers
+  (Ethernet side, section Ring output register).
 - MULT18X18D is instantiated by ``dsp_multiply`` with its input and output
   registers (Render lane note, section Registered multipliers). The model
   honours the clock, enable and reset selection of the A, B, pipeline and
@@ -195,27 +199,14 @@ any other configuration stops the run with an error.
   tristate on a top-level port. ``tb/netlist/TRELLIS_IO.v`` replaces it with
   plain assignments, T high turning the driver off.
 
-The RTL simulations take a second block RAM model, ``tb/prims/DP16KD.v``. It
-covers the same forms and layout and adds the output registers (REGMODE
-OUTREG), loaded by OCEA and OCEB and cleared by RSTA and RSTB in either reset
-mode. ``mac_rx``'s ring is the one DP16KD of the design with output registers
-(Ethernet side, section Ring output register), and ``tb/netlist/DP16KD.v``
-refuses it. ``NETLIST_MODELS`` lists ``tb/netlist/DP16KD.v`` ahead of the
-``tb/prims`` files, and Verilator and ``prepare.py`` take the first model of a
-name, so ``make netlist-smoke`` as committed stops every scenario at time 0.
-At commit 8c49cfc the ``registers`` scenario printed:
-
-.. code-block:: text
-
-   %Fatal: DP16KD.v:122: ... DP16KD tb_top.dut.netlist.receive.ring: output registers are not modelled
-   FAIL registers: the simulation did not finish (no summary) (+7 more, ...)
-
-With ``tb/prims/DP16KD.v`` named first (``NETLIST_MODELS`` set on the make
-command line, ``tb/netlist/DP16KD.v`` left out), ``make netlist-models`` found
-no mismatch in any of the six units at commit 8c49cfc, and a copy of that
-model with the halves of a row swapped for 9-bit words gave 2,480 mismatches
-in ``dist_magnitude``, as the netlist model's plant does. The smoke run with
-that model list is given below the smoke results of 5cfc651.
+Until 8c49cfc the netlist harness had a block RAM model of its own without
+output registers, which refused the ring and stopped ``make netlist-smoke`` at
+time 0 (``registers``: "output registers are not modelled"). It was removed, and
+``NETLIST_MODELS`` takes ``tb/prims/DP16KD.v``. With that model,
+``make netlist-models`` found no mismatch in any of the six units at commit
+8c49cfc, and a copy with the halves of a row swapped for 9-bit words gave
+2,480 mismatches in ``dist_magnitude``, the plant that
+``make netlist-models-plant`` now makes in it.
 
 ``make netlist-models`` checks the DP16KD model against Yosys's own reading of
 it. The RTL and the netlist of a unit instantiate the same MULT18X18D model,
@@ -579,12 +570,6 @@ scenario passes on the netlist. The stuck bit gave the same count at commit
 
 Not run and open
 ----------------
-
-- ``make netlist-smoke`` as committed stops at time 0, because
-  ``NETLIST_MODELS`` names ``tb/netlist/DP16KD.v`` first and that model
-  refuses the ring's output registers. Listing ``tb/prims/DP16KD.v`` first, or
-  in place of the netlist model, makes the 31 scenarios pass (section Netlist
-  smoke). Until then the two block RAM models must be kept alike by hand.
 
 - The netlist smoke runs 31 of the 36 short scenarios. Five cannot run on
   the netlist, and the full-size runs were not run on the netlist (section

@@ -90,7 +90,7 @@ NETLIST_EXCLUDED := reset_render reset_tx served_sync_across_flush entry_catch_u
 NETLIST_SCENARIOS ?= $(filter-out $(patsubst %,tb/top/scenarios/%.scn,$(NETLIST_EXCLUDED)),$(TBTOP_SCENARIOS))
 NETLIST_JSON ?= $(FLOW_DIR)/renderer_top.json
 NETLIST_JOBS ?= 8
-NETLIST_MODELS = tb/netlist/DP16KD.v tb/netlist/TRELLIS_IO.v $(TBTOP_PRIMS)
+NETLIST_MODELS = tb/netlist/TRELLIS_IO.v $(TBTOP_PRIMS)
 NETLIST_LIBRARIES = $(YOSYS_DATDIR)/ecp5/cells_sim.v $(YOSYS_DATDIR)/simcells.v
 
 $(NETLIST_BUILD)/renderer_top_netlist.v: $(NETLIST_JSON)
@@ -274,9 +274,9 @@ NETLIST_MODELS_PLANT := $(NETLIST_BUILD)/models-plant
 
 netlist-models-plant:
 	@rm -rf $(NETLIST_MODELS_PLANT) && mkdir -p $(NETLIST_MODELS_PLANT)
-	@sed 's/upper ? word\[17:9\] : word\[8:0\]/upper ? word[8:0] : word[17:9]/' tb/netlist/DP16KD.v \
+	@sed 's/upper ? word\[17:9\] : word\[8:0\]/upper ? word[8:0] : word[17:9]/' tb/prims/DP16KD.v \
 	    > $(NETLIST_MODELS_PLANT)/DP16KD.v
-	@! cmp -s tb/netlist/DP16KD.v $(NETLIST_MODELS_PLANT)/DP16KD.v \
+	@! cmp -s tb/prims/DP16KD.v $(NETLIST_MODELS_PLANT)/DP16KD.v \
 	    || { echo "netlist-models-plant: the models have changed, nothing planted"; exit 1; }
 	@status=0; for plant in "dist_magnitude $(NETLIST_MODELS_PLANT)/DP16KD.v tb/prims/MULT18X18D.v"; do \
 	  set -- $$plant; \
