@@ -92,6 +92,8 @@ module dispatcher #(
   logic [2:0]  pass_word;
   logic [11:0] band;
   logic [15:0] band_left;          // words left in the band
+  logic        band_empty;         // band_left is zero
+  logic        record_past;        // the head word as a header would run past band_left
   logic [15:0] polygons_left;
   logic [6:0]  edge_left;
   logic [7:0]  dest;
@@ -168,11 +170,9 @@ module dispatcher #(
   assign word_last = head_last;
 
   logic [6:0]  record_edges;
-  logic [7:0]  record_words;
   logic [7:0]  word_lanes;
   logic        marker_good;
   assign record_edges = head_edges;
-  assign record_words = 8'(head_edges) + 8'd1;
   assign word_lanes = head_lanes;
   assign marker_good = head_marker && word[15:0] == {4'd0, band};
 
@@ -239,19 +239,12 @@ module dispatcher #(
   always_comb begin
     consume = 1'b0;
     append = 1'b0;
-    append_commit = 1'b1;
-    append_lanes = 8'hFF;
-    append_kind = KIND_BAND;
-    append_data = {20'd0, band};
     rollback = 1'b0;
     error_at_band = 1'b0;
     error_after_band = 1'b0;
     case (state)
-      PASS_START: begin
+      PASS_START:
         append = gate_room;
-        append_kind = KIND_PASS;
-        append_data = pass_start_word;
-      end
       BAND_MARKER:
         // a marker that is the last word leaves the band without its counts
         if (seen_last || (head_valid && (!marker_good || word_last)))
@@ -263,17 +256,13 @@ module dispatcher #(
       BAND_SIZE:
         consume = head_valid;
       POLYGON:
-        if (band_left == 16'd0 || seen_last)
+        if (band_empty || seen_last)
           error_after_band = 1'b1;
-        else if (head_valid && 16'(record_words) > band_left)
+        else if (head_valid && record_past)
           error_after_band = 1'b1;
         else if (head_valid && gate_room) begin
           consume = 1'b1;
           append = 1'b1;
-          append_commit = record_edges == 7'd0;
-          append_lanes = word_lanes;
-          append_kind = KIND_HEADER;
-          append_data = word;
         end
       EDGES:
         if (seen_last) begin
@@ -282,19 +271,84 @@ module dispatcher #(
         end else if (head_valid && gate_room) begin
           consume = 1'b1;
           append = 1'b1;
-          append_commit = edge_left == 7'd1;
-          append_lanes = dest;
-          append_kind = KIND_EDGES;
-          append_data = word;
         end
       SKIP:
-        consume = head_valid && !seen_last && band_left != 16'd0;
+        consume = head_valid && !seen_last && !band_empty;
       CLOSE_BANDS:
         append = gate_room;
       DISCARD:
         consume = head_valid;
       default: ;
     endcase
+  end
+
+  // GATE ENTRY
+  // The entry follows the state alone and is written only with append, so
+  // the length check stays off the gate RAM write data.
+  always_comb begin
+    append_commit = 1'b1;
+    append_lanes = 8'hFF;
+    append_kind = KIND_BAND;
+    append_data = {20'd0, band};
+    case (state)
+      PASS_START: begin
+        append_kind = KIND_PASS;
+        append_data = pass_start_word;
+      end
+      POLYGON: begin
+        append_commit = record_edges == 7'd0;
+        append_lanes = word_lanes;
+        append_kind = KIND_HEADER;
+        append_data = word;
+      end
+      EDGES: begin
+        append_commit = edge_left == 7'd1;
+        append_lanes = dest;
+        append_kind = KIND_EDGES;
+        append_data = word;
+      end
+      default: ;
+    endcase
+  end
+
+  // RECORD LENGTH CHECK
+  // band_empty and record_past are registered a clock ahead from the values
+  // that the head and band_left are about to take, so the carry chains end
+  // in these two registers and not in consume. A consume refills the head
+  // from the tail or the stripe, and only a consume changes band_left.
+  logic [6:0]  refill_edges;
+  logic [15:0] size_words;         // word count field of a band size word
+  logic [15:0] consumed_left;      // band_left after a consume in this state
+  logic        consumed_empty;
+
+  assign refill_edges = tail_valid ? tail_edges : in_edges;
+  assign size_words = word[15:0];
+
+  always_comb
+    case (state)
+      BAND_SIZE: begin
+        consumed_left = size_words;
+        consumed_empty = size_words == 16'd0;
+      end
+      POLYGON, EDGES, SKIP: begin
+        consumed_left = band_left - 16'd1;
+        consumed_empty = band_left == 16'd1;
+      end
+      default: begin
+        consumed_left = band_left;
+        consumed_empty = band_empty;
+      end
+    endcase
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      band_empty <= 1'b1;
+      record_past <= 1'b1;
+    end else if (consume) begin
+      band_empty <= consumed_empty;
+      record_past <= 16'(refill_edges) >= consumed_left;
+    end else if (!head_valid)
+      record_past <= 16'(in_edges) >= band_left;
   end
 
   // After the last record of a band, the words up to its word count are
@@ -415,7 +469,7 @@ module dispatcher #(
         SKIP:
           if (consume)
             band_left <= band_left - 16'd1;
-          else if (band_left == 16'd0 || seen_last)
+          else if (band_empty || seen_last)
             state <= BAND_MARKER;
 
         CLOSE_BANDS:
@@ -473,5 +527,29 @@ module dispatcher #(
       lane_bus_data[32*i +: 32] <= bus_data;
     end
   end
+
+`ifndef SYNTHESIS
+  // LENGTH CHECK AGAINST ITS EXPRESSION
+  // Checked on every clock after the first reset, not only in the states that
+  // read the two flags, so that the proof of the flags is inductive.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic [7:0] record_words;
+  assign record_words = 8'(head_edges) + 8'd1;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
+  always @(posedge clk)
+    if (reset_seen && !rst) begin
+      assert (band_empty == (band_left == 16'd0))
+        else $error("dispatcher: band_empty %b with band_left %0d", band_empty, band_left);
+      assert (record_past == (16'(record_words) > band_left))
+        else $error("dispatcher: record_past %b with %0d record words and band_left %0d",
+                    record_past, record_words, band_left);
+    end
+`endif
 
 endmodule
