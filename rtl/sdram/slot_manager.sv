@@ -271,6 +271,11 @@ module slot_manager (
 
   logic entry_reset;
 
+  // Each kind is also held ANDed with entry_valid, so that a take is one
+  // gate of rx_open.
+  logic waiting_start, waiting_stripe, waiting_word, waiting_end, waiting_commit;
+  logic waiting_drop, waiting_linkdown;
+
   assign rx_ready    = !link_reset && (!entry_valid || rx_open);
   assign entry_load  = rx_valid && rx_ready;
   assign entry_reset = rst | link_reset;
@@ -279,12 +284,57 @@ module slot_manager (
   // had already handed over is dropped at once with it, like the FIFO head.
   // accept therefore needs no link_reset term, which keeps the link reset
   // synchronizer out of every frame decision path.
+  // The waiting kinds are formed again every clock from entry_valid and the
+  // decoded kind, instead of holding, so that they can never disagree with
+  // the pair that they copy.
+  logic entry_held;
+
+  assign entry_held = entry_valid && !rx_open;
+
   always_ff @(posedge clk or posedge entry_reset) begin
-    if (entry_reset)
-      entry_valid <= 1'b0;
-    else
-      entry_valid <= entry_load || (entry_valid && !rx_open);
+    if (entry_reset) begin
+      entry_valid      <= 1'b0;
+      waiting_start    <= 1'b0;
+      waiting_stripe   <= 1'b0;
+      waiting_word     <= 1'b0;
+      waiting_end      <= 1'b0;
+      waiting_commit   <= 1'b0;
+      waiting_drop     <= 1'b0;
+      waiting_linkdown <= 1'b0;
+    end else if (entry_load) begin
+      entry_valid      <= 1'b1;
+      waiting_start    <= rx_entry[35:32] == KIND_START;
+      waiting_stripe   <= rx_entry[35:32] == KIND_STRIPE;
+      waiting_word     <= rx_entry[35:32] == KIND_WORD;
+      waiting_end      <= rx_entry[35:32] == KIND_COMMIT || rx_entry[35:32] == KIND_DROP ||
+                          rx_entry[35:32] == KIND_LINKDOWN;
+      waiting_commit   <= rx_entry[35:32] == KIND_COMMIT;
+      waiting_drop     <= rx_entry[35:32] == KIND_DROP;
+      waiting_linkdown <= rx_entry[35:32] == KIND_LINKDOWN;
+    end else begin
+      entry_valid      <= entry_held;
+      waiting_start    <= entry_held && entry_start;
+      waiting_stripe   <= entry_held && entry_stripe;
+      waiting_word     <= entry_held && entry_word;
+      waiting_end      <= entry_held && entry_end;
+      waiting_commit   <= entry_held && entry_commit;
+      waiting_drop     <= entry_held && entry_drop;
+      waiting_linkdown <= entry_held && entry_linkdown;
+    end
   end
+
+`ifdef FORMAL
+  // ENTRY KIND INVARIANT
+  // The kinds come from one field, so at most one of them is set. The
+  // equivalence proof needs this stated, because the kind registers hold
+  // for as long as an entry waits, which no induction depth covers.
+  always_comb
+    if (entry_valid) begin
+      assert (3'(entry_start) + 3'(entry_stripe) + 3'(entry_word) + 3'(entry_commit) +
+              3'(entry_drop) + 3'(entry_linkdown) <= 3'd1);
+      assert (entry_end == (entry_commit || entry_drop || entry_linkdown));
+    end
+`endif
 
   // A START can wait here while the last outcome is applied, so its
   // sequence compare is made again every clock, and rx_open stays closed
@@ -327,18 +377,19 @@ module slot_manager (
   // a clock ahead.
   logic [31:0] data;
   logic        take_start, take_stripe, take_word, take_end;
-  logic        in_frame, in_body;
+  logic        in_frame, in_body;         // copies of phase
+  logic        writes_live, endcheck_live, newload_frame, busy_frame, status_frame;
+  logic        commit_aborts, append_fits;
+  logic [3:0]  commit_code;
 
   assign data = entry_data;
 
   assign accept = entry_valid && rx_open;
 
-  assign take_start  = accept && entry_start;
-  assign take_stripe = accept && entry_stripe;
-  assign take_word   = accept && entry_word;
-  assign take_end    = accept && entry_end;
-  assign in_frame    = phase != PHASE_IDLE;
-  assign in_body     = phase == PHASE_BODY;
+  assign take_start  = rx_open && waiting_start;
+  assign take_stripe = rx_open && waiting_stripe;
+  assign take_word   = rx_open && waiting_word;
+  assign take_end    = rx_open && waiting_end;
 
   // FRAME DECISION AT START
   // The decision reads the slot states of this clock and stands until the
@@ -369,10 +420,9 @@ module slot_manager (
   // PAYLOAD WORDS
   logic word_writes, word_fits, end_take;
 
-  assign word_writes = take_word && in_body && !frame_killed &&
-                       (action == ACTION_APPEND || action == ACTION_NEWLOAD);
+  assign word_writes = take_word && in_body && writes_live;
   assign word_fits   = !frame_address[23];
-  assign end_take    = take_word && in_body && action == ACTION_ENDCHECK && !frame_killed;
+  assign end_take    = take_word && in_body && endcheck_live;
 
   // BAND END CHECKS
   // Each field is checked in the clock that takes it, from the compares of
@@ -406,66 +456,27 @@ module slot_manager (
   end
 
   // FRAME OUTCOME
-  logic       abort_frame, restart_now, append_now, newload_now, validate_now;
+  logic       commit_now, abort_frame, append_now, newload_now, validate_now, frame_status;
   logic [7:0] frame_code;
-  logic       frame_status, commit_now;
 
-  assign commit_now = accept && entry_commit && in_body;
+  assign commit_now   = rx_open && waiting_commit && in_body;
+  assign abort_frame  = (rx_open && load_active &&
+                         ((waiting_start && in_frame) || waiting_drop || waiting_linkdown)) ||
+                        (commit_now && (commit_aborts || (endcheck_live && !end_good)));
+  assign append_now   = commit_now && append_fits;
+  assign newload_now  = commit_now && newload_frame;
+  assign validate_now = commit_now && endcheck_live && end_good;
+  assign frame_status = commit_now && (status_frame || (endcheck_live && end_good));
 
+  // mac_rx ends every frame, so a START inside one is taken as a DROP
   always_comb begin
-    abort_frame  = 1'b0;
-    restart_now  = 1'b0;
-    append_now   = 1'b0;
-    newload_now  = 1'b0;
-    validate_now = 1'b0;
-    frame_status = 1'b0;
-    frame_code   = CODE_OK;
-
-    if (take_start && in_frame) begin
-      // mac_rx ends every frame, so a START inside one is taken as a DROP
-      abort_frame = load_active;
-      frame_code  = CODE_FCS;
-    end else if (accept && entry_drop) begin
-      abort_frame = load_active;
-      frame_code  = CODE_FCS;
-    end else if (accept && entry_linkdown) begin
-      abort_frame = load_active;
-      frame_code  = CODE_LINK;
-    end else if (commit_now) begin
-      case (action)
-        ACTION_NOSLOT: begin
-          frame_status = 1'b1;
-          frame_code   = CODE_NOSLOT;
-        end
-        ACTION_BUSY: begin
-          frame_status = 1'b1;
-          frame_code   = CODE_BUSY;
-        end
-        ACTION_SEQ: begin
-          abort_frame = !frame_killed && load_active;
-          frame_code  = CODE_SEQ;
-        end
-        ACTION_APPEND:
-          if (!frame_killed) begin
-            abort_frame = frame_oversize;
-            append_now  = !frame_oversize;
-            frame_code  = CODE_SIZE;
-          end
-        ACTION_NEWLOAD: begin
-          restart_now = load_active;
-          newload_now = 1'b1;
-          frame_code  = CODE_RESTART;
-        end
-        ACTION_ENDCHECK:
-          if (!frame_killed) begin
-            validate_now = end_good;
-            abort_frame  = !end_good;
-            frame_status = end_good;
-            frame_code   = end_good ? CODE_OK : end_fault;
-          end
-        default: ;
-      endcase
-    end
+    frame_code = CODE_OK;
+    if ((take_start && in_frame) || (rx_open && waiting_drop))
+      frame_code = CODE_FCS;
+    else if (rx_open && waiting_linkdown)
+      frame_code = CODE_LINK;
+    else if (commit_now)
+      frame_code = !endcheck_live ? {4'd0, commit_code} : end_good ? CODE_OK : end_fault;
   end
 
   // ABORTS FROM OUTSIDE THE FRAME
@@ -475,7 +486,7 @@ module slot_manager (
 
   assign command_abort = abort_pending && !accept && !link_reset && !applying;
   assign link_abort    = link_reset && load_active && !applying;
-  assign abort_now     = link_abort || (command_abort && load_active) || abort_frame || restart_now;
+  assign abort_now     = link_abort || (command_abort && load_active) || abort_frame;
 
   // rx_open closes on every entry or abort that can have an outcome, which
   // needs no frame decision.
@@ -493,6 +504,39 @@ module slot_manager (
                            action == ACTION_SEQ)));
   assign oversize_next = !new_frame && (frame_oversize || (word_writes && !word_fits));
 
+  // FRAME CLASS
+  // The commit decision reads these flags, formed from the frame registers
+  // of the clock before. They are read only together with a take, and the
+  // clock after every change of action, frame_killed or load_active takes
+  // nothing: a START leaves the frame in its head, and an abort or an apply
+  // closes rx_open. frame_oversize can change in the clock right before a
+  // COMMIT, so its next value is used, and end_good is read directly.
+  logic oversize_seen;
+
+  assign oversize_seen = frame_oversize || (word_writes && !word_fits);
+
+  always_ff @(posedge clk) begin
+    writes_live   <= (action == ACTION_APPEND || action == ACTION_NEWLOAD) && !frame_killed;
+    endcheck_live <= action == ACTION_ENDCHECK && !frame_killed;
+    newload_frame <= action == ACTION_NEWLOAD;
+    busy_frame    <= action == ACTION_BUSY;
+    status_frame  <= action == ACTION_NOSLOT || action == ACTION_BUSY;
+
+    commit_aborts <= (load_active && (action == ACTION_NEWLOAD ||
+                                      (action == ACTION_SEQ && !frame_killed))) ||
+                     (action == ACTION_APPEND && !frame_killed && oversize_seen);
+    append_fits   <= action == ACTION_APPEND && !frame_killed && !oversize_seen;
+
+    case (action)
+      ACTION_NOSLOT:  commit_code <= CODE_NOSLOT[3:0];
+      ACTION_BUSY:    commit_code <= CODE_BUSY[3:0];
+      ACTION_SEQ:     commit_code <= CODE_SEQ[3:0];
+      ACTION_APPEND:  commit_code <= frame_killed ? CODE_OK[3:0] : CODE_SIZE[3:0];
+      ACTION_NEWLOAD: commit_code <= CODE_RESTART[3:0];
+      default:        commit_code <= CODE_OK[3:0];
+    endcase
+  end
+
   // WRITE REGISTER
   logic emit_now, wr_valid_next, hold_close_next;
 
@@ -502,9 +546,25 @@ module slot_manager (
   assign hold_close_next = (hold_close || (link_reset && hold_valid)) && !(hold_close && !wr_valid);
 
   // FRAME AND DOWNLOAD REGISTERS
+  logic [1:0] phase_next;
+
+  always_comb begin
+    phase_next = phase;
+    if (link_reset)
+      phase_next = PHASE_IDLE;
+    else if (take_start)
+      phase_next = PHASE_HEAD;
+    else if (take_stripe && phase == PHASE_HEAD)
+      phase_next = PHASE_BODY;
+    else if (take_end)
+      phase_next = PHASE_IDLE;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       phase          <= PHASE_IDLE;
+      in_frame       <= 1'b0;
+      in_body        <= 1'b0;
       action         <= ACTION_IGNORE;
       frame_slot     <= 1'b0;
       frame_killed   <= 1'b0;
@@ -527,14 +587,9 @@ module slot_manager (
       slot_stripe[1] <= '0;
     end else begin
       // frame sequencing
-      if (link_reset)
-        phase <= PHASE_IDLE;
-      else if (take_start)
-        phase <= PHASE_HEAD;
-      else if (take_stripe && phase == PHASE_HEAD)
-        phase <= PHASE_BODY;
-      else if (take_end)
-        phase <= PHASE_IDLE;
+      phase    <= phase_next;
+      in_frame <= phase_next != PHASE_IDLE;
+      in_body  <= phase_next == PHASE_BODY;
 
       if (new_frame)
         frame_slot <= start_named;
@@ -957,7 +1012,7 @@ module slot_manager (
 
   always_ff @(posedge clk) begin
     due_code       <= frame_code;
-    due_busy       <= commit_now && action == ACTION_BUSY;
+    due_busy       <= commit_now && busy_frame;
     due_link       <= link_abort;
     due_command    <= command_abort;
     due_load_slot  <= load_slot;
