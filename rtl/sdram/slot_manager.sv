@@ -152,13 +152,6 @@ module slot_manager (
 
   localparam logic [5119:0] GROUP_MASK = group_masks();
 
-  function automatic logic [31:0] crc_shift(input logic [31:0] crc);
-    logic [31:0] next;
-    for (int j = 0; j < 32; j++)
-      next[j] = ^(crc & SHIFT_MASK[32 * j +: 32]);
-    return next;
-  endfunction
-
   // CROSSINGS
   // The packer's reset returns its sync toggle to zero, so a pixel reset
   // also resets this side of that crossing. The dispatcher never resets its
@@ -338,11 +331,19 @@ module slot_manager (
 
   // A START can wait here while the last outcome is applied, so its
   // sequence compare is made again every clock, and rx_open stays closed
-  // for the clock after an apply to let it catch up. The band end compares
-  // are made once, since a band end word follows its own START and no
-  // outcome can come in between.
+  // for the clock after an apply to let it catch up. Both compares are
+  // registered and the choice between them is made after the flops, which
+  // keeps entry_load out of the compare. The band end compares are made
+  // once, since a band end word follows its own START and no outcome can
+  // come in between.
+  logic seq_loaded, seq_equal_new, seq_equal_held;
+
+  assign entry_seq_equal = seq_loaded ? seq_equal_new : seq_equal_held;
+
   always_ff @(posedge clk) begin
-    entry_seq_equal <= entry_load ? rx_entry[15:0] == load_seq : entry_data[15:0] == load_seq;
+    seq_loaded     <= entry_load;
+    seq_equal_new  <= rx_entry[15:0] == load_seq;
+    seq_equal_held <= entry_data[15:0] == load_seq;
 
     if (entry_load) begin
       entry_data     <= rx_entry[31:0];
@@ -378,6 +379,7 @@ module slot_manager (
   logic [31:0] data;
   logic        take_start, take_stripe, take_word, take_end;
   logic        in_frame, in_body;         // copies of phase
+  logic        append_frame;              // copy of action == ACTION_APPEND
   logic        writes_live, endcheck_live, newload_frame, busy_frame, status_frame;
   logic        commit_aborts, append_fits;
   logic [3:0]  commit_code;
@@ -395,9 +397,11 @@ module slot_manager (
   // The decision reads the slot states of this clock and stands until the
   // frame ends. Only the frame itself can make an empty slot load, and an
   // abort in between marks the frame killed.
-  logic       start_named;
-  logic [1:0] named_state;
-  logic [2:0] start_action;
+  // start_action is kept as a net of its own. Synthesis of the whole design
+  // otherwise merged it into action and append_frame seven LUTs deep.
+  logic            start_named;
+  logic [1:0]      named_state;
+  (* keep *) logic [2:0] start_action;
 
   assign start_named = data[16];
   assign named_state = slot_state[start_named];
@@ -566,6 +570,7 @@ module slot_manager (
       in_frame       <= 1'b0;
       in_body        <= 1'b0;
       action         <= ACTION_IGNORE;
+      append_frame   <= 1'b0;
       frame_slot     <= 1'b0;
       frame_killed   <= 1'b0;
       frame_oversize <= 1'b0;
@@ -594,6 +599,7 @@ module slot_manager (
       if (new_frame)
         frame_slot <= start_named;
       action         <= action_next;
+      append_frame   <= action_next == ACTION_APPEND;
       frame_killed   <= killed_next;
       frame_oversize <= oversize_next;
       word_due       <= word_writes && word_fits;
@@ -644,8 +650,26 @@ module slot_manager (
   // tap groups with the hold register and their parity in the next clock,
   // and folded into the running value in the clock after. The loop keeps
   // only the shift of the running value. A one-word frame can see its COMMIT
-  // before that fold, so the download takes crc_final, not frame_crc.
-  assign crc_final = crc_due ? crc_shift(frame_crc) ^ crc_data : frame_crc;
+  // before that fold, so the download takes frame_crc_next, not frame_crc.
+  // An apply never meets a STRIPE, because rx_open is closed while it is
+  // applied. Giving the download the loop's own next value keeps synthesis
+  // from building crc_final apart from the STRIPE choice, which cost the
+  // loop a LUT level.
+  logic [31:0] frame_crc_next;
+
+  // The shift is built from the same groups of four taps as a word's share,
+  // each kept as a net of its own. Synthesis of the whole design otherwise
+  // shared partial parities between bits and made the loop six LUTs deep.
+  (* keep *) logic [159:0] shift_groups;
+
+  always_comb begin
+    for (int g = 0; g < 160; g++)
+      shift_groups[g] = ^(frame_crc & GROUP_MASK[32 * g +: 32]);
+    for (int j = 0; j < 32; j++)
+      crc_final[j] = crc_due ? ^shift_groups[5 * j +: 5] ^ crc_data[j] : frame_crc[j];
+  end
+
+  assign frame_crc_next = take_stripe ? (append_frame ? load_crc : 32'hFFFF_FFFF) : crc_final;
 
   always_ff @(posedge clk) begin
     if (word_writes && word_fits)
@@ -653,10 +677,7 @@ module slot_manager (
         crc_groups[g] <= ^(data & GROUP_MASK[32 * g +: 32]);
     for (int j = 0; j < 32; j++)
       crc_data[j] <= ^crc_groups[5 * j +: 5];
-    if (take_stripe)
-      frame_crc <= action == ACTION_APPEND ? load_crc : 32'hFFFF_FFFF;
-    else
-      frame_crc <= crc_final;
+    frame_crc <= frame_crc_next;
   end
 
   // FRAME DATA
@@ -675,7 +696,7 @@ module slot_manager (
     // after the decision
     if (take_stripe) begin
       frame_stripe  <= data;
-      frame_address <= action == ACTION_APPEND ? load_words : 24'd0;
+      frame_address <= append_frame ? load_words : 24'd0;
     end
 
     if (take_start)
@@ -725,13 +746,13 @@ module slot_manager (
     if (apply_append) begin
       load_words <= frame_address;
       load_seq   <= load_seq + 16'd1;
-      load_crc   <= crc_final;
+      load_crc   <= frame_crc_next;
     end
     if (apply_newload) begin
       load_stripe <= frame_stripe;
       load_words  <= frame_address;
       load_seq    <= 16'd1;
-      load_crc    <= crc_final;
+      load_crc    <= frame_crc_next;
     end
     if (apply_validate)
       slot_words[load_slot] <= load_words;
@@ -955,10 +976,17 @@ module slot_manager (
   // Loaded with the grant toggle and held until the next grant, so the
   // render side reads it stable once it has seen the toggle through two
   // flops.
+  // A grant is chosen in a clock with no pass event in flight and no flush,
+  // so the counts hold in the clock before it and their difference can be
+  // taken a clock early.
+  logic [15:0] grant_left;
+
   always_ff @(posedge clk) begin
+    grant_left <= outstanding - passes;
+
     if (pass_op == PASS_GRANT) begin
       grant_slot    <= render_slot;
-      grant_pass    <= slot_dies[render_slot] - passes + outstanding;
+      grant_pass    <= slot_dies[render_slot] + grant_left;
       grant_width64 <= slot_width64[render_slot];
       grant_length  <= slot_length[render_slot];
       grant_bank    <= slot_bank[render_slot];
