@@ -152,13 +152,6 @@ module slot_manager (
 
   localparam logic [5119:0] GROUP_MASK = group_masks();
 
-  function automatic logic [31:0] crc_shift(input logic [31:0] crc);
-    logic [31:0] next;
-    for (int j = 0; j < 32; j++)
-      next[j] = ^(crc & SHIFT_MASK[32 * j +: 32]);
-    return next;
-  endfunction
-
   // CROSSINGS
   // The packer's reset returns its sync toggle to zero, so a pixel reset
   // also resets this side of that crossing. The dispatcher never resets its
@@ -271,6 +264,11 @@ module slot_manager (
 
   logic entry_reset;
 
+  // Each kind is also held ANDed with entry_valid, so that a take is one
+  // gate of rx_open.
+  logic waiting_start, waiting_stripe, waiting_word, waiting_end, waiting_commit;
+  logic waiting_drop, waiting_linkdown;
+
   assign rx_ready    = !link_reset && (!entry_valid || rx_open);
   assign entry_load  = rx_valid && rx_ready;
   assign entry_reset = rst | link_reset;
@@ -279,20 +277,73 @@ module slot_manager (
   // had already handed over is dropped at once with it, like the FIFO head.
   // accept therefore needs no link_reset term, which keeps the link reset
   // synchronizer out of every frame decision path.
+  // The waiting kinds are formed again every clock from entry_valid and the
+  // decoded kind, instead of holding, so that they can never disagree with
+  // the pair that they copy.
+  logic entry_held;
+
+  assign entry_held = entry_valid && !rx_open;
+
   always_ff @(posedge clk or posedge entry_reset) begin
-    if (entry_reset)
-      entry_valid <= 1'b0;
-    else
-      entry_valid <= entry_load || (entry_valid && !rx_open);
+    if (entry_reset) begin
+      entry_valid      <= 1'b0;
+      waiting_start    <= 1'b0;
+      waiting_stripe   <= 1'b0;
+      waiting_word     <= 1'b0;
+      waiting_end      <= 1'b0;
+      waiting_commit   <= 1'b0;
+      waiting_drop     <= 1'b0;
+      waiting_linkdown <= 1'b0;
+    end else if (entry_load) begin
+      entry_valid      <= 1'b1;
+      waiting_start    <= rx_entry[35:32] == KIND_START;
+      waiting_stripe   <= rx_entry[35:32] == KIND_STRIPE;
+      waiting_word     <= rx_entry[35:32] == KIND_WORD;
+      waiting_end      <= rx_entry[35:32] == KIND_COMMIT || rx_entry[35:32] == KIND_DROP ||
+                          rx_entry[35:32] == KIND_LINKDOWN;
+      waiting_commit   <= rx_entry[35:32] == KIND_COMMIT;
+      waiting_drop     <= rx_entry[35:32] == KIND_DROP;
+      waiting_linkdown <= rx_entry[35:32] == KIND_LINKDOWN;
+    end else begin
+      entry_valid      <= entry_held;
+      waiting_start    <= entry_held && entry_start;
+      waiting_stripe   <= entry_held && entry_stripe;
+      waiting_word     <= entry_held && entry_word;
+      waiting_end      <= entry_held && entry_end;
+      waiting_commit   <= entry_held && entry_commit;
+      waiting_drop     <= entry_held && entry_drop;
+      waiting_linkdown <= entry_held && entry_linkdown;
+    end
   end
+
+`ifdef FORMAL
+  // ENTRY KIND INVARIANT
+  // The kinds come from one field, so at most one of them is set. The
+  // equivalence proof needs this stated, because the kind registers hold
+  // for as long as an entry waits, which no induction depth covers.
+  always_comb
+    if (entry_valid) begin
+      assert (3'(entry_start) + 3'(entry_stripe) + 3'(entry_word) + 3'(entry_commit) +
+              3'(entry_drop) + 3'(entry_linkdown) <= 3'd1);
+      assert (entry_end == (entry_commit || entry_drop || entry_linkdown));
+    end
+`endif
 
   // A START can wait here while the last outcome is applied, so its
   // sequence compare is made again every clock, and rx_open stays closed
-  // for the clock after an apply to let it catch up. The band end compares
-  // are made once, since a band end word follows its own START and no
-  // outcome can come in between.
+  // for the clock after an apply to let it catch up. Both compares are
+  // registered and the choice between them is made after the flops, which
+  // keeps entry_load out of the compare. The band end compares are made
+  // once, since a band end word follows its own START and no outcome can
+  // come in between.
+  logic seq_loaded, seq_equal_new, seq_equal_held;
+
+  assign entry_seq_equal = seq_loaded ? seq_equal_new : seq_equal_held;
+
   always_ff @(posedge clk) begin
-    entry_seq_equal <= entry_load ? rx_entry[15:0] == load_seq : entry_data[15:0] == load_seq;
+    seq_loaded     <= entry_load;
+    seq_equal_new  <= rx_entry[15:0] == load_seq;
+    seq_equal_held <= entry_data[15:0] == load_seq;
 
     if (entry_load) begin
       entry_data     <= rx_entry[31:0];
@@ -327,26 +378,30 @@ module slot_manager (
   // a clock ahead.
   logic [31:0] data;
   logic        take_start, take_stripe, take_word, take_end;
-  logic        in_frame, in_body;
+  logic        in_frame, in_body;         // copies of phase
+  logic        append_frame;              // copy of action == ACTION_APPEND
+  logic        writes_live, endcheck_live, newload_frame, busy_frame, status_frame;
+  logic        commit_aborts, append_fits;
+  logic [3:0]  commit_code;
 
   assign data = entry_data;
 
   assign accept = entry_valid && rx_open;
 
-  assign take_start  = accept && entry_start;
-  assign take_stripe = accept && entry_stripe;
-  assign take_word   = accept && entry_word;
-  assign take_end    = accept && entry_end;
-  assign in_frame    = phase != PHASE_IDLE;
-  assign in_body     = phase == PHASE_BODY;
+  assign take_start  = rx_open && waiting_start;
+  assign take_stripe = rx_open && waiting_stripe;
+  assign take_word   = rx_open && waiting_word;
+  assign take_end    = rx_open && waiting_end;
 
   // FRAME DECISION AT START
   // The decision reads the slot states of this clock and stands until the
   // frame ends. Only the frame itself can make an empty slot load, and an
   // abort in between marks the frame killed.
-  logic       start_named;
-  logic [1:0] named_state;
-  logic [2:0] start_action;
+  // start_action is kept as a net of its own. Synthesis of the whole design
+  // otherwise merged it into action and append_frame seven LUTs deep.
+  logic            start_named;
+  logic [1:0]      named_state;
+  (* keep *) logic [2:0] start_action;
 
   assign start_named = data[16];
   assign named_state = slot_state[start_named];
@@ -369,10 +424,9 @@ module slot_manager (
   // PAYLOAD WORDS
   logic word_writes, word_fits, end_take;
 
-  assign word_writes = take_word && in_body && !frame_killed &&
-                       (action == ACTION_APPEND || action == ACTION_NEWLOAD);
+  assign word_writes = take_word && in_body && writes_live;
   assign word_fits   = !frame_address[23];
-  assign end_take    = take_word && in_body && action == ACTION_ENDCHECK && !frame_killed;
+  assign end_take    = take_word && in_body && endcheck_live;
 
   // BAND END CHECKS
   // Each field is checked in the clock that takes it, from the compares of
@@ -406,66 +460,27 @@ module slot_manager (
   end
 
   // FRAME OUTCOME
-  logic       abort_frame, restart_now, append_now, newload_now, validate_now;
+  logic       commit_now, abort_frame, append_now, newload_now, validate_now, frame_status;
   logic [7:0] frame_code;
-  logic       frame_status, commit_now;
 
-  assign commit_now = accept && entry_commit && in_body;
+  assign commit_now   = rx_open && waiting_commit && in_body;
+  assign abort_frame  = (rx_open && load_active &&
+                         ((waiting_start && in_frame) || waiting_drop || waiting_linkdown)) ||
+                        (commit_now && (commit_aborts || (endcheck_live && !end_good)));
+  assign append_now   = commit_now && append_fits;
+  assign newload_now  = commit_now && newload_frame;
+  assign validate_now = commit_now && endcheck_live && end_good;
+  assign frame_status = commit_now && (status_frame || (endcheck_live && end_good));
 
+  // mac_rx ends every frame, so a START inside one is taken as a DROP
   always_comb begin
-    abort_frame  = 1'b0;
-    restart_now  = 1'b0;
-    append_now   = 1'b0;
-    newload_now  = 1'b0;
-    validate_now = 1'b0;
-    frame_status = 1'b0;
-    frame_code   = CODE_OK;
-
-    if (take_start && in_frame) begin
-      // mac_rx ends every frame, so a START inside one is taken as a DROP
-      abort_frame = load_active;
-      frame_code  = CODE_FCS;
-    end else if (accept && entry_drop) begin
-      abort_frame = load_active;
-      frame_code  = CODE_FCS;
-    end else if (accept && entry_linkdown) begin
-      abort_frame = load_active;
-      frame_code  = CODE_LINK;
-    end else if (commit_now) begin
-      case (action)
-        ACTION_NOSLOT: begin
-          frame_status = 1'b1;
-          frame_code   = CODE_NOSLOT;
-        end
-        ACTION_BUSY: begin
-          frame_status = 1'b1;
-          frame_code   = CODE_BUSY;
-        end
-        ACTION_SEQ: begin
-          abort_frame = !frame_killed && load_active;
-          frame_code  = CODE_SEQ;
-        end
-        ACTION_APPEND:
-          if (!frame_killed) begin
-            abort_frame = frame_oversize;
-            append_now  = !frame_oversize;
-            frame_code  = CODE_SIZE;
-          end
-        ACTION_NEWLOAD: begin
-          restart_now = load_active;
-          newload_now = 1'b1;
-          frame_code  = CODE_RESTART;
-        end
-        ACTION_ENDCHECK:
-          if (!frame_killed) begin
-            validate_now = end_good;
-            abort_frame  = !end_good;
-            frame_status = end_good;
-            frame_code   = end_good ? CODE_OK : end_fault;
-          end
-        default: ;
-      endcase
-    end
+    frame_code = CODE_OK;
+    if ((take_start && in_frame) || (rx_open && waiting_drop))
+      frame_code = CODE_FCS;
+    else if (rx_open && waiting_linkdown)
+      frame_code = CODE_LINK;
+    else if (commit_now)
+      frame_code = !endcheck_live ? {4'd0, commit_code} : end_good ? CODE_OK : end_fault;
   end
 
   // ABORTS FROM OUTSIDE THE FRAME
@@ -475,7 +490,7 @@ module slot_manager (
 
   assign command_abort = abort_pending && !accept && !link_reset && !applying;
   assign link_abort    = link_reset && load_active && !applying;
-  assign abort_now     = link_abort || (command_abort && load_active) || abort_frame || restart_now;
+  assign abort_now     = link_abort || (command_abort && load_active) || abort_frame;
 
   // rx_open closes on every entry or abort that can have an outcome, which
   // needs no frame decision.
@@ -493,6 +508,39 @@ module slot_manager (
                            action == ACTION_SEQ)));
   assign oversize_next = !new_frame && (frame_oversize || (word_writes && !word_fits));
 
+  // FRAME CLASS
+  // The commit decision reads these flags, formed from the frame registers
+  // of the clock before. They are read only together with a take, and the
+  // clock after every change of action, frame_killed or load_active takes
+  // nothing: a START leaves the frame in its head, and an abort or an apply
+  // closes rx_open. frame_oversize can change in the clock right before a
+  // COMMIT, so its next value is used, and end_good is read directly.
+  logic oversize_seen;
+
+  assign oversize_seen = frame_oversize || (word_writes && !word_fits);
+
+  always_ff @(posedge clk) begin
+    writes_live   <= (action == ACTION_APPEND || action == ACTION_NEWLOAD) && !frame_killed;
+    endcheck_live <= action == ACTION_ENDCHECK && !frame_killed;
+    newload_frame <= action == ACTION_NEWLOAD;
+    busy_frame    <= action == ACTION_BUSY;
+    status_frame  <= action == ACTION_NOSLOT || action == ACTION_BUSY;
+
+    commit_aborts <= (load_active && (action == ACTION_NEWLOAD ||
+                                      (action == ACTION_SEQ && !frame_killed))) ||
+                     (action == ACTION_APPEND && !frame_killed && oversize_seen);
+    append_fits   <= action == ACTION_APPEND && !frame_killed && !oversize_seen;
+
+    case (action)
+      ACTION_NOSLOT:  commit_code <= CODE_NOSLOT[3:0];
+      ACTION_BUSY:    commit_code <= CODE_BUSY[3:0];
+      ACTION_SEQ:     commit_code <= CODE_SEQ[3:0];
+      ACTION_APPEND:  commit_code <= frame_killed ? CODE_OK[3:0] : CODE_SIZE[3:0];
+      ACTION_NEWLOAD: commit_code <= CODE_RESTART[3:0];
+      default:        commit_code <= CODE_OK[3:0];
+    endcase
+  end
+
   // WRITE REGISTER
   logic emit_now, wr_valid_next, hold_close_next;
 
@@ -502,10 +550,27 @@ module slot_manager (
   assign hold_close_next = (hold_close || (link_reset && hold_valid)) && !(hold_close && !wr_valid);
 
   // FRAME AND DOWNLOAD REGISTERS
+  logic [1:0] phase_next;
+
+  always_comb begin
+    phase_next = phase;
+    if (link_reset)
+      phase_next = PHASE_IDLE;
+    else if (take_start)
+      phase_next = PHASE_HEAD;
+    else if (take_stripe && phase == PHASE_HEAD)
+      phase_next = PHASE_BODY;
+    else if (take_end)
+      phase_next = PHASE_IDLE;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       phase          <= PHASE_IDLE;
+      in_frame       <= 1'b0;
+      in_body        <= 1'b0;
       action         <= ACTION_IGNORE;
+      append_frame   <= 1'b0;
       frame_slot     <= 1'b0;
       frame_killed   <= 1'b0;
       frame_oversize <= 1'b0;
@@ -527,18 +592,14 @@ module slot_manager (
       slot_stripe[1] <= '0;
     end else begin
       // frame sequencing
-      if (link_reset)
-        phase <= PHASE_IDLE;
-      else if (take_start)
-        phase <= PHASE_HEAD;
-      else if (take_stripe && phase == PHASE_HEAD)
-        phase <= PHASE_BODY;
-      else if (take_end)
-        phase <= PHASE_IDLE;
+      phase    <= phase_next;
+      in_frame <= phase_next != PHASE_IDLE;
+      in_body  <= phase_next == PHASE_BODY;
 
       if (new_frame)
         frame_slot <= start_named;
       action         <= action_next;
+      append_frame   <= action_next == ACTION_APPEND;
       frame_killed   <= killed_next;
       frame_oversize <= oversize_next;
       word_due       <= word_writes && word_fits;
@@ -589,8 +650,26 @@ module slot_manager (
   // tap groups with the hold register and their parity in the next clock,
   // and folded into the running value in the clock after. The loop keeps
   // only the shift of the running value. A one-word frame can see its COMMIT
-  // before that fold, so the download takes crc_final, not frame_crc.
-  assign crc_final = crc_due ? crc_shift(frame_crc) ^ crc_data : frame_crc;
+  // before that fold, so the download takes frame_crc_next, not frame_crc.
+  // An apply never meets a STRIPE, because rx_open is closed while it is
+  // applied. Giving the download the loop's own next value keeps synthesis
+  // from building crc_final apart from the STRIPE choice, which cost the
+  // loop a LUT level.
+  logic [31:0] frame_crc_next;
+
+  // The shift is built from the same groups of four taps as a word's share,
+  // each kept as a net of its own. Synthesis of the whole design otherwise
+  // shared partial parities between bits and made the loop six LUTs deep.
+  (* keep *) logic [159:0] shift_groups;
+
+  always_comb begin
+    for (int g = 0; g < 160; g++)
+      shift_groups[g] = ^(frame_crc & GROUP_MASK[32 * g +: 32]);
+    for (int j = 0; j < 32; j++)
+      crc_final[j] = crc_due ? ^shift_groups[5 * j +: 5] ^ crc_data[j] : frame_crc[j];
+  end
+
+  assign frame_crc_next = take_stripe ? (append_frame ? load_crc : 32'hFFFF_FFFF) : crc_final;
 
   always_ff @(posedge clk) begin
     if (word_writes && word_fits)
@@ -598,10 +677,7 @@ module slot_manager (
         crc_groups[g] <= ^(data & GROUP_MASK[32 * g +: 32]);
     for (int j = 0; j < 32; j++)
       crc_data[j] <= ^crc_groups[5 * j +: 5];
-    if (take_stripe)
-      frame_crc <= action == ACTION_APPEND ? load_crc : 32'hFFFF_FFFF;
-    else
-      frame_crc <= crc_final;
+    frame_crc <= frame_crc_next;
   end
 
   // FRAME DATA
@@ -620,7 +696,7 @@ module slot_manager (
     // after the decision
     if (take_stripe) begin
       frame_stripe  <= data;
-      frame_address <= action == ACTION_APPEND ? load_words : 24'd0;
+      frame_address <= append_frame ? load_words : 24'd0;
     end
 
     if (take_start)
@@ -670,13 +746,13 @@ module slot_manager (
     if (apply_append) begin
       load_words <= frame_address;
       load_seq   <= load_seq + 16'd1;
-      load_crc   <= crc_final;
+      load_crc   <= frame_crc_next;
     end
     if (apply_newload) begin
       load_stripe <= frame_stripe;
       load_words  <= frame_address;
       load_seq    <= 16'd1;
-      load_crc    <= crc_final;
+      load_crc    <= frame_crc_next;
     end
     if (apply_validate)
       slot_words[load_slot] <= load_words;
@@ -900,10 +976,17 @@ module slot_manager (
   // Loaded with the grant toggle and held until the next grant, so the
   // render side reads it stable once it has seen the toggle through two
   // flops.
+  // A grant is chosen in a clock with no pass event in flight and no flush,
+  // so the counts hold in the clock before it and their difference can be
+  // taken a clock early.
+  logic [15:0] grant_left;
+
   always_ff @(posedge clk) begin
+    grant_left <= outstanding - passes;
+
     if (pass_op == PASS_GRANT) begin
       grant_slot    <= render_slot;
-      grant_pass    <= slot_dies[render_slot] - passes + outstanding;
+      grant_pass    <= slot_dies[render_slot] + grant_left;
       grant_width64 <= slot_width64[render_slot];
       grant_length  <= slot_length[render_slot];
       grant_bank    <= slot_bank[render_slot];
@@ -957,7 +1040,7 @@ module slot_manager (
 
   always_ff @(posedge clk) begin
     due_code       <= frame_code;
-    due_busy       <= commit_now && action == ACTION_BUSY;
+    due_busy       <= commit_now && busy_frame;
     due_link       <= link_abort;
     due_command    <= command_abort;
     due_load_slot  <= load_slot;
