@@ -654,6 +654,144 @@ Two checks cover the change:
   status for slot 1 reported as slot 0), and the induction ended undecided.
   The proof is not part of ``make ci`` or ``make full``.
 
+Frame class of slot_manager
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 4de5dc9 every outcome of a frame (abort_now, validate_now, newload_now,
+append_now) was decoded in the clock that took the entry, from the entry
+kind and entry_valid, the phase, the 3-bit action, frame_killed,
+frame_oversize, end_good and load_active, about twenty inputs in all. In the
+whole-design netlist the register after abort_now was eight LUT4 levels
+behind its source registers, and that path was the worst ``sdram`` path of
+both seeds.
+
+The decision now reads flags that are formed a clock ahead:
+
+- ``waiting_start`` to ``waiting_linkdown`` are the entry kinds ANDed with
+  entry_valid, so every take is rx_open and one flag. They are formed again
+  in every clock from entry_valid and the decoded kind instead of holding.
+- ``in_frame`` and ``in_body`` are registered copies of the phase decode,
+  loaded from the next phase.
+- The frame class holds what a COMMIT would do: ``commit_aborts`` (a SEQ or
+  oversize APPEND abort, or the restart of a NEWLOAD), ``append_fits``,
+  ``endcheck_live``, ``writes_live``, ``newload_frame``, ``status_frame``,
+  ``busy_frame`` and the status code ``commit_code``. It is formed from
+  action, frame_killed and load_active of the clock before.
+
+The class may lag by a clock because the clock after every change of those
+registers takes no entry. A START leaves the frame in its head, where no
+COMMIT or payload word is taken, and a killing abort or an apply closes
+rx_open for the next clock. frame_oversize and end_good can change in the
+clock right before a COMMIT, so the class takes the oversize of a word in
+that clock directly, and the decision reads end_good itself. abort_now is
+now the OR of an abort from outside the frame (link reset or SLOT_CMD) and a
+frame abort of rx_open and eight flags.
+
+Four more paths of the unit were cut in the same way:
+
+- The sequence compare of a waiting START is registered twice, against the
+  FIFO head and against the held entry, and ``entry_seq_equal`` chooses
+  between the two flops.
+- ``append_frame`` is a registered copy of action == APPEND for the start
+  value of the CRC and address at a STRIPE.
+- ``grant_pass`` adds ``grant_left``, the difference of outstanding and
+  passes taken a clock early, to the dies of the slot. A grant is chosen in a
+  clock with no pass event in flight and no flush, so the counts hold in the
+  clock before it.
+- The CRC shift of the loop is built from the groups of four taps that a
+  word's share already uses, each kept as a net (``shift_groups``), and the
+  download takes ``frame_crc_next``, the value that the loop loads, in place
+  of crc_final. ``start_action`` is kept as a net too. Without these, the
+  synthesis of the whole design shared partial parities between bits and
+  merged the START decision into its registers, six and seven LUT4 levels
+  deep.
+
+We counted LUT4 levels between flip-flops in the synthesized netlists, with
+PFUMX and L6MUX21 taken as part of the LUT before them, by a script that is
+not kept in the repository. The unit alone was synthesized with
+``flow/synth.sh`` and placed with ``nextpnr-ecp5 --out-of-context --placer
+static --freq 210`` for seeds 1 to 3, as ``flow/ooc.sh slot_manager 210``
+does. The whole-design netlists are those of ``make synth`` at 4de5dc9 and
+at 73cc7ab.
+
+==============================  ==========  ==========  ==========
+Figure                          4de5dc9     99ce0a6     73cc7ab
+==============================  ==========  ==========  ==========
+Alone, seed 1 (MHz)             185.6       189.5       189.3
+Alone, seed 2 (MHz)             181.9       189.4       185.4
+Alone, seed 3 (MHz)             200.0       177.8       191.3
+Alone, LUT4                     1,005       1,011       995
+Alone, flip-flops               1,253       1,273       1,292
+Alone, most LUT4 levels         4 (137)     4 (83)      4 (72)
+Whole design, most LUT4 levels  8           not run     6
+Whole design, endpoints at 6+   18          not run     2
+==============================  ==========  ==========  ==========
+
+The count in parentheses is the number of flip-flop inputs at that depth.
+None of the three commits reaches the aim of 210 MHz alone. At 73cc7ab the
+worst path of seeds 1 and 2 is the CRC loop, from frame_crc through four
+LUT4 levels back into frame_crc (5.28 and 5.39 ns, 3.99 and 4.10 ns of it
+routing). A bit of the shift has up to 17 taps, so the loop needs three
+levels for its parity and one for the STRIPE and fold choice. Seed 3 ends in
+a slot state after four LUT4 levels of the pass side (5.23 ns). The two
+whole-design endpoints at six levels are bit 27 of frame_crc and load_crc,
+where synthesis built one kept tap group from another.
+
+The whole design was synthesized at 73cc7ab with ``make synth`` and placed
+and routed with ``flow/pnr.sh build/flow/renderer_top.json <dir> N lanes``
+for seeds 1 to 4, side by side. The render and RXC figures also depend on
+the dispatcher and mac_rx, which change elsewhere, so only the ``sdram``
+column is the result of this work. Only the Fmax and hold figures were read
+(``flow/timing_summary.py``), and ``make signoff`` was not run.
+
+=============  ======  ==========  ==========  ==========  ==========  ==========
+Clock          Target  4de5dc9     73cc7ab     73cc7ab     73cc7ab     73cc7ab
+               (MHz)   worst of    seed 1      seed 2      seed 3      seed 4
+                       seeds 1-2
+=============  ======  ==========  ==========  ==========  ==========  ==========
+sdram          133.33  144.82      160.41      161.21      162.44      152.53
+render         75      85.51       94.97       97.96       98.98       95.92
+pixel          80.01   100.91      107.50      103.51      106.33      104.32
+RXC            125     136.24      153.19      156.27      155.62      159.85
+tx             125     145.35      148.39      138.99      138.87      139.63
+clk50          50      102.75      115.29      113.30      109.12      107.75
+hold           0       0           0           0           0           0
+=============  ======  ==========  ==========  ==========  ==========  ==========
+
+The committed seed 2 reaches 161.21 MHz on ``sdram``, 20.9% above its
+clock. Its worst ``sdram`` path, and that of seed 3, is no longer in
+``slot_manager``. It is the download FIFO's block RAM read into its head
+register, 5.05 ns of clock-to-out and 1.16 ns of routing (6.20 ns), which
+only the DP16KD output register would shorten. The worst ``sdram`` path of
+seed 1 is in ``slot_manager``, from writes_live through word_writes and
+emit_now into the enable of the write register, four LUT4 levels (6.23 ns,
+4.93 ns of it routing).
+The worst seed for ``sdram`` is seed 4 (152.53 MHz). Its worst path is the
+bit 27 loop with six LUT4 levels, from frame_crc through three levels of
+tap groups and three of parity and choice into load_crc (6.56 ns, 4.85 ns
+of it routing). All four seeds meet every clock with no hold violation.
+
+Three checks cover the change:
+
+- ``make formal-slot-manager`` proves the unit cycle equivalent to its copy at
+  36c77ca, in 43 s at 99ce0a6 and in 3 min 10 s at 73cc7ab beside four
+  place and route runs. The registers that only one copy holds are left out
+  of the miter. The induction failed at first with both entry_commit and
+  entry_drop set in its start state. The kind registers hold for as long as
+  an entry waits, so no depth rules such a state out, and ``slot_manager``
+  now asserts under ``FORMAL`` that at most one kind is set while
+  entry_valid is set. The proof checks that assertion from reset and assumes
+  it in the induction. With the oversize of the word before a COMMIT left out
+  of the frame class, the base case passed and the induction failed (the
+  reference applied an abort where the changed copy applied an append), so
+  the target failed.
+- ``make tb-top`` passed 42 of 42 at 99ce0a6 and at 73cc7ab, and ``make
+  lint`` passed at both.
+- The simulation check that an outcome closes rx_open is what the lagging
+  frame class relies on. With link_abort taken out of the closing term in a
+  copy of the RTL, ``reset_rx`` and ``link_drop`` stopped with ``outcome with
+  rx_open left open``.
+
 Checks
 ------
 
