@@ -294,9 +294,93 @@ touches, nor from a move of the placement. The following remains open:
 - The spread between seeds of one netlist (86.0 to 95.4 MHz at af76bf2) comes
   from the routing of the same seven nets, 4.4 to 5.7 ns on seeds 1 to 4, and
   was not traced further.
-- A render clock that does not follow the mapping would need fewer logic
-  levels between the head registers and their own enables in the dispatcher
-  RTL. This was not tried.
+
+Length check registered ahead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To take the mapping out of the render clock, the dispatcher now registers its
+record length check a clock ahead. Two flags sit beside ``band_left``:
+
+- ``band_empty`` is set while ``band_left`` is zero.
+- ``record_past`` is set while the head word, read as a polygon header, needs
+  more words than ``band_left`` (``record_words > band_left``).
+
+Both are written from the values that the head registers and ``band_left``
+take on the next clock. A consume refills the head from the tail or the
+stripe and is the only change of ``band_left``, so the next values are known
+from the state, the tail and the stripe word. The carry chains now end in
+``record_past``, and the consume decision reads two flip-flops. The gate RAM
+entry is chosen by the state alone, since it is written only with
+``append``, so the check no longer reaches the RAM write data either. From a
+state with matching flags, every output of the dispatcher is the same as
+before, cycle for cycle. Synthesis of the dispatcher alone gives 818 LUT4, 126
+PFUMX, 17 L6MUX21, 71 CCU2C and 768 flip-flops, against 863, 148, 22, 67 and
+766 before.
+
+We timed the dispatcher alone with ``flow/ooc.sh dispatcher 100`` on seeds 1
+to 3, at 36c77ca and at 165e7d9. The levels are the cells on nextpnr's worst
+path.
+
+=====  ===========  =====================  ===========  =====================
+Seed   36c77ca      levels                 165e7d9      levels
+=====  ===========  =====================  ===========  =====================
+1      111.7 MHz    10 CCU2C, 3 LUT4,      135.9 MHz    3 LUT4, 4 PFUMX
+                    PFUMX, L6MUX21
+2      103.1 MHz    10 CCU2C, 4 LUT4,      127.6 MHz    4 LUT4, 2 PFUMX
+                    PFUMX, L6MUX21
+3      101.6 MHz    10 CCU2C, 3 LUT4,      135.0 MHz    4 LUT4, 2 PFUMX
+                    PFUMX, L6MUX21
+=====  ===========  =====================  ===========  =====================
+
+At 36c77ca every worst path starts at ``head_edges`` and ends in a head
+register enable or the gate RAM. At 165e7d9 no worst path holds a carry
+chain. On seeds 1 and 2 it is the sender, from the gate read address through
+the distributed RAM and the lane full check back to the read address (7.4 and
+7.8 ns).
+On seed 3 it is the band marker check, from ``head_word`` through the compare
+with ``band`` into the gate RAM write enable (7.4 ns). The marker compare is
+now the deepest input of the consume decision and was left as it is.
+
+=============  ==========================
+Netlist        render, seeds 1 to 4
+=============  ==========================
+36c77ca        (full device: not yet run)
+165e7d9        (full device: not yet run)
+=============  ==========================
+
+The change is checked in three ways:
+
+- Simulation assertions in the dispatcher compare each flag with the
+  expression that it replaces on every clock after the first reset. In a copy
+  with ``>`` in place of ``>=`` in the consume update of ``record_past``, the
+  assertion stopped ``one_stripe`` and ``format_error`` of the top-level
+  testbench.
+- ``formal/dispatcher/run.sh`` proves the two assertions and a miter of the
+  dispatcher against its version at 36c77ca, with sby, smtbmc and
+  k-induction, and all of it passed at 55711fc. The miter has a gate of 4 entries (``GATE_LOG2`` 2), and with
+  ``small full`` as the second argument the script also proves it with the
+  full gate of 128 entries, which takes about 15 minutes. Both versions start
+  from the same state, whatever it is, with the two flags set from
+  ``band_left`` and ``head_edges``, and reset is free on every clock. Every
+  register that both versions have, every gate entry and every output stay
+  equal. The script then runs a bounded check of 40 clocks (``abc bmc3``) on
+  two planted copies and requires a counterexample from each: the ``>`` above,
+  which fails both the assertion and the miter, and a polygon header sent to
+  the lanes of the previous record (``append_lanes = dest``), which fails the
+  miter's gate entries.
+- The 42 top-level tests pass at 165e7d9.
+
+The miter compares every shared register so that one step of induction
+closes it. A first miter compared only the outputs, from the all-zero state,
+and was left to ``abc pdr``. It proved the 4-entry gate once in 2 minutes, did
+not finish a second run of the same model in 35 minutes, and ran out of its
+50 minutes on the 128-entry gate.
+
+Before the first reset the flags can disagree with ``band_left``, and on that
+reset clock the two versions can then write different words into the gate
+RAM. Such a word reaches the bus only while ``bus_valid`` is low, so the
+proof starts from matching flags and does not cover the clocks up to the
+first reset.
 
 Capacity check
 --------------

@@ -225,6 +225,10 @@ Polygon headers and their edge words go to the lanes of their zone, or to every
 lane for zone 15. A stripe format error (bad band marker, band index out of
 order, a record past its band's word count) makes the dispatcher send the
 remaining band starts of the pass with no polygons and raise ``format_error``.
+The dispatcher compares a header's record length with the band's remaining
+word count through a flag registered on the clock before, and its ports keep
+the timing that they had with the check in the same clock (Floorplan,
+"Length check registered ahead").
 
 Each lane has its input FIFO inside ``scan_converter``, 512 × 34 ({kind,
 data}), and returns ``lane_afull`` when fewer than 8 entries are free. The
