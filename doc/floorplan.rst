@@ -350,12 +350,29 @@ On seed 3 it is the band marker check, from ``head_word`` through the compare
 with ``band`` into the gate RAM write enable (7.4 ns). The marker compare is
 now the deepest input of the consume decision and was left as it is.
 
-=============  ==========================
-Netlist        render, seeds 1 to 4
-=============  ==========================
-36c77ca        (full device: not yet run)
-165e7d9        (full device: not yet run)
-=============  ==========================
+The whole device, placed and routed by ``make pnr`` on seeds 1 to 4, gave the
+render clock below. The RTL of 4764170 has the dispatcher of 36c77ca, and
+4740323 has that of 165e7d9 with the slot manager and ``mac_rx`` changes of
+the same round (``runs/2026-12-22-4740323-lanes``).
+
+=============  ===================================  ==========================================
+Netlist        render (MHz), seeds 1 to 4           worst render path
+=============  ===================================  ==========================================
+4764170        99.75, 96.56, 98.09, 94.58           dispatcher length check into the head
+                                                    register enables or the gate RAM
+4740323        96.00, 99.24, 98.54, 100.25          seeds 1 and 4: lane 3, ``dist_valid``
+                                                    through ``pixel_bank`` to an edge table
+                                                    enable (8.6 and 8.2 ns of routing);
+                                                    seeds 2 and 3: the band marker check
+                                                    into the gate RAM write enable
+=============  ===================================  ==========================================
+
+The spread over four seeds narrowed from 5.2 to 4.3 MHz and the worst seed
+rose from 94.6 to 96.0 MHz. No render path of 4740323 holds the length
+check, so its mapping no longer sets the render clock. The worst lane path
+of seeds 1 and 4 crosses the die twice, because the profile unit's bank
+logic is placed away from the edge table that its lane's block RAM share
+fixes; this was not changed.
 
 The change is checked in three ways:
 

@@ -758,8 +758,8 @@ clk50          50      102.75      115.29      113.30      109.12      107.75
 hold           0       0           0           0           0           0
 =============  ======  ==========  ==========  ==========  ==========  ==========
 
-The committed seed 2 reaches 161.21 MHz on ``sdram``, 20.9% above its
-clock. Its worst ``sdram`` path, and that of seed 3, is no longer in
+At 73cc7ab seed 2 reaches 161.21 MHz on ``sdram``, 20.9% above its clock.
+Its worst ``sdram`` path, and that of seed 3, is no longer in
 ``slot_manager``. It is the download FIFO's block RAM read into its head
 register, 5.05 ns of clock-to-out and 1.16 ns of routing (6.20 ns), which
 only the DP16KD output register would shorten. The worst ``sdram`` path of
@@ -770,6 +770,11 @@ The worst seed for ``sdram`` is seed 4 (152.53 MHz). Its worst path is the
 bit 27 loop with six LUT4 levels, from frame_crc through three levels of
 tap groups and three of parity and choice into load_crc (6.56 ns, 4.85 ns
 of it routing). All four seeds meet every clock with no hold violation.
+
+With the dispatcher and mac_rx changes of the same round merged, ``make pnr``
+at 4740323 gave 150.22, 155.69, 154.20 and 161.21 MHz on ``sdram`` for seeds
+1 to 4, every clock and hold met on every seed, and no worst ``sdram`` path in
+``slot_manager`` (``runs/2026-12-22-4740323-lanes``). Seed 3 is committed.
 
 Three checks cover the change:
 

@@ -15,12 +15,16 @@ every other result. The make variable ``FLOORPLAN`` selects the floorplan
 results in its own folder, so both can be run side by side.
 
 The committed seed is set by ``COMMITTED_SEED`` in ``mk/flow.mk`` and is seed
-2. Seed 1 was the committed seed until the release run at fb5abb1, where it
+3. Seed 1 was the committed seed until the release run at fb5abb1, where it
 missed the sdram clock (130.53 MHz against 133.33) on the slot manager's frame
 decision, eight LUT levels inside one sdram clock, while seeds 2 to 4 met every
 clock (``runs/2026-12-21-fb5abb1-release``). Of those three, seed 2 had the
 widest smallest margin (16.8% on sdram, against 5.0% on seed 3 and 10.3% on
-seed 4), so the bitstream of a release is taken from seed 2.
+seed 4), so it was committed at 4764170. At 4740323, with the frame decision
+and the dispatcher's length check registered ahead, every seed meets every
+clock, and seed 3 is the one with at least 15% on every clock (15.7% on
+sdram, against 12.8% on RXC for seed 2), so the bitstream is taken from
+seed 3 (``runs/2026-12-22-4740323-lanes``).
 
 For each seed ``flow/pnr.sh`` leaves these files in
 ``build/flow/<floorplan>/seedN/``, and ``make pnr`` writes the commit of the

@@ -344,17 +344,18 @@ run's timing report, so it exists only per run. A pad-to-flip-flop delay below
 Routed results
 --------------
 
-The release is judged on ``make pnr`` of the release run at fb5abb1 and its
-repeat from a fresh clone at 4764170, which gave the same routing on every
-seed, with ``make signoff`` on seed 2, the committed seed
-(``runs/2026-12-21-4764170-lanes``). The check passes on every seed. Only the
-stripe-sync path margin takes a routed delay, so every other margin of the
-committed seed is the arithmetic above: RGMII receive 0.500 ns, LVDS 1.186 ns
-and stripe-sync pulse 32.000 ns besides the table below. The stripe-sync pad
-reaches its first flip-flop in 4.898 ns on seed 2. The record holds the
-committed seed's table only, so the path margins of the other seeds are not
-given here. The run before it, at af76bf2, gave the same margins on seed 1
-with the stripe-sync pad at 4.558 ns (``runs/2026-12-21-af76bf2-lanes``).
+The latest routed result is ``make pnr`` at 4740323 with ``make signoff`` on
+seed 3, the committed seed (``runs/2026-12-22-4740323-lanes``). The check
+passes on every seed. Only the stripe-sync path margin takes a routed delay,
+so every other margin of the committed seed is the arithmetic above: RGMII
+receive 0.500 ns, LVDS 1.186 ns and stripe-sync pulse 32.000 ns besides the
+table below. The stripe-sync pad reaches its first flip-flop in 4.313 ns on
+seed 3, a path margin of 6.187 ns. The record holds the committed seed's table
+only, so the path margins of the other seeds are not given here. Release 1.0
+was judged on the routing of 4764170 with seed 2, where the pad reached its
+flip-flop in 4.898 ns (``runs/2026-12-21-4764170-lanes``), and the run at
+af76bf2 gave the same margins on seed 1 with the pad at 4.558 ns
+(``runs/2026-12-21-af76bf2-lanes``).
 
 The database figures first ran at commit 3ad9791, whose RTL, constraints and
 flow are those of 606f146, on seeds 1 and 2 (``make pnr SEEDS="1 2"`` at

@@ -1,5 +1,11 @@
 FORMAL_BUILD := $(BUILD)/formal
-.PHONY: formal-slot-manager
+FULL_RUNS += formal-slot-manager formal-dispatcher
+.PHONY: formal-slot-manager formal-dispatcher
 
+# Both prove the unit cycle equivalent to its version at 36c77ca, which is
+# taken from git, so they need the history of the checkout.
 formal-slot-manager:
 	formal/slot_manager/run.sh $(FORMAL_BUILD)/slot_manager
+
+formal-dispatcher:
+	formal/dispatcher/run.sh $(FORMAL_BUILD)/dispatcher small
