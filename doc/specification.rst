@@ -338,6 +338,14 @@ included). The requirements quote 117 MB/s for downloads. We keep their
 210 MB/s read budget and our 121.3 MB/s, 331.3 MB/s in all, 42 MB/s under
 373.3 MB/s.
 
+The slot also holds the 36 columns of layout beyond each stripe edge that
+lanes 0 and 7 need, so a stripe of window density d reads d × (S + 72)/S
+byte per output pixel. The full-length run ``whole_slot_limit``
+(d = 0.394 to 0.399 at S = 2,048) read 191.0 MB/s at 468.3 Mpixel/s while
+the other slot took 123.5 MB/s of download, 59.0% of DQ edges busy, and
+0.3965 × 2,120/2,048 × 468.3 = 192 MB/s is the same figure. That is 9% under
+the requirements' 210 MB/s, inside a tenth, so the budget stands.
+
 Slot capacity
 ~~~~~~~~~~~~~
 
