@@ -153,6 +153,9 @@ module mac_rx (
   logic        in_address, in_source, next_type, next_header, next_stripe, next_count;
   logic        band_body, access_body;
   logic [2:0]  address_index;
+  logic        position_last, next_band, next_access;
+  logic        type_band, type_register, type_band_end, type_write;
+  logic        band_slot, access_slot;
 
   assign recent_next = {recent[23:0], parse_byte};
   assign own_byte    = own_address[{3'd5 - address_index, 3'b000} +: 8];
@@ -163,14 +166,10 @@ module mac_rx (
   assign at_header       = parse_valid && next_header;
   assign at_stripe       = parse_valid && next_stripe;
   assign at_count        = parse_valid && next_count;
-  assign band_word_now   = parse_valid && band_body && frame_class == CLASS_BAND &&
-                           position[1:0] == 2'b01;
-  assign access_word_now = parse_valid && access_body && frame_class == CLASS_REGISTER &&
-                           position[1:0] == 2'b11;
-  assign band_now        = at_header && address_match && type_match &&
-                           (recent_next[31:24] == 8'h01 || recent_next[31:24] == 8'h02);
-  assign register_now    = at_header && address_match && type_match &&
-                           (recent_next[31:24] == 8'h03 || recent_next[31:24] == 8'h04);
+  assign band_word_now   = parse_valid && band_slot;
+  assign access_word_now = parse_valid && access_slot;
+  assign band_now        = at_header && address_match && type_match && type_band;
+  assign register_now    = at_header && address_match && type_match && type_register;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -189,6 +188,11 @@ module mac_rx (
       next_count     <= 1'b0;
       band_body      <= 1'b0;
       access_body    <= 1'b0;
+      position_last  <= 1'b0;
+      next_band      <= 1'b0;
+      next_access    <= 1'b0;
+      band_slot      <= 1'b0;
+      access_slot    <= 1'b0;
     end else if (parse_end) begin
       position       <= '0;
       address_index  <= '0;
@@ -203,6 +207,11 @@ module mac_rx (
       next_count     <= 1'b0;
       band_body      <= 1'b0;
       access_body    <= 1'b0;
+      position_last  <= 1'b0;
+      next_band      <= 1'b0;
+      next_access    <= 1'b0;
+      band_slot      <= 1'b0;
+      access_slot    <= 1'b0;
     end else if (parse_valid) begin
       if (position != 11'h7FF)
         position <= position + 11'd1;
@@ -217,6 +226,16 @@ module mac_rx (
       band_body     <= band_body || position == 11'd24;
       access_body   <= access_body || position == 11'd26;
 
+      // word slots of the next byte
+      position_last <= position_last || position == 11'h7FE;
+      next_band     <= position == 11'd23;
+      next_access   <= position == 11'd25;
+      band_slot     <= (band_body || next_band) && position[1:0] == 2'b00 &&
+                       !register_now && (band_now || frame_class == CLASS_BAND);
+      access_slot   <= (access_body || next_access) &&
+                       (position[1:0] == 2'b10 || position_last) &&
+                       (register_now || (frame_class == CLASS_REGISTER && !band_now));
+
       if (in_address && parse_byte != own_byte)
         address_match <= 1'b0;
       if (next_type)
@@ -226,15 +245,20 @@ module mac_rx (
       if (register_now)
         frame_class <= CLASS_REGISTER;
       if (at_header) begin
-        write_frame    <= recent_next[31:24] == 8'h03;
-        band_end_frame <= recent_next[31:24] == 8'h02;
+        write_frame    <= type_write;
+        band_end_frame <= type_band_end;
       end
     end
   end
 
+  // message type flags follow the byte that reaches recent[23:16]
   always_ff @(posedge clk) begin
     if (parse_valid) begin
-      recent <= recent_next[23:0];
+      recent        <= recent_next[23:0];
+      type_band     <= recent[15:8] == 8'h01 || recent[15:8] == 8'h02;
+      type_register <= recent[15:8] == 8'h03 || recent[15:8] == 8'h04;
+      type_band_end <= recent[15:8] == 8'h02;
+      type_write    <= recent[15:8] == 8'h03;
       if (in_source)
         source <= {source[39:0], parse_byte};
     end
@@ -244,31 +268,54 @@ module mac_rx (
   // Band data words are packed little-endian, band end words as big-endian
   // numbers, so the slot manager reads the band end fields directly.
   logic [8:0]  band_words;
-  logic        band_shape_ok, band_too_long;
+  logic        band_shape_ok, band_too_long, band_step;
+  logic        band_at_end, band_at_max, band_full;
+  logic        band_words_some, band_words_some_next, band_shape_data, end_length;
   logic        emit, drop_now;
   logic [35:0] emit_entry;
   logic [31:0] little_endian;
 
   assign little_endian = {parse_byte, recent[7:0], recent[15:8], recent[23:16]};
-  assign band_too_long = band_word_now &&
-                         band_words == (band_end_frame ? END_WORDS : BAND_WORDS_MAX);
-  assign band_shape_ok = band_end_frame ? position == 11'd62 :
-                         band_words != 9'd0 && position[1:0] == 2'b10;
+  assign band_full     = band_end_frame ? band_at_end : band_at_max;
+  assign band_too_long = band_word_now && band_full;
+  assign band_step     = band_word_now && !band_full;
+  assign band_shape_ok = band_end_frame ? end_length : band_shape_data;
+
+  assign band_words_some_next = band_step ? band_words != 9'h1FF : band_words_some;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)
-      band_words <= '0;
-    else if (parse_end)
-      band_words <= '0;
-    else if (band_word_now && !band_too_long)
-      band_words <= band_words + 9'd1;
+    if (rst) begin
+      band_words      <= '0;
+      band_at_end     <= 1'b0;
+      band_at_max     <= 1'b0;
+      band_words_some <= 1'b0;
+      band_shape_data <= 1'b0;
+      end_length      <= 1'b0;
+    end else if (parse_end) begin
+      band_words      <= '0;
+      band_at_end     <= 1'b0;
+      band_at_max     <= 1'b0;
+      band_words_some <= 1'b0;
+      band_shape_data <= 1'b0;
+      end_length      <= 1'b0;
+    end else begin
+      if (band_step)
+        band_words <= band_words + 9'd1;
+      band_words_some <= band_words_some_next;
+      band_at_end     <= band_step ? band_words == END_WORDS - 9'd1 : band_at_end;
+      band_at_max     <= band_step ? band_words == BAND_WORDS_MAX - 9'd1 : band_at_max;
+      if (parse_valid) begin
+        band_shape_data <= band_words_some_next && position[1:0] == 2'b01;
+        end_length      <= position == 11'd61;
+      end
+    end
   end
 
   // The entry is chosen from registered flags alone, and emit says whether
   // it goes out.
   assign emit = band_now ||
                 (at_stripe && frame_class == CLASS_BAND) ||
-                (band_word_now && !band_too_long) ||
+                band_step ||
                 (parse_end && frame_class == CLASS_BAND && frame_good && band_shape_ok);
 
   assign emit_entry = parse_end   ? {KIND_COMMIT, 21'd0, band_words, 2'b00} :
@@ -377,17 +424,18 @@ module mac_rx (
   logic        count_ready, count_ok, head_ready, room_ok, head_store;
   logic [8:0]  remaining;
   logic        storing, expect_data, ring_store, delivered_register;
+  logic        remaining_zero;
   logic [35:0] ring_entry;
   logic [7:0]  message_type;
   logic [15:0] tag;
 
   assign head_store = head_ready && room_ok;
-  assign ring_store = head_store || (access_word_now && storing && remaining != 9'd0);
+  assign ring_store = head_store || (access_word_now && storing && !remaining_zero);
   assign ring_entry = head_store ? {KIND_HEAD, message_type, count, tag}
                                  : {expect_data ? KIND_DATA : KIND_ADDRESS, recent_next};
 
   assign delivered_register = parse_end && frame_class == CLASS_REGISTER && frame_good &&
-                              storing && remaining == 9'd0;
+                              storing && remaining_zero;
 
   always_ff @(posedge clk) begin
     if (at_header) begin
@@ -416,6 +464,7 @@ module mac_rx (
       storing     <= 1'b0;
       expect_data <= 1'b0;
       remaining   <= '0;
+      remaining_zero <= 1'b1;
     end else begin
       ring_room   <= 10'd512 - (ring_write - ring_read);
       count_ready <= at_count && frame_class == CLASS_REGISTER;
@@ -427,9 +476,11 @@ module mac_rx (
         storing     <= 1'b1;
         expect_data <= 1'b0;
         remaining   <= needed[8:0] - 9'd1;
+        remaining_zero <= needed[8:0] == 9'd1;
       end else if (ring_store) begin
         expect_data <= write_frame && !expect_data;
         remaining   <= remaining - 9'd1;
+        remaining_zero <= remaining == 9'd1;
       end
       if (parse_end) begin
         storing <= 1'b0;
@@ -521,6 +572,32 @@ module mac_rx (
   always @(posedge clk)
     if (ring_store && read_issue && ring_write[8:0] == ring_read[8:0])
       $error("mac_rx: ring slot %0d read and written in one clock", ring_read[8:0]);
+
+  // PRECOMPUTED FLAGS
+  always @(posedge clk)
+    if (!rst) begin
+      if (position_last != (position == 11'h7FF))
+        $error("mac_rx: position_last differs from its compare");
+      if (next_band != (position == 11'd24) || next_access != (position == 11'd26))
+        $error("mac_rx: a position flag differs from its compare");
+      if (type_band != (recent[23:16] == 8'h01 || recent[23:16] == 8'h02) ||
+          type_register != (recent[23:16] == 8'h03 || recent[23:16] == 8'h04) ||
+          type_band_end != (recent[23:16] == 8'h02) || type_write != (recent[23:16] == 8'h03))
+        $error("mac_rx: a message type flag differs from its compare");
+      if (band_slot != (band_body && frame_class == CLASS_BAND && position[1:0] == 2'b01))
+        $error("mac_rx: band_slot differs from its compare");
+      if (access_slot != (access_body && frame_class == CLASS_REGISTER && position[1:0] == 2'b11))
+        $error("mac_rx: access_slot differs from its compare");
+      if (band_at_end != (band_words == END_WORDS) || band_at_max != (band_words == BAND_WORDS_MAX))
+        $error("mac_rx: a band word limit flag differs from its compare");
+      if (band_words_some != (band_words != 9'd0))
+        $error("mac_rx: band_words_some differs from its compare");
+      if (end_length != (position == 11'd62) ||
+          band_shape_data != (band_words != 9'd0 && position[1:0] == 2'b10))
+        $error("mac_rx: a band shape flag differs from its compare");
+      if (remaining_zero != (remaining == 9'd0))
+        $error("mac_rx: remaining_zero differs from its compare");
+    end
 `endif
 
   // COUNTERS
