@@ -574,15 +574,26 @@ module mac_rx (
       $error("mac_rx: ring slot %0d read and written in one clock", ring_read[8:0]);
 
   // PRECOMPUTED FLAGS
+  // The checks start after the first reset, which sets every flag. The type
+  // flags follow recent, which has no reset, so they are checked where the
+  // parser reads them.
+  /* verilator lint_off PROCASSINIT */
+  logic flags_live = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always @(posedge clk)
-    if (!rst) begin
+    if (rst)
+      flags_live <= 1'b1;
+
+  always @(posedge clk)
+    if (flags_live && !rst) begin
       if (position_last != (position == 11'h7FF))
         $error("mac_rx: position_last differs from its compare");
       if (next_band != (position == 11'd24) || next_access != (position == 11'd26))
         $error("mac_rx: a position flag differs from its compare");
-      if (type_band != (recent[23:16] == 8'h01 || recent[23:16] == 8'h02) ||
+      if (at_header && (type_band != (recent[23:16] == 8'h01 || recent[23:16] == 8'h02) ||
           type_register != (recent[23:16] == 8'h03 || recent[23:16] == 8'h04) ||
-          type_band_end != (recent[23:16] == 8'h02) || type_write != (recent[23:16] == 8'h03))
+          type_band_end != (recent[23:16] == 8'h02) || type_write != (recent[23:16] == 8'h03)))
         $error("mac_rx: a message type flag differs from its compare");
       if (band_slot != (band_body && frame_class == CLASS_BAND && position[1:0] == 2'b01))
         $error("mac_rx: band_slot differs from its compare");
