@@ -539,6 +539,51 @@ e88e441, so every seed is now more than 5% above the clock. The worst RXC
 path is the ring RAM into ``request_entry`` on seed 1 and the ring store
 decode on seed 3.
 
+Header parser flags
+~~~~~~~~~~~~~~~~~~~
+
+In the full design at 4740323 the worst RXC path on every seed ran through
+the header parser into flip-flop clock enables, six or seven LUT4 levels. The
+parser's decisions are now registered a clock early, beside the counters they
+come from, as the dispatcher and slot manager did before:
+
+- ``band_slot`` and ``access_slot`` mark the byte of a band or access word,
+  built from ``next_band`` and ``next_access`` (position 24 and 26) and
+  ``position_last`` (the saturated position);
+- ``type_band``, ``type_register``, ``type_band_end`` and ``type_write``
+  decode the message type byte as it moves into ``recent[23:16]``;
+- ``band_at_end`` and ``band_at_max`` hold the two band word limits, and
+  ``band_words_some``, ``band_shape_data`` and ``end_length`` the frame shape
+  test;
+- ``remaining_zero`` replaces the compare of ``remaining``.
+
+Each flag is compared with the expression it replaces in simulation, outside
+synthesis. ``make formal-mac-rx`` proves the unit cycle equivalent to 2f962a1
+by k-induction: every shared register, every output except ``request_entry``
+and every pin into the ring are equal on every clock. The ring DP16KD is a
+black box in both copies, so the proof leaves its contents and its read data
+(``request_entry``) to the equal pins. A copy with ``band_at_max`` one word
+early must fail with a trace, and it does.
+
+We timed the unit with ``flow/ooc.sh mac_rx 167 OUTDIR SEED`` on seeds 1 to 3
+side by side, and counted LUT4 levels in the same netlists with PFUMX and
+L6MUX21 taken into the LUT before them and a carry chain as one level, by a
+script that is not kept in the repository.
+
+=======  ======  ======  ======  ====  ===  =========================
+Commit   Seed 1  Seed 2  Seed 3  LUT4  FF   Inputs at 4 and 5 levels
+=======  ======  ======  ======  ====  ===  =========================
+2f962a1  186.5   182.0   183.6   490   565  153, 0
+cc89814  197.4   183.3   186.3   479   580  135, 1
+=======  ======  ======  ======  ====  ===  =========================
+
+Frequencies are in MHz. The worst paths after the change are 5.07 to 5.45 ns
+with 2.75 to 3.64 ns of routing. They end at a header parse enable on seeds 1
+and 3 and at the ring's CEB from ``ring_read`` on seed 2. One flip-flop input
+still counts five levels in the unit's synthesis, a parse register whose
+source we did not trace through the mapped names, so the aim of four levels
+is not met in full. The full design was not placed and routed with this change.
+
 What was checked
 ----------------
 
