@@ -705,7 +705,57 @@ Run                        Stripe              Figures                          
 
 The stripe carries 0.398 byte per pixel in its worst band and lane but 0.319
 over the stripe, so its reads stay below the specification's 210 MB/s read
-budget, and a stripe at 0.4 byte per pixel everywhere was not run.
+budget.
+
+The density figures of the runs above were taken per output pixel. Per
+window pixel, as the specification measures density, the comb of these
+runs has 0.311 byte per pixel in every band and lane, so they ran at about
+78% of the density limit (Reference model, "Layout cases"). From 36c77ca the
+comb reaches 0.394 to 0.399 byte per window pixel in every band and lane,
+and ``whole_slot_limit`` replaces ``whole_slot`` and
+``whole_slot_concurrent``.
+
+At the density limit
+~~~~~~~~~~~~~~~~~~~~
+
+The runs below used the scenario files of 36c77ca on the fast-mode simulator
+built from the RTL of fb5abb1, which 36c77ca leaves unchanged, each with
+``tb/top/run.py --mode fast`` in the working tree
+(``runs/2026-12-22-36c77ca-density-limit``). The RTL changes after 36c77ca
+(slot manager, dispatcher, mac_rx ring) keep every port cycle for cycle,
+which the two equivalence proofs show for the slot manager and the
+dispatcher, but the runs were not repeated on them.
+
+=========================  ==================  ===========================================  ==========
+Run                        Stripe              Figures                                      Wall time
+=========================  ==================  ===========================================  ==========
+``density_limit``          2,048 × 2,048,      two dies exact at 471.1 Mpixel/s, 468.2      10 min
+                           0.394 to 0.399      over the second half, 450.8 from header to
+                                               header; 11,787 idle words, no DENSE
+``lane_order_limit``       the same, zone by   two dies exact at 433.1 Mpixel/s, 431.1      10 min
+                           zone                over the second half, 411.1 from header to
+                                               header; 74,273 idle words, DENSE 0
+``concurrent_download``    A 2,048 × 2,048,    32 dies of A exact at 471.1 Mpixel/s, 468.2  2 h 26 min
+                           B 2,048 × 40,056    over the second half, 450.8 from header to
+                                               header, during B's download; B's first die
+                                               exact at 468.3; over the overlap
+                                               (297.4 ms) 192.5 MB/s read, 114.9 MB/s
+                                               written, 57.6% of DQ edges busy; B's die
+                                               alone 190.9 MB/s read, 35.8% busy; no
+                                               BUSY, no DENSE
+``whole_slot_limit``       A and B 2,048 ×     A's two dies and B's first die exact at      3 h 53 min
+                           40,056, 33,536,976  468.3 Mpixel/s, 468.2 over the second half,
+                           bytes each          467.3 from header to header; over A's die 0
+                                               under B's download 191.0 MB/s read and
+                                               123.5 MB/s written, 59.0% of DQ edges busy;
+                                               B's die alone 190.8 MB/s, 35.8%; no BUSY,
+                                               no DENSE
+=========================  ==================  ===========================================  ==========
+
+Zone-by-zone order at the limit stays above 400 Mpixel/s although the
+specification rates only round order, and no band waited long enough to be
+dense. The reads follow d × (S + 72)/S × R (Renderer specification, "SDRAM
+budget").
 
 ``oversize_real`` first ran at commit 3010431 and failed on two faults of the
 testbench, while the design gave the same outcome as above. The SDRAM model's

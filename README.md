@@ -33,6 +33,7 @@ an 8-bit image at 400 Mpixel/s on eight 7:1 LVDS pairs.
 | `model/` | C++17 reference model, tools and unit tests; `model/murphi/` protocol models |
 | `tb/` | top-level and unit testbenches, project-written models of ECP5 primitives |
 | `flow/` | pin plan generator, LPF, floorplan, synthesis and place-and-route scripts, sign-off checks |
+| `formal/` | sby equivalence proofs of units against an earlier commit |
 | `tests/cases/` | layout cases written by the project's generator, sign-off check inputs, planted-fault table |
 | `runs/` | short records of the full runs, with a placement picture each |
 | `mk/` | make rules, one file per area |
@@ -45,25 +46,27 @@ The test command, run by CI, is
 
 It checks the documents, the pin plan and flow settings, lints the RTL with
 Verilator, Icarus Verilog and Yosys, runs the model's unit tests, the lane unit
-testbenches and the top-level testbench (36 scenarios against the model, with
-stalls, errors, resets and drifting clocks), runs the four-state Icarus run
-and the netlist cell-model check, synthesizes the whole design with
-`synth_ecp5`, packs it with nextpnr-ecp5 for the device and checks both
-floorplans' regions against the packed design, checks that no run record
-under `runs/` names an absolute path, and checks that every planted fault of
-`tests/mutants.tsv` is caught. It closes with a line `ci: N passed, M failed`.
+testbenches, the block RAM and multiplier model self-checks and the top-level
+testbench (36 scenarios against the model, with stalls, errors, resets and
+drifting clocks), runs the four-state Icarus run and the netlist cell-model
+check, synthesizes the whole design with `synth_ecp5`, packs it with
+nextpnr-ecp5 for the device and checks both floorplans' regions against the
+packed design, checks that no run record under `runs/` names an absolute
+path, and checks that every planted fault of `tests/mutants.tsv` is caught.
+It closes with a line `ci: N passed, M failed`.
 
 Full-size runs are outside CI:
 
     make full          # every full run below, side by side, closing with `full: N passed, M failed`
     make pnr signoff   # place and route on four seeds, crossings, budgets, PLLs, run record
                        # (FLOORPLAN=lanes by default, or files, see doc/floorplan.rst)
-    make tb-top-full   # rate runs: density limit, a whole slot alone and under a
-                       # whole-slot download, 2,048-row dies under a whole-slot download,
-                       # lane order, comb and rail, LVDS width, the real 32 MB
-                       # oversize download (about 4 hours)
+    make tb-top-full   # rate runs: density limit, a whole slot at the density limit
+                       # under a whole-slot download, 2,048-row dies under a whole-slot
+                       # download, lane order, comb and rail, LVDS width, the real
+                       # 32 MB oversize download (about 5 hours)
     make model         # Murphi protocol models and their counterexample replays
-    make coverage netlist-smoke fourstate distance-check cases-full
+    make formal-slot-manager formal-dispatcher   # equivalence proofs against 36c77ca
+    make coverage netlist-smoke fourstate distance-check cases-full unit-cells
 
 Build outputs go to `build/`, which may be a link to a cache folder. A stage
 reruns when its inputs' content changes. The tools are Yosys with
@@ -74,54 +77,61 @@ missing, because Debian's Yosys has no `read_slang`.
 
 ## Status
 
-### Release 1.0
+### Since release 1.0
 
 Release 1.0 is the RTL, testbenches, model and cases of commit fb5abb1,
-placed and routed with the committed seed 2 of commit 4764170. Its figures
-come from one `make full` in a fresh clone of fb5abb1 with an empty build
-folder, which passed every run but place and route
-(`runs/2026-12-21-fb5abb1-release`). There seed 1, then the committed seed,
-missed the sdram clock, so seed 2 became the committed seed and
-`make pnr signoff` ran again from a fresh clone at 4764170, with the same
-netlist and the same routing on every seed (`runs/2026-12-21-4764170-lanes`).
-Commits after 4764170 change the sign-off record's list of missed clocks,
-the scenario list and job count of the netlist smoke test, a sign-off check of
-the multiplier registers, one more full-length scenario and the job count of
-`make tb-top-full`, documents and run records only. `make pnr signoff`
-at 23c8a8b gave the figures of 4764170 on every seed. Each figure below names its commit and run.
+placed and routed with seed 2 of commit 4764170 (`runs/2026-12-21-fb5abb1-release`,
+`runs/2026-12-21-4764170-lanes`). The main branch has since changed three
+units and the density measure, and release 1.1, one `make full` at one
+commit from a fresh clone, has not been made yet. The figures below name
+their commit and run; they do not all come from one commit.
+
+- The RTL of 4740323 registers the slot manager's frame decision and the
+  dispatcher's record length check a clock ahead, and reads mac_rx's ring
+  through the DP16KD output register. `make formal-slot-manager` and
+  `make formal-dispatcher` prove both units cycle equivalent to their
+  versions at 36c77ca, and mac_rx keeps the timing of its ports. Every seed
+  now meets every clock, and seed 3 is committed.
+- Band density is measured per window pixel, as the specification defines
+  it, from 36c77ca on. The density-limit stripe of release 1.0 had 0.311 byte
+  per window pixel, so its rate runs were at about 78% of the limit. The runs
+  at the limit use the RTL of fb5abb1 and the scenarios of 36c77ca.
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| Place and route, every clock and hold on the committed seed and one other, 5% margin on the committed seed, three of four seeds | seeds 2, 3 and 4 meet all seven clocks with no hold violation, and seed 1 misses sdram (known issues); seed 2 (committed): render 96.6, pixel 102.5, sdram 155.7, RXC 151.4, tx 147.0, ctrl 110.8 MHz, each at least 16.8% above its clock; worst of seeds 2 to 4: render 94.6, pixel 102.5, sdram 140.0, RXC 151.4, tx 140.8, ctrl 99.0 MHz | `make full` at fb5abb1, `make pnr signoff` at 4764170, `runs/2026-12-21-4764170-lanes` |
-| Bitstream | packs on seeds 2, 3 and 4; seed 1 is not packed because it missed a clock | `make pnr` at 4764170 |
-| Utilization | 58,091 TRELLIS_COMB (69%), 50,618 FF (61%), 126 DP16KD (61%), 88 MULT18X18D (56%), 3 EHXPLLL, 92 I/O | `make pnr` at 4764170, seed 2 |
-| Floorplan by lane | each lane's block RAMs and multipliers fixed to its own share of the hard rows; dispatcher to lane slack 8.89 ns and lane to packer 8.75 ns on the worst seed; against the floorplan by RTL file, the worst seed's render clock rose from 71.3 to 85.7 MHz on the same netlist | slacks at 4764170; `make pnr signoff FLOORPLAN=lanes` and `FLOORPLAN=files` at 832e2a0 and bb50391, `runs/2026-12-21-832e2a0-lanes` |
-| Clock crossings listed, synchronized and bounded | every crossing on all four seeds | `make signoff` at 4ef34d8 on the routing of 4764170, again at 23c8a8b on the same routing, `runs/2026-12-22-23c8a8b-lanes` |
-| Multiplier registers after routing | on all four seeds the 88 MULT18X18D keep the clock, enable and reset nets of synthesis for every register, and every data pin its net; nextpnr moved the B enable of 20 of them to another CE pin | `make signoff` at 23c8a8b, `runs/2026-12-22-23c8a8b-lanes` |
-| Interface budgets (assumed board and device figures marked) | every margin positive on all four seeds, thinnest 0.100 ns (RGMII transmit skew) and 0.170 ns (setup of the first SDRAM write word), with the I/O cell delays from the ECP5 timing database; stripe-sync path 5.602 ns on seed 2 | same run; derivation at 3ad9791, `runs/2026-12-21-3ad9791` |
+| Place and route, every clock and hold on the committed seed and one other, with margin | all four seeds meet every clock with no hold violation; seed 3 (committed): render 98.5, pixel 101.9, sdram 154.2, RXC 152.5, tx 146.4, ctrl 109.0 MHz, each at least 15.7% above its clock; worst of the four seeds: render 96.0, pixel 100.1, sdram 150.2, RXC 136.8, tx 141.1, ctrl 101.7 MHz | `make pnr` at 4740323, `make signoff` at bc870c4, `runs/2026-12-22-4740323-lanes` (before-and-after table in its notes) |
+| Bitstream | packs on all four seeds | same run |
+| Utilization | 57,903 TRELLIS_COMB (69%), 50,614 FF (61%), 126 DP16KD (61%), 88 MULT18X18D (56%), 3 EHXPLLL, 92 I/O | same run, seed 3 |
+| Floorplan by lane | each lane's block RAMs and multipliers fixed to its own share of the hard rows; dispatcher to lane slack 8.76 ns and lane to packer 8.73 ns on the worst seed; against the floorplan by RTL file, the worst seed's render clock rose from 71.3 to 85.7 MHz on the same netlist | slacks at 4740323; `make pnr signoff FLOORPLAN=lanes` and `FLOORPLAN=files` at 832e2a0 and bb50391, `runs/2026-12-21-832e2a0-lanes` |
+| Render clock no longer set by the dispatcher's mapping | no render path of 4740323 holds the record length check; 96.0 to 100.3 MHz over four seeds against 94.6 to 99.8 at 4764170 | same run; doc/floorplan.rst, "Length check registered ahead" |
+| Clock crossings listed, synchronized and bounded | 1,282 crossing loads in 115 groups on every seed, none failing | same run |
+| Multiplier registers after routing | on all four seeds the 88 MULT18X18D keep the clock, enable and reset nets of synthesis for every register, and every data pin its net; nextpnr moved the B enable of 20 of them to another CE pin | same run |
+| Interface budgets (assumed board and device figures marked) | every margin positive on all four seeds, thinnest 0.100 ns (RGMII transmit skew) and 0.170 ns (setup of the first SDRAM write word), with the I/O cell delays from the ECP5 timing database; stripe-sync path 6.187 ns on seed 3 | same run; derivation at 3ad9791, `runs/2026-12-21-3ad9791` |
 | PLL settings against the clock plan (R11) | VCO 750, 666.7 and 560 MHz, margins 49.9, 133.3 and 159.9 MHz at ±100 ppm, SDRAM pad clock at 153 degrees | same run |
-| 400 Mpixel/s over a whole slot at the density limit | 2,048 × 39,062 (80 Mpixel, 0.398 byte per pixel in the worst band and lane): both dies exact at 468.3 Mpixel/s, 467.3 from header to header | `whole_slot` of `make tb-top-full` in `make full` at fb5abb1, `runs/2026-12-21-fb5abb1-release` |
-| 400 Mpixel/s under a concurrent download | 25 dies of the 2,048-row density-limit stripe exact at 471.1 Mpixel/s (468.2 over the second half) while a whole-slot stripe downloads at the full line rate, then its whole-slot die exact at 468.3; 150.5 MB/s read and 112.1 MB/s written over the overlap, 49.2% of DQ edges busy; no BUSY, no DENSE | `concurrent_download`, same run |
-| 400 Mpixel/s for a whole slot under a whole-slot download | both whole-slot dies of A exact at 468.3 Mpixel/s (468.2 over the second half, 467.3 from header to header) while the same stripe downloads into the other slot at the full line rate; 149.0 MB/s read and 123.5 MB/s written over die 0, 51.1% of DQ edges busy; die 0 took 170.9 ms against 171.3 ms alone; no BUSY, no DENSE | `whole_slot_concurrent`, `runs/2026-12-21-a7dcec0-whole-slot-concurrent` (RTL of fb5abb1) |
-| 400 Mpixel/s at the density limit, S = 2,048 | 471.1 Mpixel/s per die, 468.2 over the second half of the rows, 451.8 from header to header | `density_limit`, same run |
-| Lane-by-lane order (R15) | zone-by-zone bands render exactly at 471.6 Mpixel/s (0.235 byte per pixel) and 471.3 (0.398), DENSE 0; the specification states that such a band is never refused and can only stretch the die with DENSE raised | `lane_order`, `lane_order_limit`, same run |
-| Comb and rail (R2) | 471.1 Mpixel/s per die, 468.1 in the second half | `comb_rail`, same run |
+| Unit timing out of context | slot_manager 189.3, 185.4 and 191.3 MHz against 178; mac_rx 186.5, 182.0 and 183.6 against about 167; dispatcher 135.9, 127.6 and 135.0 at seeds 1 to 3; lane 117.7 to 121.9 against an aim of 100; stripe_reader 188.5 to 195.7 against 178 | `flow/ooc.sh` at 73cc7ab, 8c49cfc, 165e7d9, f83ba20 and e9c9cf0 |
+| Equivalence of the changed units | slot_manager at 73cc7ab and the dispatcher at 165e7d9 cycle equivalent to 36c77ca by k-induction; each proof fails on its planted copies | `make formal-slot-manager`, `make formal-dispatcher` at 812a023 |
+| 400 Mpixel/s over a whole slot at the density limit, under a whole-slot download | 2,048 × 40,056 at 0.394 to 0.399 byte per window pixel in every band and lane, filling 33,536,976 bytes of the slot: both dies of A and B's first die exact at 468.3 Mpixel/s (468.2 over the second half, 467.3 from header to header) while B downloads into the other slot at the full line rate; over A's die 0, 191.0 MB/s read and 123.5 MB/s written, 59.0% of DQ edges busy, against the 210 MB/s and 117 MB/s of the specification; no BUSY, no DENSE | `whole_slot_limit` at 36c77ca, `runs/2026-12-22-36c77ca-density-limit` (RTL of fb5abb1) |
+| 400 Mpixel/s under a concurrent download, at the density limit | 32 dies of the 2,048-row stripe exact at 471.1 Mpixel/s (468.2 over the second half, 450.8 from header to header) while a 40,056-row stripe at the limit downloads at the full line rate, then its die exact at 468.3; 192.5 MB/s read and 114.9 MB/s written over the overlap, 57.6% of DQ edges busy; no BUSY, no DENSE | `concurrent_download` at 36c77ca, `runs/2026-12-22-36c77ca-density-limit` (RTL of fb5abb1) |
+| 400 Mpixel/s at the density limit, S = 2,048 | 0.394 to 0.399 byte per window pixel: 471.1 Mpixel/s per die, 468.2 over the second half, 450.8 from header to header, no DENSE | `density_limit`, same record |
+| Lane-by-lane order (R15) | at the density limit zone-by-zone bands render exactly at 433.1 Mpixel/s, DENSE 0; at 0.184 byte per window pixel 471.6; the specification states that such a band is never refused and can only stretch the die with DENSE raised | `lane_order_limit`, same record; `lane_order` in `make full` at fb5abb1 |
+| Comb and rail (R2) | 471.1 Mpixel/s per die, 468.1 in the second half | `comb_rail` in `make full` at fb5abb1, `runs/2026-12-21-fb5abb1-release` |
 | LVDS width (R3) | 342 words a row, 478.9 Mpixel/s through the serializers | `lvds_width_bit`, same run |
 | Oversize download | a 32 MB download ends with SIZE, and the other slot's die is exact | `oversize_real`, same run |
-| CI on a clean clone | 22 passed, 0 failed in 11 min 10 s | `bash .ci/run` at e9886fe |
-| Top-level testbench against the model | 36 scenarios and 6 self-checks, 42 of 42 pass; first word 5.15 to 6.10 pixel clocks after ceil(16N/15) from the stripe-sync pin, inside the plan's window | `make ci` on a clean clone at e9886fe |
-| Render enable (CONTROL bit 0) | ignored syncs while cleared, a die cleared in its countdown still exact; `render_enable` passes on the RTL and the netlist | `make ci` at e9886fe, `make netlist-smoke` in `make full` at fb5abb1 |
-| MDIO | clause 22 reads, writes and busy polls against a PHY model, also at +100 ppm with MDC at 440 ns; `mdio_master.sv` 38 of 38 lines | `mdio`, `mdio_fast` of `make ci` at e9886fe; `make coverage` in `make full` at fb5abb1 |
+| CI on a clean clone | 23 passed, 0 failed in 5 min 43 s | `bash .ci/run` at 2f962a1 |
+| Top-level testbench against the model | 36 scenarios and 6 self-checks, 42 of 42 pass; first word 5.15 to 6.10 pixel clocks after ceil(16N/15) from the stripe-sync pin, inside the plan's window | `make ci` on a clean clone at 2f962a1 |
+| Block RAM model | one DP16KD model for RTL and netlist, with REGMODE OUTREG; its self-check passes in both simulators and fails on four planted copies; `make netlist-models` equal to Yosys's mapping on six units | `make ci` at 2f962a1 |
+| Render enable (CONTROL bit 0) | ignored syncs while cleared, a die cleared in its countdown still exact; `render_enable` passes on the RTL and the netlist | `make ci` at 2f962a1, `make netlist-smoke` at 812a023 |
+| MDIO | clause 22 reads, writes and busy polls against a PHY model, also at +100 ppm with MDC at 440 ns; `mdio_master.sv` 38 of 38 lines | `mdio`, `mdio_fast` of `make ci` at 2f962a1; `make coverage` in `make full` at fb5abb1 |
 | Line coverage of 90% | 96.9% (3,249 of 3,353 lines) | `make coverage` in `make full` at fb5abb1 |
-| Netlist smoke test | 31 scenarios exact on the synthesized netlist of the RTL of fb5abb1, every short scenario that the netlist wrapper can drive; first word 5.16 to 6.08 pixel clocks after ceil(16N/15) | `make netlist-smoke` at 5cfc651, `runs/2026-12-21-5cfc651-netlist`; the ten of the earlier smoke set also in `make full` at fb5abb1 |
-| Four-state run, no unknown control output after reset | every pin and 1,473 internal signals watched, no X or Z | `make fourstate` in `make full` at fb5abb1, and in CI at e9886fe |
+| Netlist smoke test | 31 scenarios exact on the synthesized netlist of the RTL of 4740323, every short scenario that the netlist wrapper can drive; first word 5.16 to 6.08 pixel clocks after ceil(16N/15) | `make netlist-smoke` at 812a023, `runs/2026-12-22-812a023-netlist` |
+| Four-state run, no unknown control output after reset | every pin and 1,475 watched internal signals, no X or Z | `make fourstate` in CI at 2f962a1 |
 | Model distances against brute force | equal on 4,566,064 pixels; worst error 0.687 pixel at the clamp, 0.293 on 45-degree edges | `make distance-check` in `make full` at fb5abb1 |
-| Full-length cases | the three full-length stripes (2,048 × 39,000 at 0.398 byte per pixel, 2,048 × 65,535 rail and lines) have no format error, and their lane masks equal the whole-row reference | `make cases-full` in `make full` at fb5abb1 |
-| Protocol models | message 759,304 states, pipeline 3,479,206 states, no error; all seven counterexamples replayed twice on one thread with identical traces | `make model` in `make full` at fb5abb1 |
-| Planted faults | 5 active faults caught, one in the LPF and one in the flow settings | `make mutants` in CI at e9886fe |
-| Unit timing out of context | lane 117.7 to 121.9 MHz against an aim of 100; stripe_reader 188.5 to 195.7 against 178 | `flow/ooc.sh` at f83ba20 and e9c9cf0 |
+| Full-length cases | the three full-length stripes (2,048 × 39,000 comb, 2,048 × 65,535 rail and lines) have no format error, and their lane masks equal the whole-row reference | `make cases-full` in `make full` at fb5abb1 (comb at 0.311 byte per window pixel) |
+| Protocol models | message 759,304 states, pipeline 781,551 states in 50.2 s alone and 188.7 s beside twelve busy loops, no error; all seven counterexamples replayed with identical traces | `make model` at 20355bd (doc/protocol.rst) |
+| Planted faults | 5 active faults caught, one in the LPF and one in the flow settings | `make mutants` in CI at 2f962a1 |
+| Lane cell counts | each lane 13 DP16KD, 11 MULT18X18D, 5,745 to 6,103 TRELLIS_COMB, 5,162 to 5,299 FF | `make unit-cells` at fdf3209 (doc/floorplan.rst) |
 
 ### Known issues
 
@@ -129,14 +139,16 @@ Every missed target, failing test and part not yet built, with its reason.
 
 | Item | State | Reason |
 |---|---|---|
-| Seed 1 | misses the sdram clock at 130.53 MHz against 133.33; seeds 2 to 4 meet it (140.0 to 155.7 MHz) and seed 2 is committed | its worst path is the slot manager's frame decision, from one of its registers through eight LUT4 levels into `due_slot` (7.66 ns, 5.54 ns of it routing); at af76bf2 the same seed reached 154.6 MHz, and a change of the MDC divider alone remapped the netlist. Fewer logic levels in that decision would fix it at the cause and were not made for this release (`runs/2026-12-21-4764170-lanes`, doc/signoff.rst) |
-| Render clock spread | explained in part: the render clock follows how synthesis maps the dispatcher's consume decision, which changed with the mac_rx and MDC divider edits although the dispatcher did not; 95.9 to 101.6 MHz over six seeds at e88e441, 86.0 to 95.4 over eight at af76bf2, 94.6 to 99.8 over four at fb5abb1 | the decision after the record length check has 4 routed nets at e88e441, 7 at af76bf2 and 6 at fb5abb1, and the placement did not move. Which synthesis step remaps it and the seed spread within one netlist are not explained, and fewer logic levels in the dispatcher were not tried (doc/floorplan.rst, "Render clock spread"; `runs/2026-12-21-af76bf2-seeds`) |
-| Out-of-context margins | mac_rx reaches 165.1 to 167.1 MHz against about 167 MHz; slot_manager 172.4 MHz on one of three seeds against 178 MHz | mac_rx's ring read is the RAM's 5.05 ns clock-to-out, which only the DP16KD output register would shorten, and the netlist model refuses that mode (doc/mac.rst); slot_manager's worst seed is placement (doc/sdram.rst) |
+| Release 1.1 | not made | the RTL changes and the density runs of this round ran as separate runs on their own commits; one `make full` from a fresh clone at one commit is still due, and with `whole_slot_limit` it takes about five hours |
+| Density runs on the latest RTL | `whole_slot_limit`, `concurrent_download`, `density_limit` and `lane_order_limit` ran on the RTL of fb5abb1 | the slot manager and dispatcher changes are proven cycle equivalent and mac_rx keeps its port timing, but the runs were not repeated on 4740323; they run inside the next `make full` |
+| RXC margin | RXC reaches 136.8, 141.0 and 141.4 MHz on seeds 1, 2 and 4, under 15% above 125 MHz; the committed seed 3 reaches 152.5 | every seed's worst RXC path is mac_rx's header parser, 6 or 7 LUT4 levels in the whole-design netlist (`runs/2026-12-22-4740323-lanes`, notes) |
+| Render clock spread | 96.0 to 100.3 MHz over four seeds at 4740323 | the worst render paths are lane 3's profile bank logic, placed away from its edge tables (seeds 1 and 4), and the dispatcher's band marker compare into the gate RAM write enable (seeds 2 and 3); neither was changed (doc/floorplan.rst) |
 | Regions with the static placer | a region only suits cells that the placer's solver already puts near it | nextpnr's static placer sees regions only when it legalises; lane and dispatcher regions stalled its strict legalisation for 12 and 22 minutes until stopped, so the lane floorplan fixes the lanes' RAMs and multipliers instead (doc/floorplan.rst) |
 | Edge clock | the 280 MHz edge clock is not timed | nextpnr does not time it; the LVDS budget uses the routed unit interval instead |
 | Interface budgets | rest on assumed board and device figures | the assumed ECP5 figures (output skew, PLL output skew and jitter, RGMII DDR setup and hold) are not checked against a data sheet, and the database delays have no drive, slew or load term. The RGMII transmit skew (0.100 ns) cannot be widened inside the FPGA, and the first SDRAM write word (0.170 ns) and the read setup (0.281 ns) share one pad clock shift; a capture clock of its own for the read data would widen both and is not built (External interface timing budgets, section SDRAM) |
-| Full-length runs | no stripe at 0.4 byte per pixel in every band and lane was rendered over a whole slot; the whole-slot stripe averages 0.319 byte per pixel, so its reads (149 MB/s) stay below the 210 MB/s read budget. `whole_slot_concurrent` ran alone at a7dcec0 and not yet inside `make full` | such a stripe was not written; the whole-slot runs take about 3 to 4 hours of simulation each |
+| Equivalence proofs | both start the two copies from one state and treat the asynchronous resets as synchronous; the dispatcher proof starts from states whose new flags match, so the clocks before its first reset are not covered, and the slot manager proof assumes an RTL invariant that it checks from reset | sby checks one clock domain; the proofs run in `make full`, not in CI, and need the history of the checkout |
 | Netlist smoke test | `reset_render`, `reset_tx`, `served_sync_across_flush`, `entry_catch_up` and `oversize` cannot run on the netlist, and the full-size runs were not run there | synthesis merges the render and tx reset requests and the wrapper cannot force the sdram request, `oversize` deposits into a register, and the netlist has no fast LVDS tap (doc/verification.rst) |
-| Multiplier model | the registered MULT18X18D model is checked only against its own self-test | no other model of the cell is installed. nextpnr's moves of the B-register enables are checked in the routed netlist on every seed (`flow/dsp_check.py`), but the bitstream was not read back |
+| Primitive models | the MULT18X18D and DP16KD models are checked against their own self-checks, and the block RAM also against Yosys's mapping without output registers | no other model of the cells is installed; which enable loads the low half of a 36-bit output register and how RST meets a write were not found in a document, and the bitstream was not read back |
+| Protocol model time | the pipeline model took 188.7 s of its 300 s beside twelve busy loops | it was cut to 781,551 states; it was not run inside `make full` yet |
 | Second contrast-table set | not built | a later release; the layer bit that it needs already reaches the profile unit |
-| Repeated code | the duplicates tool lists 154 pairs, mostly port lists shared between modules, a few repeated blocks in mac_rx, the SDRAM write buffer, the MULT18X18D model and the self-checks | none was refactored |
+| Repeated code | the duplicates tool lists the port lists shared between modules, repeated blocks in mac_rx, the SDRAM write buffer and the primitive models, and the make rules of the two model self-checks | none was refactored |
