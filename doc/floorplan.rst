@@ -365,11 +365,17 @@ Netlist        render (MHz), seeds 1 to 4           worst render path
                                                     enable (8.6 and 8.2 ns of routing);
                                                     seeds 2 and 3: the band marker check
                                                     into the gate RAM write enable
+5db08e3        98.01, 91.56, 99.46, 102.53          seeds 1, 2 and 4: lane 3's scan
+                                                    converter, from the lane bus or its
+                                                    input FIFO into the decoder; seed 3:
+                                                    the band marker check
 =============  ===================================  ==========================================
 
 The spread over four seeds narrowed from 5.2 to 4.3 MHz and the worst seed
-rose from 94.6 to 96.0 MHz. No render path of 4740323 holds the length
-check, so its mapping no longer sets the render clock. The worst lane path
+rose from 94.6 to 96.0 MHz. No render path of 4740323 or 5db08e3 holds the
+length check, so its mapping no longer sets the render clock. At 5db08e3,
+whose only change is in mac_rx, the spread widened again to 11.0 MHz, with
+lane 3's scan converter placed away from the dispatcher on seed 2. The worst lane path
 of seeds 1 and 4 crosses the die twice, because the profile unit's bank
 logic is placed away from the edge table that its lane's block RAM share
 fixes; this was not changed.

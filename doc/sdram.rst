@@ -703,16 +703,11 @@ Four more paths of the unit were cut in the same way:
   download takes ``frame_crc_next``, the value that the loop loads, in place
   of crc_final. ``start_action`` is kept as a net too. Without these, the
   synthesis of the whole design shared partial parities between bits and
-  merged the START decision into its registers, six and seven LUT4 levels
-  deep.
+  merged the START decision into its registers.
 
-We counted LUT4 levels between flip-flops in the synthesized netlists, with
-PFUMX and L6MUX21 taken as part of the LUT before them, by a script that is
-not kept in the repository. The unit alone was synthesized with
-``flow/synth.sh`` and placed with ``nextpnr-ecp5 --out-of-context --placer
-static --freq 210`` for seeds 1 to 3, as ``flow/ooc.sh slot_manager 210``
-does. The whole-design netlists are those of ``make synth`` at 4de5dc9 and
-at 73cc7ab.
+The unit alone was synthesized with ``flow/synth.sh`` and placed with
+``nextpnr-ecp5 --out-of-context --placer static --freq 210`` for seeds 1 to 3,
+as ``flow/ooc.sh slot_manager 210`` does.
 
 ==============================  ==========  ==========  ==========
 Figure                          4de5dc9     99ce0a6     73cc7ab
@@ -722,20 +717,14 @@ Alone, seed 2 (MHz)             181.9       189.4       185.4
 Alone, seed 3 (MHz)             200.0       177.8       191.3
 Alone, LUT4                     1,005       1,011       995
 Alone, flip-flops               1,253       1,273       1,292
-Alone, most LUT4 levels         4 (137)     4 (83)      4 (72)
-Whole design, most LUT4 levels  8           not run     6
-Whole design, endpoints at 6+   18          not run     2
 ==============================  ==========  ==========  ==========
 
-The count in parentheses is the number of flip-flop inputs at that depth.
 None of the three commits reaches the aim of 210 MHz alone. At 73cc7ab the
 worst path of seeds 1 and 2 is the CRC loop, from frame_crc through four
 LUT4 levels back into frame_crc (5.28 and 5.39 ns, 3.99 and 4.10 ns of it
 routing). A bit of the shift has up to 17 taps, so the loop needs three
 levels for its parity and one for the STRIPE and fold choice. Seed 3 ends in
-a slot state after four LUT4 levels of the pass side (5.23 ns). The two
-whole-design endpoints at six levels are bit 27 of frame_crc and load_crc,
-where synthesis built one kept tap group from another.
+a slot state after four LUT4 levels of the pass side (5.23 ns).
 
 The whole design was synthesized at 73cc7ab with ``make synth`` and placed
 and routed with ``flow/pnr.sh build/flow/renderer_top.json <dir> N lanes``

@@ -24,7 +24,9 @@ seed 4), so it was committed at 4764170. At 4740323, with the frame decision
 and the dispatcher's length check registered ahead, every seed meets every
 clock, and seed 3 is the one with at least 15% on every clock (15.7% on
 sdram, against 12.8% on RXC for seed 2), so the bitstream is taken from
-seed 3 (``runs/2026-12-22-4740323-lanes``).
+seed 3 (``runs/2026-12-22-4740323-lanes``). At 5db08e3, with mac_rx's header
+parser registered ahead as well, seed 3 keeps at least 18.4% on every clock
+and the other seeds 5.1% or more (``runs/2026-12-22-5db08e3-lanes``).
 
 For each seed ``flow/pnr.sh`` leaves these files in
 ``build/flow/<floorplan>/seedN/``, and ``make pnr`` writes the commit of the

@@ -344,13 +344,13 @@ run's timing report, so it exists only per run. A pad-to-flip-flop delay below
 Routed results
 --------------
 
-The latest routed result is ``make pnr`` at 4740323 with ``make signoff`` on
-seed 3, the committed seed (``runs/2026-12-22-4740323-lanes``). The check
+The latest routed result is ``make pnr`` at 5db08e3 with ``make signoff`` on
+seed 3, the committed seed (``runs/2026-12-22-5db08e3-lanes``). The check
 passes on every seed. Only the stripe-sync path margin takes a routed delay,
 so every other margin of the committed seed is the arithmetic above: RGMII
 receive 0.500 ns, LVDS 1.186 ns and stripe-sync pulse 32.000 ns besides the
-table below. The stripe-sync pad reaches its first flip-flop in 4.313 ns on
-seed 3, a path margin of 6.187 ns. The record holds the committed seed's table
+table below. The stripe-sync pad reaches its first flip-flop in 4.474 ns on
+seed 3, a path margin of 6.026 ns (4.313 ns at 4740323). The record holds the committed seed's table
 only, so the path margins of the other seeds are not given here. Release 1.0
 was judged on the routing of 4764170 with seed 2, where the pad reached its
 flip-flop in 4.898 ns (``runs/2026-12-21-4764170-lanes``), and the run at

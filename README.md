@@ -86,12 +86,13 @@ units and the density measure, and release 1.1, one `make full` at one
 commit from a fresh clone, has not been made yet. The figures below name
 their commit and run; they do not all come from one commit.
 
-- The RTL of 4740323 registers the slot manager's frame decision and the
-  dispatcher's record length check a clock ahead, and reads mac_rx's ring
-  through the DP16KD output register. `make formal-slot-manager` and
-  `make formal-dispatcher` prove both units cycle equivalent to their
-  versions at 36c77ca, and mac_rx keeps the timing of its ports. Every seed
-  now meets every clock, and seed 3 is committed.
+- The RTL of 5db08e3 registers the slot manager's frame decision, the
+  dispatcher's record length check and mac_rx's header parser decisions a
+  clock ahead, and reads mac_rx's ring through the DP16KD output register.
+  `make formal-slot-manager`, `make formal-dispatcher` and
+  `make formal-mac-rx` prove the three units cycle equivalent to their
+  earlier versions. Every seed now meets every clock, and seed 3 is
+  committed.
 - Band density is measured per window pixel, as the specification defines
   it, from 36c77ca on. The density-limit stripe of release 1.0 had 0.311 byte
   per window pixel, so its rate runs were at about 78% of the limit. The runs
@@ -101,17 +102,17 @@ their commit and run; they do not all come from one commit.
 
 | Target | Figure | Run |
 |---|---|---|
-| Place and route, every clock and hold on the committed seed and one other, with margin | all four seeds meet every clock with no hold violation; seed 3 (committed): render 98.5, pixel 101.9, sdram 154.2, RXC 152.5, tx 146.4, ctrl 109.0 MHz, each at least 15.7% above its clock; worst of the four seeds: render 96.0, pixel 100.1, sdram 150.2, RXC 136.8, tx 141.1, ctrl 101.7 MHz | `make pnr` at 4740323, `make signoff` at bc870c4, `runs/2026-12-22-4740323-lanes` (before-and-after table in its notes) |
+| Place and route, every clock and hold on the committed seed and one other, with margin | all four seeds meet every clock with no hold violation; seed 3 (committed): render 99.5, pixel 99.6, sdram 157.9, RXC 152.2, tx 159.1, ctrl 115.7 MHz, each at least 18.4% above its clock; worst of the four seeds: render 91.6, pixel 99.6, sdram 140.1, RXC 152.1, tx 148.2, ctrl 109.9 MHz | `make pnr` at 5db08e3, `make signoff` at 6fe9997, `runs/2026-12-22-5db08e3-lanes` (before-and-after tables in its notes and in `runs/2026-12-22-4740323-lanes`) |
 | Bitstream | packs on all four seeds | same run |
-| Utilization | 57,903 TRELLIS_COMB (69%), 50,614 FF (61%), 126 DP16KD (61%), 88 MULT18X18D (56%), 3 EHXPLLL, 92 I/O | same run, seed 3 |
-| Floorplan by lane | each lane's block RAMs and multipliers fixed to its own share of the hard rows; dispatcher to lane slack 8.76 ns and lane to packer 8.73 ns on the worst seed; against the floorplan by RTL file, the worst seed's render clock rose from 71.3 to 85.7 MHz on the same netlist | slacks at 4740323; `make pnr signoff FLOORPLAN=lanes` and `FLOORPLAN=files` at 832e2a0 and bb50391, `runs/2026-12-21-832e2a0-lanes` |
-| Render clock no longer set by the dispatcher's mapping | no render path of 4740323 holds the record length check; 96.0 to 100.3 MHz over four seeds against 94.6 to 99.8 at 4764170 | same run; doc/floorplan.rst, "Length check registered ahead" |
-| Clock crossings listed, synchronized and bounded | 1,282 crossing loads in 115 groups on every seed, none failing | same run |
-| Multiplier registers after routing | on all four seeds the 88 MULT18X18D keep the clock, enable and reset nets of synthesis for every register, and every data pin its net; nextpnr moved the B enable of 20 of them to another CE pin | same run |
-| Interface budgets (assumed board and device figures marked) | every margin positive on all four seeds, thinnest 0.100 ns (RGMII transmit skew) and 0.170 ns (setup of the first SDRAM write word), with the I/O cell delays from the ECP5 timing database; stripe-sync path 6.187 ns on seed 3 | same run; derivation at 3ad9791, `runs/2026-12-21-3ad9791` |
-| PLL settings against the clock plan (R11) | VCO 750, 666.7 and 560 MHz, margins 49.9, 133.3 and 159.9 MHz at ±100 ppm, SDRAM pad clock at 153 degrees | same run |
-| Unit timing out of context | slot_manager 189.3, 185.4 and 191.3 MHz against 178; mac_rx 186.5, 182.0 and 183.6 against about 167; dispatcher 135.9, 127.6 and 135.0 at seeds 1 to 3; lane 117.7 to 121.9 against an aim of 100; stripe_reader 188.5 to 195.7 against 178 | `flow/ooc.sh` at 73cc7ab, 8c49cfc, 165e7d9, f83ba20 and e9c9cf0 |
-| Equivalence of the changed units | slot_manager at 73cc7ab and the dispatcher at 165e7d9 cycle equivalent to 36c77ca by k-induction; each proof fails on its planted copies | `make formal-slot-manager`, `make formal-dispatcher` at 812a023 |
+| Utilization | 57,849 TRELLIS_COMB (69%), 50,629 FF (61%), 126 DP16KD (61%), 88 MULT18X18D (56%), 3 EHXPLLL, 92 I/O | same run, seed 3 |
+| Floorplan by lane | each lane's block RAMs and multipliers fixed to its own share of the hard rows; dispatcher to lane slack 8.64 ns and lane to packer 9.08 ns on the worst seed; against the floorplan by RTL file, the worst seed's render clock rose from 71.3 to 85.7 MHz on the same netlist | slacks at 5db08e3; `make pnr signoff FLOORPLAN=lanes` and `FLOORPLAN=files` at 832e2a0 and bb50391, `runs/2026-12-21-832e2a0-lanes` |
+| Render clock no longer set by the dispatcher's mapping | no render path of 4740323 or 5db08e3 holds the record length check; 96.0 to 100.3 MHz over four seeds at 4740323 against 94.6 to 99.8 at 4764170 | `runs/2026-12-22-4740323-lanes`; doc/floorplan.rst, "Length check registered ahead" |
+| Clock crossings listed, synchronized and bounded | 1,282 crossing loads in 115 groups on every seed, none failing | `runs/2026-12-22-5db08e3-lanes` |
+| Multiplier registers after routing | on all four seeds the 88 MULT18X18D keep the clock, enable and reset nets of synthesis for every register, and every data pin its net; nextpnr moved the B enable of 20 of them to another CE pin | `runs/2026-12-22-5db08e3-lanes` |
+| Interface budgets (assumed board and device figures marked) | every margin positive on all four seeds, thinnest 0.100 ns (RGMII transmit skew) and 0.170 ns (setup of the first SDRAM write word), with the I/O cell delays from the ECP5 timing database; stripe-sync path 6.026 ns on seed 3 | `runs/2026-12-22-5db08e3-lanes`; derivation at 3ad9791, `runs/2026-12-21-3ad9791` |
+| PLL settings against the clock plan (R11) | VCO 750, 666.7 and 560 MHz, margins 49.9, 133.3 and 159.9 MHz at ±100 ppm, SDRAM pad clock at 153 degrees | `runs/2026-12-22-5db08e3-lanes` |
+| Unit timing out of context | slot_manager 189.3, 185.4 and 191.3 MHz against 178; mac_rx 197.4, 183.3 and 186.3 against about 167; dispatcher 135.9, 127.6 and 135.0 at seeds 1 to 3; lane 117.7 to 121.9 against an aim of 100; stripe_reader 188.5 to 195.7 against 178 | `flow/ooc.sh` at 73cc7ab, cc89814, 165e7d9, f83ba20 and e9c9cf0 |
+| Equivalence of the changed units | slot_manager at 73cc7ab and the dispatcher at 165e7d9 cycle equivalent to 36c77ca, mac_rx at 5db08e3 to 2f962a1, by k-induction; each proof fails on its planted copies | `make formal-slot-manager`, `make formal-dispatcher` at 812a023, `make formal-mac-rx` at 5db08e3 |
 | 400 Mpixel/s over a whole slot at the density limit, under a whole-slot download | 2,048 × 40,056 at 0.394 to 0.399 byte per window pixel in every band and lane, filling 33,536,976 bytes of the slot: both dies of A and B's first die exact at 468.3 Mpixel/s (468.2 over the second half, 467.3 from header to header) while B downloads into the other slot at the full line rate; over A's die 0, 191.0 MB/s read and 123.5 MB/s written, 59.0% of DQ edges busy, against the 210 MB/s and 117 MB/s of the specification; no BUSY, no DENSE | `whole_slot_limit` at 36c77ca, `runs/2026-12-22-36c77ca-density-limit` (RTL of fb5abb1) |
 | 400 Mpixel/s under a concurrent download, at the density limit | 32 dies of the 2,048-row stripe exact at 471.1 Mpixel/s (468.2 over the second half, 450.8 from header to header) while a 40,056-row stripe at the limit downloads at the full line rate, then its die exact at 468.3; 192.5 MB/s read and 114.9 MB/s written over the overlap, 57.6% of DQ edges busy; no BUSY, no DENSE | `concurrent_download` at 36c77ca, `runs/2026-12-22-36c77ca-density-limit` (RTL of fb5abb1) |
 | 400 Mpixel/s at the density limit, S = 2,048 | 0.394 to 0.399 byte per window pixel: 471.1 Mpixel/s per die, 468.2 over the second half, 450.8 from header to header, no DENSE | `density_limit`, same record |
@@ -140,13 +141,13 @@ Every missed target, failing test and part not yet built, with its reason.
 | Item | State | Reason |
 |---|---|---|
 | Release 1.1 | not made | the RTL changes and the density runs of this round ran as separate runs on their own commits; one `make full` from a fresh clone at one commit is still due, and with `whole_slot_limit` it takes about five hours |
-| Density runs on the latest RTL | `whole_slot_limit`, `concurrent_download`, `density_limit` and `lane_order_limit` ran on the RTL of fb5abb1 | the slot manager and dispatcher changes are proven cycle equivalent and mac_rx keeps its port timing, but the runs were not repeated on 4740323; they run inside the next `make full` |
-| RXC margin | RXC reaches 136.8, 141.0 and 141.4 MHz on seeds 1, 2 and 4, under 15% above 125 MHz; the committed seed 3 reaches 152.5 | every seed's worst RXC path is mac_rx's header parser, 6 or 7 LUT4 levels in the whole-design netlist (`runs/2026-12-22-4740323-lanes`, notes) |
-| Render clock spread | 96.0 to 100.3 MHz over four seeds at 4740323 | the worst render paths are lane 3's profile bank logic, placed away from its edge tables (seeds 1 and 4), and the dispatcher's band marker compare into the gate RAM write enable (seeds 2 and 3); neither was changed (doc/floorplan.rst) |
+| Density runs on the latest RTL | `whole_slot_limit`, `concurrent_download`, `density_limit` and `lane_order_limit` ran on the RTL of fb5abb1 | the slot manager, dispatcher and header parser changes are proven cycle equivalent and the ring output register keeps mac_rx's port timing, but the runs were not repeated on 5db08e3; they run inside the next `make full` |
+| sdram margin on the other seeds | seeds 1, 2 and 4 reach 147.5, 140.1 and 145.5 MHz on sdram, 5.1% to 10.7% above 133.33; the committed seed 3 reaches 157.9 | their worst sdram paths lie in the stripe reader (`in_flight` into `room_chunk`) and the controller's `setup_valid`, which this round did not change; the spread widened from 150.2 to 161.2 MHz at 4740323 with a change in mac_rx only (`runs/2026-12-22-5db08e3-lanes`, notes) |
+| Render clock spread | 91.6 to 102.5 MHz over four seeds at 5db08e3, 96.0 to 100.3 at 4740323 | the dispatcher's length check no longer sets it; the worst render paths are lane 3's scan converter and profile bank logic placed away from the dispatcher or its edge tables, and the dispatcher's band marker compare into the gate RAM write enable; neither was changed (doc/floorplan.rst) |
 | Regions with the static placer | a region only suits cells that the placer's solver already puts near it | nextpnr's static placer sees regions only when it legalises; lane and dispatcher regions stalled its strict legalisation for 12 and 22 minutes until stopped, so the lane floorplan fixes the lanes' RAMs and multipliers instead (doc/floorplan.rst) |
 | Edge clock | the 280 MHz edge clock is not timed | nextpnr does not time it; the LVDS budget uses the routed unit interval instead |
 | Interface budgets | rest on assumed board and device figures | the assumed ECP5 figures (output skew, PLL output skew and jitter, RGMII DDR setup and hold) are not checked against a data sheet, and the database delays have no drive, slew or load term. The RGMII transmit skew (0.100 ns) cannot be widened inside the FPGA, and the first SDRAM write word (0.170 ns) and the read setup (0.281 ns) share one pad clock shift; a capture clock of its own for the read data would widen both and is not built (External interface timing budgets, section SDRAM) |
-| Equivalence proofs | both start the two copies from one state and treat the asynchronous resets as synchronous; the dispatcher proof starts from states whose new flags match, so the clocks before its first reset are not covered, and the slot manager proof assumes an RTL invariant that it checks from reset | sby checks one clock domain; the proofs run in `make full`, not in CI, and need the history of the checkout |
+| Equivalence proofs | both start the two copies from one state and treat the asynchronous resets as synchronous; the dispatcher proof starts from states whose new flags match, so the clocks before its first reset are not covered, and the slot manager proof assumes an RTL invariant that it checks from reset | the mac_rx proof takes the ring RAM as a black box and compares its pins, leaving its contents and read data unproven; sby checks one clock domain; the proofs run in `make full`, not in CI, and need the history of the checkout |
 | Netlist smoke test | `reset_render`, `reset_tx`, `served_sync_across_flush`, `entry_catch_up` and `oversize` cannot run on the netlist, and the full-size runs were not run there | synthesis merges the render and tx reset requests and the wrapper cannot force the sdram request, `oversize` deposits into a register, and the netlist has no fast LVDS tap (doc/verification.rst) |
 | Primitive models | the MULT18X18D and DP16KD models are checked against their own self-checks, and the block RAM also against Yosys's mapping without output registers | no other model of the cells is installed; which enable loads the low half of a 36-bit output register and how RST meets a write were not found in a document, and the bitstream was not read back |
 | Protocol model time | the pipeline model took 188.7 s of its 300 s beside twelve busy loops | it was cut to 781,551 states; it was not run inside `make full` yet |
