@@ -71,7 +71,8 @@ Full-size runs are outside CI:
 Build outputs go to `build/`, which may be a link to a cache folder. A stage
 reruns when its inputs' content changes. The tools are Yosys with
 `read_slang`, nextpnr-ecp5 with ecppack and the Trellis database, Verilator,
-Icarus Verilog, g++ and Python 3 with docutils, and rumur for `make model`.
+Icarus Verilog, g++ and Python 3 with docutils, rumur for `make model`, and sby
+with Yices for the `formal-` targets.
 CI installs g++, make, python3, git and docutils and fails if an FPGA tool is
 missing, because Debian's Yosys has no `read_slang`.
 
