@@ -153,4 +153,4 @@ Every missed target, failing test and part not yet built, with its reason.
 | Primitive models | the MULT18X18D and DP16KD models are checked against their own self-checks, and the block RAM also against Yosys's mapping without output registers | no other model of the cells is installed; which enable loads the low half of a 36-bit output register and how RST meets a write were not found in a document, and the bitstream was not read back |
 | Protocol model time | the pipeline model took 188.7 s of its 300 s beside twelve busy loops | it was cut to 781,551 states; it was not run inside `make full` yet |
 | Second contrast-table set | not built | a later release; the layer bit that it needs already reaches the profile unit |
-| Repeated code | the duplicates tool lists the port lists shared between modules, repeated blocks in mac_rx, the SDRAM write buffer and the primitive models, and the make rules of the two model self-checks | none was refactored |
+| Repeated code | the duplicates tool lists 173 pairs in the tree, 22 of them added since release 1.0: mostly port lists shared between modules and the miters, repeated blocks in mac_rx, the SDRAM write buffer and the primitive models and their self-checks, and the make rules of the two model self-checks | none was refactored |
