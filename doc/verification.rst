@@ -453,8 +453,17 @@ known to do harm. The three write flags of ``sdram_ctrl`` now start at 0
 FIFO word and nothing reads it without ``rx_valid``. With both changes
 ``make fourstate`` passes on the commit that adds ``DECODED`` (2 min 41 s): 1,469 internal
 control signals and every output pin watched from 6.915 µs, and no X or Z
-after the resets ended. The groups of watched
-signals at this commit were:
+after the resets ended.
+
+The clean-clone CI of 4100b1e failed ``fourstate`` on
+``receive.type_write`` in ``mac_rx``, X from 6.915 µs. It is one of the message
+type flags that 5db08e3 registers a clock early from ``recent``, the last
+parsed bytes, which have no reset, and it is read only at a header, after the
+bytes that load it. Resetting the flags broke the equivalence proof of
+``mac_rx``, whose flags must follow ``recent`` on every clock, so
+``type_write`` is listed in ``DECODED`` with that reason, as ``named_state``
+is. ``make fourstate`` then passed with 1,475 internal control signals
+watched. The groups of watched signals at commit 10e771e were:
 
 .. list-table::
    :header-rows: 1

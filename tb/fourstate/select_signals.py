@@ -22,6 +22,8 @@ WIDEST = 8
 # without the word's own valid.
 DECODED = {
     "named_state": "slot_manager: state of the slot named by the rx FIFO word, read only under rx_valid",
+    "type_write": "mac_rx: message type decoded from the last parsed bytes, read only at a header, after the "
+                  "bytes that load it",
 }
 
 
