@@ -124,10 +124,10 @@ their commit and run; they do not all come from one commit.
 | CI on a clean clone | 23 passed, 0 failed in 5 min 43 s | `bash .ci/run` at 2f962a1 |
 | Top-level testbench against the model | 36 scenarios and 6 self-checks, 42 of 42 pass; first word 5.15 to 6.10 pixel clocks after ceil(16N/15) from the stripe-sync pin, inside the plan's window | `make ci` on a clean clone at 2f962a1 |
 | Block RAM model | one DP16KD model for RTL and netlist, with REGMODE OUTREG; its self-check passes in both simulators and fails on four planted copies; `make netlist-models` equal to Yosys's mapping on six units | `make ci` at 2f962a1 |
-| Render enable (CONTROL bit 0) | ignored syncs while cleared, a die cleared in its countdown still exact; `render_enable` passes on the RTL and the netlist | `make ci` at 2f962a1, `make netlist-smoke` at 812a023 |
+| Render enable (CONTROL bit 0) | ignored syncs while cleared, a die cleared in its countdown still exact; `render_enable` passes on the RTL and the netlist | `make ci` at 2f962a1, `make netlist-smoke` at 6fe9997 |
 | MDIO | clause 22 reads, writes and busy polls against a PHY model, also at +100 ppm with MDC at 440 ns; `mdio_master.sv` 38 of 38 lines | `mdio`, `mdio_fast` of `make ci` at 2f962a1; `make coverage` in `make full` at fb5abb1 |
 | Line coverage of 90% | 96.9% (3,249 of 3,353 lines) | `make coverage` in `make full` at fb5abb1 |
-| Netlist smoke test | 31 scenarios exact on the synthesized netlist of the RTL of 4740323, every short scenario that the netlist wrapper can drive; first word 5.16 to 6.08 pixel clocks after ceil(16N/15) | `make netlist-smoke` at 812a023, `runs/2026-12-22-812a023-netlist` |
+| Netlist smoke test | 31 scenarios exact on the synthesized netlist of the RTL of 5db08e3, every short scenario that the netlist wrapper can drive; first word 5.16 to 6.08 pixel clocks after ceil(16N/15) | `make netlist-smoke` at 6fe9997, `runs/2026-12-22-5db08e3-netlist`; also on 4740323, `runs/2026-12-22-812a023-netlist` |
 | Four-state run, no unknown control output after reset | every pin and 1,475 watched internal signals, no X or Z | `make fourstate` in CI at 2f962a1 |
 | Model distances against brute force | equal on 4,566,064 pixels; worst error 0.687 pixel at the clamp, 0.293 on 45-degree edges | `make distance-check` in `make full` at fb5abb1 |
 | Full-length cases | the three full-length stripes (2,048 × 39,000 comb, 2,048 × 65,535 rail and lines) have no format error, and their lane masks equal the whole-row reference | `make cases-full` in `make full` at fb5abb1 (comb at 0.311 byte per window pixel) |
@@ -149,6 +149,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | Edge clock | the 280 MHz edge clock is not timed | nextpnr does not time it; the LVDS budget uses the routed unit interval instead |
 | Interface budgets | rest on assumed board and device figures | the assumed ECP5 figures (output skew, PLL output skew and jitter, RGMII DDR setup and hold) are not checked against a data sheet, and the database delays have no drive, slew or load term. The RGMII transmit skew (0.100 ns) cannot be widened inside the FPGA, and the first SDRAM write word (0.170 ns) and the read setup (0.281 ns) share one pad clock shift; a capture clock of its own for the read data would widen both and is not built (External interface timing budgets, section SDRAM) |
 | Equivalence proofs | both start the two copies from one state and treat the asynchronous resets as synchronous; the dispatcher proof starts from states whose new flags match, so the clocks before its first reset are not covered, and the slot manager proof assumes an RTL invariant that it checks from reset | the mac_rx proof takes the ring RAM as a black box and compares its pins, leaving its contents and read data unproven; sby checks one clock domain; the proofs run in `make full`, not in CI, and need the history of the checkout |
+| Four-state waivers | `slots.named_state` and `receive.type_write` are not watched | each decodes a data word without reset (the download FIFO head, the last parsed bytes) and is read only with that word's own valid; resetting `type_write` broke the mac_rx equivalence proof (doc/verification.rst) |
 | Netlist smoke test | `reset_render`, `reset_tx`, `served_sync_across_flush`, `entry_catch_up` and `oversize` cannot run on the netlist, and the full-size runs were not run there | synthesis merges the render and tx reset requests and the wrapper cannot force the sdram request, `oversize` deposits into a register, and the netlist has no fast LVDS tap (doc/verification.rst) |
 | Primitive models | the MULT18X18D and DP16KD models are checked against their own self-checks, and the block RAM also against Yosys's mapping without output registers | no other model of the cells is installed; which enable loads the low half of a 36-bit output register and how RST meets a write were not found in a document, and the bitstream was not read back |
 | Protocol model time | the pipeline model took 188.7 s of its 300 s beside twelve busy loops | it was cut to 781,551 states; it was not run inside `make full` yet |
