@@ -121,18 +121,18 @@ their commit and run; they do not all come from one commit.
 | Comb and rail (R2) | 471.1 Mpixel/s per die, 468.1 in the second half | `comb_rail` in `make full` at fb5abb1, `runs/2026-12-21-fb5abb1-release` |
 | LVDS width (R3) | 342 words a row, 478.9 Mpixel/s through the serializers | `lvds_width_bit`, same run |
 | Oversize download | a 32 MB download ends with SIZE, and the other slot's die is exact | `oversize_real`, same run |
-| CI on a clean clone | 23 passed, 0 failed in 5 min 43 s | `bash .ci/run` at 2f962a1 |
-| Top-level testbench against the model | 36 scenarios and 6 self-checks, 42 of 42 pass; first word 5.15 to 6.10 pixel clocks after ceil(16N/15) from the stripe-sync pin, inside the plan's window | `make ci` on a clean clone at 2f962a1 |
-| Block RAM model | one DP16KD model for RTL and netlist, with REGMODE OUTREG; its self-check passes in both simulators and fails on four planted copies; `make netlist-models` equal to Yosys's mapping on six units | `make ci` at 2f962a1 |
-| Render enable (CONTROL bit 0) | ignored syncs while cleared, a die cleared in its countdown still exact; `render_enable` passes on the RTL and the netlist | `make ci` at 2f962a1, `make netlist-smoke` at 6fe9997 |
-| MDIO | clause 22 reads, writes and busy polls against a PHY model, also at +100 ppm with MDC at 440 ns; `mdio_master.sv` 38 of 38 lines | `mdio`, `mdio_fast` of `make ci` at 2f962a1; `make coverage` in `make full` at fb5abb1 |
+| CI on a clean clone | 23 passed, 0 failed in 6 min 29 s | `bash .ci/run` at 9644eff; the later commits add run records and README rows only |
+| Top-level testbench against the model | 36 scenarios and 6 self-checks, 42 of 42 pass; first word 5.15 to 6.10 pixel clocks after ceil(16N/15) from the stripe-sync pin, inside the plan's window | `make ci` on a clean clone at 9644eff |
+| Block RAM model | one DP16KD model for RTL and netlist, with REGMODE OUTREG; its self-check passes in both simulators and fails on four planted copies; `make netlist-models` equal to Yosys's mapping on six units | `make ci` at 9644eff |
+| Render enable (CONTROL bit 0) | ignored syncs while cleared, a die cleared in its countdown still exact; `render_enable` passes on the RTL and the netlist | `make ci` at 9644eff, `make netlist-smoke` at 6fe9997 |
+| MDIO | clause 22 reads, writes and busy polls against a PHY model, also at +100 ppm with MDC at 440 ns; `mdio_master.sv` 38 of 38 lines | `mdio`, `mdio_fast` of `make ci` at 9644eff; `make coverage` in `make full` at fb5abb1 |
 | Line coverage of 90% | 96.9% (3,249 of 3,353 lines) | `make coverage` in `make full` at fb5abb1 |
 | Netlist smoke test | 31 scenarios exact on the synthesized netlist of the RTL of 5db08e3, every short scenario that the netlist wrapper can drive; first word 5.16 to 6.08 pixel clocks after ceil(16N/15) | `make netlist-smoke` at 6fe9997, `runs/2026-12-22-5db08e3-netlist`; also on 4740323, `runs/2026-12-22-812a023-netlist` |
-| Four-state run, no unknown control output after reset | every pin and 1,475 watched internal signals, no X or Z | `make fourstate` in CI at 2f962a1 |
+| Four-state run, no unknown control output after reset | every pin and 1,475 watched internal signals, no X or Z (two decoded signals waived, see known issues) | `make fourstate` in CI at 9644eff |
 | Model distances against brute force | equal on 4,566,064 pixels; worst error 0.687 pixel at the clamp, 0.293 on 45-degree edges | `make distance-check` in `make full` at fb5abb1 |
 | Full-length cases | the three full-length stripes (2,048 × 39,000 comb, 2,048 × 65,535 rail and lines) have no format error, and their lane masks equal the whole-row reference | `make cases-full` in `make full` at fb5abb1 (comb at 0.311 byte per window pixel) |
 | Protocol models | message 759,304 states, pipeline 781,551 states in 50.2 s alone and 188.7 s beside twelve busy loops, no error; all seven counterexamples replayed with identical traces | `make model` at 20355bd (doc/protocol.rst) |
-| Planted faults | 5 active faults caught, one in the LPF and one in the flow settings | `make mutants` in CI at 2f962a1 |
+| Planted faults | 5 active faults caught, one in the LPF and one in the flow settings | `make mutants` in CI at 9644eff |
 | Lane cell counts | each lane 13 DP16KD, 11 MULT18X18D, 5,745 to 6,103 TRELLIS_COMB, 5,162 to 5,299 FF | `make unit-cells` at fdf3209 (doc/floorplan.rst) |
 
 ### Known issues
