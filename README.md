@@ -141,14 +141,14 @@ Every missed target, failing test and part not yet built, with its reason.
 
 | Item | State | Reason |
 |---|---|---|
-| Release 1.1 | not made | the RTL changes and the density runs of this round ran as separate runs on their own commits; one `make full` from a fresh clone at one commit is still due, and with `whole_slot_limit` it takes about five hours |
+| Release 1.1 | not made | the RTL changes and the density runs since release 1.0 ran as separate runs on their own commits; one `make full` from a fresh clone at one commit is still due, and with `whole_slot_limit` it takes about five hours |
 | Density runs on the latest RTL | `whole_slot_limit`, `concurrent_download`, `density_limit` and `lane_order_limit` ran on the RTL of fb5abb1 | the slot manager, dispatcher and header parser changes are proven cycle equivalent and the ring output register keeps mac_rx's port timing, but the runs were not repeated on 5db08e3; they run inside the next `make full` |
-| sdram margin on the other seeds | seeds 1, 2 and 4 reach 147.5, 140.1 and 145.5 MHz on sdram, 5.1% to 10.7% above 133.33; the committed seed 3 reaches 157.9 | their worst sdram paths lie in the stripe reader (`in_flight` into `room_chunk`) and the controller's `setup_valid`, which this round did not change; the spread widened from 150.2 to 161.2 MHz at 4740323 with a change in mac_rx only (`runs/2026-12-22-5db08e3-lanes`, notes) |
+| sdram margin on the other seeds | seeds 1, 2 and 4 reach 147.5, 140.1 and 145.5 MHz on sdram, 5.1% to 10.7% above 133.33; the committed seed 3 reaches 157.9 | their worst sdram paths lie in the stripe reader (`in_flight` into `room_chunk`) and the controller's `setup_valid`, which were not changed; the spread widened from 150.2 to 161.2 MHz at 4740323 with a change in mac_rx only (`runs/2026-12-22-5db08e3-lanes`, notes) |
 | Render clock spread | 91.6 to 102.5 MHz over four seeds at 5db08e3, 96.0 to 100.3 at 4740323 | the dispatcher's length check no longer sets it; the worst render paths are lane 3's scan converter and profile bank logic placed away from the dispatcher or its edge tables, and the dispatcher's band marker compare into the gate RAM write enable; neither was changed (doc/floorplan.rst) |
 | Regions with the static placer | a region only suits cells that the placer's solver already puts near it | nextpnr's static placer sees regions only when it legalises; lane and dispatcher regions stalled its strict legalisation for 12 and 22 minutes until stopped, so the lane floorplan fixes the lanes' RAMs and multipliers instead (doc/floorplan.rst) |
 | Edge clock | the 280 MHz edge clock is not timed | nextpnr does not time it; the LVDS budget uses the routed unit interval instead |
 | Interface budgets | rest on assumed board and device figures | the assumed ECP5 figures (output skew, PLL output skew and jitter, RGMII DDR setup and hold) are not checked against a data sheet, and the database delays have no drive, slew or load term. The RGMII transmit skew (0.100 ns) cannot be widened inside the FPGA, and the first SDRAM write word (0.170 ns) and the read setup (0.281 ns) share one pad clock shift; a capture clock of its own for the read data would widen both and is not built (External interface timing budgets, section SDRAM) |
-| Equivalence proofs | both start the two copies from one state and treat the asynchronous resets as synchronous; the dispatcher proof starts from states whose new flags match, so the clocks before its first reset are not covered, and the slot manager proof assumes an RTL invariant that it checks from reset | the mac_rx proof takes the ring RAM as a black box and compares its pins, leaving its contents and read data unproven; sby checks one clock domain; the proofs run in `make full`, not in CI, and need the history of the checkout |
+| Equivalence proofs | all three start the two copies from one state and treat the asynchronous resets as synchronous; the dispatcher proof starts from states whose new flags match, so the clocks before its first reset are not covered, and the slot manager proof assumes an RTL invariant that it checks from reset | the mac_rx proof takes the ring RAM as a black box and compares its pins, leaving its contents and read data unproven; sby checks one clock domain; the proofs run in `make full`, not in CI, and need the history of the checkout |
 | Four-state waivers | `slots.named_state` and `receive.type_write` are not watched | each decodes a data word without reset (the download FIFO head, the last parsed bytes) and is read only with that word's own valid; resetting `type_write` broke the mac_rx equivalence proof (doc/verification.rst) |
 | Netlist smoke test | `reset_render`, `reset_tx`, `served_sync_across_flush`, `entry_catch_up` and `oversize` cannot run on the netlist, and the full-size runs were not run there | synthesis merges the render and tx reset requests and the wrapper cannot force the sdram request, `oversize` deposits into a register, and the netlist has no fast LVDS tap (doc/verification.rst) |
 | Primitive models | the MULT18X18D and DP16KD models are checked against their own self-checks, and the block RAM also against Yosys's mapping without output registers | no other model of the cells is installed; which enable loads the low half of a 36-bit output register and how RST meets a write were not found in a document, and the bitstream was not read back |

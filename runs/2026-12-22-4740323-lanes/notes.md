@@ -51,4 +51,4 @@ The RXC clock fell on three seeds because the ring read left the worst paths
 and the header parser, about 0.5 ns shorter out of context, now sets the
 clock; it sits at 6 to 7 levels in the whole-design netlist against 4 to 5
 in the unit's own synthesis. Seed 1 keeps 9.5% on RXC. Cutting the header
-parser's levels was not tried in this round.
+parser's levels was not tried at this commit; 5db08e3 did it.

@@ -43,4 +43,4 @@ on seed 4. Utilization is 57,849 TRELLIS_COMB and 50,629 flip-flops against
 
 The sdram spread over seeds widened from 150.2 to 161.2 MHz to 140.1 to
 157.9 MHz although no sdram logic changed, and the worst sdram paths lie in
-the stripe reader and the controller, which this round did not touch.
+the stripe reader and the controller, which were not changed.
