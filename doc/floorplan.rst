@@ -353,7 +353,7 @@ now the deepest input of the consume decision and was left as it is.
 The whole device, placed and routed by ``make pnr`` on seeds 1 to 4, gave the
 render clock below. The RTL of 4764170 has the dispatcher of 36c77ca, and
 4740323 has that of 165e7d9 with the slot manager and ``mac_rx`` changes of
-the same round (``runs/2026-12-22-4740323-lanes``).
+the same commit (``runs/2026-12-22-4740323-lanes``).
 
 =============  ===================================  ==========================================
 Netlist        render (MHz), seeds 1 to 4           worst render path

@@ -760,7 +760,7 @@ bit 27 loop with six LUT4 levels, from frame_crc through three levels of
 tap groups and three of parity and choice into load_crc (6.56 ns, 4.85 ns
 of it routing). All four seeds meet every clock with no hold violation.
 
-With the dispatcher and mac_rx changes of the same round merged, ``make pnr``
+With the dispatcher and mac_rx changes merged as well, ``make pnr``
 at 4740323 gave 150.22, 155.69, 154.20 and 161.21 MHz on ``sdram`` for seeds
 1 to 4, every clock and hold met on every seed, and no worst ``sdram`` path in
 ``slot_manager`` (``runs/2026-12-22-4740323-lanes``). Seed 3 is committed.
