@@ -44,7 +44,7 @@ tb-top: $(MODEL_BUILD)/d2db_case
 	    --results $(TBTOP_BUILD)/runs/results.txt $(TBTOP_SCENARIOS)
 
 tb-top-full: $(MODEL_BUILD)/d2db_case
-	-@$(MAKE) --no-print-directory $(TBTOP_BUILD)/bit/obj/Vtb_top $(TBTOP_BUILD)/fast/obj/Vtb_top
+	-@$(MAKE) --no-print-directory -j2 $(TBTOP_BUILD)/bit/obj/Vtb_top $(TBTOP_BUILD)/fast/obj/Vtb_top
 	python3 tb/top/run.py --sim $(TBTOP_BUILD)/bit/obj/Vtb_top --out $(TBTOP_BUILD)/full-bit \
 	    --cache $(TBTOP_BUILD)/cases --model-tool $(MODEL_BUILD)/d2db_case --jobs 1 --wall-limit 14400 \
 	    --results $(TBTOP_BUILD)/full-bit/results.txt $(filter %_bit.scn,$(TBTOP_FULL_SCENARIOS))

@@ -7,6 +7,11 @@ import time
 
 # A check listed here starts only after the checks it names have passed.
 AFTER = {"pack": ["synth"], "signoff": ["pnr"]}
+# The protocol models have a time limit and are checked for it, so when they
+# are among the checks every other check but the long simulations waits until
+# they have finished, pass or fail, and the models run on a machine that is
+# not yet full.
+FIRST = {"model": ["tb-top-full"]}
 
 build = os.environ.get("BUILD", "build")
 targets = sys.argv[1:]
@@ -20,6 +25,10 @@ results = {}
 
 
 def run(target):
+    for first, beside in FIRST.items():
+        if first in targets and target != first and target not in beside:
+            while first not in results:
+                time.sleep(1)
     for needed in AFTER.get(target, []):
         if needed in targets:
             while needed not in results:

@@ -131,7 +131,9 @@ def main():
         tests += [(name, lambda name=name: run_selftest(name, args.out)) for name in SELFTESTS]
         tests.append(("selftest_checker", run_checker_selftest))
         tests += [(name, lambda name=name: run_verilator_selftest(name, args.out)) for name in VERILATOR_SELFTESTS]
-    for path in args.scenarios:
+    # The scenarios start longest first, by their limit of simulated time, so
+    # that the longest does not wait for a free job behind shorter ones.
+    for path in sorted(args.scenarios, key=lambda path: -scenario.limit_of(path)):
         name = os.path.basename(path)[:-4]
         tests.append((name, lambda path=path: run_scenario(path, args)))
     if not tests:

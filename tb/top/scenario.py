@@ -35,6 +35,8 @@ REGISTERS = {
     "TABLE_CONFLICTS": 0x0068,
 }
 LATENCY_RESET = 0x1000
+# The limit of simulated time, in us, of a scenario without a limit statement.
+DEFAULT_LIMIT_US = 20000
 
 # Download status codes, Renderer specification, "Slots and downloads"
 STATUS_CODES = {"OK": 0, "BUSY": 1, "SEQ": 2, "FCS": 3, "SIZE": 4, "LINK": 5, "CRC": 6, "COUNT": 7,
@@ -55,6 +57,17 @@ ETHER_TYPE = 0x88B5
 FV, LV, SOL, EOL, HDR, DENSE, FAULT, PARITY = 48, 49, 50, 51, 52, 53, 54, 55
 WORD_MASK = (1 << 56) - 1
 COMPARED = WORD_MASK & ~(1 << DENSE) & ~(1 << PARITY)
+
+
+def limit_of(path):
+    """The limit of simulated time that a scenario file states, in us, or the
+    default that Scenario gives when it states none."""
+    limit = DEFAULT_LIMIT_US
+    for raw in open(path).read().splitlines():
+        tokens = raw.split("#")[0].split()
+        if tokens[:1] == ["limit"] and len(tokens) > 1:
+            limit = number(tokens[1])
+    return limit
 
 
 class ScenarioError(Exception):
@@ -246,7 +259,7 @@ class Compiler:
         self.last_served = None
         self.counts = {"total": 0, "served": 0, "faulted": 0, "dies": 0}
         self.expect = {"scenario": os.path.basename(path)[:-4], "mode": mode, "dies": [], "statuses": [],
-                       "reads": [], "pins": [], "allow": [], "description": "", "limit_us": 20000}
+                       "reads": [], "pins": [], "allow": [], "description": "", "limit_us": DEFAULT_LIMIT_US}
         self.line = 0
 
     def fail(self, text):
