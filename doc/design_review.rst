@@ -5,6 +5,8 @@ The plan was broken by working concrete cases through it before any RTL was
 written, and again by a second reading of the plan against the requirements.
 Every row below is a case that failed on the plan, the change it made, and the
 test or run that covers it. Rows R12 to R17 come from the second reading.
+Rows R18 to R22 come from the same kind of review of the second contrast-table
+set, before its RTL was changed.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +153,59 @@ test or run that covers it. Rows R12 to R17 come from the second reading.
      - medium
      - S must be 576 or more. A narrower descriptor is refused with DESC.
      - ``desc_refused`` scenario of ``tb-top``.
+   * - R18
+     - Candidates ordered by (D², set) drop the edge term. A background pixel
+       at D² = 5 from a group-0 corner pixel (key 10) and from a group-1
+       diagonal's edge pixel (key 11) takes the diagonal and moves s from
+       −14 to −18 eighths, even with the two-set bit clear. A tie broken by
+       set also depends on p, so one vertical candidate per column cannot
+       serve a region-0 and a region-2 pixel beside it.
+     - high
+     - The release 1 order by key 2D² + e is kept exactly. Equal keys are
+       broken by a bit of q alone (its edge group for an edge pixel, else its
+       layer), and the group g is formed after the minimum.
+     - ``make distance-check`` (g against a brute-force search on every
+       pixel), the tie cases of ``tb-distance`` and the ``two_sets``
+       scenario of ``tb-top``.
+   * - R19
+     - G and O that follow the boundary's set. Background at D² = 1,024
+       beside a group-1 square takes set 1, and one pixel further out set 0,
+       so a ring shows 32 pixels around every group-1 feature.
+     - high
+     - G and O stay indexed by the pixel's own region. Only E has two sets,
+       and every pixel at ``|s|`` = 256 reads E_0, so the two sets meet at the
+       clamp by construction.
+     - Flat field around an isolated group-1 feature in the ``two_sets``
+       scenario of ``tb-top``, and the clamp cases of ``tb-profile-blur``.
+   * - R20
+     - A group-0 and a group-1 triangle share a diagonal. Their crossings
+       cancel in the parity plane but their edge marks are ORed, so an edge
+       line with s = 0 appears inside continuous material, while two squares
+       sharing a vertical edge show none.
+     - medium
+     - The edge mark is toggled like the parity, so two diagonals through
+       one centre cancel.
+     - Diagonal abutment cases of ``tb-scan`` and of the ``two_sets``
+       scenario of ``tb-top``.
+   * - R21
+     - Stripe A draws tag 5 in group 0 and stripe B in group 1. The lanes
+       prime B's first pass as soon as A's last pass is drawn, so no
+       LAYER_MAP write time is safe.
+     - high
+     - The layer map moves into the slot descriptor with a new two-set bit,
+       and the lanes latch both with the bank at the pass start. The
+       LAYER_MAP register is removed.
+     - ``swath_two_sets`` scenario of ``tb-top`` and the per-pass layer map
+       cases of ``tb-scan``.
+   * - R22
+     - A stored edge group doubles every band buffer plane, because six
+       3-bit pixels already fill an 18-bit port, which is 32 more RAMs, and
+       a full-height layer plane with an edge-group plane makes the distance
+       window six RAMs where four are used.
+     - medium
+     - The group of a non-edge winner is exact from the layer plane, which
+       the window already holds, so only the edge group of stored rows is
+       added and the window takes five RAMs. The block RAM count is restated
+       from the as-built port widths in the specification, section Block
+       RAM.
+     - ``make unit-cells`` and the utilization of ``make pnr``.

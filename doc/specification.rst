@@ -147,10 +147,13 @@ rule says.
 Layers
 ~~~~~~
 
-The 4-bit layer tag selects a row of the layer map register. A tag whose enable
-bit is clear is skipped. The group bit of an enabled tag puts the piece's
-crossings also into a second parity plane, the layer plane, so that every pixel
-carries a layer bit to the profile unit.
+The 4-bit layer tag selects a bit of the slot's layer map. A tag whose enable
+bit is clear is skipped. The group bit of an enabled tag puts the piece in
+group 1 and its crossings also into a second parity plane, the layer plane, so
+that every pixel carries a layer bit to the profile unit. The lanes latch the
+layer map with the table bank and the two-set bit at the start of each pass,
+so every pass of a slot draws with its own slot's map, also while the lanes
+prime the first pass of a new slot during the last pass of the old one.
 
 Scan conversion
 ---------------
@@ -166,19 +169,32 @@ then acts on the band buffer when 0 ≤ r < 32.
   the layer bit there too for a group-1 piece. A crossing with c < 0 toggles
   column 0 and a crossing with c ≥ W + 72 is dropped, so that edges outside the
   window still give the right parity inside it.
-- A diagonal crossing with 0 ≤ c < W + 72 also sets the edge bit of pixel c.
+- A diagonal crossing with 0 ≤ c < W + 72 also toggles the edge bit of pixel
+  c, and the edge-group bit there too for a group-1 piece.
 
 Horizontal steps cross no row centre and do nothing. When the band is read out,
 pixel c of row r has
 
 - inside = XOR of the parity bits at columns 0 to c,
 - layer = XOR of the layer bits at columns 0 to c,
-- edge = OR of the edge bits set at column c.
+- edge = the edge bit of column c,
+- edge group = the edge-group bit of column c if edge is 1, and 0 otherwise.
 
 This is the even–odd rule with pixel-centre sampling. A centre that lies on a
 45-degree edge belongs to the region on its right (larger x), so every row of a
 polygon is a half-open span [x_left, x_right) with no double count. Such a
 pixel is also an edge pixel. Manhattan edges never pass through a centre.
+
+Two diagonals through one centre cancel their edge marks, as two crossings in
+one column cancel their parity. A group-0 and a group-1 triangle that share a
+diagonal therefore meet with no edge pixel, as two squares that share a
+vertical edge do, and only the layer bit changes across the diagonal.
+
+The edge group is stored because it cannot be read from the layer plane. The
+layer bit changes across a diagonal by the diagonal's group only where no
+Manhattan crossing falls in the same pixel, and the acute vertex of every
+45-degree right triangle, where a vertical edge and a diagonal leave one
+corner into the same row, toggles the layer bit twice there.
 
 Distance transform
 ------------------
@@ -211,8 +227,28 @@ horizontal pass takes the smallest 2(j² + g(x + j)²) + e over the 65 columns
 j = −32 … 32. A candidate with a smaller row distance always has the smaller key within
 a column, so the two passes give exactly the smallest key of the definition.
 
-The model checks D² and e against a brute-force search over the window, which
-must agree on every pixel. It also measures s/8 against the true Euclidean
+Edge group
+~~~~~~~~~~
+
+Each pixel also gets the group g of the boundary that s measures to, which
+selects its edge-brightness table. Every candidate q has a bit b(q), its edge
+group when q is an edge pixel and its layer bit otherwise. Candidates are
+ordered by key first, exactly as above, and among equal keys the one with
+b = 0 wins. b belongs to q alone, so the order of two candidates is the same
+for every p and one vertical candidate per column and class serves every
+pixel of that class. For the winner q::
+
+    g = b(q)                if e = 1
+    g = layer(p) XOR b(q)   if e = 0
+
+A boundary between opposite-class pixels toggles the layer bit exactly when it
+is a group-1 boundary, so the second line gives its group. An edge pixel p
+takes its own edge group, and g = 0 when there is no candidate, when
+``|s|`` = 256 or when the slot's two-set bit is clear. Two winners with the same
+key and b give the same g, so g is defined on every pixel.
+
+The model checks D², e and the edge group g of the next section against a
+brute-force search over the window, which must agree on every pixel. It also measures s/8 against the true Euclidean
 distance from the pixel centre to the polygon boundary, for Manhattan edges,
 convex and concave corners and both 45-degree orientations.
 
@@ -256,18 +292,31 @@ convex and concave corners and both 45-degree orientations.
 Profile and contrast
 --------------------
 
-The profile unit turns (s, inside, layer) into a pixel value v through an
-edge-brightness table E and a material-contrast table. E has 1,024 entries of
-8 bits, indexed by the 10-bit pattern of s, so 513 of them are reachable. The
-contrast table has four regions, indexed by {layer, inside}: 0 outside,
-1 inside of group 0, 2 outside with layer parity set (overlapping input only)
-and 3 inside of group 1. Each region has a 9-bit unsigned gain G (1.0 is 256)
-and a 10-bit two's complement offset O::
+The profile unit turns (s, g, inside, layer) into a pixel value v through two
+edge-brightness tables E_0 and E_1 and a material-contrast table. Each E has
+1,024 entries of 8 bits, indexed by the 10-bit pattern of s, so 513 of them are
+reachable. The contrast table has four regions, indexed by {layer, inside}:
+0 outside, 1 inside of group 0, 2 outside with layer parity set (overlapping
+input only) and 3 inside of group 1. Each region has a 9-bit unsigned gain G
+(1.0 is 256) and a 10-bit two's complement offset O::
 
-    v = clamp(((E[s] · G[region] + 128) >> 8) + O[region], 0, 255)
+    v = clamp(((E_g[s] · G[region] + 128) >> 8) + O[region], 0, 255)
 
-Both tables exist in two banks. The slot descriptor names the bank, and the
-lanes latch it when a pass starts.
+Every table exists in two banks. The slot descriptor names the bank and sets
+the two-set bit, and the lanes latch both when a pass starts.
+
+The pixel's own region selects G and O, so flat material keeps one level
+whichever group's edge lies nearest. Only the edge profile follows the
+boundary. A pixel at the clamp (``|s|`` = 256) reads E_0 whatever its group, so
+E_0 and E_1 always meet there, and entries 256 and 768 of E_1 (s = ±256) are
+stored and read back but never used for a pixel. A group-1 feature thus has no
+ring at 32 pixels when the host loads an E_1 whose last entries differ from
+E_0's.
+
+With the two-set bit clear every pixel reads E_0, and an image equals that of
+the one-set renderer of version 1.0 except where two diagonals pass through one
+pixel centre, where the edge mark now cancels. Merged input has such a pixel
+only where pieces of the two groups share a diagonal.
 
 Beam-spot blur
 --------------
@@ -361,6 +410,70 @@ A 56-bit word carries six pixels per 80 MHz pixel clock, 480 Mpixel/s. A
 2,048-pixel row takes ceil(2,048/6) = 342 words, 4.28 µs, against the lanes'
 328/75 = 4.37 µs per row, so the packer never limits the rate.
 
+Block RAM
+---------
+
+The LFE5U-85F has 208 DP16KD block RAMs of 18 Kbit. A DP16KD is at most
+18 bits wide as a true dual-port RAM (1,024 × 18, or 2,048 × 9) and 36 bits
+wide as a pseudo dual-port RAM (512 × 36), so each RAM below takes the cells
+that its depth and port width need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 12 12 12
+
+   * - RAM
+     - Depth × width
+     - Cells
+     - Per lane, 1.0
+     - Per lane, 2.0
+   * - Lane input FIFO
+     - 512 × 34
+     - 1
+     - 1
+     - 1
+   * - Band buffer plane, 2 buffers × 2 row parities
+     - 1,024 × 18 (1.0), 1,024 × 24 (2.0)
+     - 1, then 2
+     - 4
+     - 8
+   * - Distance window
+     - 512 × 114 (1.0), 512 × 149 (2.0)
+     - 4, then 5
+     - 4
+     - 5
+   * - Magnitude table
+     - 2,048 × 9
+     - 1
+     - 1
+     - 1
+   * - Edge-brightness table, both banks, E_0 and E_1
+     - 2,048 × 9 each
+     - 1 each
+     - 1
+     - 2
+   * - Blur line buffer
+     - 512 × 64
+     - 2
+     - 2
+     - 2
+   * - Lane
+     -
+     -
+     - 13
+     - 19
+
+A plane word holds six pixels of one row, so it grows from 6 × 3 to 6 × 4 bits
+with the edge-group bit, and one 18-bit port no longer holds it. The window
+word holds 32 stored rows of four bits and three row counters of six bits,
+each with the bit b of its nearest pixel, 149 bits in all.
+
+Outside the lanes the eight lane output FIFOs take two 512 × 36 cells each,
+and the receive ring, the register bridge, the reply, download, request and
+stripe FIFOs one cell each, 22 cells in all. The device total is
+8 × 13 + 22 = 126 cells for version 1.0 and 8 × 19 + 22 = 174 for version 2.0,
+84% of the 208. The requirements estimate 128 for the first release.
+
 Ethernet messages
 -----------------
 
@@ -387,7 +500,7 @@ Type    Message               Body after the header
 ======  ====================  ==============================================
 0x01    band data             40 to 1,492 payload bytes, a multiple of 4
 0x02    band end              frame count (4), byte count (4), stripe CRC-32
-                              (4), descriptor (28)
+                              (4), descriptor (32)
 0x03    register write        count n (2), n × (address (4), data (4)),
                               n ≤ 180
 0x04    register read         count n (2), n × address (4), n ≤ 180
@@ -417,13 +530,16 @@ Offset  Size  Field
 2       2     L, stripe length
 4       2     die count, 1 to 65,535
 6       1     table bank, 0 or 1
-7       1     0
+7       1     flags, bit 0 two contrast sets, bits 7:1 zero
 8       10    cv0 … cv4, 2 bytes each
 18      10    ch0 … ch4, 2 bytes each
+28      4     layer map, 15:0 enable per tag, 31:16 group per tag
 ======  ====  ===========================================================
 
 A descriptor is valid when S is a multiple of 64 from 576 to 2,048, L ≥ 1, the
-die count ≥ 1, the bank ≤ 1, byte 7 is 0 and every coefficient is below 2,048.
+die count ≥ 1, the bank ≤ 1, bits 7:1 of byte 7 are 0 and every coefficient
+is below 2,048. Every layer map is valid. A layer map of 0x0000FFFF enables
+every tag in group 0.
 
 Slots and downloads
 -------------------
@@ -537,8 +653,9 @@ ignored.
   slot empties it, and a release of a loading or empty slot does nothing.
 
 The lanes start priming a pass as soon as the previous one has been drawn, so
-the image of every die is drawn from the start of its slot with the descriptor
-and table bank that the slot latched when it started rendering.
+the image of every die is drawn from the start of its slot with the descriptor,
+and with it the table bank, the two-set bit and the layer map, that the slot
+latched when it started rendering.
 
 Stripe-sync and latency
 -----------------------
@@ -605,7 +722,7 @@ crossing cell holds both of its sides in reset while either side is reset.
    * - Domain
      - What a reset of this domain alone does
    * - ``ctrl``
-     - Board reset. Every domain is reset, both slots are emptied and every register returns to its reset value, except LAYER_MAP, which keeps its value, and the tables, which keep their contents.
+     - Board reset. Every domain is reset, both slots are emptied and every register returns to its reset value, except the tables, which keep their contents.
    * - ``rx``
      - The loading download is aborted (``LINK``). Register requests not yet executed are lost and get no reply. The ``rx`` domain is reset while RXC has stopped for 2 µs, and for 32 ctrl clocks (640 ns) when the in-band link status or the PHY interrupt falls.
    * - ``tx``
