@@ -122,7 +122,7 @@ From                To                  Signals                                 
 ``rx``              ``ctrl``            register requests, 36 bits                async_fifo, 512 entries
 ``ctrl``            ``tx``              replies and status frames, 36 bits        async_fifo, 512 entries
 ``ctrl``            ``rx``              own MAC address, 48 bits                  cdc_handshake
-``ctrl``            ``render``          table accesses, both sets                  cdc_handshake, response
+``ctrl``            ``render``          table accesses, both sets                 cdc_handshake, response
 ``ctrl``            ``pixel``           LATENCY                                   cdc_handshake, response
 ``ctrl``            ``sdram``           SLOT_CMD                                  cdc_handshake, response
 ``sdram``           ``ctrl``            download events, 77 bits                  async_fifo, 16 entries
