@@ -39,7 +39,10 @@ RECEIVE = ("receive_region", (98, 30, 125, 62),
 # the multiplier sites of a row, and the upper band taking the first four hard
 # rows. Each lane's multipliers go to the multiplier row nearest the middle of
 # its band and its block RAMs to the block RAM row nearest that, in the lane's
-# own column.
+# own column. A lane has more block RAMs than its share of one row, so the rest
+# go to the band's other block RAM row, filled from the column's right end,
+# which keeps the left ends of rows 46 and 82 free for the lane FIFOs of the
+# output region.
 #
 # Neither the lane logic nor the dispatcher is held in a region. The static
 # placer does not see regions until it legalises, and a region whose cells the
@@ -47,6 +50,9 @@ RECEIVE = ("receive_region", (98, 30, 125, 62),
 # which had not ended after 12 and 22 minutes in two trials. The fixed RAMs and
 # multipliers pull each lane's logic to them, and the dispatcher is left to the
 # pull of its eight lane buses.
+FIRST_ROW = {}
+
+
 def lane_anchors(sites, width, height):
     multiplier_columns = sorted({x for x, _, kind in sites if kind == "MULT18X18D"})
     rows = sorted({y for _, y, kind in sites if kind in HARD_BLOCKS})
@@ -70,9 +76,12 @@ def lane_anchors(sites, width, height):
         multiplier_rows = sorted({y for _, y, kind in sites if kind == "MULT18X18D" and top <= y <= bottom})
         ram_rows = sorted({y for _, y, kind in sites if kind == "DP16KD" and top <= y <= bottom})
         multiplier_row = min(multiplier_rows, key=lambda y: abs(y - middle))
-        ram_row = min(ram_rows, key=lambda y: (abs(y - multiplier_row), abs(y - middle)))
+        ram_rows.sort(key=lambda y: (abs(y - multiplier_row), abs(y - middle)))
+        first_row, second_row = ram_rows[0], ram_rows[1]
         prefix = (f"gen_lane[{lane}].render_lane.",)
-        anchors.append((f"lane{lane}_rams", (left, ram_row, right, ram_row), prefix, (), ("DP16KD",)))
+        FIRST_ROW[f"lane{lane}_rams"] = first_row
+        anchors.append((f"lane{lane}_rams", (left, min(first_row, second_row), right, max(first_row, second_row)),
+                        prefix, (), ("DP16KD",)))
         anchors.append((f"lane{lane}_multipliers", (left, multiplier_row, right, multiplier_row), prefix, (),
                         ("MULT18X18D",)))
     return anchors
@@ -210,7 +219,9 @@ def apply(ctx, variant):
             for name, _ in members[region]:
                 ctx.constrainCellToRegion(name, region)
             continue
-        free = sorted((x, bel) for kind in kinds for x, y, bel in bels.get(kind, [])
+        first_row = FIRST_ROW.get(region)
+        free = sorted(((first_row is not None and y != first_row, x if y == first_row or first_row is None else -x), bel)
+                      for kind in kinds for x, y, bel in bels.get(kind, [])
                       if inside(rectangle, x, y) and ctx.checkBelAvail(bel))
         for name, _ in sorted(members[region]):
             while free:
