@@ -221,9 +221,9 @@ s is + inside the pattern and − outside, and an edge pixel has s = 0. s is a
 10-bit two's complement value from −256 to +256 (±32 pixels in steps of 1/8).
 
 The unit computes this in two passes. The vertical pass gives, for each column,
-the row distance g to the nearest candidate within ±32 rows and whether that
-candidate is an edge pixel, preferring an opposite-class pixel at equal g. The
-horizontal pass takes the smallest 2(j² + g(x + j)²) + e over the 65 columns
+the row distance dy to the nearest candidate within ±32 rows and whether that
+candidate is an edge pixel, preferring an opposite-class pixel at equal dy. The
+horizontal pass takes the smallest 2(j² + dy(x + j)²) + e over the 65 columns
 j = −32 … 32. A candidate with a smaller row distance always has the smaller key within
 a column, so the two passes give exactly the smallest key of the definition.
 
