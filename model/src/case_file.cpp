@@ -211,6 +211,7 @@ Descriptor CaseFile::descriptor() const {
     d.length = static_cast<uint16_t>(geometry.length);
     d.dies = static_cast<uint16_t>(dies);
     d.bank = static_cast<uint8_t>(bank);
+    d.layer_map = layer_map;
     d.cv = cv;
     d.ch = ch;
     return d;
@@ -360,6 +361,7 @@ CaseFile parse_case(std::istream& input, const std::string& source_name) {
         default_bank(file.tables, file.bank);
         file.bank_loaded[file.bank] = true;
     }
+    file.tables.edge1 = file.tables.edge;
     for (const RawPiece& raw : file.raw_pieces)
         if (raw.band >= file.geometry.bands())
             throw Error(source_name + ": piece in band " + std::to_string(raw.band) + " past the last band");
@@ -400,7 +402,6 @@ std::vector<RegisterAccess> case_register_writes(const CaseFile& file) {
             const auto bank_writes = table_writes(file.tables, bank);
             writes.insert(writes.end(), bank_writes.begin(), bank_writes.end());
         }
-    writes.emplace_back(kRegLayerMap, file.layer_map);
     writes.emplace_back(kRegLatency, file.latency);
     // rendering is enabled last, once the tables and latency are in place
     writes.emplace_back(kRegControl, 1u);
@@ -422,7 +423,6 @@ std::vector<Bytes> case_frames(const CaseFile& file, const std::vector<uint32_t>
 LaneConfig case_lane_config(const CaseFile& file) {
     LaneConfig config;
     config.tables = file.tables;
-    config.layer_map = file.layer_map;
     return config;
 }
 

@@ -11,38 +11,43 @@ PassInfo PassInfo::from_descriptor(const Descriptor& descriptor, int slot, int p
     info.width = descriptor.width;
     info.length = descriptor.length;
     info.bank = descriptor.bank;
+    info.two_sets = descriptor.two_sets();
+    info.layer_map = descriptor.layer_map;
     info.cv = descriptor.cv;
     info.ch = descriptor.ch;
     return info;
 }
 
-std::array<uint32_t, 7> pass_start_words(const PassInfo& pass) {
+std::array<uint32_t, kPassStartWords> pass_start_words(const PassInfo& pass) {
     auto pair = [](uint16_t low, uint16_t high) {
         return static_cast<uint32_t>(low & 0x7FF) | static_cast<uint32_t>(high & 0x7FF) << 11;
     };
     return {{
         static_cast<uint32_t>(pass.length & 0xFFFF) | static_cast<uint32_t>((pass.width / 64) & 0x3F) << 16 |
-            static_cast<uint32_t>(pass.bank & 1) << 22,
+            static_cast<uint32_t>(pass.bank & 1) << 22 | static_cast<uint32_t>(pass.two_sets ? 1 : 0) << 23,
         pair(pass.cv[0], pass.cv[1]),
         pair(pass.cv[2], pass.cv[3]),
         pair(pass.cv[4], pass.ch[0]),
         pair(pass.ch[1], pass.ch[2]),
         pair(pass.ch[3], pass.ch[4]),
         static_cast<uint32_t>(pass.pass & 0xFFFF) | static_cast<uint32_t>(pass.slot & 1) << 16,
+        pass.layer_map,
     }};
 }
 
-PassInfo decode_pass_start(const std::array<uint32_t, 7>& words) {
+PassInfo decode_pass_start(const std::array<uint32_t, kPassStartWords>& words) {
     auto low = [](uint32_t word) { return static_cast<uint16_t>(word & 0x7FF); };
     auto high = [](uint32_t word) { return static_cast<uint16_t>((word >> 11) & 0x7FF); };
     PassInfo info;
     info.length = static_cast<int>(words[0] & 0xFFFF);
     info.width = static_cast<int>((words[0] >> 16) & 0x3F) * 64;
     info.bank = static_cast<int>((words[0] >> 22) & 1);
+    info.two_sets = (words[0] >> 23) & 1;
     info.cv = {{low(words[1]), high(words[1]), low(words[2]), high(words[2]), low(words[3])}};
     info.ch = {{high(words[3]), low(words[4]), high(words[4]), low(words[5]), high(words[5])}};
     info.pass = static_cast<int>(words[6] & 0xFFFF);
     info.slot = static_cast<int>((words[6] >> 16) & 1);
+    info.layer_map = words[7];
     return info;
 }
 

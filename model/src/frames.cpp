@@ -53,7 +53,7 @@ uint64_t MacAddress::value() const {
 
 bool Descriptor::valid() const {
     if (width % 64 != 0 || width < kMinWidth || width > kMaxWidth) return false;
-    if (length < 1 || dies < 1 || bank > 1 || reserved != 0) return false;
+    if (length < 1 || dies < 1 || bank > 1 || (flags & ~kFlagTwoSets) != 0) return false;
     for (int k = 0; k < 5; ++k)
         if (cv[k] >= 2048 || ch[k] >= 2048) return false;
     return true;
@@ -65,9 +65,10 @@ Bytes Descriptor::encode() const {
     put16(out, length);
     put16(out, dies);
     out.push_back(bank);
-    out.push_back(reserved);
+    out.push_back(flags);
     for (uint16_t c : cv) put16(out, c);
     for (uint16_t c : ch) put16(out, c);
+    put32(out, layer_map);
     return out;
 }
 
@@ -77,9 +78,10 @@ Descriptor Descriptor::decode(const uint8_t* bytes) {
     d.length = get16(bytes + 2);
     d.dies = get16(bytes + 4);
     d.bank = bytes[6];
-    d.reserved = bytes[7];
+    d.flags = bytes[7];
     for (int k = 0; k < 5; ++k) d.cv[k] = get16(bytes + 8 + 2 * k);
     for (int k = 0; k < 5; ++k) d.ch[k] = get16(bytes + 18 + 2 * k);
+    d.layer_map = get32(bytes + 28);
     return d;
 }
 

@@ -25,13 +25,13 @@ std::vector<LaneWord> lane_output_words(const PassInfo& pass, const Plane<uint8_
 LaneResult render_lane(int lane, const std::vector<BusWord>& words, const LaneConfig& config, bool keep_planes) {
     LaneResult result;
     result.lane = lane;
-    result.scan = scan_convert(lane, words, config.layer_map);
+    result.scan = scan_convert(lane, words);
     if (!result.scan.pass_seen) throw Error("lane " + std::to_string(lane) + " received no pass start");
     const PassInfo& pass = result.scan.pass;
     const int w = pass.width / kLanes;
 
     result.distance = lane_distance(result.scan.mask, lane, pass.width, pass.length);
-    result.value = profile(result.distance, config.tables, pass.bank);
+    result.value = profile(result.distance, config.tables, pass.bank, pass.two_sets);
     result.vertical = blur_vertical(result.value, pass.cv, pass.length);
     result.output = blur_horizontal(result.vertical, pass.ch, lane * w, (lane + 1) * w);
     result.words = lane_output_words(pass, result.output);

@@ -2,25 +2,38 @@
 
 namespace d2db {
 
+namespace {
+
+// cfg_addr ranges of the tables
+constexpr uint16_t kConfigEdge = 0x4000;       // E_0, 0x400 a bank
+constexpr uint16_t kConfigEdgeSet = 0x1000;    // E_1 at 0x5000
+constexpr uint16_t kConfigContrast = 0x4800;
+constexpr uint16_t kConfigContrastEnd = 0x4820;
+
+bool is_edge(uint16_t config_address) {
+    const uint16_t base = config_address & ~kConfigEdgeSet;
+    return base >= kConfigEdge && base < kConfigContrast;
+}
+
+bool is_contrast(uint16_t config_address) {
+    return config_address >= kConfigContrast && config_address < kConfigContrastEnd;
+}
+
+}  // namespace
+
 bool LaneConfig::write(uint32_t address, uint32_t data) {
-    if (address == kRegLayerMap || (address >= kRegEdgeBank0 && address < kRegContrast + 0x80)) {
-        if (address % 4 != 0) return false;
-        return write_lane(lane_config_address(address), data);
-    }
-    return false;
+    if (address % 4 != 0 || address < kRegEdgeBank0 || address >= kRegEdgeSet + kRegContrast) return false;
+    return write_lane(lane_config_address(address), data);
 }
 
 bool LaneConfig::write_lane(uint16_t config_address, uint32_t data) {
-    if (config_address == 0x0007) {
-        layer_map = data;
-        return true;
-    }
-    if (config_address >= 0x4000 && config_address < 0x4800) {
+    if (is_edge(config_address)) {
+        const int set = (config_address & kConfigEdgeSet) ? 1 : 0;
         const int bank = (config_address >> 10) & 1;
-        tables.edge[bank][config_address & 0x3FF] = static_cast<uint8_t>(data & 0xFF);
+        tables.edge_set(set)[bank][config_address & 0x3FF] = static_cast<uint8_t>(data & 0xFF);
         return true;
     }
-    if (config_address >= 0x4800 && config_address < 0x4820) {
+    if (is_contrast(config_address)) {
         const int bank = (config_address >> 4) & 1;
         const int region = (config_address >> 1) & 7;
         if (region >= kRegions) return false;
@@ -34,10 +47,11 @@ bool LaneConfig::write_lane(uint16_t config_address, uint32_t data) {
 }
 
 uint32_t LaneConfig::read_lane(uint16_t config_address) const {
-    if (config_address == 0x0007) return layer_map;
-    if (config_address >= 0x4000 && config_address < 0x4800)
-        return tables.edge[(config_address >> 10) & 1][config_address & 0x3FF];
-    if (config_address >= 0x4800 && config_address < 0x4820) {
+    if (is_edge(config_address)) {
+        const int set = (config_address & kConfigEdgeSet) ? 1 : 0;
+        return tables.edge_set(set)[(config_address >> 10) & 1][config_address & 0x3FF];
+    }
+    if (is_contrast(config_address)) {
         const int bank = (config_address >> 4) & 1;
         const int region = (config_address >> 1) & 7;
         if (region >= kRegions) return 0;
@@ -48,7 +62,9 @@ uint32_t LaneConfig::read_lane(uint16_t config_address) const {
 
 std::vector<RegisterAccess> table_writes(const Tables& tables, int bank) {
     std::vector<RegisterAccess> writes;
-    for (int k = 0; k < kEdgeEntries; ++k) writes.emplace_back(edge_address(bank, k), tables.edge[bank][k]);
+    for (int set = 0; set < kEdgeSets; ++set)
+        for (int k = 0; k < kEdgeEntries; ++k)
+            writes.emplace_back(edge_address(set, bank, k), tables.edge_set(set)[bank][k]);
     for (int region = 0; region < kRegions; ++region) {
         writes.emplace_back(gain_address(bank, region), tables.gain[bank][region]);
         writes.emplace_back(offset_address(bank, region), tables.offset[bank][region]);

@@ -6,26 +6,32 @@ namespace d2db {
 
 namespace {
 
-// Parity, layer and edge planes of one band, window wide.
+// Parity, layer, edge and edge-group planes of one band, window wide.
 struct BandBuffer {
     int columns = 0;
     std::vector<uint8_t> parity;
     std::vector<uint8_t> layer;
     std::vector<uint8_t> edge;
+    std::vector<uint8_t> group;
 
     void reset(int width) {
         columns = width;
         parity.assign(static_cast<size_t>(kBandRows) * width, 0);
         layer.assign(parity.size(), 0);
         edge.assign(parity.size(), 0);
+        group.assign(parity.size(), 0);
     }
 };
 
-}  // namespace
+uint8_t mask_pixel(uint8_t inside, uint8_t layer, uint8_t edge, uint8_t group) {
+    return static_cast<uint8_t>((inside ? kInsideBit : 0) | (edge ? kEdgeBit : 0) | (layer ? kLayerBit : 0) |
+                                (edge && group ? kGroupBit : 0));
+}
 
-ScanResult scan_convert(int lane, const std::vector<BusWord>& words, uint32_t layer_map) {
+ScanResult scan_pass(int lane, const std::vector<BusWord>& words, const uint32_t* given_layer_map) {
     ScanResult result;
-    std::array<uint32_t, 7> pass_words{};
+    std::array<uint32_t, kPassStartWords> pass_words{};
+    uint32_t layer_map = kLayerMapReset;
     int pass_count = 0;
     Geometry geometry;
     int window_start = 0;
@@ -49,7 +55,7 @@ ScanResult scan_convert(int lane, const std::vector<BusWord>& words, uint32_t la
                 const size_t k = static_cast<size_t>(r) * window_width + c;
                 inside ^= buffer.parity[k];
                 layer ^= buffer.layer[k];
-                out[c] = static_cast<uint8_t>(inside | (buffer.edge[k] ? kEdgeBit : 0) | (layer ? kLayerBit : 0));
+                out[c] = mask_pixel(inside, layer, buffer.edge[k], buffer.group[k]);
             }
         }
     };
@@ -65,7 +71,10 @@ ScanResult scan_convert(int lane, const std::vector<BusWord>& words, uint32_t la
                     const size_t k = static_cast<size_t>(r) * window_width + std::max(c, 0);
                     buffer.parity[k] ^= 1;
                     if (group) buffer.layer[k] ^= 1;
-                    if (dx != 0 && c >= 0) buffer.edge[k] = 1;
+                    if (dx != 0 && c >= 0) {
+                        buffer.edge[k] ^= 1;
+                        if (group) buffer.group[k] ^= 1;
+                    }
                 }
             }
         }
@@ -77,10 +86,11 @@ ScanResult scan_convert(int lane, const std::vector<BusWord>& words, uint32_t la
         if (!((word.lanes >> lane) & 1)) continue;
         switch (word.kind) {
         case kPassStart:
-            if (pass_count < 7) pass_words[pass_count] = word.data;
-            if (++pass_count == 7) {
+            if (pass_count < kPassStartWords) pass_words[pass_count] = word.data;
+            if (++pass_count == kPassStartWords) {
                 result.pass = decode_pass_start(pass_words);
                 result.pass_seen = true;
+                layer_map = given_layer_map ? *given_layer_map : result.pass.layer_map;
                 geometry = result.pass.geometry();
                 window_start = geometry.window_start(lane);
                 window_width = geometry.window_width();
@@ -138,11 +148,21 @@ ScanResult scan_convert(int lane, const std::vector<BusWord>& words, uint32_t la
     return result;
 }
 
+}  // namespace
+
+ScanResult scan_convert(int lane, const std::vector<BusWord>& words) { return scan_pass(lane, words, nullptr); }
+
+ScanResult scan_convert(int lane, const std::vector<BusWord>& words, uint32_t layer_map) {
+    return scan_pass(lane, words, &layer_map);
+}
+
 Plane<uint8_t> reference_mask(const Geometry& geometry, const std::vector<Polygon>& polygons, uint32_t layer_map) {
     const int first_column = -kHalo;
     const int columns = geometry.width + 2 * kHalo;
     Plane<uint8_t> parity(-kHalo, first_column, geometry.length + 2 * kHalo, columns);
     Plane<uint8_t> layer(-kHalo, first_column, geometry.length + 2 * kHalo, columns);
+    Plane<uint8_t> edge(-kHalo, first_column, geometry.length + 2 * kHalo, columns);
+    Plane<uint8_t> edge_group(-kHalo, first_column, geometry.length + 2 * kHalo, columns);
     Plane<uint8_t> mask(-kHalo, first_column, geometry.length + 2 * kHalo, columns);
 
     for (const Polygon& polygon : polygons) {
@@ -163,7 +183,10 @@ Plane<uint8_t> reference_mask(const Geometry& geometry, const std::vector<Polygo
                     const int c = std::max(t, first_column);
                     parity(row, c) ^= 1;
                     if (group) layer(row, c) ^= 1;
-                    if (dx != 0 && t >= first_column) mask(row, c) |= kEdgeBit;
+                    if (dx != 0 && t >= first_column) {
+                        edge(row, c) ^= 1;
+                        if (group) edge_group(row, c) ^= 1;
+                    }
                 }
                 x += dx;
                 y += dy;
@@ -176,7 +199,7 @@ Plane<uint8_t> reference_mask(const Geometry& geometry, const std::vector<Polygo
         for (int c = first_column; c < mask.end_column(); ++c) {
             inside ^= parity(row, c);
             in_layer ^= layer(row, c);
-            mask(row, c) = static_cast<uint8_t>((mask(row, c) & kEdgeBit) | inside | (in_layer ? kLayerBit : 0));
+            mask(row, c) = mask_pixel(inside, in_layer, edge(row, c), edge_group(row, c));
         }
     }
     return mask;

@@ -76,27 +76,33 @@ int main() {
         pass.width = 2048;
         pass.length = 0xBEEF;
         pass.bank = 1;
+        pass.two_sets = true;
+        pass.layer_map = 0x80C3FF7Fu;
         pass.cv = {{1, 2, 3, 4, 5}};
         pass.ch = {{0x7FF, 6, 7, 8, 9}};
-        const std::array<uint32_t, 7> want = {{
-            0xBEEFu | 32u << 16 | 1u << 22,
+        const std::array<uint32_t, 8> want = {{
+            0xBEEFu | 32u << 16 | 1u << 22 | 1u << 23,
             1u | 2u << 11,
             3u | 4u << 11,
             5u | 0x7FFu << 11,
             6u | 7u << 11,
             8u | 9u << 11,
             0x1234u | 1u << 16,
+            0x80C3FF7Fu,
         }};
-        check(pass_start_words(pass) == want, "pass start P0 .. P6 fields at their bits");
+        check(pass_start_words(pass) == want, "pass start P0 .. P7 fields at their bits");
         const PassInfo back = decode_pass_start(want);
         check(back.slot == 1 && back.pass == 0x1234 && back.width == 2048 && back.length == 0xBEEF && back.bank == 1 &&
-                  back.cv == pass.cv && back.ch == pass.ch,
+                  back.two_sets && back.layer_map == 0x80C3FF7Fu && back.cv == pass.cv && back.ch == pass.ch,
               "pass start words decode to the same pass");
         pass.width = 576;
         pass.bank = 0;
         pass.slot = 0;
-        check(pass_start_words(pass)[0] == (0xBEEFu | 9u << 16) && pass_start_words(pass)[6] == 0x1234u,
-              "S = 576 gives S/64 = 9, bank and slot 0");
+        pass.two_sets = false;
+        pass.layer_map = 0x0000FFFFu;
+        check(pass_start_words(pass)[0] == (0xBEEFu | 9u << 16) && pass_start_words(pass)[6] == 0x1234u &&
+                  pass_start_words(pass)[7] == 0x0000FFFFu,
+              "S = 576 gives S/64 = 9, bank, two sets and slot 0, P7 the layer map");
     }
 
     // NORMAL SLOT

@@ -186,17 +186,21 @@ int main() {
         descriptor.length = 0x1234;
         descriptor.dies = 7;
         descriptor.bank = 1;
+        descriptor.flags = 1;
         descriptor.cv = {{1024, 2, 3, 4, 5}};
         descriptor.ch = {{0x7FF, 6, 0x100, 8, 9}};
-        const Bytes want = {0x08, 0x00, 0x12, 0x34, 0x00, 0x07, 0x01, 0x00, 0x04, 0x00, 0x00, 0x02, 0x00, 0x03,
-                            0x00, 0x04, 0x00, 0x05, 0x07, 0xFF, 0x00, 0x06, 0x01, 0x00, 0x00, 0x08, 0x00, 0x09};
+        descriptor.layer_map = 0x00A5FF7Eu;
+        const Bytes want = {0x08, 0x00, 0x12, 0x34, 0x00, 0x07, 0x01, 0x01, 0x04, 0x00, 0x00, 0x02, 0x00, 0x03, 0x00, 0x04,
+                            0x00, 0x05, 0x07, 0xFF, 0x00, 0x06, 0x01, 0x00, 0x00, 0x08, 0x00, 0x09, 0x00, 0xA5, 0xFF, 0x7E};
         const Bytes got = descriptor.encode();
-        check(got == want, "descriptor bytes at offsets 0, 2, 4, 6, 7, 8 and 18, big-endian" +
+        check(got == want, "32 descriptor bytes at offsets 0, 2, 4, 6, 7, 8, 18 and 28, big-endian" +
                                (got == want ? std::string() : dump(got)));
         const Descriptor back = Descriptor::decode(want.data());
-        check(back.width == 2048 && back.length == 0x1234 && back.dies == 7 && back.bank == 1 && back.reserved == 0 &&
-                  back.cv == descriptor.cv && back.ch == descriptor.ch,
+        check(back.width == 2048 && back.length == 0x1234 && back.dies == 7 && back.bank == 1 && back.flags == 1 &&
+                  back.two_sets() && back.cv == descriptor.cv && back.ch == descriptor.ch && back.layer_map == 0x00A5FF7Eu,
               "descriptor decodes from its bytes");
+        check(Descriptor().encode().size() == 32 && Descriptor().layer_map == 0x0000FFFFu && !Descriptor().two_sets(),
+              "default descriptor: 32 bytes, layer map 0x0000FFFF, two sets off");
 
         auto valid_with = [](auto change) {
             Descriptor d;
@@ -212,10 +216,12 @@ int main() {
         ok = ok && !valid_with([](Descriptor& d) { d.length = 0; }) && valid_with([](Descriptor& d) { d.length = 65535; });
         ok = ok && !valid_with([](Descriptor& d) { d.dies = 0; }) && valid_with([](Descriptor& d) { d.dies = 65535; });
         ok = ok && valid_with([](Descriptor& d) { d.bank = 1; }) && !valid_with([](Descriptor& d) { d.bank = 2; });
-        ok = ok && !valid_with([](Descriptor& d) { d.reserved = 1; });
+        ok = ok && valid_with([](Descriptor& d) { d.flags = 1; }) && !valid_with([](Descriptor& d) { d.flags = 2; });
+        ok = ok && !valid_with([](Descriptor& d) { d.flags = 0x81; });
+        ok = ok && valid_with([](Descriptor& d) { d.layer_map = 0; }) && valid_with([](Descriptor& d) { d.layer_map = ~0u; });
         ok = ok && valid_with([](Descriptor& d) { d.cv[4] = 2047; }) && !valid_with([](Descriptor& d) { d.cv[4] = 2048; });
         ok = ok && valid_with([](Descriptor& d) { d.ch[0] = 2047; }) && !valid_with([](Descriptor& d) { d.ch[0] = 2048; });
-        check(ok, "descriptor limits: S 576 .. 2,048 by 64, L and die count >= 1, bank <= 1, byte 7 zero, coefficients < 2,048");
+        check(ok, "descriptor limits: S 576 .. 2,048 by 64, L and die count >= 1, bank <= 1, byte 7 bits 7:1 zero, any layer map, coefficients < 2,048");
     }
 
     // DOWNLOADS
@@ -228,6 +234,8 @@ int main() {
         Descriptor descriptor;
         descriptor.width = 576;
         descriptor.length = 24;
+        descriptor.flags = 1;
+        descriptor.layer_map = 0x12345678u;
         for (size_t size : {40u, 44u, 1492u, 1496u, 1528u, 1532u, 2984u, 2988u, 3000u, 100000u}) {
             Bytes payload(size);
             for (size_t k = 0; k < size; ++k) payload[k] = static_cast<uint8_t>((k * 131) >> 3);
@@ -243,7 +251,7 @@ int main() {
                 joined.insert(joined.end(), message.begin() + 8, message.end());
             }
             const Bytes& end = download.messages.back();
-            ok = ok && joined == payload && end.size() == 48 && end[0] == 0x02 && end[1] == 1 && big16(end, 2) == frames &&
+            ok = ok && joined == payload && end.size() == 52 && end[0] == 0x02 && end[1] == 1 && big16(end, 2) == frames &&
                  big32(end, 4) == 0xCAFEF00Du && big32(end, 8) == frames && big32(end, 12) == size &&
                  big32(end, 16) == crc_bitwise(payload) && Bytes(end.begin() + 20, end.end()) == descriptor.encode();
             ok = ok && download.frames == frames && download.bytes == size && download.crc == crc_bitwise(payload);

@@ -33,7 +33,7 @@ struct Grid {
     const T& at(int y, int x) const { return data[static_cast<size_t>(y - row0) * columns + (x - column0)]; }
 };
 
-constexpr uint8_t kIn = 1, kEdge = 2, kLayer = 4;
+constexpr uint8_t kIn = 1, kEdge = 2, kLayer = 4, kGroup = 8;
 
 // REFERENCE RENDERER
 struct Reference {
@@ -56,7 +56,7 @@ int root(int n) {
 
 void draw_mask(Reference& ref, const std::vector<Polygon>& polygons, uint32_t layer_map, int empty_from_row) {
     Grid<uint8_t>& mask = ref.mask;
-    Grid<uint8_t> parity = mask, layer = mask;
+    Grid<uint8_t> parity = mask, layer = mask, edge = mask, edge_group = mask;
     for (const Polygon& polygon : polygons) {
         if (!((layer_map >> polygon.layer) & 1)) continue;
         const bool group = (layer_map >> (16 + polygon.layer)) & 1;
@@ -71,7 +71,10 @@ void draw_mask(Reference& ref, const std::vector<Polygon>& polygons, uint32_t la
                     const int row = std::min(a.y, a.y + dy);
                     parity.at(row, column) ^= 1;
                     if (group) layer.at(row, column) ^= 1;
-                    if (dx != 0) mask.at(row, column) |= kEdge;
+                    if (dx != 0) {
+                        edge.at(row, column) ^= 1;
+                        if (group) edge_group.at(row, column) ^= 1;
+                    }
                 }
                 a.x += dx;
                 a.y += dy;
@@ -83,7 +86,9 @@ void draw_mask(Reference& ref, const std::vector<Polygon>& polygons, uint32_t la
         for (int x = mask.column0; x < mask.column0 + mask.columns; ++x) {
             inside ^= parity.at(y, x);
             in_layer ^= layer.at(y, x);
-            mask.at(y, x) = y >= empty_from_row ? 0 : static_cast<uint8_t>((mask.at(y, x) & kEdge) | inside | (in_layer ? kLayer : 0));
+            const uint8_t bits = static_cast<uint8_t>((edge.at(y, x) ? kEdge : 0) | inside | (in_layer ? kLayer : 0) |
+                                                      (edge.at(y, x) && edge_group.at(y, x) ? kGroup : 0));
+            mask.at(y, x) = y >= empty_from_row ? 0 : bits;
         }
     }
 }
@@ -208,6 +213,7 @@ void run(const Setting& setting) {
     pass.width = setting.width;
     pass.length = setting.length;
     pass.bank = setting.bank;
+    pass.layer_map = setting.layer_map;
     pass.pass = 5;
     // Kernels near unit sum keep most pixels off the clamps, and the last setting saturates.
     for (auto* taps : {&pass.cv, &pass.ch}) {
@@ -234,7 +240,6 @@ void run(const Setting& setting) {
 
     LaneConfig config;
     config.tables = tables;
-    config.layer_map = setting.layer_map;
     const DispatchResult dispatched = dispatch(slot, pass);
     const std::string name = "S " + std::to_string(setting.width) + ", L " + std::to_string(setting.length) + ", bank " +
                              std::to_string(setting.bank) + (setting.clip_zones ? "" : ", unclipped") +

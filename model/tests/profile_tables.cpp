@@ -120,7 +120,7 @@ int main() {
                 p.inside = static_cast<uint8_t>(x & 1);
                 p.layer = static_cast<uint8_t>((y & 2) >> 1);
             }
-        const Plane<uint8_t> v = profile(distance, tables, 1);
+        const Plane<uint8_t> v = profile(distance, tables, 1, false);
         bool same = v.first_row() == -4 && v.first_column() == 10 && v.rows() == 3 && v.columns() == 4;
         for (int y = -4; same && y < -1; ++y)
             for (int x = 10; x < 14; ++x)
@@ -131,29 +131,45 @@ int main() {
     // TABLE ADDRESSES
     {
         LaneConfig config;
-        bool ok = config.layer_map == 0x0000FFFFu;
-        ok = ok && config.write(0x10000u + 4 * 5, 0x1234u) && config.tables.edge[0][5] == 0x34;
+        bool ok = config.write(0x10000u + 4 * 5, 0x1234u) && config.tables.edge[0][5] == 0x34;
         ok = ok && config.write(0x11000u + 4 * 1023, 0xFFu) && config.tables.edge[1][1023] == 0xFF;
+        ok = ok && config.write(0x14000u + 4 * 6, 0x5678u) && config.tables.edge1[0][6] == 0x78;
+        ok = ok && config.write(0x15000u + 4 * 1022, 0xA5u) && config.tables.edge1[1][1022] == 0xA5;
         ok = ok && config.write(0x12000u + 8 * 3, 0xFFFFu) && config.tables.gain[0][3] == 0x1FF;
         ok = ok && config.write(0x12004u + 8 * 2, 0xFFFFu) && config.tables.offset[0][2] == 0x3FF;
         ok = ok && config.write(0x12040u + 8 * 1, 300u) && config.tables.gain[1][1] == 300;
         ok = ok && config.write(0x12044u + 8 * 0, 0x200u) && config.tables.offset[1][0] == 0x200;
-        ok = ok && config.write(0x001Cu, 0xABCD1234u) && config.layer_map == 0xABCD1234u;
-        check(ok, "writes land at E 0x10000 + 4k and 0x11000 + 4k, gain 0x12000 + 8r, offset 0x12004 + 8r, bank 1 at + 0x40, "
-                  "LAYER_MAP 0x1C; gain 9 bits, offset 10 bits, E 8 bits");
+        ok = ok && config.tables.edge[0][6] == 0 && config.tables.edge1[0][5] == 0 && config.tables.edge[1][1022] == 0 &&
+             config.tables.edge1[1][1023] == 0;
+        check(ok, "writes land at E_0 0x10000 + 4k and 0x11000 + 4k, E_1 0x14000 + 4k and 0x15000 + 4k, gain "
+                  "0x12000 + 8r, offset 0x12004 + 8r, bank 1 at + 0x40; gain 9 bits, offset 10 bits, E 8 bits, "
+                  "each set apart");
         check(!config.write(0x0008u, 1) && !config.write(0x0018u, 1), "CONTROL and LATENCY are not lane writes");
+        check(!config.write(0x001Cu, 0xABCD1234u) && config.read_lane(0x0007) == 0,
+              "the former LAYER_MAP address 0x1C is no lane write and cfg_addr 0x0007 reads 0");
+        check(!config.write(0x16000u, 1) && !config.write(0x16044u, 1) && config.read_lane(0x5800) == 0 &&
+                  config.read_lane(0x5811) == 0,
+              "no contrast table at address bit 14 set (0x16000, cfg_addr 0x5800)");
 
         ok = lane_config_address(0x10000u) == 0x4000 && lane_config_address(0x11000u) == 0x4400 &&
+             lane_config_address(0x14000u) == 0x5000 && lane_config_address(0x15000u) == 0x5400 &&
              lane_config_address(0x12000u) == 0x4800 && lane_config_address(0x12004u) == 0x4801 &&
-             lane_config_address(0x12040u) == 0x4810 && lane_config_address(0x12044u) == 0x4811 &&
-             lane_config_address(0x001Cu) == 0x0007;
+             lane_config_address(0x12040u) == 0x4810 && lane_config_address(0x12044u) == 0x4811;
         ok = ok && config.read_lane(0x4000 + 5) == 0x34 && config.read_lane(0x4400 + 1023) == 0xFF &&
+             config.read_lane(0x5000 + 6) == 0x78 && config.read_lane(0x5400 + 1022) == 0xA5 &&
              config.read_lane(0x4800 + 6) == 0x1FF && config.read_lane(0x4801 + 4) == 0x3FF &&
-             config.read_lane(0x4810 + 2) == 300 && config.read_lane(0x4811) == 0x200 && config.read_lane(0x0007) == 0xABCD1234u;
-        check(ok, "cfg_addr is byte address bits 17:2: 0x4000 + k, 0x4400 + k, 0x4800 + 2r, 0x4801 + 2r, 0x4810 + 2r, 0x4811 + 2r, 0x0007");
+             config.read_lane(0x4810 + 2) == 300 && config.read_lane(0x4811) == 0x200;
+        check(ok, "cfg_addr is byte address bits 17:2: 0x4000 + k, 0x4400 + k, 0x5000 + k, 0x5400 + k, 0x4800 + 2r, "
+                  "0x4801 + 2r, 0x4810 + 2r, 0x4811 + 2r");
+        check(edge_address(0, 0, 7) == 0x1001Cu && edge_address(0, 1, 7) == 0x1101Cu && edge_address(1, 0, 7) == 0x1401Cu &&
+                  edge_address(1, 1, 7) == 0x1501Cu,
+              "edge_address(set, bank, k)");
 
         Tables tables;
-        for (int k = 0; k < 1024; ++k) tables.edge[1][k] = static_cast<uint8_t>(k ^ 0x5A);
+        for (int k = 0; k < 1024; ++k) {
+            tables.edge[1][k] = static_cast<uint8_t>(k ^ 0x5A);
+            tables.edge1[1][k] = static_cast<uint8_t>(k ^ 0xC3);
+        }
         for (int region = 0; region < 4; ++region) {
             tables.gain[1][region] = static_cast<uint16_t>(100 + region);
             tables.offset[1][region] = static_cast<uint16_t>(1000 + region);
@@ -162,10 +178,11 @@ int main() {
         bool all_written = true;
         const std::vector<RegisterAccess> writes = table_writes(tables, 1);
         for (const RegisterAccess& access : writes) all_written = all_written && loaded.write(access.first, access.second);
-        check(all_written && writes.size() == 1024 + 8 && loaded.tables.edge[1] == tables.edge[1] &&
-                  loaded.tables.gain[1] == tables.gain[1] && loaded.tables.offset[1] == tables.offset[1] &&
-                  loaded.tables.edge[0] == Tables().edge[0],
-              "table_writes of bank 1 gives 1,032 writes that load bank 1 and leave bank 0 alone");
+        check(all_written && writes.size() == 2048 + 8 && loaded.tables.edge[1] == tables.edge[1] &&
+                  loaded.tables.edge1[1] == tables.edge1[1] && loaded.tables.gain[1] == tables.gain[1] &&
+                  loaded.tables.offset[1] == tables.offset[1] && loaded.tables.edge[0] == Tables().edge[0] &&
+                  loaded.tables.edge1[0] == Tables().edge1[0],
+              "table_writes of bank 1 gives 2,056 writes that load E_0, E_1 and contrast of bank 1 and leave bank 0 alone");
     }
 
     std::printf("profile_tables: %d checks, %d failed\n", checks, failures);

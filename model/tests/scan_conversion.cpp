@@ -19,7 +19,7 @@ void check(bool condition, const std::string& name) {
     std::printf("%s %s\n", condition ? "pass" : "FAIL", name.c_str());
 }
 
-constexpr uint8_t kIn = 1, kEdge = 2, kLayer = 4;   // mask bits {layer, edge, inside}
+constexpr uint8_t kIn = 1, kEdge = 2, kLayer = 4, kGroup = 8;   // mask bits {group, layer, edge, inside}
 
 // Codes written by hand
 constexpr uint8_t E(int n) { return static_cast<uint8_t>(0x00 | (n - 1)); }
@@ -129,7 +129,8 @@ PassInfo pass_of(int width, int length) {
 // centre of pixel min(x0, x1) (diagonal), and every pixel at or right of that column toggles.
 Expected draw_layout(const PassInfo& pass, int lane, const std::vector<Polygon>& polygons, uint32_t layer_map) {
     Expected want(pass, lane);
-    std::vector<uint8_t> parity(want.bits.size()), layer(want.bits.size());
+    std::vector<uint8_t> parity(want.bits.size()), layer(want.bits.size()), edge(want.bits.size()),
+        edge_group(want.bits.size());
     for (const Polygon& polygon : polygons) {
         if (!((layer_map >> polygon.layer) & 1)) continue;
         const bool group = (layer_map >> (16 + polygon.layer)) & 1;
@@ -146,7 +147,10 @@ Expected draw_layout(const PassInfo& pass, int lane, const std::vector<Polygon>&
                         const size_t index = static_cast<size_t>(row + 36) * want.columns + std::max(column - want.first_column, 0);
                         parity[index] ^= 1;
                         if (group) layer[index] ^= 1;
-                        if (dx != 0 && column >= want.first_column) want.bits[index] |= kEdge;
+                        if (dx != 0 && column >= want.first_column) {
+                            edge[index] ^= 1;
+                            if (group) edge_group[index] ^= 1;
+                        }
                     }
                 }
                 a.x += dx;
@@ -160,7 +164,8 @@ Expected draw_layout(const PassInfo& pass, int lane, const std::vector<Polygon>&
             const size_t index = static_cast<size_t>(r) * want.columns + c;
             inside ^= parity[index];
             in_layer ^= layer[index];
-            want.bits[index] = static_cast<uint8_t>((want.bits[index] & kEdge) | inside | (in_layer ? kLayer : 0));
+            want.bits[index] = static_cast<uint8_t>((edge[index] ? kEdge : 0) | inside | (in_layer ? kLayer : 0) |
+                                                    (edge[index] && edge_group[index] ? kGroup : 0));
         }
     }
     return want;

@@ -30,7 +30,7 @@ struct CaseFile {
     std::array<uint16_t, 5> ch{{1024, 0, 0, 0, 0}};
     Tables tables;
     std::array<bool, 2> bank_loaded{{false, false}};
-    uint32_t layer_map = kLayerMapReset;
+    uint32_t layer_map = kLayerMapReset;   // goes into the descriptor
     EncodeOptions options;
     std::vector<Polygon> polygons;
     std::vector<RawPiece> raw_pieces;
@@ -57,7 +57,7 @@ std::array<uint16_t, 5> gauss_kernel(double sigma);
 // Slot stream of a case, raw pieces and patches applied.
 std::vector<uint32_t> case_slot_words(const CaseFile& file, BandPieces* pieces = nullptr);
 
-// Every frame of a case in send order: table, LAYER_MAP and LATENCY writes, band data, band end.
+// Every frame of a case in send order: table and LATENCY writes, band data, band end.
 std::vector<Bytes> case_frames(const CaseFile& file, const std::vector<uint32_t>& slot_words);
 
 // Register writes of the case, in send order.

@@ -25,6 +25,8 @@ struct PassInfo {
     int width = 2048;
     int length = 1;
     int bank = 0;
+    bool two_sets = false;
+    uint32_t layer_map = kLayerMapReset;
     std::array<uint16_t, 5> cv{{1024, 0, 0, 0, 0}};
     std::array<uint16_t, 5> ch{{1024, 0, 0, 0, 0}};
 
@@ -32,8 +34,10 @@ struct PassInfo {
     static PassInfo from_descriptor(const Descriptor& descriptor, int slot, int pass);
 };
 
-std::array<uint32_t, 7> pass_start_words(const PassInfo& pass);
-PassInfo decode_pass_start(const std::array<uint32_t, 7>& words);
+constexpr int kPassStartWords = 8;
+
+std::array<uint32_t, kPassStartWords> pass_start_words(const PassInfo& pass);
+PassInfo decode_pass_start(const std::array<uint32_t, kPassStartWords>& words);
 
 struct DispatchResult {
     std::vector<BusWord> bus;

@@ -14,7 +14,7 @@ constexpr uint16_t kEtherType = 0x88B5;
 constexpr int kMaxBandPayload = 1492;
 constexpr int kMinBandPayload = 40;       // keeps a band data frame at the Ethernet minimum without padding
 constexpr int kMaxRegisterAccesses = 180;
-constexpr int kDescriptorBytes = 28;
+constexpr int kDescriptorBytes = 32;
 
 // MESSAGE TYPES
 enum MessageType : uint8_t {
@@ -41,15 +41,21 @@ struct MacAddress {
 constexpr uint64_t kRendererMac = 0x02005ED2DB00ull;   // MAC_HI:MAC_LO after reset
 constexpr uint64_t kHostMac = 0x02005ED2DB01ull;
 
+// Release 1's LAYER_MAP reset value, every tag enabled and in group 0
+constexpr uint32_t kLayerMapReset = 0x0000FFFF;
+constexpr uint8_t kFlagTwoSets = 1;    // descriptor byte 7 bit 0
+
 struct Descriptor {
     uint16_t width = 2048;
     uint16_t length = 1;
     uint16_t dies = 1;
     uint8_t bank = 0;
-    uint8_t reserved = 0;
+    uint8_t flags = 0;
     std::array<uint16_t, 5> cv{{1024, 0, 0, 0, 0}};
     std::array<uint16_t, 5> ch{{1024, 0, 0, 0, 0}};
+    uint32_t layer_map = kLayerMapReset;   // enable per tag in 15:0, group per tag in 31:16
 
+    bool two_sets() const { return flags & kFlagTwoSets; }
     bool valid() const;
     Bytes encode() const;
     static Descriptor decode(const uint8_t* bytes);

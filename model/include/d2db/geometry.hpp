@@ -23,6 +23,7 @@ constexpr int kMaxLength = 65535;
 constexpr uint8_t kInsideBit = 1;
 constexpr uint8_t kEdgeBit = 2;
 constexpr uint8_t kLayerBit = 4;
+constexpr uint8_t kGroupBit = 8;    // edge group, only ever set beside kEdgeBit
 
 class Error : public std::runtime_error {
 public:

@@ -18,7 +18,10 @@ struct ScanResult {
     bool band_order_error = false;   // a band start index differed from its position
 };
 
-// Scan conversion of one lane from the words it receives.
+// Scan conversion of one lane from the words it receives, with the layer map of each pass's P7.
+ScanResult scan_convert(int lane, const std::vector<BusWord>& words);
+
+// The same with the layer map given here in place of P7, as release 1 took it from LAYER_MAP.
 ScanResult scan_convert(int lane, const std::vector<BusWord>& words, uint32_t layer_map);
 
 // Even-odd mask of closed outlines drawn on whole rows, without bands or zones, for
