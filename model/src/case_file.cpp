@@ -142,6 +142,26 @@ std::array<uint16_t, 5> random_taps(Random& random) {
     return taps;
 }
 
+// Table of an edge or edge1 statement, BANK in field 1 and the preset from field 2 on.
+EdgeTable edge_preset(const Parser& p) {
+    const std::string& kind = p.word(2);
+    if (kind == "erf") {
+        p.expect(8);
+        const double sigma = p.real(5);
+        if (sigma <= 0) p.fail("erf sigma must be positive");
+        return edge_erf(p.real(3), p.real(4), sigma, p.real(6), p.real(7));
+    }
+    if (kind == "ramp") {
+        p.expect(3);
+        return edge_ramp();
+    }
+    if (kind == "random") {
+        p.expect(4);
+        return edge_random(static_cast<uint64_t>(p.integer(3, 0, 0x7FFFFFFFFFFFFFFFll)));
+    }
+    p.fail("edge preset is erf, ramp or random");
+}
+
 void default_bank(Tables& tables, int bank) {
     tables.edge[bank] = edge_erf(48, 176, 0.7, 40, 0.8);
     for (int region = 0; region < kRegions; ++region) {
@@ -211,6 +231,7 @@ Descriptor CaseFile::descriptor() const {
     d.length = static_cast<uint16_t>(geometry.length);
     d.dies = static_cast<uint16_t>(dies);
     d.bank = static_cast<uint8_t>(bank);
+    d.flags = two_sets ? kFlagTwoSets : 0;
     d.layer_map = layer_map;
     d.cv = cv;
     d.ch = ch;
@@ -221,6 +242,7 @@ CaseFile parse_case(std::istream& input, const std::string& source_name) {
     CaseFile file;
     file.name = source_name;
     bool have_stripe = false;
+    std::array<bool, 2> edge1_given{{false, false}};
     std::string text;
     int line = 0;
     while (std::getline(input, text)) {
@@ -279,25 +301,17 @@ CaseFile parse_case(std::istream& input, const std::string& source_name) {
             } else {
                 p.fail("kernel is gauss, taps or random");
             }
-        } else if (key == "edge") {
+        } else if (key == "edge" || key == "edge1") {
+            const int set = key == "edge1" ? 1 : 0;
             const int bank = static_cast<int>(p.integer(1, 0, 1));
-            const std::string& kind = p.word(2);
             if (!file.bank_loaded[bank]) default_bank(file.tables, bank);
-            if (kind == "erf") {
-                p.expect(8);
-                const double sigma = p.real(5);
-                if (sigma <= 0) p.fail("erf sigma must be positive");
-                file.tables.edge[bank] = edge_erf(p.real(3), p.real(4), sigma, p.real(6), p.real(7));
-            } else if (kind == "ramp") {
-                p.expect(3);
-                file.tables.edge[bank] = edge_ramp();
-            } else if (kind == "random") {
-                p.expect(4);
-                file.tables.edge[bank] = edge_random(static_cast<uint64_t>(p.integer(3, 0, 0x7FFFFFFFFFFFFFFFll)));
-            } else {
-                p.fail("edge preset is erf, ramp or random");
-            }
+            file.tables.edge_set(set)[bank] = edge_preset(p);
+            if (set) edge1_given[bank] = true;
             file.bank_loaded[bank] = true;
+        } else if (key == "two_sets") {
+            p.expect(2);
+            if (tokens[1] != "on" && tokens[1] != "off") p.fail("two_sets is on or off");
+            file.two_sets = tokens[1] == "on";
         } else if (key == "contrast") {
             p.expect(5);
             const int bank = static_cast<int>(p.integer(1, 0, 1));
@@ -361,7 +375,8 @@ CaseFile parse_case(std::istream& input, const std::string& source_name) {
         default_bank(file.tables, file.bank);
         file.bank_loaded[file.bank] = true;
     }
-    file.tables.edge1 = file.tables.edge;
+    for (int bank = 0; bank < 2; ++bank)
+        if (!edge1_given[bank]) file.tables.edge1[bank] = file.tables.edge[bank];
     for (const RawPiece& raw : file.raw_pieces)
         if (raw.band >= file.geometry.bands())
             throw Error(source_name + ": piece in band " + std::to_string(raw.band) + " past the last band");

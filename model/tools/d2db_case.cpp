@@ -194,15 +194,17 @@ int main(int argc, char** argv) {
                         out.end_line();
                     }
                 }
-                write_plane(dir + "/mask.hex", "mask {layer, edge, inside}", result.scan.mask, 1,
+                write_plane(dir + "/mask.hex", "mask {group, layer, edge, inside}", result.scan.mask, 1,
                             [](uint8_t p) { return p; });
-                write_plane(dir + "/s.hex", "distance {layer, inside, s[9:0]}", result.distance, 3,
+                write_plane(dir + "/s.hex", "distance {g, layer, inside, s[9:0]}", result.distance, 4,
                             [](const DistancePixel& p) {
-                                return static_cast<uint64_t>(p.layer) << 11 | static_cast<uint64_t>(p.inside) << 10 | p.s_bits();
+                                return static_cast<uint64_t>(p.group) << 12 | static_cast<uint64_t>(p.layer) << 11 |
+                                       static_cast<uint64_t>(p.inside) << 10 | p.s_bits();
                             });
-                write_plane(dir + "/d2.hex", "winner {found, e, D2[11:0]}", result.distance, 4,
+                write_plane(dir + "/d2.hex", "winner {b, found, e, D2[11:0]}", result.distance, 4,
                             [](const DistancePixel& p) {
-                                return static_cast<uint64_t>(p.found) << 13 | static_cast<uint64_t>(p.winner_edge) << 12 | p.d2;
+                                return static_cast<uint64_t>(p.winner_bit) << 14 | static_cast<uint64_t>(p.found) << 13 |
+                                       static_cast<uint64_t>(p.winner_edge) << 12 | p.d2;
                             });
                 write_plane(dir + "/v.hex", "profile value v", result.value, 2, [](uint8_t p) { return p; });
                 write_plane(dir + "/u.hex", "vertical blur u", result.vertical, 3, [](uint16_t p) { return p; });
@@ -236,6 +238,9 @@ int main(int argc, char** argv) {
                       geometry.width, geometry.length, geometry.lane_width(), geometry.bands(), file.dies);
         summary += line;
         std::snprintf(line, sizeof line, "slot %zu words, %zu frames\n", slot.size(), frames.size());
+        summary += line;
+        std::snprintf(line, sizeof line, "bank %d, two sets %s, layer map 0x%08X\n", file.bank, file.two_sets ? "on" : "off",
+                      file.layer_map);
         summary += line;
         std::snprintf(line, sizeof line,
                       "band format %.3f byte per window pixel (worst band %d lane %d), %.3f (thinnest band %d "

@@ -24,11 +24,12 @@ struct CaseFile {
     int dies = 1;
     uint32_t latency = kLatencyReset;
     int bank = 0;
+    bool two_sets = false;
     int slot = 0;
     uint32_t stripe = 1;
     std::array<uint16_t, 5> cv{{1024, 0, 0, 0, 0}};
     std::array<uint16_t, 5> ch{{1024, 0, 0, 0, 0}};
-    Tables tables;
+    Tables tables;                                    // E_1 of a bank equals its E_0 unless the case gives it
     std::array<bool, 2> bank_loaded{{false, false}};
     uint32_t layer_map = kLayerMapReset;   // goes into the descriptor
     EncodeOptions options;
