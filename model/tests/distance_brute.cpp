@@ -14,15 +14,18 @@ int main() {
         if (k % 2) {
             for (int y = mask.first_row(); y < mask.end_row(); ++y)
                 for (int x = mask.first_column(); x < mask.end_column(); ++x)
-                    mask(y, x) = static_cast<uint8_t>(random.below(2) | (random.below(8) == 0 ? kEdgeBit : 0));
+                    mask(y, x) = static_cast<uint8_t>(random.below(2) | (random.below(8) == 0 ? kEdgeBit : 0) |
+                                                      random.below(2) * kLayerBit | random.below(2) * kGroupBit);
         } else {
             for (int blob = 0; blob < 6; ++blob) {
                 const int x0 = random.range(-32, 60), y0 = random.range(-32, 60);
                 const int x1 = std::min(72, x0 + random.range(1, 40)), y1 = std::min(72, y0 + random.range(1, 40));
+                const uint8_t bits = blob % 2 ? kInsideBit | kLayerBit : kInsideBit;
                 for (int y = y0; y < y1; ++y)
-                    for (int x = x0; x < x1; ++x) mask(y, x) ^= kInsideBit;
+                    for (int x = x0; x < x1; ++x) mask(y, x) ^= bits;
             }
-            for (int n = 0; n < 30; ++n) mask(random.range(-32, 71), random.range(-32, 71)) |= kEdgeBit;
+            for (int n = 0; n < 30; ++n)
+                mask(random.range(-32, 71), random.range(-32, 71)) |= static_cast<uint8_t>(kEdgeBit | (n % 2) * kGroupBit);
         }
         const auto fast = distance_transform(mask, 0, 40, 0, 40);
         const auto brute = distance_brute_force(mask, 0, 40, 0, 40);
@@ -30,7 +33,9 @@ int main() {
             for (int x = 0; x < 40; ++x) {
                 ++pixels;
                 const DistancePixel &a = fast(y, x), &b = brute(y, x);
-                if (a.found != b.found || a.d2 != b.d2 || a.winner_edge != b.winner_edge || a.s != b.s) ++differ;
+                if (a.found != b.found || a.d2 != b.d2 || a.winner_edge != b.winner_edge || a.s != b.s ||
+                    a.winner_bit != b.winner_bit || a.group != b.group)
+                    ++differ;
             }
     }
 

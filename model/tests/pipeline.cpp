@@ -39,12 +39,14 @@ constexpr uint8_t kIn = 1, kEdge = 2, kLayer = 4, kGroup = 8;
 struct Reference {
     Grid<uint8_t> mask;      // rows -36 .. L + 35, columns -36 .. S + 35
     Grid<int> s;             // rows -4 .. L + 3, columns -4 .. S + 3
+    Grid<uint8_t> group;     // g, same region
     Grid<uint8_t> v;
     Grid<int> u;             // rows 0 .. L - 1, columns -4 .. S + 3
     Grid<uint8_t> out;       // rows 0 .. L - 1, columns 0 .. S - 1
 
     Reference(int width, int length)
-        : mask(-36, -36, length + 72, width + 72), s(-4, -4, length + 8, width + 8), v(-4, -4, length + 8, width + 8),
+        : mask(-36, -36, length + 72, width + 72), s(-4, -4, length + 8, width + 8), group(-4, -4, length + 8, width + 8),
+          v(-4, -4, length + 8, width + 8),
           u(0, -4, length, width + 8), out(0, 0, length, width) {}
 };
 
@@ -100,9 +102,12 @@ void compute_distance(Reference& ref) {
             const uint8_t p = mask.at(y, x);
             if (p & kEdge) {
                 ref.s.at(y, x) = 0;
+                ref.group.at(y, x) = (p & kGroup) ? 1 : 0;
                 continue;
             }
-            int best = -1;
+            // smallest key 2 D^2 + e, then smallest b
+            int best = -1, best_b = 0;
+            uint8_t winner = 0;
             for (int dy = -32; dy <= 32; ++dy)
                 for (int dx = -32; dx <= 32; ++dx) {
                     if (dx == 0 && dy == 0) continue;
@@ -110,15 +115,21 @@ void compute_distance(Reference& ref) {
                     const int edge = (q & kEdge) ? 1 : 0;
                     if (!edge && (q & kIn) == (p & kIn)) continue;
                     const int key = 2 * (dx * dx + dy * dy) + edge;
-                    if (best < 0 || key < best) best = key;
+                    const int b = edge ? ((q & kGroup) ? 1 : 0) : ((q & kLayer) ? 1 : 0);
+                    if (best < 0 || key < best || (key == best && b < best_b)) {
+                        best = key;
+                        best_b = b;
+                        winner = q;
+                    }
                 }
             int magnitude = 256;
             if (best >= 0 && (best >> 1) <= 1024) magnitude = std::min(256, root(best >> 1) - 4 * (1 - (best & 1)));
             ref.s.at(y, x) = (p & kIn) ? magnitude : -magnitude;
+            ref.group.at(y, x) = magnitude == 256 ? 0 : (winner & kEdge) ? best_b : ((p ^ winner) & kLayer) ? 1 : 0;
         }
 }
 
-void compute_image(Reference& ref, const Tables& tables, int bank, const std::array<uint16_t, 5>& cv,
+void compute_image(Reference& ref, const Tables& tables, int bank, bool two_sets, const std::array<uint16_t, 5>& cv,
                    const std::array<uint16_t, 5>& ch) {
     for (int y = ref.v.row0; y < ref.v.row0 + ref.v.rows; ++y)
         for (int x = ref.v.column0; x < ref.v.column0 + ref.v.columns; ++x) {
@@ -127,7 +138,8 @@ void compute_image(Reference& ref, const Tables& tables, int bank, const std::ar
             const int s = ref.s.at(y, x);
             const int pattern = tables.offset[bank][region];
             const int offset = pattern >= 512 ? pattern - 1024 : pattern;
-            const int value = ((tables.edge[bank][(s + 1024) % 1024] * tables.gain[bank][region] + 128) >> 8) + offset;
+            const auto& edge = two_sets && ref.group.at(y, x) ? tables.edge1 : tables.edge;
+            const int value = ((edge[bank][(s + 1024) % 1024] * tables.gain[bank][region] + 128) >> 8) + offset;
             ref.v.at(y, x) = static_cast<uint8_t>(std::max(0, std::min(255, value)));
         }
     for (int y = 0; y < ref.u.rows; ++y)
@@ -170,6 +182,7 @@ std::vector<Point> random_shape(Random& random, int width, int length) {
 
 struct Setting {
     int width, length, bank;
+    bool two_sets;
     uint32_t layer_map;
     bool clip_zones;
     uint64_t seed;
@@ -204,6 +217,7 @@ void run(const Setting& setting) {
     Tables tables;
     for (int bank = 0; bank < 2; ++bank) {
         for (int k = 0; k < 1024; ++k) tables.edge[bank][k] = static_cast<uint8_t>(random.next());
+        for (int k = 0; k < 1024; ++k) tables.edge1[bank][k] = static_cast<uint8_t>(random.next());
         for (int region = 0; region < 4; ++region) {
             tables.gain[bank][region] = static_cast<uint16_t>(random.range(100, 511));
             tables.offset[bank][region] = static_cast<uint16_t>(random.below(1024));
@@ -214,6 +228,7 @@ void run(const Setting& setting) {
     pass.length = setting.length;
     pass.bank = setting.bank;
     pass.layer_map = setting.layer_map;
+    pass.two_sets = setting.two_sets;
     pass.pass = 5;
     // Kernels near unit sum keep most pixels off the clamps, and the last setting saturates.
     for (auto* taps : {&pass.cv, &pass.ch}) {
@@ -236,18 +251,18 @@ void run(const Setting& setting) {
     Reference ref(setting.width, setting.length);
     draw_mask(ref, polygons, setting.layer_map, empty_from_row);
     compute_distance(ref);
-    compute_image(ref, tables, setting.bank, pass.cv, pass.ch);
+    compute_image(ref, tables, setting.bank, setting.two_sets, pass.cv, pass.ch);
 
     LaneConfig config;
     config.tables = tables;
     const DispatchResult dispatched = dispatch(slot, pass);
     const std::string name = "S " + std::to_string(setting.width) + ", L " + std::to_string(setting.length) + ", bank " +
-                             std::to_string(setting.bank) + (setting.clip_zones ? "" : ", unclipped") +
+                             std::to_string(setting.bank) + (setting.two_sets ? ", two sets" : "") + (setting.clip_zones ? "" : ", unclipped") +
                              (setting.broken_band >= 0 ? ", bad marker in band " + std::to_string(setting.broken_band) : "") +
                              ", seed " + std::to_string(setting.seed);
     check(dispatched.format_error == (setting.broken_band >= 0), name + ": format error flag");
 
-    Tally mask, distance, value, vertical, output, words;
+    Tally mask, distance, group, value, vertical, output, words;
     const int w = setting.width / 8;
     for (int lane = 0; lane < 8; ++lane) {
         const LaneResult result = render_lane(lane, lane_words(dispatched.bus, lane), config);
@@ -257,6 +272,8 @@ void run(const Setting& setting) {
         for (int y = -4; y < setting.length + 4; ++y)
             for (int x = lane * w - 4; x < (lane + 1) * w + 4; ++x) {
                 distance.add(result.distance(y, x).s == ref.s.at(y, x), at_text(lane, x, y, result.distance(y, x).s, ref.s.at(y, x)));
+                group.add(result.distance(y, x).group == ref.group.at(y, x),
+                          at_text(lane, x, y, result.distance(y, x).group, ref.group.at(y, x)));
                 value.add(result.value(y, x) == ref.v.at(y, x), at_text(lane, x, y, result.value(y, x), ref.v.at(y, x)));
             }
         for (int y = 0; y < setting.length; ++y) {
@@ -279,6 +296,10 @@ void run(const Setting& setting) {
     }
     check(mask.differ == 0, name + ": lane masks against the whole-stripe raster, " + mask.text());
     check(distance.differ == 0, name + ": s against the search over the window, " + distance.text());
+    long long group_one = 0;
+    for (uint8_t g : ref.group.data) group_one += g;
+    check(group.differ == 0, name + ": g against the same search, " + group.text() + ", g = 1 on " +
+                                 std::to_string(group_one) + " of the stripe's pixels");
     check(value.differ == 0, name + ": v, " + value.text());
     check(vertical.differ == 0, name + ": u, " + vertical.text());
     check(output.differ == 0, name + ": output pixels, " + output.text());
@@ -300,13 +321,16 @@ void run(const Setting& setting) {
 int main() {
     std::setvbuf(stdout, nullptr, _IOLBF, 0);
     const std::vector<Setting> settings = {
-        {576, 24, 0, 0x0000FFFFu, true, 101, -1, false},
-        {576, 40, 1, 0xF0F0FFFFu, true, 102, -1, false},
-        {576, 33, 0, 0x00FF5FFFu, false, 103, -1, false},
-        {1024, 20, 1, 0x0F0F3FFFu, true, 104, -1, false},
-        {576, 70, 0, 0x0000FFFFu, true, 105, 2, false},
-        {576, 30, 1, 0x00000000u, true, 106, -1, false},
-        {576, 36, 0, 0x0000FFFFu, true, 107, -1, true},
+        {576, 24, 0, false, 0x0000FFFFu, true, 101, -1, false},
+        {576, 40, 1, false, 0xF0F0FFFFu, true, 102, -1, false},
+        {576, 33, 0, false, 0x00FF5FFFu, false, 103, -1, false},
+        {1024, 20, 1, false, 0x0F0F3FFFu, true, 104, -1, false},
+        {576, 70, 0, false, 0x0000FFFFu, true, 105, 2, false},
+        {576, 30, 1, false, 0x00000000u, true, 106, -1, false},
+        {576, 36, 0, false, 0x0000FFFFu, true, 107, -1, true},
+        {576, 40, 0, true, 0xA5A5FFFFu, true, 108, -1, false},
+        {1024, 24, 1, true, 0x3C3CFFFFu, false, 109, -1, false},
+        {576, 30, 1, true, 0x00FFFFFFu, true, 111, -1, false},
     };
     for (const Setting& setting : settings) run(setting);
     std::printf("pipeline: %d checks, %d failed\n", checks, failures);

@@ -24,8 +24,10 @@ constexpr uint8_t kIn = 1, kEdge = 2, kLayer = 4, kGroup = 8;   // mask bits {gr
 // Codes written by hand
 constexpr uint8_t E(int n) { return static_cast<uint8_t>(0x00 | (n - 1)); }
 constexpr uint8_t SE(int n) { return static_cast<uint8_t>(0x20 | (n - 1)); }
+constexpr uint8_t SW(int n) { return static_cast<uint8_t>(0x60 | (n - 1)); }
 constexpr uint8_t S(int n) { return static_cast<uint8_t>(0x40 | (n - 1)); }
 constexpr uint8_t W(int n) { return static_cast<uint8_t>(0x80 | (n - 1)); }
+constexpr uint8_t NW(int n) { return static_cast<uint8_t>(0xA0 | (n - 1)); }
 constexpr uint8_t N(int n) { return static_cast<uint8_t>(0xC0 | (n - 1)); }
 constexpr uint8_t NE(int n) { return static_cast<uint8_t>(0xE0 | (n - 1)); }
 
@@ -117,10 +119,11 @@ std::string compare(const ScanResult& result, const Expected& want) {
     return differ || result.band_order_error ? ", " + std::to_string(differ) + " pixels differ" + first : std::string();
 }
 
-PassInfo pass_of(int width, int length) {
+PassInfo pass_of(int width, int length, uint32_t layer_map = 0x0000FFFFu) {
     PassInfo pass;
     pass.width = width;
     pass.length = length;
+    pass.layer_map = layer_map;
     return pass;
 }
 
@@ -271,7 +274,7 @@ int main() {
              {0, 5, 56, 6, rectangle(20, 4)},        // tag 5 in group 1, columns [20, 40), rows [2, 6)
              {15, 5, 36, 14, rectangle(50, 2)}},     // tag 5 from column 0, rows [10, 12)
         };
-        const std::vector<BusWord> words = lane_input(pass, bands);
+        const std::vector<BusWord> words = lane_input(pass_of(576, 40, layer_map), bands);
         Expected lane0(pass, 0), lane1(pass, 1);
         for (int row = 0; row < 4; ++row) lane0.span(row, 10, 30, kIn);
         for (int row = 2; row < 6; ++row) {
@@ -283,13 +286,92 @@ int main() {
             lane1.span(row, 36, 50, kIn | kLayer);
         }
         for (int row = 2; row < 6; ++row) lane1.span(row, 36, 40, kIn | kLayer);   // lane 1 is handed the zone 0 records too
-        check(compare(scan_convert(0, words, layer_map), lane0).empty(),
-              "disabled tag draws nothing, group-1 tag sets the layer bit, all four regions occur" +
-                  compare(scan_convert(0, words, layer_map), lane0));
-        check(compare(scan_convert(1, words, layer_map), lane1).empty(),
-              "layer bit of a group-1 crossing left of the window toggles column 0" +
-                  compare(scan_convert(1, words, layer_map), lane1));
-        check(compare(scan_convert(0, words, 0), Expected(pass, 0)).empty(), "LAYER_MAP 0 disables every tag");
+        check(compare(scan_convert(0, words), lane0).empty(),
+              "disabled tag draws nothing, group-1 tag sets the layer bit, all four regions occur, layer map from P7" +
+                  compare(scan_convert(0, words), lane0));
+        check(compare(scan_convert(1, words), lane1).empty(),
+              "layer bit of a group-1 crossing left of the window toggles column 0" + compare(scan_convert(1, words), lane1));
+        check(compare(scan_convert(0, lane_input(pass_of(576, 40, 0), bands)), Expected(pass, 0)).empty(),
+              "layer map 0 in P7 disables every tag");
+        check(compare(scan_convert(0, lane_input(pass, bands), layer_map), lane0).empty() &&
+                  compare(scan_convert(0, words, 0), Expected(pass, 0)).empty(),
+              "a layer map given to scan_convert replaces P7");
+    }
+
+    // EDGE GROUPS
+    // Tag 1 is in group 1, tag 0 in group 0.
+    const PassInfo grouped = pass_of(576, 40, 0x0002FFFFu);
+    {
+        const std::vector<std::vector<Record>> bands = {
+            {},
+            {{0, 1, 76, 4, {SE(8), W(8), N(8)}},           // (40, 0), (48, 8), (40, 8), group 1
+             {0, 1, 96, 4, {S(8), W(8), NE(8)}},           // (60, 0), (60, 8), (52, 8), group 1
+             {0, 0, 76, 14, {SE(8), W(8), N(8)}},          // the same at rows 10 .. 17, group 0
+             {0, 0, 96, 14, {S(8), W(8), NE(8)}}},
+        };
+        Expected want(grouped, 0);
+        for (int row = 0; row < 8; ++row) {
+            want.span(row, 40, 40 + row, kIn | kLayer);
+            want.set(row, 40 + row, kEdge | kGroup);
+            want.span(row, 59 - row, 60, kIn | kLayer);
+            want.set(row, 59 - row, kEdge | kGroup);
+            want.span(10 + row, 40, 40 + row, kIn);
+            want.set(10 + row, 40 + row, kEdge);
+            want.span(10 + row, 59 - row, 60, kIn);
+            want.set(10 + row, 59 - row, kEdge);
+        }
+        const ScanResult result = scan_convert(0, lane_input(grouped, bands));
+        check(compare(result, want).empty(),
+              "group-1 diagonals of both orientations mark their edge pixels with the group bit, group-0 ones do not; "
+              "the acute vertices (40, 0) and (59, 0) keep the group bit with the layer toggled twice" +
+                  compare(result, want));
+    }
+    {
+        // a square cut along each diagonal into a group-0 and a group-1 triangle
+        const std::vector<std::vector<Record>> bands = {
+            {},
+            {{0, 0, 76, 4, {SE(8), W(8), N(8)}},           // (40, 0), (48, 8), (40, 8), group 0
+             {0, 1, 76, 4, {E(8), S(8), NW(8)}},           // (40, 0), (48, 0), (48, 8), group 1
+             {0, 1, 96, 4, {S(8), W(8), NE(8)}},           // (60, 0), (60, 8), (52, 8), group 1
+             {0, 0, 88, 4, {E(8), SW(8), N(8)}},           // (52, 0), (60, 0), (52, 8), group 0
+             {0, 1, 76, 14, {SE(8), W(8), N(8)}},          // rows 10 .. 17, both halves group 1
+             {0, 1, 76, 14, {E(8), S(8), NW(8)}}},
+        };
+        Expected want(grouped, 0);
+        for (int row = 0; row < 8; ++row) {
+            want.span(row, 40, 48, kIn);
+            want.span(row, 40 + row, 48, kLayer);
+            want.span(row, 52, 60, kIn);
+            want.span(row, 59 - row, 60, kLayer);
+            want.span(10 + row, 40, 48, kIn | kLayer);
+        }
+        const ScanResult result = scan_convert(0, lane_input(grouped, bands));
+        check(compare(result, want).empty(),
+              "two diagonals through one centre cancel the edge mark: group 0 against group 1 on both diagonals changes "
+              "the layer and keeps the inside, group 1 against group 1 leaves a plain square" +
+                  compare(result, want));
+    }
+    {
+        // (20, 0), (40, 20), (20, 20) in group 1 seen from lane 1, whose window starts at column 36
+        const std::vector<std::vector<Record>> bands = {{}, {{15, 1, 56, 4, {SE(20), W(20), N(20)}}}};
+        Expected want(grouped, 1);
+        for (int row = 0; row < 20; ++row) {
+            want.span(row, 36, 20 + row, kIn | kLayer);
+            if (20 + row >= 36) want.set(row, 20 + row, kEdge | kGroup);
+        }
+        const ScanResult result = scan_convert(1, lane_input(grouped, bands));
+        check(compare(result, want).empty(),
+              "group-1 diagonal crossings left of the window toggle column 0's parity and layer, no edge or group bit" +
+                  compare(result, want));
+    }
+    {
+        PassInfo two = grouped;
+        two.two_sets = true;
+        two.bank = 1;
+        const ScanResult result = scan_convert(0, lane_input(two, {}));
+        check(result.pass_seen && result.pass.two_sets && result.pass.bank == 1 && result.pass.layer_map == 0x0002FFFFu &&
+                  !scan_convert(0, lane_input(grouped, {})).pass.two_sets,
+              "the scan result carries the pass's two-set bit, bank and layer map from P0 and P7");
     }
 
     // BAND ROWS
@@ -341,11 +423,11 @@ int main() {
         for (int trial = 0; trial < 36; ++trial) {
             const int width = trial % 3 == 0 ? 576 : trial % 3 == 1 ? 1024 : 2048;
             const int length = 8 + random.below(60);
-            const PassInfo random_pass = pass_of(width, length);
             std::vector<Polygon> polygons;
             for (int k = 0; k < 14; ++k)
                 polygons.push_back(Polygon{random.below(16), random_shape(random, width, length)});
             const uint32_t layer_map = trial < 12 ? 0x0000FFFFu : static_cast<uint32_t>(random.next());
+            const PassInfo random_pass = pass_of(width, length, layer_map);
             EncodeOptions options;
             options.clip_zones = trial % 4 != 3;
             options.lane_order = trial % 5 == 4;
@@ -353,13 +435,13 @@ int main() {
             const DispatchResult dispatched = dispatch(slot, random_pass);
             for (int lane = 0; lane < 8; ++lane) {
                 ++trials;
-                const std::string why = compare(scan_convert(lane, lane_words(dispatched.bus, lane), layer_map),
+                const std::string why = compare(scan_convert(lane, lane_words(dispatched.bus, lane)),
                                                 draw_layout(random_pass, lane, polygons, layer_map));
                 if (!why.empty() && bad++ == 0)
                     first = "S " + std::to_string(width) + " trial " + std::to_string(trial) + " lane " + std::to_string(lane) + why;
             }
         }
-        check(bad == 0, "36 random layouts, clipped, unclipped and zone by zone, random LAYER_MAP: " +
+        check(bad == 0, "36 random layouts, clipped, unclipped and zone by zone, random layer maps in P7: " +
                             std::to_string(trials) + " lane masks, " + std::to_string(bad) + " differ " + first);
     }
 

@@ -16,7 +16,10 @@ namespace {
 struct ExactTally {
     long long pixels = 0;
     long long mismatches = 0;
+    long long group_mismatches = 0;   // b or g
+    long long group_one = 0;
     std::string first;
+    std::string first_group;
 };
 
 void compare_exact(const std::string& name, const Plane<uint8_t>& mask, int first_row, int end_row, int first_column,
@@ -28,6 +31,13 @@ void compare_exact(const std::string& name, const Plane<uint8_t>& mask, int firs
             const DistancePixel& a = fast(y, x);
             const DistancePixel& b = brute(y, x);
             ++tally.pixels;
+            tally.group_one += b.group;
+            if ((a.group != b.group || a.winner_bit != b.winner_bit) && tally.group_mismatches++ == 0) {
+                char text[256];
+                std::snprintf(text, sizeof text, "%s pixel (%d, %d): two-pass b %d g %d, brute force b %d g %d", name.c_str(),
+                              x, y, a.winner_bit, a.group, b.winner_bit, b.group);
+                tally.first_group = text;
+            }
             if (a.found == b.found && a.d2 == b.d2 && a.winner_edge == b.winner_edge && a.s == b.s) continue;
             if (tally.mismatches++ == 0) {
                 char text[256];
@@ -36,6 +46,23 @@ void compare_exact(const std::string& name, const Plane<uint8_t>& mask, int firs
                 tally.first = text;
             }
         }
+}
+
+// Layer bits in rectangles and a group bit on half the edge pixels. They come from their own
+// generator so that the inside and edge bits of every mask stay those of the one-set check.
+void add_groups(Random& random, Plane<uint8_t>& mask) {
+    const int size = mask.columns() - 2 * kClamp;
+    for (int k = random.range(1, 8); k > 0; --k) {
+        const int x0 = random.range(mask.first_column(), mask.end_column() - 1);
+        const int y0 = random.range(mask.first_row(), mask.end_row() - 1);
+        const int x1 = std::min(mask.end_column(), x0 + random.range(1, size));
+        const int y1 = std::min(mask.end_row(), y0 + random.range(1, size));
+        for (int y = y0; y < y1; ++y)
+            for (int x = x0; x < x1; ++x) mask(y, x) ^= kLayerBit;
+    }
+    for (int y = mask.first_row(); y < mask.end_row(); ++y)
+        for (int x = mask.first_column(); x < mask.end_column(); ++x)
+            if ((mask(y, x) & kEdgeBit) && random.below(2)) mask(y, x) |= kGroupBit;
 }
 
 Plane<uint8_t> random_mask(Random& random, int size, int style) {
@@ -162,11 +189,14 @@ int main(int argc, char** argv) {
     // TWO PASSES AGAINST BRUTE FORCE
     ExactTally tally;
     Random random(0x5eed);
+    Random group_random(0x9e0b);
     const int masks = full ? 400 : 24;
     for (int k = 0; k < masks; ++k) {
         const int style = k % 4;
         const int size = full ? 96 : 48;
-        compare_exact("random mask " + std::to_string(k), random_mask(random, size, style), 0, size, 0, size, tally);
+        Plane<uint8_t> mask = random_mask(random, size, style);
+        add_groups(group_random, mask);
+        compare_exact("random mask " + std::to_string(k), mask, 0, size, 0, size, tally);
     }
 
     const Plane<uint8_t> jog = jog_mask();
@@ -192,6 +222,35 @@ int main(int argc, char** argv) {
         compare_exact("checkerboard", checker, -8, 28, -8, 28, tally);
     }
 
+    // TWO-GROUP LAYOUT THROUGH THE LANES
+    {
+        const Geometry two_geometry{576, 96};
+        PassInfo two_pass;
+        two_pass.width = two_geometry.width;
+        two_pass.length = two_geometry.length;
+        two_pass.two_sets = true;
+        auto polygon = [](int tag, std::vector<Point> vertices) { return Polygon{tag, std::move(vertices)}; };
+        const std::vector<Polygon> polygons = {
+            polygon(0, {{20, 10}, {60, 10}, {60, 40}, {20, 40}}),      polygon(1, {{60, 10}, {100, 10}, {100, 40}, {60, 40}}),
+            polygon(1, {{30, 20}, {44, 20}, {44, 30}, {30, 30}}),      polygon(0, {{80, 50}, {120, 50}, {120, 80}, {80, 80}}),
+            polygon(1, {{100, 60}, {140, 60}, {140, 90}, {100, 90}}),  polygon(0, {{150, 10}, {180, 40}, {150, 40}}),
+            polygon(1, {{150, 10}, {180, 10}, {180, 40}}),             polygon(1, {{230, 10}, {230, 40}, {200, 40}}),
+            polygon(0, {{200, 10}, {230, 10}, {200, 40}}),             polygon(1, {{280, 20}, {310, 50}, {280, 80}, {250, 50}}),
+            polygon(0, {{330, 20}, {360, 50}, {330, 80}, {300, 50}}),  polygon(1, {{400, 30}, {408, 30}, {408, 38}, {400, 38}}),
+        };
+        const std::vector<uint32_t> slot = encode_slot(make_pieces(two_geometry, polygons, EncodeOptions()));
+        for (uint32_t layer_map : {0x0002FFFFu, 0x0001FFFFu}) {
+            two_pass.layer_map = layer_map;
+            const DispatchResult dispatched = dispatch(slot, two_pass);
+            for (int lane = 0; lane < 6; ++lane) {
+                const ScanResult scan = scan_convert(lane, lane_words(dispatched.bus, lane));
+                compare_exact("two-group layout lane " + std::to_string(lane), scan.mask, -kBlurRadius,
+                              two_geometry.length + kBlurRadius, scan.mask.first_column() + kClamp,
+                              scan.mask.end_column() - kClamp, tally);
+            }
+        }
+    }
+
     // GEOMETRY CASES THROUGH THE WHOLE LANE
     const Geometry geometry{576, 128};
     PassInfo pass;
@@ -206,7 +265,7 @@ int main(int argc, char** argv) {
         const DispatchResult dispatched = dispatch(slot, pass);
         Worst worst, worst_near, worst_old, worst_plain;
         for (int lane = 0; lane < kLanes; ++lane) {
-            const ScanResult scan = scan_convert(lane, lane_words(dispatched.bus, lane), kLayerMapReset);
+            const ScanResult scan = scan_convert(lane, lane_words(dispatched.bus, lane));
             if (full || lane == 3)
                 compare_exact(test.name + " lane " + std::to_string(lane), scan.mask, -kBlurRadius,
                               geometry.length + kBlurRadius, scan.mask.first_column() + kClamp,
@@ -245,8 +304,11 @@ int main(int argc, char** argv) {
 
     std::printf("\ntwo-pass against brute force: %lld pixels, %lld differ\n", tally.pixels, tally.mismatches);
     if (tally.mismatches) std::printf("first difference: %s\n", tally.first.c_str());
+    std::printf("edge group against brute force: %lld pixels (%lld with g = 1), %lld differ in b or g\n", tally.pixels,
+                tally.group_one, tally.group_mismatches);
+    if (tally.group_mismatches) std::printf("first difference: %s\n", tally.first_group.c_str());
     if (!jog_ok) std::printf("jog pixel (32, 0) does not read D2 545\n");
-    const bool pass_all = tally.mismatches == 0 && jog_ok;
+    const bool pass_all = tally.mismatches == 0 && tally.group_mismatches == 0 && tally.group_one > 0 && jog_ok;
     std::printf("%s\n", pass_all ? "distance check passed" : "distance check FAILED");
     return pass_all ? 0 : 1;
 }
