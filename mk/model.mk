@@ -9,8 +9,8 @@ MODEL_TEST_DIR ?= model/tests
 MODEL_TEST_TIMEOUT ?= 600
 
 CI_CHECKS += model-tests cases-check
-FULL_RUNS += cases-full distance-check
-.PHONY: cmodel model-tests distance-check cases cases-check cases-full model-cases
+FULL_RUNS += cases-full distance-check release1-check
+.PHONY: cmodel model-tests distance-check cases cases-check cases-full model-cases release1-check
 
 # LIBRARY AND TOOLS
 # CI runs its checks as separate make processes side by side, which may build
@@ -99,3 +99,41 @@ model-cases: $(MODEL_BUILD)/d2db_case
 	  $(MODEL_BUILD)/d2db_case $$file --out $(MODEL_BUILD)/cases/$$name --dump > /dev/null || exit 1; \
 	done
 	@echo "model-cases: outputs in $(MODEL_BUILD)/cases"
+
+# RELEASE 1 IMAGES
+# Every case without two sets must render the image of release 1's model, taken
+# from git at e9a19c9, so the target needs the history of the checkout. A case
+# listed in RELEASE1_DIFFERENT has two diagonals through one pixel centre, whose
+# edge mark now cancels, and must differ.
+RELEASE1_COMMIT := e9a19c9
+RELEASE1_DIFFERENT := zone_edges_576
+RELEASE1_BUILD := $(MODEL_BUILD)/release1
+
+release1-check: $(MODEL_BUILD)/d2db_case
+	@rm -rf $(RELEASE1_BUILD) && mkdir -p $(RELEASE1_BUILD)/source $(RELEASE1_BUILD)/obj
+	git archive $(RELEASE1_COMMIT) model/include model/src model/tools/d2db_case.cpp | tar -x -C $(RELEASE1_BUILD)/source
+	@for source in $(RELEASE1_BUILD)/source/model/src/*.cpp; do \
+	  $(MODEL_CXX) -std=c++17 -O2 -I$(RELEASE1_BUILD)/source/model/include -c $$source \
+	    -o $(RELEASE1_BUILD)/obj/$$(basename $$source .cpp).o || exit 1; \
+	done
+	$(MODEL_CXX) -std=c++17 -O2 -I$(RELEASE1_BUILD)/source/model/include $(RELEASE1_BUILD)/source/model/tools/d2db_case.cpp \
+	  $(RELEASE1_BUILD)/obj/*.o -o $(RELEASE1_BUILD)/d2db_case
+	@same=0; status=0; \
+	for file in $(sort $(wildcard tests/cases/*.case)); do \
+	  name=$$(basename $$file .case); \
+	  if grep -q '^two_sets *on' $$file; then continue; fi; \
+	  $(RELEASE1_BUILD)/d2db_case $$file --out $(RELEASE1_BUILD)/old/$$name --no-lvds > /dev/null 2>&1 || \
+	    { echo "release1-check: $$name does not run in release 1's model"; status=1; continue; }; \
+	  $(MODEL_BUILD)/d2db_case $$file --out $(RELEASE1_BUILD)/new/$$name --no-lvds > /dev/null 2>&1 || \
+	    { echo "release1-check: $$name failed"; status=1; continue; }; \
+	  differ=0; \
+	  for image in $(RELEASE1_BUILD)/old/$$name/*.pgm; do \
+	    cmp -s $$image $(RELEASE1_BUILD)/new/$$name/$$(basename $$image) || differ=1; \
+	  done; \
+	  listed=0; for known in $(RELEASE1_DIFFERENT); do [ $$known = $$name ] && listed=1; done; \
+	  if [ $$differ = 1 ]; then echo "release1-check: $$name differs"; fi; \
+	  if [ $$listed = 1 ] && [ $$differ = 0 ]; then echo "release1-check: $$name should differ and does not"; fi; \
+	  if [ $$differ != $$listed ]; then status=1; else same=$$((same + 1)); fi; \
+	done; \
+	echo "release1-check: $$same cases as expected"; \
+	exit $$status
