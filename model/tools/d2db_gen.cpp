@@ -185,17 +185,78 @@ struct CombShape {
     std::vector<int> pitches;
 };
 
-CaseText comb_limit(int width, int length, const CombShape& shape) {
-    CaseText c = start("comb_limit_" + std::to_string(width), width, length);
+// With two sets the combs alternate between tag 1 in group 0 and tag 2 in group 1.
+CaseText comb_limit(int width, int length, const CombShape& shape, bool two_sets = false) {
+    CaseText c = start(std::string(two_sets ? "comb_limit_two_sets_" : "comb_limit_") + std::to_string(width), width, length);
+    if (two_sets) {
+        c.add("two_sets on");
+        c.add("edge1 0 erf 100 220 0.7 40 0.8");
+        c.add("layer_map 0x0004FFFF");
+    }
     const int count = (length + 72) / kBandRows + 1;
     const int combs = static_cast<int>(shape.pitches.size());
     int top = -kHalo;
     for (int k = 0; k < combs; ++k) {
         const int rows = k + 1 < combs ? kBandRows / combs : kBandRows - (kBandRows / combs) * (combs - 1);
+        const int tag = two_sets && k % 2 ? 2 : 1;
         c.add("array " + join({1, count, 0, kBandRows}) + " comb " +
-              join({1, -36, width + 36, top, 1, 1, shape.pitches[k], rows - 2}));
+              join({tag, -36, width + 36, top, 1, 1, shape.pitches[k], rows - 2}));
         top += rows;
     }
+    return c;
+}
+
+// Pieces of group 0 (tag 1) and group 1 (tag 2) side by side, nested, overlapping and
+// meeting on Manhattan and 45-degree lines, each arrangement also with the groups swapped.
+// E_1 differs from E_0 at every entry, the clamp included, so that any pixel rendered
+// from the wrong set shows.
+CaseText two_sets(int width, int length) {
+    CaseText c = start("two_sets_" + std::to_string(width), width, length, "erf");
+    c.add("two_sets on");
+    c.add("edge1 0 erf 100 220 0.7 40 0.8");
+    c.add("layer_map 0x0004FFFF");
+    const int w = width / kLanes;
+    for (int swap = 0; swap < 2; ++swap) {
+        const int a = swap ? 2 : 1, b = swap ? 1 : 2;
+        const int x = swap * 4 * w;
+
+        // Manhattan abutment, vertical and horizontal
+        c.add(rect(a, x + 20, 4, x + 60, 40));
+        c.add(rect(b, x + 60, 4, x + 100, 40));
+        c.add(rect(a, x + 20, 50, x + 100, 70));
+        c.add(rect(b, x + 20, 70, x + 100, 90));
+
+        // nested, and a partial overlap (region 2)
+        c.add(rect(a, x + 120, 4, x + 200, 60));
+        c.add(rect(b, x + 140, 20, x + 170, 44));
+        c.add(rect(a, x + 120, 72, x + 170, 110));
+        c.add(rect(b, x + 150, 90, x + 210, 124));
+
+        // squares cut along each diagonal
+        c.add(poly(a, {{x + 230, 4}, {x + 270, 44}, {x + 230, 44}}));
+        c.add(poly(b, {{x + 230, 4}, {x + 270, 4}, {x + 270, 44}}));
+        c.add(poly(a, {{x + 330, 4}, {x + 330, 44}, {x + 290, 44}}));
+        c.add(poly(b, {{x + 290, 4}, {x + 330, 4}, {x + 290, 44}}));
+
+        // 45-degree edges of one group, both orientations, and acute vertices
+        c.add(poly(a, {{x + 260, 60}, {x + 290, 90}, {x + 260, 120}, {x + 230, 90}}));
+        c.add(poly(b, {{x + 310, 60}, {x + 340, 60}, {x + 370, 90}, {x + 340, 120}, {x + 310, 120}}));
+        c.add(poly(a, {{x + 380, 4}, {x + 420, 44}, {x + 380, 44}}));
+        c.add(poly(b, {{x + 470, 4}, {x + 470, 44}, {x + 430, 44}}));
+
+        // pixels equidistant from both groups: a 5-pixel gap, facing diagonals 6 apart, a cross gap
+        c.add(rect(a, x + 400, 60, x + 440, 100));
+        c.add(rect(b, x + 445, 60, x + 485, 100));
+        c.add(poly(a, {{x + 400, 104}, {x + 420, 124}, {x + 400, 124}}));
+        c.add(poly(b, {{x + 426, 104}, {x + 446, 104}, {x + 446, 124}}));
+        c.add(rect(a, x + 460, 104, x + 470, 114));
+        c.add(rect(b, x + 475, 119, x + 485, 129));
+    }
+
+    // flat fields around isolated group-1 features, one in the open and one in a group-0 field
+    c.add(rect(2, 3 * w + 60, 50, 3 * w + 66, 56));
+    c.add(rect(1, 7 * w + 40, 10, 8 * w + 36, 118));
+    c.add(poly(2, {{7 * w + 140, 60}, {7 * w + 146, 66}, {7 * w + 140, 72}, {7 * w + 134, 66}}));
     return c;
 }
 
@@ -355,6 +416,8 @@ int main(int argc, char** argv) {
             cases.push_back(unclipped_wires(2048, 64));
             cases.push_back(comb_limit(2048, 96, densest_comb(2048)));
             cases.push_back(comb_limit(1024, 96, densest_comb(1024)));
+            cases.push_back(comb_limit(2048, 96, densest_comb(2048), true));
+            cases.push_back(two_sets(2048, 128));
             cases.push_back(layers(2048, 64));
             cases.push_back(random_arithmetic(2048, 64));
             cases.push_back(bank_one(1024, 96));
