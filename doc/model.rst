@@ -23,12 +23,12 @@ Header                 Main functions                        Gives
 ``frames.hpp``         ``make_download``,                    band data, band end and register
                        ``register_write_messages``,          messages, whole frames with FCS,
                        ``ethernet_frame``, ``decode_frame``  decoded reply and status frames
-``registers.hpp``      ``LaneConfig::write``,                tables and LAYER_MAP as a lane holds
-                       ``table_writes``                      them, by bus or ``cfg_addr``
+``registers.hpp``      ``LaneConfig::write``,                E_0, E_1 and contrast tables as a lane
+                       ``table_writes``                      holds them, by bus or ``cfg_addr``
 ``dispatcher.hpp``     ``dispatch``, ``lane_words``          the broadcast bus of one pass
 ``scan.hpp``           ``scan_convert``, ``reference_mask``  mask rows −36 … L + 35 of one lane
-``distance.hpp``       ``lane_distance``,                    s, inside, layer, D² and e per pixel
-                       ``distance_brute_force``
+``distance.hpp``       ``lane_distance``,                    s, inside, layer, D², e, b and g per
+                       ``distance_brute_force``              pixel
 ``profile.hpp``        ``profile``                           v per pixel
 ``blur.hpp``           ``blur_vertical``,                    u, then the output pixels
                        ``blur_horizontal``
@@ -44,6 +44,44 @@ at column iW − 36 and its distance output at column iW − 4.
 The host side keeps every band data payload between 40 and 1,492 bytes. The
 last two frames of a download share their bytes when the last would be short,
 and a slot shorter than 40 bytes gets zero words at its end.
+
+Second edge table set
+---------------------
+
+Release 2 gives each lane two edge tables, E_0 (``Tables::edge``) and E_1
+(``Tables::edge1``), each indexed by bank. The names and signatures that the
+testbenches build on are these:
+
+========================================================  ============================================
+Name                                                      Meaning
+========================================================  ============================================
+``kGroupBit`` (8)                                         mask bit, the edge group of an edge pixel,
+                                                          always clear beside a clear ``kEdgeBit``
+``Tables::edge1``, ``Tables::edge_set(set)``              E_1 by bank, and either set by index
+``edge_address(set, bank, k)``                            0x10000 + 0x4000 set + 0x1000 bank + 4k
+``Descriptor::flags``, ``two_sets()``, ``layer_map``      byte 7 (bit 0 two sets) and bytes 28 to 31
+``PassInfo::two_sets``, ``PassInfo::layer_map``           P0 bit 23 and P7
+``pass_start_words(pass)``                                ``std::array<uint32_t, 8>``, P0 to P7
+``scan_convert(lane, words)``                             mask with the layer map of P7
+``DistancePixel::own_group``, ``winner_bit``, ``group``   the pixel's own edge group, b of the winner,
+                                                          and g
+``edge_group(pixel)``                                     g from e, b and the pixel's layer
+``profile(distance, tables, bank, two_sets)``             v with E_g, g ANDed with the two-set bit
+``profile_value(tables, bank, s, inside, layer, group)``  v of one pixel from E_group, group 0 by
+                                                          default
+========================================================  ============================================
+
+The distance stage gives g as the distance unit does, without the pass's
+two-set bit, and ``profile`` ANDs the two. ``scan_convert(lane, words,
+layer_map)`` is kept for the release 1 testbenches and uses the given map in
+place of P7. The former LAYER_MAP address (0x001C, ``cfg_addr`` 0x0007) is not
+a lane address and reads 0.
+
+The two-pass transform ranks each candidate by 4 D² + 2e + b, which is the
+order (key, b) in one integer, so the vertical pass keeps one rank per column
+and class as before. ``distance_brute_force`` searches every q of the window,
+compares (key, b) as a pair and takes g from the winning pixel's own bits, so
+the two share no code beyond \|s\|.
 
 Readings of the specification
 -----------------------------
@@ -62,8 +100,9 @@ below. Each is a candidate for the specification itself.
   a format error. Only bits 31:24 of the band marker are checked. A record with
   N = 0 is one word long and draws nothing.
 - A crossing with c < 0 toggles both the parity and the layer bit of column 0.
-- D² and e are given for edge pixels too, from the same search, while their s
-  is 0. With no candidate in the window, D² is 0 and the found flag is clear.
+- D², e and b are given for edge pixels too, from the same search, while their
+  s is 0 and their g is their own edge group. With no candidate in the window,
+  D² and b are 0 and the found flag is clear.
 - The LVDS header word has FV and HDR set and LV clear, because it carries no
   pixels.
 - Die k of a slot carries pass number k, since the model has no faulted or
@@ -94,12 +133,14 @@ Statement                                  Meaning
                                            to 1,024
 ``kernel taps CV0 … CV4 CH0 … CH4``        explicit 11-bit coefficients
 ``kernel random SEED``                     random coefficients below 2,048
-``edge B erf OUT IN SIGMA PEAK WIDTH``     E bank B, erf step from OUT to IN plus a Gaussian
-                                           edge peak, in pixels
-``edge B ramp``                            E = 128 + s/2, nearly one value per s
-``edge B random SEED``                     random E bank B
+``edge B erf OUT IN SIGMA PEAK WIDTH``     E_0 bank B, erf step from OUT to IN plus a
+                                           Gaussian edge peak, in pixels
+``edge B ramp``                            E_0 = 128 + s/2, nearly one value per s
+``edge B random SEED``                     random E_0 bank B
+``edge1 B KIND …``                         E_1 bank B, with the kinds of ``edge``
 ``contrast B R GAIN OFFSET``               gain and signed offset of region R in bank B
-``layer_map VALUE``                        LAYER_MAP, default 0x0000FFFF
+``two_sets on|off``                        descriptor byte 7 bit 0, default off
+``layer_map VALUE``                        descriptor layer map, default 0x0000FFFF
 ``order rounds|lanes``                     piece order, rounds by default
 ``clip zones|none``                        ``none`` puts every piece in zone 15
 ``rect TAG X0 Y0 X1 Y1``                   columns [X0, X1) and rows [Y0, Y1)
@@ -117,7 +158,8 @@ Statement                                  Meaning
 A bank that the case names gets its tables written before the download. The
 bank of the descriptor is always written, with an erf profile (48 to 176,
 sigma 0.7, peak 40, width 0.8), gain 256 and offset 0 unless the case says
-otherwise. ``piece`` and ``patch`` make malformed stripes, and the mask check
+otherwise. E_1 of a written bank equals its E_0 unless ``edge1`` gives it, and
+both sets are written. ``piece`` and ``patch`` make malformed stripes, and the mask check
 below is not run on such cases.
 
 Tools
@@ -136,19 +178,19 @@ that clipping leaves on a clip line, to check that they cancel by parity.
 File                     Contents
 =======================  ==========================================================
 ``frames.bin``           every frame in send order, as a little-endian u16 length
-                         and the bytes from destination through FCS: table,
-                         LAYER_MAP and LATENCY writes, band data, band end
+                         and the bytes from destination through FCS: table and
+                         LATENCY writes, band data, band end
 ``slot.hex``             slot words, 8 hex digits a line
 ``dieK.pgm``             image of die K, binary PGM
 ``dieK.lvds.hex``        LVDS words of die K, 14 hex digits a line, no idle words
-``summary.txt``          geometry, frame count, load figures, format error, mask
-                         check result
+``summary.txt``          geometry, frame count, bank, two-set bit, layer map, load
+                         figures, format error, mask check result
 ``bus.hex``              broadcast bus of pass 0, {lanes[7:0], kind[3:0],
                          data[31:0]}
 ``laneI/bus.hex``        the words lane I receives, {kind[3:0], data[31:0]}
-``laneI/mask.hex``       one digit a pixel, {layer, edge, inside}
-``laneI/s.hex``          {layer, inside, s[9:0]}
-``laneI/d2.hex``         {found, e, D²[11:0]}
+``laneI/mask.hex``       one digit a pixel, {group, layer, edge, inside}
+``laneI/s.hex``          {g, layer, inside, s[9:0]}
+``laneI/d2.hex``         {b, found, e, D²[11:0]}
 ``laneI/v.hex``          profile value v
 ``laneI/u.hex``          vertical blur u
 ``laneI/out.hex``        lane FIFO words, {tag[7:0], pixels[63:0]}
@@ -176,7 +218,9 @@ Target                In CI     Does
 ``model-cases``       no        outputs and dumps of every case in ``build/model/cases``
 ``cases-full``        full      writes and runs the full-length cases in
                                 ``build/model/cases-full``, without LVDS files
-``distance-check``    no        the full distance check
+``distance-check``    full      the full distance check
+``release1-check``    full      images of every one-set case against the model at
+                                e9a19c9, below
 ====================  ========  ==========================================================
 
 Two programs in ``model/tests/`` come with the model: a build smoke (frames
@@ -226,6 +270,17 @@ Case                      S       L      Byte per pixel  Crossings per
 ``contacts``              576     64     0.193           0.143
 ========================  ======  =====  ==============  ===============
 
+The two-set cases were added at commit 4bb4eb9, and ``make cases`` printed
+these figures there.
+
+==============================  ======  =====  ==============  ===============
+Case                            S       L      Byte per pixel  Crossings per
+                                               (worst window)  window pixel
+==============================  ======  =====  ==============  ===============
+``two_sets``                    2,048   128    0.011           0.034
+``comb_limit_two_sets``         2,048   96     0.399           0.631
+==============================  ======  =====  ==============  ===============
+
 The remaining cases repeat these patterns at 1,024 and 576 columns
 (``lines_v``, ``lines_h``, ``contacts``, ``diagonal``, ``rail_fingers``,
 ``zone_edges``), or cover a one-row stripe (``short_stripe_576``), bank 1 with
@@ -250,15 +305,30 @@ Notes on the patterns:
   all four contrast regions occur.
 - ``random_tables`` uses random E, contrast and kernel values, which saturate u
   and the output.
+- ``two_sets`` turns two sets on with tag 1 in group 0 and tag 2 in group 1.
+  It has pieces of the two groups side by side, nested, overlapping, and cut
+  along each diagonal, 45-degree edges and acute vertices of each group,
+  pixels at equal distance from both groups (a 5-pixel gap, parallel diagonals
+  26 pixels apart, a corner gap), and a group-1 square and diamond alone in
+  flat fields. Every arrangement appears a second time with the groups
+  swapped. E_1 (erf from 100 to 220) lies at least 43 above E_0 at every entry,
+  the clamp entries included, so a pixel drawn from the wrong set, also at
+  \|s\| = 256, changes the image.
+- ``comb_limit_two_sets`` is ``comb_limit`` at S = 2,048 with every second comb
+  in group 1 and two sets on, 0.394 to 0.399 byte per window pixel in every band
+  and lane.
 
 Distance check
 --------------
 
 ``make distance-check`` compares the two-pass transform with a search of the
 whole 65 × 65 window on 400 random masks, on constructed masks (the R1 jog,
-empty, full, single pixels, a checkerboard) and on the lane masks of every
-geometry case. D², e and s must agree on every pixel, and the jog's pixel
-(32, 0) must read D² = 545. It then renders each geometry case through the
+empty, full, single pixels, a checkerboard), on the lane masks of a two-group
+layout drawn with either tag in group 1, and on the lane masks of every
+geometry case. D², e, s, b and g must agree on every pixel, and the jog's pixel
+(32, 0) must read D² = 545. The random masks get layer rectangles and a group
+bit on half their edge pixels from a generator of their own, so their inside
+and edge bits are those of release 1's check. It then renders each geometry case through the
 encoder, dispatcher and scan converter and measures s/8 against the signed
 Euclidean distance from the pixel centre to the polygon outline, clamped at
 32. It does this for the specified rule, for the former rule that subtracts ½
@@ -266,8 +336,33 @@ for every winner, and for a mask without edge pixels. The results are in the
 worst-error table of the renderer specification, section "Distance transform". The
 short version in ``model/tests/distance_brute.cpp`` runs 12 masks and the jog.
 
+At commit 95dd0f1 the check compared 4,665,904 pixels, none different in D², e
+or s and none in b or g (878,884 pixels with g = 1), in 45 s on one core. The
+worst-error table is the same as at e9a19c9, line for line: 0.687 pixel over
+all pixels and 0.523 within 31 pixels of the outline.
+
 Two figures need reading. A convex corner shows 0.687 only where the nearest
 opposite pixel lies at D² = 1,025 while the true distance is 31.3, because the
 clamp acts on D². Near a 45-degree convex corner an edge-pixel winner can stand
 0.7 pixel from the corner, and its distance gets no ½ subtracted, which gives
 0.523 at 30.6 pixels out.
+
+Release 1 equivalence
+---------------------
+
+With two sets off, release 2 must render release 1's image except where two
+diagonal crossings meet at one pixel centre, whose edge mark now cancels.
+``make release1-check`` builds the model of e9a19c9 from git (so the checkout
+needs its history), renders every case without ``two_sets on`` through both
+and compares the images byte for byte. A case named in ``RELEASE1_DIFFERENT``
+must differ and every other case must not.
+
+At commit d9c15c3 the 31 one-set cases gave the expected result in 12 s.
+Only ``zone_edges_576`` differs. At S = 576 the lane width is 72, twice the
+halo, so the generator's shapes 36 columns right of one lane boundary and 36
+columns left of the next fall on the same columns, and six sets of squares and
+diamonds are listed twice. The copies cancel by parity, and release 1 left
+only the edge marks of the diamonds' diagonals, which now cancel too. We compared the lane masks of both models with ``--dump``: the 240
+pixels that differ were edge pixels outside every piece in release 1 and are
+empty in release 2, and every one of them lies under an even number (two or
+more) of diagonal crossings of the case's outlines.

@@ -8,7 +8,7 @@ values) or computed by code inside the test that follows the specification's
 wording: an even–odd rasterizer on unit steps, a search of the 65 × 65 window,
 the profile and blur formulas and a bitwise CRC-32. No expected value comes
 from a model function. The hand-built scan conversion cases take only their
-seven pass start words from the model (``pass_start_words``, whose bits
+eight pass start words from the model (``pass_start_words``, whose bits
 ``dispatcher_bus`` checks on its own). The random cases feed polygons through
 the model's host encoder and dispatcher and compare the lanes' result with a
 raster of the original polygons, so a fault in any of these stages shows.
@@ -55,7 +55,8 @@ named.
        of column 2,011 goes out in zone 13 or 14.
      - Band format, Host rules, Zones
    * - ``dispatcher_bus``
-     - Pass start words P0 to P6. The whole bus of a hand-built slot: routing
+     - Pass start words P0 to P7, with the two-set bit (P0 bit 23) and the
+       layer map (P7). The whole bus of a hand-built slot: routing
        to one, two and eight lanes, spare words skipped, the N = 0 record,
        band start B last. Marker bits 23:16 are not checked. Six format errors
        (bad marker, index out of order, record past the word count, polygon
@@ -68,18 +69,24 @@ named.
        400 writes split at 180. Frame layout, EtherType 0x88B5, padding to
        60 bytes, FCS low byte first and the residue 0x2144DF1C, a full
        1,518-byte band data frame. Decoder refusals, and download status and
-       register reply decoded from hand-written bytes. Descriptor offsets and
-       limits. Downloads of ten sizes: 40 to 1,492 bytes a frame in
-       multiples of 4, sequence numbers, band end counts, stripe CRC and
-       descriptor.
+       register reply decoded from hand-written bytes. The 32 descriptor
+       bytes with the flags byte and the layer map, and their limits (byte 7
+       bits 7:1 zero, any layer map). Downloads of ten sizes: 40 to 1,492
+       bytes a frame in multiples of 4, sequence numbers, band end counts,
+       stripe CRC and descriptor in a 44-byte body.
      - Ethernet messages, Slot descriptor
    * - ``scan_conversion``
      - Hand-drawn masks for half-open spans, both 45-degree orientations with
        their edge pixels, crossings left and right of the window (parity,
-       layer and edge bits), disabled tags, layer groups and all four regions,
-       band rows, an open outline, rows past L + 35 and band start B. Then
-       36 random layouts through host and dispatcher, 288 lane masks against
-       a whole-stripe raster with random LAYER_MAP values.
+       layer and edge bits), disabled tags, layer groups and all four regions
+       with the layer map in P7, band rows, an open outline, rows past L + 35
+       and band start B. Edge groups: group-1 diagonals of both orientations
+       with their acute vertices, a square cut along each diagonal into a
+       group-0 and a group-1 half (edge mark cancels, layer changes, inside
+       stays), two group-1 halves (a plain square), a group-1 diagonal left
+       of the window, and the two-set bit and layer map in the scan result.
+       Then 36 random layouts through host and dispatcher, 288 lane masks
+       against a whole-stripe raster with random layer maps.
      - Scan conversion, Layers; Units and their interfaces, Render path
    * - ``distance_small``
      - R(n) for n up to 1,100, and the absence of ties. 22 hand-made masks:
@@ -92,8 +99,9 @@ named.
    * - ``profile_tables``
      - Rounding and clamping of v at eleven hand points, E indexed by the
        10-bit pattern of s, the four regions and both banks over every
-       reachable s. Table and LAYER_MAP addresses, field widths, cfg_addr
-       values and table_writes.
+       reachable s. E_0, E_1 and contrast addresses (address bit 14 selects
+       E_1), field widths, cfg_addr values, the former LAYER_MAP address
+       reading 0, no contrast table with bit 14 set, and table_writes.
      - Profile and contrast; Renderer interface, Tables
    * - ``blur_kernel``
      - Identity kernel (u = 16v, output = v), rounding of u and of the output
@@ -111,16 +119,31 @@ named.
        capacity and the format limits.
      - Rate, Dense-band flag, SDRAM budget, Slot capacity, LVDS capacity
    * - ``pipeline``
-     - Seven whole passes (S = 576 and 1,024, both banks, random tables,
-       kernels and LAYER_MAP, one unclipped, one with a bad marker in band 2,
-       one with a saturating kernel) against a renderer written in the test.
-       Lane masks, s, v, u, output pixels, lane FIFO words and the
-       ``render_pass`` image must agree on every value.
+     - Ten whole passes (S = 576 and 1,024, both banks, random tables,
+       kernels and layer maps, one unclipped, one with a bad marker in band 2,
+       one with a saturating kernel, three with two sets and random E_1)
+       against a renderer written in the test. Lane masks, s, g, v, u, output
+       pixels, lane FIFO words and the ``render_pass`` image must agree on
+       every value.
      - Scan conversion to Beam-spot blur
+   * - ``two_sets``
+     - g by hand on 24 masks: the nearer of a group-0 and a group-1 piece,
+       region 2, ties of b at equal key above and below, left and right and
+       across columns, edge winners, an opposite pixel of b = 1 beating an
+       edge pixel of b = 0, the own group of edge pixels, g = 0 at D² 1,021
+       and 1,024 for an edge winner, at 1,025 and with no candidate. Both
+       the transform and the brute force against a search by (key, b) on
+       every pixel of 32 random masks with random layer and group bits and of
+       a two-group layout. E_0 and E_1 in ``profile_value`` and ``profile``,
+       E_0 at the clamp. The ``two_sets`` and ``edge1`` statements, E_1
+       defaults, register writes of both sets, descriptor and band end bytes.
+     - Distance transform, Profile and contrast, Slot descriptor
 
 ``make model-tests`` at commit 0e3e093 gave "10 passed, 3 failed" in 24 s
 with the library already built, and "13 passed, 0 failed" after the fixes
-below.
+below. At commit 4bb4eb9 it gave "14 passed, 0 failed" in 28 s. The random
+masks of ``two_sets`` had 2,466 pixels whose winner was decided by b, and the
+two-group layout 144.
 
 Failing tests
 -------------
@@ -206,13 +229,69 @@ by none of the model's own two programs.
      - ``dispatcher_bus``
      - 1
 
+The second edge table set was checked the same way at commit 4bb4eb9, one
+fault at a time in a copy of ``model/src``. ``d2db_distcheck`` was built
+against each copy too, and its run (24 masks) is in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 32 12
+
+   * - Fault
+     - Change
+     - Programs with new failing checks
+     - Distance check
+   * - Edge mark set
+     - ``edge ^= 1`` becomes ``edge = 1`` in ``scan_convert``
+     - ``scan_conversion`` (2)
+     - passes
+   * - Group of every piece
+     - the edge-group bit toggles for group-0 diagonals too
+     - ``scan_conversion`` (4), ``pipeline`` (33)
+     - passes
+   * - Tie order
+     - the vertical pass ranks b = 1 before b = 0
+     - ``two_sets`` (12), ``pipeline`` (24)
+     - 153,725 differ
+   * - Brute-force tie order
+     - the brute force keeps the larger b
+     - ``two_sets`` (10)
+     - 1,494 differ
+   * - Group at the clamp
+     - g is no longer forced to 0 at \|s\| = 256
+     - ``two_sets`` (6), ``pipeline`` (11)
+     - 2,075 differ
+   * - Two-set bit ignored
+     - ``profile`` takes E_g with two sets off
+     - ``two_sets`` (1), ``pipeline`` (10)
+     - passes
+   * - Set decode
+     - E_1 at ``cfg_addr`` bit 11 instead of 12
+     - ``profile_tables`` (3)
+     - passes
+   * - P0 bit
+     - two sets in P0 bit 24
+     - ``dispatcher_bus`` (1), ``scan_conversion`` (1), ``pipeline`` (15)
+     - passes
+   * - P7
+     - P7 always 0x0000FFFF
+     - ``dispatcher_bus`` (1), ``scan_conversion`` (8), ``pipeline`` (46)
+     - passes
+   * - E_1 default
+     - E_1 copied from E_0 only where the case gives ``edge1``
+     - ``two_sets`` (2)
+     - passes
+
 Not covered
 -----------
 
 - The model has no slot manager, so slot states, download status codes,
   passes, unserved syncs and resets are not tested here.
 - Case files, the case tools, ``frames.bin`` and the load figures of
-  ``band_loads`` are not tested.
+  ``band_loads`` are not tested, except the two-set statements, the register
+  writes and the band end frame that ``two_sets`` checks.
+- The release 1 images are compared by ``make release1-check``, not by these
+  programs.
 - The worst-error table of the distance transform is measured by
   ``make distance-check``, not by these programs.
 - DENSE, FAULT and the dense tag are timing effects that the model does not
