@@ -5,7 +5,7 @@ module dist_column #(
   input  logic                clk, rst,
   input  logic                in_valid,
   input  logic [8:0]          in_column,
-  input  logic                in_inside, in_edge, in_layer,
+  input  logic                in_inside, in_edge, in_layer, in_group,
   input  logic [TAG_BITS-1:0] in_tag,
   output logic                out_valid,
   output logic [11:0]         out_key,     // 2 g^2 + e - 1, or EMPTY_KEY
@@ -21,17 +21,19 @@ module dist_column #(
 
   // WINDOW WORD
   // Rows above the centre are kept only as counters of rows since the last
-  // pixel of each class, saturating at REACH. The centre row and the rows
-  // below it are kept raw. The newest row is the live pixel, not stored.
+  // pixel of each class, saturating at REACH, each with the b bit of that
+  // pixel (its layer, or its group for the edge class). The centre row and
+  // the rows below it are kept raw. The newest row is the live pixel, not stored.
   localparam int CLASS_LSB = 0;                  // {edge, inside} of rows r-32 .. r-1
   localparam int LAYER_LSB = 2 * REACH;          // layer of rows r-32 .. r-1
-  localparam int SINCE_LSB = 3 * REACH;          // since outside, inside, edge
-  localparam int WORD_BITS = 3 * REACH + 18;
+  localparam int GROUP_LSB = 3 * REACH;          // edge group of rows r-32 .. r-1
+  localparam int SINCE_LSB = 4 * REACH;          // {b, since} of outside, inside, edge
+  localparam int WORD_BITS = 4 * REACH + 21;
 
-  function automatic logic [5:0] since_next(input logic [5:0] since, input logic hit);
+  function automatic logic [6:0] since_next(input logic [6:0] since, input logic hit, input logic b);
     if (hit)
-      return 6'd0;
-    return since >= 6'(REACH) ? 6'(REACH) : since + 6'd1;
+      return {b, 6'd0};
+    return {since[6], since[5:0] >= 6'(REACH) ? 6'(REACH) : since[5:0] + 6'd1};
   endfunction
 
   function automatic logic [5:0] first_set(input logic [REACH-1:0] rows);
@@ -71,7 +73,7 @@ module dist_column #(
   // READ
   logic [WORD_BITS-1:0] ram_data, word;
   logic [8:0]           column_1, column_2;
-  logic [2:0]           pixel_1, pixel_2;   // {layer, edge, inside}
+  logic [3:0]           pixel_1, pixel_2;   // {group, layer, edge, inside}
   logic [TAG_BITS-1:0]  tag_1, tag_2;
   logic                 valid_1, valid_2;
 
@@ -80,7 +82,7 @@ module dist_column #(
     word <= ram_data;
     column_1 <= in_column;
     column_2 <= column_1;
-    pixel_1 <= {in_layer, in_edge, in_inside};
+    pixel_1 <= {in_group, in_layer, in_edge, in_inside};
     pixel_2 <= pixel_1;
     tag_1 <= in_tag;
     tag_2 <= tag_1;
@@ -98,8 +100,8 @@ module dist_column #(
 
   // UNPACK
   logic [REACH:0] row_inside, row_edge;      // index 0 is the centre row
-  logic [REACH-1:0] row_layer;
-  logic [5:0] since_outside, since_inside, since_edge;
+  logic [REACH-1:0] row_layer, row_group;
+  logic [6:0] since_outside, since_inside, since_edge;
 
   for (genvar k = 0; k < REACH; k++) begin : unpack
     assign row_inside[k] = word[CLASS_LSB + 2*k];
@@ -109,9 +111,10 @@ module dist_column #(
   assign row_inside[REACH] = pixel_2[0];
   assign row_edge[REACH] = pixel_2[1];
   assign row_layer = word[LAYER_LSB +: REACH];
-  assign since_outside = word[SINCE_LSB +: 6];
-  assign since_inside = word[SINCE_LSB + 6 +: 6];
-  assign since_edge = word[SINCE_LSB + 12 +: 6];
+  assign row_group = word[GROUP_LSB +: REACH];
+  assign since_outside = word[SINCE_LSB +: 7];
+  assign since_inside = word[SINCE_LSB + 7 +: 7];
+  assign since_edge = word[SINCE_LSB + 14 +: 7];
 
   // WRITE BACK
   logic [WORD_BITS-1:0] word_next;
@@ -126,9 +129,10 @@ module dist_column #(
   end
 
   assign word_next[LAYER_LSB +: REACH] = {pixel_2[2], row_layer[REACH-1:1]};
-  assign word_next[SINCE_LSB +: 6] = since_next(since_outside, !centre_edge && !centre_inside);
-  assign word_next[SINCE_LSB + 6 +: 6] = since_next(since_inside, !centre_edge && centre_inside);
-  assign word_next[SINCE_LSB + 12 +: 6] = since_next(since_edge, centre_edge);
+  assign word_next[GROUP_LSB +: REACH] = {pixel_2[3], row_group[REACH-1:1]};
+  assign word_next[SINCE_LSB +: 7] = since_next(since_outside, !centre_edge && !centre_inside, row_layer[0]);
+  assign word_next[SINCE_LSB + 7 +: 7] = since_next(since_inside, !centre_edge && centre_inside, row_layer[0]);
+  assign word_next[SINCE_LSB + 14 +: 7] = since_next(since_edge, centre_edge, row_group[0]);
 
   // The write lands two clocks after the read of its column, and that column
   // is read again only on the next row, so the RAM needs no bypass.
@@ -149,8 +153,8 @@ module dist_column #(
       below_opposite_3[k-1] <= !row_edge[k] && row_inside[k] != centre_inside;
       below_edge_3[k-1] <= row_edge[k];
     end
-    above_opposite_3 <= (centre_inside ? since_outside : since_inside) + 6'd1;
-    above_edge_3 <= since_edge + 6'd1;
+    above_opposite_3 <= (centre_inside ? since_outside[5:0] : since_inside[5:0]) + 6'd1;
+    above_edge_3 <= since_edge[5:0] + 6'd1;
     centre_3 <= {row_layer[0], centre_edge, centre_inside};
     tag_3 <= tag_2;
   end

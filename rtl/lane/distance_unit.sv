@@ -6,6 +6,7 @@ module distance_unit #(
 ) (
   input  logic        clk, rst,
   input  logic        mask_valid, mask_inside, mask_edge, mask_layer, mask_row_start, mask_pass_start,
+  input  logic        mask_group,                    // edge group, 0 on a non-edge pixel
   input  logic [15:0] pass_length,
   input  logic [5:0]  pass_width64,
   output logic        dist_valid,
@@ -58,7 +59,7 @@ module distance_unit #(
   end
 
   // INPUT REGISTERS
-  logic in_valid, in_inside, in_edge, in_layer;
+  logic in_valid, in_inside, in_edge, in_layer, in_group;
   logic [8:0] in_column;
   logic [TAG_BITS-1:0] in_tag;
   logic output_pixel;
@@ -70,6 +71,7 @@ module distance_unit #(
     in_inside <= mask_inside;
     in_edge <= mask_edge;
     in_layer <= mask_layer;
+    in_group <= mask_group;
     in_tag <= {output_pixel && row == 7'(FIRST_OUTPUT) && column == 9'(FIRST_OUTPUT),
                output_pixel && column == 9'(FIRST_OUTPUT),
                output_pixel};
@@ -90,7 +92,7 @@ module distance_unit #(
 
   dist_column #(.TAG_BITS(TAG_BITS)) vertical (
     .clk, .rst,
-    .in_valid, .in_column, .in_inside, .in_edge, .in_layer, .in_tag,
+    .in_valid, .in_column, .in_inside, .in_edge, .in_layer, .in_group, .in_tag,
     .out_valid(column_valid), .out_key(column_key), .out_rank(column_rank),
     .out_inside(column_inside), .out_edge(column_edge), .out_layer(column_layer),
     .out_tag(column_tag)
