@@ -9,7 +9,7 @@ module dist_column #(
   input  logic [TAG_BITS-1:0] in_tag,
   output logic                out_valid,
   output logic [11:0]         out_key,     // 2 g^2 + e - 1, or EMPTY_KEY
-  output logic [6:0]          out_rank,    // {g, e}, in the order of out_key
+  output logic [7:0]          out_rank,    // {g, e, b}, in the order of {out_key, b}
   output logic                out_inside, out_edge, out_layer,
   output logic [TAG_BITS-1:0] out_tag
 );
@@ -36,16 +36,16 @@ module dist_column #(
     return {since[6], since[5:0] >= 6'(REACH) ? 6'(REACH) : since[5:0] + 6'd1};
   endfunction
 
-  function automatic logic [5:0] first_set(input logic [REACH-1:0] rows);
-    logic [5:0] distance;
-    distance = FAR;
+  function automatic logic [6:0] first_set(input logic [REACH-1:0] rows, input logic [REACH-1:0] bits);
+    logic [6:0] nearest;                    // {distance, b}
+    nearest = {FAR, 1'b0};
     for (int k = REACH - 1; k >= 0; k--)
       if (rows[k])
-        distance = 6'(k + 1);
-    return distance;
+        nearest = {6'(k + 1), bits[k]};
+    return nearest;
   endfunction
 
-  function automatic logic [5:0] nearer(input logic [5:0] a, input logic [5:0] b);
+  function automatic logic [6:0] nearer(input logic [6:0] a, input logic [6:0] b);
     return a < b ? a : b;
   endfunction
 
@@ -100,7 +100,7 @@ module dist_column #(
 
   // UNPACK
   logic [REACH:0] row_inside, row_edge;      // index 0 is the centre row
-  logic [REACH-1:0] row_layer, row_group;
+  logic [REACH:0] row_layer, row_group;
   logic [6:0] since_outside, since_inside, since_edge;
 
   for (genvar k = 0; k < REACH; k++) begin : unpack
@@ -110,8 +110,8 @@ module dist_column #(
 
   assign row_inside[REACH] = pixel_2[0];
   assign row_edge[REACH] = pixel_2[1];
-  assign row_layer = word[LAYER_LSB +: REACH];
-  assign row_group = word[GROUP_LSB +: REACH];
+  assign row_layer = {pixel_2[2], word[LAYER_LSB +: REACH]};
+  assign row_group = {pixel_2[3], word[GROUP_LSB +: REACH]};
   assign since_outside = word[SINCE_LSB +: 7];
   assign since_inside = word[SINCE_LSB + 7 +: 7];
   assign since_edge = word[SINCE_LSB + 14 +: 7];
@@ -128,8 +128,8 @@ module dist_column #(
     assign word_next[CLASS_LSB + 2*k + 1] = row_edge[k+1];
   end
 
-  assign word_next[LAYER_LSB +: REACH] = {pixel_2[2], row_layer[REACH-1:1]};
-  assign word_next[GROUP_LSB +: REACH] = {pixel_2[3], row_group[REACH-1:1]};
+  assign word_next[LAYER_LSB +: REACH] = row_layer[REACH:1];
+  assign word_next[GROUP_LSB +: REACH] = row_group[REACH:1];
   assign word_next[SINCE_LSB +: 7] = since_next(since_outside, !centre_edge && !centre_inside, row_layer[0]);
   assign word_next[SINCE_LSB + 7 +: 7] = since_next(since_inside, !centre_edge && centre_inside, row_layer[0]);
   assign word_next[SINCE_LSB + 14 +: 7] = since_next(since_edge, centre_edge, row_group[0]);
@@ -142,32 +142,37 @@ module dist_column #(
 
   // CANDIDATES
   // Opposite means a non-edge pixel whose inside bit differs from the centre.
+  // Its b is its layer, and the b of an edge pixel is its group.
   logic [REACH-1:0] below_opposite_3, below_edge_3;
-  logic [5:0] above_opposite_3, above_edge_3;
-  logic [2:0] centre_3;
+  logic [6:0] above_opposite_3, above_edge_3;    // {distance, b}
+  logic [3:0] centre_3;                          // {group, layer, edge, inside}
   logic [TAG_BITS-1:0] tag_3;
   logic valid_3;
+  logic [REACH-1:0] below_layer_3, below_group_3;
 
   always_ff @(posedge clk) begin
     for (int k = 1; k <= REACH; k++) begin
       below_opposite_3[k-1] <= !row_edge[k] && row_inside[k] != centre_inside;
       below_edge_3[k-1] <= row_edge[k];
     end
-    above_opposite_3 <= (centre_inside ? since_outside[5:0] : since_inside[5:0]) + 6'd1;
-    above_edge_3 <= since_edge[5:0] + 6'd1;
-    centre_3 <= {row_layer[0], centre_edge, centre_inside};
+    below_layer_3 <= row_layer[REACH:1];
+    below_group_3 <= row_group[REACH:1];
+    above_opposite_3 <= centre_inside ? {since_outside[5:0] + 6'd1, since_outside[6]}
+                                      : {since_inside[5:0] + 6'd1, since_inside[6]};
+    above_edge_3 <= {since_edge[5:0] + 6'd1, since_edge[6]};
+    centre_3 <= {row_group[0], row_layer[0], centre_edge, centre_inside};
     tag_3 <= tag_2;
   end
 
   // NEAREST BELOW
-  logic [5:0] below_opposite_4, below_edge_4, above_opposite_4, above_edge_4;
-  logic [2:0] centre_4;
+  logic [6:0] below_opposite_4, below_edge_4, above_opposite_4, above_edge_4;
+  logic [3:0] centre_4;
   logic [TAG_BITS-1:0] tag_4;
   logic valid_4;
 
   always_ff @(posedge clk) begin
-    below_opposite_4 <= first_set(below_opposite_3);
-    below_edge_4 <= first_set(below_edge_3);
+    below_opposite_4 <= first_set(below_opposite_3, below_layer_3);
+    below_edge_4 <= first_set(below_edge_3, below_group_3);
     above_opposite_4 <= above_opposite_3;
     above_edge_4 <= above_edge_3;
     centre_4 <= centre_3;
@@ -175,30 +180,33 @@ module dist_column #(
   end
 
   // COLUMN RANK
-  // An opposite pixel wins a tie with an edge pixel at the same row distance.
-  logic [5:0] gap_opposite, gap_edge;
+  // An opposite pixel wins a tie with an edge pixel at the same row distance,
+  // whatever their b. Above and below at the same distance, b = 0 wins.
+  logic [6:0] gap_opposite, gap_edge;       // {distance, b}
   logic edge_wins;
-  logic [6:0] rank_5;                       // {g, e}
+  logic [7:0] rank_5;                       // {g, e, b}
   logic [2:0] centre_5;
   logic [TAG_BITS-1:0] tag_5;
   logic valid_5;
 
   assign gap_opposite = nearer(above_opposite_4, below_opposite_4);
   assign gap_edge = nearer(above_edge_4, below_edge_4);
-  assign edge_wins = gap_edge < gap_opposite;
+  assign edge_wins = gap_edge[6:1] < gap_opposite[6:1];
 
   always_ff @(posedge clk) begin
     if (centre_4[1])
-      rank_5 <= 7'd1;
+      rank_5 <= {6'd0, 1'b1, centre_4[3]};
+    else if (edge_wins)
+      rank_5 <= {gap_edge[6:1], 1'b1, gap_edge[0]};
     else
-      rank_5 <= {edge_wins ? gap_edge : gap_opposite, edge_wins};
-    centre_5 <= centre_4;
+      rank_5 <= {gap_opposite[6:1], 1'b0, gap_opposite[0]};
+    centre_5 <= centre_4[2:0];
     tag_5 <= tag_4;
   end
 
   // COLUMN KEY
   always_ff @(posedge clk) begin
-    out_key <= rank_5[6:1] == FAR ? EMPTY_KEY : key_less_one(rank_5);
+    out_key <= rank_5[7:2] == FAR ? EMPTY_KEY : key_less_one(rank_5[7:1]);
     out_rank <= rank_5;
     {out_layer, out_edge, out_inside} <= centre_5;
     out_tag <= tag_5;

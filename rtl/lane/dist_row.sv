@@ -5,7 +5,7 @@ module dist_row #(
   input  logic                clk, rst,
   input  logic                in_valid,
   input  logic [11:0]         in_key,      // column key less one
-  input  logic [6:0]          in_rank,     // orders the keys with fewer bits
+  input  logic [7:0]          in_rank,     // {g, e, b}, orders the keys with fewer bits
   input  logic                in_inside, in_edge, in_layer,
   input  logic [TAG_BITS-1:0] in_tag,
   output logic                out_valid,
@@ -41,7 +41,7 @@ module dist_row #(
   // Tap 0 is the newest column and tap REACH the centre pixel. The window
   // shifts only on a valid column, and the leaves sample it one clock later.
   logic [11:0] tap_key [TAPS];
-  logic [6:0] tap_rank [TAPS];
+  logic [7:0] tap_rank [TAPS];
   logic [TAPS-1:0] tap_inside, tap_edge;
   logic [REACH:0] tap_layer;
   logic [TAG_BITS-1:0] tap_tag;

@@ -87,7 +87,7 @@ module distance_unit #(
   // VERTICAL PASS
   logic column_valid, column_inside, column_edge, column_layer;
   logic [11:0] column_key;
-  logic [6:0] column_rank;
+  logic [7:0] column_rank;
   logic [TAG_BITS-1:0] column_tag;
 
   dist_column #(.TAG_BITS(TAG_BITS)) vertical (
