@@ -10,6 +10,7 @@ module dist_row #(
   input  logic [TAG_BITS-1:0] in_tag,
   output logic                out_valid,
   output logic [12:0]         out_key,     // smallest 2 D^2 + e, less one
+  output logic                out_b,       // smallest b at that key
   output logic                out_inside, out_edge, out_layer,
   output logic [TAG_BITS-1:0] out_tag
 );
@@ -42,8 +43,7 @@ module dist_row #(
   // shifts only on a valid column, and the leaves sample it one clock later.
   logic [11:0] tap_key [TAPS];
   logic [7:0] tap_rank [TAPS];
-  logic [TAPS-1:0] tap_inside, tap_edge;
-  logic [REACH:0] tap_layer;
+  logic [TAPS-1:0] tap_inside, tap_edge, tap_layer;
   logic [TAG_BITS-1:0] tap_tag;
   logic tap_valid;
 
@@ -57,33 +57,44 @@ module dist_row #(
       end
       tap_inside <= {tap_inside[TAPS-2:0], in_inside};
       tap_edge <= {tap_edge[TAPS-2:0], in_edge};
-      tap_layer <= {tap_layer[REACH-1:0], in_layer};
+      tap_layer <= {tap_layer[TAPS-2:0], in_layer};
       tap_tag <= in_tag;
     end
 
   // LEAVES
-  // Leaf j takes the nearer of columns x - j and x + j and adds 2 j^2. A
-  // column whose own centre pixel is of the opposite class gives g = 0, so
-  // the leaf register is set straight to 2 j^2 - 1. Every key carries the
-  // same offset of -1, which keeps the order and lets the table start at key 1.
+  // A node holds {key, b}, so the tree orders by key and then by b. Leaf j
+  // takes the nearer of columns x - j and x + j and adds 2 j^2 to the key. A
+  // column whose own centre pixel is of the opposite class gives g = 0 and
+  // b = its layer, so the key of the leaf register is set straight to
+  // 2 j^2 - 1. Every key carries the same offset of -1, which keeps the order
+  // and lets the table start at key 1.
   logic [TAPS-1:0] opposite;
-  logic [12:0] node [NODES];
+  logic [13:0] node [NODES];
 
   assign opposite = ~tap_edge & (tap_inside ^ {TAPS{tap_inside[REACH]}});
 
   always_ff @(posedge clk)
-    node[0] <= 13'(tap_key[REACH]);
+    node[0] <= {13'(tap_key[REACH]), tap_rank[REACH][0]};
 
   for (genvar j = 1; j <= REACH; j++) begin : leaves
+    logic left_nearer, b;
     logic [11:0] nearer;
 
-    assign nearer = tap_rank[REACH-j] < tap_rank[REACH+j] ? tap_key[REACH-j] : tap_key[REACH+j];
+    assign left_nearer = tap_rank[REACH-j] < tap_rank[REACH+j];
+    assign nearer = left_nearer ? tap_key[REACH-j] : tap_key[REACH+j];
 
-    always_ff @(posedge clk)
+    assign b = opposite[REACH-j] && opposite[REACH+j] ? tap_layer[REACH-j] && tap_layer[REACH+j]
+             : opposite[REACH-j] ? tap_layer[REACH-j]
+             : opposite[REACH+j] ? tap_layer[REACH+j]
+             : left_nearer ? tap_rank[REACH-j][0] : tap_rank[REACH+j][0];
+
+    always_ff @(posedge clk) begin
       if (opposite[REACH-j] || opposite[REACH+j])
-        node[j] <= 13'(2 * j * j - 1);
+        node[j][13:1] <= 13'(2 * j * j - 1);
       else
-        node[j] <= 13'(nearer) + 13'(2 * j * j);
+        node[j][13:1] <= 13'(nearer) + 13'(2 * j * j);
+      node[j][0] <= b;
+    end
   end
 
   // MINIMUM TREE
@@ -103,7 +114,7 @@ module dist_row #(
     end
   end
 
-  assign out_key = node[base_of(LEVELS)];
+  assign {out_key, out_b} = node[base_of(LEVELS)];
 
   // CENTRE PIXEL AND VALID
   logic [2:0] centre [LEVELS+1];
