@@ -11,7 +11,7 @@ module dist_row #(
   output logic                out_valid,
   output logic [12:0]         out_key,     // smallest 2 D^2 + e, less one
   output logic                out_b,       // smallest b at that key
-  output logic                out_inside, out_edge, out_layer,
+  output logic                out_inside, out_edge, out_layer, out_group,
   output logic [TAG_BITS-1:0] out_tag
 );
 
@@ -117,12 +117,13 @@ module dist_row #(
   assign {out_key, out_b} = node[base_of(LEVELS)];
 
   // CENTRE PIXEL AND VALID
-  logic [2:0] centre [LEVELS+1];
+  // The b of an edge column is the group of its own centre pixel.
+  logic [3:0] centre [LEVELS+1];          // {group, layer, edge, inside}
   logic [TAG_BITS-1:0] tag [LEVELS+1];
   logic [LEVELS:0] valid;
 
   always_ff @(posedge clk) begin
-    centre[0] <= {tap_layer[REACH], tap_edge[REACH], tap_inside[REACH]};
+    centre[0] <= {tap_edge[REACH] && tap_rank[REACH][0], tap_layer[REACH], tap_edge[REACH], tap_inside[REACH]};
     tag[0] <= tap_tag;
     for (int level = 1; level <= LEVELS; level++) begin
       centre[level] <= centre[level-1];
@@ -141,7 +142,7 @@ module dist_row #(
   end
 
   assign out_valid = valid[LEVELS];
-  assign {out_layer, out_edge, out_inside} = centre[LEVELS];
+  assign {out_group, out_layer, out_edge, out_inside} = centre[LEVELS];
   assign out_tag = tag[LEVELS];
 
 endmodule

@@ -11,7 +11,7 @@ module distance_unit #(
   input  logic [5:0]  pass_width64,
   output logic        dist_valid,
   output logic [9:0]  dist_s,
-  output logic        dist_inside, dist_layer, dist_row_start, dist_pass_start
+  output logic        dist_inside, dist_layer, dist_group, dist_row_start, dist_pass_start
 );
 
   // Clocks from a sampled mask_valid to its dist_valid, which is also the
@@ -99,7 +99,7 @@ module distance_unit #(
   );
 
   // HORIZONTAL PASS
-  logic row_valid, row_inside, row_edge, row_layer;
+  logic row_valid, row_b, row_inside, row_edge, row_layer, row_group;
   logic [12:0] row_key;
   logic [TAG_BITS-1:0] row_tag;
 
@@ -108,8 +108,8 @@ module distance_unit #(
     .in_valid(column_valid), .in_key(column_key), .in_rank(column_rank),
     .in_inside(column_inside), .in_edge(column_edge), .in_layer(column_layer),
     .in_tag(column_tag),
-    .out_valid(row_valid), .out_key(row_key),
-    .out_inside(row_inside), .out_edge(row_edge), .out_layer(row_layer),
+    .out_valid(row_valid), .out_key(row_key), .out_b(row_b),
+    .out_inside(row_inside), .out_edge(row_edge), .out_layer(row_layer), .out_group(row_group),
     .out_tag(row_tag)
   );
 
@@ -119,11 +119,11 @@ module distance_unit #(
 
   dist_magnitude #(.TAG_BITS(TAG_BITS)) signed_distance (
     .clk, .rst,
-    .in_valid(row_valid), .in_key(row_key),
-    .in_inside(row_inside), .in_edge(row_edge), .in_layer(row_layer),
+    .in_valid(row_valid), .in_key(row_key), .in_b(row_b),
+    .in_inside(row_inside), .in_edge(row_edge), .in_layer(row_layer), .in_group(row_group),
     .in_tag(row_tag),
     .out_valid(final_valid), .out_s(dist_s),
-    .out_inside(dist_inside), .out_layer(dist_layer),
+    .out_inside(dist_inside), .out_layer(dist_layer), .out_group(dist_group),
     .out_tag(final_tag)
   );
 
