@@ -8,8 +8,8 @@ module dist_column #(
   input  logic                in_inside, in_edge, in_layer, in_group,
   input  logic [TAG_BITS-1:0] in_tag,
   output logic                out_valid,
-  output logic [11:0]         out_key,     // 2 g^2 + e - 1, or EMPTY_KEY
-  output logic [7:0]          out_rank,    // {g, e, b}, in the order of {out_key, b}
+  output logic [11:0]         out_key,     // 2 dy^2 + e - 1, or EMPTY_KEY
+  output logic [7:0]          out_rank,    // {dy, e, b}, in the order of {out_key, b}
   output logic                out_inside, out_edge, out_layer,
   output logic [TAG_BITS-1:0] out_tag
 );
@@ -52,10 +52,10 @@ module dist_column #(
   function automatic logic [11:0] key_less_one(input logic [6:0] rank);
     logic [11:0] key;
     key = '0;                               // rank 1, an edge pixel at the centre
-    for (int g = 1; g <= REACH; g++)
+    for (int dy = 1; dy <= REACH; dy++)
       for (int e = 0; e <= 1; e++)
-        if (rank == 7'(2 * g + e))
-          key = 12'(2 * g * g + e - 1);
+        if (rank == 7'(2 * dy + e))
+          key = 12'(2 * dy * dy + e - 1);
     return key;
   endfunction
 
@@ -184,7 +184,7 @@ module dist_column #(
   // whatever their b. Above and below at the same distance, b = 0 wins.
   logic [6:0] gap_opposite, gap_edge;       // {distance, b}
   logic edge_wins;
-  logic [7:0] rank_5;                       // {g, e, b}
+  logic [7:0] rank_5;                       // {dy, e, b}
   logic [2:0] centre_5;
   logic [TAG_BITS-1:0] tag_5;
   logic valid_5;

@@ -5,7 +5,7 @@ module dist_row #(
   input  logic                clk, rst,
   input  logic                in_valid,
   input  logic [11:0]         in_key,      // column key less one
-  input  logic [7:0]          in_rank,     // {g, e, b}, orders the keys with fewer bits
+  input  logic [7:0]          in_rank,     // {dy, e, b}, orders the keys with fewer bits
   input  logic                in_inside, in_edge, in_layer,
   input  logic [TAG_BITS-1:0] in_tag,
   output logic                out_valid,
@@ -64,7 +64,7 @@ module dist_row #(
   // LEAVES
   // A node holds {key, b}, so the tree orders by key and then by b. Leaf j
   // takes the nearer of columns x - j and x + j and adds 2 j^2 to the key. A
-  // column whose own centre pixel is of the opposite class gives g = 0 and
+  // column whose own centre pixel is of the opposite class gives dy = 0 and
   // b = its layer, so the key of the leaf register is set straight to
   // 2 j^2 - 1. Every key carries the same offset of -1, which keeps the order
   // and lets the table start at key 1.
