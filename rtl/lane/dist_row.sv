@@ -5,12 +5,13 @@ module dist_row #(
   input  logic                clk, rst,
   input  logic                in_valid,
   input  logic [11:0]         in_key,      // column key less one
-  input  logic [6:0]          in_rank,     // orders the keys with fewer bits
+  input  logic [7:0]          in_rank,     // {dy, e, b}, orders the keys with fewer bits
   input  logic                in_inside, in_edge, in_layer,
   input  logic [TAG_BITS-1:0] in_tag,
   output logic                out_valid,
   output logic [12:0]         out_key,     // smallest 2 D^2 + e, less one
-  output logic                out_inside, out_edge, out_layer,
+  output logic                out_b,       // smallest b at that key
+  output logic                out_inside, out_edge, out_layer, out_group,
   output logic [TAG_BITS-1:0] out_tag
 );
 
@@ -41,9 +42,8 @@ module dist_row #(
   // Tap 0 is the newest column and tap REACH the centre pixel. The window
   // shifts only on a valid column, and the leaves sample it one clock later.
   logic [11:0] tap_key [TAPS];
-  logic [6:0] tap_rank [TAPS];
-  logic [TAPS-1:0] tap_inside, tap_edge;
-  logic [REACH:0] tap_layer;
+  logic [7:0] tap_rank [TAPS];
+  logic [TAPS-1:0] tap_inside, tap_edge, tap_layer;
   logic [TAG_BITS-1:0] tap_tag;
   logic tap_valid;
 
@@ -57,33 +57,44 @@ module dist_row #(
       end
       tap_inside <= {tap_inside[TAPS-2:0], in_inside};
       tap_edge <= {tap_edge[TAPS-2:0], in_edge};
-      tap_layer <= {tap_layer[REACH-1:0], in_layer};
+      tap_layer <= {tap_layer[TAPS-2:0], in_layer};
       tap_tag <= in_tag;
     end
 
   // LEAVES
-  // Leaf j takes the nearer of columns x - j and x + j and adds 2 j^2. A
-  // column whose own centre pixel is of the opposite class gives g = 0, so
-  // the leaf register is set straight to 2 j^2 - 1. Every key carries the
-  // same offset of -1, which keeps the order and lets the table start at key 1.
+  // A node holds {key, b}, so the tree orders by key and then by b. Leaf j
+  // takes the nearer of columns x - j and x + j and adds 2 j^2 to the key. A
+  // column whose own centre pixel is of the opposite class gives dy = 0 and
+  // b = its layer, so the key of the leaf register is set straight to
+  // 2 j^2 - 1. Every key carries the same offset of -1, which keeps the order
+  // and lets the table start at key 1.
   logic [TAPS-1:0] opposite;
-  logic [12:0] node [NODES];
+  logic [13:0] node [NODES];
 
   assign opposite = ~tap_edge & (tap_inside ^ {TAPS{tap_inside[REACH]}});
 
   always_ff @(posedge clk)
-    node[0] <= 13'(tap_key[REACH]);
+    node[0] <= {13'(tap_key[REACH]), tap_rank[REACH][0]};
 
   for (genvar j = 1; j <= REACH; j++) begin : leaves
+    logic left_nearer, b;
     logic [11:0] nearer;
 
-    assign nearer = tap_rank[REACH-j] < tap_rank[REACH+j] ? tap_key[REACH-j] : tap_key[REACH+j];
+    assign left_nearer = tap_rank[REACH-j] < tap_rank[REACH+j];
+    assign nearer = left_nearer ? tap_key[REACH-j] : tap_key[REACH+j];
 
-    always_ff @(posedge clk)
+    assign b = opposite[REACH-j] && opposite[REACH+j] ? tap_layer[REACH-j] && tap_layer[REACH+j]
+             : opposite[REACH-j] ? tap_layer[REACH-j]
+             : opposite[REACH+j] ? tap_layer[REACH+j]
+             : left_nearer ? tap_rank[REACH-j][0] : tap_rank[REACH+j][0];
+
+    always_ff @(posedge clk) begin
       if (opposite[REACH-j] || opposite[REACH+j])
-        node[j] <= 13'(2 * j * j - 1);
+        node[j][13:1] <= 13'(2 * j * j - 1);
       else
-        node[j] <= 13'(nearer) + 13'(2 * j * j);
+        node[j][13:1] <= 13'(nearer) + 13'(2 * j * j);
+      node[j][0] <= b;
+    end
   end
 
   // MINIMUM TREE
@@ -103,15 +114,16 @@ module dist_row #(
     end
   end
 
-  assign out_key = node[base_of(LEVELS)];
+  assign {out_key, out_b} = node[base_of(LEVELS)];
 
   // CENTRE PIXEL AND VALID
-  logic [2:0] centre [LEVELS+1];
+  // The b of an edge column is the group of its own centre pixel.
+  logic [3:0] centre [LEVELS+1];          // {group, layer, edge, inside}
   logic [TAG_BITS-1:0] tag [LEVELS+1];
   logic [LEVELS:0] valid;
 
   always_ff @(posedge clk) begin
-    centre[0] <= {tap_layer[REACH], tap_edge[REACH], tap_inside[REACH]};
+    centre[0] <= {tap_edge[REACH] && tap_rank[REACH][0], tap_layer[REACH], tap_edge[REACH], tap_inside[REACH]};
     tag[0] <= tap_tag;
     for (int level = 1; level <= LEVELS; level++) begin
       centre[level] <= centre[level-1];
@@ -130,7 +142,7 @@ module dist_row #(
   end
 
   assign out_valid = valid[LEVELS];
-  assign {out_layer, out_edge, out_inside} = centre[LEVELS];
+  assign {out_group, out_layer, out_edge, out_inside} = centre[LEVELS];
   assign out_tag = tag[LEVELS];
 
 endmodule
