@@ -7,12 +7,11 @@ module scan_converter #(
   input  logic [1:0]  in_kind,
   input  logic [31:0] in_data,
   output logic        in_afull,
-  input  logic [31:0] layer_map,
   input  logic        advance_ok,
-  output logic        mask_valid, mask_inside, mask_edge, mask_layer, mask_row_start, mask_pass_start,
+  output logic        mask_valid, mask_inside, mask_edge, mask_group, mask_layer, mask_row_start, mask_pass_start,
   output logic [15:0] pass_length,
   output logic [5:0]  pass_width64,
-  output logic        pass_bank, pass_slot,
+  output logic        pass_bank, pass_two_sets, pass_slot,
   output logic [54:0] pass_cv, pass_ch,
   output logic [15:0] pass_number,
   output logic        dense,
@@ -36,7 +35,7 @@ module scan_converter #(
   logic [5:0]  band_rows;
   logic [15:0] draw_length, draw_number;
   logic [5:0]  draw_width64;
-  logic        draw_bank, draw_slot;
+  logic        draw_bank, draw_two_sets, draw_slot;
   logic [54:0] draw_cv, draw_ch;
   logic [8:0]  window_width;
   logic [11:0] band_count;
@@ -50,20 +49,21 @@ module scan_converter #(
   scan_decoder #(.LANE(LANE)) decoder (
     .clk, .rst,
     .head_valid, .head_kind, .head_data, .head_pop,
-    .layer_map, .buffer_free, .engines_idle,
+    .buffer_free, .engines_idle,
     .band_claim, .band_close, .band_index, .band_rows, .band_first,
     .pass_length(draw_length), .pass_width64(draw_width64), .pass_bank(draw_bank),
-    .pass_slot(draw_slot), .pass_cv(draw_cv), .pass_ch(draw_ch), .pass_number(draw_number),
+    .pass_two_sets(draw_two_sets), .pass_slot(draw_slot), .pass_cv(draw_cv), .pass_ch(draw_ch),
+    .pass_number(draw_number),
     .window_width, .band_count,
     .segment_push, .segment_room, .segment_row, .segment_column, .segment_extra,
     .segment_step, .segment_group
   );
 
   logic [9:0]  engine_read_addr [2];
-  logic [17:0] engine_read_data [2];
+  logic [23:0] engine_read_data [2];
   logic        engine_write [2];
   logic [9:0]  engine_write_addr [2];
-  logic [17:0] engine_write_data [2];
+  logic [23:0] engine_write_data [2];
   logic [1:0]  engine_idle;
 
   for (genvar engine = 0; engine < 2; engine++) begin : engines
@@ -141,7 +141,7 @@ module scan_converter #(
 
   // READOUT
   logic [9:0]  readout_addr, clear_addr;
-  logic [17:0] readout_data [2];
+  logic [23:0] readout_data [2];
   logic        clear, clear_select;
 
   scan_readout readout (
@@ -151,28 +151,28 @@ module scan_converter #(
     .band_rows(buffer_rows[read_buffer]),
     .band_first(buffer_first[read_buffer]),
     .reading, .band_done,
-    .draw_length, .draw_width64, .draw_bank, .draw_slot, .draw_cv, .draw_ch, .draw_number,
+    .draw_length, .draw_width64, .draw_bank, .draw_two_sets, .draw_slot, .draw_cv, .draw_ch, .draw_number,
     .window_width, .band_count,
     .plane_read_addr(readout_addr),
     .plane_read_data0(readout_data[0]),
     .plane_read_data1(readout_data[1]),
     .plane_clear(clear), .plane_clear_select(clear_select), .plane_clear_addr(clear_addr),
     .advance_ok,
-    .mask_valid, .mask_inside, .mask_edge, .mask_layer, .mask_row_start, .mask_pass_start,
-    .pass_length, .pass_width64, .pass_bank, .pass_slot, .pass_cv, .pass_ch, .pass_number,
+    .mask_valid, .mask_inside, .mask_edge, .mask_group, .mask_layer, .mask_row_start, .mask_pass_start,
+    .pass_length, .pass_width64, .pass_bank, .pass_two_sets, .pass_slot, .pass_cv, .pass_ch, .pass_number,
     .dense, .dense_band
   );
 
   // PLANES
   // Plane [buffer][engine] holds the rows of one parity of one buffer. The
   // readout owns a buffer while it reads it, the engines own it otherwise.
-  logic [17:0] plane_data [2][2];
+  logic [23:0] plane_data [2][2];
 
   for (genvar buffer = 0; buffer < 2; buffer++) begin : buffers
     for (genvar engine = 0; engine < 2; engine++) begin : parities
-      logic       owned, write;
-      logic [9:0] read_addr, write_addr;
-      logic [17:0] write_data;
+      logic        owned, write;
+      logic [9:0]  read_addr, write_addr;
+      logic [23:0] write_data;
 
       assign owned = reading && read_buffer == 1'(buffer);
       assign read_addr = owned ? readout_addr : engine_read_addr[engine];
@@ -180,7 +180,7 @@ module scan_converter #(
           (owned ? clear && clear_select == 1'(engine)
                  : engine_write[engine] && draw_buffer == 1'(buffer));
       assign write_addr = sweeping ? sweep_addr : owned ? clear_addr : engine_write_addr[engine];
-      assign write_data = sweeping || owned ? 18'd0 : engine_write_data[engine];
+      assign write_data = sweeping || owned ? 24'd0 : engine_write_data[engine];
 
       scan_plane plane (
         .clk,

@@ -7,7 +7,6 @@ module scan_decoder #(
   input  logic [1:0]       head_kind,
   input  logic [31:0]      head_data,
   output logic             head_pop,
-  input  logic [31:0]      layer_map,
   input  logic             buffer_free,
   input  logic             engines_idle,
   output logic             band_claim,
@@ -17,7 +16,7 @@ module scan_decoder #(
   output logic             band_first,
   output logic [15:0]      pass_length,
   output logic [5:0]       pass_width64,
-  output logic             pass_bank, pass_slot,
+  output logic             pass_bank, pass_two_sets, pass_slot,
   output logic [54:0]      pass_cv, pass_ch,
   output logic [15:0]      pass_number,
   output logic [8:0]       window_width,
@@ -62,7 +61,7 @@ module scan_decoder #(
   endfunction
 
   // PASS WORDS
-  logic [2:0] pass_word;
+  logic [3:0] pass_word;
   logic       have_pass, new_pass;
   logic [15:0] zone_start [16];
 
@@ -123,7 +122,7 @@ module scan_decoder #(
       band_open <= 1'b0;
       have_pass <= 1'b0;
       new_pass <= 1'b0;
-      pass_word <= 3'd0;
+      pass_word <= 4'd0;
       polygon_on <= 1'b0;
     end else begin
       case (state)
@@ -134,8 +133,8 @@ module scan_decoder #(
                 if (band_open)
                   state <= CLOSE;
                 else begin
-                  if (pass_word != 3'd7)
-                    pass_word <= pass_word + 3'd1;
+                  if (pass_word != 4'd8)
+                    pass_word <= pass_word + 4'd1;
                   have_pass <= 1'b1;
                   new_pass <= 1'b1;
                   polygon_on <= 1'b0;
@@ -146,11 +145,11 @@ module scan_decoder #(
                 else
                   state <= BAND;
               KIND_HEADER: begin
-                pass_word <= 3'd0;
+                pass_word <= 4'd0;
                 polygon_on <= band_open && layer_enable[head_data[15:12]];
               end
               default:
-                pass_word <= 3'd0;
+                pass_word <= 4'd0;
             endcase
         CLOSE:
           if (band_close) begin
@@ -164,7 +163,7 @@ module scan_decoder #(
           state <= CLAIM;
         default:
           if (head_pop) begin
-            pass_word <= 3'd0;
+            pass_word <= 4'd0;
             state <= IDLE;
             if (band_claim) begin
               band_open <= 1'b1;
@@ -176,16 +175,20 @@ module scan_decoder #(
   end
 
   // PASS AND BAND REGISTERS
+  // P7 holds the layer map of the whole pass. It cannot reach a piece of the
+  // previous pass, because a pass word waits at the FIFO head while a band is
+  // open.
   always_ff @(posedge clk) begin
     if (state == IDLE && head_pop && head_kind == KIND_PASS)
       case (pass_word)
-        3'd0: {pass_bank, pass_width64, pass_length} <= head_data[22:0];
-        3'd1: pass_cv[21:0] <= head_data[21:0];
-        3'd2: pass_cv[43:22] <= head_data[21:0];
-        3'd3: {pass_ch[10:0], pass_cv[54:44]} <= head_data[21:0];
-        3'd4: pass_ch[32:11] <= head_data[21:0];
-        3'd5: pass_ch[54:33] <= head_data[21:0];
-        3'd6: {pass_slot, pass_number} <= head_data[16:0];
+        4'd0: {pass_two_sets, pass_bank, pass_width64, pass_length} <= head_data[23:0];
+        4'd1: pass_cv[21:0] <= head_data[21:0];
+        4'd2: pass_cv[43:22] <= head_data[21:0];
+        4'd3: {pass_ch[10:0], pass_cv[54:44]} <= head_data[21:0];
+        4'd4: pass_ch[32:11] <= head_data[21:0];
+        4'd5: pass_ch[54:33] <= head_data[21:0];
+        4'd6: {pass_slot, pass_number} <= head_data[16:0];
+        4'd7: {layer_group, layer_enable} <= head_data;
         default: ;
       endcase
 
@@ -197,11 +200,6 @@ module scan_decoder #(
 
     if (state == ROWS)
       band_rows <= rows_left >= 18'd32 ? 6'd32 : rows_left[5:0];
-
-    if (band_claim) begin
-      layer_enable <= layer_map[15:0];
-      layer_group <= layer_map[31:16];
-    end
   end
 
   // POLYGON WALK

@@ -10,10 +10,10 @@ module scan_engine (
   output logic        segment_room,            // room for the segments in flight
   input  logic [8:0]  window_width,
   output logic [9:0]  plane_read_addr,
-  input  logic [17:0] plane_read_data,
+  input  logic [23:0] plane_read_data,
   output logic        plane_write,
   output logic [9:0]  plane_write_addr,
-  output logic [17:0] plane_write_data,
+  output logic [23:0] plane_write_data,
   output logic        idle
 );
 
@@ -114,7 +114,7 @@ module scan_engine (
   logic        load_valid, load_mark, load_group;
   logic [9:0]  load_addr;
   logic [2:0]  load_field;
-  logic [17:0] load_word;
+  logic [23:0] load_word;
 
   logic        update_valid, update_mark, update_group;
   logic        update_after_last, update_after_previous;
@@ -123,7 +123,7 @@ module scan_engine (
 
   logic        written_valid;
   logic [9:0]  written_addr;
-  logic [17:0] last_written, previous_written, old_word, new_word;
+  logic [23:0] last_written, previous_written, old_word, new_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -163,9 +163,10 @@ module scan_engine (
     new_word = old_word;
     for (int field = 0; field < 6; field++)
       if (update_field == 3'(field)) begin
-        new_word[3*field] = !old_word[3*field];
-        new_word[3*field+1] = old_word[3*field+1] || update_mark;
-        new_word[3*field+2] = old_word[3*field+2] ^ update_group;
+        new_word[4*field] = !old_word[4*field];
+        new_word[4*field+1] = old_word[4*field+1] ^ update_mark;
+        new_word[4*field+2] = old_word[4*field+2] ^ update_group;
+        new_word[4*field+3] = old_word[4*field+3] ^ (update_mark && update_group);
       end
   end
 

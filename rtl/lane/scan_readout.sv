@@ -9,21 +9,21 @@ module scan_readout (
   output logic        band_done,
   input  logic [15:0] draw_length,
   input  logic [5:0]  draw_width64,
-  input  logic        draw_bank, draw_slot,
+  input  logic        draw_bank, draw_two_sets, draw_slot,
   input  logic [54:0] draw_cv, draw_ch,
   input  logic [15:0] draw_number,
   input  logic [8:0]  window_width,
   input  logic [11:0] band_count,
   output logic [9:0]  plane_read_addr,
-  input  logic [17:0] plane_read_data0, plane_read_data1,
+  input  logic [23:0] plane_read_data0, plane_read_data1,
   output logic        plane_clear,
   output logic        plane_clear_select,
   output logic [9:0]  plane_clear_addr,
   input  logic        advance_ok,
-  output logic        mask_valid, mask_inside, mask_edge, mask_layer, mask_row_start, mask_pass_start,
+  output logic        mask_valid, mask_inside, mask_edge, mask_group, mask_layer, mask_row_start, mask_pass_start,
   output logic [15:0] pass_length,
   output logic [5:0]  pass_width64,
-  output logic        pass_bank, pass_slot,
+  output logic        pass_bank, pass_two_sets, pass_slot,
   output logic [54:0] pass_cv, pass_ch,
   output logic [15:0] pass_number,
   output logic        dense,
@@ -124,9 +124,9 @@ module scan_readout (
   // RAM clock-to-output delay off the XOR chain.
   logic        word_row_start, word_pass_start;
   logic [2:0]  word_field;
-  logic [17:0] word;
-  logic [2:0]  pixel;
-  logic        pixel_inside, pixel_layer, inside_run, layer_run;
+  logic [23:0] word;
+  logic [3:0]  pixel;
+  logic        pixel_inside, pixel_layer, pixel_group, inside_run, layer_run;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -142,9 +142,10 @@ module scan_readout (
     word_pass_start <= fetch_pass_start;
   end
 
-  assign pixel = word[3*word_field +: 3];
+  assign pixel = word[4*word_field +: 4];
   assign pixel_inside = pixel[0] ^ (inside_run && !word_row_start);
   assign pixel_layer = pixel[2] ^ (layer_run && !word_row_start);
+  assign pixel_group = pixel[1] && pixel[3];
 
   always_ff @(posedge clk)
     if (word_valid) begin
@@ -153,22 +154,22 @@ module scan_readout (
     end
 
   // OUTPUT QUEUE
-  logic [4:0] entry [4];
+  logic [5:0] entry [4];
   logic [1:0] write_ptr, read_ptr;
-  logic [4:0] head;
+  logic [5:0] head;
   logic       apply_pass;
 
   assign head = entry[read_ptr];
-  assign apply_pass = queued != 3'd0 && head[4] && pass_pending;
-  assign mask_valid = queued != 3'd0 && advance_ok && !(head[4] && pass_pending);
-  assign {mask_pass_start, mask_row_start, mask_layer, mask_edge, mask_inside} = head;
+  assign apply_pass = queued != 3'd0 && head[5] && pass_pending;
+  assign mask_valid = queued != 3'd0 && advance_ok && !(head[5] && pass_pending);
+  assign {mask_pass_start, mask_row_start, mask_group, mask_layer, mask_edge, mask_inside} = head;
 
   always_ff @(posedge clk) begin
     if (rst)
       for (int slot = 0; slot < 4; slot++)
         entry[slot] <= '0;
     else if (word_valid)
-      entry[write_ptr] <= {word_pass_start, word_row_start, pixel_layer, pixel[1], pixel_inside};
+      entry[write_ptr] <= {word_pass_start, word_row_start, pixel_group, pixel_layer, pixel[1], pixel_inside};
   end
 
   always_ff @(posedge clk) begin
@@ -194,6 +195,7 @@ module scan_readout (
       pass_length <= '0;
       pass_width64 <= '0;
       pass_bank <= 1'b0;
+      pass_two_sets <= 1'b0;
       pass_slot <= 1'b0;
       pass_cv <= '0;
       pass_ch <= '0;
@@ -205,6 +207,7 @@ module scan_readout (
       pass_length <= draw_length;
       pass_width64 <= draw_width64;
       pass_bank <= draw_bank;
+      pass_two_sets <= draw_two_sets;
       pass_slot <= draw_slot;
       pass_cv <= draw_cv;
       pass_ch <= draw_ch;
