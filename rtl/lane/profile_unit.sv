@@ -1,10 +1,10 @@
-// Edge-brightness table and material contrast of one lane.
+// Edge-brightness tables and material contrast of one lane.
 module profile_unit (
   input  logic        clk, rst,
   input  logic        dist_valid,
   input  logic [9:0]  dist_s,
-  input  logic        dist_inside, dist_layer, dist_row_start, dist_pass_start,
-  input  logic        pass_bank,
+  input  logic        dist_inside, dist_layer, dist_group, dist_row_start, dist_pass_start,
+  input  logic        pass_bank, pass_two_sets,
   input  logic        cfg_valid,
   input  logic [15:0] cfg_addr,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -18,30 +18,36 @@ module profile_unit (
 );
 
   // REGISTER MAP
-  logic edge_hit, contrast_hit, cfg_bank;
+  logic edge_hit, contrast_hit, cfg_set, cfg_bank;
   logic [1:0] cfg_region;
 
-  assign edge_hit     = cfg_addr[15:11] == 5'b01000;              // 0x4000 to 0x47FF
-  assign contrast_hit = cfg_addr[15:5] == 11'h240 && !cfg_addr[3]; // 0x4800 to 0x4817
+  assign edge_hit     = cfg_addr[15:13] == 3'b010 && !cfg_addr[11];  // 0x4000 to 0x47FF, 0x5000 to 0x57FF
+  assign contrast_hit = cfg_addr[15:5] == 11'h240 && !cfg_addr[3];   // 0x4800 to 0x4817
+  assign cfg_set      = cfg_addr[12];
   assign cfg_bank     = edge_hit ? cfg_addr[10] : cfg_addr[4];
   assign cfg_region   = cfg_addr[2:1];
 
-  logic edge_write, contrast_write;
+  logic [1:0] edge_write;                       // per set
+  logic       contrast_write;
 
-  assign edge_write     = cfg_valid && edge_hit;
+  assign edge_write     = {2{cfg_valid && edge_hit}} & {cfg_set, !cfg_set};
   assign contrast_write = cfg_valid && contrast_hit;
 
-  // PASS BANK
-  logic bank, pass_active, pixel_bank;
+  // PASS BANK AND SET
+  // The set of a pixel is its distance group, taken only in a two-set pass.
+  logic bank, two_sets, pass_active, pixel_bank, pixel_group;
 
   assign pixel_bank = dist_valid && dist_pass_start ? pass_bank : bank;
+  assign pixel_group = dist_group && (dist_valid && dist_pass_start ? pass_two_sets : two_sets);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       bank <= 1'b0;
+      two_sets <= 1'b0;
       pass_active <= 1'b0;
     end else if (dist_valid && dist_pass_start) begin
       bank <= pass_bank;
+      two_sets <= pass_two_sets;
       pass_active <= 1'b1;
     end
   end
@@ -50,37 +56,47 @@ module profile_unit (
     if (rst)
       table_conflict <= 1'b0;
     else
-      table_conflict <= (edge_write || contrast_write) && pass_active && cfg_bank == bank;
+      table_conflict <= (edge_write != 2'b00 || contrast_write) && pass_active && cfg_bank == bank;
   end
 
-  // EDGE TABLE
-  // Both banks share one 2048 x 9 block RAM. Port A serves the register bus
-  // and port B the pixels. Each read is skipped when a write hits its own
-  // address, so that synthesis sees no read-write collision and adds no
-  // bypass of its own. The pixel port then takes the written entry from
-  // edge_bypass instead.
-  logic [7:0]  edge_table [2048];
+  // EDGE TABLES
+  // E_0 and E_1 each hold both banks in their own 2048 x 9 block RAM. Port A
+  // serves the register bus and port B the pixels. Each read is skipped when
+  // a write hits its own address, so that synthesis sees no read-write
+  // collision and adds no bypass of its own. The pixel port then takes the
+  // written entry from edge_bypass instead.
   logic [10:0] pixel_index;
-  logic [7:0]  edge_cfg_read, edge_pixel_read, edge_bypass;
-  logic        edge_bypass_hit;
+  logic [7:0]  edge_cfg_read [2];
+  logic [7:0]  edge_pixel_read [2];
+  logic [7:0]  edge_bypass;
+  logic        edge_bypass_hit, group_1;
 
   assign pixel_index = {pixel_bank, dist_s};
 
-  always_ff @(posedge clk) begin
-    if (edge_write)
-      edge_table[cfg_addr[10:0]] <= cfg_data[7:0];
-    else
-      edge_cfg_read <= edge_table[cfg_addr[10:0]];
+  for (genvar set = 0; set < 2; set++) begin : edge_sets
+    logic [7:0] edge_table [2048];
+    logic [7:0] cfg_read, pixel_read;
+
+    always_ff @(posedge clk) begin
+      if (edge_write[set])
+        edge_table[cfg_addr[10:0]] <= cfg_data[7:0];
+      else
+        cfg_read <= edge_table[cfg_addr[10:0]];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!(edge_write[set] && cfg_addr[10:0] == pixel_index))
+        pixel_read <= edge_table[pixel_index];
+    end
+
+    assign edge_cfg_read[set] = cfg_read;
+    assign edge_pixel_read[set] = pixel_read;
   end
 
   always_ff @(posedge clk) begin
-    if (!(edge_write && cfg_addr[10:0] == pixel_index))
-      edge_pixel_read <= edge_table[pixel_index];
-  end
-
-  always_ff @(posedge clk) begin
-    edge_bypass_hit <= edge_write && cfg_addr[10:0] == pixel_index;
+    edge_bypass_hit <= edge_write[pixel_group] && cfg_addr[10:0] == pixel_index;
     edge_bypass <= cfg_data[7:0];
+    group_1 <= pixel_group;
   end
 
   // CONTRAST TABLE
@@ -101,8 +117,8 @@ module profile_unit (
     read_addr <= cfg_addr;
 
   always_ff @(posedge clk) begin
-    if (read_addr[15:11] == 5'b01000)
-      cfg_rdata <= {24'd0, edge_cfg_read};
+    if (read_addr[15:13] == 3'b010 && !read_addr[11])
+      cfg_rdata <= {24'd0, edge_cfg_read[read_addr[12]]};
     else if (read_addr[15:5] == 11'h240 && !read_addr[3] && !read_addr[0])
       cfg_rdata <= {23'd0, gain[read_addr[4]][read_addr[2:1]]};
     else if (read_addr[15:5] == 11'h240 && !read_addr[3])
@@ -112,7 +128,7 @@ module profile_unit (
   end
 
   // PIXEL PIPELINE
-  // Stage 1 reads E, stage 2 picks the region's gain and offset, stage 3
+  // Stage 1 reads E_0 and E_1 and picks one, stage 2 picks the region's gain and offset, stage 3
   // multiplies and stage 4 rounds and clamps. The E and gain registers of
   // stage 2 and the product register of stage 3 are those of the multiplier.
   localparam int TAG_BITS = 3;                  // {pass start, row start, valid}
@@ -146,7 +162,7 @@ module profile_unit (
     bias_3 <= {{2{offset_2[9]}}, offset_2, 8'd128};
   end
 
-  assign edge_1 = edge_bypass_hit ? edge_bypass : edge_pixel_read;
+  assign edge_1 = edge_bypass_hit ? edge_bypass : edge_pixel_read[group_1];
   assign gain_1 = gain[region_1[2]][region_1[1:0]];
 
   dsp_multiply #(.A_WIDTH(8), .B_WIDTH(9), .PRODUCT_WIDTH(17)) multiplier (
