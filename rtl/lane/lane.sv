@@ -45,31 +45,11 @@ module lane #(
       advance_ok <= out_free >= 10'(FREE_MIN);
   end
 
-  // LAYER MAP
-  // Kept out of rst like the tables, because rst is also the flush after a
-  // faulted sync and must not bring back every layer. It takes its reset
-  // value at configuration.
-  logic [31:0] layer_map;
-  logic [31:0] layer_map_read;
-  logic        layer_map_hit;
-
-  initial layer_map = 32'h0000_FFFF;
-
-  always_ff @(posedge clk) begin
-    if (cfg_valid && cfg_addr == 16'h0007)
-      layer_map <= cfg_data;
-  end
-
-  always_ff @(posedge clk) begin
-    layer_map_hit <= cfg_addr == 16'h0007;
-    layer_map_read <= layer_map_hit ? layer_map : '0;
-  end
-
   // SCAN CONVERTER
-  logic        mask_valid, mask_inside, mask_edge, mask_layer, mask_row_start, mask_pass_start;
+  logic        mask_valid, mask_inside, mask_edge, mask_group, mask_layer, mask_row_start, mask_pass_start;
   logic [15:0] pass_length, pass_number;
   logic [5:0]  pass_width64;
-  logic        pass_bank;
+  logic        pass_bank, pass_two_sets;
   logic [54:0] pass_cv, pass_ch;
   /* verilator lint_off UNUSEDSIGNAL */
   logic        pass_slot;                       // not part of the header word
@@ -81,40 +61,35 @@ module lane #(
     .in_kind(bus_kind),
     .in_data(bus_data),
     .in_afull(lane_afull),
-    .layer_map,
     .advance_ok,
-    .mask_valid, .mask_inside, .mask_edge, .mask_layer, .mask_row_start, .mask_pass_start,
-    .pass_length, .pass_width64, .pass_bank, .pass_slot, .pass_cv, .pass_ch, .pass_number,
+    .mask_valid, .mask_inside, .mask_edge, .mask_group, .mask_layer, .mask_row_start, .mask_pass_start,
+    .pass_length, .pass_width64, .pass_bank, .pass_two_sets, .pass_slot, .pass_cv, .pass_ch, .pass_number,
     .dense, .dense_band
   );
 
   // DISTANCE
-  logic       dist_valid, dist_inside, dist_layer, dist_row_start, dist_pass_start;
+  logic       dist_valid, dist_inside, dist_layer, dist_group, dist_row_start, dist_pass_start;
   logic [9:0] dist_s;
 
   distance_unit #(.LANE(LANE)) distance (
     .clk, .rst,
-    .mask_valid, .mask_inside, .mask_edge, .mask_layer, .mask_row_start, .mask_pass_start,
+    .mask_valid, .mask_inside, .mask_edge, .mask_group, .mask_layer, .mask_row_start, .mask_pass_start,
     .pass_length, .pass_width64,
-    .dist_valid, .dist_s, .dist_inside, .dist_layer, .dist_row_start, .dist_pass_start
+    .dist_valid, .dist_s, .dist_inside, .dist_layer, .dist_group, .dist_row_start, .dist_pass_start
   );
 
   // PROFILE
   logic        prof_valid, prof_row_start, prof_pass_start;
   logic [7:0]  prof_value;
-  logic [31:0] table_read;
 
   profile_unit profile (
     .clk, .rst,
-    .dist_valid, .dist_s, .dist_inside, .dist_layer, .dist_row_start, .dist_pass_start,
-    .pass_bank,
-    .cfg_valid, .cfg_addr, .cfg_data,
-    .cfg_rdata(table_read),
+    .dist_valid, .dist_s, .dist_inside, .dist_layer, .dist_group, .dist_row_start, .dist_pass_start,
+    .pass_bank, .pass_two_sets,
+    .cfg_valid, .cfg_addr, .cfg_data, .cfg_rdata,
     .prof_valid, .prof_value, .prof_row_start, .prof_pass_start,
     .table_conflict
   );
-
-  assign cfg_rdata = table_read | layer_map_read;
 
   // BLUR
   logic       blur_valid, blur_row_start, blur_pass_start;
