@@ -7,29 +7,53 @@ code per clock, and two edge engines toggle crossings into a band buffer of
 32 rows by W + 72 columns. The engines split the rows by parity, so engine 0
 draws the even band rows and engine 1 the odd ones, and each takes one
 crossing per clock. Both buffers of a double buffer hold the two parities in
-their own block RAMs, so band b + 1 is drawn while band b is read out. The
-readout forms the inside and layer bits by a prefix XOR along each row and
-clears every word after its last read.
+their own block RAMs, so band b + 1 is drawn while band b is read out. A pixel
+of the band buffer has four bits (parity, edge, layer and edge group). The
+readout forms the inside and layer bits by a prefix XOR along each row, takes
+the edge and edge-group bits of the pixel itself and clears every word after
+its last read.
 
 ==================  =============================================================
 Module              Job
 ==================  =============================================================
 ``scan_fifo``       input FIFO, 512 × 34 in one block RAM, first-word fall-through
-``scan_decoder``    pass words, band claims, polygon walk, row clip, parity split
+``scan_decoder``    pass words, layer map, band claims, polygon walk, row clip,
+                    parity split
 ``scan_engine``     segment queue, crossing walk, window clip, read-modify-write
-``scan_plane``      one 1,024 × 18 plane, inferred block RAM
+``scan_plane``      one 1,024 × 24 plane, inferred block RAM
 ``scan_readout``    prefix XOR, clear-on-read, output queue, pass values, dense
 ==================  =============================================================
 
 Drawing
 -------
 
-The decoder reads the FIFO head. Pass start words P0 to P6 fill the draw-side
-pass registers, and from them the window width, the band count
+The decoder reads the FIFO head. The eight pass start words P0 to P7 fill the
+draw-side pass registers, and from them the window width, the band count
 B = ceil((L + 72)/32) and the window column of every zone start are kept in
-registers. A band start claims the next free buffer, latches LAYER_MAP and
-computes the rows that the band shows, min(32, L + 72 − 32b). A polygon header
-sets the vertex, and each edge code then moves it by one code per clock.
+registers.
+
+====  ===================================  ==================================
+Word  Bits taken                           Register
+====  ===================================  ==================================
+P0    15:0, 21:16, 22, 23                  L, S/64, bank, two-set bit
+P1    21:0                                 cv0, cv1
+P2    21:0                                 cv2, cv3
+P3    21:0                                 cv4, ch0
+P4    21:0                                 ch1, ch2
+P5    21:0                                 ch3, ch4
+P6    15:0, 16                             pass number, slot
+P7    15:0, 31:16                          layer enable and layer group per tag
+====  ===================================  ==================================
+
+A ninth word of kind 3 in a row is ignored. The layer map of P7 applies to every piece of the pass. A pass start
+waits at the FIFO head while a band is open, so the previous pass has been
+drawn completely when the new map is written, even though its last band may
+still be read out.
+
+A band start claims the next free buffer and computes the rows that the band
+shows, min(32, L + 72 − 32b). A polygon header sets the vertex and looks up
+its tag's enable and group bits, and each edge code then moves the vertex by
+one code per clock.
 
 A vertical or diagonal code becomes one segment, stored by its top row, its
 crossing column there and its column step per row. The decoder clips the
@@ -41,37 +65,56 @@ the band cost the decoder clock only.
 Each engine keeps a 16-entry segment queue in LUT RAM and walks its segment
 two rows at a time. A crossing left of the window toggles column 0 without an
 edge mark, and one right of the window is dropped. The engine reads the plane
-word, toggles the parity bit, toggles the layer bit for a group-1 piece, sets
-the edge bit for a diagonal step and writes the word back.
+word and toggles the bits of the crossing's pixel:
+
+- parity, for every crossing;
+- layer, for a crossing of a group-1 piece;
+- edge, for a diagonal step;
+- edge group, for a diagonal step of a group-1 piece.
+
+It then writes the word back.
 
 Band buffer
 -----------
 
 A plane word holds six pixels of one row. For band row r and window column c
 the plane is engine r[0] of the buffer, the address is {r[4:1], c[5:0]} and the
-field is c[8:6]. The window is at most 328 columns wide, so fields 0 to 5 cover
-it with no division.
+field is bits 4f + 3 … 4f of the word with f = c[8:6]. The window is at most
+328 columns wide, so fields 0 to 5 cover it with no division.
 
-==========  =========================================
+==========  ==============================================================
 Field bit   Contents
-==========  =========================================
+==========  ==============================================================
 0           parity, toggled by every crossing
-1           edge, set by a diagonal crossing in the window
+1           edge, toggled by every diagonal crossing in the window
 2           layer, toggled by the crossings of a group-1 piece
-==========  =========================================
+3           edge group, toggled by every diagonal crossing of a group-1
+            piece in the window
+==========  ==============================================================
 
-==========================  ==========  ===============================
+The edge group is stored because it cannot be taken from the layer plane. The
+layer bit changes across a diagonal by the diagonal's group only where no
+Manhattan crossing shares the pixel. At the acute vertex of a 45-degree right
+triangle, a vertical edge and a diagonal leave one corner in the same row, and
+the layer bit there is toggled twice by one piece.
+
+The RAM sizes below are the port widths of the synthesized cells of the run
+at 3a0699a.
+
+==========================  ==========  ====================================
 RAM                         Size        Cells
-==========================  ==========  ===============================
-input FIFO                  512 × 34    1 DP16KD (PDPW16KD mode)
-planes, 2 buffers × 2       1,024 × 18  4 DP16KD
+==========================  ==========  ====================================
+input FIFO                  512 × 34    1 DP16KD, 36-bit ports (PDPW16KD
+                                        mapping)
+planes, 2 buffers × 2       1,024 × 24  8 DP16KD, two 1,024 × 18 cells a
+                                        plane side by side, 24 of 36 bits used
 segment queues, 2           16 × 28     14 TRELLIS_DPR16X4
 band index per buffer       2 × 16      4 TRELLIS_DPR16X4
-==========================  ==========  ===============================
+==========================  ==========  ====================================
 
-Every RAM is inferred. The synthesis log of the run below maps the planes
-through ``$__DP16KD_`` and the FIFO through ``$__PDPW16KD_``, with no
-instantiated cell in the source.
+Every RAM is inferred. The synthesis log maps the planes through
+``$__DP16KD_`` and the FIFO through ``$__PDPW16KD_``, with no instantiated
+cell in the source.
 
 Readout
 -------
@@ -83,6 +126,23 @@ cleared at column 0. Pixels go through a four-entry output queue, and
 ``mask_valid`` is the queue head gated by ``advance_ok`` in the same clock. No
 pixel leaves after ``advance_ok`` falls, so the lane needs no allowance for
 pixels still inside the scan converter.
+
+====================  ==================================================
+Output                Value for pixel c of a row
+====================  ==================================================
+``mask_inside``       XOR of the parity bits of columns 0 to c
+``mask_layer``        XOR of the layer bits of columns 0 to c
+``mask_edge``         edge bit of column c
+``mask_group``        edge bit AND edge-group bit of column c
+``mask_row_start``    c = 0
+``mask_pass_start``   c = 0 on the first row of the pass
+``pass_*``            L, S/64, bank, two-set bit (``pass_two_sets``),
+                      slot, cv, ch and pass number of the pass read out
+====================  ==================================================
+
+Because the edge bit is toggled, two diagonals through one pixel centre cancel
+and leave a pixel that is not an edge pixel. ``mask_group`` is 0 on every
+pixel that is not an edge pixel.
 
 A word is cleared one clock after the read of its last field in the row, that
 is at every column c ≥ W + 8. The engines never write rows beyond the rows of
@@ -132,6 +192,9 @@ Hazards
 - Reset and flush. A reset can leave a band half drawn, so every plane is
   cleared in 1,024 clocks before the first claim. The FIFO takes words during
   that time. ``in_afull`` is high while ``rst`` is.
+- Layer map after a reset. ``rst`` does not clear the layer map, but no band
+  is claimed after a reset until a pass start has arrived, and every pass
+  start carries its own P7.
 - Dense band. The readout counts the clocks with ``advance_ok`` high while it
   waits for band b ≥ 1 of the pass it reads. When the count passes the slack
   max(0, 16W − 2,304) it pulses ``dense`` once with ``dense_band`` = b. A wait
@@ -152,36 +215,52 @@ is read out without waiting for the next pass.
 Timing and size
 ---------------
 
-The unit was synthesized and placed alone at commit b5b1640 with
+The unit was synthesized and placed alone before and after the change to four
+bits a pixel, at e9a19c9 and 3a0699a, each from a clean export of its commit,
+with LANE 0 and two seeds side by side:
 
-::
+.. code-block:: sh
 
-    yosys -p "read_slang rtl/lane/scan_*.sv --top scan_converter; synth_ecp5 -top scan_converter -json scan.json"
-    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json scan.json --freq 100 --placer static --seed N
+   flow/ooc.sh scan_converter 100 <output folder> <seed>
 
-for seeds 1, 2 and 3, with LANE 0.
+==========  ======  ======  =====  =====  =====  =====  ======  =======
+Commit      Seed 1  Seed 2  LUT4   CCU2C  COMB   FF     DP16KD  DPR16X4
+==========  ======  ======  =====  =====  =====  =====  ======  =======
+e9a19c9     121.67  128.21  1,231  292    2,145  1,312  5       18
+3a0699a     121.40  123.44  1,300  292    2,214  1,361  9       18
+==========  ======  ======  =====  =====  =====  =====  ======  =======
 
-====  ===========
-Seed  Fmax (MHz)
-====  ===========
-1     121.67
-2     128.21
-3     129.12
-====  ===========
+Fmax is in MHz from the nextpnr report. LUT4, CCU2C and FF are the Yosys
+counts, COMB the TRELLIS_COMB cells after packing. Both commits meet 100 MHz
+on both seeds, with at least 23% above the 75 MHz render clock after the
+change. The fourth plane bit adds 69 LUT4 and 49 flip-flops (the wider
+forwarding registers of the engines and the wider readout word) and four
+DP16KD.
 
-=======================  =====
-Resource                 Count
-=======================  =====
-LUT4 (logic)             1,231
-CCU2C (carry pairs)      292
-TRELLIS_DPR16X4          18
-LUT4 after packing       1,923
-TRELLIS_FF               1,312
-DP16KD                   5
-MULT18X18D               0
-=======================  =====
+Seed 1 of 3a0699a is limited by a plane output through the buffer and parity
+select into the readout word register, as before the change:
 
-On every seed the critical path runs from a plane output (5.05 ns
-clock-to-output) through the buffer and parity select into the readout word
-register. nextpnr-ecp5 checks no hold time here, and the unit has not been
-placed in the full design.
+.. code-block:: text
+
+   clk-to-q  5.05  buffers[1].parities[0].plane.mem.0.1.DOB4
+   (select)  5.48 ns logic, 2.76 ns routing in all
+   setup     0.00  readout.word, 8.24 ns
+
+Seed 2 is limited by the engine's ``active`` flag through the queue room
+into the enable of the decoder's ``band_open`` (8.10 ns, 6.18 ns of it
+routing). nextpnr-ecp5 checks no hold time here, and the unit has not been
+placed in the full design since the change.
+
+Verification
+------------
+
+The unit testbench of the scan converter drives ``layer_map`` as an input and
+sends seven pass start words, so it does not build against this unit until it
+is brought to the eight words. A copy of it that adds P7 with the run's layer
+map, together with a copy of the model's scan conversion that toggles the edge
+bit and keeps the edge-group bit, was run outside the repository at 3a0699a:
+162 of 162 passes at LANE 0, 3 and 7 agreed on every pixel, including
+``mask_group`` (50,972 group pixels). The same copy failed when the edge bit
+was set instead of toggled, when the group bit was toggled by every crossing
+of a group-1 piece, when ``mask_group`` left out the edge bit and when P7 was
+ignored.
