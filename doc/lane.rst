@@ -3,7 +3,7 @@ Render lane
 
 A lane turns the polygons of its window into its W-column share of every
 output row. ``lane`` filters the broadcast bus on its own bit of
-``bus_lanes``, holds LAYER_MAP and chains four stages without back-pressure.
+``bus_lanes`` and chains four stages without back-pressure.
 Each stage passes one pixel per valid strobe, with ``row_start`` and
 ``pass_start`` on the first pixel of a row and of a pass, and latches the pass
 parameters at its own ``pass_start``. The blur output is packed eight pixels
@@ -12,8 +12,10 @@ to a word into the lane FIFO.
 ==================  =====  ===================================================
 Stage               Depth  Output
 ==================  =====  ===================================================
-``scan_converter``  0      mask rows −36 … L + 35, W + 72 columns
-``distance_unit``   18     s, inside, layer on rows −4 … L + 3, W + 8 columns
+``scan_converter``  0      inside, edge, layer and edge group on mask rows
+                           −36 … L + 35, W + 72 columns
+``distance_unit``   18     s, inside, layer and group on rows −4 … L + 3,
+                           W + 8 columns
 ``profile_unit``    4      v on the same rows and columns
 ``blur_unit``       12     output pixels on rows 0 … L − 1, W columns
 ==================  =====  ===================================================
@@ -26,32 +28,58 @@ leave once ``advance_ok`` falls. It is 0 because ``mask_valid`` is gated by
 Profile unit
 ------------
 
-Both banks of the edge-brightness table share one DP16KD as 2,048 × 9, indexed
-by {bank, s}. Port A serves the register bus and port B the pixels. The
-contrast table is held in registers (two banks of four 9-bit gains and four
-10-bit offsets). The pixel pipeline reads E, selects the region's gain and
-offset, multiplies in one MULT18X18D and then rounds and clamps, four clocks in
-all. The E and gain registers of the second clock are the multiplier's A and B
-input registers, and ``product_3`` is its output register. The offset is added
+The edge-brightness tables E_0 and E_1 each hold both banks in their own
+DP16KD as 2,048 × 9, indexed by {bank, s}. Port A of each serves the register
+bus and port B the pixels. The contrast table is held in registers (two banks
+of four 9-bit gains and four 10-bit offsets) and serves both sets.
+
+==============  ==============================================
+cfg_addr        Contents
+==============  ==============================================
+0x4000 + k      E_0 bank 0 entry k, bits 7:0
+0x4400 + k      E_0 bank 1 entry k
+0x4800 + 2r     bank 0 region r gain, bits 8:0
+0x4801 + 2r     bank 0 region r offset, bits 9:0
+0x4810 + 2r     bank 1 region r gain
+0x4811 + 2r     bank 1 region r offset
+0x5000 + k      E_1 bank 0 entry k
+0x5400 + k      E_1 bank 1 entry k
+==============  ==============================================
+
+cfg_addr bit 12, which is bit 14 of the byte address, selects the set.
+
+A pixel reads E_g, where g is ``dist_group`` AND the two-set bit of its pass.
+The bank and the two-set bit are latched together at ``dist_pass_start`` from
+``pass_bank`` and ``pass_two_sets``, and the pass start pixel itself already
+uses the new values. Both tables are read on every pixel, and the set bit,
+registered beside the reads, selects one of them in the first clock. The
+pipeline then selects the region's gain and offset, multiplies in one
+MULT18X18D and rounds and clamps, four clocks in all, as before the second
+set, so ``PROF_DEPTH`` and ``FREE_MIN`` in ``lane.sv`` are unchanged. The E
+and gain registers of the second clock are the multiplier's A and B input
+registers, and ``product_3`` is its output register. The offset is added
 before the rounding shift, as (E·G + 256·offset + 128) >> 8, which equals the
 specification's rounding followed by the offset because the shift takes the
-floor. A single adder then follows the multiplier. The arithmetic is that of the specification, section Profile and
-contrast, and the blur follows its section Beam-spot blur.
+floor. A single adder then follows the multiplier. The arithmetic is that of
+the specification, section Profile and contrast, and the blur follows its
+section Beam-spot blur.
 
 Each RAM read is skipped on a clock where a register write hits its own
-address. Yosys then sees no read-write collision and maps the table to one
-block RAM with no bypass logic of its own. A pixel that reads the entry being
-written takes the new value from a bypass register, so a write to the bank in
-use gives the old entry before that clock and the new one from it on.
+address in its own set. Yosys then sees no read-write collision and maps each
+table to one block RAM with no bypass logic of its own. A pixel that reads the
+entry being written in the set that it uses takes the new value from a bypass
+register, so a write to the bank in use gives the old entry before that clock
+and the new one from it on.
 
-``table_conflict`` pulses for one clock after a table write to the bank that
-the profile unit latched at its last ``dist_pass_start``. The pass counts as in
-progress from that pass start until the next one or a reset, so a write just
-after a pass has left the unit, to the bank it used, is also counted.
+``table_conflict`` pulses for one clock after a write to E_0, E_1 or the
+contrast table of the bank that the profile unit latched at its last
+``dist_pass_start``. The pass counts as in progress from that pass start until
+the next one or a reset, so a write just after a pass has left the unit, to
+the bank it used, is also counted.
 
 Register reads answer on ``cfg_rdata`` two clocks after ``cfg_addr`` is stable.
-The profile unit answers its table addresses, ``lane`` answers LAYER_MAP, and
-every other address reads 0.
+The profile unit answers its table addresses, and every other address reads
+0. That includes cfg_addr 0x0007, where release 1 had LAYER_MAP.
 
 Beam-spot blur
 --------------
@@ -89,10 +117,9 @@ lane keeps one flag per pass parity. The scan converter's pass start clears the
 flag of the new pass, ``dense`` sets the flag of the pass being read, and the
 blur's pass start moves the output to the next flag.
 
-LAYER_MAP is not cleared by ``rst``. A flush after a faulted sync drives the same
-``rst``, and resetting LAYER_MAP there would turn every layer back on in the
-middle of a swath. The register takes its reset value 0x0000FFFF at
-configuration instead.
+The layer map comes with every pass as its pass start word P7 and is applied
+inside the scan converter (Scan converter note, section Drawing), so the lane
+holds no layer register. After a flush the next pass brings its own map.
 
 FIFO throttle
 -------------
@@ -124,46 +151,87 @@ while ``out_free`` is 0. The guard is left out of synthesis.
 Resources and timing
 --------------------
 
-Every unit and the whole lane were synthesized alone and placed out of context
-at 100 MHz, a third above the 75 MHz render clock, with two seeds run side by
-side, with LANE 0. The files were exported from commit 965b05c, except that the
-profile unit and the blur were run from commit a9f3432, whose files for these
-two units are the same.
+The scan converter, the profile unit and the whole lane were synthesized alone
+and placed out of context at 100 MHz, a third above the 75 MHz render clock,
+before and after the second table set (e9a19c9 and 3a0699a), each from a clean
+export of its commit, with LANE 0 and two seeds side by side.
 
 .. code-block:: sh
 
-   yosys -p "read_slang -D SYNTHESIS -I rtl/lane <files> --top <top>; synth_ecp5 -top <top> -json <top>.json; stat"
-   nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json <top>.json \
-       --freq 100 --placer static --seed <1 or 2>
+   flow/ooc.sh <top> 100 <output folder> <1 or 2>
 
-====================  =====  ====  =====  ====  ===  ==========  ================
-Unit                  COMB   LUT4  CCU2C  FF    EBR  MULT18X18D  Fmax, seeds 1, 2
-====================  =====  ====  =====  ====  ===  ==========  ================
-``scan_converter``    2145   1231  292    1312  5    0           121.7, 128.2 MHz
-``distance_unit``     2798   1418  481    2939  5    0           131.2, 122.8 MHz
-``profile_unit``      364    316   17     260   1    1           145.1, 142.7 MHz
-``blur_unit``         700    240   181    1039  2    10          132.7, 134.0 MHz
-``lane``              6011   3193  978    5785  13   11          123.4, 115.3 MHz
-====================  =====  ====  =====  ====  ===  ==========  ================
+At 3a0699a the distance unit does not yet have ``mask_group`` and
+``dist_group``. The lane was therefore run with a copy of ``distance_unit.sv``
+that adds the two ports, leaves ``mask_group`` unused and ties ``dist_group``
+to 0. That copy is not part of the repository. The lane figures of 3a0699a
+thus lack the distance unit's own growth, including its fifth window RAM.
 
-COMB is the nextpnr count of TRELLIS_COMB cells after packing, which holds
-LUT4, carry and distributed RAM logic. The scan converter and the lane also use
-18 TRELLIS_DPR16X4. The lane's own logic (bus filter, LAYER_MAP, header and
-packing registers) adds about 235 flip-flops to the four stages.
+====================  =======  ======  ======  =====  =====  =====  =====  ===  ====
+Unit                  Commit   Seed 1  Seed 2  LUT4   CCU2C  COMB   FF     EBR  MULT
+====================  =======  ======  ======  =====  =====  =====  =====  ===  ====
+``scan_converter``    e9a19c9  121.67  128.21  1,231  292    2,145  1,312  5    0
+``scan_converter``    3a0699a  121.40  123.44  1,300  292    2,214  1,361  9    0
+``profile_unit``      e9a19c9  128.83  125.28  411    6      429    233    1    1
+``profile_unit``      3a0699a  125.64  118.60  465    6      483    235    2    1
+``lane``              e9a19c9  121.85  119.03  3,201  965    5,985  5,399  13   11
+``lane``              3a0699a  120.12  116.09  3,247  968    6,041  5,371  18   11
+====================  =======  ======  ======  =====  =====  =====  =====  ===  ====
 
-The slowest lane path of seed 2 runs from the profile unit's gain register
-through the MULT18X18D into ``product_3`` (8.68 ns, of which 4.72 ns is
-routing). Seed 1 is limited inside the scan converter (8.10 ns). Alone, the
-profile unit is limited by its rounding adder and clamp (6.89 ns) and the blur
-by the line buffer's read port and a pair adder (7.54 ns, 4.85 ns of it the
-block RAM clock to output).
+Fmax is in MHz from the nextpnr report of each run, and every run meets
+100 MHz. LUT4, CCU2C and FF are the Yosys counts. COMB is the nextpnr count of
+TRELLIS_COMB cells after packing, which holds LUT4, carry and distributed RAM
+logic. EBR is DP16KD and MULT is MULT18X18D. The scan converter and the lane
+also use 18 TRELLIS_DPR16X4. The lane has 28 fewer flip-flops, because the
+LAYER_MAP register and its read path are gone while the fourth plane bit adds
+49 in the scan converter.
 
-Eight lanes take 48,088 COMB cells, 104 EBR and 88 MULT18X18D. For the profile
-unit and the blur alone that is 8,512 COMB cells, 24 EBR and 88 multipliers.
-The requirements estimate 3,200 and 5,600 LUTs, 16 and 24 RAMs and 16 and 64
-multipliers for these two units in eight lanes. The blur needs 80 multipliers,
-five each way in every lane, but the distance unit uses none of the 16 that
-were estimated for it, so the design's 88 stay under the estimated 96.
+The profile unit is limited on both seeds by an E table's output through the
+set and bypass select into the multiplier's A input register. The select is
+now a LUT5 (two LUT4 and a PFUMX):
+
+.. code-block:: text
+
+   clk-to-q  5.05  edge_sets[1].edge_table.0.0.DOB5
+   routing   1.03  edge_pixel_read[5]
+   logic     0.35  edge_1 select (PFUMX)
+   routing   1.46  edge_1[5] -> multiplier.multiplier.A5
+   setup     0.06  (seed 1, 7.96 ns; seed 2, 8.43 ns)
+
+Before the change the same path had a LUT4 and took 7.76 ns on seed 1. The
+lane is limited in the scan converter on both seeds, as before: on seed 1 from
+the input FIFO head into the decoder's ``vertex_x`` (8.32 ns, 5.20 ns of it
+routing, 8.21 ns at e9a19c9), on seed 2 from a plane output into the readout
+word register (8.61 ns, 8.40 ns at e9a19c9 for the same path).
+
+Block RAM per lane, from the port widths of the synthesized cells:
+
+=========================  ==============  ======  ============================
+RAM                        Size            DP16KD  Ports
+=========================  ==============  ======  ============================
+scan input FIFO            512 × 34        1       36 bits
+scan planes                4 × 1,024 × 24  8       1,024 × 18, two a plane
+distance window            512 × 114       4       36 bits (release 1 window)
+distance magnitude table   2,048 × 9       1       9 and 18 bits
+E_0, E_1                   2 × 2,048 × 8   2       2,048 × 9
+blur line buffer           512 × 64        2       36 bits
+=========================  ==============  ======  ============================
+
+That is 18 a lane at 3a0699a with the release 1 distance window. With the
+window of 149 bits in five DP16KD that the distance unit needs for the edge
+group, a lane takes 19, and the device 8 × 19 + 16 lane FIFO RAMs + 6 others
+= 174 of 208 (126 in release 1). The requirements estimate 16 RAMs for the
+profile units of eight lanes, which the two E tables a lane meet exactly, and
+24 for the scan converters, which take 72.
+
+The whole design was synthesized at 3a0699a with the same copy of the distance
+unit (``flow/synth.sh``, then ``flow/check_synth.py``): 32,197 LUT4, 50,840
+flip-flops, 159 DP16KD and 88 MULT18X18D, every count within the device. The
+159 are 7 fewer than 8 × 18 + 22, because with ``dist_group`` tied to 0 nothing
+reads E_1 in lanes 1 to 7 (the register bus reads lane 0 only), and Yosys
+removes those tables. The packed design passes ``flow/check_pack.py`` and the
+floorplan check of the files floorplan. The floorplan check of the lanes
+floorplan fails, because each lane's RAM region holds one row of 13 DP16KD
+sites (lane 0 needs 18, lanes 1 to 7 need 17 in this run).
 
 Registered multipliers
 ----------------------
@@ -289,3 +357,26 @@ The unit testbenches of ``doc/testbench_units.rst`` check each stage and the
 whole lane against the reference model (``make tb-scan tb-distance
 tb-profile-blur tb-lane``, all in CI). The last band of a pass is closed by
 band start B, which the dispatcher sends after band B − 1.
+
+At 3a0699a only ``make tb-profile-blur`` builds, and it passes 27 of 27 with
+``dist_group`` and ``pass_two_sets`` held at 0, that is with E_0 alone.
+``make tb-scan`` drives the removed ``layer_map`` input and ``make tb-lane``
+needs the distance unit's new ports, so neither builds until the testbenches
+and the distance unit follow.
+
+Three checks were run outside the repository at 3a0699a:
+
+- A self-checking testbench of the profile unit alone with both sets, random
+  tables, six passes of both banks with and without the two-set bit, random
+  groups and E writes of either set, half of them to the entry being read.
+  It checked 15,717 pixels (5,227 from E_1, 1,485 of them on a write to their
+  own entry), ``table_conflict`` on every clock and 3,000 register reads of
+  both sets, with no error. It failed as it should with the set fixed at E_0,
+  with the bypass taken for a write to either set, with read-back from E_0
+  only and with the two-set bit forced on.
+- The scan converter copy described in the Scan converter note, section
+  Verification.
+- A copy of the lane testbench that adds P7 to every pass start and no longer
+  writes LAYER_MAP, with the distance unit copy above: 30 of 30 passes exact
+  against the model with the toggled edge bit, and 2 of 30 failing when P7 was
+  ignored.
