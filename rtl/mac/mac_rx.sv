@@ -38,7 +38,8 @@ module mac_rx (
   localparam logic [47:0] RESET_ADDRESS  = 48'h0200_5ED2_DB00;
   localparam logic [31:0] CRC_RESIDUE    = 32'hDEBB_20E3;
   localparam logic [8:0]  BAND_WORDS_MAX = 9'd373;
-  localparam logic [8:0]  END_WORDS      = 9'd10;
+  localparam logic [8:0]  END_WORDS      = 9'd11;
+  localparam logic [10:0] END_LAST       = 11'(22 + 4 * END_WORDS - 1);   // position of the last band end byte
   localparam logic [15:0] ACCESSES_MAX   = 16'd180;
 
   localparam logic [1:0] CLASS_NONE     = 2'd0;
@@ -306,7 +307,7 @@ module mac_rx (
       band_at_max     <= band_step ? band_words == BAND_WORDS_MAX - 9'd1 : band_at_max;
       if (parse_valid) begin
         band_shape_data <= band_words_some_next && position[1:0] == 2'b01;
-        end_length      <= position == 11'd61;
+        end_length      <= position == END_LAST;
       end
     end
   end
@@ -603,7 +604,7 @@ module mac_rx (
         $error("mac_rx: a band word limit flag differs from its compare");
       if (band_words_some != (band_words != 9'd0))
         $error("mac_rx: band_words_some differs from its compare");
-      if (end_length != (position == 11'd62) ||
+      if (end_length != (position == END_LAST + 11'd1) ||
           band_shape_data != (band_words != 9'd0 && position[1:0] == 2'b10))
         $error("mac_rx: a band shape flag differs from its compare");
       if (remaining_zero != (remaining == 9'd0))

@@ -30,6 +30,8 @@ module slot_manager (
   output logic [5:0]   grant_width64,
   output logic [15:0]  grant_length,
   output logic         grant_bank,
+  output logic         grant_two_sets,
+  output logic [31:0]  grant_layer_map,     // group 31:16, enable 15:0
   output logic [54:0]  grant_cv,            // cv4 .. cv0, 11 bits each
   output logic [54:0]  grant_ch,            // ch4 .. ch0
 
@@ -105,7 +107,7 @@ module slot_manager (
   localparam logic [2:0] PASS_FINISH  = 3'd4;
   localparam logic [2:0] PASS_GRANT   = 3'd5;
 
-  localparam logic [3:0] END_WORDS = 4'd10;
+  localparam logic [3:0] END_WORDS = 4'd11;
 
   // CRC-32
   function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [31:0] data);
@@ -201,6 +203,8 @@ module slot_manager (
   logic [15:0]  slot_length [2];
   logic [15:0]  slot_dies [2];
   logic         slot_bank [2];
+  logic         slot_two_sets [2];
+  logic [31:0]  slot_layer_map [2];
   logic [109:0] slot_coefficients [2];   // ch4 .. ch0, cv4 .. cv0
 
   // DOWNLOAD
@@ -365,7 +369,7 @@ module slot_manager (
       entry_crc_equal    <= rx_entry[31:0] == ~load_crc;
       entry_shape_bad    <= rx_entry[21:16] != '0 || rx_entry[31:16] < 16'd576 ||
                             rx_entry[31:16] > 16'd2048 || rx_entry[15:0] == '0;
-      entry_dies_bad     <= rx_entry[31:16] == '0 || rx_entry[15:9] != '0 || rx_entry[7:0] != '0;
+      entry_dies_bad     <= rx_entry[31:16] == '0 || rx_entry[15:9] != '0 || rx_entry[7:1] != '0;
       entry_pair_bad     <= rx_entry[31:27] != '0 || rx_entry[15:11] != '0;
     end
   end
@@ -430,9 +434,9 @@ module slot_manager (
 
   // BAND END CHECKS
   // Each field is checked in the clock that takes it, from the compares of
-  // the entry register. The verdict is registered with the last word, a
-  // coefficient pair, and uses the count and CRC flags that were registered
-  // words before.
+  // the entry register. The verdict is registered with the last word, the
+  // layer map, which has no check of its own, and uses the flags that were
+  // registered words before.
   always_comb begin
     frames_next     = frames_match;
     bytes_next      = bytes_match;
@@ -713,7 +717,7 @@ module slot_manager (
     end_fault     <= !(complete_next && frames_match && bytes_match) ? CODE_COUNT :
                      !crc_match ? CODE_CRC : CODE_DESC;
 
-    end_store <= end_take && end_words >= 4'd3 && end_words <= 4'd9;
+    end_store <= end_take && end_words >= 4'd3 && end_words <= 4'd10;
     if (end_take) begin
       end_index <= end_words;
       end_data  <= data;
@@ -728,9 +732,11 @@ module slot_manager (
           slot_length[load_slot]  <= end_data[15:0];
         end
         4'd4: begin
-          slot_dies[load_slot] <= end_data[31:16];
-          slot_bank[load_slot] <= end_data[8];
+          slot_dies[load_slot]     <= end_data[31:16];
+          slot_bank[load_slot]     <= end_data[8];
+          slot_two_sets[load_slot] <= end_data[0];
         end
+        4'd10: slot_layer_map[load_slot] <= end_data;
         default: ;
       endcase
 
@@ -985,15 +991,17 @@ module slot_manager (
     grant_left <= outstanding - passes;
 
     if (pass_op == PASS_GRANT) begin
-      grant_slot    <= render_slot;
-      grant_pass    <= slot_dies[render_slot] + grant_left;
-      grant_width64 <= slot_width64[render_slot];
-      grant_length  <= slot_length[render_slot];
-      grant_bank    <= slot_bank[render_slot];
-      grant_cv      <= slot_coefficients[render_slot][54:0];
-      grant_ch      <= slot_coefficients[render_slot][109:55];
-      read_slot     <= render_slot;
-      read_bytes    <= {6'd0, slot_words[render_slot], 2'b00};
+      grant_slot      <= render_slot;
+      grant_pass      <= slot_dies[render_slot] + grant_left;
+      grant_width64   <= slot_width64[render_slot];
+      grant_length    <= slot_length[render_slot];
+      grant_bank      <= slot_bank[render_slot];
+      grant_two_sets  <= slot_two_sets[render_slot];
+      grant_layer_map <= slot_layer_map[render_slot];
+      grant_cv        <= slot_coefficients[render_slot][54:0];
+      grant_ch        <= slot_coefficients[render_slot][109:55];
+      read_slot       <= render_slot;
+      read_bytes      <= {6'd0, slot_words[render_slot], 2'b00};
     end
   end
 
@@ -1078,7 +1086,7 @@ module slot_manager (
   assign word_checks_now = {data == {16'd0, load_seq}, data == {6'd0, load_words, 2'b00}, data == ~load_crc,
                             data[21:16] != '0 || data[31:16] < 16'd576 || data[31:16] > 16'd2048 ||
                             data[15:0] == '0,
-                            data[31:16] == '0 || data[15:9] != '0 || data[7:0] != '0,
+                            data[31:16] == '0 || data[15:9] != '0 || data[7:1] != '0,
                             data[31:27] != '0 || data[15:11] != '0};
 
   logic outcome_now;
