@@ -12,6 +12,8 @@ module dispatcher #(
   input  logic [5:0]  grant_width64,
   input  logic [15:0] grant_length,
   input  logic        grant_bank,
+  input  logic        grant_two_sets,
+  input  logic [31:0] grant_layer_map,
   input  logic [54:0] grant_cv,
   input  logic [54:0] grant_ch,
 
@@ -66,7 +68,8 @@ module dispatcher #(
   logic [15:0] pass_number;
   logic [5:0]  pass_width64;
   logic [15:0] pass_length;
-  logic        pass_bank;
+  logic        pass_bank, pass_two_sets;
+  logic [31:0] pass_layer_map;
   logic [54:0] pass_cv, pass_ch;
   logic [11:0] band_total;
 
@@ -77,6 +80,8 @@ module dispatcher #(
       pass_width64 <= grant_width64;
       pass_length <= grant_length;
       pass_bank <= grant_bank;
+      pass_two_sets <= grant_two_sets;
+      pass_layer_map <= grant_layer_map;
       pass_cv <= grant_cv;
       pass_ch <= grant_ch;
     end
@@ -179,14 +184,14 @@ module dispatcher #(
   logic [255:0] pass_start_words;
   logic [31:0]  pass_start_word;
   assign pass_start_words = {
-    32'd0,
+    pass_layer_map,
     15'd0, pass_slot, pass_number,
     10'd0, pass_ch[54:33],
     10'd0, pass_ch[32:11],
     10'd0, pass_ch[10:0], pass_cv[54:44],
     10'd0, pass_cv[43:22],
     10'd0, pass_cv[21:0],
-    9'd0, pass_bank, pass_width64, pass_length
+    8'd0, pass_two_sets, pass_bank, pass_width64, pass_length
   };
   assign pass_start_word = pass_start_words[32*pass_word +: 32];
 
@@ -402,7 +407,7 @@ module dispatcher #(
         PASS_START:
           if (append) begin
             pass_word <= pass_word + 3'd1;
-            if (pass_word == 3'd6)
+            if (pass_word == 3'd7)
               state <= BAND_MARKER;
           end
 

@@ -394,7 +394,8 @@ module renderer_top (
   // The pass and sync toggles are synchronized inside slot_manager.
   localparam logic [15:0] SLOT_CMD_ADDRESS = 16'h0008;
 
-  logic        pass_request, pass_grant, grant_slot, grant_bank;
+  logic        pass_request, pass_grant, grant_slot, grant_bank, grant_two_sets;
+  logic [31:0] grant_layer_map;
   logic [15:0] grant_pass, grant_length;
   logic [5:0]  grant_width64;
   logic [54:0] grant_cv, grant_ch;
@@ -418,7 +419,8 @@ module renderer_top (
     .read_start(read_start), .read_slot(read_slot), .read_bytes(read_bytes), .read_busy(read_busy),
     .pass_request(pass_request), .pass_grant(pass_grant),
     .grant_slot(grant_slot), .grant_pass(grant_pass), .grant_width64(grant_width64),
-    .grant_length(grant_length), .grant_bank(grant_bank), .grant_cv(grant_cv), .grant_ch(grant_ch),
+    .grant_length(grant_length), .grant_bank(grant_bank), .grant_two_sets(grant_two_sets),
+    .grant_layer_map(grant_layer_map), .grant_cv(grant_cv), .grant_ch(grant_ch),
     .pixel_rst(pixel_rst), .sync_toggle(sync_toggle), .sync_served(sync_served),
     .sync_ignored(sync_ignored),
     .flush(sdram_flush[1]), .flush_request(flush_request_toggle),
@@ -451,7 +453,8 @@ module renderer_top (
     .clk(render_clk), .rst(render_unit_rst),
     .pass_request(pass_request), .pass_grant(pass_grant),
     .grant_slot(grant_slot), .grant_pass(grant_pass), .grant_width64(grant_width64),
-    .grant_length(grant_length), .grant_bank(grant_bank), .grant_cv(grant_cv), .grant_ch(grant_ch),
+    .grant_length(grant_length), .grant_bank(grant_bank), .grant_two_sets(grant_two_sets),
+    .grant_layer_map(grant_layer_map), .grant_cv(grant_cv), .grant_ch(grant_ch),
     .stripe_valid(stripe_valid), .stripe_ready(stripe_ready), .stripe_data(stripe_data),
     .lane_afull(lane_afull),
     .bus_valid(bus_valid), .bus_lanes(bus_lanes), .bus_kind(bus_kind), .bus_data(bus_data),
