@@ -59,7 +59,7 @@ module reg_bridge (
   localparam logic [3:0] KIND_DATA    = 4'd3;
 
   localparam logic [31:0] ID_VALUE      = 32'h4432_4442;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] VERSION_VALUE = 32'h0002_0000;
   localparam logic [11:0] TIMEOUT       = 12'hFFF;
 
   localparam logic [3:0] STATE_IDLE    = 4'd0;
@@ -128,9 +128,10 @@ module reg_bridge (
 
   assign register_index = access_address[6:2];
   assign in_block = access_address[31:7] == '0 && access_address[1:0] == 2'b00 &&
-                    register_index <= 5'd26;
+                    register_index <= 5'd26 && register_index != 5'd7;
+  // E tables of both sets (bit 14 the set), then the contrast table
   assign in_table = access_address[31:16] == 16'h0001 && access_address[1:0] == 2'b00 &&
-                    (access_address[15:13] == 3'b000 ||
+                    ((!access_address[15] && !access_address[13]) ||
                      (access_address[15:7] == 9'h040 && !access_address[5]));
 
   always_comb begin
@@ -142,7 +143,6 @@ module reg_bridge (
         5'd0, 5'd1, 5'd2, 5'd4, 5'd5, 5'd13, 5'd14, 5'd15:
           target = TARGET_LOCAL;
         5'd6:    target = TARGET_PIXEL;
-        5'd7:    target = TARGET_RENDER;
         5'd8:    target = frame_write ? TARGET_SDRAM : TARGET_LOCAL;
         default: target = frame_write ? TARGET_LOCAL : TARGET_STATUS;
       endcase

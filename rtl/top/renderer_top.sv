@@ -234,9 +234,9 @@ module renderer_top (
   );
 
   // RENDER PORT, CTRL TO RENDER
-  // Table and LAYER_MAP accesses go to all eight lanes through one more
-  // register, and lane 0 answers reads through one register, so the
-  // response is taken four render clocks after the request.
+  // Table accesses go to all eight lanes through one more register, and
+  // lane 0 answers reads through one register, so the response is taken
+  // four render clocks after the request.
   logic        render_port_valid;
   logic [48:0] render_port_word;
   logic [31:0] render_read_data;
