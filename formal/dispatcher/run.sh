@@ -3,22 +3,36 @@ set -uo pipefail
 
 out=${1:-build/formal/dispatcher}
 tasks=${2:-small}
+
+# The equivalence records one refactor, so both copies and sync_bit are taken
+# from git at fixed commits and never from the working tree. e9a19c9 is the
+# last commit with seven pass start words.
 baseline=36c77ca
+changed=e9a19c9
 rm -rf "$out"
 mkdir -p "$out/record" "$out/entry"
 
 # SOURCES
-# The earlier dispatcher is taken from git into the build folder only.
 git show "$baseline:rtl/render/dispatcher.sv" | sed 's/^module dispatcher /module dispatcher_before /' \
     > "$out/dispatcher_before.sv"
 if ! grep -q '^module dispatcher_before ' "$out/dispatcher_before.sv"; then
   echo "formal: no dispatcher module at $baseline"
   exit 1
 fi
-cp formal/dispatcher/flags.sby formal/dispatcher/equivalence.sby formal/dispatcher/miter.sv \
-    rtl/render/dispatcher.sv rtl/common/sync_bit.sv "$out/"
+for file in rtl/render/dispatcher.sv rtl/common/sync_bit.sv; do
+  if ! git show "$changed:$file" > "$out/${file##*/}"; then
+    echo "formal: no $file at $changed"
+    exit 1
+  fi
+done
+cp formal/dispatcher/flags.sby formal/dispatcher/equivalence.sby formal/dispatcher/miter.sv "$out/"
 cp "$out"/*.sby "$out"/*.sv "$out/record/"
 cp "$out"/*.sby "$out"/*.sv "$out/entry/"
+
+# The flag assertions hold for the dispatcher of the working tree too, so
+# that proof reads the current file.
+mkdir -p "$out/current"
+cp formal/dispatcher/flags.sby rtl/render/dispatcher.sv rtl/common/sync_bit.sv "$out/current/"
 
 # PLANTED FAULTS
 # record: record_past misses a record that is one word too long.
@@ -27,8 +41,8 @@ sed -i "s/record_past <= 16'(refill_edges) >= consumed_left;/record_past <= 16'(
     "$out/record/dispatcher.sv"
 sed -i "s/append_lanes = word_lanes;/append_lanes = dest;/" "$out/entry/dispatcher.sv"
 for plant in record entry; do
-  if cmp -s rtl/render/dispatcher.sv "$out/$plant/dispatcher.sv"; then
-    echo "formal: the dispatcher has changed, nothing planted for $plant"
+  if cmp -s "$out/dispatcher.sv" "$out/$plant/dispatcher.sv"; then
+    echo "formal: nothing planted for $plant"
     exit 1
   fi
 done
@@ -49,6 +63,7 @@ expect() {
 }
 
 expect PASS "$out" flags.sby prove
+expect PASS "$out/current" flags.sby prove
 for task in $tasks; do
   expect PASS "$out" equivalence.sby "$task"
 done
