@@ -103,13 +103,13 @@ FCS is known. The entries are those of Units and their interfaces, "Download
 path". Band data payload words are packed little-endian, the first byte in bits
 7:0. Band end body words are each taken as a big-endian number of four bytes, so
 the frame count, byte count and stripe CRC arrive as values and the descriptor
-words read {S, L}, {die count, bank, 0}, {cv0, cv1}, {cv2, cv3}, {cv4, ch0},
-{ch1, ch2} and {ch3, ch4}.
+words read {S, L}, {die count, bank, flags}, {cv0, cv1}, {cv2, cv3},
+{cv4, ch0}, {ch1, ch2}, {ch3, ch4} and the layer map.
 
 The payload of a band data frame is every byte between the message header and
 the FCS, because the message has no length field. A band data payload is legal
 when it is a multiple of 4 from 4 to 1,492 bytes, and a band end body when it
-is exactly 40 bytes. A frame padded to the Ethernet minimum carries its pad as
+is exactly 44 bytes. A frame padded to the Ethernet minimum carries its pad as
 payload, so the host must send at least 40 payload bytes in every band data
 frame and pad the end of a stripe with zero words, which the dispatcher reads
 past. A padded frame always arrives with 38 body bytes and ends in DROP, so a
@@ -120,9 +120,9 @@ Frame                                           Entries
 ==============================================  ==========================================
 band data, good FCS, legal length               START, STRIPE, WORD ..., COMMIT with the
                                                 byte count
-band end, good FCS, legal length                START, STRIPE, 10 WORD, COMMIT 40
+band end, good FCS, legal length                START, STRIPE, 11 WORD, COMMIT 44
 band data or band end, bad FCS                  START, STRIPE, WORD ..., DROP
-band data over 1,492 bytes, band end over 40    START, STRIPE, the words up to the
+band data over 1,492 bytes, band end over 44    START, STRIPE, the words up to the
                                                 limit, DROP
 band frame of another wrong length              START, STRIPE, WORD ..., DROP
 any other frame with a bad FCS                  DROP alone
@@ -221,7 +221,7 @@ Access                                       ctrl clocks, simulated
 ===========================================  ========================
 local register read                          3
 local register write                         4
-table, LAYER_MAP, LATENCY or SLOT_CMD        about 10 (port round
+table, LATENCY or SLOT_CMD                   about 10 (port round
                                              trip 5 to 6)
 status register read, first in the frame     one snapshot of all four
                                              domains in addition
@@ -558,12 +558,18 @@ come from, as the dispatcher and slot manager did before:
 - ``remaining_zero`` replaces the compare of ``remaining``.
 
 Each flag is compared with the expression it replaces in simulation, outside
-synthesis. ``make formal-mac-rx`` proves the unit cycle equivalent to 2f962a1
-by k-induction: every shared register, every output except ``request_entry``
-and every pin into the ring are equal on every clock. The ring DP16KD is a
-black box in both copies, so the proof leaves its contents and its read data
-(``request_entry``) to the equal pins. A copy with ``band_at_max`` one word
-early must fail with a trace, and it does.
+synthesis. ``make formal-mac-rx`` proves the unit at e9a19c9 cycle equivalent
+to 2f962a1 by k-induction: every shared register, every output except
+``request_entry`` and every pin into the ring are equal on every clock. The
+ring DP16KD is a black box in both copies, so the proof leaves its contents
+and its read data (``request_entry``) to the equal pins. A copy with
+``band_at_max`` one word early must fail with a trace, and it does.
+
+The proof takes both copies from git. e9a19c9 is the last commit with the
+40-byte band end body, and since the body grew to 44 bytes the two versions
+no longer agree on a band end frame, so the proof stays a record of the
+parser change. The current ``mac_rx`` is covered by simulation only, with
+the flag checks above and the top-level testbench.
 
 We timed the unit with ``flow/ooc.sh mac_rx 167 OUTDIR SEED`` on seeds 1 to 3
 side by side.

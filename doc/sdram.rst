@@ -308,6 +308,33 @@ A flush stops the requests at once and clears the pass. Words already
 requested still return from the controller, and the reader counts them and
 drops them, so the next pass starts clean.
 
+Slot descriptor
+---------------
+
+``slot_manager`` checks and stores the descriptor from the band end words
+that ``mac_rx`` passes on as big-endian values. The body is 11 words, and
+words 3 to 10 are the descriptor.
+
+======  ===========================  ====================================
+Word    Contents                     Stored as
+======  ===========================  ====================================
+3       S in 31:16, L in 15:0        slot_width64 (S/64), slot_length
+4       die count in 31:16, bank in  slot_dies, slot_bank, slot_two_sets
+        15:8, flags in 7:0
+5       cv0 in 26:16, cv1 in 10:0    slot_coefficients
+6 to 9  cv2 … ch4, two a word        slot_coefficients
+10      layer map                    slot_layer_map
+======  ===========================  ====================================
+
+Each word is checked in the clock that takes it, from compares made on its
+way into the entry register. Word 4 fails when the die count is 0, the bank
+byte is above 1 or flags bits 7:1 are set, and any layer map passes. The
+descriptor is written into the loading slot one clock after its word, and a
+band end that fails leaves a slot that returns to empty, so nothing reads a
+partly written descriptor. The grant copies the rendering slot's fields into
+the grant registers, among them ``grant_two_sets`` (flags bit 0) and
+``grant_layer_map`` (32 bits).
+
 Dispatcher
 ----------
 
@@ -316,8 +343,9 @@ decodes each word on entry (marker, record length, zone lanes, last flag). A
 parser follows the Renderer specification, section Band format, and the
 dispatch function of the C++ model:
 
-- seven pass start words from the latched descriptor, cv k and ch k in bits
-  11k + 10 to 11k of grant_cv and grant_ch,
+- eight pass start words from the latched descriptor, cv k and ch k in bits
+  11k + 10 to 11k of grant_cv and grant_ch, the two-set bit in P0 bit 23 and
+  the layer map as P7,
 - per band, the marker, index and counts, then exactly the polygon count of
   records, then the rest of the band's words skipped,
 - band start B after band B − 1,
@@ -785,6 +813,50 @@ Three checks cover the change:
   frame class relies on. With link_abort taken out of the closing term in a
   copy of the RTL, ``reset_rx`` and ``link_drop`` stopped with ``outcome with
   rx_open left open``.
+
+Descriptor of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 32-byte descriptor adds 33 bits per slot (the two-set bit and the layer
+map) to ``slot_manager``, one band end word to its checks and one pass start
+word to the dispatcher. We timed both units alone with
+``flow/ooc.sh slot_manager 178 <dir> N`` and ``flow/ooc.sh dispatcher 100
+<dir> N``, seeds 1 and 2 side by side, at e9a19c9 (28-byte descriptor) and at
+d1177bf (32-byte descriptor).
+
+===================  ======  ==========  ==========  ==========  ==========
+Unit                 Clock   e9a19c9     e9a19c9     d1177bf     d1177bf
+                     (MHz)   seed 1      seed 2      seed 1      seed 2
+===================  ======  ==========  ==========  ==========  ==========
+slot_manager (MHz)   133.33  189.29      185.36      191.68      179.02
+slot_manager LUT4,           995, 1,292              958, 1,327
+flip-flops
+dispatcher (MHz)     75      135.94      127.62      128.49      116.70
+dispatcher LUT4,             818, 768                880, 801
+flip-flops
+===================  ======  ==========  ==========  ==========  ==========
+
+Both units stay more than a third above their clocks. The worst
+``slot_manager`` path of every run is the CRC loop, from frame_crc through
+four LUT4 into frame_crc (5.21 to 5.58 ns), which the descriptor does not
+touch. The dispatcher at e9a19c9 was limited by the sender loop from the gate
+read address (7.35 and 7.83 ns). At d1177bf both seeds end at the head
+register enables after the band marker compare and the consume decision,
+eight and nine cells deep (7.78 and 8.57 ns, 5.49 and 6.26 ns of it routing).
+That path did not change, and we take the loss as placement spread from the
+62 more LUT4 of the P7 choice and its registers. The whole design was not
+placed and routed with the change.
+
+``make formal-slot-manager`` and ``make formal-dispatcher`` now take both
+copies of their unit from git, the reference at 36c77ca and the changed copy
+at e9a19c9, the last commit with the 28-byte descriptor, so they stay the
+record of the frame decision and length check refactors. With the scripts
+of 457a14c the slot manager proof passed in 2 min 50 s, and a copy with the
+two choices of ``due_slot`` swapped failed a bounded run at step 5, as the
+script requires. The dispatcher's equivalence and both its planted copies
+gave the expected results. Its flag assertions are also proved on the file of the working tree.
+Apart from those flags, the current RTL of both units is covered by simulation
+only.
 
 Checks
 ------

@@ -59,7 +59,7 @@ Kind  Name         Data
 ====  ===========  ===============================================
 
 Band end frames send START, STRIPE and then their body as WORD entries
-(frame count, byte count, CRC and the seven descriptor words). Each body word
+(frame count, byte count, CRC and the eight descriptor words). Each body word
 is the big-endian value of its four bytes, so the first descriptor word is
 {S, L} with S in bits 31:16. ``mac_rx`` writes nothing for a frame whose first
 14 + 8 bytes are not a renderer message addressed to it, except that a frame
@@ -169,16 +169,20 @@ grant. The dispatcher toggles ``pass_request`` when it has parsed the last band
 of a pass, after a flush, and after reset. ``slot_manager`` answers by holding a
 descriptor stable and toggling ``pass_grant``:
 
-===========  ======  ===============================================
-Field        Width   Meaning
-===========  ======  ===============================================
-slot         1       slot being read
-pass         16      pass number within the slot, from 0
-width64      6       S/64
-length       16      L
-bank         1       table bank
-cv, ch       5 × 11  blur coefficients, each way
-===========  ======  ===============================================
+================  ======  ==========================================
+Signal            Width   Meaning
+================  ======  ==========================================
+grant_slot        1       slot being read
+grant_pass        16      pass number within the slot, from 0
+grant_width64     6       S/64
+grant_length      16      L
+grant_bank        1       table bank
+grant_two_sets    1       descriptor flags bit 0, two edge table sets
+grant_layer_map   32      layer map, group per tag in 31:16, enable
+                          per tag in 15:0
+grant_cv          55      cv4 … cv0, 11 bits each, cv0 in 10:0
+grant_ch          55      ch4 … ch0, likewise
+================  ======  ==========================================
 
 ``stripe_reader`` then streams the slot's words through the ``sdram`` →
 ``render`` FIFO (36 bits, kind 0 a word, kind 1 the last word of the slot).
@@ -202,19 +206,24 @@ bus_kind       2      0 polygon header, 1 edge word, 2 band start, 3 pass
 bus_data       32     the word
 =============  =====  ===================================================
 
-A pass start is seven words of kind 3 sent to every lane:
+A pass start is eight words of kind 3 sent to every lane:
 
 ====  ==========================================================
 Word  Contents
 ====  ==========================================================
-P0    L in 15:0, S/64 in 21:16, bank in 22
+P0    L in 15:0, S/64 in 21:16, bank in 22, two sets in 23
 P1    cv0 in 10:0, cv1 in 21:11
 P2    cv2 in 10:0, cv3 in 21:11
 P3    cv4 in 10:0, ch0 in 21:11
 P4    ch1 in 10:0, ch2 in 21:11
 P5    ch3 in 10:0, ch4 in 21:11
 P6    pass number in 15:0, slot in 16
+P7    layer map, as grant_layer_map
 ====  ==========================================================
+
+The lanes latch the bank, the two-set bit and the layer map from these words,
+so a change of any of them between two stripes takes effect exactly at the
+pass boundary, also while the lanes prime the next pass behind a draining one.
 
 A band start (kind 2) carries the band index in 15:0 and goes to every lane.
 After band B − 1 the dispatcher sends one more band start, with index B, which
@@ -243,7 +252,7 @@ Port               Width  Dir   Meaning
 clk, rst           1      in    render clock, reset or flush (active high)
 bus_*              —      in    broadcast bus above, already registered
 lane_afull         1      out   input FIFO almost full
-cfg_valid          1      in    one-clock table or LAYER_MAP write
+cfg_valid          1      in    one-clock table write
 cfg_addr           16     in    register byte address bits 17:2
 cfg_data           32     in    write data
 cfg_rdata          32     out   read data for cfg_addr, two clocks after it
@@ -257,10 +266,10 @@ table_conflict     1      out   one-clock pulse on a table write to the bank
                                 of the pass in progress
 =================  =====  ====  ==============================================
 
-The lane index is the parameter ``LANE``. cfg_addr 0x0007 is LAYER_MAP,
-0x4000 + k and 0x4400 + k are E banks 0 and 1, 0x4800 + 2r and 0x4801 + 2r are
-gain and offset of region r in bank 0, and 0x4810 + 2r and 0x4811 + 2r in
-bank 1.
+The lane index is the parameter ``LANE``. cfg_addr 0x4000 + k and
+0x4400 + k are E_0 banks 0 and 1, 0x5000 + k and 0x5400 + k are E_1 banks 0
+and 1, 0x4800 + 2r and 0x4801 + 2r are gain and offset of region r in bank 0,
+and 0x4810 + 2r and 0x4811 + 2r in bank 1. cfg_addr bit 12 selects the E set.
 
 Inside a lane
 -------------
@@ -335,7 +344,7 @@ Control
 -------
 
 ``reg_bridge`` serves one register access at a time in the ``ctrl`` domain.
-Table writes and LAYER_MAP go to the render domain through a request/acknowledge
+Table writes go to the render domain through a request/acknowledge
 handshake with {addr[15:0], data[31:0]} held stable, and lane 0 answers reads
 the same way. LATENCY goes to the ``pixel`` domain and SLOT_CMD to the ``sdram``
 domain by the same kind of handshake. Counters and status come back as
@@ -413,7 +422,7 @@ mdio_out, mdio_oe   1      out  MDIO data and output enable
 mdio_in             1      in   MDIO pad, synchronized inside
 ==================  =====  ===  ====================================================
 
-The render port carries table and LAYER_MAP accesses, the pixel port LATENCY at
+The render port carries table accesses, the pixel port LATENCY at
 address 0x0006 and the sdram port SLOT_CMD writes at address 0x0008, each with
 the register byte address bits 17:2. Every port request is answered with ready,
 and a read takes its data from the response in the same clock.
