@@ -81,7 +81,8 @@ SERIALIZER_RESET = ("clock_reset.sv", clock_reset["divider_rst"])
 dispatcher = block_lines(find_rtl("dispatcher.sv"))
 slot_manager = block_lines(find_rtl("slot_manager.sv"))
 DESCRIPTOR = {"pass_slot": "grant_slot", "pass_number": "grant_pass", "pass_width64": "grant_width64",
-              "pass_length": "grant_length", "pass_bank": "grant_bank", "pass_cv": "grant_cv", "pass_ch": "grant_ch"}
+              "pass_length": "grant_length", "pass_bank": "grant_bank", "pass_two_sets": "grant_two_sets",
+              "pass_layer_map": "grant_layer_map", "pass_cv": "grant_cv", "pass_ch": "grant_ch"}
 for taken, held in DESCRIPTOR.items():
     if taken not in dispatcher:
         fail(f"dispatcher.sv assigns no {taken} in an always_ff block")

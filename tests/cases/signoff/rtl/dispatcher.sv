@@ -7,11 +7,14 @@ module dispatcher (
   input  logic [5:0]  grant_width64,
   input  logic [15:0] grant_length,
   input  logic        grant_bank,
+  input  logic        grant_two_sets,
+  input  logic [31:0] grant_layer_map,
   input  logic [54:0] grant_cv,
   input  logic [54:0] grant_ch
 );
 
-  logic        pass_slot, pass_bank;
+  logic        pass_slot, pass_bank, pass_two_sets;
+  logic [31:0] pass_layer_map;
   logic [15:0] pass_number, pass_length;
   logic [5:0]  pass_width64;
   logic [54:0] pass_cv, pass_ch;
@@ -23,6 +26,8 @@ module dispatcher (
       pass_width64 <= grant_width64;
       pass_length <= grant_length;
       pass_bank <= grant_bank;
+      pass_two_sets <= grant_two_sets;
+      pass_layer_map <= grant_layer_map;
       pass_cv <= grant_cv;
       pass_ch <= grant_ch;
     end
