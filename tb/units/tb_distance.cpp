@@ -573,9 +573,11 @@ int main(int argc, char** argv) {
             plant = false;
             for (size_t p = 0; p < results.size(); ++p) {
                 for (const std::string& note : run.passes[p].notes) results[p].mismatches.note(note);
+                std::string detail = std::to_string(results[p].pixels) + " pixels";
+                if (!run.passes[p].probes.empty())
+                    detail += ", " + std::to_string(run.passes[p].probes.size()) + " worked out by hand";
                 tally.record(results[p].name, results[p].mismatches.clean(),
-                             results[p].mismatches.clean() ? std::to_string(results[p].pixels) + " pixels"
-                                                           : results[p].mismatches.summary());
+                             results[p].mismatches.clean() ? detail : results[p].mismatches.summary());
             }
         }
     } catch (const std::exception& error) {

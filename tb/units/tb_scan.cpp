@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <deque>
+#include <map>
 
 #include "Vscan_lane0.h"
 #include "Vscan_lane3.h"
@@ -33,11 +34,22 @@ struct Hold {
     int delay = 0;          // plus this many clocks
 };
 
+// A pixel whose mask bits were worked out by hand from the crossing rules.
+struct MaskProbe {
+    int x = 0;
+    int y = 0;
+    uint8_t bits = 0;        // kInsideBit, kEdgeBit, kLayerBit, kGroupBit
+    std::string what;
+};
+
 struct PassPlan {
     std::string label;
     std::vector<BusWord> words;
     ScanResult expected;
     std::vector<Hold> holds;
+    std::vector<MaskProbe> probes;
+    std::vector<std::string> notes;
+    long stall_last_band = 0;    // advance_ok low this long when the last band starts
 };
 
 struct RunPlan {
@@ -58,12 +70,14 @@ uint64_t packed_kernel(const std::array<uint16_t, 5>& taps) {
 
 int band_slack(int lane_width) { return std::max(0, 48 * lane_width - 32 * (lane_width + kHalo * 2)); }
 
-PassPlan make_pass(const std::string& label, int lane, const std::vector<uint32_t>& slot, const PassInfo& pass,
+// The layer map goes to the lane in pass start word P7.
+PassPlan make_pass(const std::string& label, int lane, const std::vector<uint32_t>& slot, PassInfo pass,
                    uint32_t layer_map) {
     PassPlan plan;
     plan.label = label;
+    pass.layer_map = layer_map;
     plan.words = lane_words(dispatch(slot, pass).bus, lane);
-    plan.expected = scan_convert(lane, plan.words, layer_map);
+    plan.expected = scan_convert(lane, plan.words);
     return plan;
 }
 
@@ -71,6 +85,19 @@ PassPlan case_pass_plan(const tb::Options& options, const std::string& name, int
     const tb::LoadedCase loaded = tb::load_case(options, name);
     return make_pass(name + " pass " + std::to_string(pass), lane, loaded.slot, tb::case_pass(loaded, pass),
                      layer_map);
+}
+
+// Keeps the probes inside the lane window and checks them in the model.
+void add_probes(PassPlan& plan, const std::vector<MaskProbe>& probes) {
+    const Plane<uint8_t>& mask = plan.expected.mask;
+    for (const MaskProbe& probe : probes) {
+        if (!mask.contains(probe.y, probe.x)) continue;
+        const uint8_t bits = mask(probe.y, probe.x) & 0xF;
+        if (bits != probe.bits)
+            plan.notes.push_back("model gives " + tb::hex(bits) + " at " + probe.what + ", worked out as " +
+                                 tb::hex(probe.bits));
+        plan.probes.push_back(probe);
+    }
 }
 
 // BENCH
@@ -99,29 +126,42 @@ std::vector<PassResult> run_scan(const RunPlan& plan, int lane, uint64_t seed, b
 
     std::vector<PassResult> results(plan.passes.size());
     std::vector<std::vector<uint8_t>> expected(plan.passes.size());
+    std::vector<std::map<size_t, MaskProbe>> probes(plan.passes.size());     // by pixel index
     for (size_t p = 0; p < plan.passes.size(); ++p) {
         results[p].name = plan.name + " lane " + std::to_string(lane) + ": " + plan.passes[p].label;
+        for (const std::string& note : plan.passes[p].notes) results[p].mismatches.note(note);
+        if (!plan.passes[p].probes.empty())
+            results[p].held += "; " + std::to_string(plan.passes[p].probes.size()) + " pixels worked out by hand";
         const Plane<uint8_t>& mask = plan.passes[p].expected.mask;
         for (int row = mask.first_row(); row < mask.end_row(); ++row)
             for (int column = 0; column < mask.columns(); ++column) {
-                uint8_t code = mask.row_data(row)[column] & 7;
-                if (column == 0) code |= 8;
-                if (column == 0 && row == mask.first_row()) code |= 16;
+                uint8_t code = mask.row_data(row)[column] & 0xF;
+                if (column == 0) code |= 16;
+                if (column == 0 && row == mask.first_row()) code |= 32;
                 expected[p].push_back(code);
             }
+        for (const MaskProbe& probe : plan.passes[p].probes)
+            probes[p][static_cast<size_t>(probe.y - mask.first_row()) * mask.columns() +
+                      static_cast<size_t>(probe.x - mask.first_column())] = probe;
     }
     if (plant_expected && !expected.empty() && expected[0].size() > 1000) expected[0][1000] ^= 1;
 
     // FEED
     std::vector<FeedWord> feed;
-    for (size_t p = 0; p < plan.passes.size(); ++p)
+    std::vector<size_t> first_word(plan.passes.size() + 1, 0);
+    std::vector<size_t> band0_words(plan.passes.size(), 0);    // words up to band start 1
+    for (size_t p = 0; p < plan.passes.size(); ++p) {
+        first_word[p] = feed.size();
         for (const BusWord& word : plan.passes[p].words) {
             FeedWord entry{word.kind, word.data, static_cast<int>(p), Hold{}};
             if (word.kind == kBandStart)
                 for (const Hold& hold : plan.passes[p].holds)
                     if (hold.band == static_cast<int>(word.data & 0xFFFF)) entry.hold = hold;
+            if (word.kind == kBandStart && (word.data & 0xFFFF) == 1) band0_words[p] = feed.size() - first_word[p];
             feed.push_back(entry);
         }
+    }
+    first_word[plan.passes.size()] = feed.size();
 
     tb::Bursts gaps(seed * 7 + 1, plan.gap_start, plan.gap_stop);
     tb::Bursts stalls(seed * 7 + 2, plan.stall_start, plan.stall_stop);
@@ -130,7 +170,6 @@ std::vector<PassResult> run_scan(const RunPlan& plan, int lane, uint64_t seed, b
     dut.rst = 1;
     dut.in_valid = 0;
     dut.advance_ok = 0;
-    dut.layer_map = plan.layer_map;
     for (int k = 0; k < 8; ++k) tb::rising_edge(dut);
     dut.rst = 0;
 
@@ -148,6 +187,8 @@ std::vector<PassResult> run_scan(const RunPlan& plan, int lane, uint64_t seed, b
     bool flushed = plan.flush_at < 0;
     bool first_after_reset = false;
     long tail = 0;
+    long stall_left = 0;              // advance_ok held low for the last band
+    int stalled_pass = -1;
 
     auto pass_geometry = [&](int p) { return plan.passes[p].expected.pass.geometry(); };
 
@@ -211,7 +252,20 @@ std::vector<PassResult> run_scan(const RunPlan& plan, int lane, uint64_t seed, b
             hold_until = -1;
         }
 
-        const bool advance = !stalls.next();
+        if (current < static_cast<int>(results.size()) && current != stalled_pass &&
+            plan.passes[current].stall_last_band > 0) {
+            const Geometry geometry = pass_geometry(current);
+            const size_t last_band = static_cast<size_t>(geometry.bands() - 1) * kBandRows * geometry.window_width();
+            if (index == last_band) {
+                stall_left = plan.passes[current].stall_last_band;
+                stalled_pass = current;
+            }
+        }
+        bool advance = !stalls.next();
+        if (stall_left > 0) {
+            advance = false;
+            --stall_left;
+        }
         dut.advance_ok = advance;
         tb::settle(dut);
 
@@ -236,17 +290,23 @@ std::vector<PassResult> run_scan(const RunPlan& plan, int lane, uint64_t seed, b
                 const int row = static_cast<int>(index / columns) - kHalo;
                 const int column = static_cast<int>(index % columns);
                 const uint8_t got = static_cast<uint8_t>(dut.mask_inside | dut.mask_edge << 1 | dut.mask_layer << 2 |
-                                                         dut.mask_row_start << 3 | dut.mask_pass_start << 4);
+                                                         dut.mask_group << 3 | dut.mask_row_start << 4 |
+                                                         dut.mask_pass_start << 5);
                 if (got != expected[current][index])
                     result.mismatches.note("pixel (" + std::to_string(geometry.window_start(lane) + column) + ", " +
-                                           std::to_string(row) + ") {pass, row, layer, edge, inside} " +
+                                           std::to_string(row) + ") {pass, row, group, layer, edge, inside} " +
                                            tb::hex(got) + " expected " + tb::hex(expected[current][index]));
+                const auto probe = probes[current].find(index);
+                if (probe != probes[current].end() && (got & 0xF) != probe->second.bits)
+                    result.mismatches.note(tb::hex(got & 0xF) + " at " + probe->second.what + ", worked out as " +
+                                           tb::hex(probe->second.bits));
 
                 // pass values stay put for the whole pass
                 const PassInfo& info = pass.expected.pass;
                 if (dut.pass_length != static_cast<unsigned>(info.length) ||
                     dut.pass_width64 != static_cast<unsigned>(info.width / 64) ||
                     dut.pass_bank != static_cast<unsigned>(info.bank) ||
+                    dut.pass_two_sets != static_cast<unsigned>(info.two_sets) ||
                     dut.pass_slot != static_cast<unsigned>(info.slot) || dut.pass_cv != packed_kernel(info.cv) ||
                     dut.pass_ch != packed_kernel(info.ch) || dut.pass_number != static_cast<unsigned>(info.pass))
                     result.mismatches.note("pass values differ at pixel (" +
@@ -292,6 +352,18 @@ std::vector<PassResult> run_scan(const RunPlan& plan, int lane, uint64_t seed, b
                 ++index;
                 if (within == band_pixels - 1 || index == expected[current].size())
                     band_end_clock.push_back(clock);
+                if (index == expected[current].size() && pass.stall_last_band > 0 &&
+                    current + 1 < static_cast<int>(results.size())) {
+                    // the next pass must have had its band 0 while this one was read out
+                    const size_t sent = next_word > first_word[current + 1] ? next_word - first_word[current + 1] : 0;
+                    result.held += "; " + std::to_string(std::min(sent, band0_words[current + 1])) + " of " +
+                                   std::to_string(band0_words[current + 1]) +
+                                   " words of the next band 0 sent before the last pixel";
+                    if (sent < band0_words[current + 1])
+                        result.mismatches.note("next pass band 0 not sent during the readout, " +
+                                               std::to_string(sent) + " of " +
+                                               std::to_string(band0_words[current + 1]) + " words");
+                }
                 if (index == expected[current].size()) {
                     result.complete = true;
                     ++current;
@@ -359,6 +431,192 @@ std::vector<Polygon> group_polygons(int width) {
         polygons.push_back(Polygon{3, {{x - 10, 62}, {x + 10, 62}, {x + 30, 82}, {x + 10, 102}, {x - 10, 82}}});
     }
     return polygons;
+}
+
+// EDGE GROUPS
+// Tags by role, so that the same image can be drawn under two layer maps.
+struct GroupTags {
+    int one = 1;          // group 1
+    int one_more = 3;     // group 1
+    int zero = 0;         // group 0
+    int zero_more = 2;    // group 0
+    int off = 4;          // disabled
+    uint32_t layer_map = 0x001AFFEF;
+};
+
+const GroupTags kGroupTags{1, 3, 0, 2, 4, 0x001AFFEF};
+const GroupTags kSwappedTags{0, 2, 1, 3, 5, 0x0005FFDF};
+
+struct Sketch {
+    std::vector<Polygon> polygons;
+    std::vector<MaskProbe> probes;
+
+    void probe(int x, int y, bool inside, bool edge, bool layer, bool group, const std::string& what) {
+        const uint8_t bits = static_cast<uint8_t>((inside ? kInsideBit : 0) | (edge ? kEdgeBit : 0) |
+                                                  (layer ? kLayerBit : 0) | (group ? kGroupBit : 0));
+        probes.push_back(MaskProbe{x, y, bits, what + " (" + std::to_string(x) + ", " + std::to_string(y) + ")"});
+    }
+};
+
+// Parallelograms 10 rows high with 45-degree sides, leaning right (each row one
+// column further right) or left.
+Polygon leaning_right(int tag, int x, int y, int width) {
+    return Polygon{tag, {{x, y}, {x + width, y}, {x + width + 10, y + 10}, {x + 10, y + 10}}};
+}
+
+Polygon leaning_left(int tag, int x, int y, int width) {
+    return Polygon{tag, {{x + 10, y}, {x + 10 + width, y}, {x + width, y + 10}, {x, y + 10}}};
+}
+
+// Every feature of one lane, 26 columns apart from column iW + 8, in three
+// rows of features from rows 4, 24 and 44. A diagonal step crosses row r at
+// pixel t, so a right-leaning side from (x, y) crosses row y + k at x + k, and a
+// left-leaning side from (x + 10, y) at x + 9 - k.
+Sketch edge_group_sketch(int lane_width, int lane, const GroupTags& tags) {
+    Sketch sketch;
+    const int left = lane * lane_width + 8;
+    auto column = [&](int j) { return left + 26 * j; };
+
+    // single diagonals of each group, both leanings
+    for (int group = 1; group >= 0; --group) {
+        const int tag = group ? tags.one : tags.zero;
+        const std::string name = "group " + std::to_string(group);
+        int x = column(group ? 0 : 2), y = 4;
+        sketch.polygons.push_back(leaning_right(tag, x, y, 4));
+        for (int k = 0; k < 10; ++k) {
+            sketch.probe(x + k, y + k, true, true, group, group, name + " left side leaning right");
+            sketch.probe(x + 4 + k, y + k, false, true, false, group, name + " right side leaning right");
+            sketch.probe(x + 2 + k, y + k, true, false, group, false, name + " inside leaning right");
+        }
+        x = column(group ? 1 : 3);
+        sketch.polygons.push_back(leaning_left(tag, x, y, 4));
+        for (int k = 0; k < 10; ++k) {
+            sketch.probe(x + 9 - k, y + k, true, true, group, group, name + " left side leaning left");
+            sketch.probe(x + 13 - k, y + k, false, true, false, group, name + " right side leaning left");
+        }
+    }
+
+    // acute vertex of a group 1 right triangle: vertical and diagonal sides
+    // cross one row at one column, so parity and layer toggle twice there
+    {
+        const int x = column(4), y = 4;
+        sketch.polygons.push_back(Polygon{tags.one, {{x, y}, {x + 10, y + 10}, {x, y + 10}}});
+        sketch.probe(x, y, false, true, false, true, "acute vertex at the top, group 1");
+        for (int k = 1; k < 10; ++k) {
+            sketch.probe(x + k, y + k, false, true, false, true, "hypotenuse, group 1");
+            sketch.probe(x, y + k, true, false, true, false, "left side, group 1");
+        }
+    }
+    {
+        const int x = column(5), y = 4;
+        sketch.polygons.push_back(Polygon{tags.one_more, {{x, y}, {x + 10, y}, {x, y + 10}}});
+        sketch.probe(x, y + 9, false, true, false, true, "acute vertex at the bottom, group 1");
+        for (int k = 0; k < 9; ++k) {
+            sketch.probe(x + 9 - k, y + k, false, true, false, true, "hypotenuse leaning left, group 1");
+            sketch.probe(x, y + k, true, false, true, false, "left side, group 1");
+        }
+    }
+    {
+        const int x = column(6), y = 4;
+        sketch.polygons.push_back(Polygon{tags.zero, {{x, y}, {x + 10, y + 10}, {x, y + 10}}});
+        sketch.probe(x, y, false, true, false, false, "acute vertex at the top, group 0");
+    }
+
+    // a group 0 and a group 1 triangle on one diagonal: the edge marks cancel,
+    // the layer changes, inside stays set
+    {
+        const int x = column(7), y = 4;
+        sketch.polygons.push_back(Polygon{tags.zero, {{x, y}, {x + 10, y + 10}, {x, y + 10}}});
+        sketch.polygons.push_back(Polygon{tags.one, {{x, y}, {x + 10, y}, {x + 10, y + 10}}});
+        for (int k = 0; k < 10; ++k) {
+            sketch.probe(x + k, y + k, true, false, true, false, "shared diagonal leaning right");
+            if (k > 0) sketch.probe(x + k - 1, y + k, true, false, false, false, "left of the shared diagonal");
+        }
+    }
+    {
+        const int x = column(8), y = 4;
+        sketch.polygons.push_back(Polygon{tags.zero_more, {{x, y}, {x + 10, y}, {x, y + 10}}});
+        sketch.polygons.push_back(Polygon{tags.one_more, {{x + 10, y}, {x + 10, y + 10}, {x, y + 10}}});
+        for (int k = 0; k < 10; ++k) {
+            sketch.probe(x + 9 - k, y + k, true, false, true, false, "shared diagonal leaning left");
+            if (k < 9) sketch.probe(x + 8 - k, y + k, true, false, false, false, "left of the shared diagonal");
+        }
+    }
+
+    // two triangles of one group on one diagonal
+    for (int group = 0; group < 2; ++group) {
+        const int x = column(group), y = 24;
+        const int first = group ? tags.one : tags.zero, second = group ? tags.one_more : tags.zero_more;
+        sketch.polygons.push_back(Polygon{first, {{x, y}, {x + 10, y + 10}, {x, y + 10}}});
+        sketch.polygons.push_back(Polygon{second, {{x, y}, {x + 10, y}, {x + 10, y + 10}}});
+        for (int k = 0; k < 10; ++k)
+            sketch.probe(x + k, y + k, true, false, group, false,
+                         "diagonal shared in group " + std::to_string(group));
+    }
+
+    // crossing diagonals through the centre of (x + 5, y + 5), and of the right
+    // sides through (x + 9, y + 6)
+    const int crossing_tags[3][2] = {{tags.zero, tags.zero_more}, {tags.one, tags.one_more}, {tags.zero, tags.one}};
+    for (int k = 0; k < 3; ++k) {
+        const int x = column(2 + k), y = 24;
+        const bool right_group = k > 0, both = k == 1;
+        sketch.polygons.push_back(leaning_right(crossing_tags[k][0], x, y, 3));
+        sketch.polygons.push_back(leaning_left(crossing_tags[k][1], x + 1, y, 5));
+        const std::string name = k == 0 ? "group 0 crossing" : k == 1 ? "group 1 crossing" : "group 0 and 1 crossing";
+        sketch.probe(x + 5, y + 5, false, false, k == 2, false, name + ", left sides");
+        sketch.probe(x + 9, y + 6, false, false, false, false, name + ", right sides");
+        sketch.probe(x + 8, y + 5, true, true, right_group, both, name + ", right side leaning right");
+        sketch.probe(x + 10, y + 5, false, true, false, right_group, name + ", right side leaning left");
+    }
+
+    // a group 1 diamond, and a piece of a disabled tag
+    {
+        const int x = column(5), y = 24;
+        sketch.polygons.push_back(Polygon{tags.one_more, {{x + 5, y}, {x + 10, y + 5}, {x + 5, y + 10}, {x, y + 5}}});
+        sketch.probe(x + 4, y, true, true, true, true, "diamond top left");
+        sketch.probe(x + 5, y, false, true, false, true, "diamond top right");
+    }
+    {
+        const int x = column(6), y = 24;
+        sketch.polygons.push_back(leaning_right(tags.off, x, y, 4));
+        for (int k = 0; k < 10; ++k) sketch.probe(x + k, y + k, false, false, false, false, "disabled tag");
+    }
+
+    // a diagonal that starts on the right side of a rectangle of the other group
+    {
+        const int x = column(0), y = 44;
+        sketch.polygons.push_back(tb::rectangle(tags.zero, x, y, x + 5, y + 10));
+        sketch.polygons.push_back(leaning_right(tags.one, x + 5, y, 4));
+        sketch.probe(x + 5, y, true, true, true, true, "group 1 diagonal on a group 0 side");
+        sketch.probe(x + 4, y, true, false, false, false, "group 0 rectangle");
+    }
+    {
+        const int x = column(1), y = 44;
+        sketch.polygons.push_back(tb::rectangle(tags.one, x, y, x + 5, y + 10));
+        sketch.polygons.push_back(leaning_right(tags.zero, x + 5, y, 4));
+        sketch.probe(x + 5, y, true, true, false, false, "group 0 diagonal on a group 1 side");
+        sketch.probe(x + 4, y, true, false, true, false, "group 1 rectangle");
+    }
+    return sketch;
+}
+
+PassPlan edge_group_pass(const std::string& label, int lane, int width, const GroupTags& tags, bool two_sets,
+                         int bank) {
+    PassInfo pass;
+    pass.width = width;
+    pass.length = 70;
+    pass.two_sets = two_sets;
+    pass.bank = bank;
+    std::vector<Polygon> polygons;
+    std::vector<MaskProbe> probes;
+    for (int k = 0; k < kLanes; ++k) {
+        Sketch sketch = edge_group_sketch(width / kLanes, k, tags);
+        polygons.insert(polygons.end(), sketch.polygons.begin(), sketch.polygons.end());
+        probes.insert(probes.end(), sketch.probes.begin(), sketch.probes.end());
+    }
+    PassPlan plan = make_pass(label, lane, tb::polygon_slot(pass.geometry(), polygons), pass, tags.layer_map);
+    add_probes(plan, probes);
+    return plan;
 }
 
 std::vector<RunPlan> scan_runs(const tb::Options& options, int lane) {
@@ -451,6 +709,46 @@ std::vector<RunPlan> scan_runs(const tb::Options& options, int lane) {
                                               all_groups.layer_map));
     }
     runs.push_back(all_groups);
+
+    // The same image under two layer maps, with the tags of the two groups
+    // swapped, then once more with two sets.
+    RunPlan edge_groups{"edge groups"};
+    edge_groups.gap_start = 0.05, edge_groups.gap_stop = 0.3, edge_groups.stall_start = 0.02;
+    edge_groups.stall_stop = 0.2;
+    edge_groups.passes.push_back(edge_group_pass("features at S = 2048, two sets", lane, 2048, kGroupTags, true, 0));
+    edge_groups.passes.push_back(
+        edge_group_pass("the same with the tags of the groups swapped, one set", lane, 2048, kSwappedTags, false, 1));
+    edge_groups.passes.push_back(
+        edge_group_pass("the same at S = 1920, two sets, bank 1", lane, 1920, kGroupTags, true, 1));
+    runs.push_back(edge_groups);
+
+    // Each pass carries its own layer map in P7. The readout stops for 20,000
+    // clocks at the last band of each pass, so that the next pass is drawn with
+    // its own map while this one is still read out.
+    RunPlan maps{"layer map per pass"};
+    maps.gap_start = 0.05, maps.gap_stop = 0.3;
+    {
+        const uint32_t layer_maps[] = {0x00C3FF7F, 0x003CFFFE, 0x0000FFFF, 0x00FF00FF, 0xFF000F0F};
+        const int widths[] = {1024, 1024, 576, 2048, 1344};
+        for (int k = 0; k < 5; ++k) {
+            PassInfo pass;
+            pass.width = widths[k];
+            pass.length = 45 + 11 * k;
+            pass.pass = 100 + k;
+            pass.bank = k % 2;
+            pass.two_sets = k % 2 == 1;
+            pass.slot = k / 3;
+            const uint64_t seed = options.seed * 100 + 70 + static_cast<uint64_t>(k < 2 ? 0 : k);
+            const std::vector<Polygon> polygons = tb::random_polygons(pass.geometry(), seed, 600);
+            maps.passes.push_back(make_pass("layer map " + tb::hex(layer_maps[k]) +
+                                                (pass.two_sets ? ", two sets" : "") + ", seed " + std::to_string(seed),
+                                            lane, tb::polygon_slot(pass.geometry(), polygons), pass, layer_maps[k]));
+        }
+        maps.passes.insert(maps.passes.begin() + 3,
+                           edge_group_pass("edge group features, tags swapped", lane, 2048, kSwappedTags, true, 0));
+        for (size_t p = 0; p + 1 < maps.passes.size(); ++p) maps.passes[p].stall_last_band = 20000;
+    }
+    runs.push_back(maps);
 
     RunPlan empty{"empty bands"};
     empty.gap_start = 0.2, empty.gap_stop = 0.2, empty.stall_start = 0.01, empty.stall_stop = 0.05;
