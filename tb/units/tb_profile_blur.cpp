@@ -15,7 +15,9 @@ constexpr int kBlurDepth = 12;
 constexpr int kReadDelay = 2;          // cfg_rdata follows a stable cfg_addr
 constexpr int kTailClocks = 100;
 
-uint16_t edge_config_address(int bank, int index) { return static_cast<uint16_t>(0x4000 + 0x400 * bank + index); }
+uint16_t edge_config_address(int set, int bank, int index) {
+    return static_cast<uint16_t>(0x4000 + 0x1000 * set + 0x400 * bank + index);
+}
 uint16_t gain_config_address(int bank, int region) { return static_cast<uint16_t>(0x4800 + 0x10 * bank + 2 * region); }
 uint16_t offset_config_address(int bank, int region) { return static_cast<uint16_t>(gain_config_address(bank, region) + 1); }
 
@@ -29,7 +31,8 @@ Tables random_tables(uint64_t seed) {
     Random random(seed);
     Tables tables;
     for (int bank = 0; bank < 2; ++bank) {
-        for (uint8_t& entry : tables.edge[bank]) entry = static_cast<uint8_t>(random.below(256));
+        for (int set = 0; set < kEdgeSets; ++set)
+            for (uint8_t& entry : tables.edge_set(set)[bank]) entry = static_cast<uint8_t>(random.below(256));
         for (int region = 0; region < kRegions; ++region) {
             tables.gain[bank][region] = static_cast<uint16_t>(random.below(512));
             tables.offset[bank][region] = static_cast<uint16_t>(random.below(1024));
@@ -38,13 +41,20 @@ Tables random_tables(uint64_t seed) {
     return tables;
 }
 
+// Addresses that hold nothing: below the tables, past both contrast banks, E_0
+// and E_1 with address bit 11 set, where a contrast table of set 1 would be,
+// and the old LAYER_MAP.
+const uint16_t kEmptyAddresses[] = {0x0000, 0x0007, 0x3FFF, 0x4808, 0x480F, 0x4818, 0x4820, 0x4C00, 0x4FFF,
+                                    0x5800, 0x5808, 0x5C00, 0x5FFF, 0x6000, 0x7000, 0xFFFF};
+
 // PROFILE UNIT
 struct ProfilePass {
     std::string label;
     int bank = 0;
+    bool two_sets = false;
     int columns = 16;
     int rows = 9;
-    std::vector<uint16_t> pixels;                       // {layer, inside, s[9:0]}
+    std::vector<uint16_t> pixels;                       // {g, layer, inside, s[9:0]}
 };
 
 // A table write during the pixels: cfg_addr, data, and the input pixel before which it goes.
@@ -93,7 +103,9 @@ public:
 
     void load(const Tables& tables) {
         for (int bank = 0; bank < 2; ++bank) {
-            for (int k = 0; k < kEdgeEntries; ++k) write(edge_config_address(bank, k), tables.edge[bank][k] | 0xFFFFFF00u);
+            for (int set = 0; set < kEdgeSets; ++set)
+                for (int k = 0; k < kEdgeEntries; ++k)
+                    write(edge_config_address(set, bank, k), tables.edge_set(set)[bank][k] | 0xFFFFFF00u);
             for (int region = 0; region < kRegions; ++region) {
                 write(gain_config_address(bank, region), tables.gain[bank][region] | 0xFFFFFE00u);
                 write(offset_config_address(bank, region), tables.offset[bank][region] | 0xFFFFFC00u);
@@ -105,19 +117,21 @@ public:
     void read_back(tb::Mismatches& mismatches) {
         std::vector<uint16_t> addresses;
         for (int bank = 0; bank < 2; ++bank) {
-            for (int k = 0; k < kEdgeEntries; ++k) addresses.push_back(edge_config_address(bank, k));
+            for (int set = 0; set < kEdgeSets; ++set)
+                for (int k = 0; k < kEdgeEntries; ++k) addresses.push_back(edge_config_address(set, bank, k));
             for (int region = 0; region < kRegions; ++region) {
                 addresses.push_back(gain_config_address(bank, region));
                 addresses.push_back(offset_config_address(bank, region));
             }
         }
-        for (uint16_t empty : {0x0000, 0x0007, 0x3FFF, 0x4808, 0x480F, 0x4818, 0x4820, 0x4C00, 0xFFFF})
-            addresses.push_back(empty);
-        for (uint16_t address : addresses) {
+        const size_t tables_end = addresses.size();
+        for (uint16_t empty : kEmptyAddresses) addresses.push_back(empty);
+        for (size_t k = 0; k < addresses.size(); ++k) {
+            const uint16_t address = addresses[k];
             dut_.cfg_addr = address;
-            for (int k = 0; k < kReadDelay; ++k) clock();
+            for (int clocks = 0; clocks < kReadDelay; ++clocks) clock();
             tb::settle(dut_);
-            const uint32_t want = address == 0x0007 ? 0 : config_.read_lane(address);
+            const uint32_t want = k < tables_end ? config_.read_lane(address) : 0;
             if (dut_.cfg_rdata != want)
                 mismatches.note("cfg_addr " + tb::hex(address) + " reads " + tb::hex(dut_.cfg_rdata) + " expected " +
                                 tb::hex(want));
@@ -170,6 +184,7 @@ public:
                 ++pass_index;
                 pixel = 0;
                 latched_bank_ = -1;
+                latched_two_sets_ = 0;
                 conflict_due_last_ = false;
                 first_after_reset = true;
                 if (pass_index == plan.passes.size()) break;
@@ -178,7 +193,8 @@ public:
             // TABLE WRITE
             dut_.cfg_valid = 0;
             if (first_after_reset) {
-                const uint16_t address = edge_config_address(plan.passes[pass_index].bank, random_.below(1024));
+                const uint16_t address =
+                    edge_config_address(random_.below(kEdgeSets), plan.passes[pass_index].bank, random_.below(1024));
                 const uint32_t data = static_cast<uint32_t>(random_.next());
                 before = config_.tables;
                 dut_.cfg_valid = 1;
@@ -188,7 +204,8 @@ public:
                 last_write_clock = now;
             } else if (write_index < plan.writes.size() && plan.writes[write_index].before_pixel <= pixel_count) {
                 const TimedWrite& write = plan.writes[write_index++];
-                const int bank = write.address >= 0x4800 ? (write.address >> 4) & 1 : (write.address >> 10) & 1;
+                const bool contrast = write.address >= 0x4800 && write.address < 0x4820;
+                const int bank = contrast ? (write.address >> 4) & 1 : (write.address >> 10) & 1;
                 before = config_.tables;
                 dut_.cfg_valid = 1;
                 dut_.cfg_addr = write.address;
@@ -205,6 +222,7 @@ public:
             // DISTANCE PORT
             bool valid = false;
             dut_.pass_bank = random_.below(2);
+            dut_.pass_two_sets = random_.below(2);
             if (pass_index < plan.passes.size() && (!gaps.next() || first_after_reset)) {
                 const ProfilePass& pass = plan.passes[pass_index];
                 const uint16_t input = pass.pixels[pixel];
@@ -213,20 +231,24 @@ public:
                 dut_.dist_s = input & 0x3FF;
                 dut_.dist_inside = (input >> 10) & 1;
                 dut_.dist_layer = (input >> 11) & 1;
+                dut_.dist_group = (input >> 12) & 1;
                 dut_.dist_row_start = pixel % pass.columns == 0;
                 dut_.dist_pass_start = pass_start;
                 if (pass_start) {
                     dut_.pass_bank = pass.bank;
+                    dut_.pass_two_sets = pass.two_sets;
                     latched_bank_ = pass.bank;
+                    latched_two_sets_ = pass.two_sets;
                 }
                 const int s = static_cast<int16_t>(static_cast<uint16_t>(input << 6)) >> 6;
                 const int inside = (input >> 10) & 1, layer = (input >> 11) & 1;
+                const int set = (input >> 12) & latched_two_sets_;
                 Expected entry;
                 entry.pass = pass_index;
                 const uint16_t markers = static_cast<uint16_t>((dut_.dist_row_start << 8) | (pass_start << 9));
-                entry.code = markers | profile_value(config_.tables, latched_bank_, s, inside, layer);
+                entry.code = markers | profile_value(config_.tables, latched_bank_, s, inside, layer, set);
                 entry.other = now - last_write_clock <= 2
-                                  ? markers | profile_value(before, latched_bank_, s, inside, layer)
+                                  ? markers | profile_value(before, latched_bank_, s, inside, layer, set)
                                   : entry.code;
                 if (plant_expected && pixel_count == 100) entry.code ^= 1, entry.other ^= 1;
                 pending.push_back(entry);
@@ -237,6 +259,7 @@ public:
                 }
             } else {
                 dut_.dist_s = static_cast<uint16_t>(random_.next());
+                dut_.dist_group = random_.below(2);
                 dut_.dist_pass_start = random_.below(2);
                 dut_.dist_row_start = random_.below(2);
             }
@@ -301,6 +324,7 @@ public:
     }
 
     void save_coverage() { tb::save_coverage(context_); }
+    const Tables& tables() const { return config_.tables; }
 
 private:
     void clock() { tb::rising_edge(dut_); }
@@ -311,6 +335,7 @@ private:
     LaneConfig config_;
     bool conflict_due_last_ = false;
     int latched_bank_ = -1;      // bank of the last pass start since reset
+    int latched_two_sets_ = 0;
 };
 
 ProfilePass random_profile_pass(const std::string& label, int bank, int lane_width, int length, uint64_t seed,
@@ -329,6 +354,48 @@ ProfilePass random_profile_pass(const std::string& label, int bank, int lane_wid
     return pass;
 }
 
+// The same with a random g on every pixel but those at |s| = 256, where the
+// distance unit sends g = 0.
+ProfilePass two_set_pass(const std::string& label, int bank, bool two_sets, int lane_width, int length, uint64_t seed,
+                         bool every_pattern) {
+    ProfilePass pass = random_profile_pass(label, bank, lane_width, length, seed, every_pattern);
+    pass.two_sets = two_sets;
+    Random random(seed ^ 0x5A5A5A5Aull);
+    for (uint16_t& pixel : pass.pixels) {
+        const int s = pixel & 0x3FF;
+        if (s != 0x100 && s != 0x300 && random.below(2)) pixel |= 1 << 12;
+    }
+    return pass;
+}
+
+// Pixels at s = +256 and -256 only, all four regions.
+ProfilePass clamp_pass(const std::string& label, int bank, int lane_width, int length, uint64_t seed) {
+    ProfilePass pass = two_set_pass(label, bank, true, lane_width, length, seed, false);
+    Random random(seed);
+    for (uint16_t& pixel : pass.pixels)
+        pixel = static_cast<uint16_t>((random.below(2) ? 0x100 : 0x300) | random.below(4) << 10);
+    return pass;
+}
+
+// Table writes every 5 to 60 pixels from pixel 200 on: mostly E of either set
+// and bank, one in five to the contrast table.
+std::vector<TimedWrite> random_writes(uint64_t seed, long pixels, int sets) {
+    Random random(seed);
+    std::vector<TimedWrite> writes;
+    for (long at = 200; at < pixels; at += random.range(5, 60)) {
+        TimedWrite write;
+        write.before_pixel = at;
+        if (random.below(5) == 0)
+            write.address = random.below(2) ? gain_config_address(random.below(2), random.below(4))
+                                            : offset_config_address(random.below(2), random.below(4));
+        else
+            write.address = edge_config_address(sets > 1 ? random.below(sets) : 0, random.below(2), random.below(1024));
+        write.data = static_cast<uint32_t>(random.next());
+        writes.push_back(write);
+    }
+    return writes;
+}
+
 void profile_cases(const tb::Options& options, tb::Tally& tally) {
     const uint64_t seed = options.seed * 31;
     bool plant = options.plant == "expected";
@@ -337,10 +404,11 @@ void profile_cases(const tb::Options& options, tb::Tally& tally) {
 
     // TABLES AND READ BACK
     if (tb::selected(options, "tables")) {
-        Outcome load{"tables: random tables in both banks, written and read back", {}, ""};
+        Outcome load{"tables: random tables in both sets and banks, written and read back", {}, ""};
         bench.load(random_tables(seed + 1));
         bench.read_back(load.mismatches);
-        load.detail = "2,048 E entries, 16 contrast registers and 9 empty addresses";
+        load.detail = "4,096 E entries, 16 contrast registers and " + std::to_string(std::size(kEmptyAddresses)) +
+                      " empty addresses";
         outcomes.push_back(load);
     } else {
         bench.load(random_tables(seed + 1));
@@ -358,21 +426,7 @@ void profile_cases(const tb::Options& options, tb::Tally& tally) {
     writes.gap_start = 0.05, writes.gap_stop = 0.5;
     writes.passes.push_back(random_profile_pass("bank 1 in use", 1, 128, 30, seed + 6, false));
     writes.passes.push_back(random_profile_pass("bank 0 in use", 0, 128, 30, seed + 7, false));
-    {
-        Random random(seed + 8);
-        const long pixels = 2 * static_cast<long>(writes.passes[0].pixels.size());
-        for (long at = 200; at < pixels; at += random.range(5, 60)) {
-            TimedWrite write;
-            write.before_pixel = at;
-            if (random.below(5) == 0)
-                write.address = random.below(2) ? gain_config_address(random.below(2), random.below(4))
-                                                : offset_config_address(random.below(2), random.below(4));
-            else
-                write.address = edge_config_address(random.below(2), random.below(1024));
-            write.data = static_cast<uint32_t>(random.next());
-            writes.writes.push_back(write);
-        }
-    }
+    writes.writes = random_writes(seed + 8, 2 * static_cast<long>(writes.passes[0].pixels.size()), 1);
 
     ProfileRun saturate{"saturation"};
     {
@@ -391,8 +445,43 @@ void profile_cases(const tb::Options& options, tb::Tally& tally) {
     reset.passes.push_back(random_profile_pass("bank 1 after the reset", 1, 72, 10, seed + 11, true));
     reset.passes.push_back(random_profile_pass("bank 0 after the reset", 0, 72, 4, seed + 12, true));
 
-    for (ProfileRun* run : {&banks, &writes, &saturate, &reset}) {
+    // E_g with g = dist_group AND the pass's two-set bit. pass_two_sets and
+    // dist_group are random between pixels, and E_0 and E_1 differ almost
+    // everywhere.
+    ProfileRun sets{"two sets"};
+    sets.gap_start = 0.1, sets.gap_stop = 0.3;
+    sets.passes.push_back(two_set_pass("bank 0, two sets, every s pattern", 0, true, 72, 12, seed + 13, true));
+    sets.passes.push_back(two_set_pass("bank 1, one set, g random", 1, false, 128, 6, seed + 14, false));
+    sets.passes.push_back(two_set_pass("bank 1, two sets, reachable s", 1, true, 256, 4, seed + 15, false));
+    sets.passes.push_back(two_set_pass("bank 0, one set, every s pattern", 0, false, 72, 8, seed + 16, true));
+    sets.passes.push_back(two_set_pass("bank 0, two sets, L = 1", 0, true, 128, 1, seed + 17, false));
+
+    // E_1 entries 0x100 and 0x300 of both banks are made to differ from E_0.
+    ProfileRun clamp{"E_0 at the clamp"};
+    clamp.gap_start = 0.1, clamp.gap_stop = 0.3;
+    clamp.passes.push_back(clamp_pass("bank 1, two sets, s = +256 and -256", 1, 72, 6, seed + 18));
+    clamp.passes.push_back(clamp_pass("bank 0, two sets, s = +256 and -256", 0, 128, 4, seed + 19));
+
+    // Writes to E_0, E_1 and the contrast table of either bank, which must
+    // pulse table_conflict for the latched bank only.
+    ProfileRun set_writes{"writes to both sets during a pass"};
+    set_writes.gap_start = 0.05, set_writes.gap_stop = 0.5;
+    set_writes.passes.push_back(two_set_pass("bank 0 in use, two sets", 0, true, 128, 30, seed + 20, false));
+    set_writes.passes.push_back(two_set_pass("bank 1 in use, one set", 1, false, 128, 30, seed + 21, false));
+    set_writes.passes.push_back(two_set_pass("bank 1 in use, two sets", 1, true, 72, 30, seed + 22, false));
+    {
+        long pixels = 0;
+        for (const ProfilePass& pass : set_writes.passes) pixels += static_cast<long>(pass.pixels.size());
+        set_writes.writes = random_writes(seed + 23, pixels, kEdgeSets);
+    }
+
+    for (ProfileRun* run : {&banks, &writes, &saturate, &reset, &sets, &clamp, &set_writes}) {
         if (!tb::selected(options, run->name)) continue;
+        if (run == &clamp)
+            for (int bank = 0; bank < 2; ++bank)
+                for (int entry : {0x100, 0x300})
+                    clamp.writes.push_back(TimedWrite{0, edge_config_address(1, bank, entry),
+                                                      bench.tables().edge[bank][entry] ^ 0xA5u});
         bench.run(*run, outcomes, plant);
         plant = false;
     }
