@@ -15,6 +15,7 @@ constexpr int kFifoWords = 512;         // lane FIFO depth
 constexpr int kWriteLag = 2;            // out_free counts a write this many clocks late
 constexpr int kReadDelay = 2;           // cfg_rdata follows a stable cfg_addr
 constexpr long kIdleLimit = 400000;
+constexpr uint16_t kOldLayerMap = 0x0007;   // cfg_addr of release 1's LAYER_MAP
 constexpr int kTailClocks = 3000;
 
 // PLANS
@@ -83,7 +84,7 @@ std::vector<PassResult> run_lane(const LaneRun& plan, uint64_t seed, const std::
     std::vector<PassResult> results(count + 1);
     for (size_t p = 0; p < count; ++p) results[p].name = plan.name + ": " + plan.passes[p].label;
     PassResult& setup = results[count];
-    setup.name = plan.name + ": tables and LAYER_MAP through cfg";
+    setup.name = plan.name + ": tables through cfg";
 
     dut.clk = 0;
     dut.rst = 1;
@@ -98,7 +99,9 @@ std::vector<PassResult> run_lane(const LaneRun& plan, uint64_t seed, const std::
     for (int bank = 0; bank < 2; ++bank)
         for (const RegisterAccess& access : table_writes(plan.config.tables, bank))
             writes.emplace_back(lane_config_address(access.first), access.second);
-    writes.emplace_back(lane_config_address(kRegLayerMap), plan.config.layer_map);
+    // LAYER_MAP is gone, and a write to its old address must change nothing.
+    writes.insert(writes.begin() + static_cast<long>(random.below(static_cast<int>(writes.size()))),
+                  {kOldLayerMap, 0xFFFFFFFFu});
     for (const auto& write : writes) {
         dut.cfg_valid = 1;
         dut.cfg_addr = write.first;
@@ -107,10 +110,15 @@ std::vector<PassResult> run_lane(const LaneRun& plan, uint64_t seed, const std::
         dut.cfg_valid = 0;
         if (random.below(4) == 0) tb::rising_edge(dut);
     }
-    std::vector<uint16_t> reads = {0x0007, 0x0000, 0x0006, 0x4808, 0x4820};
+    std::vector<uint16_t> reads = {0x0000, 0x0006, 0x4808, 0x4820, 0x5800, 0x4C00};
     for (int region = 0; region < 2 * kRegions; ++region) reads.push_back(static_cast<uint16_t>(0x4800 + region));
     for (int region = 0; region < 2 * kRegions; ++region) reads.push_back(static_cast<uint16_t>(0x4810 + region));
     for (int k = 0; k < 64; ++k) reads.push_back(static_cast<uint16_t>(0x4000 + random.below(2048)));
+    for (int k = 0; k < 64; ++k) reads.push_back(static_cast<uint16_t>(0x5000 + random.below(2048)));
+    {
+        const uint32_t got = read_config(dut, kOldLayerMap);
+        if (got != 0) setup.mismatches.note("old LAYER_MAP address reads " + tb::hex(got) + ", expected 0");
+    }
     for (uint16_t address : reads) {
         const uint32_t got = read_config(dut, address);
         const uint32_t want = plan.config.read_lane(address);
@@ -390,7 +398,7 @@ std::vector<LaneRun> lane_runs(const tb::Options& options) {
                 random.config.tables.offset[bank][region] = static_cast<uint16_t>(draw.below(1024));
             }
         }
-        random.config.layer_map = (static_cast<uint32_t>(draw.below(256)) << 16) | (0xFF & ~(1u << draw.below(8)));
+        const uint32_t layer_map = (static_cast<uint32_t>(draw.below(256)) << 16) | (0xFF & ~(1u << draw.below(8)));
         const int widths[] = {2048, 1024, 576};
         for (int k = 0; k < 3; ++k) {
             PassInfo info;
@@ -399,6 +407,7 @@ std::vector<LaneRun> lane_runs(const tb::Options& options) {
             info.bank = draw.below(2);
             info.slot = draw.below(2);
             info.pass = k;
+            info.layer_map = layer_map;
             info.cv = k == 1 ? gauss_kernel(1.0) : std::array<uint16_t, 5>{};
             info.ch = k == 1 ? gauss_kernel(1.4) : std::array<uint16_t, 5>{};
             if (k != 1)
@@ -414,6 +423,45 @@ std::vector<LaneRun> lane_runs(const tb::Options& options) {
     }
     random.gap_start = 0.1, random.gap_stop = 0.3, random.pause_start = 0.05, random.pause_stop = 0.02;
     runs.push_back(random);
+
+    // E_0 and E_1 random and different in both banks. A one-set pass is
+    // followed at once by two-set passes with other layer maps, the first with
+    // identity kernels so that every v reaches the output unblurred.
+    LaneRun sets{"one set, then two sets"};
+    {
+        Random draw(options.seed * 1234 + 77);
+        for (int bank = 0; bank < 2; ++bank) {
+            sets.config.tables.edge[bank] = edge_random(draw.next());
+            sets.config.tables.edge1[bank] = edge_random(draw.next());
+            for (int region = 0; region < kRegions; ++region) {
+                sets.config.tables.gain[bank][region] = static_cast<uint16_t>(draw.range(128, 400));
+                sets.config.tables.offset[bank][region] = static_cast<uint16_t>(draw.range(-40, 40) & 0x3FF);
+            }
+        }
+        const uint32_t layer_maps[] = {0x00F0FF7F, 0x00A5FFFF, 0x005AFEFF};
+        const int widths[] = {1024, 2048, 576};
+        const int lengths[] = {40, 50, 30};
+        for (int k = 0; k < 3; ++k) {
+            PassInfo info;
+            info.width = widths[k];
+            info.length = lengths[k];
+            info.bank = k & 1;
+            info.pass = 10 + k;
+            info.two_sets = k > 0;
+            info.layer_map = layer_maps[k];
+            if (k == 2) {
+                info.cv = gauss_kernel(1.0);
+                info.ch = gauss_kernel(1.2);
+            }
+            const std::vector<Polygon> polygons = tb::random_polygons(info.geometry(), draw.next(), 700);
+            sets.passes.push_back(lane_pass(std::string(info.two_sets ? "two sets" : "one set") + ", S = " +
+                                                std::to_string(info.width) + ", bank " + std::to_string(info.bank) +
+                                                ", layer map " + tb::hex(info.layer_map),
+                                            tb::polygon_slot(info.geometry(), polygons), info, sets.config));
+        }
+    }
+    sets.gap_start = 0.05, sets.gap_stop = 0.3, sets.pause_start = 0.02, sets.pause_stop = 0.05;
+    runs.push_back(sets);
 
     LaneRun flush = case_run(options, "layers_2048", {0, 1});
     flush.name = "flush in mid-pass";
