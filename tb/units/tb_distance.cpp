@@ -509,6 +509,14 @@ std::vector<RunPlan> distance_runs(const tb::Options& options) {
     cases.passes.push_back(case_mask_pass(options, "short_stripe_576", 0));
     runs.push_back(cases);
 
+    RunPlan two_set_cases{"two-set case masks"};
+    two_set_cases.gap_start = 0.01, two_set_cases.gap_stop = 0.2;
+    for (int lane : {0, 4})
+        two_set_cases.passes.push_back(case_mask_pass(options, "two_sets_2048", lane));
+    two_set_cases.passes.push_back(case_mask_pass(options, "comb_limit_two_sets_2048", 6));
+    for (MaskPass& pass : two_set_cases.passes) pass.brute_force = true;
+    runs.push_back(two_set_cases);
+
     RunPlan back_to_back{"passes back to back"};
     back_to_back.passes.push_back(random_pass("W = 72, L = 20", 0, 576, 20, seed + 7, 30, 3, 20));
     back_to_back.passes.push_back(jog_pass(0, 2048, 40));

@@ -463,6 +463,12 @@ std::vector<LaneRun> lane_runs(const tb::Options& options) {
     sets.gap_start = 0.05, sets.gap_stop = 0.3, sets.pause_start = 0.02, sets.pause_stop = 0.05;
     runs.push_back(sets);
 
+    LaneRun set_cases = case_run(options, "two_sets_2048", {0, 1});
+    set_cases.name = "two-set cases";
+    add_case(options, set_cases, "comb_limit_two_sets_2048", 0);
+    set_cases.gap_start = 0.05, set_cases.gap_stop = 0.2, set_cases.pause_start = 0.01, set_cases.pause_stop = 0.01;
+    runs.push_back(set_cases);
+
     LaneRun flush = case_run(options, "layers_2048", {0, 1});
     flush.name = "flush in mid-pass";
     flush.flush_at = 30000;

@@ -750,6 +750,16 @@ std::vector<RunPlan> scan_runs(const tb::Options& options, int lane) {
     }
     runs.push_back(maps);
 
+    // The generated two-set cases with their own layer map, 0x0004FFFF.
+    RunPlan two_set_cases{"two-set cases"};
+    two_set_cases.layer_map = 0x0004FFFF;
+    two_set_cases.gap_start = 0.05, two_set_cases.gap_stop = 0.3;
+    two_set_cases.stall_start = 0.01, two_set_cases.stall_stop = 0.1;
+    add_case(two_set_cases, "two_sets_2048", 0);
+    add_case(two_set_cases, "comb_limit_two_sets_2048", 1);
+    add_case(two_set_cases, "two_sets_2048", 1);
+    runs.push_back(two_set_cases);
+
     RunPlan empty{"empty bands"};
     empty.gap_start = 0.2, empty.gap_stop = 0.2, empty.stall_start = 0.01, empty.stall_stop = 0.05;
     add_case(empty, "empty_full_2048", 0);
