@@ -10,25 +10,24 @@ every output comes from the model stage that the specification defines:
 renderer specification and the units note, not from the RTL. They add what the
 model leaves out, which is timing: bus gaps, ``advance_ok`` stalls, a slow
 packer, held band starts, resets in mid-pass and table writes during a pass.
+Where a case is small enough, the pixels that matter were also worked out by
+hand from the rules of the specification. The testbench then checks these
+pixels in the model and in the unit, so an error shared by both still fails.
 
 =====================  ==================================  =====  ========
 Target                 Unit under test                     Cases  Run time
 =====================  ==================================  =====  ========
-``tb-scan``            ``scan_converter``, LANE 0, 3, 7    141    3.4 s
-``tb-distance``        ``distance_unit``                   34     0.7 s
-``tb-profile-blur``    ``profile_unit``, ``blur_unit``     23     0.02 s
-``tb-lane``            ``lane``, LANE 5                    30     5.3 s
+``tb-scan``            ``scan_converter``, LANE 0, 3, 7    183    10.5 s
+``tb-distance``        ``distance_unit``                   50     3.3 s
+``tb-profile-blur``    ``profile_unit``, ``blur_unit``     37     1.8 s
+``tb-lane``            ``lane``, LANE 5                    38     1.5 s
 =====================  ==================================  =====  ========
 
-The case counts and run times are from the testbench binaries of
-``make tb-units`` at commit d641872, one core each. The longest-stripe runs
-added since (L = 65,535) bring ``tb-scan`` to 147 cases and ``tb-profile-blur``
-to 25 (``doc/mutants.rst``), and the two unity-gain blur runs bring
-``tb-profile-blur`` to 27. A clean
-build and run of all four targets
+The case counts and run times are from the testbench binaries at commit
+e32ff16, one core each. A clean build and run of all four targets
 (``make BUILD=build/tbunits/clean tb-scan tb-distance tb-profile-blur tb-lane``)
-took 132 s on one core at the same commit, almost all of it in Verilator and
-the C++ compiler. The four targets are in ``CI_CHECKS``.
+took 134 s at the same commit, almost all of it in Verilator and the C++
+compiler. The four targets are in ``CI_CHECKS``.
 
 Common rules
 ------------
@@ -59,10 +58,12 @@ The testbench sends the words that ``lane_words(dispatch(...))`` gives for the
 lane, pass start, band starts (band B included), polygon headers and edge words,
 and holds the bus three clocks after ``in_afull`` rises, as the dispatcher's
 registers do. ``advance_ok`` falls in random bursts. It compares every pixel
-{inside, edge, layer}, ``mask_row_start`` and ``mask_pass_start`` with
-``scan_convert``, checks the pass values (L, S/64, bank, slot, both kernels and
-the pass number) on every pixel of the pass, and fails on a pixel with
-``advance_ok`` low or after the last expected pixel. Each run feeds its passes
+{inside, edge, layer, group}, ``mask_row_start`` and ``mask_pass_start`` with
+``scan_convert``, checks the pass values (L, S/64, bank, two-set bit, slot,
+both kernels and the pass number) on every pixel of the pass, and fails on a
+pixel with ``advance_ok`` low or after the last expected pixel. The layer map
+of a pass goes in its pass start word P7, so every pass of a run can have its
+own. Each run feeds its passes
 back to back into one reset lane, and one case in each run is one pass. The
 testbench sends as fast as ``in_afull`` allows, so the input FIFO is almost
 full for most of most passes, and every case line gives the clocks with
@@ -80,10 +81,19 @@ contacts                       ``contacts`` at three widths, ``lane_order_2048``
 edges outside the window       ``unclipped_wires_2048`` and ``unclipped_rail_1024``
                                (zone 15), ``open_outlines_2048``, ``zone_edges``,
                                the jogs sent unclipped in zone 15
-layers                         ``layers_2048`` with LAYER_MAP 0x0024FFF7, two passes
-layer groups                   tags 0 to 3 overlapping, LAYER_MAP 0x000A00F7 (tag 3
+layers                         ``layers_2048`` with layer map 0x0024FFF7, two passes
+layer groups                   tags 0 to 3 overlapping, layer map 0x000A00F7 (tag 3
                                disabled but in group 1), S = 576 and 2,048
-both layer groups              the same at S = 1,024 with LAYER_MAP 0x000AFFFF
+both layer groups              the same at S = 1,024 with layer map 0x000AFFFF
+edge groups                    the edge group features below at S = 2,048 and 1,920,
+                               a second time with the tags of the two groups
+                               swapped in the polygons and in the layer map
+layer map per pass             six passes with five layer maps, one set and two,
+                               random polygons and the edge group features,
+                               ``advance_ok`` held low for 20,000 clocks at the
+                               last band of each pass but the last
+two-set cases                  ``two_sets_2048`` passes 0 and 1 and
+                               ``comb_limit_two_sets_2048`` pass 1
 empty bands                    ``empty_full_2048``, ``short_stripe_576`` (L = 1),
                                ``format_error_1_576``, ``bank1_1024``
 dense bands                    ``comb_limit`` at 2,048 and 1,024, ``rail_fingers``
@@ -97,6 +107,30 @@ single pass                    ``contacts_576`` alone, with nothing after it
 
 W = 72, 128 and 256 and lanes 0, 3 and 7 are all covered, since every run goes
 through all three lanes.
+
+Edge groups
+~~~~~~~~~~~
+
+The edge group features are drawn in every lane, 26 columns apart, and between
+236 and 290 of their pixels in each lane window were worked out by hand from
+the crossing rules:
+
+- single diagonals of group 0 and group 1, leaning both ways, on both sides of
+  the piece,
+- the acute vertex of a group-1 right triangle at the top and at the bottom,
+  where the vertical side and the diagonal cross one row in one pixel, so the
+  layer toggles twice and only the stored group bit gives group 1,
+- a group-0 and a group-1 triangle on one diagonal, leaning both ways, where
+  the edge marks cancel, the layer changes and the pixel stays inside,
+- two triangles of one group on one diagonal, and two pieces crossing so that
+  two diagonals pass through one centre, in group 0, group 1 and one of each,
+- a group-1 diamond, a piece of a disabled tag, and a diagonal that starts on
+  the vertical side of a rectangle of the other group.
+
+In the layer map run, the next pass is sent while the last band of the current
+one waits for ``advance_ok``. A case fails unless every word of the next pass
+up to its band start 1 has been taken before the last pixel of the current
+pass leaves. Each lane and pass met this with all of those words (9 to 86).
 
 Dense rule
 ~~~~~~~~~~
@@ -142,9 +176,13 @@ Distance unit
 -------------
 
 The testbench streams masks of W + 72 columns by L + 72 rows with random gaps
-and compares s, inside, layer, ``dist_row_start`` and ``dist_pass_start`` with
-``lane_distance`` on every pixel of rows −4 … L + 3 and columns iW − 4 …
-(i+1)W + 3.
+and compares s, inside, layer, the edge group g (``dist_group``),
+``dist_row_start`` and ``dist_pass_start`` with ``lane_distance`` on every pixel
+of rows −4 … L + 3 and columns iW − 4 … (i+1)W + 3. The runs marked below take
+their expected values from ``distance_brute_force`` instead, which searches
+every candidate of the window in the order (key, b). ``mask_group`` is set only
+on edge pixels, as the scan converter sends it. The distance unit has no
+two-set input, so g is compared as for a two-set pass.
 
 ======================  ===========================================================
 Run                     Passes
@@ -164,19 +202,34 @@ uniform masks           all inside, all outside, all inside on layer 1, edge
 scan model masks        the model's lane masks of five cases
 passes back to back     W = 72, L = 20, then W = 256, L = 40, W = 128, L = 1 and
                         W = 256, L = 33 with no gap between the passes
+group at equal keys     brute force. Equal keys from a b = 0 and a b = 1 candidate
+                        above and below, left and right and across rows (D² = 25),
+                        edge winners of both groups, an edge winner against an
+                        other-class winner of smaller key, and p in each region;
+                        winners at D² = 961, 1,024 and 2,048 and no candidate; edge
+                        pixels with and without candidates. 33 pixels were worked
+                        out by hand.
+group on random masks   brute force. Ten random masks with group bits on 30 to 70%
+                        of the edge pixels, and blobs with edge pixels of both
+                        groups
+two-set case masks      brute force. The model's masks of ``two_sets_2048`` on
+                        lanes 0 and 4 and ``comb_limit_two_sets_2048`` on lane 6
 flush in mid-pass       reset after 30,000 mask pixels, then a new pass
 ======================  ===========================================================
 
 Profile unit and blur
 ---------------------
 
-The profile testbench loads random tables into both banks through ``cfg``
-(2,048 E entries and 16 contrast registers, with junk in the unused data bits)
-and reads back every one of them, plus nine addresses that hold nothing, two
-clocks after ``cfg_addr`` settles. Pixels carry random s patterns (all 1,024 in
-some passes, the reachable −256 … 256 in others) in all four regions.
-``pass_bank`` is random on every clock except the pass start, so a pixel that
-uses the live input instead of the latched bank fails.
+The profile testbench loads random tables into both sets and both banks
+through ``cfg`` (4,096 E entries and 16 contrast registers, with junk in the
+unused data bits) and reads back every one of them, plus 16 addresses that hold
+nothing, two clocks after ``cfg_addr`` settles. The empty addresses include the
+old LAYER_MAP, E addresses with bit 11 set and the place of a contrast table of
+set 1. Pixels carry random s patterns (all 1,024 in some passes, the reachable
+−256 … 256 in others) in all four regions. ``pass_bank`` and ``pass_two_sets``
+are random on every clock except the pass start, and so is ``dist_group``
+between pixels, so a pixel that uses a live input instead of the latched one
+fails. A pixel reads E_g with g = ``dist_group`` AND the latched two-set bit.
 
 - Banks: four passes back to back, bank 0, 1, 0, 1.
 - Writes during a pass: a table write every 5 to 60 pixels to either bank.
@@ -187,6 +240,15 @@ uses the live input instead of the latched bank fails.
 - Saturation: gains of 511 with offsets +511 and −512, gain 0 with offset −1.
 - Reset in mid-pass: the tables keep their contents, and a table write and the
   next pass start come in the first clock after the reset.
+- Two sets: five passes of both banks, one set and two, with g random on every
+  pixel but those at s = ±256, where the distance unit sends g = 0.
+- E_0 at the clamp: E_1 entries 0x100 and 0x300 of both banks are written to
+  differ from E_0, then two-set passes of s = +256 and −256 only must give the
+  E_0 values.
+- Writes to both sets during a pass: writes to E_0 and E_1 of either bank and
+  to the contrast table, during one-set and two-set passes. A conflict must
+  follow each write to the latched bank, whichever set it goes to, and none
+  may follow a write to the other bank.
 
 The blur testbench streams v over rows −4 … L + 3 and W + 8 columns and
 compares every output pixel and marker with ``blur_vertical`` and
@@ -208,10 +270,12 @@ Lane
 
 The lane testbench sends the whole broadcast bus of ``dispatch``, so the lane
 must drop the words for other lanes, and holds a word for this lane three
-clocks after ``lane_afull``. It loads both table banks and LAYER_MAP through
-``cfg``, reads back LAYER_MAP, the contrast registers, 64 random E entries and
-three empty addresses, and then compares every 72-bit FIFO word (header, tags
-and pixels) with ``render_lane``.
+clocks after ``lane_afull``. It loads both sets of both table banks through
+``cfg``, with an all-ones write to the old LAYER_MAP address (``cfg_addr``
+0x0007) among them, reads that address back as 0, reads back the contrast
+registers, 64 random entries of each set and six empty addresses, and then
+compares every 72-bit FIFO word (header, tags and pixels) with ``render_lane``.
+The layer map and the two-set bit of each pass come in its pass start words.
 
 The lane FIFO is modelled with 512 words. ``out_free`` counts a write two
 clocks late and a read three to eight clocks late, the worst that the Render
@@ -232,20 +296,26 @@ Run                                Passes                              Lowest   
 =================================  ==================================  ========  ============
 contacts, two dies                 ``contacts_2048`` passes 0 and 1    510       0
 diagonal, then other widths        S = 2,048, 576, 1,024, 576 (L = 1)  456       0
-random tables and kernel           ``random_tables_2048`` twice        3         455
+random tables and kernel           ``random_tables_2048`` twice        3         456
 layers                             ``layers_2048``                     —         —
 bank 1 and slot 1                  ``bank1_1024``, ``zone_edges_576``  —         —
-slow packer                        ``comb_limit_2048``,                3         122,387
+slow packer                        ``comb_limit_2048``,                3         122,388
                                    ``contacts_576``
 dense bands                        ``lines_h_2048`` with band 3 held,  —         —
                                    ``unclipped_rail_1024``,
                                    ``lines_v_2048``
 random polygons, tables, kernels   random at S = 2,048, 1,024, 576     474       0
+one set, then two sets             one set at S = 1,024, then two      504       0
+                                   sets at 2,048 (identity kernels)
+                                   and 576, three layer maps,
+                                   E_0 and E_1 random
+two-set cases                      ``two_sets_2048`` passes 0 and 1,   438       0
+                                   ``comb_limit_two_sets_2048``
 flush in mid-pass                  reset in ``layers_2048``, then the  510       1
-                                   next pass with LAYER_MAP kept
+                                   next pass
 =================================  ==================================  ========  ============
 
-The figures are from ``make tb-lane`` at commit d641872. A dash marks a run
+The figures are from ``make tb-lane`` at commit e32ff16. A dash marks a run
 with a packer that never pauses. The lowest ``out_free`` of
 3 agrees with the derivation in the Render lane note, which leaves at least 2
 words free.
@@ -379,6 +449,50 @@ The free fault also raised the lane's own ``$error`` (``word written into a full
 lane FIFO``). A private copy of ``tb_distance.cpp`` with the distance depth set
 to 17 failed both passes of the jog run (1,867 and 231 errors).
 
+Faults of the second table set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each check added for the second table set was run once on a faulty copy of
+the working tree, made with one ``sed`` edit as the check was added (commits
+0ee2c45 to 1d02fe7) and built in a separate build folder. The copies were not
+committed. Every fault below made its target fail, with the cases listed for
+the runs that were selected.
+
+==================  ===============================================  =================================================
+File                Fault                                            Failing cases
+==================  ===============================================  =================================================
+``dist_magnitude``  g not forced to 0 at ``|s|`` = 256               ``at the clamp`` (18 errors), hand-worked pixel
+                                                                     (680, 0) among them
+``dist_magnitude``  an edge pixel gets group 0, not its own          all 13 group cases of ``tb-distance``
+``dist_row``        leaf b of two other-class columns ORed           ``equal keys`` and 9 random masks
+                    instead of ANDed
+``dist_row``        tree compares keys alone, left wins a tie        ``equal keys`` and 9 random masks
+``tb_distance``     hand-worked g of one tie set to 0                ``equal keys``, in the model and in the unit
+``scan_engine``     edge mark set, not toggled                       all 9 ``edge groups`` cases (104 to 136 errors)
+``scan_readout``    group taken from the layer toggle of the pixel   all 9 ``edge groups`` cases, at the two acute
+                    (``pixel[1] && pixel[2]``)                       vertices and the group-0 diagonal on a group-1
+                                                                     side only
+``scan_decoder``    two-set bit taken from P0 bit 22                 6 ``edge groups`` cases (pass values)
+``scan_decoder``    a bank 1 pass keeps the previous layer map       6 ``layer map per pass`` cases
+``tb_scan``         expected masks all drawn with layer map          15 of the 18 ``layer map per pass`` cases
+                    0x00C3FF7F
+``profile_unit``    g not ANDed with the two-set bit                 3 one-set passes with random g
+``profile_unit``    two-set bit from the live input                  7 cases of ``two sets`` and writes to both sets
+``profile_unit``    set bit ignored, E_1 on every two-set pixel      6 cases, both ``E_0 at the clamp`` among them
+``profile_unit``    set decoded from ``cfg_addr`` bit 13             the read back (4,082 errors)
+``profile_unit``    conflict only on E_0 writes                      ``E_0 at the clamp`` and writes to both sets
+``lane``            ``mask_group`` of the distance unit tied to 0    both two-set passes of ``one set, then two sets``
+``lane``            ``pass_two_sets`` of the profile unit tied to 0  both two-set passes of ``one set, then two sets``
+``tb_lane``         old LAYER_MAP address expected to read all ones  ``layers: tables through cfg``
+==================  ===============================================  =================================================
+
+The layer-toggle fault is the rule that the edge group of a pixel could be
+derived from the layer plane. In a full ``tb-scan`` run at commit f76c054 it
+failed 39 of 174 cases: the edge group features, the layer map runs and the
+random polygons, where overlapping pieces put a vertical side and a diagonal
+into one pixel. Every run of a case file and both layer group runs passed, so
+the generated cases alone would not have found it.
+
 Faults in the RTL
 ~~~~~~~~~~~~~~~~~
 
@@ -453,7 +567,27 @@ four testbenches and merges their data. At commit 5ed362b it gave 1,032 of
 Failing cases and open points
 -----------------------------
 
-No case fails at commit d641872.
+No case fails at commit e32ff16, on the scan converter and profile unit of
+3a0699a and the distance unit of aa559de and 348b0cc.
+
+- The distance testbench sets ``mask_group`` only on edge pixels, as the port
+  contract says, and the profile testbench sends g = 0 wherever s = ±256, as
+  the distance unit does. Neither unit is checked on input outside that
+  contract.
+- The distance unit has no two-set input, so its g is checked as for a
+  two-set pass. The two-set bit is applied in the profile unit and is checked
+  there and in the lane.
+- The layer map run cannot see inside the scan converter. It shows that the
+  next pass had sent its band 0 before the last pixel of the current pass, not
+  that the engines drew it then, and it relies on the scan FIFO being shorter
+  than that band.
+- In the random passes of the layer map run, the two-set bit equals the bank
+  bit. Only the ``edge groups`` run tells the two apart.
+- The random profile tables saturate v at 0 or 255 on part of the pixels,
+  which hides the E value there. The identity-kernel two-set pass of the lane
+  and the ``E_0 at the clamp`` passes are the ones where every E value shows.
+- Line coverage (``make tb-units-coverage``) was not run again for the second
+  table set. The figures in the coverage section are those of commit 5ed362b.
 
 - Before the units note added band start B (commit 354f64c), the case "single
   pass with nothing after it" stopped at row 92 of ``contacts_576`` on every
@@ -466,8 +600,6 @@ No case fails at commit d641872.
   runner should report a mutant that does not build instead of counting it.
   Its draw also takes lines that are unique only with their indentation, which
   the runner then cannot plant.
-- A LAYER_MAP write during a pass (applies from the next band) is not driven,
-  because the model takes one LAYER_MAP per pass.
 - The lane runs at LANE 5 only. The scan converter, the only stage that uses
   LANE, runs at 0, 3 and 7.
 - Outputs during the first clock of a reset are not checked. Every unit resets
