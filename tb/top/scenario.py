@@ -27,7 +27,7 @@ FAULTS = {"corrupt": 1, "cut": 2, "rxer": 3, "drop": 4, "duplicate": 5, "stop": 
 # REGISTER MAP
 REGISTERS = {
     "ID": 0x0000, "VERSION": 0x0004, "CONTROL": 0x0008, "STATUS": 0x000C, "MAC_LO": 0x0010,
-    "MAC_HI": 0x0014, "LATENCY": 0x0018, "LAYER_MAP": 0x001C, "SLOT_CMD": 0x0020,
+    "MAC_HI": 0x0014, "LATENCY": 0x0018, "SLOT_CMD": 0x0020,
     "SLOT0_PASSES": 0x0024, "SLOT1_PASSES": 0x0028, "SLOT0_STRIPE": 0x002C, "SLOT1_STRIPE": 0x0030,
     "DENSE": 0x0034, "FAULT": 0x0038, "MDIO": 0x003C, "SYNC_TOTAL": 0x0040, "SYNC_SERVED": 0x0044,
     "SYNC_FAULTED": 0x0048, "SYNC_UNSERVED": 0x004C, "RX_FRAMES": 0x0050, "RX_FCS_ERRORS": 0x0054,
@@ -35,6 +35,10 @@ REGISTERS = {
     "TABLE_CONFLICTS": 0x0068,
 }
 LATENCY_RESET = 0x1000
+
+# Band end body: frame count, byte count, CRC, then the slot descriptor.
+DESCRIPTOR_OFFSET = 12
+DESCRIPTOR_BYTES = 32
 # The limit of simulated time, in us, of a scenario without a limit statement.
 DEFAULT_LIMIT_US = 20000
 
@@ -178,8 +182,14 @@ class Stripe:
             raise ScenarioError(f"{case_path} gives no band end frame")
         self.slot = self.band_end[15]
         self.stripe_id = struct.unpack_from(">I", self.band_end, 18)[0]
-        descriptor = message_of(self.band_end)[20:48]
-        self.width, self.length, self.dies, self.bank = struct.unpack_from(">HHHB", descriptor, 0)
+        body = message_of(self.band_end)[8:]
+        if len(body) != DESCRIPTOR_OFFSET + DESCRIPTOR_BYTES:
+            raise ScenarioError(f"{case_path} gives a band end body of {len(body)} bytes, not "
+                                f"{DESCRIPTOR_OFFSET + DESCRIPTOR_BYTES}")
+        descriptor = body[DESCRIPTOR_OFFSET:]
+        self.width, self.length, self.dies, self.bank, flags = struct.unpack_from(">HHHBB", descriptor, 0)
+        self.two_sets = flags & 1
+        (self.layer_map,) = struct.unpack_from(">I", descriptor, 28)
         self.latency = self.settings.get("latency", LATENCY_RESET)
 
     @staticmethod
@@ -222,6 +232,15 @@ def rebuild(frame, slot=None, sequence=None, stripe=None, kind=None, body=None):
     if body is not None:
         message = message[:8] + body
     return ethernet_frame(bytes(message), frame[0:6], frame[6:12], struct.unpack_from(">H", frame, 12)[0])
+
+
+def table_bank(address):
+    """The bank of a table address (E_0, E_1 or contrast), or None."""
+    if 0x10000 <= address < 0x12000 or 0x14000 <= address < 0x16000:
+        return address >> 12 & 1
+    if 0x12000 <= address < 0x12080:
+        return address >> 6 & 1
+    return None
 
 
 # COMPILER
@@ -383,12 +402,7 @@ class Compiler:
         tables = named.get("tables", "all")
         accesses = []
         for address, data in stripe.register_writes:
-            if 0x10000 <= address < 0x11000 or 0x12000 <= address < 0x12040:
-                bank = 0
-            elif 0x11000 <= address < 0x12000 or 0x12040 <= address < 0x12080:
-                bank = 1
-            else:
-                bank = None
+            bank = table_bank(address)
             if bank is not None and tables != "all" and str(bank) != tables:
                 continue
             accesses.append((address, data))
@@ -412,6 +426,21 @@ class Compiler:
         for tag, chunk in self.register_frames(accesses, True, timeout):
             self.expect["reads"].append({"tag": tag, "line": self.line, "status": number(named.get("status", "0")),
                                          "checks": []})
+
+    def do_rewrite(self, rest):
+        # NAME ADDRESS ...: the stripe's own table values written again
+        named, plain = options(rest)
+        stripe = self.stripe(plain[0])
+        values = dict(stripe.register_writes)
+        accesses = []
+        for text in plain[1:]:
+            address = number(text)
+            if table_bank(address) is None or address not in values:
+                self.fail(f"stripe {plain[0]} writes no table entry at {address:#x}")
+            accesses.append((address, values[address]))
+        timeout = number(named.get("timeout_us", "2000"))
+        for tag, chunk in self.register_frames(accesses, True, timeout):
+            self.expect["reads"].append({"tag": tag, "line": self.line, "status": 0, "checks": []})
 
     def do_read(self, rest):
         # NAME, NAME==V, NAME&M==V, NAME>=V, NAME!=V
@@ -531,7 +560,8 @@ class Compiler:
         stripe = self.stripe(plain[0])
         body = bytearray(message_of(stripe.band_end)[8:])
         fields = {"frames": (0, ">I"), "bytes": (4, ">I"), "crc": (8, ">I"), "width": (12, ">H"),
-                  "length": (14, ">H"), "dies": (16, ">H"), "bank": (18, ">B")}
+                  "length": (14, ">H"), "dies": (16, ">H"), "bank": (18, ">B"), "flags": (19, ">B"),
+                  "layer_map": (40, ">I")}
         for key, value in named.items():
             if key == "fault":
                 continue
