@@ -6,11 +6,12 @@ module distance_unit #(
 ) (
   input  logic        clk, rst,
   input  logic        mask_valid, mask_inside, mask_edge, mask_layer, mask_row_start, mask_pass_start,
+  input  logic        mask_group,                    // edge group, 0 on a non-edge pixel
   input  logic [15:0] pass_length,
   input  logic [5:0]  pass_width64,
   output logic        dist_valid,
   output logic [9:0]  dist_s,
-  output logic        dist_inside, dist_layer, dist_row_start, dist_pass_start
+  output logic        dist_inside, dist_layer, dist_group, dist_row_start, dist_pass_start
 );
 
   // Clocks from a sampled mask_valid to its dist_valid, which is also the
@@ -58,7 +59,7 @@ module distance_unit #(
   end
 
   // INPUT REGISTERS
-  logic in_valid, in_inside, in_edge, in_layer;
+  logic in_valid, in_inside, in_edge, in_layer, in_group;
   logic [8:0] in_column;
   logic [TAG_BITS-1:0] in_tag;
   logic output_pixel;
@@ -70,6 +71,7 @@ module distance_unit #(
     in_inside <= mask_inside;
     in_edge <= mask_edge;
     in_layer <= mask_layer;
+    in_group <= mask_group;
     in_tag <= {output_pixel && row == 7'(FIRST_OUTPUT) && column == 9'(FIRST_OUTPUT),
                output_pixel && column == 9'(FIRST_OUTPUT),
                output_pixel};
@@ -85,19 +87,19 @@ module distance_unit #(
   // VERTICAL PASS
   logic column_valid, column_inside, column_edge, column_layer;
   logic [11:0] column_key;
-  logic [6:0] column_rank;
+  logic [7:0] column_rank;
   logic [TAG_BITS-1:0] column_tag;
 
   dist_column #(.TAG_BITS(TAG_BITS)) vertical (
     .clk, .rst,
-    .in_valid, .in_column, .in_inside, .in_edge, .in_layer, .in_tag,
+    .in_valid, .in_column, .in_inside, .in_edge, .in_layer, .in_group, .in_tag,
     .out_valid(column_valid), .out_key(column_key), .out_rank(column_rank),
     .out_inside(column_inside), .out_edge(column_edge), .out_layer(column_layer),
     .out_tag(column_tag)
   );
 
   // HORIZONTAL PASS
-  logic row_valid, row_inside, row_edge, row_layer;
+  logic row_valid, row_b, row_inside, row_edge, row_layer, row_group;
   logic [12:0] row_key;
   logic [TAG_BITS-1:0] row_tag;
 
@@ -106,8 +108,8 @@ module distance_unit #(
     .in_valid(column_valid), .in_key(column_key), .in_rank(column_rank),
     .in_inside(column_inside), .in_edge(column_edge), .in_layer(column_layer),
     .in_tag(column_tag),
-    .out_valid(row_valid), .out_key(row_key),
-    .out_inside(row_inside), .out_edge(row_edge), .out_layer(row_layer),
+    .out_valid(row_valid), .out_key(row_key), .out_b(row_b),
+    .out_inside(row_inside), .out_edge(row_edge), .out_layer(row_layer), .out_group(row_group),
     .out_tag(row_tag)
   );
 
@@ -117,11 +119,11 @@ module distance_unit #(
 
   dist_magnitude #(.TAG_BITS(TAG_BITS)) signed_distance (
     .clk, .rst,
-    .in_valid(row_valid), .in_key(row_key),
-    .in_inside(row_inside), .in_edge(row_edge), .in_layer(row_layer),
+    .in_valid(row_valid), .in_key(row_key), .in_b(row_b),
+    .in_inside(row_inside), .in_edge(row_edge), .in_layer(row_layer), .in_group(row_group),
     .in_tag(row_tag),
     .out_valid(final_valid), .out_s(dist_s),
-    .out_inside(dist_inside), .out_layer(dist_layer),
+    .out_inside(dist_inside), .out_layer(dist_layer), .out_group(dist_group),
     .out_tag(final_tag)
   );
 
