@@ -45,7 +45,10 @@ A run goes through three steps.
    names (with its overrides, cached under ``build/tbtop/cases``), and writes
    ``frames.bin`` (every frame the run may send), ``commands.txt`` (one
    numeric command a line for the sequencer), ``expectedK.hex`` (the model's
-   LVDS words of each expected die) and ``expect.json``.
+   LVDS words of each expected die) and ``expect.json``. It reads the slot
+   descriptor from the last 32 bytes of the stripe's band end and refuses a band
+   end body of other than 44 bytes, so a model tool that writes the release 1
+   layout fails every scenario that downloads.
 #. The simulator runs the commands and writes ``events.txt`` (syncs, resets,
    pins, errors), ``tx_frames.txt`` (every frame the renderer sent),
    ``dies/dieK.hex`` with ``dies/dies.txt`` (every frame on the LVDS pairs with
@@ -279,17 +282,22 @@ Statement                             Meaning
                                       ``dies``, ``slot``, ``bank``, ``stripe_id`` or
                                       ``latency`` overridden; lines after it that start
                                       with ``+`` are added to the case
-``registers NAME tables=B``           the stripe's table, LAYER_MAP and LATENCY writes
-                                      and then CONTROL = 1, one frame at a time, each
-                                      waiting for its reply with status 0
-                                      (``tables=1`` sends only bank 1)
+``registers NAME tables=B``           the stripe's table and LATENCY writes and then
+                                      CONTROL = 1, one frame at a time, each waiting for
+                                      its reply with status 0 (``tables=1`` sends only
+                                      bank 1 of E_0, E_1 and the contrast table)
+``rewrite NAME ADDRESS …``            register write frames that write the stripe's own
+                                      table values at these addresses again
 ``download NAME``                     queues the band data frames and the band end, with
                                       ``from``, ``to``, ``end=no`` and
                                       ``fault=K:KIND:ARGUMENTS``
 ``frame NAME K``                      one band frame (``end`` for the band end), with
                                       ``slot``, ``sequence``, ``stripe`` changed and the
                                       FCS recomputed, or with a ``fault``
-``bandend NAME field=value``          the band end with a changed descriptor or count
+``bandend NAME field=value``          the band end with a changed count or descriptor
+                                      field (``frames``, ``bytes``, ``crc``, ``width``,
+                                      ``length``, ``dies``, ``bank``, ``flags``,
+                                      ``layer_map``)
 ``bigdownload bytes=N``               band data frames of zero payload, with ``slot``,
                                       ``sequence`` and ``stripe_id``
 ``sent``                              waits until every queued frame is sent
@@ -373,6 +381,19 @@ Scenario                        What it shows
                                 kernels; a sync while die A 0 leaves is faulted and cuts
                                 it, A's last die leaves while the lanes prime B, and B's
                                 dies use B's tables and kernel
+``two_sets``                    two_sets_2048 with two sets on: pieces of both edge groups
+                                side by side, abutting, overlapping and nested, 45-degree
+                                edges of each group, pixels equidistant from both groups,
+                                E_0 and E_1 apart but at the clamp, and an isolated
+                                group-1 feature on a flat field; both dies exact
+``swath_two_sets``              a one-set stripe (slot 0, bank 0) and then a two-set
+                                stripe with another layer map (slot 1, bank 1); the lanes
+                                prime B's first pass while A's last drains, and every die
+                                is exact
+``table_write_set1``            during a two-set die of bank 0, a write of the stripe's
+                                own values to E_1 of bank 0 counts a table conflict, a
+                                write to E_1 of bank 1 does not, and one to E_0 of bank 0
+                                does; that die and the next are exact
 ``busy_frames``                 while slot 0 renders: a frame naming slot 0 (BUSY), a
                                 frame of slot 1's download with its slot field flipped
                                 (bad FCS, FCS), a duplicate band end after slot 1 is valid
@@ -403,8 +424,10 @@ Scenario                        What it shows
                                 pixel) makes the die late and dense, and it stays exact
 ``format_error``                a bad band marker: the rest of the die renders empty and
                                 FAULT bit 1 is set
-``registers``                   reset values, an address outside the map, write and read-
-                                back
+``registers``                   reset values with VERSION 0x00020000, an address outside
+                                the map and the unlisted 0x001C (status bit 0), write and
+                                read-back, E_0 and E_1 of one bank kept apart, an E_1
+                                entry at the clamp written and read back
 ``reset_render``                ``render`` reset alone in mid-die; a table write held
                                 across it
 ``reset_pixel``                 PLL C lock lost in mid-die; a LATENCY write held across it
@@ -418,6 +441,13 @@ Scenario                        What it shows
 ``reset_ctrl``                  board reset in mid-die; a register read right after it
 ``reset_pll_a``                 PLL A lock lost in mid-die, resetting ``render`` and
                                 ``tx`` together
+``reset_ctrl_two_sets``,        each of the seven reset scenarios above on the two-set
+``reset_rx_two_sets``,          stripe two_sets_576, with the same access right after the
+``reset_tx_two_sets``,          reset; in ``reset_render_two_sets`` the held write goes
+``reset_pll_a_two_sets``,       to E_1 of bank 1, and in ``reset_rx_two_sets`` the
+``reset_render_two_sets``,      interrupted download is a second two-set stripe with
+``reset_sdram_two_sets``,       another layer map while the first renders; every one
+``reset_pixel_two_sets``        ends with an exact two-set die
 ``request_fifo_full``           three frames of 120 table writes and a read back to back,
                                 which fill the request FIFO while the first is carried
                                 out, every write echoed in order; the same burst with an
@@ -813,14 +843,17 @@ What is not checked
 - The SDRAM part's figures, tHZ (5.4 ns) and tRAS max (100 µs), which are
   assumed, as in the SDRAM note.
 - PHY output delays below 300 ns, and an MDIO frame cut by a ``ctrl`` reset.
-- TABLE_CONFLICTS, LAYER_MAP changes during a pass, SLOT_CMD release, and the
-  layer and lane-order cases, which the lane testbenches cover instead
-  (Lane unit testbenches).
+- SLOT_CMD release and the lane-order cases, which the lane testbenches cover
+  instead (Lane unit testbenches). TABLE_CONFLICTS is checked in
+  ``table_write_set1`` only, for single writes during a die of bank 0, and
+  not for the contrast table, a bank 1 pass or a write as a pass starts.
+- A change of layer map or two-set bit is seen only where slots change
+  (``swath_two_sets``), because both come from the descriptor of a slot.
 - A download of 32 MB in ``make tb-top``, which uses the deposit described
   above; ``make tb-top-full`` sends it.
-- Tables written to the bank in use while a pass renders: the interface note
-  leaves the pixel where the change takes effect open, so no exact image can
-  be expected.
+- Tables written to the bank in use while a pass renders, with values that
+  differ from those in use: the interface note leaves the pixel where the
+  change takes effect open, so no exact image can be expected.
 
 Checks on the testbench files
 -----------------------------
