@@ -285,7 +285,10 @@ Statement                             Meaning
 ``registers NAME tables=B``           the stripe's table and LATENCY writes and then
                                       CONTROL = 1, one frame at a time, each waiting for
                                       its reply with status 0 (``tables=1`` sends only
-                                      bank 1 of E_0, E_1 and the contrast table)
+                                      bank 1 of E_0, E_1 and the contrast table); E_1
+                                      goes only for a two-set stripe unless
+                                      ``edge1=yes``, because 1,024 writes take about
+                                      0.4 ms of simulated time
 ``rewrite NAME ADDRESS …``            register write frames that write the stripe's own
                                       table values at these addresses again
 ``download NAME``                     queues the band data frames and the band end, with

@@ -400,10 +400,15 @@ class Compiler:
         named, plain = options(rest)
         stripe = self.stripe(plain[0])
         tables = named.get("tables", "all")
+        # A one-set pass never reads E_1, and its 1,024 writes a bank take
+        # about 0.4 ms of simulated time, so they go only with two sets.
+        edge1 = named.get("edge1", "yes" if stripe.two_sets else "no")
         accesses = []
         for address, data in stripe.register_writes:
             bank = table_bank(address)
             if bank is not None and tables != "all" and str(bank) != tables:
+                continue
+            if 0x14000 <= address < 0x16000 and edge1 != "yes":
                 continue
             accesses.append((address, data))
             if address == REGISTERS["LATENCY"]:
