@@ -384,11 +384,12 @@ Scenario                        What it shows
                                 kernels; a sync while die A 0 leaves is faulted and cuts
                                 it, A's last die leaves while the lanes prime B, and B's
                                 dies use B's tables and kernel
-``two_sets``                    two_sets_2048 with two sets on: pieces of both edge groups
-                                side by side, abutting, overlapping and nested, 45-degree
-                                edges of each group, pixels equidistant from both groups,
-                                E_0 and E_1 apart but at the clamp, and an isolated
-                                group-1 feature on a flat field; both dies exact
+``two_sets``                    two_sets_2048 (2,048 × 128) with two sets on: pieces of
+                                both edge groups side by side, abutting, overlapping and
+                                nested, 45-degree edges of each group, pixels equidistant
+                                from both groups, E_0 and E_1 apart but at the clamp, and
+                                an isolated group-1 feature on a flat field; both dies
+                                exact
 ``swath_two_sets``              a one-set stripe (slot 0, bank 0) and then a two-set
                                 stripe with another layer map (slot 1, bank 1); the lanes
                                 prime B's first pass while A's last drains, and every die
@@ -397,6 +398,10 @@ Scenario                        What it shows
                                 own values to E_1 of bank 0 counts a table conflict, a
                                 write to E_1 of bank 1 does not, and one to E_0 of bank 0
                                 does; that die and the next are exact
+``flush_order``                 ``swath`` with E_1 written for both stripes, which moves
+                                A's faulted sync onto a lane FIFO write in the clock
+                                between the pixel and the render flush (fails, see
+                                Failing cases)
 ``busy_frames``                 while slot 0 renders: a frame naming slot 0 (BUSY), a
                                 frame of slot 1's download with its slot field flipped
                                 (bad FCS, FCS), a duplicate band end after slot 1 is valid
@@ -520,6 +525,10 @@ Scenario               What it shows
                        second stripe's first die follows; every die exact at
                        400 Mpixel/s or more, also from header to header, no
                        DENSE, no BUSY, and the SDRAM traffic (fast mode)
+``whole_slot_``        ``whole_slot_limit`` on comb_limit_two_sets_2048, whose
+``two_sets``           combs alternate between group 0 and group 1 with two sets
+                       on, stretched the same way to 40,056 rows and 33,536,976
+                       bytes (fast mode)
 ``concurrent_``        comb_limit_2048 at 2,048 rows renders 32 dies while the
 ``download``           40,056-row stripe downloads into slot 1 with back-to-back
                        frames from the first sync on, then the whole-slot
@@ -627,6 +636,43 @@ met" and on "poll met at its second read" (none of these committed).
 
 Results
 -------
+
+``make tb-top`` from a clean export of commit c167585, the first with the
+second contrast-table set in the model, the RTL and the testbench, ran 53
+tests (47 scenarios and the six self-checks) on two cores, Verilator build
+included. 52 passed and ``flush_order`` failed (Failing cases). The 46
+passing scenarios simulated 52.1 ms, of which the ten two-set scenarios took
+16.6 ms and 282 s of wall time. Their 67 exact dies left 5.15 to 6.13 pixel
+clocks after ceil(16N/15), inside 5 + 1/7 to 6 + 1/7, and neither the SDRAM
+model nor the PHY model reported an error. Both runs below shared the machine
+with other jobs, so their wall times compare only roughly.
+
+=========================  ========  ======  =========  ==========
+Commit                     Tests     Passed  Simulated  Wall time
+=========================  ========  ======  =========  ==========
+e9a19c9 (working tree)     42        42      35.5 ms    5 min 39 s
+c167585 (clean export)     53        52      52.1 ms    9 min 8 s
+=========================  ========  ======  =========  ==========
+
+Most of the added time is in the two-set scenarios. A table load of a
+two-set stripe writes E_1 too, 1,024 more writes a bank, which take about
+0.4 ms of simulated time. A one-set stripe leaves them out.
+
+``two_sets``, ``swath_two_sets`` and ``table_write_set1`` were each seen to
+fail on a copy of the RTL with one fault planted (none committed):
+
+- with the pixel's group forced to 0 in ``profile_unit``, ``two_sets`` failed
+  on both dies and ``swath_two_sets`` on both dies of B;
+- with TABLE_CONFLICTS counting writes to E_0 and the contrast table only,
+  ``table_write_set1`` read 0 where 1 was due;
+- with the dispatcher sending each pass the layer map of the grant before,
+  ``swath_two_sets`` failed on the first die of each stripe and passed the
+  second.
+
+``scenario.py compile`` builds ``whole_slot_two_sets`` in 68 s. In a copy
+with a limit of 2.5 ms on the fast-mode simulator it sent the table writes and
+the first 130 band data frames of A before the limit stopped it, as expected.
+The full run, about four hours, was not made.
 
 ``make tb-top`` from a clean export of commit 48bed07 (``git archive``, so no
 file of the shared working tree took part) ran 36 tests in 6 min 30 s on two
@@ -802,8 +848,21 @@ of wall time.
 Failing cases
 ~~~~~~~~~~~~~
 
-No scenario fails at commit 48bed07 or at 890553a. The list below keeps every case that
-failed on an earlier commit, with its cause and the fix.
+``flush_order`` fails at commit c167585. A faulted sync raises the flush
+level of the pixel and render domains together, but the lane FIFOs' write side
+takes the pixel flush through its own reset synchronizer, which asserts at
+once, one render clock before ``render_flush`` resets the lanes. A lane that
+writes in that clock writes into a write side in reset (``wr_free`` 0), and
+its full-FIFO assertion stops the simulation. The word belongs to the pass
+being flushed, so the image would not change, but the run is lost. ``swath``
+met the same edge at merge 54ea71b, when every stripe still wrote E_1, and
+passes at c167585 only because its table load became shorter. The fix lies in
+the RTL: the lanes take their reset with the FIFO write side, or the
+assertion allows a write side in reset. The race was not looked for on the
+release 1 RTL.
+
+No scenario failed at commit 48bed07 or at 890553a. The list below keeps every
+case that failed on an earlier commit, with its cause and the fix.
 
 Found and fixed
 ~~~~~~~~~~~~~~~
