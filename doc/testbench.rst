@@ -45,7 +45,10 @@ A run goes through three steps.
    names (with its overrides, cached under ``build/tbtop/cases``), and writes
    ``frames.bin`` (every frame the run may send), ``commands.txt`` (one
    numeric command a line for the sequencer), ``expectedK.hex`` (the model's
-   LVDS words of each expected die) and ``expect.json``.
+   LVDS words of each expected die) and ``expect.json``. It reads the slot
+   descriptor from the last 32 bytes of the stripe's band end and refuses a band
+   end body of other than 44 bytes, so a model tool that writes the release 1
+   layout fails every scenario that downloads.
 #. The simulator runs the commands and writes ``events.txt`` (syncs, resets,
    pins, errors), ``tx_frames.txt`` (every frame the renderer sent),
    ``dies/dieK.hex`` with ``dies/dies.txt`` (every frame on the LVDS pairs with
@@ -279,17 +282,25 @@ Statement                             Meaning
                                       ``dies``, ``slot``, ``bank``, ``stripe_id`` or
                                       ``latency`` overridden; lines after it that start
                                       with ``+`` are added to the case
-``registers NAME tables=B``           the stripe's table, LAYER_MAP and LATENCY writes
-                                      and then CONTROL = 1, one frame at a time, each
-                                      waiting for its reply with status 0
-                                      (``tables=1`` sends only bank 1)
+``registers NAME tables=B``           the stripe's table and LATENCY writes and then
+                                      CONTROL = 1, one frame at a time, each waiting for
+                                      its reply with status 0 (``tables=1`` sends only
+                                      bank 1 of E_0, E_1 and the contrast table); E_1
+                                      goes only for a two-set stripe unless
+                                      ``edge1=yes``, because 1,024 writes take about
+                                      0.4 ms of simulated time
+``rewrite NAME ADDRESS …``            register write frames that write the stripe's own
+                                      table values at these addresses again
 ``download NAME``                     queues the band data frames and the band end, with
                                       ``from``, ``to``, ``end=no`` and
                                       ``fault=K:KIND:ARGUMENTS``
 ``frame NAME K``                      one band frame (``end`` for the band end), with
                                       ``slot``, ``sequence``, ``stripe`` changed and the
                                       FCS recomputed, or with a ``fault``
-``bandend NAME field=value``          the band end with a changed descriptor or count
+``bandend NAME field=value``          the band end with a changed count or descriptor
+                                      field (``frames``, ``bytes``, ``crc``, ``width``,
+                                      ``length``, ``dies``, ``bank``, ``flags``,
+                                      ``layer_map``)
 ``bigdownload bytes=N``               band data frames of zero payload, with ``slot``,
                                       ``sequence`` and ``stripe_id``
 ``sent``                              waits until every queued frame is sent
@@ -373,6 +384,24 @@ Scenario                        What it shows
                                 kernels; a sync while die A 0 leaves is faulted and cuts
                                 it, A's last die leaves while the lanes prime B, and B's
                                 dies use B's tables and kernel
+``two_sets``                    two_sets_2048 (2,048 × 128) with two sets on: pieces of
+                                both edge groups side by side, abutting, overlapping and
+                                nested, 45-degree edges of each group, pixels equidistant
+                                from both groups, E_0 and E_1 apart but at the clamp, and
+                                an isolated group-1 feature on a flat field; both dies
+                                exact
+``swath_two_sets``              a one-set stripe (slot 0, bank 0) and then a two-set
+                                stripe with another layer map (slot 1, bank 1); the lanes
+                                prime B's first pass while A's last drains, and every die
+                                is exact
+``table_write_set1``            during a two-set die of bank 0, a write of the stripe's
+                                own values to E_1 of bank 0 counts a table conflict, a
+                                write to E_1 of bank 1 does not, and one to E_0 of bank 0
+                                does; that die and the next are exact
+``flush_order``                 ``swath`` with E_1 written for both stripes, which moves
+                                A's faulted sync onto a lane FIFO write in the clock
+                                between the pixel and the render flush (fails, see
+                                Failing cases)
 ``busy_frames``                 while slot 0 renders: a frame naming slot 0 (BUSY), a
                                 frame of slot 1's download with its slot field flipped
                                 (bad FCS, FCS), a duplicate band end after slot 1 is valid
@@ -403,8 +432,10 @@ Scenario                        What it shows
                                 pixel) makes the die late and dense, and it stays exact
 ``format_error``                a bad band marker: the rest of the die renders empty and
                                 FAULT bit 1 is set
-``registers``                   reset values, an address outside the map, write and read-
-                                back
+``registers``                   reset values with VERSION 0x00020000, an address outside
+                                the map and the unlisted 0x001C (status bit 0), write and
+                                read-back, E_0 and E_1 of one bank kept apart, an E_1
+                                entry at the clamp written and read back
 ``reset_render``                ``render`` reset alone in mid-die; a table write held
                                 across it
 ``reset_pixel``                 PLL C lock lost in mid-die; a LATENCY write held across it
@@ -418,6 +449,13 @@ Scenario                        What it shows
 ``reset_ctrl``                  board reset in mid-die; a register read right after it
 ``reset_pll_a``                 PLL A lock lost in mid-die, resetting ``render`` and
                                 ``tx`` together
+``reset_ctrl_two_sets``,        each of the seven reset scenarios above on the two-set
+``reset_rx_two_sets``,          stripe two_sets_576, with the same access right after the
+``reset_tx_two_sets``,          reset; in ``reset_render_two_sets`` the held write goes
+``reset_pll_a_two_sets``,       to E_1 of bank 1, and in ``reset_rx_two_sets`` the
+``reset_render_two_sets``,      interrupted download is a second two-set stripe with
+``reset_sdram_two_sets``,       another layer map while the first renders; every one
+``reset_pixel_two_sets``        ends with an exact two-set die
 ``request_fifo_full``           three frames of 120 table writes and a read back to back,
                                 which fill the request FIFO while the first is carried
                                 out, every write echoed in order; the same burst with an
@@ -487,6 +525,10 @@ Scenario               What it shows
                        second stripe's first die follows; every die exact at
                        400 Mpixel/s or more, also from header to header, no
                        DENSE, no BUSY, and the SDRAM traffic (fast mode)
+``whole_slot_``        ``whole_slot_limit`` on comb_limit_two_sets_2048, whose
+``two_sets``           combs alternate between group 0 and group 1 with two sets
+                       on, stretched the same way to 40,056 rows and 33,536,976
+                       bytes (fast mode)
 ``concurrent_``        comb_limit_2048 at 2,048 rows renders 32 dies while the
 ``download``           40,056-row stripe downloads into slot 1 with back-to-back
                        frames from the first sync on, then the whole-slot
@@ -594,6 +636,43 @@ met" and on "poll met at its second read" (none of these committed).
 
 Results
 -------
+
+``make tb-top`` from a clean export of commit c167585, the first with the
+second contrast-table set in the model, the RTL and the testbench, ran 53
+tests (47 scenarios and the six self-checks) on two cores, Verilator build
+included. 52 passed and ``flush_order`` failed (Failing cases). The 46
+passing scenarios simulated 52.1 ms, of which the ten two-set scenarios took
+16.6 ms and 282 s of wall time. Their 67 exact dies left 5.15 to 6.13 pixel
+clocks after ceil(16N/15), inside 5 + 1/7 to 6 + 1/7, and neither the SDRAM
+model nor the PHY model reported an error. Both runs below shared the machine
+with other jobs, so their wall times compare only roughly.
+
+=========================  ========  ======  =========  ==========
+Commit                     Tests     Passed  Simulated  Wall time
+=========================  ========  ======  =========  ==========
+e9a19c9 (working tree)     42        42      35.5 ms    5 min 39 s
+c167585 (clean export)     53        52      52.1 ms    9 min 8 s
+=========================  ========  ======  =========  ==========
+
+Most of the added time is in the two-set scenarios. A table load of a
+two-set stripe writes E_1 too, 1,024 more writes a bank, which take about
+0.4 ms of simulated time. A one-set stripe leaves them out.
+
+``two_sets``, ``swath_two_sets`` and ``table_write_set1`` were each seen to
+fail on a copy of the RTL with one fault planted (none committed):
+
+- with the pixel's group forced to 0 in ``profile_unit``, ``two_sets`` failed
+  on both dies and ``swath_two_sets`` on both dies of B;
+- with TABLE_CONFLICTS counting writes to E_0 and the contrast table only,
+  ``table_write_set1`` read 0 where 1 was due;
+- with the dispatcher sending each pass the layer map of the grant before,
+  ``swath_two_sets`` failed on the first die of each stripe and passed the
+  second.
+
+``scenario.py compile`` builds ``whole_slot_two_sets`` in 68 s. In a copy
+with a limit of 2.5 ms on the fast-mode simulator it sent the table writes and
+the first 130 band data frames of A before the limit stopped it, as expected.
+The full run, about four hours, was not made.
 
 ``make tb-top`` from a clean export of commit 48bed07 (``git archive``, so no
 file of the shared working tree took part) ran 36 tests in 6 min 30 s on two
@@ -769,8 +848,21 @@ of wall time.
 Failing cases
 ~~~~~~~~~~~~~
 
-No scenario fails at commit 48bed07 or at 890553a. The list below keeps every case that
-failed on an earlier commit, with its cause and the fix.
+``flush_order`` fails at commit c167585. A faulted sync raises the flush
+level of the pixel and render domains together, but the lane FIFOs' write side
+takes the pixel flush through its own reset synchronizer, which asserts at
+once, one render clock before ``render_flush`` resets the lanes. A lane that
+writes in that clock writes into a write side in reset (``wr_free`` 0), and
+its full-FIFO assertion stops the simulation. The word belongs to the pass
+being flushed, so the image would not change, but the run is lost. ``swath``
+met the same edge at merge 54ea71b, when every stripe still wrote E_1, and
+passes at c167585 only because its table load became shorter. The fix lies in
+the RTL: the lanes take their reset with the FIFO write side, or the
+assertion allows a write side in reset. The race was not looked for on the
+release 1 RTL.
+
+No scenario failed at commit 48bed07 or at 890553a. The list below keeps every
+case that failed on an earlier commit, with its cause and the fix.
 
 Found and fixed
 ~~~~~~~~~~~~~~~
@@ -813,14 +905,17 @@ What is not checked
 - The SDRAM part's figures, tHZ (5.4 ns) and tRAS max (100 µs), which are
   assumed, as in the SDRAM note.
 - PHY output delays below 300 ns, and an MDIO frame cut by a ``ctrl`` reset.
-- TABLE_CONFLICTS, LAYER_MAP changes during a pass, SLOT_CMD release, and the
-  layer and lane-order cases, which the lane testbenches cover instead
-  (Lane unit testbenches).
+- SLOT_CMD release and the lane-order cases, which the lane testbenches cover
+  instead (Lane unit testbenches). TABLE_CONFLICTS is checked in
+  ``table_write_set1`` only, for single writes during a die of bank 0, and
+  not for the contrast table, a bank 1 pass or a write as a pass starts.
+- A change of layer map or two-set bit is seen only where slots change
+  (``swath_two_sets``), because both come from the descriptor of a slot.
 - A download of 32 MB in ``make tb-top``, which uses the deposit described
   above; ``make tb-top-full`` sends it.
-- Tables written to the bank in use while a pass renders: the interface note
-  leaves the pixel where the change takes effect open, so no exact image can
-  be expected.
+- Tables written to the bank in use while a pass renders, with values that
+  differ from those in use: the interface note leaves the pixel where the
+  change takes effect open, so no exact image can be expected.
 
 Checks on the testbench files
 -----------------------------
