@@ -1,7 +1,10 @@
 // Dual-clock FIFO with Gray-code pointers and first-word-fall-through output.
 module async_fifo #(
   parameter int WIDTH = 36,
-  parameter int DEPTH_LOG2 = 9
+  parameter int DEPTH_LOG2 = 9,
+  /* verilator lint_off UNUSEDPARAM */
+  parameter bit FULL_WRITE_IS_ERROR = 1'b0    // simulation check, writer never writes when full
+  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst,
@@ -80,6 +83,23 @@ module async_fifo #(
     if (wr_accept)
       memory[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
   end
+
+`ifndef SYNTHESIS
+  // A write that meets the reset of either side is refused and belongs to a
+  // flushed stream, so only a refusal outside reset is an error.
+  logic wr_settled;
+
+  always_ff @(posedge wr_clk or posedge wr_reset) begin
+    if (wr_reset)
+      wr_settled <= 1'b0;
+    else
+      wr_settled <= 1'b1;
+  end
+
+  always @(posedge wr_clk)
+    if (FULL_WRITE_IS_ERROR && wr_settled && !wr_reset && wr_en && wr_full)
+      $error("%m: write refused while full");
+`endif
 
   always_ff @(posedge wr_clk or posedge wr_reset) begin
     if (wr_reset) begin

@@ -185,10 +185,4 @@ module lane #(
       out_data <= {5'd0, dense_seen[out_parity], first_word, 1'b0, blur_pixel, packed_pixels};
   end
 
-`ifndef SYNTHESIS
-  always @(posedge clk)
-    if (!rst && out_valid && out_free == 10'd0)
-      $error("lane %0d: word written into a full lane FIFO", LANE);
-`endif
-
 endmodule

@@ -28,14 +28,17 @@ module out_stage (
 );
 
   // LANE FIFOS
-  // Each is two 512 x 36 block RAMs side by side, read as eight pixels.
+  // Each is two 512 x 36 block RAMs side by side, read as eight pixels. A
+  // pixel flush or reset puts the write side in reset up to a few render
+  // clocks before the render flush reaches the lanes, and the words that a
+  // lane writes meanwhile are refused. They belong to the flushed pass.
   logic [7:0]       lane_empty, lane_read, unused_full;
   logic [7:0][71:0] lane_data;
   logic [7:0][9:0]  lane_used;
 
   generate
     for (genvar i = 0; i < 8; i++) begin : gen_lane_fifo
-      async_fifo #(.WIDTH(72), .DEPTH_LOG2(9)) lane_fifo (
+      async_fifo #(.WIDTH(72), .DEPTH_LOG2(9), .FULL_WRITE_IS_ERROR(1'b1)) lane_fifo (
         .wr_clk(render_clk), .wr_rst(render_rst), .wr_en(lane_valid[i]), .wr_data(lane_word[i]),
         .wr_full(unused_full[i]), .wr_free(lane_free[i]),
         .rd_clk(clk), .rd_rst(rst | flush), .rd_en(lane_read[i]), .rd_data(lane_data[i]),
