@@ -735,4 +735,7 @@ crossing cell holds both of its sides in reset while either side is reset.
      - The packer restarts idle, and the render pipeline is flushed so that the next pass primes from row 0.
 
 A flush clears the dispatcher, the eight lanes and both ends of the stripe FIFO
-and of the lane FIFOs. It never changes a slot state or a pass count.
+and of the lane FIFOs. It never changes a slot state or a pass count. The
+domains see the flush a few clocks apart, and a lane FIFO refuses the words
+that its lane writes after the FIFO's write side has entered the flush and
+before the lane has. They belong to the flushed pass.

@@ -400,8 +400,8 @@ Scenario                        What it shows
                                 does; that die and the next are exact
 ``flush_order``                 ``swath`` with E_1 written for both stripes, which moves
                                 A's faulted sync onto a lane FIFO write in the clock
-                                between the pixel and the render flush (fails, see
-                                Failing cases)
+                                between the pixel and the render flush (see Found and
+                                fixed)
 ``busy_frames``                 while slot 0 renders: a frame naming slot 0 (BUSY), a
                                 frame of slot 1's download with its slot field flipped
                                 (bad FCS, FCS), a duplicate band end after slot 1 is valid
@@ -848,18 +848,8 @@ of wall time.
 Failing cases
 ~~~~~~~~~~~~~
 
-``flush_order`` fails at commit c167585. A faulted sync raises the flush
-level of the pixel and render domains together, but the lane FIFOs' write side
-takes the pixel flush through its own reset synchronizer, which asserts at
-once, one render clock before ``render_flush`` resets the lanes. A lane that
-writes in that clock writes into a write side in reset (``wr_free`` 0), and
-its full-FIFO assertion stops the simulation. The word belongs to the pass
-being flushed, so the image would not change, but the run is lost. ``swath``
-met the same edge at merge 54ea71b, when every stripe still wrote E_1, and
-passes at c167585 only because its table load became shorter. The fix lies in
-the RTL: the lanes take their reset with the FIFO write side, or the
-assertion allows a write side in reset. The race was not looked for on the
-release 1 RTL.
+No scenario failed at commit d9bf9a3, where ``make tb-top`` passed 53 of 53.
+``flush_order`` failed at c167585 (below, Found and fixed).
 
 No scenario failed at commit 48bed07 or at 890553a. The list below keeps every
 case that failed on an earlier commit, with its cause and the fix.
@@ -868,6 +858,22 @@ Found and fixed
 ~~~~~~~~~~~~~~~
 
 Runs on earlier commits failed for causes that are fixed now.
+
+- ``flush_order`` failed at c167585. A faulted sync raises the flush level of
+  the pixel and render domains together, but the lane FIFOs' write side takes
+  the pixel flush through its own reset synchronizer, which asserts at once,
+  up to a few render clocks before ``render_flush`` resets the lanes. A lane
+  that wrote then met a write side in reset (``wr_free`` 0), and the lane's
+  full-FIFO assertion stopped the simulation. The FIFO refuses such a word,
+  which belongs to the pass being flushed, so the image was never at risk.
+  ``swath`` met the same edge at merge 54ea71b. From d9bf9a3 the check lives
+  in ``async_fifo`` (parameter ``FULL_WRITE_IS_ERROR``, set for the lane
+  FIFOs) and fires only on a write refused outside the write side's reset.
+  With the lanes' throttle planted as ``FREE_MIN = 0`` in a copy, a scenario
+  that primes a 400-row pass at S = 576 and waits 2 ms for the sync stopped on
+  ``write refused while full`` in lane 4's FIFO, and passed on the RTL of
+  d9bf9a3. The race is timing only, so it may also exist on the release 1 RTL,
+  where no scenario met it.
 
 - After an ``rx`` reset, download status frames (LINK, then the OK of the next
   download) went to 00:00:00:00:00:00, because the learned host address was
