@@ -94,27 +94,33 @@ hard sites from nextpnr's device database and places the column edges so
 that each column holds a quarter of the sites of every multiplier row. The
 upper band takes the first four hard rows and the lower band the other three.
 A lane's 11 multipliers go to the multiplier row nearest the middle of its
-band, and its 13 block RAMs to the block RAM row nearest that, both inside
+band, and its 19 block RAMs to the block RAM row nearest that, both inside
 the lane's column and in name order, which keeps each sub-unit's blocks side
-by side. Lanes 0 to 3 sit in the upper band from left to right, and lanes 4
+by side. The 13 sites of that row's share take the first 13, and the other
+six go to the band's second block RAM row, filled from the right end of the
+column (``flow/floorplan.py`` since b421ce9). Lanes 0 to 3 sit in the upper band from left to right, and lanes 4
 to 7 below them.
 
 =======  =============  ===============  ==================  ==============
-Lanes    X              Block RAM row    Multiplier row      Sites a row
+Lanes    X              Block RAM rows   Multiplier row      Sites a row
 =======  =============  ===============  ==================  ==============
-0 to 3   1 to 31,       22               34                  13 and 13
+0 to 3   1 to 31,       22, then 46      34                  13 and 13
          32 to 60,
          61 to 91,
          92 to 126
-4 to 7   as above       70               58                  13 and 13
+4 to 7   as above       70, then 82      58                  13 and 13
 =======  =============  ===============  ==================  ==============
 
 The lane logic and the dispatcher are left to the placer. The fixed blocks
 pull each lane's logic to its own column and band, and the eight lane buses
 pull the dispatcher between them, as the placement picture of 832e2a0 shows.
-A lane fills its block RAM row share exactly, which leaves rows 46 and 82 of
-the output region for the 16 RAMs of the lane FIFOs. The SDRAM controller, the slot manager, the register bridge,
-mac_tx and the crossings float as in ``files``.
+With one edge-brightness set a lane had 13 block RAMs and filled its first
+row's share exactly. With two it has 19, and the six in the second row sit at
+the right end of the column, so the left ends of rows 46 and 82 stay free for
+the 16 RAMs of the lane FIFOs in the output region. The region check at
+6068ad1 gave 19 of 26 sites a lane and 16 of 57 for the output region.
+The SDRAM controller, the slot manager, the register bridge, mac_tx and the
+crossings float as in ``files``.
 
 Two lane floorplans with more regions did not finish placement, because
 nextpnr's static placer does not see regions until it legalises. Its strict
