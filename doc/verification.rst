@@ -340,9 +340,9 @@ These scenarios are not run on the netlist:
 
    * - Scenario
      - Reason
-   * - ``reset_render``, ``served_sync_across_flush``
+   * - ``reset_render``, ``reset_render_two_sets``, ``served_sync_across_flush``
      - reset ``render`` alone, which the wrapper cannot force (see above)
-   * - ``reset_tx``
+   * - ``reset_tx``, ``reset_tx_two_sets``
      - resets ``tx`` alone, for the same reason
    * - ``entry_catch_up``
      - resets ``sdram`` alone through its request, for the same reason.

@@ -86,7 +86,8 @@ coverage-report:
 NETLIST_BUILD := $(VERIF_BUILD)/netlist
 # A scenario that resets render, tx or sdram alone, or deposits into a
 # register, cannot run on the netlist.
-NETLIST_EXCLUDED := reset_render reset_tx served_sync_across_flush entry_catch_up oversize
+NETLIST_EXCLUDED := reset_render reset_tx served_sync_across_flush entry_catch_up oversize \
+    reset_render_two_sets reset_tx_two_sets
 NETLIST_SCENARIOS ?= $(filter-out $(patsubst %,tb/top/scenarios/%.scn,$(NETLIST_EXCLUDED)),$(TBTOP_SCENARIOS))
 NETLIST_JSON ?= $(FLOW_DIR)/renderer_top.json
 NETLIST_JOBS ?= 8
