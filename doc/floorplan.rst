@@ -13,19 +13,22 @@ MULT18X18D        10, 34, 58          52, from X 4 to X 119
 ================  ==================  ===========================
 
 The renderer's eight lanes take about four fifths of the logic cells and of
-the flip-flops (46,967 of 58,091 TRELLIS_COMB cells and 41,866 of 50,618
-flip-flops). Each lane holds 13 block RAMs, 11 multipliers, 5,745 to 6,103
-TRELLIS_COMB cells and 5,162 to 5,299 flip-flops. Its largest unit is the
-distance transform, with 2,778 to 2,801 TRELLIS_COMB cells and 2,939
+the flip-flops (50,586 of 61,763 TRELLIS_COMB cells and 44,586 of 53,276
+flip-flops). Each lane holds 19 block RAMs, 11 multipliers, 6,232 to 6,578
+TRELLIS_COMB cells and 5,501 to 5,639 flip-flops. Its largest unit is the
+distance transform, with 3,130 to 3,160 TRELLIS_COMB cells and 3,236
 flip-flops. ``make unit-cells`` counts the cells of every lane and unit by
 instance path in the netlist of ``make synth``, packed by nextpnr as ``make
 pack`` does, and writes them to ``build/flow/unit_cells.txt``. It fails if a
 lane or one of its units matches no cell. The packer adds a carry cell
 wherever a carry chain is fed in or out from logic, and such a cell is
-counted with the chain that it joins (740 to 752 TRELLIS_COMB cells a lane).
-A cell that synthesis names after a net of the top level is counted outside
-the lanes. The figures are from ``make unit-cells`` at fdf3209, whose RTL is
-that of fb5abb1.
+counted with the chain that it joins. A cell that synthesis names after a
+net of the top level is counted outside the lanes. The figures are from
+``make unit-cells`` at 9044e72, whose RTL is that of d9bf9a3, with the second
+edge-brightness set. With one set (``make unit-cells`` at e9a19c9, in the
+release 1.1 run) a lane had 13 block RAMs, 5,741 to 6,041 TRELLIS_COMB cells
+and 5,173 to 5,363 flip-flops, and the distance transform 2,773 to 2,796
+cells and 2,939 flip-flops.
 The output packer and its serializers are pulled to the bank 6 LVDS pins on
 the left edge, and mac_rx to the bank 2 RGMII pins.
 
