@@ -87,6 +87,12 @@ because no scenario reads or writes MDIO, then the dispatcher (26 lines) and
 the register bridge (22 lines). ``build/verif/coverage/annotated`` marks every
 missed line.
 
+The release 1.1 run at e9a19c9 gave 97.1% (3,357 of 3,456 lines), and
+``make coverage`` at 9044e72, with the second edge-brightness set and its
+scenarios, 97.3% (3,383 of 3,478). The least covered files there are the
+dispatcher (24 lines missed), the register bridge (16) and the slot manager
+(32).
+
 At commit 3456cb1, before the joining, the target failed at 67.6%, because
 the 761 lines of the SDRAM side and the dispatcher were in no testbench and
 counted through the census with no hits. At commit b0a8146, before those
@@ -463,7 +469,8 @@ bytes that load it. Resetting the flags broke the equivalence proof of
 ``mac_rx``, whose flags must follow ``recent`` on every clock, so
 ``type_write`` is listed in ``DECODED`` with that reason, as ``named_state``
 is. ``make fourstate`` then passed with 1,475 internal control signals
-watched. The groups of watched signals at commit 10e771e were:
+watched, and with 1,467 at 9044e72, whose lanes hold the second
+edge-brightness set and no LAYER_MAP register. The groups of watched signals at commit 10e771e were:
 
 .. list-table::
    :header-rows: 1
