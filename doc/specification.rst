@@ -260,34 +260,37 @@ convex and concave corners and both 45-degree orientations.
      - Run
    * - Manhattan edges, vertical and horizontal
      - 0.000
-     - ``make distance-check`` at commit 96338cc
+     - ``make distance-check`` at commit 9044e72
    * - Convex corner
      - 0.268, and 0.687 where D² > 1,024 reads 32 for a true 31.3
-     - ``make distance-check`` at commit 96338cc
+     - ``make distance-check`` at commit 9044e72
    * - Concave corner
      - 0.268, and 0.687 at the clamp as above
-     - ``make distance-check`` at commit 96338cc
+     - ``make distance-check`` at commit 9044e72
    * - 45-degree edge, both orientations
      - 0.293
-     - ``make distance-check`` at commit 96338cc
+     - ``make distance-check`` at commit 9044e72
    * - Diagonal line, 6 and 1 pixels wide
      - 0.293
-     - ``make distance-check`` at commit 96338cc
+     - ``make distance-check`` at commit 9044e72
    * - 45-degree jog and 45-degree corner
      - 0.523, at a convex corner 30.6 pixels away
-     - ``make distance-check`` at commit 96338cc
+     - ``make distance-check`` at commit 9044e72
    * - All cases
      - 0.687, and 0.523 with the true distance at most 31
-     - ``make distance-check`` at commit 96338cc
+     - ``make distance-check`` at commit 9044e72
    * - 45-degree cases, ½ subtracted for every winner
      - 0.556
-     - ``make distance-check`` at commit 96338cc
+     - ``make distance-check`` at commit 9044e72
    * - 45-degree cases, no edge plane
      - 0.556
-     - ``make distance-check`` at commit 96338cc
+     - ``make distance-check`` at commit 9044e72
    * - Two passes against brute force, D² and e
-     - 0 of 4,566,064 pixels differ, R1 jog (32, 0) has D² = 545
-     - ``make distance-check`` at commit 96338cc
+     - 0 of 4,665,904 pixels differ, R1 jog (32, 0) has D² = 545
+     - ``make distance-check`` at commit 9044e72
+   * - Edge group g and bit b against brute force, random two-layer masks included
+     - 0 of 4,665,904 pixels differ, 878,884 of them with g = 1
+     - ``make distance-check`` at commit 9044e72
 
 Profile and contrast
 --------------------

@@ -5,7 +5,8 @@ LFE5U-85F, speed grade 7, in the CABGA554 package. It takes layout bands over
 gigabit Ethernet (RGMII), caches two stripes in 64 MB of 32-bit SDR SDRAM,
 renders each stripe once per die in eight lanes at 75 MHz (scan conversion,
 clamped signed distance, profile and contrast tables, beam-spot blur) and sends
-an 8-bit image at 400 Mpixel/s on eight 7:1 LVDS pairs.
+an 8-bit image at 400 Mpixel/s on eight 7:1 LVDS pairs. Two edge-brightness
+sets let two layer groups render with their own edge profile in one pass.
 
 ## Documents
 
@@ -47,8 +48,8 @@ The test command, run by CI, is
 It checks the documents, the pin plan and flow settings, lints the RTL with
 Verilator, Icarus Verilog and Yosys, runs the model's unit tests, the lane unit
 testbenches, the block RAM and multiplier model self-checks and the top-level
-testbench (36 scenarios against the model, with stalls, errors, resets and
-drifting clocks), runs the four-state Icarus run and the netlist cell-model
+testbench (47 scenarios against the model, with stalls, errors, resets and
+drifting clocks, one and two edge-brightness sets), runs the four-state Icarus run and the netlist cell-model
 check, synthesizes the whole design with `synth_ecp5`, packs it with
 nextpnr-ecp5 for the device and checks both floorplans' regions against the
 packed design, checks that no run record under `runs/` names an absolute
@@ -60,13 +61,15 @@ Full-size runs are outside CI:
     make full          # every full run below, side by side, closing with `full: N passed, M failed`
     make pnr signoff   # place and route on four seeds, crossings, budgets, PLLs, run record
                        # (FLOORPLAN=lanes by default, or files, see doc/floorplan.rst)
-    make tb-top-full   # rate runs: density limit, a whole slot at the density limit
-                       # under a whole-slot download, 2,048-row dies under a whole-slot
-                       # download, lane order, comb and rail, LVDS width, the real
-                       # 32 MB oversize download (about 5 hours)
+    make tb-top-full   # rate runs: density limit with one and two sets, a whole slot
+                       # at the density limit under a whole-slot download with one and
+                       # two sets, 2,048-row dies under a whole-slot download, lane
+                       # order, comb and rail, LVDS width, the real 32 MB oversize
+                       # download (about 4 hours)
     make model         # Murphi protocol models and their counterexample replays
-    make formal-slot-manager formal-dispatcher   # equivalence proofs against 36c77ca
-    make coverage netlist-smoke fourstate distance-check cases-full unit-cells
+    make formal-slot-manager formal-dispatcher formal-mac-rx
+                       # equivalence proofs of three refactors, each between two fixed commits
+    make coverage netlist-smoke fourstate distance-check cases-full unit-cells release1-check
 
 Build outputs go to `build/`, which may be a link to a cache folder. A stage
 reruns when its inputs' content changes. The tools are Yosys with
