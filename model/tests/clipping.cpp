@@ -5,20 +5,12 @@
 #include <string>
 #include <vector>
 
+#include "check.hpp"
 #include "d2db/d2db.hpp"
 
 using namespace d2db;
 
 namespace {
-
-int checks = 0;
-int failures = 0;
-
-void check(bool condition, const std::string& name) {
-    ++checks;
-    if (!condition) ++failures;
-    std::printf("%s %s\n", condition ? "pass" : "FAIL", name.c_str());
-}
 
 // Failures of one property over many trials, with the first one described
 struct Tally {

@@ -3,20 +3,12 @@
 #include <string>
 #include <vector>
 
+#include "check.hpp"
 #include "d2db/d2db.hpp"
 
 using namespace d2db;
 
 namespace {
-
-int checks = 0;
-int failures = 0;
-
-void check(bool condition, const std::string& name) {
-    ++checks;
-    if (!condition) ++failures;
-    std::printf("%s %s\n", condition ? "pass" : "FAIL", name.c_str());
-}
 
 constexpr uint64_t one = 1;
 constexpr uint64_t kFV = one << 48, kLV = one << 49, kSOL = one << 50, kEOL = one << 51, kHDR = one << 52;

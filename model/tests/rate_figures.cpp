@@ -3,20 +3,12 @@
 #include <cstdio>
 #include <string>
 
+#include "check.hpp"
 #include "d2db/d2db.hpp"
 
 using namespace d2db;
 
 namespace {
-
-int checks = 0;
-int failures = 0;
-
-void check(bool condition, const std::string& name) {
-    ++checks;
-    if (!condition) ++failures;
-    std::printf("%s %s\n", condition ? "pass" : "FAIL", name.c_str());
-}
 
 // A stated figure matches when it is the computed value rounded to the stated digits.
 void figure(const char* section, const char* what, double stated, double computed, int decimals) {
