@@ -81,62 +81,67 @@ missing, because Debian's Yosys has no `read_slang`.
 
 ## Status
 
-### Since release 1.0
+### Release 1.1
 
-Release 1.0 is the RTL, testbenches, model and cases of commit fb5abb1,
-placed and routed with seed 2 of commit 4764170 (`runs/2026-12-21-fb5abb1-release`,
-`runs/2026-12-21-4764170-lanes`). The main branch has since changed three
-units and the density measure, and release 1.1, one `make full` at one
-commit from a fresh clone, has not been made yet. The figures below name
-their commit and run; they do not all come from one commit.
-
-- The RTL of 5db08e3 registers the slot manager's frame decision, the
-  dispatcher's record length check and mac_rx's header parser decisions a
-  clock ahead, and reads mac_rx's ring through the DP16KD output register.
-  `make formal-slot-manager`, `make formal-dispatcher` and
-  `make formal-mac-rx` prove the three units cycle equivalent to their
-  earlier versions. Every seed now meets every clock, and seed 3 is
-  committed.
-- Band density is measured per window pixel, as the specification defines
-  it, from 36c77ca on. The density-limit stripe of release 1.0 had 0.311 byte
-  per window pixel, so its rate runs were at about 78% of the limit. The runs
-  at the limit use the RTL of fb5abb1 and the scenarios of 36c77ca.
-
-### Met
+Release 1.1 is commit e9a19c9, one `make full` in a fresh clone with an empty
+build folder, which ended with `full: 13 passed, 0 failed` after 3 h 58 min
+(`runs/2026-12-22-e9a19c9-release`, sign-off record
+`runs/2026-12-22-e9a19c9-lanes`). Its RTL is that of 5db08e3. Every figure in
+the table below comes from that run unless the row names another.
 
 | Target | Figure | Run |
 |---|---|---|
-| Place and route, every clock and hold on the committed seed and one other, with margin | all four seeds meet every clock with no hold violation; seed 3 (committed): render 99.5, pixel 99.6, sdram 157.9, RXC 152.2, tx 159.1, ctrl 115.7 MHz, each at least 18.4% above its clock; worst of the four seeds: render 91.6, pixel 99.6, sdram 140.1, RXC 152.1, tx 148.2, ctrl 109.9 MHz | `make pnr` at 5db08e3, `make signoff` at 6fe9997, `runs/2026-12-22-5db08e3-lanes` (before-and-after tables in its notes and in `runs/2026-12-22-4740323-lanes`) |
-| Bitstream | packs on all four seeds | same run |
-| Utilization | 57,849 TRELLIS_COMB (69%), 50,629 FF (61%), 126 DP16KD (61%), 88 MULT18X18D (56%), 3 EHXPLLL, 92 I/O | same run, seed 3 |
-| Floorplan by lane | each lane's block RAMs and multipliers fixed to its own share of the hard rows; dispatcher to lane slack 8.64 ns and lane to packer 9.08 ns on the worst seed; against the floorplan by RTL file, the worst seed's render clock rose from 71.3 to 85.7 MHz on the same netlist | slacks at 5db08e3; `make pnr signoff FLOORPLAN=lanes` and `FLOORPLAN=files` at 832e2a0 and bb50391, `runs/2026-12-21-832e2a0-lanes` |
-| Render clock no longer set by the dispatcher's mapping | no render path of 4740323 or 5db08e3 holds the record length check; 96.0 to 100.3 MHz over four seeds at 4740323 against 94.6 to 99.8 at 4764170 | `runs/2026-12-22-4740323-lanes`; doc/floorplan.rst, "Length check registered ahead" |
-| Clock crossings listed, synchronized and bounded | 1,282 crossing loads in 115 groups on every seed, none failing | `runs/2026-12-22-5db08e3-lanes` |
-| Multiplier registers after routing | on all four seeds the 88 MULT18X18D keep the clock, enable and reset nets of synthesis for every register, and every data pin its net; nextpnr moved the B enable of 20 of them to another CE pin | `runs/2026-12-22-5db08e3-lanes` |
-| Interface budgets (assumed board and device figures marked) | every margin positive on all four seeds, thinnest 0.100 ns (RGMII transmit skew) and 0.170 ns (setup of the first SDRAM write word), with the I/O cell delays from the ECP5 timing database; stripe-sync path 6.026 ns on seed 3 | `runs/2026-12-22-5db08e3-lanes`; derivation at 3ad9791, `runs/2026-12-21-3ad9791` |
-| PLL settings against the clock plan (R11) | VCO 750, 666.7 and 560 MHz, margins 49.9, 133.3 and 159.9 MHz at ±100 ppm, SDRAM pad clock at 153 degrees | `runs/2026-12-22-5db08e3-lanes` |
-| Unit timing out of context | slot_manager 189.3, 185.4 and 191.3 MHz against 178; mac_rx 197.4, 183.3 and 186.3 against about 167; dispatcher 135.9, 127.6 and 135.0 at seeds 1 to 3; lane 117.7 to 121.9 against an aim of 100; stripe_reader 188.5 to 195.7 against 178 | `flow/ooc.sh` at 73cc7ab, cc89814, 165e7d9, f83ba20 and e9c9cf0 |
-| Equivalence of the changed units | slot_manager at 73cc7ab and the dispatcher at 165e7d9 cycle equivalent to 36c77ca, mac_rx at 5db08e3 to 2f962a1, by k-induction; each proof fails on its planted copies | `make formal-slot-manager`, `make formal-dispatcher` at 812a023, `make formal-mac-rx` at 5db08e3 |
-| 400 Mpixel/s over a whole slot at the density limit, under a whole-slot download | 2,048 × 40,056 at 0.394 to 0.399 byte per window pixel in every band and lane, filling 33,536,976 bytes of the slot: both dies of A and B's first die exact at 468.3 Mpixel/s (468.2 over the second half, 467.3 from header to header) while B downloads into the other slot at the full line rate; over A's die 0, 191.0 MB/s read and 123.5 MB/s written, 59.0% of DQ edges busy, against the 210 MB/s and 117 MB/s of the specification; no BUSY, no DENSE | `whole_slot_limit` at 36c77ca, `runs/2026-12-22-36c77ca-density-limit` (RTL of fb5abb1) |
-| 400 Mpixel/s under a concurrent download, at the density limit | 32 dies of the 2,048-row stripe exact at 471.1 Mpixel/s (468.2 over the second half, 450.8 from header to header) while a 40,056-row stripe at the limit downloads at the full line rate, then its die exact at 468.3; 192.5 MB/s read and 114.9 MB/s written over the overlap, 57.6% of DQ edges busy; no BUSY, no DENSE | `concurrent_download` at 36c77ca, `runs/2026-12-22-36c77ca-density-limit` (RTL of fb5abb1) |
-| 400 Mpixel/s at the density limit, S = 2,048 | 0.394 to 0.399 byte per window pixel: 471.1 Mpixel/s per die, 468.2 over the second half, 450.8 from header to header, no DENSE | `density_limit`, same record |
-| Lane-by-lane order (R15) | at the density limit zone-by-zone bands render exactly at 433.1 Mpixel/s, DENSE 0; at 0.184 byte per window pixel 471.6; the specification states that such a band is never refused and can only stretch the die with DENSE raised | `lane_order_limit`, same record; `lane_order` in `make full` at fb5abb1 |
-| Comb and rail (R2) | 471.1 Mpixel/s per die, 468.1 in the second half | `comb_rail` in `make full` at fb5abb1, `runs/2026-12-21-fb5abb1-release` |
-| LVDS width (R3) | 342 words a row, 478.9 Mpixel/s through the serializers | `lvds_width_bit`, same run |
-| Oversize download | a 32 MB download ends with SIZE, and the other slot's die is exact | `oversize_real`, same run |
-| CI on a clean clone | 23 passed, 0 failed in 6 min 29 s | `bash .ci/run` at 9644eff; the later commits add run records and README rows only |
-| Top-level testbench against the model | 36 scenarios and 6 self-checks, 42 of 42 pass; first word 5.15 to 6.10 pixel clocks after ceil(16N/15) from the stripe-sync pin, inside the plan's window | `make ci` on a clean clone at 9644eff |
-| Block RAM model | one DP16KD model for RTL and netlist, with REGMODE OUTREG; its self-check passes in both simulators and fails on four planted copies; `make netlist-models` equal to Yosys's mapping on six units | `make ci` at 9644eff |
-| Render enable (CONTROL bit 0) | ignored syncs while cleared, a die cleared in its countdown still exact; `render_enable` passes on the RTL and the netlist | `make ci` at 9644eff, `make netlist-smoke` at 6fe9997 |
-| MDIO | clause 22 reads, writes and busy polls against a PHY model, also at +100 ppm with MDC at 440 ns; `mdio_master.sv` 38 of 38 lines | `mdio`, `mdio_fast` of `make ci` at 9644eff; `make coverage` in `make full` at fb5abb1 |
-| Line coverage of 90% | 96.9% (3,249 of 3,353 lines) | `make coverage` in `make full` at fb5abb1 |
-| Netlist smoke test | 31 scenarios exact on the synthesized netlist of the RTL of 5db08e3, every short scenario that the netlist wrapper can drive; first word 5.16 to 6.08 pixel clocks after ceil(16N/15) | `make netlist-smoke` at 6fe9997, `runs/2026-12-22-5db08e3-netlist`; also on 4740323, `runs/2026-12-22-812a023-netlist` |
-| Four-state run, no unknown control output after reset | every pin and 1,475 watched internal signals, no X or Z (two decoded signals waived, see known issues) | `make fourstate` in CI at 9644eff |
-| Model distances against brute force | equal on 4,566,064 pixels; worst error 0.687 pixel at the clamp, 0.293 on 45-degree edges | `make distance-check` in `make full` at fb5abb1 |
-| Full-length cases | the three full-length stripes (2,048 × 39,000 comb, 2,048 × 65,535 rail and lines) have no format error, and their lane masks equal the whole-row reference | `make cases-full` in `make full` at fb5abb1 (comb at 0.311 byte per window pixel) |
-| Protocol models | message 759,304 states, pipeline 781,551 states in 50.2 s alone and 188.7 s beside twelve busy loops, no error; all seven counterexamples replayed with identical traces | `make model` at 20355bd (doc/protocol.rst) |
-| Planted faults | 5 active faults caught, one in the LPF and one in the flow settings | `make mutants` in CI at 9644eff |
-| Lane cell counts | each lane 13 DP16KD, 11 MULT18X18D, 5,745 to 6,103 TRELLIS_COMB, 5,162 to 5,299 FF | `make unit-cells` at fdf3209 (doc/floorplan.rst) |
+| Place and route, every clock and hold on the committed seed and one other, with margin | all four seeds meet every clock with no hold violation; seed 3 (committed): render 99.46, pixel 99.56, sdram 157.88, RXC 152.23, tx 159.13, ctrl 115.69 MHz, each at least 18.4% above its clock; worst of the four seeds: render 91.56, pixel 99.56, sdram 140.13, RXC 152.14, tx 148.21, ctrl 109.87 MHz | `pnr`, `signoff` |
+| Bitstream | packs on all four seeds | `pnr` |
+| Utilization | 57,849 TRELLIS_COMB (69%), 50,629 FF (61%), 126 DP16KD (61%), 88 MULT18X18D (56%), 3 EHXPLLL, 92 I/O | seed 3 |
+| Floorplan by lane | each lane's block RAMs and multipliers fixed to its own share of the hard rows; dispatcher to lane slack 8.64 ns and lane to packer 9.08 ns on the worst seed; against the floorplan by RTL file, the worst seed's render clock rose from 71.3 to 85.7 MHz on the same netlist | `signoff`; the comparison at 832e2a0 and bb50391, `runs/2026-12-21-832e2a0-lanes` |
+| Clock crossings listed, synchronized and bounded | 1,282 crossing loads in 115 groups on every seed, none failing | `signoff` |
+| Multiplier registers after routing | the 88 MULT18X18D keep the clock, enable and reset nets of synthesis for every register, and every data pin its net, on all four seeds | `signoff` |
+| Interface budgets (assumed board and device figures marked) | every margin positive on all four seeds, thinnest 0.100 ns (RGMII transmit skew) and 0.170 ns (setup of the first SDRAM write word); stripe-sync path 6.026 ns on seed 3 | `signoff`; derivation at 3ad9791, `runs/2026-12-21-3ad9791` |
+| PLL settings against the clock plan (R11) | VCO 750, 666.7 and 560 MHz, margins 49.9, 133.3 and 159.9 MHz at ±100 ppm, SDRAM pad clock at 153 degrees | `signoff` |
+| 400 Mpixel/s over a whole slot at the density limit, under a whole-slot download | 2,048 × 40,056 at 0.394 to 0.399 byte per window pixel in every band and lane, filling 33,536,976 bytes of the slot: both dies of A and B's first die exact at 468.3 Mpixel/s (468.2 over the second half, 467.3 from header to header) while B downloads into the other slot at the full line rate; over A's die 0, 191.0 MB/s read and 123.5 MB/s written, 59.0% of DQ edges busy, against the 210 MB/s and 117 MB/s of the specification; no BUSY, no DENSE | `whole_slot_limit` |
+| 400 Mpixel/s under a concurrent download, at the density limit | 32 dies of the 2,048-row stripe exact at 471.1 Mpixel/s (468.2 over the second half, 450.8 from header to header) while a 40,056-row stripe at the limit downloads at the full line rate, then its die exact at 468.3; 192.5 MB/s read and 114.9 MB/s written over the overlap, 57.6% of DQ edges busy; no BUSY, no DENSE | `concurrent_download` |
+| 400 Mpixel/s at the density limit, S = 2,048 | 0.394 to 0.399 byte per window pixel: 471.1 Mpixel/s per die, 468.2 over the second half, 450.8 from header to header, no DENSE | `density_limit` |
+| Lane-by-lane order (R15) | at the density limit zone-by-zone bands render exactly at 433.1 Mpixel/s, DENSE 0; at 0.184 byte per window pixel 471.6; the specification states that such a band is never refused and can only stretch the die with DENSE raised | `lane_order_limit`, `lane_order` |
+| Comb and rail (R2), LVDS width (R3), oversize download | comb and rail 471.1 Mpixel/s, 468.1 over the second half; 342 words a row, 478.9 Mpixel/s through the serializer model; a 32 MB download ends with SIZE and the other slot's die is exact | `comb_rail`, `lvds_width_bit`, `oversize_real` |
+| Line coverage of 90% | 97.1% (3,357 of 3,456 lines); 36 scenarios and the lane testbenches pass under coverage | `coverage` |
+| Netlist smoke test | 31 scenarios exact on the synthesized netlist, every short scenario that the netlist wrapper can drive | `netlist-smoke` |
+| Four-state run, no unknown control output after reset | every pin and 1,475 watched internal signals, no X or Z (two decoded signals waived, see known issues) | `fourstate` |
+| Model distances against brute force | equal on 4,566,064 pixels; worst error 0.687 pixel at the clamp, 0.523 within 31 pixels, 0.293 on 45-degree edges | `distance-check` |
+| Full-length cases | the three full-length stripes (2,048 × 39,000 comb at 0.394 to 0.399 byte per window pixel, 2,048 × 65,535 rail and lines) have no format error, and their lane masks equal the whole-row reference | `cases-full` |
+| Protocol models | message 759,304 states in 17.5 s, pipeline 781,551 states in 51.0 s beside the other runs of `make full`, no error; all seven counterexamples replayed twice on one thread with identical traces | `model` |
+| Equivalence of the refactored units | slot_manager and the dispatcher cycle equivalent to 36c77ca, mac_rx to 2f962a1, by k-induction; each proof fails on its planted copies | `formal-slot-manager`, `formal-dispatcher`, `formal-mac-rx` |
+| Lane cell counts | each lane 13 DP16KD, 11 MULT18X18D, 5,741 to 6,041 TRELLIS_COMB, 5,173 to 5,363 FF | `unit-cells` |
+| Unit timing out of context | slot_manager 189.3, 185.4 and 191.3 MHz against 178; mac_rx 197.4, 183.3 and 186.3 against about 167; dispatcher 135.9, 127.6 and 135.0; lane 117.7 to 121.9 against an aim of 100; stripe_reader 188.5 to 195.7 against 178 | `flow/ooc.sh` at 73cc7ab, cc89814, 165e7d9, f83ba20 and e9c9cf0 |
+| CI on a clean clone | 23 passed, 0 failed in 6 min 12 s; top-level testbench 42 of 42, first word 5.15 to 6.10 pixel clocks after ceil(16N/15) | `bash .ci/run` at e9a19c9 with an empty HOME |
+
+### Second edge-brightness set, toward release 2.0
+
+The main branch has the second edge-brightness set from 7d36af8 on
+(specification, interface, design review rows R18 to R22, then model, RTL and
+tests). Each lane holds E_0 and E_1, a pixel reads the table of the group of
+the boundary that its distance measures to, the layer map and a two-set bit
+travel in a 32-byte slot descriptor and are latched at the pass start, and
+the LAYER_MAP register is gone. Release 2.0, one `make full` at one commit
+from a fresh clone, has not been made. The figures below name their commit.
+
+| Target | Figure | Run |
+|---|---|---|
+| Place and route at the same clocks, pins and I/O standards | all four seeds meet every clock with no hold violation; seed 3 (committed): render 99.24, pixel 101.63, sdram 139.24, RXC 146.43, tx 144.84, ctrl 121.40 MHz; seed 2, the widest: at least 12.7% on every clock; `doc/pins.txt` unchanged | `make pnr` at 6068ad1, `make signoff` at 4eaa8d8, `runs/2026-12-22-6068ad1-lanes` (before-and-after table in its notes) |
+| Sign-off checks | crossings, interface budgets, PLLs, multiplier registers and the placement picture pass on every seed | same run |
+| Utilization against release 1.1 | TRELLIS_COMB 57,849 → 61,763, FF 50,629 → 53,276, DP16KD 126 → 174 (84% of 208), MULT18X18D 88 → 88 | same run, seed 3 |
+| Block RAM from port widths | 19 a lane (planes 8, distance window 5, magnitude table 1, E_0 and E_1 2, blur 2, input FIFO 1) and 22 outside, 174, as `make synth` maps them | specification, section Block RAM; `make unit-cells` at 9044e72 |
+| Lane re-timed out of context at about a third above 75 MHz | lane 112.5 and 116.6 MHz at seeds 1 and 2; distance unit 143.5, 144.3 and 144.1; scan converter 121.4 and 123.4; profile unit 125.6 and 118.6 | `flow/ooc.sh` at d9bf9a3 (lane), aa559de (distance unit), 3a0699a (scan converter, profile unit) |
+| Model bit-exact for two sets, g against brute force | D², e, s, b and g equal to a brute-force search on 4,665,904 pixels (878,884 with g = 1); the worst distance error is unchanged, 0.687 pixel, 0.523 within 31 pixels | `make distance-check` at 9044e72 |
+| Release 1 images with the two-set bit clear | 31 of 32 one-set cases render the image of the model at e9a19c9; `zone_edges_576` differs at 240 lane pixels where two diagonals cross one centre, as the cancelling edge marks require | `make release1-check` at 9044e72 |
+| Unit testbenches from the specification | `tb-scan` 183, `tb-distance` 50, `tb-profile-blur` 37, `tb-lane` 38 cases, all pass | `make ci` on a clean clone at d9bf9a3 |
+| Top-level testbench | 47 scenarios and 6 self-checks, 53 of 53 pass, with two_sets, swath_two_sets, table_write_set1, a reset of each domain alone on a two-set stripe and flush_order | same run |
+| 400 Mpixel/s at the density limit with two sets | combs of both groups at 0.394 to 0.399 byte per window pixel, two sets on, 2,048 rows: both dies exact at 471.1 Mpixel/s, 468.2 over the second half, 450.8 from header to header, no DENSE | `density_limit_two_sets` at 9044e72 (fast mode) |
+| Line coverage | 97.3% (3,383 of 3,478 lines) | `make coverage` at 9044e72 |
+| Netlist smoke test | 40 scenarios exact on the synthesized netlist, nine of them with two sets, first word 5.16 to 6.13 pixel clocks after ceil(16N/15); the netlist equals the one placed at 6068ad1 cell for cell | `make netlist-smoke` at 3c366e6, `runs/2026-12-22-3c366e6-netlist` |
+| Four-state run | every pin and 1,467 watched internal signals, no X or Z | `make fourstate` at 9044e72 |
+| Protocol models | unchanged models, message 759,304 and pipeline 781,551 states in 19.1 and 51.1 s | `make model` at 9044e72 |
+| CI on a clean clone | 23 passed, 0 failed in 9 min 14 s | `bash .ci/run` at d9bf9a3 |
 
 ### Known issues
 
@@ -144,17 +149,19 @@ Every missed target, failing test and part not yet built, with its reason.
 
 | Item | State | Reason |
 |---|---|---|
-| Release 1.1 | not made | the RTL changes and the density runs since release 1.0 ran as separate runs on their own commits; one `make full` from a fresh clone at one commit is still due, and with `whole_slot_limit` it takes about five hours |
-| Density runs on the latest RTL | `whole_slot_limit`, `concurrent_download`, `density_limit` and `lane_order_limit` ran on the RTL of fb5abb1 | the slot manager, dispatcher and header parser changes are proven cycle equivalent and the ring output register keeps mac_rx's port timing, but the runs were not repeated on 5db08e3; they run inside the next `make full` |
-| sdram margin on the other seeds | seeds 1, 2 and 4 reach 147.5, 140.1 and 145.5 MHz on sdram, 5.1% to 10.7% above 133.33; the committed seed 3 reaches 157.9 | their worst sdram paths lie in the stripe reader (`in_flight` into `room_chunk`) and the controller's `setup_valid`, which were not changed; the spread widened from 150.2 to 161.2 MHz at 4740323 with a change in mac_rx only (`runs/2026-12-22-5db08e3-lanes`, notes) |
-| Render clock spread | 91.6 to 102.5 MHz over four seeds at 5db08e3, 96.0 to 100.3 at 4740323 | the dispatcher's length check no longer sets it; the worst render paths are lane 3's scan converter and profile bank logic placed away from the dispatcher or its edge tables, and the dispatcher's band marker compare into the gate RAM write enable; neither was changed (doc/floorplan.rst) |
+| Release 2.0 | not made | the second set is built and placed, but one `make full` at one commit from a fresh clone with the two-set full-length runs takes about four hours and was not run yet |
+| Two-set whole slot under a whole-slot download | not finished | `whole_slot_two_sets` (`tb/top/full`, in `make tb-top-full`) takes about four hours; the run started at 9044e72 had not ended when this status was written, so it has no result here |
+| Committed seed with two sets | seed 3 keeps only 4.4% on sdram at 6068ad1 (139.24 MHz, the download FIFO's fetch chain into its RAM clock enable, 5.2 ns of routing); seed 2 keeps at least 12.7% on every clock | the committed seed is chosen at the release run; the download FIFO and stripe reader paths were not changed |
+| sdram margin on other seeds, one set | at e9a19c9 seeds 1, 2 and 4 reach 147.5, 140.1 and 145.5 MHz on sdram, 5.1% to 10.7% above 133.33 | the stripe reader's `in_flight` into `room_chunk` and the controller's `setup_valid`, which were not changed (`runs/2026-12-22-5db08e3-lanes`, notes) |
+| Render and pixel clock spread | render 91.6 to 102.5 MHz at e9a19c9 and 96.2 to 100.6 at 6068ad1; pixel 94.6 to 105.3 at 6068ad1 | the worst render paths are lane scan converter and dispatcher paths placed away from each other, and the worst pixel paths the flush copy and render enable synchronizer through the packer's word select; none was changed for it |
 | Regions with the static placer | a region only suits cells that the placer's solver already puts near it | nextpnr's static placer sees regions only when it legalises; lane and dispatcher regions stalled its strict legalisation for 12 and 22 minutes until stopped, so the lane floorplan fixes the lanes' RAMs and multipliers instead (doc/floorplan.rst) |
 | Edge clock | the 280 MHz edge clock is not timed | nextpnr does not time it; the LVDS budget uses the routed unit interval instead |
 | Interface budgets | rest on assumed board and device figures | the assumed ECP5 figures (output skew, PLL output skew and jitter, RGMII DDR setup and hold) are not checked against a data sheet, and the database delays have no drive, slew or load term. The RGMII transmit skew (0.100 ns) cannot be widened inside the FPGA, and the first SDRAM write word (0.170 ns) and the read setup (0.281 ns) share one pad clock shift; a capture clock of its own for the read data would widen both and is not built (External interface timing budgets, section SDRAM) |
-| Equivalence proofs | all three start the two copies from one state and treat the asynchronous resets as synchronous; the dispatcher proof starts from states whose new flags match, so the clocks before its first reset are not covered, and the slot manager proof assumes an RTL invariant that it checks from reset | the mac_rx proof takes the ring RAM as a black box and compares its pins, leaving its contents and read data unproven; sby checks one clock domain; the proofs run in `make full`, not in CI, and need the history of the checkout |
+| Equivalence proofs | they prove the refactors of slot_manager, the dispatcher and mac_rx between fixed commits (36c77ca and 2f962a1 against e9a19c9); the units as changed for the second set are covered by simulation only | the descriptor change makes the units differ from their references by design. The proofs start both copies from one state and treat the asynchronous resets as synchronous, the dispatcher proof does not cover the clocks before its first reset, the slot manager proof assumes an RTL invariant that it checks from reset, and the mac_rx proof takes the ring RAM as a black box |
+| Release 1 images | `zone_edges_576` renders differently from release 1 with the two-set bit clear | its diamonds are listed twice at S = 576, and the two diagonals through each of 240 lane pixels now cancel their edge marks, as the specification requires (section Scan conversion) |
 | Four-state waivers | `slots.named_state` and `receive.type_write` are not watched | each decodes a data word without reset (the download FIFO head, the last parsed bytes) and is read only with that word's own valid; resetting `type_write` broke the mac_rx equivalence proof (doc/verification.rst) |
-| Netlist smoke test | `reset_render`, `reset_tx`, `served_sync_across_flush`, `entry_catch_up` and `oversize` cannot run on the netlist, and the full-size runs were not run there | synthesis merges the render and tx reset requests and the wrapper cannot force the sdram request, `oversize` deposits into a register, and the netlist has no fast LVDS tap (doc/verification.rst) |
+| Netlist smoke test | `reset_render`, `reset_tx`, their two-set scenarios, `served_sync_across_flush`, `entry_catch_up` and `oversize` cannot run on the netlist, and the full-size runs were not run there | synthesis merges the render and tx reset requests and the wrapper cannot force the sdram request, `oversize` deposits into a register, and the netlist has no fast LVDS tap (doc/verification.rst) |
+| Lane FIFO writes during a flush | a lane can write for a few render clocks into a lane FIFO whose write side is already in its flush | the FIFO refuses those words, which belong to the flushed pass; the check of full writes now excludes the write side's reset (doc/testbench.rst, Found and fixed) |
+| Two-set test coverage | `comb_limit_two_sets_2048` is Manhattan only, `two_sets_2048` has no feature in lanes 2 and 6, `table_write_set1` writes unchanged values only, the distance unit has no two-set input and is tested as for a two-set pass, and no reset in mid-pass of a two-set stripe is run at lane level | listed in doc/testbench_units.rst and doc/testbench.rst |
 | Primitive models | the MULT18X18D and DP16KD models are checked against their own self-checks, and the block RAM also against Yosys's mapping without output registers | no other model of the cells is installed; which enable loads the low half of a 36-bit output register and how RST meets a write were not found in a document, and the bitstream was not read back |
-| Protocol model time | the pipeline model took 188.7 s of its 300 s beside twelve busy loops | it was cut to 781,551 states; it was not run inside `make full` yet |
-| Second contrast-table set | not built | a later release; the layer bit that it needs already reaches the profile unit |
-| Repeated code | the duplicates tool lists 173 pairs in the tree, 22 of them added since release 1.0: mostly port lists shared between modules and the miters, repeated blocks in mac_rx, the SDRAM write buffer and the primitive models and their self-checks, and the make rules of the two model self-checks | none was refactored |
+| Repeated code | the duplicates tool lists 174 pairs in the tree, four of them added since e9a19c9: the shared part of the formal run scripts, the shape of a reset block in async_fifo, and two blocks of the distance check tool | the model tests' twelve copies of their check helper were merged into one header; the rest was not refactored |
