@@ -136,7 +136,8 @@ from a fresh clone, has not been made. The figures below name their commit.
 | Release 1 images with the two-set bit clear | 31 of 32 one-set cases render the image of the model at e9a19c9; `zone_edges_576` differs at 240 lane pixels where two diagonals cross one centre, as the cancelling edge marks require | `make release1-check` at 9044e72 |
 | Unit testbenches from the specification | `tb-scan` 183, `tb-distance` 50, `tb-profile-blur` 37, `tb-lane` 38 cases, all pass | `make ci` on a clean clone at d9bf9a3 |
 | Top-level testbench | 47 scenarios and 6 self-checks, 53 of 53 pass, with two_sets, swath_two_sets, table_write_set1, a reset of each domain alone on a two-set stripe and flush_order | same run |
-| 400 Mpixel/s at the density limit with two sets | combs of both groups at 0.394 to 0.399 byte per window pixel, two sets on, 2,048 rows: both dies exact at 471.1 Mpixel/s, 468.2 over the second half, 450.8 from header to header, no DENSE | `density_limit_two_sets` in fast mode on the RTL of d9bf9a3, from the working tree before the scenario was committed unchanged at f23b87a |
+| 400 Mpixel/s at the density limit with two sets | combs of both groups at 0.394 to 0.399 byte per window pixel, two sets on, 2,048 rows: both dies exact at 471.1 Mpixel/s, 468.2 over the second half, 450.8 from header to header, no DENSE | `density_limit_two_sets` in fast mode on the RTL of d9bf9a3, from the working tree before the scenario was committed unchanged at f23b87a; `runs/2026-12-23-d9bf9a3-two-sets` |
+| Release 1 rate runs on the two-set RTL | `density_limit` 471.1 Mpixel/s, `lane_order_limit` 433.1, `lane_order` 471.6 and 471.3, `comb_rail` 471.1, every die exact, the figures of release 1.1 to the digits shown | fast mode at ef1a2f8, same record |
 | Line coverage | 97.3% (3,383 of 3,478 lines) | `make coverage` at 9044e72 |
 | Netlist smoke test | 40 scenarios exact on the synthesized netlist, nine of them with two sets, first word 5.16 to 6.13 pixel clocks after ceil(16N/15); the netlist equals the one placed at 6068ad1 cell for cell | `make netlist-smoke` at 3c366e6, `runs/2026-12-22-3c366e6-netlist` |
 | Four-state run | every pin and 1,467 watched internal signals, no X or Z | `make fourstate` at 9044e72 |
