@@ -15,7 +15,7 @@ every other result. The make variable ``FLOORPLAN`` selects the floorplan
 results in its own folder, so both can be run side by side.
 
 The committed seed is set by ``COMMITTED_SEED`` in ``mk/flow.mk`` and is seed
-3. Seed 1 was the committed seed until the release run at fb5abb1, where it
+2. Seed 1 was the committed seed until the release run at fb5abb1, where it
 missed the sdram clock (130.53 MHz against 133.33) on the slot manager's frame
 decision, eight LUT levels inside one sdram clock, while seeds 2 to 4 met every
 clock (``runs/2026-12-21-fb5abb1-release``). Of those three, seed 2 had the
@@ -26,7 +26,12 @@ clock, and seed 3 is the one with at least 15% on every clock (15.7% on
 sdram, against 12.8% on RXC for seed 2), so the bitstream is taken from
 seed 3 (``runs/2026-12-22-4740323-lanes``). At 5db08e3, with mac_rx's header
 parser registered ahead as well, seed 3 keeps at least 18.4% on every clock
-and the other seeds 5.1% or more (``runs/2026-12-22-5db08e3-lanes``).
+and the other seeds 5.1% or more (``runs/2026-12-22-5db08e3-lanes``). The
+release 1.1 run at e9a19c9 took its bitstream from seed 3. With the second
+edge-brightness set (pnr at 6068ad1) seed 3 keeps only 4.4% on sdram, and seed
+2 has the widest smallest margin, 12.7% on tx and at least 16.5% on every
+other clock, so seed 2 is committed again from the commit after
+``runs/2026-12-23-d9bf9a3-two-sets`` (``runs/2026-12-22-6068ad1-lanes``).
 
 For each seed ``flow/pnr.sh`` leaves these files in
 ``build/flow/<floorplan>/seedN/``, and ``make pnr`` writes the commit of the

@@ -1,7 +1,7 @@
 FLOW_DIR := $(BUILD)/flow
 RTL_FILES = $(sort $(shell find rtl -name '*.sv' -o -name '*.svh'))
 SEEDS := 1 2 3 4
-COMMITTED_SEED := 3
+COMMITTED_SEED := 2
 FLOORPLAN ?= lanes
 PNR_DIR = $(FLOW_DIR)/$(FLOORPLAN)
 

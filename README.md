@@ -127,7 +127,7 @@ from a fresh clone, has not been made. The figures below name their commit.
 
 | Target | Figure | Run |
 |---|---|---|
-| Place and route at the same clocks, pins and I/O standards | all four seeds meet every clock with no hold violation; seed 3 (committed): render 99.24, pixel 101.63, sdram 139.24, RXC 146.43, tx 144.84, ctrl 121.40 MHz; seed 2, the widest: at least 12.7% on every clock; `doc/pins.txt` unchanged | `make pnr` at 6068ad1, `make signoff` at 4eaa8d8, `runs/2026-12-22-6068ad1-lanes` (before-and-after table in its notes) |
+| Place and route at the same clocks, pins and I/O standards | all four seeds meet every clock with no hold violation; seed 2, committed from the commit after this run because it has the widest smallest margin: render 100.64, pixel 105.32, sdram 155.38, RXC 159.08, tx 140.92, ctrl 124.88 MHz, at least 12.7% on every clock; seed 3, committed in that run: sdram 139.24 MHz, 4.4%; `doc/pins.txt` unchanged | `make pnr` at 6068ad1, `make signoff` at 4eaa8d8, `runs/2026-12-22-6068ad1-lanes` (before-and-after table in its notes) |
 | Sign-off checks | crossings, interface budgets, PLLs, multiplier registers and the placement picture pass on every seed | same run |
 | Utilization against release 1.1 | TRELLIS_COMB 57,849 → 61,763, FF 50,629 → 53,276, DP16KD 126 → 174 (84% of 208), MULT18X18D 88 → 88 | same run, seed 3 |
 | Block RAM from port widths | 19 a lane (planes 8, distance window 5, magnitude table 1, E_0 and E_1 2, blur 2, input FIFO 1) and 22 outside, 174, as `make synth` maps them | specification, section Block RAM; `make unit-cells` at 9044e72 |
@@ -152,7 +152,7 @@ Every missed target, failing test and part not yet built, with its reason.
 |---|---|---|
 | Release 2.0 | not made | the second set is built and placed, but one `make full` at one commit from a fresh clone with the two-set full-length runs takes about four hours and was not run yet |
 | Two-set whole slot under a whole-slot download | not finished | `whole_slot_two_sets` (`tb/top/full`, in `make tb-top-full`) takes about four hours; the run started at 9044e72 had not ended when this status was written, so it has no result here |
-| Committed seed with two sets | seed 3 keeps only 4.4% on sdram at 6068ad1 (139.24 MHz, the download FIFO's fetch chain into its RAM clock enable, 5.2 ns of routing); seed 2 keeps at least 12.7% on every clock | the committed seed is chosen at the release run; the download FIFO and stripe reader paths were not changed |
+| sdram margin with two sets | at 6068ad1 seed 3 keeps only 4.4% on sdram (139.24 MHz, the download FIFO's fetch chain into its RAM clock enable, 5.2 ns of routing) and seed 4 11.7%; seed 2, now committed, keeps 16.5% there and at least 12.7% on every clock | the download FIFO and stripe reader paths were not changed; the seed is judged again in the release 2.0 run |
 | sdram margin on other seeds, one set | at e9a19c9 seeds 1, 2 and 4 reach 147.5, 140.1 and 145.5 MHz on sdram, 5.1% to 10.7% above 133.33 | the stripe reader's `in_flight` into `room_chunk` and the controller's `setup_valid`, which were not changed (`runs/2026-12-22-5db08e3-lanes`, notes) |
 | Render and pixel clock spread | render 91.6 to 102.5 MHz at e9a19c9 and 96.2 to 100.6 at 6068ad1; pixel 94.6 to 105.3 at 6068ad1 | the worst render paths are lane scan converter and dispatcher paths placed away from each other, and the worst pixel paths the flush copy and render enable synchronizer through the packer's word select; none was changed for it |
 | Regions with the static placer | a region only suits cells that the placer's solver already puts near it | nextpnr's static placer sees regions only when it legalises; lane and dispatcher regions stalled its strict legalisation for 12 and 22 minutes until stopped, so the lane floorplan fixes the lanes' RAMs and multipliers instead (doc/floorplan.rst) |
