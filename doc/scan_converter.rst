@@ -254,9 +254,9 @@ placed in the full design since the change.
 Verification
 ------------
 
-The unit testbench of the scan converter drives ``layer_map`` as an input and
-sends seven pass start words, so it does not build against this unit until it
-is brought to the eight words. A copy of it that adds P7 with the run's layer
+``tb-scan`` sends the eight pass start words and checks ``mask_group`` and
+``pass_two_sets`` on every pixel, with 183 cases at 6068ad1 (Lane unit
+testbenches). Before it was brought to the eight words, a copy of it that adds P7 with the run's layer
 map, together with a copy of the model's scan conversion that toggles the edge
 bit and keeps the edge-group bit, was run outside the repository at 3a0699a:
 162 of 162 passes at LANE 0, 3 and 7 agreed on every pixel, including

@@ -560,7 +560,8 @@ four testbenches and merges their data. At commit 5ed362b it gave 1,032 of
 - ``scan_decoder``: a pass start that finds a band still open. Since band start
   B closes every pass this happens only after a dispatcher that stops in
   mid-pass without a flush, and the model has no such stream.
-- ``scan_decoder``: more than seven pass start words in a row.
+- ``scan_decoder``: more than seven pass start words in a row (eight since the
+  second edge-brightness set, and this list was not measured again).
 - ``dist_column``: one return of ``since_next``, which Verilator attributes to
   the function body although the results of the distance cases depend on it.
 
