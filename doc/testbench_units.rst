@@ -557,11 +557,16 @@ Coverage
 four testbenches and merges their data. At commit 5ed362b it gave 1,032 of
 1,043 coverage points (98.0%) and every line of ``rtl/lane`` but three:
 
+At commit 000519d, with the second edge-brightness set, it gave 1,046 of 1,049
+lines (99.7%), and the three missed lines are the same three: a pass start
+that meets an open band, the default of the pass word case (a ninth pass
+word) and the hit branch of ``since_next`` in ``dist_column``.
+
 - ``scan_decoder``: a pass start that finds a band still open. Since band start
   B closes every pass this happens only after a dispatcher that stops in
   mid-pass without a flush, and the model has no such stream.
 - ``scan_decoder``: more than seven pass start words in a row (eight since the
-  second edge-brightness set, and this list was not measured again).
+  second edge-brightness set).
 - ``dist_column``: one return of ``since_next``, which Verilator attributes to
   the function body although the results of the distance cases depend on it.
 
