@@ -29,11 +29,29 @@ density_limit_two_sets PASS die0_mpixel_s=471.148 die0_tail_mpixel_s=468.168
   die1_mpixel_s=471.145 die1_swath_mpixel_s=450.807 die1_tail_mpixel_s=468.169
 ```
 
+## Whole slot with two sets, dies so far
+
+`whole_slot_two_sets`: stripe A, `comb_limit_two_sets_2048` stretched to
+2,048 × 40,056 (0.394 to 0.399 byte per window pixel in every band and lane,
+group-0 and group-1 combs, two sets on), downloaded into slot 0 in 277.0 ms
+at 123.3 MB/s, then rendered while stripe B, the same stripe, downloaded
+into slot 1 at the full line rate. `scenario.check` on a copy of the run's
+folder, taken while B's download went on:
+
+| Die | Result | Rate | Second half |
+|---|---|---|---|
+| A, die 0, B downloading over the whole die | exact | 468.3 Mpixel/s | 468.2 |
+
+Over A's die 0 (marks 2 to 3, 175.2 ms) the SDRAM model counted 191.0 MB/s
+read and 123.5 MB/s written, 59.0% of DQ edges busy, the figures of the
+one-set `whole_slot_limit`. The later dies had not arrived.
+
 ## Not run or not finished
 
 - `whole_slot_two_sets`, the two-set whole slot under a whole-slot
   download, started at 9044e72 and takes about four hours. It had not
-  finished when this record was written, so it gives no figure here.
+  finished when this record was written. The scenario checker, run on a copy
+  of its folder (section below), judged the dies that had arrived.
 - `concurrent_download`, `whole_slot_limit`, `oversize_real` and
   `lvds_width_bit` were not run on the two-set RTL.
 - `comb_limit_two_sets_2048` has Manhattan combs only, so these runs set no
