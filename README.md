@@ -165,4 +165,4 @@ Every missed target, failing test and part not yet built, with its reason.
 | Lane FIFO writes during a flush | a lane can write for a few render clocks into a lane FIFO whose write side is already in its flush | the FIFO refuses those words, which belong to the flushed pass; the check of full writes now excludes the write side's reset (doc/testbench.rst, Found and fixed) |
 | Two-set test coverage | `comb_limit_two_sets_2048` is Manhattan only, `two_sets_2048` has no feature in lanes 2 and 6, `table_write_set1` writes unchanged values only, the distance unit has no two-set input and is tested as for a two-set pass, and no reset in mid-pass of a two-set stripe is run at lane level | listed in doc/testbench_units.rst and doc/testbench.rst |
 | Primitive models | the MULT18X18D and DP16KD models are checked against their own self-checks, and the block RAM also against Yosys's mapping without output registers | no other model of the cells is installed; which enable loads the low half of a 36-bit output register and how RST meets a write were not found in a document, and the bitstream was not read back |
-| Repeated code | the duplicates tool lists 174 pairs in the tree, four of them added since e9a19c9: the shared part of the formal run scripts, the shape of a reset block in async_fifo, and two blocks of the distance check tool | the model tests' twelve copies of their check helper were merged into one header; the rest was not refactored |
+| Repeated code | the duplicates tool lists 174 pairs in the tree, four of them added since e9a19c9: the shared part of the formal run scripts, the shape of a reset block in async_fifo, and two blocks of the distance check tool | the model tests' twelve copies of their check function were merged into one header; the rest was not refactored |
