@@ -30,8 +30,8 @@ and the other seeds 5.1% or more (``runs/2026-12-22-5db08e3-lanes``). The
 release 1.1 run at e9a19c9 took its bitstream from seed 3. With the second
 edge-brightness set (pnr at 6068ad1) seed 3 keeps only 4.4% on sdram, and seed
 2 has the widest smallest margin, 12.7% on tx and at least 16.5% on every
-other clock, so seed 2 is committed again from the commit after
-``runs/2026-12-23-d9bf9a3-two-sets`` (``runs/2026-12-22-6068ad1-lanes``).
+other clock, so seed 2 is committed again from c0d1fe4
+(``runs/2026-12-22-6068ad1-lanes``).
 
 For each seed ``flow/pnr.sh`` leaves these files in
 ``build/flow/<floorplan>/seedN/``, and ``make pnr`` writes the commit of the

@@ -127,7 +127,7 @@ from a fresh clone, has not been made. The figures below name their commit.
 
 | Target | Figure | Run |
 |---|---|---|
-| Place and route at the same clocks, pins and I/O standards | all four seeds meet every clock with no hold violation; seed 2, committed from the commit after this run because it has the widest smallest margin: render 100.64, pixel 105.32, sdram 155.38, RXC 159.08, tx 140.92, ctrl 124.88 MHz, at least 12.7% on every clock; seed 3, committed in that run: sdram 139.24 MHz, 4.4%; `doc/pins.txt` unchanged | `make pnr` at 6068ad1, `make signoff` at 4eaa8d8, `runs/2026-12-22-6068ad1-lanes` (before-and-after table in its notes) |
+| Place and route at the same clocks, pins and I/O standards | all four seeds meet every clock with no hold violation; seed 2, committed from c0d1fe4 because it has the widest smallest margin: render 100.64, pixel 105.32, sdram 155.38, RXC 159.08, tx 140.92, ctrl 124.88 MHz, at least 12.7% on every clock; seed 3, committed in that run: sdram 139.24 MHz, 4.4%; `doc/pins.txt` unchanged | `make pnr` at 6068ad1, `make signoff` at 4eaa8d8, `runs/2026-12-22-6068ad1-lanes` (before-and-after table in its notes) |
 | Sign-off checks | crossings, interface budgets, PLLs, multiplier registers and the placement picture pass on every seed | same run |
 | Utilization against release 1.1 | TRELLIS_COMB 57,849 → 61,763, FF 50,629 → 53,276, DP16KD 126 → 174 (84% of 208), MULT18X18D 88 → 88 | same run, seed 3 |
 | Block RAM from port widths | 19 a lane (planes 8, distance window 5, magnitude table 1, E_0 and E_1 2, blur 2, input FIFO 1) and 22 outside, 174, as `make synth` maps them | specification, section Block RAM; `make unit-cells` at 9044e72 |
