@@ -134,7 +134,7 @@ from a fresh clone, has not been made. The figures below name their commit.
 | Lane re-timed out of context at about a third above 75 MHz | lane 112.5 and 116.6 MHz at seeds 1 and 2; distance unit 143.5, 144.3 and 144.1; scan converter 121.4 and 123.4; profile unit 125.6 and 118.6 | `flow/ooc.sh` at d9bf9a3 (lane), aa559de (distance unit), 3a0699a (scan converter, profile unit) |
 | Model bit-exact for two sets, g against brute force | D², e, s, b and g equal to a brute-force search on 4,665,904 pixels (878,884 with g = 1); the worst distance error is unchanged, 0.687 pixel, 0.523 within 31 pixels | `make distance-check` at 9044e72 |
 | Release 1 images with the two-set bit clear | 31 of 32 one-set cases render the image of the model at e9a19c9; `zone_edges_576` differs at 240 lane pixels where two diagonals cross one centre, as the cancelling edge marks require | `make release1-check` at 9044e72 |
-| Unit testbenches from the specification | `tb-scan` 183, `tb-distance` 50, `tb-profile-blur` 37, `tb-lane` 38 cases, all pass | `make ci` on a clean clone at d9bf9a3 |
+| Unit testbenches from the specification | `tb-scan` 183, `tb-distance` 50, `tb-profile-blur` 37, `tb-lane` 38 cases, all pass | `make ci` on a clean clone at 2bf0574 |
 | Top-level testbench | 47 scenarios and 6 self-checks, 53 of 53 pass, with two_sets, swath_two_sets, table_write_set1, a reset of each domain alone on a two-set stripe and flush_order | same run |
 | 400 Mpixel/s at the density limit with two sets | combs of both groups at 0.394 to 0.399 byte per window pixel, two sets on, 2,048 rows: both dies exact at 471.1 Mpixel/s, 468.2 over the second half, 450.8 from header to header, no DENSE | `density_limit_two_sets` in fast mode on the RTL of d9bf9a3, from the working tree before the scenario was committed unchanged at f23b87a; `runs/2026-12-23-d9bf9a3-two-sets` |
 | Release 1 rate runs on the two-set RTL | `density_limit` 471.1 Mpixel/s, `lane_order_limit` 433.1, `lane_order` 471.6 and 471.3, `comb_rail` 471.1, every die exact, the figures of release 1.1 to the digits shown | fast mode at ef1a2f8, same record |
@@ -142,7 +142,7 @@ from a fresh clone, has not been made. The figures below name their commit.
 | Netlist smoke test | 40 scenarios exact on the synthesized netlist, nine of them with two sets, first word 5.16 to 6.13 pixel clocks after ceil(16N/15); the netlist equals the one placed at 6068ad1 cell for cell | `make netlist-smoke` at 3c366e6, `runs/2026-12-22-3c366e6-netlist` |
 | Four-state run | every pin and 1,467 watched internal signals, no X or Z | `make fourstate` at 9044e72 |
 | Protocol models | unchanged models, message 759,304 and pipeline 781,551 states in 19.1 and 51.1 s | `make model` at 9044e72 |
-| CI on a clean clone | 23 passed, 0 failed in 9 min 14 s | `bash .ci/run` at d9bf9a3 |
+| CI on a clean clone | 23 passed, 0 failed in 9 min 4 s, with `tb-top` 53 of 53 and the five planted faults caught | `bash .ci/run` at 2bf0574 with an empty HOME; the commits after it change documents only |
 
 ### Known issues
 
