@@ -151,7 +151,7 @@ Every missed target, failing test and part not yet built, with its reason.
 | Item | State | Reason |
 |---|---|---|
 | Release 2.0 | not made | the second set is built and placed, but one `make full` at one commit from a fresh clone with the two-set full-length runs takes about four hours and was not run yet |
-| Two-set whole slot under a whole-slot download | not finished: A's die 0 exact at 468.3 Mpixel/s (468.2 over the second half) under B's download, 191.0 MB/s read and 123.5 MB/s written, 59.0% DQ busy; A's die 1 and B's die had not arrived | `whole_slot_two_sets` takes about four hours; the run started at 9044e72 had not ended when this status was written, and its arrived dies were judged by the scenario checker on a copy of its folder (`runs/2026-12-23-d9bf9a3-two-sets`) |
+| Two-set whole slot under a whole-slot download | not finished: both dies of A exact at 468.3 Mpixel/s (468.2 over the second half, 467.3 from header to header) under B's download, which ended OK with DL_BUSY 0 and DENSE 0; 191.0 MB/s read and 123.5 MB/s written over die 0, 59.0% DQ busy; B's die had not arrived | `whole_slot_two_sets` takes about four hours; the run started at 9044e72 had not ended when this status was written, and its arrived dies were judged by the scenario checker on a copy of its folder (`runs/2026-12-23-d9bf9a3-two-sets`) |
 | sdram margin with two sets | at 6068ad1 seed 3 keeps only 4.4% on sdram (139.24 MHz, the download FIFO's fetch chain into its RAM clock enable, 5.2 ns of routing) and seed 4 11.7%; seed 2, now committed, keeps 16.5% there and at least 12.7% on every clock | the download FIFO and stripe reader paths were not changed; the seed is judged again in the release 2.0 run |
 | sdram margin on other seeds, one set | at e9a19c9 seeds 1, 2 and 4 reach 147.5, 140.1 and 145.5 MHz on sdram, 5.1% to 10.7% above 133.33 | the stripe reader's `in_flight` into `room_chunk` and the controller's `setup_valid`, which were not changed (`runs/2026-12-22-5db08e3-lanes`, notes) |
 | Render and pixel clock spread | render 91.6 to 102.5 MHz at e9a19c9 and 96.2 to 100.6 at 6068ad1; pixel 94.6 to 105.3 at 6068ad1 | the worst render paths are lane scan converter and dispatcher paths placed away from each other, and the worst pixel paths the flush copy and render enable synchronizer through the packer's word select; none was changed for it |

@@ -41,17 +41,21 @@ folder, taken while B's download went on:
 | Die | Result | Rate | Second half |
 |---|---|---|---|
 | A, die 0, B downloading over the whole die | exact | 468.3 Mpixel/s | 468.2 |
+| A, die 1, B's download ending | exact | 468.3 Mpixel/s, 467.3 from header to header | 468.2 |
 
-Over A's die 0 (marks 2 to 3, 175.2 ms) the SDRAM model counted 191.0 MB/s
-read and 123.5 MB/s written, 59.0% of DQ edges busy, the figures of the
-one-set `whole_slot_limit`. The later dies had not arrived.
+B's download ended with OK, and the read after A's die 1 gave DL_BUSY 0,
+DL_ABORTS 0, RX_FCS_ERRORS 0 and DENSE 0. Over A's die 0 (marks 2 to 3,
+175.2 ms) the SDRAM model counted 191.0 MB/s read and 123.5 MB/s written,
+59.0% of DQ edges busy, and over die 1 (marks 3 to 4, 175.5 ms) 191.1 MB/s
+read and 71.3 MB/s written, 49.2% busy, the figures of the one-set
+`whole_slot_limit`. B's die had not arrived.
 
 ## Not run or not finished
 
 - `whole_slot_two_sets`, the two-set whole slot under a whole-slot
   download, started at 9044e72 and takes about four hours. It had not
   finished when this record was written. The scenario checker, run on a copy
-  of its folder (section below), judged the dies that had arrived.
+  of its folder (section above), judged the dies that had arrived.
 - `concurrent_download`, `whole_slot_limit`, `oversize_real` and
   `lvds_width_bit` were not run on the two-set RTL.
 - `comb_limit_two_sets_2048` has Manhattan combs only, so these runs set no
