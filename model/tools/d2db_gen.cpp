@@ -206,6 +206,56 @@ CaseText comb_limit(int width, int length, const CombShape& shape, bool two_sets
     return c;
 }
 
+// Eight rows of 45-degree shapes in every band, each three pixel rows tall over one empty
+// row, so the pattern repeats every 32 rows from row -36. Tags 1 and 4 are group 0, tags
+// 2 and 3 group 1, and the pitches set the density.
+struct DiagonalPitches {
+    int bars_first = 0;    // rows 0 and 1
+    int bars_second = 0;   // rows 3 and 4
+    int pairs = 0;
+    int crosses = 0;
+};
+
+std::string se_bar(int tag, int x, int y) { return poly(tag, {{x, y}, {x + 2, y}, {x + 5, y + 3}, {x + 3, y + 3}}); }
+std::string sw_bar(int tag, int x, int y) { return poly(tag, {{x + 3, y}, {x + 5, y}, {x + 2, y + 3}, {x, y + 3}}); }
+
+CaseText diagonal_limit(int width, int length, const DiagonalPitches& pitches) {
+    CaseText c = start("diag_limit_two_sets_" + std::to_string(width), width, length, "erf");
+    c.add("two_sets on");
+    c.add("edge1 0 erf 100 220 0.7 40 0.8");
+    c.add("layer_map 0x000CFFFF");
+    const int bands = (length + 72) / kBandRows + 1;
+    const int span = width + 2 * kHalo;
+    auto row = [&](int pitch, int reach, const std::string& shape) {
+        c.add("array " + join({(span - reach) / pitch + 1, bands, pitch, kBandRows}) + " " + shape);
+    };
+    const int x = -kHalo;
+    int y = -kHalo;
+
+    // single bars, both orientations and both groups
+    row(pitches.bars_first, 5, se_bar(1, x, y));
+    row(pitches.bars_first, 5, sw_bar(2, x, y + 4));
+    row(pitches.bars_second, 5, se_bar(3, x, y + 12));
+    row(pitches.bars_second, 5, sw_bar(4, x, y + 16));
+
+    // a group-0 and a group-1 triangle on one diagonal, leaning both ways
+    y = -kHalo + 8;
+    row(pitches.pairs, 3, poly(4, {{x, y}, {x + 3, y + 3}, {x, y + 3}}));
+    row(pitches.pairs, 3, poly(3, {{x, y}, {x + 3, y}, {x + 3, y + 3}}));
+    y = -kHalo + 20;
+    row(pitches.pairs, 3, poly(2, {{x, y}, {x + 3, y}, {x, y + 3}}));
+    row(pitches.pairs, 3, poly(1, {{x + 3, y}, {x + 3, y + 3}, {x, y + 3}}));
+
+    // crossed bars of the two groups, whose overlap is region 2, aligned and one column apart
+    y = -kHalo + 24;
+    row(pitches.crosses, 5, se_bar(1, x, y));
+    row(pitches.crosses, 5, sw_bar(2, x, y));
+    y = -kHalo + 28;
+    row(pitches.crosses, 6, se_bar(3, x, y));
+    row(pitches.crosses, 6, sw_bar(4, x + 1, y));
+    return c;
+}
+
 // Pieces of group 0 (tag 1) and group 1 (tag 2) side by side, nested, overlapping and
 // meeting on Manhattan and 45-degree lines, each arrangement also with the groups swapped.
 // E_1 differs from E_0 at every entry, the clamp included, so that any pixel rendered
@@ -368,6 +418,29 @@ CombShape densest_comb(int width) {
     return best;
 }
 
+// The pitches whose thinnest band and lane is densest while the worst stays at or under
+// 0.4 byte per pixel. Only mixes within a few percent of the limit by the bytes of whole
+// shapes are measured.
+DiagonalPitches densest_diagonals(int width) {
+    DiagonalPitches best;
+    double best_thinnest = 0;
+    for (int bars_first = 3; bars_first <= 16; ++bars_first)
+        for (int bars_second = bars_first; bars_second <= 16; ++bars_second)
+            for (int pairs = 4; pairs <= 16; ++pairs)
+                for (int crosses = 6; crosses <= 16; ++crosses) {
+                    const double bytes = 16.0 / bars_first + 16.0 / bars_second + 32.0 / pairs + 32.0 / crosses;
+                    const double estimate = bytes / kBandRows;
+                    if (estimate < 0.37 || estimate > 0.40) continue;
+                    const DiagonalPitches pitches{bars_first, bars_second, pairs, crosses};
+                    const LoadSummary load = measure(diagonal_limit(width, 1, pitches).body(), "diagonal").load;
+                    if (load.max_bytes_per_pixel <= 0.4 && load.min_bytes_per_pixel > best_thinnest) {
+                        best = pitches;
+                        best_thinnest = load.min_bytes_per_pixel;
+                    }
+                }
+    return best;
+}
+
 void make_directory(const std::string& path) {
     std::string partial;
     for (size_t k = 0; k <= path.size(); ++k) {
@@ -418,6 +491,7 @@ int main(int argc, char** argv) {
             cases.push_back(comb_limit(1024, 96, densest_comb(1024)));
             cases.push_back(comb_limit(2048, 96, densest_comb(2048), true));
             cases.push_back(two_sets(2048, 128));
+            cases.push_back(diagonal_limit(2048, 96, densest_diagonals(2048)));
             cases.push_back(layers(2048, 64));
             cases.push_back(random_arithmetic(2048, 64));
             cases.push_back(bank_one(1024, 96));
