@@ -310,6 +310,60 @@ CaseText two_sets(int width, int length) {
     return c;
 }
 
+// Features of both groups in the core zone of every lane, and across every lane boundary
+// in its overlap zone. Each lane has its own pair of group-0 and group-1 tags, the odd lanes
+// with the two roles swapped, and a piece of disabled tag 7 that must not render.
+CaseText two_sets_lanes(int width, int length) {
+    CaseText c = start("two_sets_lanes_" + std::to_string(width), width, length, "erf");
+    c.add("two_sets on");
+    c.add("edge1 0 erf 100 220 0.7 40 0.8");
+    c.add("layer_map 0x02C4FF7F");
+    const int w = width / kLanes;
+    const int group0[kLanes] = {1, 5, 1, 5, 1, 5, 1, 5};
+    const int group1[kLanes] = {2, 6, 9, 2, 6, 9, 2, 6};
+    int first_tag[kLanes], second_tag[kLanes];
+    for (int lane = 0; lane < kLanes; ++lane) {
+        first_tag[lane] = lane % 2 ? group1[lane] : group0[lane];
+        second_tag[lane] = lane % 2 ? group0[lane] : group1[lane];
+    }
+
+    for (int lane = 0; lane < kLanes; ++lane) {
+        const int a = first_tag[lane], b = second_tag[lane];
+
+        // upper rows: triangles on one diagonal leaning both ways, an overlap, parallel bars
+        // of the two groups 5 columns apart, and a short bar leaning the other way
+        const int u = lane * w + 44;
+        c.add(poly(a, {{u, 4}, {u + 24, 28}, {u, 28}}));
+        c.add(poly(b, {{u, 4}, {u + 24, 4}, {u + 24, 28}}));
+        c.add(poly(b, {{u + 30, 4}, {u + 54, 4}, {u + 30, 28}}));
+        c.add(poly(a, {{u + 54, 4}, {u + 54, 28}, {u + 30, 28}}));
+        c.add(rect(a, u + 62, 4, u + 92, 22));
+        c.add(poly(b, {{u + 92, 8}, {u + 102, 18}, {u + 92, 28}, {u + 82, 18}}));
+        c.add(poly(a, {{u + 108, 4}, {u + 114, 4}, {u + 138, 28}, {u + 132, 28}}));
+        c.add(poly(b, {{u + 119, 4}, {u + 125, 4}, {u + 149, 28}, {u + 143, 28}}));
+        c.add(poly(b, {{u + 160, 4}, {u + 166, 4}, {u + 154, 16}, {u + 148, 16}}));
+
+        // lower rows: acute vertices of each group, a diamond nested in a rectangle, and a
+        // disabled piece over part of a rectangle
+        const int v = lane * w + 66;
+        c.add(poly(b, {{v, 36}, {v + 20, 56}, {v, 56}}));
+        c.add(poly(a, {{v + 26, 36}, {v + 46, 36}, {v + 26, 56}}));
+        c.add(rect(a, v + 52, 36, v + 92, 60));
+        c.add(poly(b, {{v + 72, 40}, {v + 80, 48}, {v + 72, 56}, {v + 64, 48}}));
+        c.add(rect(a, v + 98, 40, v + 112, 60));
+        c.add(rect(7, v + 104, 36, v + 124, 50));
+    }
+
+    // lane boundaries: a diamond inside the overlap zone, and a wire with 45-degree ends
+    // that reaches into the core zone on either side
+    for (int lane = 1; lane < kLanes; ++lane) {
+        const int x = lane * w;
+        c.add(poly(second_tag[lane - 1], {{x, 6}, {x + 10, 16}, {x, 26}, {x - 10, 16}}));
+        c.add(poly(first_tag[lane], {{x - 46, 40}, {x + 46, 40}, {x + 56, 50}, {x + 46, 60}, {x - 46, 60}, {x - 56, 50}}));
+    }
+    return c;
+}
+
 CaseText layers(int width, int length) {
     CaseText c = start("layers_" + std::to_string(width), width, length);
     // tags 0 .. 5, tag 3 disabled, tags 2 and 5 in group 1, and one overlap that sets region 2
@@ -492,6 +546,7 @@ int main(int argc, char** argv) {
             cases.push_back(comb_limit(2048, 96, densest_comb(2048), true));
             cases.push_back(two_sets(2048, 128));
             cases.push_back(diagonal_limit(2048, 96, densest_diagonals(2048)));
+            cases.push_back(two_sets_lanes(2048, 64));
             cases.push_back(layers(2048, 64));
             cases.push_back(random_arithmetic(2048, 64));
             cases.push_back(bank_one(1024, 96));
