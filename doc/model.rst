@@ -281,6 +281,17 @@ Case                            S       L      Byte per pixel  Crossings per
 ``comb_limit_two_sets``         2,048   96     0.399           0.631
 ==============================  ======  =====  ==============  ===============
 
+``diag_limit_two_sets`` and ``two_sets_lanes`` were added at commits 4e15fbb
+and 2b7bd32, and ``make cases`` printed these figures at 2b7bd32.
+
+==============================  ======  =====  ==============  ===============
+Case                            S       L      Byte per pixel  Crossings per
+                                               (worst window)  window pixel
+==============================  ======  =====  ==============  ===============
+``diag_limit_two_sets``         2,048   96     0.399           0.298
+``two_sets_lanes``              2,048   64     0.010           0.045
+==============================  ======  =====  ==============  ===============
+
 The remaining cases repeat these patterns at 1,024 and 576 columns
 (``lines_v``, ``lines_h``, ``contacts``, ``diagonal``, ``rail_fingers``,
 ``zone_edges``), or cover a one-row stripe (``short_stripe_576``), bank 1 with
@@ -317,6 +328,26 @@ Notes on the patterns:
 - ``comb_limit_two_sets`` is ``comb_limit`` at S = 2,048 with every second comb
   in group 1 and two sets on, 0.394 to 0.399 byte per window pixel in every band
   and lane.
+- ``diag_limit_two_sets`` holds the density limit with 45-degree edges. Every
+  band has eight rows of shapes three pixel rows tall: bars 2 pixels wide
+  leaning SE and SW in both groups, squares cut along either diagonal into a
+  group-0 and a group-1 triangle, and a SE bar of one group crossing a SW bar
+  of the other, aligned or one column apart, whose overlap is region 2. Tags 1
+  and 4 are in group 0 and tags 2 and 3 in group 1 (layer map 0x000CFFFF).
+  The generator searches the pitch of each kind of shape for the thinnest band
+  and lane closest to 0.4 byte per window pixel with none above it, which gives
+  0.397 to 0.399 in every band and lane. No pixel reaches the clamp. E_0 and
+  E_1 are the tables of ``two_sets``. The search makes ``d2db_gen`` take about
+  20 s instead of 7 s.
+- ``two_sets_lanes`` puts the two-set features in every lane. The core zone of
+  each lane has triangles of the two groups on one diagonal leaning both ways, a
+  group-1 diamond over a group-0 rectangle, parallel bars of the two groups
+  5 columns apart, a bar leaning the other way, acute vertices of each group, a
+  nested diamond and a piece of tag 7, which the layer map 0x02C4FF7F disables.
+  Each lane takes its own pair of tags out of 1 and 5 (group 0) and 2, 6 and 9
+  (group 1), and the odd lanes swap the roles of the two groups. Across each
+  lane boundary lie a diamond inside the overlap zone and a wire with
+  45-degree ends that is cut into three pieces.
 
 Distance check
 --------------

@@ -390,6 +390,14 @@ Scenario                        What it shows
                                 from both groups, E_0 and E_1 apart but at the clamp, and
                                 an isolated group-1 feature on a flat field; both dies
                                 exact
+``two_sets_lanes``              two_sets_lanes_2048 (2,048 × 64) with two sets on: in the
+                                core zone of every lane, lanes 2 and 6 included, triangles
+                                of both groups on one diagonal leaning both ways, an
+                                overlap, parallel and crossed 45-degree bars, acute
+                                vertices and a disabled tag, and across every lane
+                                boundary a diamond in the overlap zone and a wire cut
+                                into three pieces; the describe lines give the zone and
+                                lanes of each; both dies exact
 ``swath_two_sets``              a one-set stripe (slot 0, bank 0) and then a two-set
                                 stripe with another layer map (slot 1, bank 1); the lanes
                                 prime B's first pass while A's last drains, and every die
@@ -529,6 +537,11 @@ Scenario               What it shows
 ``two_sets``           combs alternate between group 0 and group 1 with two sets
                        on, stretched the same way to 40,056 rows and 33,536,976
                        bytes (fast mode)
+``diag_limit_``        diag_limit_two_sets_2048 (45-degree bars, triangle pairs
+``two_sets``           and crossed bars of both groups, 0.394 to 0.399 byte per
+                       window pixel in every band and lane, two sets on)
+                       stretched to 2,048 rows, two dies, each at 400 Mpixel/s
+                       or more, DENSE 0 (fast mode)
 ``concurrent_``        comb_limit_2048 at 2,048 rows renders 32 dies while the
 ``download``           40,056-row stripe downloads into slot 1 with back-to-back
                        frames from the first sync on, then the whole-slot
@@ -668,6 +681,21 @@ fail on a copy of the RTL with one fault planted (none committed):
 - with the dispatcher sending each pass the layer map of the grant before,
   ``swath_two_sets`` failed on the first die of each stripe and passed the
   second.
+
+``two_sets_lanes`` was added at commit 2b7bd32. Run with ``two_sets`` by
+``tb/top/run.py`` on two cores at that commit, it simulated 2.15 ms in 36 s
+of wall time, against 2.71 ms in 49 s for ``two_sets``, and both passed.
+It and ``diag_limit_two_sets`` were each seen to fail on a fault planted in
+a copy of the scenario, with the RTL unchanged (none committed):
+
+- with entry 0 of E_1 in bank 0 written as 0x10 after the table load,
+  ``two_sets_lanes`` failed on die 0 with 12,492 pixels wrong in all eight
+  lanes, and a one-die copy of ``diag_limit_two_sets`` failed on the first
+  row word of its die;
+- with the band end carrying layer map 0x00C4FF7F, which moves tag 9 into
+  group 0, ``two_sets_lanes`` failed on die 0 with 20,073 pixels wrong, all
+  in lanes 2 to 5, where tag 9 is drawn (lanes 2 and 5, the diamond on the
+  boundary of lanes 2 and 3, the wire across that of lanes 4 and 5).
 
 ``scenario.py compile`` builds ``whole_slot_two_sets`` in 68 s. In a copy
 with a limit of 2.5 ms on the fast-mode simulator it sent the table writes and
@@ -836,6 +864,30 @@ specification rates only round order, and no band waited long enough to be
 dense. The reads follow d × (S + 72)/S × R (Renderer specification, "SDRAM
 budget").
 
+45-degree edges at the density limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``diag_limit_two_sets`` ran alone with ``tb/top/run.py --mode fast`` in the
+working tree of 4e15fbb, whose scenario file d112e03 then committed
+unchanged, on the fast-mode simulator built from the RTL of 7831063
+(``runs/2026-12-23-d112e03-diag-limit``). The run simulated 34.4 ms.
+
+=========================  ==================  ===========================================  ==========
+Run                        Stripe              Figures                                      Wall time
+=========================  ==================  ===========================================  ==========
+``diag_limit_two_sets``    2,048 × 2,048,      two dies exact at 471.1 Mpixel/s, 468.2      10 min
+                           0.397 to 0.399      over the second half, 451.2 from header to
+                                               header; 11,886 and 11,888 idle words, no
+                                               DENSE
+=========================  ==================  ===========================================  ==========
+
+The figures equal those of the comb at the same density (``density_limit``
+and ``density_limit_two_sets``, 450.8 from header to header), so 45-degree
+edges of both groups cost no render clock at the limit. The diagonal stripe
+draws 0.298 crossings per window pixel against the comb's 0.631, because each
+of its short shapes takes a polygon header of its own, so the edge engines
+carry about half the comb's load.
+
 ``oversize_real`` first ran at commit 3010431 and failed on two faults of the
 testbench, while the design gave the same outcome as above. The SDRAM model's
 page pool held 16 MB and ran out at 138.8 ms, and the download sent two frames
@@ -917,6 +969,12 @@ What is not checked
   not for the contrast table, a bank 1 pass or a write as a pass starts.
 - A change of layer map or two-set bit is seen only where slots change
   (``swath_two_sets``), because both come from the descriptor of a slot.
+- The clamp rule of the second set (a pixel at ``|s|`` = 256 reads E_0) is
+  shown by the sparse two-set stripes of ``make tb-top`` only. Neither
+  density-limit stripe has a pixel at the clamp.
+- At the density limit, two-set stripes run in round order only, and the
+  45-degree one (``diag_limit_two_sets``) at 2,048 rows only, not over a whole
+  slot or under a concurrent download.
 - A download of 32 MB in ``make tb-top``, which uses the deposit described
   above; ``make tb-top-full`` sends it.
 - Tables written to the bank in use while a pass renders, with values that

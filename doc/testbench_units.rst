@@ -583,6 +583,13 @@ No case fails at commit e32ff16, on the scan converter and profile unit of
 - The distance unit has no two-set input, so its g is checked as for a
   two-set pass. The two-set bit is applied in the profile unit and is checked
   there and in the lane.
+- The two-set case runs use ``two_sets_2048`` and ``comb_limit_two_sets_2048``.
+  ``diag_limit_two_sets_2048`` (45-degree shapes of both groups at the density
+  limit) and ``two_sets_lanes_2048`` (two-set features in every lane) run in
+  the top-level testbench only. The unit testbenches therefore see no
+  45-degree edge at the density limit, and in lanes 2 and 6 no two-set
+  feature but the combs of ``comb_limit_two_sets_2048`` in lane 6 of the
+  distance testbench.
 - The layer map run cannot see inside the scan converter. It shows that the
   next pass had sent its band 0 before the last pixel of the current pass, not
   that the engines drew it then, and it relies on the scan FIFO being shorter
