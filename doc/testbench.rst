@@ -537,6 +537,10 @@ Scenario               What it shows
 ``two_sets``           combs alternate between group 0 and group 1 with two sets
                        on, stretched the same way to 40,056 rows and 33,536,976
                        bytes (fast mode)
+``density_limit_``     comb_limit_two_sets_2048 (combs of group 0 and group 1
+``two_sets``           alternating, 0.394 to 0.399 byte per window pixel in every
+                       band and lane, two sets on) stretched to 2,048 rows, two
+                       dies, each at 400 Mpixel/s or more, DENSE 0 (fast mode)
 ``diag_limit_``        diag_limit_two_sets_2048 (45-degree bars, triangle pairs
 ``two_sets``           and crossed bars of both groups, 0.394 to 0.399 byte per
                        window pixel in every band and lane, two sets on)
