@@ -24,6 +24,7 @@ struct LanePass {
     std::vector<BusWord> bus;           // the whole broadcast bus of the pass
     PassInfo info;
     std::vector<LaneWord> expected;
+    std::vector<long> group_rows;       // pixels that read E_1 in the first k distance rows
     long hold_band = -1;                // the bus stops before this band start
     long hold_clocks = 0;
 };
@@ -34,7 +35,13 @@ struct LaneRun {
     std::vector<LanePass> passes;
     double gap_start = 0.0, gap_stop = 1.0;       // bus idle bursts
     double pause_start = 0.0, pause_stop = 1.0;   // packer not reading
-    long flush_at = -1;                           // clock of a reset in pass 0
+    int flush_pass = 0;                           // the pass that a reset drops
+    long flush_at = -1;                           // clock of the reset
+    long flush_words = -1;                        // or once the pass has written this many words
+    bool reset_write = false;                     // table write in the first clock after the reset
+    uint16_t write_address = 0;
+    uint32_t write_data = 0;
+    std::vector<std::string> plan_faults;         // why the run would prove nothing
 };
 
 LanePass lane_pass(const std::string& label, const std::vector<uint32_t>& slot, const PassInfo& info,
@@ -43,7 +50,16 @@ LanePass lane_pass(const std::string& label, const std::vector<uint32_t>& slot, 
     pass.label = label;
     pass.info = info;
     pass.bus = dispatch(slot, info).bus;
-    pass.expected = render_lane(kLane, lane_words(pass.bus, kLane), config).words;
+    const LaneResult result = render_lane(kLane, lane_words(pass.bus, kLane), config);
+    pass.expected = result.words;
+    const Plane<DistancePixel>& distance = result.distance;
+    long count = 0;
+    pass.group_rows.push_back(0);
+    for (int y = distance.first_row(); y < distance.end_row(); ++y) {
+        for (int x = distance.first_column(); x < distance.end_column(); ++x)
+            count += info.two_sets && distance(y, x).group;
+        pass.group_rows.push_back(count);
+    }
     return pass;
 }
 
@@ -127,6 +143,7 @@ std::vector<PassResult> run_lane(const LaneRun& plan, uint64_t seed, const std::
                                   tb::hex(want));
     }
     if (dut.table_conflict) setup.mismatches.note("table_conflict without a pass");
+    for (const std::string& fault : plan.plan_faults) setup.mismatches.note(fault);
 
     // FEED
     std::vector<FeedWord> feed;
@@ -151,43 +168,73 @@ std::vector<PassResult> run_lane(const LaneRun& plan, uint64_t seed, const std::
     int out_pass = 0;
     size_t out_index = 0;
     int scan_pass = -1;
-    bool flushed = plan.flush_at < 0;
+    const bool resets = plan.flush_at >= 0 || plan.flush_words >= 0;
+    const size_t dropped = static_cast<size_t>(plan.flush_pass);
+    bool flushed = !resets;
     bool first_after_reset = false;
+    long write_clock = -1;                             // clock of the write after the reset
     int lowest_free = kFifoWords;
     long throttled = 0;                                // clocks with advance_ok low
     int plant_clocks = 0;
 
     while (true) {
-        if (!flushed && clock == plan.flush_at) {
+        const bool flush_now = plan.flush_words >= 0
+                                   ? out_pass == plan.flush_pass && static_cast<long>(out_index) >= plan.flush_words
+                                   : clock == plan.flush_at;
+        if (!flushed && flush_now) {
             flushed = true;
-            results[0].complete = true;
-            results[0].name += " (reset after " + std::to_string(out_index) + " words)";
+            PassResult& cut = results[dropped];
+            PassResult& next = results[dropped + 1];
+            cut.complete = true;
+            cut.name += " (reset after " + std::to_string(out_index) + " words";
+            if (plan.passes[dropped].info.two_sets) {
+                // The words written so far are checked, and they depend on the
+                // distance rows up to four below their last full row.
+                const long words_per_row = plan.passes[dropped].info.width / 64;
+                const long full_rows = out_index > 0 ? (static_cast<long>(out_index) - 1) / words_per_row : 0;
+                const std::vector<long>& rows = plan.passes[dropped].group_rows;
+                const long read_e1 = full_rows > 0 ? rows[std::min<size_t>(full_rows + 8, rows.size() - 1)] : 0;
+                cut.name += ", " + std::to_string(read_e1) + " pixels with g = 1 in the rows behind them";
+                if (read_e1 == 0) cut.mismatches.note("no pixel with g = 1 before the reset");
+            }
+            cut.name += ")";
+
             // Bus words offered during the reset must be dropped. From the first
-            // clock edge in reset on, lane_afull must be high and no word may
-            // be written. The next pass starts in the first clock after it.
+            // clock edge in reset on, lane_afull must be high and no word,
+            // dense pulse or conflict may come out. The next pass starts in the
+            // first clock after it.
             dut.rst = 1;
+            dut.cfg_valid = 0;
             for (int k = 0; k < 6; ++k) {
                 dut.bus_valid = 1;
                 dut.bus_lanes = 0xFF;
                 dut.bus_kind = static_cast<uint8_t>(random.below(4));
                 dut.bus_data = static_cast<uint32_t>(random.next());
                 tb::settle(dut);
-                if (k > 0 && (!dut.lane_afull || dut.out_valid))
-                    results[1].mismatches.note("lane_afull low or a word written during reset");
+                if (k > 0 && (!dut.lane_afull || dut.out_valid || dut.dense || dut.table_conflict))
+                    next.mismatches.note("lane_afull low, or a word, dense or table_conflict during reset");
                 tb::rising_edge(dut);
             }
             dut.rst = 0;
             next_word = 0;
-            while (next_word < feed.size() && feed[next_word].pass == 0) ++next_word;
+            while (next_word < feed.size() && feed[next_word].pass <= plan.flush_pass) ++next_word;
             hold_left = -1;
             std::fill(afull_history.begin(), afull_history.end(), false);
             first_after_reset = true;
             occupancy = counted = 0;                   // the flush empties the lane FIFO too
             std::fill(write_history.begin(), write_history.end(), 0);
             read_history.clear();
-            out_pass = 1;
+            out_pass = plan.flush_pass + 1;
             out_index = 0;
-            scan_pass = 0;
+            scan_pass = plan.flush_pass;
+        }
+
+        // TABLE WRITE
+        dut.cfg_valid = first_after_reset && plan.reset_write;
+        if (dut.cfg_valid) {
+            dut.cfg_addr = plan.write_address;
+            dut.cfg_data = plan.write_data;
+            write_clock = clock;
         }
 
         // BUS
@@ -202,6 +249,8 @@ std::vector<PassResult> run_lane(const LaneRun& plan, uint64_t seed, const std::
                 send = true;
             }
         }
+        if (first_after_reset && (!send || feed[next_word].word.kind != kPassStart))
+            results[dropped + 1].mismatches.note("no pass start word in the first clock after the reset");
         first_after_reset = false;
         dut.bus_valid = send;
         if (send) {
@@ -234,7 +283,12 @@ std::vector<PassResult> run_lane(const LaneRun& plan, uint64_t seed, const std::
             pulses[scan_pass].push_back(clock);
             ++results[scan_pass].dense_pulses;
         }
-        if (dut.table_conflict) setup.mismatches.note("table_conflict at clock " + std::to_string(clock));
+        if (dut.table_conflict) {
+            if (write_clock >= 0 && clock - write_clock <= 2)
+                results[dropped + 1].mismatches.note("table_conflict after the write in the first clock after the reset");
+            else
+                setup.mismatches.note("table_conflict at clock " + std::to_string(clock));
+        }
 
         int written_now = 0;
         if (dut.out_valid) {
@@ -290,7 +344,7 @@ std::vector<PassResult> run_lane(const LaneRun& plan, uint64_t seed, const std::
     }
 
     // WORDS
-    for (size_t p = flushed && plan.flush_at >= 0 ? 1 : 0; p < count; ++p) {
+    for (size_t p = 0; p < count; ++p) {
         PassResult& result = results[p];
         const std::vector<LaneWord>& expected = plan.passes[p].expected;
         for (size_t k = 0; k < written[p].size() && k < expected.size(); ++k) {
@@ -314,6 +368,12 @@ std::vector<PassResult> run_lane(const LaneRun& plan, uint64_t seed, const std::
     }
     for (size_t p = 0; p < count; ++p)
         if (!results[p].complete) results[p].mismatches.note("stopped after " + std::to_string(results[p].words) + " words");
+    if (plan.reset_write) {
+        const uint32_t got = read_config(dut, plan.write_address);
+        if (got != (plan.write_data & 0xFF))
+            results[dropped + 1].mismatches.note("cfg_addr " + tb::hex(plan.write_address) + " written after the reset reads " +
+                                                 tb::hex(got) + ", expected " + tb::hex(plan.write_data & 0xFF));
+    }
     if (context.gotError()) setup.mismatches.note("simulation reported an error ($error in the lane)");
     tb::save_coverage(context);
     if (plan.pause_start > 0)
@@ -474,6 +534,70 @@ std::vector<LaneRun> lane_runs(const tb::Options& options) {
     flush.flush_at = 30000;
     flush.pause_start = 0.2, flush.pause_stop = 0.5;
     runs.push_back(flush);
+
+    // A two-set pass with a layer map of its own is reset in mid-pass. The
+    // first clock after the reset writes E_1 of that pass's bank and starts a
+    // one-set pass, and a two-set pass with a third layer map follows. All
+    // four draw on lane 5, which has features of both groups in both cases.
+    LaneRun sets_flush{"flush in mid-pass, two sets"};
+    {
+        Random draw(options.seed * 1234 + 91);
+        for (int bank = 0; bank < 2; ++bank) {
+            sets_flush.config.tables.edge[bank] = edge_random(draw.next());
+            sets_flush.config.tables.edge1[bank] = edge_random(draw.next());
+            for (int region = 0; region < kRegions; ++region) {
+                sets_flush.config.tables.gain[bank][region] = static_cast<uint16_t>(draw.range(128, 240));
+                sets_flush.config.tables.offset[bank][region] = static_cast<uint16_t>(draw.range(-40, 0) & 0x3FF);
+            }
+        }
+        const tb::LoadedCase before = tb::load_case(options, "two_sets_2048");
+        const tb::LoadedCase lanes = tb::load_case(options, "two_sets_lanes_2048");
+        PassInfo first = tb::case_pass(before, 0);
+        first.bank = 1;
+        PassInfo cut = tb::case_pass(lanes, 0);
+        PassInfo one_set = tb::case_pass(lanes, 1);
+        one_set.bank = 1;
+        one_set.two_sets = false;
+        one_set.layer_map = 0x0020FFFF;
+        PassInfo last = tb::case_pass(lanes, 2);
+        last.layer_map = 0x0022FFFF;
+        last.cv = last.ch = {{1024, 0, 0, 0, 0}};
+        auto label = [](const std::string& name, const PassInfo& info) {
+            return name + " pass " + std::to_string(info.pass) + (info.two_sets ? ", two sets" : ", one set") +
+                   ", bank " + std::to_string(info.bank) + ", layer map " + tb::hex(info.layer_map);
+        };
+        sets_flush.passes.push_back(lane_pass(label("two_sets_2048", first), before.slot, first, sets_flush.config));
+        sets_flush.passes.push_back(lane_pass(label("two_sets_lanes_2048", cut), lanes.slot, cut, sets_flush.config));
+
+        // E_1 entry read by the most core pixels of the last pass, which has
+        // identity kernels, changed in its top bit
+        const LaneResult plain = render_lane(kLane, lane_words(dispatch(lanes.slot, last).bus, kLane), sets_flush.config);
+        const int lane_width = last.width / kLanes;
+        std::vector<long> readers(kEdgeEntries, 0);
+        for (int y = 0; y < last.length; ++y)
+            for (int x = kLane * lane_width; x < (kLane + 1) * lane_width; ++x)
+                if (plain.distance(y, x).group) ++readers[plain.distance(y, x).s_bits()];
+        const int entry = static_cast<int>(std::max_element(readers.begin(), readers.end()) - readers.begin());
+        sets_flush.reset_write = true;
+        sets_flush.write_address = static_cast<uint16_t>(0x5000 + 0x400 * last.bank + entry);
+        sets_flush.write_data = sets_flush.config.tables.edge1[last.bank][entry] ^ 0x80u;
+        LaneConfig written = sets_flush.config;
+        written.write_lane(sets_flush.write_address, sets_flush.write_data);
+
+        sets_flush.passes.push_back(lane_pass(label("two_sets_lanes_2048", one_set), lanes.slot, one_set, written));
+        LanePass after = lane_pass(label("two_sets_lanes_2048", last), lanes.slot, last, written);
+        long changed = 0;
+        for (size_t k = 0; k < after.expected.size() && k < plain.words.size(); ++k)
+            changed += after.expected[k].pixels != plain.words[k].pixels;
+        after.label += ", E_1 entry " + tb::hex(entry) + " read by " + std::to_string(readers[entry]) + " pixels, " +
+                       std::to_string(changed) + " words changed by the write";
+        if (changed == 0) sets_flush.plan_faults.push_back("the write after the reset changes no word of the last pass");
+        sets_flush.passes.push_back(after);
+    }
+    sets_flush.flush_pass = 1;
+    sets_flush.flush_words = 1000;
+    sets_flush.gap_start = 0.05, sets_flush.gap_stop = 0.3, sets_flush.pause_start = 0.2, sets_flush.pause_stop = 0.5;
+    runs.push_back(sets_flush);
 
     return runs;
 }
