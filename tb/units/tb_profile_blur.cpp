@@ -70,7 +70,11 @@ struct ProfileRun {
     std::vector<ProfilePass> passes;
     std::vector<TimedWrite> writes;
     double gap_start = 0.0, gap_stop = 1.0;
-    long reset_at = -1;          // input pixel of pass 0 at which a reset drops that pass
+    int reset_pass = 0;
+    long reset_at = -1;          // input pixel at which a reset drops reset_pass
+    int write_set = -1;          // E entry that the first clock after the reset flips in its top bit,
+    int write_bank = 0;          // or else a random entry of the next pass's bank
+    int write_entry = 0;
 };
 
 struct Outcome {
@@ -145,12 +149,17 @@ public:
             uint16_t code;       // {pass start, row start, v}
             uint16_t other;      // the value with the tables before a write close to this pixel
             size_t pass;
+            bool set_1;          // read E_1
+            bool rewritten;      // differs from its value before the write after the reset
         };
         std::deque<Expected> pending;
         std::deque<bool> history(kProfileDepth + 1, false);
         size_t first_outcome = outcomes.size();
         for (const ProfilePass& pass : plan.passes) outcomes.push_back(Outcome{plan.name + ": " + pass.label, {}, ""});
-        std::vector<long> produced(plan.passes.size(), 0);
+        std::vector<long> produced(plan.passes.size(), 0), read_e1(plan.passes.size(), 0);
+        long rewritten = 0;
+        bool reset_done = false;
+        Tables before_reset_write;
 
         size_t pass_index = 0, pixel = 0, write_index = 0;
         long pixel_count = 0, idle = 0;
@@ -164,9 +173,21 @@ public:
             // Pixels offered during the reset are dropped, and the tables keep
             // their contents. The next pass and a table write come in the first
             // clock after it.
-            if (pass_index == 0 && static_cast<long>(pixel) == plan.reset_at && plan.reset_at >= 0) {
-                Outcome& aborted = outcomes[first_outcome];
-                aborted.name += " (reset after " + std::to_string(pixel) + " pixels)";
+            if (!reset_done && plan.reset_at >= 0 && pass_index == static_cast<size_t>(plan.reset_pass) &&
+                static_cast<long>(pixel) == plan.reset_at) {
+                reset_done = true;
+                Outcome& aborted = outcomes[first_outcome + plan.reset_pass];
+                aborted.name += " (reset after " + std::to_string(pixel) + " pixels";
+                if (plan.passes[pass_index].two_sets) {
+                    aborted.name += ", " + std::to_string(read_e1[pass_index]) + " of those out read E_1";
+                    if (read_e1[pass_index] == 0) aborted.mismatches.note("no pixel read E_1 before the reset");
+                }
+                aborted.name += ")";
+                for (const Expected& entry : pending)
+                    if (entry.pass != pass_index) {
+                        aborted.mismatches.note("pixels of an earlier pass still due at the reset");
+                        break;
+                    }
                 dut_.rst = 1;
                 for (int k = 0; k < 4; ++k) {
                     dut_.dist_valid = 1;
@@ -193,10 +214,15 @@ public:
             // TABLE WRITE
             dut_.cfg_valid = 0;
             if (first_after_reset) {
-                const uint16_t address =
+                uint16_t address =
                     edge_config_address(random_.below(kEdgeSets), plan.passes[pass_index].bank, random_.below(1024));
-                const uint32_t data = static_cast<uint32_t>(random_.next());
+                uint32_t data = static_cast<uint32_t>(random_.next());
+                if (plan.write_set >= 0) {
+                    address = edge_config_address(plan.write_set, plan.write_bank, plan.write_entry);
+                    data = config_.tables.edge_set(plan.write_set)[plan.write_bank][plan.write_entry] ^ 0x80u;
+                }
                 before = config_.tables;
+                before_reset_write = config_.tables;
                 dut_.cfg_valid = 1;
                 dut_.cfg_addr = address;
                 dut_.cfg_data = data;
@@ -250,6 +276,10 @@ public:
                 entry.other = now - last_write_clock <= 2
                                   ? markers | profile_value(before, latched_bank_, s, inside, layer, set)
                                   : entry.code;
+                entry.set_1 = set;
+                entry.rewritten = reset_done && now - last_write_clock > 2 && plan.write_set >= 0 &&
+                                  (entry.code & 0xFF) != profile_value(before_reset_write, latched_bank_, s, inside,
+                                                                       layer, set);
                 if (plant_expected && pixel_count == 100) entry.code ^= 1, entry.other ^= 1;
                 pending.push_back(entry);
                 ++pixel_count;
@@ -288,6 +318,8 @@ public:
                     pending.pop_front();
                     Outcome& outcome = outcomes[first_outcome + entry.pass];
                     const long index = produced[entry.pass]++;
+                    read_e1[entry.pass] += entry.set_1;
+                    rewritten += entry.rewritten;
                     const uint16_t got =
                         static_cast<uint16_t>(dut_.prof_value | dut_.prof_row_start << 8 | dut_.prof_pass_start << 9);
                     if (got != entry.code && got != entry.other)
@@ -312,8 +344,14 @@ public:
             if (dut_.table_conflict) ++conflicts;
             clock();
         }
-        for (size_t p = 0; p < plan.passes.size(); ++p)
+        for (size_t p = 0; p < plan.passes.size(); ++p) {
             outcomes[first_outcome + p].detail = std::to_string(produced[p]) + " pixels";
+            if (plan.passes[p].two_sets) outcomes[first_outcome + p].detail += ", " + std::to_string(read_e1[p]) + " read E_1";
+        }
+        if (plan.write_set >= 0) {
+            outcomes.back().detail += ", " + std::to_string(rewritten) + " changed by the write after the reset";
+            if (rewritten == 0) outcomes.back().mismatches.note("the write after the reset changes no pixel");
+        }
         outcomes.back().detail += ", " + std::to_string(conflicts) + " of " + std::to_string(expected_conflicts) +
                                   " conflict pulses";
         if (conflicts != expected_conflicts)
@@ -475,7 +513,34 @@ void profile_cases(const tb::Options& options, tb::Tally& tally) {
         set_writes.writes = random_writes(seed + 23, pixels, kEdgeSets);
     }
 
-    for (ProfileRun* run : {&banks, &writes, &saturate, &reset, &sets, &clamp, &set_writes}) {
+    // A two-set pass is dropped after pixels that read E_1 have left. The first
+    // clock after the reset writes E_1 of its bank and starts a one-set pass,
+    // and a two-set pass on that bank follows. Bank 0 gets unit gains and zero
+    // offsets first, so that v is the E entry itself, and a quarter of the
+    // g = 1 pixels of the last pass read the entry that the write flips.
+    ProfileRun set_reset{"two sets, reset in mid-pass"};
+    set_reset.gap_start = 0.1, set_reset.gap_stop = 0.3;
+    set_reset.passes.push_back(two_set_pass("bank 1, one set", 1, false, 72, 6, seed + 24, false));
+    set_reset.passes.push_back(two_set_pass("bank 0, two sets, dropped by the reset", 0, true, 128, 10, seed + 25, false));
+    set_reset.passes.push_back(two_set_pass("bank 1, one set after the reset", 1, false, 72, 10, seed + 26, true));
+    set_reset.passes.push_back(two_set_pass("bank 0, two sets", 0, true, 128, 6, seed + 27, false));
+    set_reset.reset_pass = 1;
+    set_reset.reset_at = 700;
+    set_reset.write_set = 1;
+    set_reset.write_bank = 0;
+    set_reset.write_entry = 40;
+    {
+        int group_pixels = 0;
+        for (uint16_t& pixel : set_reset.passes[3].pixels)
+            if (pixel >> 12 & 1 && group_pixels++ % 4 == 0)
+                pixel = static_cast<uint16_t>((pixel & ~0x3FF) | set_reset.write_entry);
+        for (int region = 0; region < kRegions; ++region) {
+            set_reset.writes.push_back({0, gain_config_address(0, region), 256});
+            set_reset.writes.push_back({0, offset_config_address(0, region), 0});
+        }
+    }
+
+    for (ProfileRun* run : {&banks, &writes, &saturate, &reset, &sets, &clamp, &set_writes, &set_reset}) {
         if (!tb::selected(options, run->name)) continue;
         if (run == &clamp)
             for (int bank = 0; bank < 2; ++bank)
