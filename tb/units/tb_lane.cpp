@@ -38,6 +38,7 @@ struct LaneRun {
     int flush_pass = 0;                           // the pass that a reset drops
     long flush_at = -1;                           // clock of the reset
     long flush_words = -1;                        // or once the pass has written this many words
+    bool hold_next = false;                       // the next pass waits on the bus for the reset
     bool reset_write = false;                     // table write in the first clock after the reset
     uint16_t write_address = 0;
     uint32_t write_data = 0;
@@ -239,7 +240,9 @@ std::vector<PassResult> run_lane(const LaneRun& plan, uint64_t seed, const std::
 
         // BUS
         bool send = false;
-        if (next_word < feed.size() && (!gaps.next() || first_after_reset)) {
+        const bool held_for_reset =
+            next_word < feed.size() && plan.hold_next && !flushed && feed[next_word].pass > plan.flush_pass;
+        if (next_word < feed.size() && !held_for_reset && (!gaps.next() || first_after_reset)) {
             const FeedWord& entry = feed[next_word];
             const bool ours = (entry.word.lanes >> kLane) & 1;
             if (entry.hold > 0 && hold_left < 0) hold_left = entry.hold;
@@ -536,9 +539,11 @@ std::vector<LaneRun> lane_runs(const tb::Options& options) {
     runs.push_back(flush);
 
     // A two-set pass with a layer map of its own is reset in mid-pass. The
-    // first clock after the reset writes E_1 of that pass's bank and starts a
-    // one-set pass, and a two-set pass with a third layer map follows. All
-    // four draw on lane 5, which has features of both groups in both cases.
+    // next pass is held back, so that the lane still holds the pass words of
+    // the two-set pass. The first clock after the reset writes E_1 of that
+    // pass's bank and starts a one-set pass, and a two-set pass with a third
+    // layer map follows. All four draw on lane 5, which has features of both
+    // groups in both cases.
     LaneRun sets_flush{"flush in mid-pass, two sets"};
     {
         Random draw(options.seed * 1234 + 91);
@@ -596,6 +601,7 @@ std::vector<LaneRun> lane_runs(const tb::Options& options) {
     }
     sets_flush.flush_pass = 1;
     sets_flush.flush_words = 1000;
+    sets_flush.hold_next = true;
     sets_flush.gap_start = 0.05, sets_flush.gap_stop = 0.3, sets_flush.pause_start = 0.2, sets_flush.pause_stop = 0.5;
     runs.push_back(sets_flush);
 
