@@ -159,6 +159,8 @@ public:
         std::vector<long> produced(plan.passes.size(), 0), read_e1(plan.passes.size(), 0);
         long rewritten = 0;
         bool reset_done = false;
+        uint16_t reset_address = 0;
+        uint32_t reset_data = 0;
         Tables before_reset_write;
 
         size_t pass_index = 0, pixel = 0, write_index = 0;
@@ -188,10 +190,26 @@ public:
                         aborted.mismatches.note("pixels of an earlier pass still due at the reset");
                         break;
                     }
+
+                // The write after the reset goes to a random E entry of the next
+                // pass's bank, or flips the planned entry. Pass starts offered
+                // during the reset carry the bank of that write, so that a bank
+                // latched in reset turns the write into a conflict.
+                if (pass_index + 1 < plan.passes.size()) {
+                    reset_address = edge_config_address(random_.below(kEdgeSets), plan.passes[pass_index + 1].bank,
+                                                        random_.below(1024));
+                    reset_data = static_cast<uint32_t>(random_.next());
+                }
+                if (plan.write_set >= 0) {
+                    reset_address = edge_config_address(plan.write_set, plan.write_bank, plan.write_entry);
+                    reset_data = config_.tables.edge_set(plan.write_set)[plan.write_bank][plan.write_entry] ^ 0x80u;
+                }
                 dut_.rst = 1;
                 for (int k = 0; k < 4; ++k) {
                     dut_.dist_valid = 1;
                     dut_.dist_pass_start = random_.below(2);
+                    dut_.pass_bank = (reset_address >> 10) & 1;
+                    dut_.pass_two_sets = 1;
                     dut_.dist_s = static_cast<uint16_t>(random_.next());
                     tb::settle(dut_);
                     if (k > 0 && (dut_.prof_valid || dut_.table_conflict))
@@ -214,13 +232,8 @@ public:
             // TABLE WRITE
             dut_.cfg_valid = 0;
             if (first_after_reset) {
-                uint16_t address =
-                    edge_config_address(random_.below(kEdgeSets), plan.passes[pass_index].bank, random_.below(1024));
-                uint32_t data = static_cast<uint32_t>(random_.next());
-                if (plan.write_set >= 0) {
-                    address = edge_config_address(plan.write_set, plan.write_bank, plan.write_entry);
-                    data = config_.tables.edge_set(plan.write_set)[plan.write_bank][plan.write_entry] ^ 0x80u;
-                }
+                const uint16_t address = reset_address;
+                const uint32_t data = reset_data;
                 before = config_.tables;
                 before_reset_write = config_.tables;
                 dut_.cfg_valid = 1;
