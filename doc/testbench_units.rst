@@ -19,14 +19,16 @@ Target                 Unit under test                     Cases  Run time
 =====================  ==================================  =====  ========
 ``tb-scan``            ``scan_converter``, LANE 0, 3, 7    183    10.5 s
 ``tb-distance``        ``distance_unit``                   50     3.3 s
-``tb-profile-blur``    ``profile_unit``, ``blur_unit``     37     1.8 s
-``tb-lane``            ``lane``, LANE 5                    38     1.5 s
+``tb-profile-blur``    ``profile_unit``, ``blur_unit``     41     2.1 s
+``tb-lane``            ``lane``, LANE 5                    43     1.8 s
 =====================  ==================================  =====  ========
 
-The case counts and run times are from the testbench binaries at commit
-e32ff16, one core each. A clean build and run of all four targets
+The case counts and run times are from the testbench binaries, one core
+each, at commit e32ff16 for ``tb-scan`` and ``tb-distance`` and at commit
+4eb9f7b for ``tb-profile-blur`` and ``tb-lane``. A clean build and run of all
+four targets
 (``make BUILD=build/tbunits/clean tb-scan tb-distance tb-profile-blur tb-lane``)
-took 134 s at the same commit, almost all of it in Verilator and the C++
+took 134 s at commit e32ff16, almost all of it in Verilator and the C++
 compiler. The four targets are in ``CI_CHECKS``.
 
 Common rules
@@ -47,7 +49,8 @@ Common rules
   section FIFO throttle), so a change of depth fails here first.
 - Reset cases offer input on every clock of the reset, which must be dropped,
   require the outputs to be quiet from the first clock edge in reset on, and
-  start the next pass in the first clock after the reset.
+  start the next pass in the first clock after the reset. The output of the
+  dropped pass up to the reset is checked like any other.
 - A model is built with ``-Wno-fatal``. Warnings are the lint target's job, and a
   planted fault that only draws a warning still has to be simulated.
 
@@ -239,7 +242,17 @@ fails. A pixel reads E_g with g = ``dist_group`` AND the latched two-set bit.
   the new value and every other pixel must be exact.
 - Saturation: gains of 511 with offsets +511 and −512, gain 0 with offset −1.
 - Reset in mid-pass: the tables keep their contents, and a table write and the
-  next pass start come in the first clock after the reset.
+  next pass start come in the first clock after the reset. The pass starts
+  offered during the reset carry the bank of that write, so a bank latched in
+  reset would turn the write into a conflict.
+- Two sets, reset in mid-pass: a one-set pass of bank 1, then a two-set pass
+  of bank 0 that is reset after 700 pixels, when 255 pixels that read E_1
+  have left. In the first clock after the reset, E_1 entry 40 of bank 0 is
+  written with its top bit flipped and a one-set pass of bank 1 starts. A
+  two-set pass of bank 0 follows, in which a quarter of the g = 1 pixels have
+  s = 40 and bank 0 has unit gains and zero offsets, so 179 pixels must show
+  the new entry. No conflict may follow the write, because the reset ended
+  the pass that latched bank 0.
 - Two sets: five passes of both banks, one set and two, with g random on every
   pixel but those at s = ±256, where the distance unit sends g = 0.
 - E_0 at the clamp: E_1 entries 0x100 and 0x300 of both banks are written to
@@ -313,9 +326,11 @@ two-set cases                      ``two_sets_2048`` passes 0 and 1,   438      
                                    ``comb_limit_two_sets_2048``
 flush in mid-pass                  reset in ``layers_2048``, then the  510       1
                                    next pass
+flush in mid-pass, two sets        see below                           510       1
 =================================  ==================================  ========  ============
 
-The figures are from ``make tb-lane`` at commit e32ff16. A dash marks a run
+The figures are from ``make tb-lane`` at commit e32ff16, and those of the
+two-set flush at commit 4eb9f7b. A dash marks a run
 with a packer that never pauses. The lowest ``out_free`` of
 3 agrees with the derivation in the Render lane note, which leaves at least 2
 words free.
@@ -324,6 +339,41 @@ The lane testbench reads ``mask_valid``, ``mask_pass_start`` and
 ``advance_ok`` inside the lane. ``tb/units/lane.vlt`` makes only these three
 public. With ``--public-flat-rw`` every port of the eleven MULT18X18D models
 was registered as well, and g++ took over half an hour on the symbol table.
+
+Reset in mid-pass with two sets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables are random, with E_0 and E_1 different in both banks, gains from
+128 to 240 and offsets from −40 to 0. The run has four passes at S = 2,048:
+
+=======================  =======  ====  ==========  =================================
+Pass                     Sets     Bank  Layer map   Kernels
+=======================  =======  ====  ==========  =================================
+``two_sets_2048`` 0      two      1     0x0004FFFF  the case's
+``two_sets_lanes_2048``  two      0     0x02C4FF7F  the case's, reset after 1,000 words
+``two_sets_lanes_2048``  one      1     0x0020FFFF  the case's
+``two_sets_lanes_2048``  two      0     0x0022FFFF  identity
+=======================  =======  ====  ==========  =================================
+
+Lane 5 draws features of both groups in both cases. Its window holds tags 1
+and 2 of ``two_sets_2048``, and tags 1, 2, 5, 6, 7 and 9 of
+``two_sets_lanes_2048``, where the case's own map disables tag 7. The last
+layer map puts each of these tags in the other group and enables tag 7.
+
+The testbench takes g from the model's distance plane of each pass. The
+1,000 words written before the reset cover 31 full rows, which depend on
+distance rows −4 to 34, and those rows hold 4,942 pixels with g = 1. The run fails if that count is 0, and the
+1,000 words are compared with the model.
+
+The third pass waits on the bus until the reset, so the lane still holds
+the pass words of the two-set pass when it is reset. In the first clock after
+the reset the bus carries the first pass start word of the one-set pass and
+``cfg`` writes E_1 entry 0x3EC of bank 0 (s = −20) with its top bit flipped.
+That entry is the one that the most core pixels of the last pass read with
+g = 1 (246 of them), and 74 of its words differ from those with the old
+entry, which the run also requires. Every word of the last two passes must
+equal the model with the new entry, no ``table_conflict`` may follow the
+write, and the entry must read back with its new value after the run.
 
 Multiplier model
 ----------------
@@ -493,6 +543,36 @@ random polygons, where overlapping pieces put a vertical side and a diagonal
 into one pixel. Every run of a case file and both layer group runs passed, so
 the generated cases alone would not have found it.
 
+Faults of the two-set reset runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each fault below was planted in a copy of ``rtl/lane`` in the build folder at
+commit 4eb9f7b, and ``tb_lane`` and ``tb_profile_blur`` were built on the copy
+and run in full, ``tb_scan`` as well for the last one. The copies were not
+committed. Every case not listed passed.
+
+==================  ==============================================  ==================================================
+File                Fault                                           Failing cases
+==================  ==============================================  ==================================================
+``profile_unit``    bank, two-set bit and pass flag not reset       ``tb-lane``: the one-set pass of the two-set flush
+                                                                    (conflict after the write). ``tb-profile-blur``:
+                                                                    both reset runs, one conflict pulse each
+``profile_unit``    an E_1 write in the first clock after a reset   ``tb-lane``: the two-set flush, its read back
+                    is dropped                                      (0x68 for 0xE8) and its last pass (74 errors).
+                                                                    ``tb-profile-blur``: the last pass of the two-set
+                                                                    reset run (179 errors)
+``scan_decoder``    a one-set pass keeps the layer map of the       ``tb-lane``: the one-set pass of the two-set flush
+                    two-set pass before it                          (1,274 errors). ``tb-scan``: the swapped edge
+                                                                    groups with one set and two layer map per pass
+                                                                    cases, on every lane (9 cases)
+==================  ==============================================  ==================================================
+
+Before commit 4eb9f7b the one-set reset run of the profile testbench passed
+with the first fault, because a pass start offered during the reset could
+latch the other bank in the faulty copy. Before commit 5764841, when the next
+pass was sent before the reset, the lane's two-set flush passed with the
+third fault.
+
 Faults in the RTL
 ~~~~~~~~~~~~~~~~~
 
@@ -574,7 +654,8 @@ Failing cases and open points
 -----------------------------
 
 No case fails at commit e32ff16, on the scan converter and profile unit of
-3a0699a and the distance unit of aa559de and 348b0cc.
+3a0699a and the distance unit of aa559de and 348b0cc. No case of
+``tb-profile-blur`` or ``tb-lane`` fails at commit 4eb9f7b.
 
 - The distance testbench sets ``mask_group`` only on edge pixels, as the port
   contract says, and the profile testbench sends g = 0 wherever s = ±256, as
@@ -583,13 +664,31 @@ No case fails at commit e32ff16, on the scan converter and profile unit of
 - The distance unit has no two-set input, so its g is checked as for a
   two-set pass. The two-set bit is applied in the profile unit and is checked
   there and in the lane.
-- The two-set case runs use ``two_sets_2048`` and ``comb_limit_two_sets_2048``.
+- The two-set case runs use ``two_sets_2048`` and ``comb_limit_two_sets_2048``,
+  and the lane's two-set flush also ``two_sets_lanes_2048``, on lane 5.
   ``diag_limit_two_sets_2048`` (45-degree shapes of both groups at the density
-  limit) and ``two_sets_lanes_2048`` (two-set features in every lane) run in
-  the top-level testbench only. The unit testbenches therefore see no
-  45-degree edge at the density limit, and in lanes 2 and 6 no two-set
+  limit) runs in the top-level testbench only. The unit testbenches therefore
+  see no 45-degree edge at the density limit, and in lanes 2 and 6 no two-set
   feature but the combs of ``comb_limit_two_sets_2048`` in lane 6 of the
   distance testbench.
+- Every pass value is latched again at each pass start, and the pass start
+  pixel of the profile unit already uses the new bank and two-set bit. A
+  two-set bit or layer map that survives a reset is therefore seen only where
+  the next pass does not replace it, or through the conflict flag that goes
+  with the bank. A two-set bit alone that survives in the profile unit or in
+  the scan readout changes no output and is not caught.
+- The lane's two-set flush holds the next pass until the reset. In the
+  one-set flush the whole next pass has been sent before the reset. A lane
+  that has taken the pass words of a one-set pass before the reset draws it
+  with its own map even when it drops the map of a one-set pass that follows
+  a two-set pass, the third fault of section Faults of the two-set reset
+  runs.
+- After a reset the lane counts no conflict until the next pass start (Render
+  lane note, section Profile unit). The interface note counts every table
+  write to the bank that the rendering slot latched, and a ``render`` reset
+  leaves the slot rendering. A write between a ``render`` reset and the next
+  pass start therefore does not reach TABLE_CONFLICTS, and the two notes
+  differ there. The top-level testbench does not check that interval.
 - The layer map run cannot see inside the scan converter. It shows that the
   next pass had sent its band 0 before the last pixel of the current pass, not
   that the engines drew it then, and it relies on the scan FIFO being shorter
