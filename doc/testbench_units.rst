@@ -684,11 +684,9 @@ No case fails at commit e32ff16, on the scan converter and profile unit of
   a two-set pass, the third fault of section Faults of the two-set reset
   runs.
 - After a reset the lane counts no conflict until the next pass start (Render
-  lane note, section Profile unit). The interface note counts every table
-  write to the bank that the rendering slot latched, and a ``render`` reset
-  leaves the slot rendering. A write between a ``render`` reset and the next
-  pass start therefore does not reach TABLE_CONFLICTS, and the two notes
-  differ there. The top-level testbench does not check that interval.
+  lane note, section Profile unit), although a ``render`` reset leaves the
+  slot rendering. The interface note now states this outcome (section Where
+  requests meet). The top-level testbench does not check that interval.
 - The layer map run cannot see inside the scan converter. It shows that the
   next pass had sent its band 0 before the last pixel of the current pass, not
   that the engines drew it then, and it relies on the scan FIFO being shorter
