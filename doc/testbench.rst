@@ -704,7 +704,9 @@ a copy of the scenario, with the RTL unchanged (none committed):
 ``scenario.py compile`` builds ``whole_slot_two_sets`` in 68 s. In a copy
 with a limit of 2.5 ms on the fast-mode simulator it sent the table writes and
 the first 130 band data frames of A before the limit stopped it, as expected.
-The full run, about four hours, was not made.
+The full run inside ``make full`` at 7831063 passed in 4 h 19 min, with
+all three dies exact at 468.3 Mpixel/s and the SDRAM traffic of
+``whole_slot_limit`` to the digit (``runs/2026-12-23-7831063-release``).
 
 ``make tb-top`` from a clean export of commit 48bed07 (``git archive``, so no
 file of the shared working tree took part) ran 36 tests in 6 min 30 s on two

@@ -48,7 +48,7 @@ The test command, run by CI, is
 It checks the documents, the pin plan and flow settings, lints the RTL with
 Verilator, Icarus Verilog and Yosys, runs the model's unit tests, the lane unit
 testbenches, the block RAM and multiplier model self-checks and the top-level
-testbench (47 scenarios against the model, with stalls, errors, resets and
+testbench (48 scenarios against the model, with stalls, errors, resets and
 drifting clocks, one and two edge-brightness sets), runs the four-state Icarus run and the netlist cell-model
 check, synthesizes the whole design with `synth_ecp5`, packs it with
 nextpnr-ecp5 for the device and checks both floorplans' regions against the
@@ -61,7 +61,8 @@ Full-size runs are outside CI:
     make full          # every full run below, side by side, closing with `full: N passed, M failed`
     make pnr signoff   # place and route on four seeds, crossings, budgets, PLLs, run record
                        # (FLOORPLAN=lanes by default, or files, see doc/floorplan.rst)
-    make tb-top-full   # rate runs: density limit with one and two sets, a whole slot
+    make tb-top-full   # rate runs: density limit with one and two sets and with
+                       # 45-degree edges of both groups, a whole slot
                        # at the density limit under a whole-slot download with one and
                        # two sets, 2,048-row dies under a whole-slot download, lane
                        # order, comb and rail, LVDS width, the real 32 MB oversize
@@ -81,9 +82,60 @@ missing, because Debian's Yosys has no `read_slang`.
 
 ## Status
 
+### Release 2.0
+
+Release 2.0 is commit 7831063, one `make full` in a fresh clone with an empty
+build folder, which ended with `full: 14 passed, 0 failed` after 4 h 24 min
+(`runs/2026-12-23-7831063-release`, sign-off record
+`runs/2026-12-23-7831063-lanes`). It adds the second edge-brightness set to
+release 1.1 at the same clocks, pins and I/O standards (`doc/pins.txt` is
+unchanged). Each lane holds E_0 and E_1, a pixel reads the table of the group
+of the boundary that its distance measures to, the layer map and a two-set bit
+travel in a 32-byte slot descriptor and are latched at the pass start, and the
+LAYER_MAP register is gone. Every figure in the table below comes from that
+run unless the row names another.
+
+| Target | Figure | Run |
+|---|---|---|
+| Place and route at the same clocks, pins and I/O standards, every clock and hold on the committed seed and one other | all four seeds meet every clock with no hold violation; seed 2 (committed): render 100.64, pixel 105.32, sdram 155.38, RXC 159.08, tx 140.92, ctrl 124.88 MHz, each at least 12.7% above its clock; worst of the four seeds: render 96.21, pixel 94.62, sdram 139.24 (4.4%, seed 3), RXC 138.54, tx 134.43, ctrl 117.22 MHz | `pnr`, `signoff` |
+| Bitstream | packs on all four seeds | `pnr` |
+| Utilization against release 1.1 | TRELLIS_COMB 57,849 → 61,763 (74%), FF 50,629 → 53,276 (64%), DP16KD 126 → 174 (84% of 208), MULT18X18D 88 → 88, 3 EHXPLLL, 92 I/O | seed 2 |
+| Block RAM from port widths | 19 a lane (planes 8, distance window 5, magnitude table 1, E_0 and E_1 2, blur 2, input FIFO 1) and 22 outside, 174 | specification, section Block RAM; `unit-cells` |
+| Floorplan by lane, adjusted for the new RAMs | each lane's 19 block RAMs and 11 multipliers fixed to its own share of the hard rows; dispatcher to lane slack 8.05 ns and lane to packer 8.41 ns on the worst seed | `signoff` |
+| Clock crossings listed, synchronized and bounded | 1,271 crossing loads in 117 groups on seed 2, none failing on any seed | `signoff` |
+| Multiplier registers after routing | the 88 MULT18X18D keep the clock, enable and reset nets of synthesis on all four seeds | `signoff` |
+| Interface budgets (assumed board and device figures marked) | every margin positive on all four seeds, thinnest 0.100 ns (RGMII transmit skew) and 0.170 ns (first SDRAM write word); stripe-sync path 6.695 ns on seed 2 | `signoff` |
+| PLL settings against the clock plan (R11) | VCO 750, 666.7 and 560 MHz, margins 49.9, 133.3 and 159.9 MHz at ±100 ppm, SDRAM pad clock at 153 degrees | `signoff` |
+| 400 Mpixel/s over a whole slot at the density limit with both groups and two sets, under a whole-slot download | comb_limit_two_sets_2048 (combs of group 0 and group 1 alternating) stretched to 2,048 × 40,056, filling 33,536,976 bytes of the slot: both dies of A and B's first die exact at 468.3 Mpixel/s (468.2 over the second half, 467.3 from header to header) while B downloads into the other slot at the full line rate; over A's die 0, 191.0 MB/s read and 123.5 MB/s written, 59.0% of DQ edges busy, against the 210 MB/s and 117 MB/s of the specification; no BUSY, no DENSE | `whole_slot_two_sets` |
+| The same with one set | every figure of the row above, as in release 1.1 | `whole_slot_limit` |
+| 400 Mpixel/s at the density limit with two sets, S = 2,048 | combs of both groups at 0.394 to 0.399 byte per window pixel in every band and lane: 471.1 Mpixel/s per die, 468.2 over the second half, 450.8 from header to header, no DENSE | `density_limit_two_sets` |
+| Release 1 rate runs on the two-set design | `density_limit` 471.1 Mpixel/s; `concurrent_download` 32 dies at 471.1 and B's die at 468.3 with 192.5 MB/s read, 114.9 MB/s written and 57.6% of DQ edges busy over the overlap; `lane_order_limit` 433.1, DENSE 0; `lane_order` 471.6 and 471.3; `comb_rail` 471.1; `oversize_real` ends with SIZE and the other slot's die is exact; `lvds_width_bit` 342 words a row, 478.9 Mpixel/s; every die exact, the figures of release 1.1 to the digits shown | `tb-top-full` |
+| Line coverage of 90% | 97.3% (3,383 of 3,478 lines); 47 scenarios and the four lane testbenches pass under coverage | `coverage` |
+| Netlist smoke test | 40 scenarios exact on the synthesized netlist (SHA-256 9fa1e6cd...), nine of them with two sets, first word 5.16 to 6.13 pixel clocks after ceil(16N/15) | `netlist-smoke` |
+| Four-state run, no unknown control output after reset | every pin and 1,467 watched internal signals, no X or Z (two decoded signals waived, see known issues) | `fourstate` |
+| Model bit-exact for two sets, distances and g against brute force | D², e, s, b and g equal on 4,665,904 pixels (878,884 with g = 1, random two-layer masks included); worst error 0.687 pixel at the clamp, 0.523 within 31 pixels, 0.293 on 45-degree edges | `distance-check` |
+| Release 1 images with the two-set bit clear | 31 of 32 one-set cases render the image of the model at e9a19c9; `zone_edges_576` differs at 240 lane pixels where two diagonals cross one centre, as the cancelling edge marks require | `release1-check` |
+| Full-length cases | the three full-length stripes have no format error, and their lane masks equal the whole-row reference | `cases-full` |
+| Protocol models | message 759,304 states in 18.2 s, pipeline 781,551 states in 49.5 s, no error; all seven counterexamples replayed twice on one thread with identical traces | `model` |
+| Equivalence of the refactored units | slot_manager and the dispatcher cycle equivalent to 36c77ca, mac_rx to 2f962a1, each against e9a19c9 by k-induction; each proof fails on its planted copies | `formal-slot-manager`, `formal-dispatcher`, `formal-mac-rx` |
+| Lane cell counts | each lane 19 DP16KD, 11 MULT18X18D, 6,232 to 6,578 TRELLIS_COMB, 5,501 to 5,639 FF | `unit-cells` |
+| Lane re-timed out of context at about a third above 75 MHz | lane 112.5 and 116.6 MHz at seeds 1 and 2; distance unit 143.5, 144.3 and 144.1; scan converter 121.4 and 123.4; profile unit 125.6 and 118.6 | `flow/ooc.sh` at d9bf9a3 (lane), aa559de (distance unit), 3a0699a (scan converter, profile unit) |
+| Unit testbenches from the specification | `tb-scan` 183, `tb-distance` 50, `tb-profile-blur` 37, `tb-lane` 38 cases, all pass | `make ci` on a clean clone at 2bf0574, whose RTL and tests 7831063 keeps |
+| Top-level testbench | 47 scenarios and 6 self-checks, 53 of 53 pass, with two_sets, swath_two_sets, table_write_set1, a reset of each domain alone on a two-set stripe and flush_order | same run |
+
+After the release, main adds tests and documents only, no RTL:
+
+| Target | Figure | Run |
+|---|---|---|
+| 45-degree edges of both groups at the density limit | `diag_limit_two_sets_2048` (0.397 to 0.399 byte per window pixel in every band and lane, two sets on) at 2,048 rows: both dies exact at 471.1 Mpixel/s, 468.2 over the second half, 451.2 from header to header, no DENSE | `diag_limit_two_sets` in fast mode on the RTL of 7831063, `runs/2026-12-23-d112e03-diag-limit` |
+| Two-set features in every lane | `two_sets_lanes` (both groups' triangles, overlaps, bars and acute vertices in every lane's core zone and across every lane boundary), both dies exact | `make tb-top` |
+| Reset in mid-pass of a two-set stripe at lane level | `tb-lane` 43 and `tb-profile-blur` 41 cases, all pass, with a reset after pixels with g = 1, then an E_1 write and the next pass in the first clock after it | `make ci` |
+| CI on a clean clone | @CI@ | `bash .ci/run` at @CIC@ with an empty HOME |
+
 ### Release 1.1
 
-Release 1.1 is commit e9a19c9, one `make full` in a fresh clone with an empty
+Release 1.1, the one-set design before the second edge-brightness set, is
+commit e9a19c9, one `make full` in a fresh clone with an empty
 build folder, which ended with `full: 13 passed, 0 failed` after 3 h 58 min
 (`runs/2026-12-22-e9a19c9-release`, sign-off record
 `runs/2026-12-22-e9a19c9-lanes`). Its RTL is that of 5db08e3. Every figure in
@@ -115,46 +167,14 @@ the table below comes from that run unless the row names another.
 | Unit timing out of context | slot_manager 189.3, 185.4 and 191.3 MHz against 178; mac_rx 197.4, 183.3 and 186.3 against about 167; dispatcher 135.9, 127.6 and 135.0; lane 117.7 to 121.9 against an aim of 100; stripe_reader 188.5 to 195.7 against 178 | `flow/ooc.sh` at 73cc7ab, cc89814, 165e7d9, f83ba20 and e9c9cf0 |
 | CI on a clean clone | 23 passed, 0 failed in 6 min 12 s; top-level testbench 42 of 42, first word 5.15 to 6.10 pixel clocks after ceil(16N/15) | `bash .ci/run` at e9a19c9 with an empty HOME |
 
-### Second edge-brightness set, toward release 2.0
-
-The main branch has the second edge-brightness set from 7d36af8 on
-(specification, interface, design review rows R18 to R22, then model, RTL and
-tests). Each lane holds E_0 and E_1, a pixel reads the table of the group of
-the boundary that its distance measures to, the layer map and a two-set bit
-travel in a 32-byte slot descriptor and are latched at the pass start, and
-the LAYER_MAP register is gone. Release 2.0, one `make full` at one commit
-from a fresh clone, has not been made. The figures below name their commit.
-
-| Target | Figure | Run |
-|---|---|---|
-| Place and route at the same clocks, pins and I/O standards | all four seeds meet every clock with no hold violation; seed 2, committed from c0d1fe4 because it has the widest smallest margin: render 100.64, pixel 105.32, sdram 155.38, RXC 159.08, tx 140.92, ctrl 124.88 MHz, at least 12.7% on every clock; seed 3, committed in that run: sdram 139.24 MHz, 4.4%; `doc/pins.txt` unchanged | `make pnr` at 6068ad1, `make signoff` at 4eaa8d8, `runs/2026-12-22-6068ad1-lanes` (before-and-after table in its notes) |
-| Sign-off checks | crossings, interface budgets, PLLs, multiplier registers and the placement picture pass on every seed | same run |
-| Utilization against release 1.1 | TRELLIS_COMB 57,849 → 61,763, FF 50,629 → 53,276, DP16KD 126 → 174 (84% of 208), MULT18X18D 88 → 88 | same run, seed 3 |
-| Block RAM from port widths | 19 a lane (planes 8, distance window 5, magnitude table 1, E_0 and E_1 2, blur 2, input FIFO 1) and 22 outside, 174, as `make synth` maps them | specification, section Block RAM; `make unit-cells` at 9044e72 |
-| Lane re-timed out of context at about a third above 75 MHz | lane 112.5 and 116.6 MHz at seeds 1 and 2; distance unit 143.5, 144.3 and 144.1; scan converter 121.4 and 123.4; profile unit 125.6 and 118.6 | `flow/ooc.sh` at d9bf9a3 (lane), aa559de (distance unit), 3a0699a (scan converter, profile unit) |
-| Model bit-exact for two sets, g against brute force | D², e, s, b and g equal to a brute-force search on 4,665,904 pixels (878,884 with g = 1); the worst distance error is unchanged, 0.687 pixel, 0.523 within 31 pixels | `make distance-check` at 9044e72 |
-| Release 1 images with the two-set bit clear | 31 of 32 one-set cases render the image of the model at e9a19c9; `zone_edges_576` differs at 240 lane pixels where two diagonals cross one centre, as the cancelling edge marks require | `make release1-check` at 9044e72 |
-| Unit testbenches from the specification | `tb-scan` 183, `tb-distance` 50, `tb-profile-blur` 37, `tb-lane` 38 cases, all pass | `make ci` on a clean clone at 2bf0574 |
-| Top-level testbench | 47 scenarios and 6 self-checks, 53 of 53 pass, with two_sets, swath_two_sets, table_write_set1, a reset of each domain alone on a two-set stripe and flush_order | same run |
-| 400 Mpixel/s at the density limit with two sets | combs of both groups at 0.394 to 0.399 byte per window pixel, two sets on, 2,048 rows: both dies exact at 471.1 Mpixel/s, 468.2 over the second half, 450.8 from header to header, no DENSE | `density_limit_two_sets` in fast mode on the RTL of d9bf9a3, from the working tree before the scenario was committed unchanged at f23b87a; `runs/2026-12-23-d9bf9a3-two-sets` |
-| Release 1 rate runs on the two-set RTL | `density_limit` 471.1 Mpixel/s, `lane_order_limit` 433.1, `lane_order` 471.6 and 471.3, `comb_rail` 471.1, every die exact, the figures of release 1.1 to the digits shown | fast mode at ef1a2f8, same record |
-| Line coverage | 97.3% (3,383 of 3,478 lines) | `make coverage` at 9044e72 |
-| Netlist smoke test | 40 scenarios exact on the synthesized netlist, nine of them with two sets, first word 5.16 to 6.13 pixel clocks after ceil(16N/15); the netlist equals the one placed at 6068ad1 cell for cell | `make netlist-smoke` at 3c366e6, `runs/2026-12-22-3c366e6-netlist` |
-| Four-state run | every pin and 1,467 watched internal signals, no X or Z | `make fourstate` at 9044e72 |
-| Protocol models | unchanged models, message 759,304 and pipeline 781,551 states in 19.1 and 51.1 s | `make model` at 9044e72 |
-| CI on a clean clone | 23 passed, 0 failed in 9 min 4 s, with `tb-top` 53 of 53 and the five planted faults caught | `bash .ci/run` at 2bf0574 with an empty HOME; the commits after it change documents only |
-
 ### Known issues
 
 Every missed target, failing test and part not yet built, with its reason.
 
 | Item | State | Reason |
 |---|---|---|
-| Release 2.0 | not made | the second set is built and placed, but one `make full` at one commit from a fresh clone with the two-set full-length runs takes about four hours and was not run yet |
-| Two-set whole slot under a whole-slot download | not finished: both dies of A exact at 468.3 Mpixel/s (468.2 over the second half, 467.3 from header to header) under B's download, which ended OK with DL_BUSY 0 and DENSE 0; 191.0 MB/s read and 123.5 MB/s written over die 0, 59.0% DQ busy; B's die had not arrived | `whole_slot_two_sets` takes about four hours; the run started at 9044e72 had not ended when this status was written, and its arrived dies were judged by the scenario checker on a copy of its folder (`runs/2026-12-23-d9bf9a3-two-sets`) |
-| sdram margin with two sets | at 6068ad1 seed 3 keeps only 4.4% on sdram (139.24 MHz, the download FIFO's fetch chain into its RAM clock enable, 5.2 ns of routing) and seed 4 11.7%; seed 2, now committed, keeps 16.5% there and at least 12.7% on every clock | the download FIFO and stripe reader paths were not changed; the seed is judged again in the release 2.0 run |
-| sdram margin on other seeds, one set | at e9a19c9 seeds 1, 2 and 4 reach 147.5, 140.1 and 145.5 MHz on sdram, 5.1% to 10.7% above 133.33 | the stripe reader's `in_flight` into `room_chunk` and the controller's `setup_valid`, which were not changed (`runs/2026-12-22-5db08e3-lanes`, notes) |
-| Render and pixel clock spread | render 91.6 to 102.5 MHz at e9a19c9 and 96.2 to 100.6 at 6068ad1; pixel 94.6 to 105.3 at 6068ad1 | the worst render paths are lane scan converter and dispatcher paths placed away from each other, and the worst pixel paths the flush copy and render enable synchronizer through the packer's word select; none was changed for it |
+| sdram margin on the non-committed seeds | at 7831063 seed 3 keeps only 4.4% on sdram (139.24 MHz, the download FIFO's fetch chain into its RAM clock enable, 5.2 ns of routing) and seed 4 11.7%; committed seed 2 keeps 16.5% there and at least 12.7% on every clock. Release 1.1 at e9a19c9 had 5.1% to 10.7% on seeds 1, 2 and 4 | the download FIFO, the stripe reader's `in_flight` into `room_chunk` and the controller's `setup_valid` were not changed (`runs/2026-12-22-6068ad1-lanes` and `runs/2026-12-22-5db08e3-lanes`, notes) |
+| Render and pixel clock spread | at 7831063 render 96.2 to 100.6 MHz and pixel 94.6 to 105.3 over the four seeds; render 91.6 to 102.5 at e9a19c9 | the worst render paths are lane scan converter and dispatcher paths placed away from each other, and the worst pixel paths the flush copy and render enable synchronizer through the packer's word select; none was changed for it |
 | Regions with the static placer | a region only suits cells that the placer's solver already puts near it | nextpnr's static placer sees regions only when it legalises; lane and dispatcher regions stalled its strict legalisation for 12 and 22 minutes until stopped, so the lane floorplan fixes the lanes' RAMs and multipliers instead (doc/floorplan.rst) |
 | Edge clock | the 280 MHz edge clock is not timed | nextpnr does not time it; the LVDS budget uses the routed unit interval instead |
 | Interface budgets | rest on assumed board and device figures | the assumed ECP5 figures (output skew, PLL output skew and jitter, RGMII DDR setup and hold) are not checked against a data sheet, and the database delays have no drive, slew or load term. The RGMII transmit skew (0.100 ns) cannot be widened inside the FPGA, and the first SDRAM write word (0.170 ns) and the read setup (0.281 ns) share one pad clock shift; a capture clock of its own for the read data would widen both and is not built (External interface timing budgets, section SDRAM) |
@@ -163,6 +183,6 @@ Every missed target, failing test and part not yet built, with its reason.
 | Four-state waivers | `slots.named_state` and `receive.type_write` are not watched | each decodes a data word without reset (the download FIFO head, the last parsed bytes) and is read only with that word's own valid; resetting `type_write` broke the mac_rx equivalence proof (doc/verification.rst) |
 | Netlist smoke test | `reset_render`, `reset_tx`, their two-set scenarios, `served_sync_across_flush`, `entry_catch_up` and `oversize` cannot run on the netlist, and the full-size runs were not run there | synthesis merges the render and tx reset requests and the wrapper cannot force the sdram request, `oversize` deposits into a register, and the netlist has no fast LVDS tap (doc/verification.rst) |
 | Lane FIFO writes during a flush | a lane can write for a few render clocks into a lane FIFO whose write side is already in its flush | the FIFO refuses those words, which belong to the flushed pass; the check of full writes now excludes the write side's reset (doc/testbench.rst, Found and fixed) |
-| Two-set test coverage | `comb_limit_two_sets_2048` is Manhattan only, `two_sets_2048` has no feature in lanes 2 and 6, `table_write_set1` writes unchanged values only, the distance unit has no two-set input and is tested as for a two-set pass, and no reset in mid-pass of a two-set stripe is run at lane level | listed in doc/testbench_units.rst and doc/testbench.rst |
+| Two-set test coverage | `table_write_set1` writes unchanged values only; the distance unit has no two-set input and is tested as for a two-set pass; neither density-limit stripe with two sets has a pixel at the clamp; the 45-degree density-limit stripe ran at 2,048 rows in fast mode only, not over a whole slot, and not inside a release run; the lane-level two-set reset runs on lane 5 and one E_1 entry only; a two-set bit alone that survives a reset changes no output and cannot be seen; no top-level scenario writes a table between a `render` reset and the next pass start; `two_sets_lanes` and the new unit cases have not run under coverage or on the netlist | listed in doc/testbench_units.rst and doc/testbench.rst; the tests after 7831063 are not part of release 2.0 |
 | Primitive models | the MULT18X18D and DP16KD models are checked against their own self-checks, and the block RAM also against Yosys's mapping without output registers | no other model of the cells is installed; which enable loads the low half of a 36-bit output register and how RST meets a write were not found in a document, and the bitstream was not read back |
-| Repeated code | the duplicates tool lists 174 pairs in the tree, four of them added since e9a19c9: the shared part of the formal run scripts, the shape of a reset block in async_fifo, and two blocks of the distance check tool | the model tests' twelve copies of their check function were merged into one header; the rest was not refactored |
+| Repeated code | the duplicates tool lists 175 pairs in the tree; since e9a19c9 were added the shared part of the formal run scripts, the shape of a reset block in async_fifo, two blocks of the distance check tool, and, after 7831063, lists of shapes in the case generator and of passes in two unit testbenches | the model tests' twelve copies of their check function were merged into one header; the rest was not refactored |
