@@ -128,9 +128,9 @@ After the release, main adds tests and documents only, no RTL:
 | Target | Figure | Run |
 |---|---|---|
 | 45-degree edges of both groups at the density limit | `diag_limit_two_sets_2048` (0.397 to 0.399 byte per window pixel in every band and lane, two sets on) at 2,048 rows: both dies exact at 471.1 Mpixel/s, 468.2 over the second half, 451.2 from header to header, no DENSE | `diag_limit_two_sets` in fast mode on the RTL of 7831063, `runs/2026-12-23-d112e03-diag-limit` |
-| Two-set features in every lane | `two_sets_lanes` (both groups' triangles, overlaps, bars and acute vertices in every lane's core zone and across every lane boundary), both dies exact | `make tb-top` |
-| Reset in mid-pass of a two-set stripe at lane level | `tb-lane` 43 and `tb-profile-blur` 41 cases, all pass, with a reset after pixels with g = 1, then an E_1 write and the next pass in the first clock after it | `make ci` |
-| CI on a clean clone | @CI@ | `bash .ci/run` at @CIC@ with an empty HOME |
+| Two-set features in every lane | `two_sets_lanes` (both groups' triangles, overlaps, bars and acute vertices in every lane's core zone and across every lane boundary), both dies exact | `tb-top` in the CI run at 7ca6ada below |
+| Reset in mid-pass of a two-set stripe at lane level | `tb-lane` 43 and `tb-profile-blur` 41 cases, all pass, with a reset after pixels with g = 1, then an E_1 write and the next pass in the first clock after it | the CI run at 7ca6ada below |
+| CI on a clean clone | 23 passed, 0 failed in 10 min 40 s, with `tb-top` 54 of 54 (48 scenarios and 6 self-checks), `tb-lane` 43, `tb-profile-blur` 41, `tb-scan` 183 and `tb-distance` 50 | `bash .ci/run` at 7ca6ada with an empty HOME; the commit after it changes this README only |
 
 ### Release 1.1
 
