@@ -85,7 +85,7 @@ module lane #(
   profile_unit profile (
     .clk, .rst,
     .dist_valid, .dist_s, .dist_inside, .dist_layer, .dist_group, .dist_row_start, .dist_pass_start,
-    .pass_bank, .pass_two_sets,
+    .pass_bank, .pass_two_sets, .pass_length, .pass_width64,
     .cfg_valid, .cfg_addr, .cfg_data, .cfg_rdata,
     .prof_valid, .prof_value, .prof_row_start, .prof_pass_start,
     .table_conflict

@@ -5,6 +5,8 @@ module profile_unit (
   input  logic [9:0]  dist_s,
   input  logic        dist_inside, dist_layer, dist_group, dist_row_start, dist_pass_start,
   input  logic        pass_bank, pass_two_sets,
+  input  logic [15:0] pass_length,
+  input  logic [5:0]  pass_width64,
   input  logic        cfg_valid,
   input  logic [15:0] cfg_addr,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -44,11 +46,45 @@ module profile_unit (
     if (rst) begin
       bank <= 1'b0;
       two_sets <= 1'b0;
-      pass_active <= 1'b0;
     end else if (dist_valid && dist_pass_start) begin
       bank <= pass_bank;
       two_sets <= pass_two_sets;
-      pass_active <= 1'b1;
+    end
+  end
+
+  // PASS IN PROGRESS
+  // Each pass brings L + 8 rows of W + 8 pixels. A write can still reach the
+  // last pixel's offset in the clock after that pixel, so the pass ends one
+  // clock later. With no pass in progress no bank is in use.
+  logic [16:0] rows_left;
+  logic [8:0]  column_count, column_last;
+  logic        last_pixel, pass_ended;
+
+  assign last_pixel = dist_valid && !dist_pass_start && !dist_row_start &&
+                      rows_left == '0 && column_count == column_last;
+
+  always_ff @(posedge clk) begin
+    if (dist_valid && dist_pass_start) begin
+      rows_left <= {1'b0, pass_length} + 17'd7;
+      column_last <= {pass_width64, 3'd0} + 9'd7;
+    end else if (dist_valid && dist_row_start) begin
+      rows_left <= rows_left - 17'd1;
+    end
+
+    if (dist_valid)
+      column_count <= dist_pass_start || dist_row_start ? 9'd1 : column_count + 9'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_active <= 1'b0;
+      pass_ended <= 1'b0;
+    end else begin
+      pass_ended <= last_pixel;
+      if (dist_valid && dist_pass_start)
+        pass_active <= 1'b1;
+      else if (pass_ended)
+        pass_active <= 1'b0;
     end
   end
 

@@ -13,6 +13,7 @@ module out_stage (
   input  logic [23:0]      latency,
   input  logic             stripe_sync,
   input  logic             render_enable,
+  input  logic             sync_faulted,
 
   output logic             sync_toggle,
   output logic             sync_served,
@@ -53,6 +54,7 @@ module out_stage (
     .lane_empty(lane_empty), .lane_data(lane_data), .lane_used(lane_used), .lane_read(lane_read),
     .latency(latency), .stripe_sync(stripe_sync), .render_enable(render_enable),
     .sync_toggle(sync_toggle), .sync_served(sync_served), .sync_ignored(sync_ignored),
+    .sync_faulted(sync_faulted),
     .enabled(enabled), .word(word),
     .primed(primed), .busy(busy), .reduced_rate(reduced_rate), .dense(dense),
     .die_cut(die_cut), .dies_sent(dies_sent)

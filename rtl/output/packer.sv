@@ -13,6 +13,7 @@ module packer (
   input  logic [23:0]      latency,         // N in render clocks
   input  logic             stripe_sync,     // pad, asynchronous
   input  logic             render_enable,   // CONTROL bit 0, ctrl domain
+  input  logic             sync_faulted,    // one clock per faulted sync, from slot_manager
 
   output logic             sync_toggle,     // one change per sampled edge
   output logic             sync_served,     // class of the last edge, held
@@ -188,12 +189,14 @@ module packer (
     end else if (depart) begin
       next_word = header_word;
     end else if (state == SEND) begin
+      // An idle word with FAULT would read as the frame end, so only the
+      // row words carry it.
       next_word[FV]    = 1'b1;
       next_word[DENSE] = die_dense;
-      next_word[FAULT] = die_fault;
       if (emit) begin
-        next_word[47:0] = buffer_low;
-        next_word[LV]   = 1'b1;
+        next_word[47:0]  = buffer_low;
+        next_word[LV]    = 1'b1;
+        next_word[FAULT] = die_fault;
         next_word[SOL]  = sol_pending;
         next_word[EOL]  = eol;
       end
@@ -267,7 +270,10 @@ module packer (
           read_row_done <= 1'b0;
       end
 
-      if (sync_edge && state != IDLE)
+      // Only slot_manager knows whether a sync found passes left, so a sync
+      // marks the leaving die once it comes back classed as faulted. The
+      // flush that follows it takes longer to come round.
+      if (sync_faulted && state != IDLE)
         die_fault <= 1'b1;
 
       case (state)

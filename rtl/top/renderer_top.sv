@@ -545,12 +545,19 @@ module renderer_top (
   logic [55:0] lvds_word;
   logic        primed, packer_busy, reduced_rate, die_dense, die_cut, render_enabled;
   logic [31:0] dies_sent;
+  logic        faulted_pixel;
+
+  pulse_sync faulted_to_packer (
+    .src_clk(sdram_clk), .src_rst(sdram_rst), .src_pulse(faulted_pulse),
+    .dst_clk(pixel_clk), .dst_rst(pixel_rst), .dst_pulse(faulted_pixel)
+  );
 
   out_stage output_packer (
     .render_clk(render_clk), .render_rst(render_fifo_rst),
     .lane_valid(lane_valid), .lane_word(lane_word), .lane_free(lane_free),
     .clk(pixel_clk), .rst(pixel_rst), .count_rst(pixel_count_rst), .flush(pixel_flush),
     .latency(latency), .stripe_sync(stripe_sync_i), .render_enable(render_enable),
+    .sync_faulted(faulted_pixel),
     .sync_toggle(sync_toggle), .sync_served(sync_served), .sync_ignored(sync_ignored),
     .enabled(render_enabled), .word(lvds_word),
     .primed(primed), .busy(packer_busy), .reduced_rate(reduced_rate), .dense(die_dense),
