@@ -169,6 +169,10 @@ public:
         Tables before = config_.tables;
         bool conflict_due = false;
 
+        // A pass is in use from its first pixel until the clock after its last one.
+        bool in_pass = false;
+        long pass_end_clock = -100;
+
         bool first_after_reset = false;
         while (pass_index < plan.passes.size() || !pending.empty()) {
             // RESET
@@ -225,6 +229,8 @@ public:
                 latched_bank_ = -1;
                 latched_two_sets_ = 0;
                 conflict_due_last_ = false;
+                in_pass = false;
+                pass_end_clock = -100;
                 first_after_reset = true;
                 if (pass_index == plan.passes.size()) break;
             }
@@ -251,7 +257,7 @@ public:
                 dut_.cfg_data = write.data;
                 config_.write_lane(write.address, write.data);
                 last_write_clock = now;
-                conflict_due = latched_bank_ == bank;
+                conflict_due = latched_bank_ == bank && (in_pass || now - pass_end_clock <= 1);
                 expected_conflicts += conflict_due;
             } else {
                 dut_.cfg_addr = static_cast<uint16_t>(random_.next());
@@ -262,6 +268,8 @@ public:
             bool valid = false;
             dut_.pass_bank = random_.below(2);
             dut_.pass_two_sets = random_.below(2);
+            dut_.pass_length = static_cast<uint16_t>(random_.next());
+            dut_.pass_width64 = random_.below(64);
             if (pass_index < plan.passes.size() && (!gaps.next() || first_after_reset)) {
                 const ProfilePass& pass = plan.passes[pass_index];
                 const uint16_t input = pass.pixels[pixel];
@@ -274,8 +282,11 @@ public:
                 dut_.dist_row_start = pixel % pass.columns == 0;
                 dut_.dist_pass_start = pass_start;
                 if (pass_start) {
+                    in_pass = true;
                     dut_.pass_bank = pass.bank;
                     dut_.pass_two_sets = pass.two_sets;
+                    dut_.pass_length = static_cast<uint16_t>(pass.rows - 2 * kBlurRadius);
+                    dut_.pass_width64 = static_cast<uint8_t>((pass.columns - 2 * kBlurRadius) / 8);
                     latched_bank_ = pass.bank;
                     latched_two_sets_ = pass.two_sets;
                 }
@@ -297,6 +308,8 @@ public:
                 pending.push_back(entry);
                 ++pixel_count;
                 if (++pixel == pass.pixels.size()) {
+                    in_pass = false;
+                    pass_end_clock = now;
                     ++pass_index;
                     pixel = 0;
                 }
