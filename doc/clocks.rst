@@ -132,6 +132,7 @@ From                To                  Signals                                 
 ``pixel``           ``ctrl``            pixel status vector, 34 bits              cdc_snapshot
 ``render``          ``ctrl``            dense event and band, 16 bits             cdc_handshake
 ``sdram``           ``ctrl``            faulted and unserved sync events          pulse_sync
+``sdram``           ``pixel``           faulted sync event for the packer         pulse_sync
 ``render``          ``ctrl``            stripe format error                       pulse_sync
 ``pixel``           ``ctrl``            die cut short                             pulse_sync
 ``sdram``           ``render``          stripe words, 36 bits                     async_fifo, 512 entries
@@ -182,10 +183,11 @@ The cells behave as follows.
   (``grant_synchronizer``) that no reset clears, and loads the held descriptor
   in the clock in which the synchronized toggle differs from the last one it
   saw.
-- The words and vectors that travel beside a toggle are loaded one source clock
-  before the toggle moves and stay unchanged until the far side has seen it
-  through two flops, so they need no synchronizer. Their routed delay must stay
-  below one destination period.
+- The words and vectors that travel beside a toggle are loaded in the source
+  clock in which the toggle moves and stay unchanged until the far side takes
+  them, at least two of its clocks later, once the toggle has passed its two
+  flops. They need no synchronizer, and their routed delay must stay below one
+  destination period.
 
 Resets
 ------

@@ -71,7 +71,7 @@ Receive
 We take RX_DV on the rising edge and RX_DV XOR RX_ER on the falling edge, as
 RGMII defines them. A frame starts with any number of 0x55 bytes and the SFD
 0xD5. Any other byte before the SFD discards the burst to the end of RX_DV, and
-such a burst is not counted.
+such a burst is not counted. Frames are received with gaps down to 8 bytes.
 
 The parser sees every byte four bytes late, so it never sees the FCS. The CRC
 runs over all bytes after the SFD and the FCS is good when the CRC register ends

@@ -61,7 +61,7 @@ Band header, two words:
 Word  Bits     Field
 ====  =======  ==========================================
 0     31:24    0xBA, band marker
-0     23:16    0
+0     23:16    0, ignored by the renderer
 0     15:0     band index b, counting from 0
 1     31:16    polygon count of the band
 1     15:0     word count of the band's polygon records
@@ -518,6 +518,9 @@ needs Ethernet padding, which the renderer could not tell from payload. The
 host ends a short stripe with zero words, which the dispatcher never reads
 because it stops after the last band.
 
+A register reply carries the tag of its request. A register frame with n = 0
+is answered with a reply of count 0.
+
 The stripe CRC-32 is the Ethernet CRC-32 (reflected polynomial 0xEDB88320,
 initial value and final XOR 0xFFFFFFFF) over every band data payload byte of the
 download in order. The frame count is the number of band data frames, which is
@@ -590,8 +593,15 @@ at a time.
    * - SLOT_CMD abort download
      - the loading download is aborted (``ABORT``)
 
+The stripe identifier of a download is that of its seq 0 frame, and the
+identifiers of later frames are not compared.
+
 An aborted slot returns to empty, and a download status frame reports every
-outcome except a silent append. Its code byte is one of these.
+outcome except a silent append. Its byte count is that of the download that
+is loading at the event, or 0 when none loads, and its slot states are those
+after the event. ``RESTART`` names the aborted slot. A frame whose slot byte
+is above 1 is reported with bit 0 of that byte as its slot. The code byte is
+one of these.
 
 ====  =========  ====  =========
 Code  Name       Code  Name
@@ -617,6 +627,11 @@ that made slot n valid and keeps it after the slot has returned to empty. Once
 all frames of an attempt are through, the host reads it: the stripe is loaded
 when it shows the stripe's identifier, and otherwise the host sends the stripe
 again. A stripe identifier is used once per swath.
+
+The SDRAM is initialised in the 200 µs after the ``sdram`` reset ends. A
+download that starts in that time can meet a full download FIFO and end with
+``FCS``, and nothing at the ports shows that the initialisation has ended, so
+the host waits that long after a reset before it sends a stripe.
 
 Passes and dies
 ~~~~~~~~~~~~~~~
@@ -664,7 +679,8 @@ Stripe-sync and latency
 -----------------------
 
 The stripe-sync input is sampled in the ``pixel`` domain through two flip-flops
-and must stay high for at least 4 pixel clocks. Render enable is sampled there
+and must stay high for at least 4 pixel clocks, and then low for at least 4
+pixel clocks before its next rising edge. Render enable is sampled there
 too, and gates the edge before the packer decides anything else. The LATENCY register holds N in
 render clocks. The packer counts pixel clocks from the sampled rising edge and
 credits 15 render clocks for every 16 pixel clocks, so the first word of the
@@ -694,12 +710,11 @@ Bits      Field
 ========  ==========================================================
 
 A die is sent as one header word (FV and HDR set, LV clear), then L rows of
-ceil(S/6) words each. Pixels
-past S in the last word of a row are 0. Between rows, and while a lane is late,
-the packer sends idle words with FV set and LV clear. Outside a frame every
-word is 0. The header word carries S in data bits 15:0, L in bits 31:16, the
-low 8 bits of the die's pass number in bits 39:32 and the reduced-rate bit in
-bit 40.
+ceil(S/6) words each. Pixels past S in the last word of a row are 0. Between
+rows, and while a lane is late, the packer sends idle words with FV set and LV
+clear, and an idle word never carries FAULT. Outside a frame every word is 0.
+The header word carries S in data bits 15:0, L in bits 31:16, the low 8 bits
+of the die's pass number in bits 39:32 and the reduced-rate bit in bit 40.
 
 When a die is cut short by a flush or by a reset of another domain, the packer
 ends the frame at once with one word that has FV and FAULT set and LV clear,
@@ -707,7 +722,8 @@ then sends 0. A die whose countdown a flush cuts is sent as its header word
 with FAULT set followed by that word, so every served sync gets a frame. A
 reset of the ``pixel`` domain itself resets the packer too, so its words go to
 0 at once. FAULT in a row word means that a sync was faulted while the die was
-leaving.
+leaving, and it is set from the first row word after that sync's class has
+reached the packer. An unserved sync changes no word of the die.
 
 Resets
 ------

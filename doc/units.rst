@@ -318,9 +318,14 @@ Sync events go from the packer to ``slot_manager`` by a toggle with two held
 class bits, served (primed and idle) and ignored (rendering disabled).
 ``slot_manager`` only counts an ignored sync. It turns a sync that is neither
 into a faulted one while a slot renders, which uses up the oldest granted
-pass and requests a flush, and into an unserved one otherwise. The packer
-takes CONTROL bit 0 through its own two flops, and stage_ready_o is low while
-the bit is 0.
+pass and requests a flush, and into an unserved one otherwise. Its faulted
+pulse comes back to the packer through a ``pulse_sync``, and only then does
+the packer set FAULT in the row words of a die that is counting down or
+leaving. The flush that follows goes through the supervisor in ``ctrl``
+and reaches the packer later, so the row words between the two carry FAULT.
+Idle words never carry FAULT, because an idle word with FAULT is
+the frame end. The packer takes CONTROL bit 0 through its own two flops, and
+stage_ready_o is low while the bit is 0.
 
 Flush
 -----

@@ -57,8 +57,8 @@ module cdc_handshake #(
     end
   end
 
-  // Crossing words are loaded before their toggle moves and stay unchanged
-  // until the far side has seen it through two flops.
+  // Crossing words are loaded with their toggle and held until the far side
+  // takes them, at least two of its clocks after the toggle has moved.
   always_ff @(posedge src_clk) begin
     if (src_valid && !busy && !src_ready)
       request_word <= src_data;
