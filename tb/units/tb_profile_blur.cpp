@@ -21,6 +21,11 @@ uint16_t edge_config_address(int set, int bank, int index) {
 uint16_t gain_config_address(int bank, int region) { return static_cast<uint16_t>(0x4800 + 0x10 * bank + 2 * region); }
 uint16_t offset_config_address(int bank, int region) { return static_cast<uint16_t>(gain_config_address(bank, region) + 1); }
 
+int config_bank(uint16_t address) {
+    const bool contrast = address >= 0x4800 && address < 0x4820;
+    return contrast ? (address >> 4) & 1 : (address >> 10) & 1;
+}
+
 uint64_t packed_kernel(const std::array<uint16_t, 5>& taps) {
     uint64_t value = 0;
     for (int k = 0; k < 5; ++k) value |= static_cast<uint64_t>(taps[k] & 0x7FF) << (11 * k);
@@ -48,6 +53,18 @@ const uint16_t kEmptyAddresses[] = {0x0000, 0x0007, 0x3FFF, 0x4808, 0x480F, 0x48
                                     0x5800, 0x5808, 0x5C00, 0x5FFF, 0x6000, 0x7000, 0xFFFF};
 
 // PROFILE UNIT
+// A table write at a clock counted from the last pixel of its pass.
+struct EndWrite {
+    int offset = 0;
+    uint16_t address = 0;
+    uint32_t data = 0;
+
+    std::string where() const {
+        const std::string clock = offset == 0 ? "" : (offset > 0 ? " + " : " - ") + std::to_string(std::abs(offset));
+        return "the write at last pixel" + clock + " to bank " + std::to_string(config_bank(address));
+    }
+};
+
 struct ProfilePass {
     std::string label;
     int bank = 0;
@@ -55,6 +72,12 @@ struct ProfilePass {
     int columns = 16;
     int rows = 9;
     std::vector<uint16_t> pixels;                       // {g, layer, inside, s[9:0]}
+
+    // Set clocks around the last pixel, used when timed_end is set
+    bool timed_end = false;
+    int hold_before_last = 0;                           // dist_valid low before the last pixel
+    int hold_after = -1;                                // dist_valid low before the next pass start, -1 random
+    std::vector<EndWrite> end_writes;
 };
 
 // A table write during the pixels: cfg_addr, data, and the input pixel before which it goes.
@@ -168,9 +191,34 @@ public:
         long last_write_clock = -100, expected_conflicts = 0, conflicts = 0, now = 0;
         Tables before = config_.tables;
         bool conflict_due = false;
+        size_t conflict_owner = first_outcome, owner_last = first_outcome;
+        std::string conflict_where = "a write", where_last = conflict_where;
+
+        // PASS ENDS
+        // Once the last pixel but one of a timed pass is in, the clocks of its
+        // last pixel, of its end writes and of the next pass start are fixed.
+        struct ClockWrite {
+            long clock;
+            EndWrite write;
+            size_t pass;
+        };
+        std::vector<ClockWrite> clock_writes;
+        long last_clock = -1, next_start_clock = -1;
+        std::vector<long> end_writes(plan.passes.size(), 0), end_conflicts(plan.passes.size(), 0);
+
+        auto issue = [&](uint16_t address, uint32_t data) {
+            before = config_.tables;
+            dut_.cfg_valid = 1;
+            dut_.cfg_addr = address;
+            dut_.cfg_data = data;
+            config_.write_lane(address, data);
+            last_write_clock = now;
+            conflict_due = conflict_expected(config_bank(address));
+            expected_conflicts += conflict_due;
+        };
 
         bool first_after_reset = false;
-        while (pass_index < plan.passes.size() || !pending.empty()) {
+        while (pass_index < plan.passes.size() || !pending.empty() || !clock_writes.empty()) {
             // RESET
             // Pixels offered during the reset are dropped, and the tables keep
             // their contents. The next pass and a table write come in the first
@@ -210,6 +258,8 @@ public:
                     dut_.dist_pass_start = random_.below(2);
                     dut_.pass_bank = (reset_address >> 10) & 1;
                     dut_.pass_two_sets = 1;
+                    dut_.pass_length = static_cast<uint16_t>(random_.next());
+                    dut_.pass_width64 = static_cast<uint8_t>(random_.below(64));
                     dut_.dist_s = static_cast<uint16_t>(random_.next());
                     tb::settle(dut_);
                     if (k > 0 && (dut_.prof_valid || dut_.table_conflict))
@@ -231,28 +281,27 @@ public:
 
             // TABLE WRITE
             dut_.cfg_valid = 0;
+            conflict_owner = first_outcome;
+            conflict_where = "a write";
+            while (!clock_writes.empty() && clock_writes.front().clock < now) {
+                outcomes[first_outcome + clock_writes.front().pass].mismatches.note(
+                    "no clock for " + clock_writes.front().write.where());
+                clock_writes.erase(clock_writes.begin());
+            }
             if (first_after_reset) {
-                const uint16_t address = reset_address;
-                const uint32_t data = reset_data;
-                before = config_.tables;
                 before_reset_write = config_.tables;
-                dut_.cfg_valid = 1;
-                dut_.cfg_addr = address;
-                dut_.cfg_data = data;
-                config_.write_lane(address, data);
-                last_write_clock = now;
+                issue(reset_address, reset_data);
+            } else if (!clock_writes.empty() && clock_writes.front().clock == now) {
+                const ClockWrite write = clock_writes.front();
+                clock_writes.erase(clock_writes.begin());
+                issue(write.write.address, write.write.data);
+                conflict_owner = first_outcome + write.pass;
+                conflict_where = write.write.where();
+                ++end_writes[write.pass];
+                end_conflicts[write.pass] += conflict_due;
             } else if (write_index < plan.writes.size() && plan.writes[write_index].before_pixel <= pixel_count) {
                 const TimedWrite& write = plan.writes[write_index++];
-                const bool contrast = write.address >= 0x4800 && write.address < 0x4820;
-                const int bank = contrast ? (write.address >> 4) & 1 : (write.address >> 10) & 1;
-                before = config_.tables;
-                dut_.cfg_valid = 1;
-                dut_.cfg_addr = write.address;
-                dut_.cfg_data = write.data;
-                config_.write_lane(write.address, write.data);
-                last_write_clock = now;
-                conflict_due = latched_bank_ == bank;
-                expected_conflicts += conflict_due;
+                issue(write.address, write.data);
             } else {
                 dut_.cfg_addr = static_cast<uint16_t>(random_.next());
                 dut_.cfg_data = static_cast<uint32_t>(random_.next());
@@ -262,7 +311,19 @@ public:
             bool valid = false;
             dut_.pass_bank = random_.below(2);
             dut_.pass_two_sets = random_.below(2);
-            if (pass_index < plan.passes.size() && (!gaps.next() || first_after_reset)) {
+            dut_.pass_length = static_cast<uint16_t>(random_.next());
+            dut_.pass_width64 = static_cast<uint8_t>(random_.below(64));
+            bool offer = false;
+            if (pass_index < plan.passes.size()) {
+                const bool last = pixel + 1 == plan.passes[pass_index].pixels.size();
+                if (last && last_clock >= 0)
+                    offer = now == last_clock;
+                else if (pixel == 0 && next_start_clock >= 0)
+                    offer = now == next_start_clock;
+                else
+                    offer = !gaps.next() || first_after_reset;
+            }
+            if (offer) {
                 const ProfilePass& pass = plan.passes[pass_index];
                 const uint16_t input = pass.pixels[pixel];
                 const bool pass_start = pixel == 0;
@@ -276,8 +337,24 @@ public:
                 if (pass_start) {
                     dut_.pass_bank = pass.bank;
                     dut_.pass_two_sets = pass.two_sets;
+                    dut_.pass_length = static_cast<uint16_t>(pass.rows - 2 * kBlurRadius);
+                    dut_.pass_width64 = static_cast<uint8_t>((pass.columns - 2 * kBlurRadius) / 8);
                     latched_bank_ = pass.bank;
                     latched_two_sets_ = pass.two_sets;
+                    last_pixel_clock_ = -1;
+                    next_start_clock = -1;
+                }
+                if (pass.timed_end && pixel + 2 == pass.pixels.size()) {
+                    last_clock = now + pass.hold_before_last + 1;
+                    for (const EndWrite& write : pass.end_writes)
+                        clock_writes.push_back(ClockWrite{last_clock + write.offset, write, pass_index});
+                    std::stable_sort(clock_writes.begin(), clock_writes.end(),
+                                     [](const ClockWrite& a, const ClockWrite& b) { return a.clock < b.clock; });
+                }
+                if (pixel + 1 == pass.pixels.size()) {
+                    last_pixel_clock_ = clocks_;
+                    last_clock = -1;
+                    if (pass.timed_end && pass.hold_after >= 0) next_start_clock = now + pass.hold_after + 1;
                 }
                 const int s = static_cast<int16_t>(static_cast<uint16_t>(input << 6)) >> 6;
                 const int inside = (input >> 10) & 1, layer = (input >> 11) & 1;
@@ -315,12 +392,14 @@ public:
             // PROFILE PORT
             if (dut_.table_conflict) ++conflicts;
             if (dut_.table_conflict != (now > 0 && conflict_due_last_)) {
-                outcomes[first_outcome].mismatches.note("table_conflict " + std::to_string(dut_.table_conflict) +
-                                                        " one clock after a write, expected " +
-                                                        std::to_string(conflict_due_last_));
+                outcomes[owner_last].mismatches.note("table_conflict " + std::to_string(dut_.table_conflict) +
+                                                     " one clock after " + where_last + ", expected " +
+                                                     std::to_string(conflict_due_last_));
             }
             conflict_due_last_ = dut_.cfg_valid && conflict_due;
             conflict_due = false;
+            owner_last = conflict_owner;
+            where_last = conflict_where;
 
             if (dut_.prof_valid) {
                 idle = 0;
@@ -360,6 +439,9 @@ public:
         for (size_t p = 0; p < plan.passes.size(); ++p) {
             outcomes[first_outcome + p].detail = std::to_string(produced[p]) + " pixels";
             if (plan.passes[p].two_sets) outcomes[first_outcome + p].detail += ", " + std::to_string(read_e1[p]) + " read E_1";
+            if (plan.passes[p].timed_end)
+                outcomes[first_outcome + p].detail += ", " + std::to_string(end_writes[p]) + " writes at its end, " +
+                                                      std::to_string(end_conflicts[p]) + " of them conflicts";
         }
         if (plan.write_set >= 0) {
             outcomes.back().detail += ", " + std::to_string(rewritten) + " changed by the write after the reset";
@@ -378,7 +460,19 @@ public:
     const Tables& tables() const { return config_.tables; }
 
 private:
-    void clock() { tb::rising_edge(dut_); }
+    void clock() {
+        tb::rising_edge(dut_);
+        ++clocks_;
+    }
+
+    // A pass is in progress from its pass start pixel up to the clock after
+    // its last pixel, and a reset ends it. A write in the clock of a pass start
+    // is taken before that pass start, like the write in the first clock after a
+    // reset is.
+    bool conflict_expected(int bank) const {
+        const bool in_progress = latched_bank_ >= 0 && (last_pixel_clock_ < 0 || clocks_ - last_pixel_clock_ <= 1);
+        return in_progress && bank == latched_bank_;
+    }
 
     VerilatedContext context_;
     Vprofile_unit dut_;
@@ -387,6 +481,8 @@ private:
     bool conflict_due_last_ = false;
     int latched_bank_ = -1;      // bank of the last pass start since reset
     int latched_two_sets_ = 0;
+    long clocks_ = 0;
+    long last_pixel_clock_ = -1;     // of the latched pass, -1 while it runs
 };
 
 ProfilePass random_profile_pass(const std::string& label, int bank, int lane_width, int length, uint64_t seed,
@@ -553,7 +649,41 @@ void profile_cases(const tb::Options& options, tb::Tally& tally) {
         }
     }
 
-    for (ProfileRun* run : {&banks, &writes, &saturate, &reset, &sets, &clamp, &set_writes, &set_reset}) {
+    // PASS END
+    // Writes at set clocks from the last pixel of each pass, with dist_valid
+    // held low around it in the second pass and the last three passes back to
+    // back. The last pass ends the run, and its bank is written 200 and 600
+    // clocks after its last pixel.
+    ProfileRun ends{"pass end"};
+    ends.gap_start = 0.1, ends.gap_stop = 0.3;
+    {
+        Random draw(seed + 28);
+        auto end_pass = [&](const std::string& label, int bank, int lane_width, int length, int hold_before,
+                            int hold_after, const std::vector<std::pair<int, uint16_t>>& end_writes) {
+            ProfilePass pass = random_profile_pass(label, bank, lane_width, length, draw.next(), false);
+            pass.timed_end = true;
+            pass.hold_before_last = hold_before;
+            pass.hold_after = hold_after;
+            for (const auto& [offset, address] : end_writes)
+                pass.end_writes.push_back(EndWrite{offset, address, static_cast<uint32_t>(draw.next())});
+            ends.passes.push_back(pass);
+        };
+        auto edge = [&](int set, int bank) { return edge_config_address(set, bank, draw.below(1024)); };
+        end_pass("bank 1, writes at the last pixel and after it", 1, 72, 3, 0, 40,
+                 {{0, edge(0, 1)}, {1, offset_config_address(1, 2)}, {2, edge(1, 1)}, {3, gain_config_address(1, 0)},
+                  {20, edge(0, 1)}, {30, edge(0, 0)}});
+        end_pass("bank 0, dist_valid low 6 clocks before the last pixel and 4 after it", 0, 128, 1, 6, 4,
+                 {{-6, edge(0, 0)}, {-1, edge(1, 0)}, {0, edge(0, 1)}, {1, gain_config_address(0, 3)},
+                  {2, edge(0, 0)}, {3, edge(1, 0)}});
+        end_pass("bank 1, a bank 0 pass back to back after it", 1, 256, 2, 2, 0,
+                 {{-2, edge(0, 1)}, {0, edge(1, 0)}, {1, edge(0, 1)}, {2, edge(1, 1)}, {3, edge(0, 0)}});
+        end_pass("bank 0, a bank 1 pass back to back after it", 0, 72, 6, 0, 0,
+                 {{1, edge(0, 1)}, {2, edge(1, 1)}, {3, offset_config_address(0, 1)}});
+        end_pass("bank 1, last pass, written long after it", 1, 72, 1, 0, -1,
+                 {{1, edge(1, 1)}, {2, edge(0, 1)}, {3, edge(0, 0)}, {200, edge(1, 1)}, {600, gain_config_address(1, 1)}});
+    }
+
+    for (ProfileRun* run : {&banks, &writes, &saturate, &reset, &sets, &clamp, &set_writes, &set_reset, &ends}) {
         if (!tb::selected(options, run->name)) continue;
         if (run == &clamp)
             for (int bank = 0; bank < 2; ++bank)
