@@ -17,6 +17,7 @@ constexpr int kReadDelay = 2;           // cfg_rdata follows a stable cfg_addr
 constexpr long kIdleLimit = 400000;
 constexpr uint16_t kOldLayerMap = 0x0007;   // cfg_addr of release 1's LAYER_MAP
 constexpr int kTailClocks = 3000;
+constexpr long kLateWriteClocks[] = {1, 2, 3, 500};     // after the last word of a run
 
 // PLANS
 struct LanePass {
@@ -42,6 +43,7 @@ struct LaneRun {
     bool reset_write = false;                     // table write in the first clock after the reset
     uint16_t write_address = 0;
     uint32_t write_data = 0;
+    bool late_writes = false;                     // writes to the last pass's bank once it has left
     std::vector<std::string> plan_faults;         // why the run would prove nothing
 };
 
@@ -71,6 +73,7 @@ struct PassResult {
     long words = 0;
     int dense_pulses = 0;
     bool complete = false;
+    std::string detail;
 };
 
 struct FeedWord {
@@ -98,10 +101,31 @@ std::vector<PassResult> run_lane(const LaneRun& plan, uint64_t seed, const std::
     Random random(seed);
 
     const size_t count = plan.passes.size();
-    std::vector<PassResult> results(count + 1);
+    std::vector<PassResult> results(count + (plan.late_writes ? 2 : 1));
     for (size_t p = 0; p < count; ++p) results[p].name = plan.name + ": " + plan.passes[p].label;
     PassResult& setup = results[count];
     setup.name = plan.name + ": tables through cfg";
+
+    // LATE WRITES
+    // E_0, E_1, a gain and an offset of the last pass's bank, written once its
+    // last word has left the lane
+    std::vector<std::pair<uint16_t, uint32_t>> late_writes;
+    LaneConfig late_config = plan.config;
+    if (plan.late_writes) {
+        Random draw(seed + 3);
+        const int bank = plan.passes.back().info.bank;
+        const int region = draw.below(kRegions);
+        late_writes = {{static_cast<uint16_t>(0x4000 + 0x400 * bank + draw.below(kEdgeEntries)), 0},
+                       {static_cast<uint16_t>(0x5000 + 0x400 * bank + draw.below(kEdgeEntries)), 0},
+                       {static_cast<uint16_t>(0x4800 + 0x10 * bank + 2 * region), 0},
+                       {static_cast<uint16_t>(0x4801 + 0x10 * bank + 2 * region), 0}};
+        for (auto& write : late_writes) {
+            write.second = static_cast<uint32_t>(draw.next());
+            late_config.write_lane(write.first, write.second);
+        }
+        results[count + 1].name = plan.name + ": writes to bank " + std::to_string(bank) + " after the last pass";
+    }
+    size_t late_written = 0;
 
     dut.clk = 0;
     dut.rst = 1;
@@ -236,6 +260,12 @@ std::vector<PassResult> run_lane(const LaneRun& plan, uint64_t seed, const std::
             dut.cfg_addr = plan.write_address;
             dut.cfg_data = plan.write_data;
             write_clock = clock;
+        } else if (late_written < late_writes.size() && out_pass >= static_cast<int>(count) &&
+                   tail == kLateWriteClocks[late_written]) {
+            dut.cfg_valid = 1;
+            dut.cfg_addr = late_writes[late_written].first;
+            dut.cfg_data = late_writes[late_written].second;
+            ++late_written;
         }
 
         // BUS
@@ -289,6 +319,9 @@ std::vector<PassResult> run_lane(const LaneRun& plan, uint64_t seed, const std::
         if (dut.table_conflict) {
             if (write_clock >= 0 && clock - write_clock <= 2)
                 results[dropped + 1].mismatches.note("table_conflict after the write in the first clock after the reset");
+            else if (late_written > 0)
+                results[count + 1].mismatches.note("table_conflict " + std::to_string(tail) +
+                                                   " clocks after the last word");
             else
                 setup.mismatches.note("table_conflict at clock " + std::to_string(clock));
         }
@@ -376,6 +409,19 @@ std::vector<PassResult> run_lane(const LaneRun& plan, uint64_t seed, const std::
         if (got != (plan.write_data & 0xFF))
             results[dropped + 1].mismatches.note("cfg_addr " + tb::hex(plan.write_address) + " written after the reset reads " +
                                                  tb::hex(got) + ", expected " + tb::hex(plan.write_data & 0xFF));
+    }
+    if (plan.late_writes) {
+        PassResult& late = results[count + 1];
+        if (late_written != late_writes.size())
+            late.mismatches.note(std::to_string(late_written) + " of " + std::to_string(late_writes.size()) + " writes made");
+        for (const auto& write : late_writes) {
+            const uint32_t got = read_config(dut, write.first);
+            const uint32_t want = late_config.read_lane(write.first);
+            if (got != want)
+                late.mismatches.note("cfg_addr " + tb::hex(write.first) + " reads " + tb::hex(got) + " expected " +
+                                     tb::hex(want));
+        }
+        late.detail = std::to_string(late_written) + " writes, 1 to 500 clocks after the last word";
     }
     if (context.gotError()) setup.mismatches.note("simulation reported an error ($error in the lane)");
     tb::save_coverage(context);
@@ -524,6 +570,7 @@ std::vector<LaneRun> lane_runs(const tb::Options& options) {
         }
     }
     sets.gap_start = 0.05, sets.gap_stop = 0.3, sets.pause_start = 0.02, sets.pause_stop = 0.05;
+    sets.late_writes = true;
     runs.push_back(sets);
 
     LaneRun set_cases = case_run(options, "two_sets_2048", {0, 1});
@@ -623,6 +670,7 @@ int main(int argc, char** argv) {
                 std::string detail = std::to_string(result.words) + " words";
                 if (result.dense_pulses) detail += ", " + std::to_string(result.dense_pulses) + " dense pulses";
                 if (result.words == 0 && result.name.find("cfg") != std::string::npos) detail = "";
+                if (!result.detail.empty()) detail = result.detail;
                 tally.record(result.name, result.mismatches.clean(),
                              result.mismatches.clean() ? detail : result.mismatches.summary());
             }
