@@ -73,9 +73,20 @@ and the new one from it on.
 
 ``table_conflict`` pulses for one clock after a write to E_0, E_1 or the
 contrast table of the bank that the profile unit latched at its last
-``dist_pass_start``. The pass counts as in progress from that pass start until
-the next one or a reset, so a write just after a pass has left the unit, to
-the bank it used, is also counted.
+``dist_pass_start``, made while that pass is in progress. The unit takes
+``pass_length`` and ``pass_width64`` with the bank and counts the L + 8 rows of
+W + 8 pixels of the pass, where W is 8 · ``pass_width64``. The pass is in
+progress from its pass start pixel up to the clock after its last pixel, or up
+to a reset.
+
+- A write two or more clocks after the last pixel, with no new pass started,
+  counts no conflict. Neither does a write after a reset before the next pass
+  start.
+- A write in the clock of a pass start is judged by the state before that
+  pass start. It counts for the bank of a pass that is still in progress in
+  that clock, as the previous pass is when the next one follows right after
+  its last pixel, and not for the bank that the new pass latches. The new
+  bank counts from the next clock on.
 
 Register reads answer on ``cfg_rdata`` two clocks after ``cfg_addr`` is stable.
 The profile unit answers its table addresses, and every other address reads

@@ -19,13 +19,13 @@ Target                 Unit under test                     Cases  Run time
 =====================  ==================================  =====  ========
 ``tb-scan``            ``scan_converter``, LANE 0, 3, 7    183    10.5 s
 ``tb-distance``        ``distance_unit``                   50     3.3 s
-``tb-profile-blur``    ``profile_unit``, ``blur_unit``     41     2.1 s
-``tb-lane``            ``lane``, LANE 5                    43     1.8 s
+``tb-profile-blur``    ``profile_unit``, ``blur_unit``     46     2.5 s
+``tb-lane``            ``lane``, LANE 5                    44     2.2 s
 =====================  ==================================  =====  ========
 
 The case counts and run times are from the testbench binaries, one core
 each, at commit e32ff16 for ``tb-scan`` and ``tb-distance`` and at commit
-4eb9f7b for ``tb-profile-blur`` and ``tb-lane``. A clean build and run of all
+c65417b for ``tb-profile-blur`` and ``tb-lane``. A clean build and run of all
 four targets
 (``make BUILD=build/tbunits/clean tb-scan tb-distance tb-profile-blur tb-lane``)
 took 134 s at commit e32ff16, almost all of it in Verilator and the C++
@@ -229,17 +229,26 @@ unused data bits) and reads back every one of them, plus 16 addresses that hold
 nothing, two clocks after ``cfg_addr`` settles. The empty addresses include the
 old LAYER_MAP, E addresses with bit 11 set and the place of a contrast table of
 set 1. Pixels carry random s patterns (all 1,024 in some passes, the reachable
-−256 … 256 in others) in all four regions. ``pass_bank`` and ``pass_two_sets``
-are random on every clock except the pass start, and so is ``dist_group``
-between pixels, so a pixel that uses a live input instead of the latched one
-fails. A pixel reads E_g with g = ``dist_group`` AND the latched two-set bit.
+−256 … 256 in others) in all four regions. ``pass_bank``, ``pass_two_sets``,
+``pass_length`` and ``pass_width64`` are random on every clock except the pass
+start, where the last two carry the pass's L and W/8 (L + 8 rows of W + 8
+pixels). ``dist_group`` is random between pixels as well, so a pixel that uses
+a live input instead of the latched one fails. A pixel reads E_g with
+g = ``dist_group`` AND the latched two-set bit.
+
+The conflict model follows the rule of the Render lane note, section Profile
+unit. A table write counts when it goes to the bank latched at the last pass
+start while that pass is in progress, which is from its pass start pixel up to
+the clock after its last pixel and not after a reset. A write in the clock of
+a pass start is judged by the state before that pass start.
+``table_conflict`` must pulse exactly one clock after each such write and
+never otherwise, and the number of pulses in each run must match.
 
 - Banks: four passes back to back, bank 0, 1, 0, 1.
 - Writes during a pass: a table write every 5 to 60 pixels to either bank.
-  ``table_conflict`` must pulse exactly one clock after each write to the bank
-  in use and never otherwise. The interface note leaves open which pixel sees
-  such a write first, so pixels within two clocks of it may show the old or
-  the new value and every other pixel must be exact.
+  The interface note leaves open which pixel sees such a write first, so
+  pixels within two clocks of it may show the old or the new value and every
+  other pixel must be exact.
 - Saturation: gains of 511 with offsets +511 and −512, gain 0 with offset −1.
 - Reset in mid-pass: the tables keep their contents, and a table write and the
   next pass start come in the first clock after the reset. The pass starts
@@ -262,6 +271,34 @@ fails. A pixel reads E_g with g = ``dist_group`` AND the latched two-set bit.
   to the contrast table, during one-set and two-set passes. A conflict must
   follow each write to the latched bank, whichever set it goes to, and none
   may follow a write to the other bank.
+- Pass end: five passes, each with writes at set clocks from its last pixel,
+  below. Once the last pixel but one is in, the testbench fixes the clock of
+  the last pixel, of these writes and of the next pass start.
+
+Writes of the pass end run go to E_0 unless marked. A clock is given from
+the last pixel (0 is the clock of the last pixel itself). Outside the clocks
+in the table, ``dist_valid`` has random gaps.
+
+====  ====  ===  =  ==========================  ================================  ===========
+Pass  Bank  W    L  ``dist_valid``              Writes (clock, bank)              Conflict at
+====  ====  ===  =  ==========================  ================================  ===========
+1     1     72   3  low for 40 clocks after     0 (1), +1 (1, offset),            0, +1
+                                                +2 (1, E_1), +3 (1, gain),
+                                                +20 (1), +30 (0)
+2     0     128  1  low for 6 clocks before     −6 (0), −1 (0, E_1), 0 (1),       −6, −1, +1
+                    and 4 after                 +1 (0, gain), +2 (0),
+                                                +3 (0, E_1)
+3     1     256  2  low for 2 clocks before,    −2 (1), 0 (0, E_1), +1 (1),       −2, +1, +3
+                    pass 4 starts at +1         +2 (1, E_1), +3 (0)
+4     0     72   6  pass 5 starts at +1         +1 (1), +2 (1, E_1),              +2
+                                                +3 (0, offset)
+5     1     72   1  end of the run              +1 (1, E_1), +2 (1), +3 (0),      +1
+                                                +200 (1, E_1), +600 (1, gain)
+====  ====  ===  =  ==========================  ================================  ===========
+
+The write at +1 after pass 3 goes to the old bank in the clock of the next pass
+start and counts. The one at +1 after pass 4 goes to the bank that the next
+pass latches in that clock and does not.
 
 The blur testbench streams v over rows −4 … L + 3 and W + 8 columns and
 compares every output pixel and marker with ``blur_vertical`` and
@@ -296,6 +333,14 @@ lane note allows. The packer reads in random bursts, and the slow packer run
 keeps the FIFO almost full for most of the pass. The testbench fails on any
 word written while ``out_free`` is 0 and on any word beyond 512 held, and the
 lane's own ``$error`` fails the run as well.
+
+Apart from the write in the first clock after a reset, ``cfg`` writes nothing
+while passes run, and every ``table_conflict`` fails the run. In the run of
+one set then two sets, E_0, E_1, a gain and an offset of bank 0, the bank of
+its last pass, are written 1, 2, 3 and 500 clocks after the last word of the
+run has left the lane. No conflict may follow, and the four addresses must
+read back their new values. This is the case "writes to bank 0 after the last
+pass".
 
 The model leaves the dense tag clear. The testbench reads ``mask_valid`` and
 ``mask_pass_start`` inside the lane to find the pass that each ``dense`` pulse
@@ -573,6 +618,46 @@ latch the other bank in the faulty copy. Before commit 5764841, when the next
 pass was sent before the reset, the lane's two-set flush passed with the
 third fault.
 
+Faults of the pass end checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each fault below was planted in a copy of ``tb_profile_blur.cpp`` or of
+``profile_unit.sv`` in the build folder at commit c65417b, and the testbenches
+were built on the copy and run in full. The copies were not committed. The
+clocks are those of the pass end table, and every case not listed passed.
+
+==============================  ==================================================  =============================================
+Fault                           Failing cases                                       Writes that failed
+==============================  ==================================================  =============================================
+model ends the pass in the      pass end 1, 2, 3 and 5                              +1 of each
+clock of its last pixel
+model ends the pass two         pass end 1, 2 and 5                                 +2 of each
+clocks after its last pixel
+model ends the pass one clock   pass end 1, 2, 3 and 5                              0, +1, −6, −1, −2
+after its last pixel but one
+model keeps the pass until the  saturation, both ``E_0 at the clamp`` passes, pass  +2, +3, +20 and +200
+next pass start                 end 1, 2 and 5
+model counts the new bank in    saturation, pass 1 of ``reset in mid-pass``,        +1 after pass 3 and after pass 4
+the clock of its pass start     bank 1 of ``E_0 at the clamp``, pass end 3 and 4
+model keeps the pass end of     12 cases, among them both write runs and all five   among them +3 after pass 3 and +2 after pass 4
+the pass before a new pass      pass end cases
+``pass_width64`` driven as      pass end 1, 2, 3 and 5                              0, −6, −1, −2 and +1
+W/8 − 1
+``pass_length`` driven as       saturation, both ``E_0 at the clamp`` passes, pass  +2, +3, +20 and +200
+L + 1                           end 1, 2 and 5
+``pass_length`` driven as       four cases of the two write runs, pass end 1, 2, 3  0, −6, −1, −2 and +1
+L − 1                           and 5
+``profile_unit`` of commit      ``tb-profile-blur``: saturation, both               +2, +3, +20 and +200. ``tb-lane``: all four
+118d247, with the two new       ``E_0 at the clamp`` passes, pass end 1, 2 and 5.   writes
+inputs unused                   ``tb-lane``: writes to bank 0 after the last pass
+==============================  ==================================================  =============================================
+
+The planted ``profile_unit`` keeps a pass in progress until the next pass
+start, as the unit did before it counted the pass geometry. Before the
+testbench drove ``pass_length`` and ``pass_width64``, the new unit failed 7
+cases of ``tb-profile-blur``, because both inputs read 0 and every pass ended
+in its eighth row.
+
 Faults in the RTL
 ~~~~~~~~~~~~~~~~~
 
@@ -655,7 +740,20 @@ Failing cases and open points
 
 No case fails at commit e32ff16, on the scan converter and profile unit of
 3a0699a and the distance unit of aa559de and 348b0cc. No case of
-``tb-profile-blur`` or ``tb-lane`` fails at commit 4eb9f7b.
+``tb-profile-blur`` or ``tb-lane`` fails at commit c65417b.
+
+- The interface note gives no conflict outcome for a table write in the clock
+  of a pass start. The testbenches judge it by the state before that pass
+  start, as the lane note does, which also makes the write in the first clock
+  after a reset conflict-free. With a model that counts the new bank from the
+  pass start pixel's own clock, 5 cases fail (section Faults of the pass end
+  checks).
+- The pass end is checked at W = 72, 128 and 256 and L = 1 to 6 only. The
+  profile unit's row count at L = 65,535, where L + 7 needs 17 bits, is not
+  run.
+- The lane testbench makes no table write while a pass runs, so it checks the
+  lane's conflict only where none may come. The profile testbench checks the
+  pulses themselves.
 
 - The distance testbench sets ``mask_group`` only on edge pixels, as the port
   contract says, and the profile testbench sends g = 0 wherever s = ±256, as
