@@ -53,9 +53,9 @@ module profile_unit (
   end
 
   // PASS IN PROGRESS
-  // Each pass brings L + 8 rows of W + 8 pixels. A write can still reach the
-  // last pixel's offset in the clock after that pixel, so the pass ends one
-  // clock later. With no pass in progress no bank is in use.
+  // Each pass brings L + 8 rows of W + 8 pixels. A write in the last pixel's
+  // clock still reaches its gain and offset, and the pass ends one clock
+  // after that. With no pass in progress no bank is in use.
   logic [16:0] rows_left;
   logic [8:0]  column_count, column_last;
   logic        last_pixel, pass_ended;
