@@ -14,6 +14,7 @@ module lvds_receiver #(
 
   localparam integer FV = 48;
   localparam integer LV = 49;
+  localparam integer EOL = 51;
   localparam integer HDR = 52;
   localparam integer FAULT = 54;
 
@@ -44,12 +45,14 @@ module lvds_receiver #(
   integer dies_received = 0;
   integer dies_cut = 0;
   integer frame_words = 0;
+  integer frame_rows = 0;
   integer idle_words = 0;
   integer words_seen = 0;
   real    frame_start = 0.0;
   real    frame_period = 0.0;
   real    word_period = 12.5;
   logic   frame_fault = 1'b0;
+  logic   zero_due = 1'b0;                // the frame ended on a FAULT word
   integer lock_losses = 0;
 
   // statistics for rate figures
@@ -72,18 +75,25 @@ module lvds_receiver #(
     in_frame = 1'b0;
   endtask
 
+  // A frame ends at its first word with FV clear, which must be 0, or at its
+  // first word other than the header with FV and FAULT set and LV clear,
+  // which must be followed by 0. A frame starts only with a header word.
   task automatic take_word(input logic [55:0] word, input real start);
     words_seen = words_seen + 1;
     if (^word)
       fail($sformatf("parity error on word %014x", word));
     if (!in_frame) begin
-      if (word[FV]) begin
-        if (!word[HDR])
-          fail($sformatf("frame starts with %014x, not a header word", word));
+      if (zero_due && word != 56'd0)
+        fail($sformatf("word %014x follows a FAULT word that ended a frame, expected 0", word));
+      else if (word != 56'd0 && !(word[FV] && word[HDR]))
+        fail($sformatf("word %014x outside a frame", word));
+      zero_due = 1'b0;
+      if (word[FV] && word[HDR]) begin
         in_frame = 1'b1;
         frame_start = start;
         frame_period = word_period;
         frame_words = 0;
+        frame_rows = 0;
         idle_words = 0;
         frame_fault = 1'b0;
         if (first_frame_start < 0.0)
@@ -94,27 +104,29 @@ module lvds_receiver #(
           if (die_file == 0)
             fail("cannot write a die file");
         end
-      end else if (word != 56'd0) begin
-        fail($sformatf("word %014x outside a frame", word));
       end
+    end else if (!word[FV]) begin
+      if (word != 56'd0)
+        fail($sformatf("word %014x ends a frame, expected 0", word));
+      end_frame("end");
     end
     if (in_frame) begin
-      if (!word[FV]) begin
-        if (word != 56'd0)
-          fail($sformatf("word %014x ends a frame, expected 0", word));
+      if (die_file != 0)
+        $fwrite(die_file, "%014x\n", word);
+      frame_words = frame_words + 1;
+      if (!word[LV] && !word[HDR])
+        idle_words = idle_words + 1;
+      if (word[LV])
+        pixel_words = pixel_words + 1;
+      if (word[LV] && word[EOL])
+        frame_rows = frame_rows + 1;
+      if (word[FAULT])
+        frame_fault = 1'b1;
+      if (word[LV] && word[HDR])
+        fail($sformatf("word %014x has both LV and HDR", word));
+      if (word[FAULT] && !word[LV] && !word[HDR]) begin
         end_frame("end");
-      end else begin
-        if (die_file != 0)
-          $fwrite(die_file, "%014x\n", word);
-        frame_words = frame_words + 1;
-        if (!word[LV] && !word[HDR])
-          idle_words = idle_words + 1;
-        if (word[LV])
-          pixel_words = pixel_words + 1;
-        if (word[FAULT])
-          frame_fault = 1'b1;
-        if (word[LV] && word[HDR])
-          fail($sformatf("word %014x has both LV and HDR", word));
+        zero_due = 1'b1;
       end
     end
   endtask
@@ -122,6 +134,7 @@ module lvds_receiver #(
   // A lost clock ends a frame in progress, which the checker then sees as cut.
   task automatic lose_lock(input string why);
     lock_losses = lock_losses + 1;
+    zero_due = 1'b0;
     if (in_frame) begin
       frame_fault = 1'b1;
       end_frame(why);

@@ -59,6 +59,17 @@ module lvds_selftest;
     put(56'd0);
   endtask
 
+  // A die cut after its first row, ended by a FAULT word and then 0, or by a
+  // FAULT word and more words.
+  task automatic cut_die(input integer extra_words);
+    put(framed({6'b001000, 1'b1, 48'h0000_0002_000C}));
+    put(framed({6'b000011, 1'b1, 48'h0605_0403_0201}));
+    put(framed({6'b100101, 1'b1, 48'h0C0B_0A09_0807}));        // FAULT, EOL, LV, FV
+    put(framed({6'b100000, 1'b1, 48'h0}));                     // FAULT, FV
+    repeat (extra_words) put(framed({6'b100000, 1'b1, 48'h0}));
+    put(56'd0);
+  endtask
+
   integer misses = 0;
 
   task automatic expect_count(input string what, input integer got, input integer want);
@@ -96,6 +107,26 @@ module lvds_selftest;
     repeat (5) put(56'd0);
     expect_count("errors after a bad clock word", receiver.errors, 3);
     expect_count("dies", receiver.dies_received, 2);
+
+    // FAULT word ends a frame, the header with FAULT does not
+    cut_die(0);
+    repeat (5) put(56'd0);
+    expect_count("errors after a cut die", receiver.errors, 3);
+    expect_count("dies", receiver.dies_received, 3);
+    expect_count("words in the cut die", receiver.frame_words, 4);
+    expect_count("rows in the cut die", receiver.frame_rows, 1);
+    put(framed({6'b101000, 1'b1, 48'h0000_0002_000C}));        // FAULT, HDR, FV
+    put(framed({6'b100000, 1'b1, 48'h0}));
+    repeat (5) put(56'd0);
+    expect_count("errors after a die cut in its countdown", receiver.errors, 3);
+    expect_count("dies", receiver.dies_received, 4);
+    expect_count("words in the die cut in its countdown", receiver.frame_words, 2);
+
+    // words after the FAULT word
+    cut_die(2);
+    repeat (5) put(56'd0);
+    expect_count("errors after words that follow a FAULT word", receiver.errors, 5);
+    expect_count("dies", receiver.dies_received, 5);
 
     $display("lvds_selftest: %s", misses == 0 ? "PASS" : "FAIL");
     $finish;
