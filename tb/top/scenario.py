@@ -16,7 +16,7 @@ OP = {
     "send": 1, "wait_sent": 2, "wait_reply": 3, "wait_status": 4, "wait_ns": 5, "sync": 6,
     "wait_ready": 7, "wait_dies": 8, "reset": 9, "wait_release": 10, "stop_rxc": 11,
     "link_down": 12, "clocks": 13, "pins": 14, "mark": 15, "wait_pixels": 16, "wait_words": 17,
-    "wait_frames": 18, "release": 19, "end": 20, "deposit": 21, "flight": 22,
+    "wait_frames": 18, "release": 19, "end": 20, "deposit": 21, "flight": 22, "wait_rows": 23,
 }
 # Backdoor values that the sequencer can deposit, Renderer testbench note.
 DEPOSITS = {"load_words": 0}
@@ -643,7 +643,9 @@ class Compiler:
             for word in stripe.expected_words(pass_number):
                 out.write(f"{word:014x}\n")
         entry = {"stripe": plain[0], "pass": pass_number, "kind": kind, "expected": os.path.basename(expected),
-                 "line": self.line, "dense": named.get("dense", "any")}
+                 "line": self.line, "dense": named.get("dense", "any"), "fault": named.get("fault", "any")}
+        if entry["fault"] not in ("any", "0", "rows"):
+            self.fail("a die takes fault=0 or fault=rows")
         if "rate" in named:
             entry["rate"] = float(named["rate"])
         if "row_words" in named:
@@ -683,6 +685,9 @@ class Compiler:
 
     def do_words(self, rest):
         self.emit("wait_words", number(rest[0]), number(rest[1]) if len(rest) > 1 else 5000)
+
+    def do_rows(self, rest):
+        self.emit("wait_rows", number(rest[0]), number(rest[1]) if len(rest) > 1 else 5000)
 
     def do_frames(self, rest):
         self.emit("wait_frames", number(rest[0]), number(rest[1]) if len(rest) > 1 else 5000)
@@ -792,6 +797,19 @@ def compare_flagged(expected, received, clock_lost, complete_allowed):
     if position != len(body):
         return f"word {position} ({body[position]:014x}) follows the die"
     return None if complete_allowed else "the die is complete, not cut"
+
+
+def fault_check(words, option):
+    """fault=0: no word of the die has FAULT. fault=rows: some row word has
+    FAULT, which only a sync faulted while the die leaves gives."""
+    if option == "0":
+        count = sum(1 for word in words if word >> FAULT & 1)
+        if count:
+            first = next(n for n, word in enumerate(words) if word >> FAULT & 1)
+            return f"FAULT set on {count} words, first word {first} ({words[first]:014x})"
+    if option == "rows" and not any(word >> FAULT & 1 and word >> LV & 1 for word in words):
+        return "no row word carries FAULT"
+    return None
 
 
 def match_statuses(expected, statuses):
@@ -977,6 +995,9 @@ def check(directory):
             misses.append(f"{label}: DENSE set on {dense_words} words")
         if die["dense"] == "1" and not dense_words:
             misses.append(f"{label}: DENSE never set")
+        fault_miss = fault_check(words, die.get("fault", "any"))
+        if fault_miss:
+            misses.append(f"{label}: {fault_miss}")
         if die["kind"] == "exact" and die["sync"] < len(sync_times):
             pixel = got["period"]
             measured = (got["start"] - sync_times[die["sync"]]) / pixel
@@ -1136,6 +1157,11 @@ def checker_selftest():
     expect("complete die with FAULT late, flagged", compare_flagged(expected, late, False, True), True)
     expect("complete die with FAULT late, exact", compare_die(expected, late), False)
     expect("complete die, expected cut", compare_flagged(expected, late, False, False), False)
+    expect("fault=0, no FAULT", fault_check(received, "0"), True)
+    expect("fault=0, FAULT on the header", fault_check([with_parity(header | 1 << FAULT)] + received[1:], "0"), False)
+    expect("fault=0, FAULT on an idle word", fault_check(received[:3] + [fault_word] + received[4:], "0"), False)
+    expect("fault=rows, FAULT on row words", fault_check(late, "rows"), True)
+    expect("fault=rows, FAULT on the end word only", fault_check(cut, "rows"), False)
 
     def status(code, slot=0):
         return {"code": STATUS_CODES[code], "slot": slot, "states": 0, "passes0": 0, "passes1": 0,

@@ -35,6 +35,7 @@ module tb_top;
   localparam integer OP_END           = 20;
   localparam integer OP_DEPOSIT       = 21;
   localparam integer OP_FLIGHT        = 22;
+  localparam integer OP_WAIT_ROWS     = 23;
 
   // reset targets
   localparam integer DOMAIN_CTRL   = 0;
@@ -400,6 +401,18 @@ module tb_top;
             tick;
           if (timed_out)
             fail($sformatf("line %0d: no frame reached %0d words within %0d us", line, a1, a2));
+        end
+        // Checked every pixel clock, so that a sync can follow the last word
+        // of a row into the idle words after it.
+        OP_WAIT_ROWS: begin
+          start_timer(a2);
+          while (!(lvds.in_frame && lvds.frame_rows >= a1) && !timed_out) begin
+            @(posedge pixel_clock);
+            if ($realtime > deadline)
+              timed_out = 1'b1;
+          end
+          if (timed_out)
+            fail($sformatf("line %0d: no frame reached %0d rows within %0d us", line, a1, a2));
         end
         OP_WAIT_PIXELS:
           repeat (a1) @(posedge pixel_clock);
