@@ -219,9 +219,15 @@ otherwise cost about a fifth of the run time. Pair k bit b is word bit 7k + b
 - the clock pair reads 1100011 on every word, and rises only before bit 5;
 - the parity bit of every word, frame or not;
 - every word outside a frame is 0, and a frame starts with a header word;
+- the word after a frame that ended on a FAULT word is 0;
 - no word has both LV and HDR.
 
-A frame runs from its header to the first word with FV clear, which must be 0.
+A frame runs from its header to the first word with FV clear, which must be 0,
+or to the first word after the header with FV and FAULT set and LV clear,
+which ends a cut die (Renderer specification, "LVDS word"). Any later word of
+a cut die is therefore an error, and so is a nonzero word that is not a
+header outside a frame, which starts no frame. The header of a die cut in its
+countdown carries FAULT too, and does not end the frame.
 Each frame is written to ``dies/dieK.hex`` with its start time (the start of
 bit 0 of its header) and the mean clock period since lock. A clock that jumps
 by more than 1%, or a run of more than two words with no change on the clock
@@ -334,8 +340,8 @@ Statement                             Meaning
                                       read and write MB/s and the DQ occupancy between
                                       them
 ``die NAME PASS exact|cut|flagged``   waits for the next frame and compares it with the
-                                      model's die of that pass; ``dense``, ``rate`` and
-                                      ``row_words`` add checks
+                                      model's die of that pass; ``dense``, ``fault``,
+                                      ``rate`` and ``row_words`` add checks
 ``pins fault=1 dense=0``              samples the stage pins
 ``reset DOMAIN T``                    resets a domain for T µs, without waiting
 ``released DOMAIN``                   waits for the first clock after its reset
@@ -346,7 +352,10 @@ Statement                             Meaning
 ``deposit load_words V``              sets the loading download's word count in
                                       ``slot_manager``
 ``wait T``, ``pixels N``,             waits for T µs, N pixel clocks, or until the frame
-``words N``                           on the pairs has N words
+``words N``, ``rows N``               on the pairs has N words or N words with EOL;
+                                      ``rows`` is checked on every pixel clock, so the
+                                      next statement runs within one pixel clock of the
+                                      receiver taking the last word of row N − 1
 ``allow lock_loss|tx_error``          permits a lost LVDS clock, or a transmit frame
                                       with a bad FCS or TX_ER
 ====================================  ==================================================
@@ -360,7 +369,9 @@ An exact die must match the model's words in every pixel and every control
 bit, with idle words allowed between rows and after the last row. DENSE and
 parity are left out of the comparison, because parity is checked by the
 receiver and the model does not predict DENSE. ``dense=0`` or ``dense=1`` on a
-die checks it. A cut die must end with a word that has FV and FAULT set and LV
+die checks it. ``fault=0`` requires FAULT clear on every word of the die,
+header, row and idle words alike, and ``fault=rows`` requires FAULT on at
+least one row word, which only a sync faulted while the die leaves gives. A cut die must end with a word that has FV and FAULT set and LV
 clear, or with a lost clock, and every word before must agree with the
 model's die as far as it goes, FAULT aside. A flagged die is a cut die that
 may also be complete with FAULT set from some word on, which is what a sync
@@ -406,6 +417,9 @@ Scenario                        What it shows
                                 own values to E_1 of bank 0 counts a table conflict, a
                                 write to E_1 of bank 1 does not, and one to E_0 of bank 0
                                 does; that die and the next are exact
+``table_write_after_stripe``    a write of E_0 of bank 1 during a die of bank 1 counts a
+                                table conflict; once both slots are empty and 50 µs more
+                                have passed, writes of bank 1 and bank 0 count none
 ``flush_order``                 ``swath`` with E_1 written for both stripes, which moves
                                 A's faulted sync onto a lane FIFO write in the clock
                                 between the pixel and the render flush (see Found and
@@ -428,6 +442,15 @@ Scenario                        What it shows
                                 one, both in the countdown
 ``double_sync_leaving``         a second pulse while the die leaves, and a sync right
                                 after a die before the next pass primes
+``fault_sync_row_gap``          with N = 0 and idle words after every row, a faulted
+                                sync right after the last word of row 3 ends the die with
+                                exactly one FAULT word and then 0; a faulted sync in
+                                mid-row of a later die puts FAULT on its row words
+``unserved_sync_countdown``     a one-die stripe with N = 1,500; a second sync 5 µs after
+                                the served one is unserved, and the die is exact with
+                                FAULT clear on every word; SYNC_UNSERVED 1, FAULT 0x40
+``unserved_sync_leaving``       the same with N = 600 and the second sync once the first
+                                row has left
 ``reduced_rate``                the reduced-rate bit at S = 1,024 and its absence at S =
                                 2,048, in the header and in STATUS
 ``desc_refused``                a descriptor with S = 512 is refused (DESC), and the
@@ -622,12 +645,17 @@ that its checks fail on bad input.
 - ``selftest_lvds`` drives the receiver from the ODDR71B and CLKDIVF models
   of ``tb/prims`` and sends two dies. It plants a parity error, a word outside
   a frame and a clock pair word of 1110011, and the receiver must report
-  exactly these three.
+  exactly these three. It then sends a die cut after its first row, which
+  must end on its FAULT word with one row counted, and a die cut in its
+  countdown, whose header carries FAULT, with no error. A cut die followed by
+  two more FAULT words must give exactly two errors.
 - ``selftest_checker`` runs the die and status comparisons of
   ``scenario.py`` on hand-made words: a die with idle and DENSE words must
   pass, and a flipped pixel bit, a missing row, a word after the die, a
   dropped LV, a cut die without its FAULT word and a complete die that was
-  expected cut must each be found. ``BUSY*`` then ``OK`` must take
+  expected cut must each be found. ``fault=0`` must find FAULT on the header
+  and on an idle word, and ``fault=rows`` must refuse a cut die whose only
+  FAULT is on its closing word. ``BUSY*`` then ``OK`` must take
   BUSY, BUSY, OK and refuse NOSLOT, OK. A poll must pass when its second of
   three replies meets the condition, and fail when none does.
 - ``selftest_mdio`` drives the MDIO model from a behavioural station. A write
@@ -971,8 +999,9 @@ What is not checked
 - PHY output delays below 300 ns, and an MDIO frame cut by a ``ctrl`` reset.
 - SLOT_CMD release and the lane-order cases, which the lane testbenches cover
   instead (Lane unit testbenches). TABLE_CONFLICTS is checked in
-  ``table_write_set1`` only, for single writes during a die of bank 0, and
-  not for the contrast table, a bank 1 pass or a write as a pass starts.
+  ``table_write_set1`` and ``table_write_after_stripe`` only, for single
+  writes during a die of bank 0 or bank 1 and after the stripe has ended, and
+  not for the contrast table or a write as a pass starts.
 - A change of layer map or two-set bit is seen only where slots change
   (``swath_two_sets``), because both come from the descriptor of a slot.
 - The clamp rule of the second set (a pixel at ``|s|`` = 256 reads E_0) is
