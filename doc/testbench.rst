@@ -442,10 +442,11 @@ Scenario                        What it shows
                                 one, both in the countdown
 ``double_sync_leaving``         a second pulse while the die leaves, and a sync right
                                 after a die before the next pass primes
-``fault_sync_row_gap``          with N = 0 and idle words after every row, a faulted
-                                sync right after the last word of row 3 ends the die with
-                                exactly one FAULT word and then 0; a faulted sync in
-                                mid-row of a later die puts FAULT on its row words
+``fault_sync_row_gap``          with N = 0 the packer waits for the lanes with idle words
+                                in every row; a faulted sync right after the last word of
+                                row 3 ends the die with exactly one FAULT word and then 0,
+                                and a faulted sync in mid-row of a later die puts FAULT on
+                                its row words
 ``unserved_sync_countdown``     a one-die stripe with N = 1,500; a second sync 5 µs after
                                 the served one is unserved, and the die is exact with
                                 FAULT clear on every word; SYNC_UNSERVED 1, FAULT 0x40
