@@ -962,6 +962,17 @@ Runs on earlier commits failed for causes that are fixed now.
   d9bf9a3. The race is timing only, so it may also exist on the release 1 RTL,
   where no scenario met it.
 
+- Before commit 5eea8e1 the packer set FAULT on every word of a leaving die,
+  idle words too, after any sync that was not ignored. A faulted sync then
+  ended the frame twice, and an unserved one marked a complete die. With the
+  receiver ending a frame at its FAULT word, the testbench of this rule on
+  the RTL of 118d247 failed ``double_sync_leaving`` and ``swath`` on one word
+  after the FAULT word, ``fault_sync_row_gap`` on eleven,
+  ``unserved_sync_leaving`` on 572 and ``unserved_sync_countdown`` on FAULT
+  in its header. The same RTL counted a table conflict for a write after the
+  stripe had ended (``table_write_after_stripe``, 2 where 1 was due). From
+  5eea8e1 only row words carry FAULT, from the sync that ``slot_manager``
+  faulted, and a lane counts no conflict once its pass has ended.
 - After an ``rx`` reset, download status frames (LINK, then the OK of the next
   download) went to 00:00:00:00:00:00, because the learned host address was
   cleared (``link_drop``, ``link_down_inband``, ``reset_rx``). Fixed in commit
