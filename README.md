@@ -48,7 +48,7 @@ The test command, run by CI, is
 It checks the documents, the pin plan and flow settings, lints the RTL with
 Verilator, Icarus Verilog and Yosys, runs the model's unit tests, the lane unit
 testbenches, the block RAM and multiplier model self-checks and the top-level
-testbench (48 scenarios against the model, with stalls, errors, resets and
+testbench (52 scenarios against the model, with stalls, errors, resets and
 drifting clocks, one and two edge-brightness sets), runs the four-state Icarus run and the netlist cell-model
 check, synthesizes the whole design with `synth_ecp5`, packs it with
 nextpnr-ecp5 for the device and checks both floorplans' regions against the
@@ -82,90 +82,65 @@ missing, because Debian's Yosys has no `read_slang`.
 
 ## Status
 
-### Release 2.0
+### Release 2.1
 
-Release 2.0 is commit 7831063, one `make full` in a fresh clone with an empty
-build folder, which ended with `full: 14 passed, 0 failed` after 4 h 24 min
-(`runs/2026-12-23-7831063-release`, sign-off record
-`runs/2026-12-23-7831063-lanes`). It adds the second edge-brightness set to
-release 1.1 at the same clocks, pins and I/O standards (`doc/pins.txt` is
-unchanged). Each lane holds E_0 and E_1, a pixel reads the table of the group
-of the boundary that its distance measures to, the layer map and a two-set bit
-travel in a 32-byte slot descriptor and are latched at the pass start, and the
-LAYER_MAP register is gone. Every figure in the table below comes from that
-run unless the row names another.
+Release 2.1 is commit 6c856ca. It was made by one `make full` in a fresh clone with an empty build folder, which ended with `full: 14 passed, 0 failed` after 4 h 22 min (`runs/2026-12-23-6c856ca-release`, sign-off record `runs/2026-12-23-6c856ca-lanes`). It mends three output faults of release 2.0, at the same clocks, pins, I/O standards and seeds (`doc/pins.txt` is unchanged):
+
+- An idle word no longer carries FAULT, because such a word reads as the frame end.
+- A sync marks the die that is leaving only when `slot_manager` has classed it as faulted. Its faulted pulse now reaches the packer through a `pulse_sync`, so an unserved sync leaves the die complete and clean.
+- The profile unit ends a pass one clock after its last pixel, so a table write after a stripe has been drawn counts no conflict.
+
+Its synthesized netlist has the SHA-256 5b71bea6... At 94b30e3 the netlist is the same, because the later commits change comments, tests and documents only. Every figure in the table below comes from the release run unless its row names another.
 
 | Target | Figure | Run |
 |---|---|---|
-| Place and route at the same clocks, pins and I/O standards, every clock and hold on the committed seed and one other | all four seeds meet every clock with no hold violation; seed 2 (committed): render 100.64, pixel 105.32, sdram 155.38, RXC 159.08, tx 140.92, ctrl 124.88 MHz, each at least 12.7% above its clock; worst of the four seeds: render 96.21, pixel 94.62, sdram 139.24 (4.4%, seed 3), RXC 138.54, tx 134.43, ctrl 117.22 MHz | `pnr`, `signoff` |
+| Place and route at the same clocks, pins and I/O standards, with every clock and hold met on the committed seed and one other | all four seeds meet every clock with no hold violation. Seed 2 (committed): render 93.21, pixel 99.31, sdram 143.93, RXC 149.66, tx 135.28 and ctrl 114.89 MHz, each at least 7.9% above its clock. Worst of the four seeds: render 93.21, pixel 93.04, sdram 139.47 (4.6%, seed 4), RXC 149.66, tx 134.07 (7.3%, seed 1) and ctrl 112.66 MHz | `pnr`, `signoff` |
 | Bitstream | packs on all four seeds | `pnr` |
-| Utilization against release 1.1 | TRELLIS_COMB 57,849 → 61,763 (74%), FF 50,629 → 53,276 (64%), DP16KD 126 → 174 (84% of 208), MULT18X18D 88 → 88, 3 EHXPLLL, 92 I/O | seed 2 |
-| Block RAM from port widths | 19 a lane (planes 8, distance window 5, magnitude table 1, E_0 and E_1 2, blur 2, input FIFO 1) and 22 outside, 174 | specification, section Block RAM; `unit-cells` |
-| Floorplan by lane, adjusted for the new RAMs | each lane's 19 block RAMs and 11 multipliers fixed to its own share of the hard rows; dispatcher to lane slack 8.05 ns and lane to packer 8.41 ns on the worst seed | `signoff` |
-| Clock crossings listed, synchronized and bounded | 1,271 crossing loads in 117 groups on seed 2, none failing on any seed | `signoff` |
-| Multiplier registers after routing | the 88 MULT18X18D keep the clock, enable and reset nets of synthesis on all four seeds | `signoff` |
-| Interface budgets (assumed board and device figures marked) | every margin positive on all four seeds, thinnest 0.100 ns (RGMII transmit skew) and 0.170 ns (first SDRAM write word); stripe-sync path 6.695 ns on seed 2 | `signoff` |
+| Utilization against release 2.0 | TRELLIS_COMB 61,763 → 61,708 (74%), FF 53,276 → 53,310 (64%), DP16KD 174 of 208, MULT18X18D 88, 3 EHXPLLL, 92 I/O | seed 2 |
+| Floorplan by lane | each lane's 19 block RAMs and 11 multipliers are fixed to its own share of the hard rows. On the worst seed, dispatcher to lane has 8.74 ns of slack and lane to packer 8.58 ns | `signoff` |
+| Clock crossings listed, synchronized and bounded | 1,274 crossing loads in 120 groups on seed 2, none failing on any seed. The new faulted-sync crossing from `sdram` to `pixel` is one synchronizer load at 1.36 ns | `signoff` |
+| Multiplier registers after routing | on all four seeds the 88 MULT18X18D keep the clock, enable and reset nets of synthesis | `signoff` |
+| Interface budgets (assumed board and device figures marked) | every margin is positive on all four seeds. The thinnest are 0.100 ns (RGMII transmit skew) and 0.170 ns (first SDRAM write word). The stripe-sync path has 5.641 ns on seed 2 | `signoff` |
 | PLL settings against the clock plan (R11) | VCO 750, 666.7 and 560 MHz, margins 49.9, 133.3 and 159.9 MHz at ±100 ppm, SDRAM pad clock at 153 degrees | `signoff` |
-| 400 Mpixel/s over a whole slot at the density limit with both groups and two sets, under a whole-slot download | comb_limit_two_sets_2048 (combs of group 0 and group 1 alternating) stretched to 2,048 × 40,056, filling 33,536,976 bytes of the slot: both dies of A and B's first die exact at 468.3 Mpixel/s (468.2 over the second half, 467.3 from header to header) while B downloads into the other slot at the full line rate; over A's die 0, 191.0 MB/s read and 123.5 MB/s written, 59.0% of DQ edges busy, against the 210 MB/s and 117 MB/s of the specification; no BUSY, no DENSE | `whole_slot_two_sets` |
-| The same with one set | every figure of the row above, as in release 1.1 | `whole_slot_limit` |
-| 400 Mpixel/s at the density limit with two sets, S = 2,048 | combs of both groups at 0.394 to 0.399 byte per window pixel in every band and lane: 471.1 Mpixel/s per die, 468.2 over the second half, 450.8 from header to header, no DENSE | `density_limit_two_sets` |
-| Release 1 rate runs on the two-set design | `density_limit` 471.1 Mpixel/s; `concurrent_download` 32 dies at 471.1 and B's die at 468.3 with 192.5 MB/s read, 114.9 MB/s written and 57.6% of DQ edges busy over the overlap; `lane_order_limit` 433.1, DENSE 0; `lane_order` 471.6 and 471.3; `comb_rail` 471.1; `oversize_real` ends with SIZE and the other slot's die is exact; `lvds_width_bit` 342 words a row, 478.9 Mpixel/s; every die exact, the figures of release 1.1 to the digits shown | `tb-top-full` |
-| Line coverage of 90% | 97.3% (3,383 of 3,478 lines); 47 scenarios and the four lane testbenches pass under coverage | `coverage` |
-| Netlist smoke test | 40 scenarios exact on the synthesized netlist (SHA-256 9fa1e6cd...), nine of them with two sets, first word 5.16 to 6.13 pixel clocks after ceil(16N/15) | `netlist-smoke` |
-| Four-state run, no unknown control output after reset | every pin and 1,467 watched internal signals, no X or Z (two decoded signals waived, see known issues) | `fourstate` |
-| Model bit-exact for two sets, distances and g against brute force | D², e, s, b and g equal on 4,665,904 pixels (878,884 with g = 1, random two-layer masks included); worst error 0.687 pixel at the clamp, 0.523 within 31 pixels, 0.293 on 45-degree edges | `distance-check` |
-| Release 1 images with the two-set bit clear | 31 of 32 one-set cases render the image of the model at e9a19c9; `zone_edges_576` differs at 240 lane pixels where two diagonals cross one centre, as the cancelling edge marks require | `release1-check` |
+| 400 Mpixel/s over a whole slot at the density limit with both groups and two sets, under a whole-slot download | comb_limit_two_sets_2048 stretched to 2,048 × 40,056, filling 33,536,976 bytes of the slot. Both dies of A and B's first die are exact at 468.3 Mpixel/s (468.2 over the second half, 467.3 from header to header) while B downloads into the other slot at the full line rate. Over A's die 0: 191.0 MB/s read and 123.5 MB/s written, 59.0% of DQ edges busy, against the 210 MB/s and 117 MB/s of the specification. No BUSY, no DENSE | `whole_slot_two_sets` |
+| The same with one set | every figure of the row above | `whole_slot_limit` |
+| 400 Mpixel/s at the density limit with two sets, S = 2,048 | combs of both groups: 471.1 Mpixel/s per die, 468.2 over the second half, 450.8 from header to header. 45-degree edges of both groups (`diag_limit_two_sets_2048`, 0.397 to 0.399 byte per window pixel): 471.1, 468.2 and 451.2. No DENSE | `density_limit_two_sets`, `diag_limit_two_sets` |
+| Release 1 rate runs | `density_limit` 471.1 Mpixel/s. `concurrent_download`: 32 dies at 471.1 and B's die at 468.3, with 192.5 MB/s read, 114.9 MB/s written and 57.6% of DQ edges busy over the overlap. `lane_order_limit` 433.1, DENSE 0. `lane_order` 471.6 and 471.3. `comb_rail` 471.1. `oversize_real` ends with SIZE and the other slot's die is exact. `lvds_width_bit` 342 words a row, 478.9 Mpixel/s. Every die is exact, with the figures of release 2.0 to the digits shown | `tb-top-full` |
+| Line coverage of 90% | 97.3% (3,399 of 3,494 lines). 48 scenarios and the four lane testbenches pass under coverage | `coverage` |
+| Netlist smoke test | 41 scenarios exact on the synthesized netlist, nine of them with two sets. The first word leaves 5.16 to 6.13 pixel clocks after ceil(16N/15) | `netlist-smoke` |
+| Four-state run, no unknown control output after reset | every pin and 1,479 watched internal signals, with no X or Z. Two decoded signals are waived, see known issues | `fourstate` |
+| Model bit-exact for two sets, distances and g against brute force | D², e, s, b and g are equal on 4,665,904 pixels (878,884 with g = 1). Worst error 0.687 pixel at the clamp, 0.523 within 31 pixels, 0.293 on 45-degree edges | `distance-check` |
+| Release 1 images with the two-set bit clear | 31 of 32 one-set cases render the image of the model at e9a19c9. `zone_edges_576` differs, as listed in known issues | `release1-check` |
 | Full-length cases | the three full-length stripes have no format error, and their lane masks equal the whole-row reference | `cases-full` |
-| Protocol models | message 759,304 states in 18.2 s, pipeline 781,551 states in 49.5 s, no error; all seven counterexamples replayed twice on one thread with identical traces | `model` |
-| Equivalence of the refactored units | slot_manager and the dispatcher cycle equivalent to 36c77ca, mac_rx to 2f962a1, each against e9a19c9 by k-induction; each proof fails on its planted copies | `formal-slot-manager`, `formal-dispatcher`, `formal-mac-rx` |
-| Lane cell counts | each lane 19 DP16KD, 11 MULT18X18D, 6,232 to 6,578 TRELLIS_COMB, 5,501 to 5,639 FF | `unit-cells` |
-| Lane re-timed out of context at about a third above 75 MHz | lane 112.5 and 116.6 MHz at seeds 1 and 2; distance unit 143.5, 144.3 and 144.1; scan converter 121.4 and 123.4; profile unit 125.6 and 118.6 | `flow/ooc.sh` at d9bf9a3 (lane), aa559de (distance unit), 3a0699a (scan converter, profile unit) |
-| Unit testbenches from the specification | `tb-scan` 183, `tb-distance` 50, `tb-profile-blur` 37, `tb-lane` 38 cases, all pass | `make ci` on a clean clone at 2bf0574, whose RTL and tests 7831063 keeps |
-| Top-level testbench | 47 scenarios and 6 self-checks, 53 of 53 pass, with two_sets, swath_two_sets, table_write_set1, a reset of each domain alone on a two-set stripe and flush_order | same run |
+| Protocol models | message 759,304 states in 20.0 s, pipeline 781,551 states in 56.1 s, no error. All seven counterexamples were replayed twice on one thread with identical traces | `model` |
+| Equivalence of the refactored units | slot_manager and the dispatcher are cycle equivalent to 36c77ca and mac_rx to 2f962a1, each against e9a19c9, by k-induction. Each proof fails on its planted copies | `formal-slot-manager`, `formal-dispatcher`, `formal-mac-rx` |
+| Lane cell counts | each lane has 19 DP16KD, 11 MULT18X18D, 6,224 to 6,495 TRELLIS_COMB and 5,532 to 5,640 FF | `unit-cells` |
+| Lane re-timed out of context at about a third above 75 MHz | lane 118.4 and 120.0 MHz at seeds 1 and 2, profile unit 120.9 and 125.2. From earlier commits: distance unit 143.5, 144.3 and 144.1, scan converter 121.4 and 123.4 | `flow/ooc.sh` at 94b30e3, whose lane RTL differs from 6c856ca in one comment only, and at aa559de and 3a0699a |
+| Unit testbenches from the specification | `tb-profile-blur` 41 and `tb-lane` 43 cases at 6c856ca, all pass | `make tb-profile-blur tb-lane` at 6c856ca |
+| Top-level testbench | 48 scenarios and 6 self-checks, 54 of 54 pass on the RTL of 6c856ca | `make tb-top` at 5eea8e1, whose RTL and scenarios 6c856ca keeps |
 
-After the release, main adds tests and documents only, no RTL:
-
-| Target | Figure | Run |
-|---|---|---|
-| 45-degree edges of both groups at the density limit | `diag_limit_two_sets_2048` (0.397 to 0.399 byte per window pixel in every band and lane, two sets on) at 2,048 rows: both dies exact at 471.1 Mpixel/s, 468.2 over the second half, 451.2 from header to header, no DENSE | `diag_limit_two_sets` in fast mode on the RTL of 7831063, `runs/2026-12-23-d112e03-diag-limit` |
-| Two-set features in every lane | `two_sets_lanes` (both groups' triangles, overlaps, bars and acute vertices in every lane's core zone and across every lane boundary), both dies exact | `tb-top` in the CI run at 7ca6ada below |
-| Reset in mid-pass of a two-set stripe at lane level | `tb-lane` 43 and `tb-profile-blur` 41 cases, all pass, with a reset after pixels with g = 1, then an E_1 write and the next pass in the first clock after it | the CI run at 7ca6ada below |
-| CI on a clean clone | 23 passed, 0 failed in 10 min 40 s, with `tb-top` 54 of 54 (48 scenarios and 6 self-checks), `tb-lane` 43, `tb-profile-blur` 41, `tb-scan` 183 and `tb-distance` 50 | `bash .ci/run` at 7ca6ada with an empty HOME; the commit after it changes this README only |
-
-### Release 1.1
-
-Release 1.1, the one-set design before the second edge-brightness set, is
-commit e9a19c9, one `make full` in a fresh clone with an empty
-build folder, which ended with `full: 13 passed, 0 failed` after 3 h 58 min
-(`runs/2026-12-22-e9a19c9-release`, sign-off record
-`runs/2026-12-22-e9a19c9-lanes`). Its RTL is that of 5db08e3. Every figure in
-the table below comes from that run unless the row names another.
+After the release, main adds tests, documents and comments only. No logic changed:
 
 | Target | Figure | Run |
 |---|---|---|
-| Place and route, every clock and hold on the committed seed and one other, with margin | all four seeds meet every clock with no hold violation; seed 3 (committed): render 99.46, pixel 99.56, sdram 157.88, RXC 152.23, tx 159.13, ctrl 115.69 MHz, each at least 18.4% above its clock; worst of the four seeds: render 91.56, pixel 99.56, sdram 140.13, RXC 152.14, tx 148.21, ctrl 109.87 MHz | `pnr`, `signoff` |
-| Bitstream | packs on all four seeds | `pnr` |
-| Utilization | 57,849 TRELLIS_COMB (69%), 50,629 FF (61%), 126 DP16KD (61%), 88 MULT18X18D (56%), 3 EHXPLLL, 92 I/O | seed 3 |
-| Floorplan by lane | each lane's block RAMs and multipliers fixed to its own share of the hard rows; dispatcher to lane slack 8.64 ns and lane to packer 9.08 ns on the worst seed; against the floorplan by RTL file, the worst seed's render clock rose from 71.3 to 85.7 MHz on the same netlist | `signoff`; the comparison at 832e2a0 and bb50391, `runs/2026-12-21-832e2a0-lanes` |
-| Clock crossings listed, synchronized and bounded | 1,282 crossing loads in 115 groups on every seed, none failing | `signoff` |
-| Multiplier registers after routing | the 88 MULT18X18D keep the clock, enable and reset nets of synthesis for every register, and every data pin its net, on all four seeds | `signoff` |
-| Interface budgets (assumed board and device figures marked) | every margin positive on all four seeds, thinnest 0.100 ns (RGMII transmit skew) and 0.170 ns (setup of the first SDRAM write word); stripe-sync path 6.026 ns on seed 3 | `signoff`; derivation at 3ad9791, `runs/2026-12-21-3ad9791` |
-| PLL settings against the clock plan (R11) | VCO 750, 666.7 and 560 MHz, margins 49.9, 133.3 and 159.9 MHz at ±100 ppm, SDRAM pad clock at 153 degrees | `signoff` |
-| 400 Mpixel/s over a whole slot at the density limit, under a whole-slot download | 2,048 × 40,056 at 0.394 to 0.399 byte per window pixel in every band and lane, filling 33,536,976 bytes of the slot: both dies of A and B's first die exact at 468.3 Mpixel/s (468.2 over the second half, 467.3 from header to header) while B downloads into the other slot at the full line rate; over A's die 0, 191.0 MB/s read and 123.5 MB/s written, 59.0% of DQ edges busy, against the 210 MB/s and 117 MB/s of the specification; no BUSY, no DENSE | `whole_slot_limit` |
-| 400 Mpixel/s under a concurrent download, at the density limit | 32 dies of the 2,048-row stripe exact at 471.1 Mpixel/s (468.2 over the second half, 450.8 from header to header) while a 40,056-row stripe at the limit downloads at the full line rate, then its die exact at 468.3; 192.5 MB/s read and 114.9 MB/s written over the overlap, 57.6% of DQ edges busy; no BUSY, no DENSE | `concurrent_download` |
-| 400 Mpixel/s at the density limit, S = 2,048 | 0.394 to 0.399 byte per window pixel: 471.1 Mpixel/s per die, 468.2 over the second half, 450.8 from header to header, no DENSE | `density_limit` |
-| Lane-by-lane order (R15) | at the density limit zone-by-zone bands render exactly at 433.1 Mpixel/s, DENSE 0; at 0.184 byte per window pixel 471.6; the specification states that such a band is never refused and can only stretch the die with DENSE raised | `lane_order_limit`, `lane_order` |
-| Comb and rail (R2), LVDS width (R3), oversize download | comb and rail 471.1 Mpixel/s, 468.1 over the second half; 342 words a row, 478.9 Mpixel/s through the serializer model; a 32 MB download ends with SIZE and the other slot's die is exact | `comb_rail`, `lvds_width_bit`, `oversize_real` |
-| Line coverage of 90% | 97.1% (3,357 of 3,456 lines); 36 scenarios and the lane testbenches pass under coverage | `coverage` |
-| Netlist smoke test | 31 scenarios exact on the synthesized netlist, every short scenario that the netlist wrapper can drive | `netlist-smoke` |
-| Four-state run, no unknown control output after reset | every pin and 1,475 watched internal signals, no X or Z (two decoded signals waived, see known issues) | `fourstate` |
-| Model distances against brute force | equal on 4,566,064 pixels; worst error 0.687 pixel at the clamp, 0.523 within 31 pixels, 0.293 on 45-degree edges | `distance-check` |
-| Full-length cases | the three full-length stripes (2,048 × 39,000 comb at 0.394 to 0.399 byte per window pixel, 2,048 × 65,535 rail and lines) have no format error, and their lane masks equal the whole-row reference | `cases-full` |
-| Protocol models | message 759,304 states in 17.5 s, pipeline 781,551 states in 51.0 s beside the other runs of `make full`, no error; all seven counterexamples replayed twice on one thread with identical traces | `model` |
-| Equivalence of the refactored units | slot_manager and the dispatcher cycle equivalent to 36c77ca, mac_rx to 2f962a1, by k-induction; each proof fails on its planted copies | `formal-slot-manager`, `formal-dispatcher`, `formal-mac-rx` |
-| Lane cell counts | each lane 13 DP16KD, 11 MULT18X18D, 5,741 to 6,041 TRELLIS_COMB, 5,173 to 5,363 FF | `unit-cells` |
-| Unit timing out of context | slot_manager 189.3, 185.4 and 191.3 MHz against 178; mac_rx 197.4, 183.3 and 186.3 against about 167; dispatcher 135.9, 127.6 and 135.0; lane 117.7 to 121.9 against an aim of 100; stripe_reader 188.5 to 195.7 against 178 | `flow/ooc.sh` at 73cc7ab, cc89814, 165e7d9, f83ba20 and e9c9cf0 |
-| CI on a clean clone | 23 passed, 0 failed in 6 min 12 s; top-level testbench 42 of 42, first word 5.15 to 6.10 pixel clocks after ceil(16N/15) | `bash .ci/run` at e9a19c9 with an empty HOME |
+| A scenario for each of the three faults, failing on the RTL before the mend | `fault_sync_row_gap`, `unserved_sync_countdown`, `unserved_sync_leaving` and `table_write_after_stripe` each fail on the RTL of 118d247 and pass on that of 6c856ca. The receiver now ends a frame at the first word with FV and FAULT set and LV clear, and fails on any nonzero word outside a frame. Under that rule, `double_sync_leaving` and `swath` fail on the old RTL as well | `tb-top`, doc/testbench.rst, Found and fixed |
+| Pass end in the profile unit | `tb-profile-blur` 46 cases, with a pass-end run that writes at fixed clocks around each last pixel and long after the last pass. `tb-lane` 44 cases, with writes of the last pass's bank after its last word has left | the CI run below |
+| Line coverage with the new scenarios | 97.3% (3,399 of 3,494 lines). 52 scenarios and the four lane testbenches pass under coverage | `make coverage` at 94b30e3 |
+| Netlist smoke test with the new scenarios | 45 of 45 exact on the same netlist (5b71bea6...) | `make netlist-smoke` at 94b30e3 |
+| Specification and interface note | release of the rendering slot, loading beside a toggle, SLOT_CMD bits, DENSE clear, FAULT bit 7, STATUS bit 3, led_o, stripe-sync low time, counters of one reply, register reply tag and n = 0, download status fields, stripe identifier of seq 0, SDRAM initialisation after a reset, band header bits 23:16, receive gap | `make doc-check` |
+| CI on a clean clone | 23 passed, 0 failed in 10 min 46 s, with `tb-top` 58 of 58 (52 scenarios and 6 self-checks), `tb-lane` 44, `tb-profile-blur` 46, `tb-scan` 183 and `tb-distance` 50 | `bash .ci/run` at 94b30e3 with an empty HOME. The commits after it add run records and change this README only |
+
+### Release 2.0 and release 1.1
+
+Release 2.0 is commit 7831063 (`runs/2026-12-23-7831063-release`, sign-off
+record `runs/2026-12-23-7831063-lanes`). It added the second edge-brightness
+set and ended `make full` with 14 of 14 after 4 h 24 min. On its committed
+seed 2 every clock was at least 12.7% above its target (render 100.64, pixel
+105.32, sdram 155.38, RXC 159.08, tx 140.92 and ctrl 124.88 MHz). Its rate runs
+gave the figures of release 2.1 above. Release 1.1 is commit e9a19c9, the
+one-set design (`runs/2026-12-22-e9a19c9-release`, sign-off record
+`runs/2026-12-22-e9a19c9-lanes`), and ended `make full` with 13 of 13 after
+3 h 58 min.
 
 ### Known issues
 
@@ -173,8 +148,8 @@ Every missed target, failing test and part not yet built, with its reason.
 
 | Item | State | Reason |
 |---|---|---|
-| sdram margin on the non-committed seeds | at 7831063 seed 3 keeps only 4.4% on sdram (139.24 MHz, the download FIFO's fetch chain into its RAM clock enable, 5.2 ns of routing) and seed 4 11.7%; committed seed 2 keeps 16.5% there and at least 12.7% on every clock. Release 1.1 at e9a19c9 had 5.1% to 10.7% on seeds 1, 2 and 4 | the download FIFO, the stripe reader's `in_flight` into `room_chunk` and the controller's `setup_valid` were not changed (`runs/2026-12-22-6068ad1-lanes` and `runs/2026-12-22-5db08e3-lanes`, notes) |
-| Render and pixel clock spread | at 7831063 render 96.2 to 100.6 MHz and pixel 94.6 to 105.3 over the four seeds; render 91.6 to 102.5 at e9a19c9 | the worst render paths are lane scan converter and dispatcher paths placed away from each other, and the worst pixel paths the flush copy and render enable synchronizer through the packer's word select; none was changed for it |
+| sdram and tx margin | at 6c856ca the committed seed 2 keeps 7.9% on sdram (143.93 MHz) and 8.2% on tx (135.28 MHz). Seed 4 keeps 4.6% on sdram (139.47 MHz) and seed 1 7.3% on tx (134.07 MHz). Release 2.0 kept at least 12.7% on every clock of its committed seed, and its seed 3 4.4% on sdram | none of these paths was changed, and the new netlist placed them differently. The worst are the stripe reader's `empty_pass` into the enable of `active` (seed 2, 5.66 ns of routing), the `sdram` reset net into the stripe FIFO's write-side reset (seed 4, 5.94 ns of routing) and the reply FIFO's fetch chain (seed 1) (`runs/2026-12-23-6c856ca-release`) |
+| Render and pixel clock spread | at 6c856ca render is 93.2 to 100.4 MHz and pixel 93.0 to 99.3 over the four seeds. Release 2.0 had render 96.2 to 100.6 and pixel 94.6 to 105.3 | the worst render paths are lane scan converter and dispatcher paths placed away from each other, and the worst pixel paths are the flush copy and the render enable synchronizer through the packer's word select. None was changed for it |
 | Regions with the static placer | a region only suits cells that the placer's solver already puts near it | nextpnr's static placer sees regions only when it legalises; lane and dispatcher regions stalled its strict legalisation for 12 and 22 minutes until stopped, so the lane floorplan fixes the lanes' RAMs and multipliers instead (doc/floorplan.rst) |
 | Edge clock | the 280 MHz edge clock is not timed | nextpnr does not time it; the LVDS budget uses the routed unit interval instead |
 | Interface budgets | rest on assumed board and device figures | the assumed ECP5 figures (output skew, PLL output skew and jitter, RGMII DDR setup and hold) are not checked against a data sheet, and the database delays have no drive, slew or load term. The RGMII transmit skew (0.100 ns) cannot be widened inside the FPGA, and the first SDRAM write word (0.170 ns) and the read setup (0.281 ns) share one pad clock shift; a capture clock of its own for the read data would widen both and is not built (External interface timing budgets, section SDRAM) |
@@ -183,6 +158,8 @@ Every missed target, failing test and part not yet built, with its reason.
 | Four-state waivers | `slots.named_state` and `receive.type_write` are not watched | each decodes a data word without reset (the download FIFO head, the last parsed bytes) and is read only with that word's own valid; resetting `type_write` broke the mac_rx equivalence proof (doc/verification.rst) |
 | Netlist smoke test | `reset_render`, `reset_tx`, their two-set scenarios, `served_sync_across_flush`, `entry_catch_up` and `oversize` cannot run on the netlist, and the full-size runs were not run there | synthesis merges the render and tx reset requests and the wrapper cannot force the sdram request, `oversize` deposits into a register, and the netlist has no fast LVDS tap (doc/verification.rst) |
 | Lane FIFO writes during a flush | a lane can write for a few render clocks into a lane FIFO whose write side is already in its flush | the FIFO refuses those words, which belong to the flushed pass; the check of full writes now excludes the write side's reset (doc/testbench.rst, Found and fixed) |
-| Two-set test coverage | `table_write_set1` writes unchanged values only; the distance unit has no two-set input and is tested as for a two-set pass; neither density-limit stripe with two sets has a pixel at the clamp; the 45-degree density-limit stripe ran at 2,048 rows in fast mode only, not over a whole slot, and not inside a release run; the lane-level two-set reset runs on lane 5 and one E_1 entry only; a two-set bit alone that survives a reset changes no output and cannot be seen; no top-level scenario writes a table between a `render` reset and the next pass start; `two_sets_lanes` and the new unit cases have not run under coverage or on the netlist | listed in doc/testbench_units.rst and doc/testbench.rst; the tests after 7831063 are not part of release 2.0 |
+| FAULT after a faulted sync in a leaving die | the row words that leave between a faulted sync at the pin and the arrival of its class at the packer carry no FAULT. The top-level checks require FAULT on some row word of such a die (`fault=rows`), but not from which word | the class is decided in `sdram` from the rendering slot's count, which the packer does not see, and it comes back through a `pulse_sync` (specification, section LVDS word) |
+| Table conflicts at a pass start and a pass end | a write in the clock of a pass start is judged by the state before that start. It counts for the previous pass's bank while that pass is still in progress, and not for the new bank. A write in the clock after a pass's last pixel counts a conflict, though it changes no pixel | the interface note leaves the order at a pass start free. The pass end is held one clock beyond the last write that can reach the last pixel (doc/lane.rst) |
+| Two-set test coverage | `table_write_set1` writes unchanged values only; the distance unit has no two-set input and is tested as for a two-set pass; neither density-limit stripe with two sets has a pixel at the clamp; the 45-degree density-limit stripe ran at 2,048 rows in fast mode only, not over a whole slot; the lane-level two-set reset runs on lane 5 and one E_1 entry only; a two-set bit alone that survives a reset changes no output and cannot be seen; no top-level scenario writes a table between a `render` reset and the next pass start | listed in doc/testbench_units.rst and doc/testbench.rst |
 | Primitive models | the MULT18X18D and DP16KD models are checked against their own self-checks, and the block RAM also against Yosys's mapping without output registers | no other model of the cells is installed; which enable loads the low half of a 36-bit output register and how RST meets a write were not found in a document, and the bitstream was not read back |
-| Repeated code | the duplicates tool lists 175 pairs in the tree; since e9a19c9 were added the shared part of the formal run scripts, the shape of a reset block in async_fifo, two blocks of the distance check tool, and, after 7831063, lists of shapes in the case generator and of passes in two unit testbenches | the model tests' twelve copies of their check function were merged into one header; the rest was not refactored |
+| Repeated code | the duplicates tool lists 177 pairs in the tree; since e9a19c9 were added the shared part of the formal run scripts, the shape of a reset block in async_fifo, two blocks of the distance check tool, and, after 7831063, lists of shapes in the case generator and of passes in two unit testbenches, and after 6c856ca the cut-die sequences of the LVDS self-check | the model tests' twelve copies of their check function were merged into one header; the rest was not refactored |
